@@ -1,0 +1,418 @@
+MRDB core interface
+===================
+
+The MRDB core moves one host byte between the host PHY (north) and the two
+pseudo-channel PHYs, PC0 and PC1 (south). Each of the eight lanes carries one
+DQ bit. This document gives what is seen at the ports of ``mrdb`` and of the
+lane partition ``mrdb_lane``, and every register. A testbench can be written
+from it alone.
+
+Conventions
+-----------
+
+Core clock edges are numbered. A command "sampled at edge c" was on
+``cmd_word`` at the rising core clock edge c.
+
+Each strobe (``hwck_i``, ``rck0_i``, ``rck1_i``) runs at the core frequency
+with a phase of its own. We label a strobe cycle by the core edge before its
+rising edge: strobe cycle n is the one whose rising edge falls between core
+edges n and n+1. The timing below holds when every strobe edge is at least 10%
+of the period away from a core edge. Closer to the core edge a capture FIFO can
+centre one cycle either way, which training absorbs (see Capture FIFOs).
+
+A unit interval (UI) is one bit of one lane. Lane i of a 64-bit bus is bits
+8i+7 down to 8i, and the first UI of a cycle is in bit 8i. A burst is BL16,
+so it has 16 UIs per lane: two host cycles, four PC cycles in MR mode and two
+in 1N mode. W is the number of UIs per PC cycle: 4 in MR mode and 8 in 1N
+mode. In MR mode a PC lane uses bits 3:0 of its byte, bits 7:4 are driven 0 on
+output and ignored on input.
+
+Modes
+-----
+
+================  ==============  ============  =====================================
+mode              core clock      strobes       use
+================  ==============  ============  =====================================
+1N (after reset)  core_clk_1n     1.25 ns       one channel busy at a time, 8 UI/cycle
+MR                core_clk_mr     0.909 ns      both channels, 4 UI/cycle on each PC
+shift             scan_clk        scan_clk      scan shift at 100 MHz
+================  ==============  ============  =====================================
+
+``scan_mode`` high switches every clock root (the core mux, the three strobe
+muxes of each lane and the APB clock mux) to ``scan_clk`` at once, without a
+handshake, since the PLL clocks may be stopped in test. Functional modes hold
+``scan_mode`` and ``scan_en`` low.
+
+Top ports
+---------
+
+================================  =====  =========  ==========  ===============================================
+port                              dir    edge       timed by    use
+================================  =====  =========  ==========  ===============================================
+core_clk_mr, core_clk_1n          in     north      --          PLL outputs, 1.1 GHz and 800 MHz
+cmd_word[15:0]                    in     north      core        one command word per core cycle
+host_wdata[63:0]                  in     north      hwck_i      write data, 8 UI per lane per cycle
+hwck_0 .. hwck_7                  in     north      --          host write strobe of each lane
+host_rdata[63:0]                  out    north      core        read data to the host
+host_rdata_en[7:0]                out    north      core        lane i drives a UI in this cycle
+pc0_wdata[63:0], pc1_wdata[63:0]  out    south      core        write data to PC0 and PC1
+pc0_wdata_en[7:0], pc1_wdata_en   out    south      core        lane i drives a UI in this cycle
+pc0_rdata[63:0], pc1_rdata[63:0]  in     south      rck0_i/1_i  read data from the DRAMs
+rck0_0 .. rck0_7, rck1_0 .. _7    in     south      --          read strobes of PC0 and PC1
+apb_clk                           in     west       --          100 MHz, asynchronous
+apb_paddr[11:0], apb_psel,        in     west       apb_clk     APB requester side
+apb_penable, apb_pwrite,
+apb_pwdata[31:0]
+apb_prdata[31:0], apb_pready,     out    west       apb_clk     APB completer side
+apb_pslverr
+core_rst_n, apb_rst_n             in     west       async       active low, asynchronous assert
+scan_clk, scan_mode, scan_en      in     west       --          test
+scan_in[135:0]                    in     west       scan_clk    chain inputs: 7:0 top, 8+16i+15:8+16i lane i
+scan_out[135:0]                   out    west       scan_clk    chain outputs, same order
+================================  =====  =========  ==========  ===============================================
+
+In the RTL the scan outputs are tied low. The chains are stitched after
+synthesis and are only used with ``scan_mode`` high.
+
+Command word
+------------
+
+``cmd_word`` is sampled on every core edge.
+
+======  =========  ===============================================
+bits    field      meaning
+======  =========  ===============================================
+15      valid      1: a command
+14      write      1: write (host to DRAM), 0: read (DRAM to host)
+13      channel    0: PC0, 1: PC1
+12:11   rank       rank 0 to 3, which selects the lanes' timing tables
+10:0    --         reserved, ignored
+======  =========  ===============================================
+
+A valid command is accepted when STATUS.ready is 1 and no clock switch is
+pending. Otherwise it is discarded, and counted in DISCARDS if the core is out
+of reset (see Clock switch and Resets). Each accepted command moves exactly one
+BL16 burst.
+
+Write timing
+------------
+
+Take a write command sampled at edge c to channel N with rank r, in a mode
+whose write latency register holds WL. For lane i, let (d, u) be the lane's host
+deskew for that mode (cycle delay 0 to 3, UI offset 0 to 7), and (cw, uw) the
+write alignment of rank r on channel N (cycle delay, UI shift 0 to W-1).
+
+- Host side. UI 0 of the burst must be in bit u of ``host_wdata`` for lane i
+  in hwck cycle c + WL - d. UIs 1 to 15 follow in order, in the rest of that
+  cycle and the next one or two.
+- DRAM side. UI j of the burst is launched on ``pcN_wdata`` for lane i by core
+  edge c + WL + LW + cw + floor((uw + j) / W), in bit (uw + j) mod W.
+  ``pcN_wdata_en[i]`` is high in every cycle in which lane i launches at least
+  one UI. Bits that carry no UI are 0.
+
+LW is 12 in both modes. With d = 0 it is the write latency counted as the
+requirements define it: the number of core edges after the hwck edge that
+samples UI 0, up to and including the edge that launches UI 0 at the PC port.
+
+Read timing
+-----------
+
+Take a read command sampled at edge c from channel N with rank r, in a mode
+whose read latency register holds RL. For lane i, let (cr, ur) be the read
+alignment of rank r on channel N, and h the lane's host read UI shift (0 to 7)
+for that mode.
+
+- DRAM side. UI 0 of the burst must be in bit ur of ``pcN_rdata`` for lane i in
+  rckN cycle c + RL - cr. UIs 1 to 15 follow in order at W UIs per cycle.
+- Host side. Let s = c + RL + LR, or, if the burst before it in command order
+  started on the host port at a, the later of s and a + 2. UI j is launched on
+  ``host_rdata`` for lane i by edge s + floor((h + j) / 8), in bit
+  (h + j) mod 8. ``host_rdata_en[i]`` is high in every cycle in which lane i
+  launches at least one UI.
+
+LR is 14 in both modes. A read that follows the previous read by two cycles or
+more is never held, so its latency is exactly LR. The host must keep reads two
+cycles apart on average, since a burst takes two host cycles. A read one cycle
+after another is held one cycle (latency 15).
+
+The PRBS generators, when enabled, replace this data (see PRBS).
+
+Spacing
+-------
+
+One burst takes W-wide cycles on its PC port, so the host keeps commands to
+one channel in one direction at least 16 / W cycles apart (4 in MR mode, 2 in
+1N mode). In 1N mode only one channel is busy at a time, so any two reads, and
+any two writes, are at least 2 cycles apart.
+
+Where two bursts of one channel and direction use ranks with different
+alignment, their UIs at the PC port must not overlap: if burst A and then
+burst B start at PC port UI positions pA and pB (position = cycle x W + bit,
+from the formulas above), pB >= pA + 16 must hold. The lane then merges the
+last UIs of A and the first of B in one cycle, each with its own shift. If the
+rule is broken the data of both bursts at that port is undefined, and nothing
+else is affected.
+
+Lane tables
+-----------
+
+Every lane holds two table sets, one for 1N mode and one for MR mode. A set is
+the host deskew (write cycle delay and UI offset, read UI shift) and, for each
+rank, channel and direction, a cycle delay and a UI shift. The set in use
+follows the core's mode. A burst takes its values from the table at its start
+(the cycle in which the lane receives its burst-start flag, see Lane partition),
+so a table write never changes a burst already started. A write that lands in
+the same cycle as a burst start may or may not be seen by that burst. Software
+loads the MR set while 1N traffic runs, and the other way round.
+
+Cycle delays range from 0 to ALIGN_DEPTH - 4, where ALIGN_DEPTH is 64. A
+larger value gives undefined data for that rank, and nothing else.
+
+All table entries reset to 0, which is "alignment at zero".
+
+Capture FIFOs
+-------------
+
+Each lane has three capture FIFOs, one per strobe, of 8 entries of 8 bits.
+They write on every strobe edge and are read on every core edge. After reset,
+and after each clock switch, a FIFO centres itself once its write pointer, as
+seen in the core clock domain, has advanced by 15, 16 or 17 entries over 16
+core cycles. Centring sets the read pointer so that the crossing always takes
+the same number of core edges for a given strobe phase. The one-entry tolerance
+keeps a strobe whose edge lies within jitter of the core edge from holding
+centring off. A FIFO whose distance between write and read pointers later
+differs from its centred value by two entries or more has slipped, and sets the
+lane's slip flag. A slip is not repaired until the next clock switch or reset.
+
+A strobe edge close to a core edge may centre one cycle early or late. The
+host deskew and read alignment absorb that, but values trained at one phase
+are not right after a phase change of that size; see the design review, first
+item of the second review.
+
+Clock switch
+------------
+
+The core starts in 1N mode. Software switches the mode as follows.
+
+1. Software stops issuing commands, and writes the new mode to CLK_CTRL.
+2. The core refuses commands from then on (they are discarded and counted),
+   and sets STATUS.switching.
+3. The core waits until every accepted burst has left its output port and the
+   return queue is empty.
+4. The core operates the clock mux. The old clock is stopped low, and the new
+   one starts after a few cycles of each clock. Every high and low phase of the
+   core clock is then at least 450 ps. The lanes change to the new table set.
+5. The PHYs change the strobe rates at any time after the mux has switched.
+6. Each capture FIFO centres once its strobe runs at the new rate. When all 24
+   FIFOs are centred, STATUS.ready is set, STATUS.switching is cleared and
+   commands are accepted again.
+
+Writing the mode in use is no switch and has no effect. A write to CLK_CTRL
+while a switch is in progress takes effect when the switch has ended.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released
+synchronously inside the core.
+
+``core_rst_n`` resets the whole core: top, lanes and all their clock domains,
+except the APB side of the register bridge. Its minimum length is 200 ns, which
+covers the synchronizers of every strobe domain and of the APB clock and the
+return of the core clock to 1N mode. While it is low, and for up to three core
+edges after it rises, command words are ignored without being counted, the
+output enables are low and the outputs are 0, and APB accesses end with
+``apb_pslverr``. Registers take their reset values and the mode returns to 1N.
+After the release the FIFOs centre, as after a clock switch, and STATUS.ready
+follows. Valid commands between the release and ready are discarded and counted.
+
+``apb_rst_n`` resets the APB side of the bridge only. Its minimum length is
+100 ns. The register contents are kept. An access in progress is abandoned: a
+write is either done once or not done, a read has no effect, and no other
+access is ever made in its place. The core side of the bridge is cleared
+through a synchronizer, so no request or acknowledge stays pending.
+
+Each reset alone, or both together, brings the core to a state where the first
+APB access after the release completes normally (with ``apb_pslverr`` only if
+the core is in reset), and the first command after ready is carried out.
+
+APB
+---
+
+The completer follows AMBA APB with wait states. ``apb_pready`` stays low until
+the core side has answered through a four-phase handshake, so an access takes
+about six APB cycles plus a few core cycles. ``apb_paddr`` is a byte address,
+and bits 1:0 are ignored. ``apb_pslverr`` is 1 for an address that is not
+listed below, and for any access while the core is in reset. A read with an
+error returns 0, and a write with an error has no effect.
+
+An access that starts less than 100 ns after ``core_rst_n`` rises may end with
+an error or complete normally. Later ones complete normally.
+
+Top registers
+
+======  ==========  ====  ===========  ============================================
+offset  name        acc   reset        fields
+======  ==========  ====  ===========  ============================================
+0x000   ID          RO    0x4D524442   "MRDB"
+0x004   CLK_CTRL    RW    0            [0] mode: 0 = 1N, 1 = MR (writes start a switch)
+0x008   STATUS      RO/   0            [0] mode in use, [1] switching, [2] ready,
+                    W1C                [3] slip (sticky, write 1 to clear)
+0x010   LAT_1N      RW    0x0000_1008  [5:0] WL, [13:8] RL in 1N mode
+0x014   LAT_MR      RW    0x0000_1008  [5:0] WL, [13:8] RL in MR mode
+0x018   DISCARDS    RO/W  0            [15:0] valid commands discarded, saturating;
+                                       any write clears it
+0x400   LANE0       RW    see below    lane 0 registers, 0x400 + lane x 0x100
+...     ...
+0xB00   LANE7
+======  ==========  ====  ===========  ============================================
+
+WL ranges from 4 to 63 and RL from 4 to 63; RL must not be less than any read
+cycle delay in use.
+
+Lane registers (offset within the lane's 0x100 window, 16 bits, upper APB data
+bits read 0)
+
+==============  ============  ====  ==========================================
+offset          name          acc   fields
+==============  ============  ====  ==========================================
+0x00            HOST_1N       RW    [2:0] write UI offset u, [5:4] write cycle
+                                    delay d, [10:8] read UI shift h
+0x04            HOST_MR       RW    same, for MR mode
+0x08            PRBS_CTRL     RW    [0] host generator on, [1] host checker on,
+                                    [2] DRAM generator on, [3] DRAM checker on,
+                                    [4] DRAM channel (0 = PC0, 1 = PC1);
+                                    write-only pulses, read as 0: [8] invert one
+                                    host generator UI, [9] invert one DRAM
+                                    generator UI
+0x0C            LANE_STATUS   RO/   [0] hwck FIFO centred, [1] rck0 centred,
+                              W1C   [2] rck1 centred, [4] hwck slip,
+                                    [5] rck0 slip, [6] rck1 slip (sticky,
+                                    write 1 to clear)
+0x40 + 4k       HOST_ERR_k    RO/W  host checker errors in UI k (k = 0..7),
+                                    16 bits, saturating; any write clears it
+0x60 + 4k       DRAM_ERR_k    RO/W  DRAM checker errors in UI k, likewise
+0x80 + 0x40m +  TABLE         RW    [6:0] cycle delay, [10:8] UI shift;
+0x10r + 8n +                        m: 0 = 1N, 1 = MR; r: rank; n: channel;
+4w                                  w: 0 = write, 1 = read
+==============  ============  ====  ==========================================
+
+Other offsets in a lane window give ``apb_pslverr``. In MR mode a UI shift of
+4 to 7 in a write or read table entry is taken modulo 4.
+
+PRBS
+----
+
+Each lane has a PRBS31 generator and checker on each side. The sequence is
+x[n] = x[n-31] xor x[n-28], and a generator starts with 31 ones when it is
+switched on, so its first output UI is x[31] = 0. Consecutive UIs go to
+consecutive bits, UI 0 first.
+
+- Host generator: while on, the lane drives the sequence on ``host_rdata`` at 8
+  UIs per cycle with ``host_rdata_en`` high, in place of read data.
+- DRAM generator: while on, the lane drives the sequence at W UIs per cycle on
+  the selected channel's ``pcN_wdata`` with its enable high, in place of write
+  data.
+- Host checker: checks the lane's host write stream after the host deskew
+  (that is, aligned as the write path frames it).
+- DRAM checker: checks the selected channel's read stream as it leaves the
+  capture FIFO, W UIs per cycle.
+
+A checker is self-synchronizing. For each received UI y[n] it forms
+e[n] = y[n] xor y[n-28] xor y[n-31], and counts e[n] = 1 in the counter of the
+UI position that y[n] has in its cycle. The first 31 UIs after the checker is
+switched on only fill its history and are not judged. One flipped UI therefore
+counts three errors, in the positions of n, n+28 and n+31. The inject bit
+inverts the generator's output in UI 0 of one cycle, without changing its
+state, so that the far checker sees three errors.
+
+Where requests meet
+-------------------
+
+======================================  ============================================
+case                                    outcome
+======================================  ============================================
+SRAM word written and read on one edge  cannot happen: the sequencer reads a word no
+                                        earlier than the edge after its write
+read bursts on the host port            returned in command order; a burst whose
+                                        start falls inside the previous one waits
+two channels' read data at once         both are buffered; the host order is the
+                                        command order
+table write and burst start in one      either value may be used by that burst
+cycle
+table write to the set in use           later bursts use the new value
+lane register access and traffic        independent
+APB access and core reset               pslverr, no effect (see Resets)
+APB reset during an access              write done once or not at all, no access
+                                        invented or repeated
+command during a switch or before ready discarded and counted
+CLK_CTRL write during a switch          applied after the switch ends
+overlapping bursts (spacing broken)     data of both bursts undefined at that port
+PRBS generator on during traffic        generator wins on its port
+======================================  ============================================
+
+Lane partition
+--------------
+
+``mrdb_lane`` is hardened once and placed eight times. Its ports toward the
+PHYs carry one lane's bits of the top ports. Its ports toward the top run on
+``core_clk``; every output is driven by a register, and every input goes to a
+register. ``rd_slice`` and ``pcN_wr_slice`` come from the top's SRAM selects
+without a register, so the top spends most of their cycle.
+
+=====================  =====  =================================================
+port                   dir    use
+=====================  =====  =================================================
+core_clk               in     the muxed core clock
+hwck, rck0, rck1       in     strobes of this lane
+scan_clk               in     test clock for the three strobe muxes
+core_rst_n             in     core reset, already synchronized to core_clk
+scan_mode, scan_en     in     test
+scan_in[15:0]          in     chain inputs (16 chains)
+scan_out[15:0]         out    chain outputs, tied low in RTL
+host_wdata[7:0]        in     from the host PHY, on hwck
+host_rdata[7:0]        out    to the host PHY
+host_rdata_en          out
+pc0_rdata[7:0]         in     from PC0, on rck0; pc1_rdata likewise on rck1
+pc0_wdata[7:0]         out    to PC0; pc1_wdata likewise
+pc0_wdata_en           out    pc1_wdata_en likewise
+mode_mr                in     1: MR mode (table set and gearboxes)
+recentre               in     one-cycle pulse: centre all three FIFOs again
+fifo_ready             out    all three FIFOs centred
+fifo_slip              out    any slip flag set
+rank_pc0_wr[2:0]       in     {burst start, rank}; likewise rank_pc1_wr,
+                              rank_pc0_rd, rank_pc1_rd
+wr_slice[7:0]          out    framed host write data, 8 UI per cycle
+pc0_wr_slice[7:0]      in     write word slice for PC0; pc1_wr_slice likewise
+pc0_wr_valid           in     a word is on pc0_wr_slice; pc1_wr_valid likewise
+pc0_rd_slice[7:0]      out    read word slice from PC0; pc1_rd_slice likewise
+rd_slice[7:0]          in     host read word slice
+rd_valid               in     a word is on rd_slice
+cfg_sel                in     a register access for this lane
+cfg_write              in     1: write
+cfg_addr[7:0]          in     byte offset in the lane window
+cfg_wdata[15:0]        in     write data
+cfg_rdata[15:0]        out    read data, two cycles after cfg_sel
+cfg_err                out    unmapped offset, two cycles after cfg_sel
+=====================  =====  =================================================
+
+Lane timing, in core edges at the lane's ports (constants in ``mrdb_pkg``):
+
+- Host write: ``wr_slice`` launched by edge e holds the host UIs of stream
+  positions 8(e - 5 - d) + u + k in bit k, where stream position = hwck
+  cycle x 8 + bit (LANE_HOST_WR = 5).
+- PC write: for a start flag {1, r} on ``rank_pcN_wr`` sampled at edge s, word
+  0 is sampled from ``pcN_wr_slice`` at edge s+3 and word 1 at s+3+16/(2W),
+  each with ``pcN_wr_valid`` high. UI j is launched by edge
+  s + 6 + cw + floor((uw + j) / W) in bit (uw + j) mod W (LANE_PC_WR_LEAD = 3,
+  LANE_PC_WR = 3).
+- PC read: for a start flag {1, r} on ``rank_pcN_rd`` sampled at edge s, UI 0
+  is taken from bit ur of rckN cycle s - 3 - cr, and word 0 (UIs 0 to 7, UI k
+  in bit k) is launched on ``pcN_rd_slice`` by edge s+4. Word 1 follows by
+  edge s+6 in MR mode and s+5 in 1N mode (LANE_PC_RD_LEAD = 3,
+  LANE_PC_RD = 4). Between words the slice holds its last value.
+- Host read: a word sampled from ``rd_slice`` with ``rd_valid`` at edge e has
+  its UI k launched on ``host_rdata`` by edge e + 2 + floor((h + k) / 8), in
+  bit (h + k) mod 8 (LANE_HOST_RD = 2).
+- Registers: ``cfg_rdata`` and ``cfg_err`` are valid two edges after the edge
+  that samples ``cfg_sel``; a write takes effect on that same edge.
