@@ -1,0 +1,392 @@
+"""Reference model of the MRDB core as seen at its ports and registers."""
+
+from dataclasses import dataclass, field
+
+# Port latencies in core edges, equal in both modes
+LW = 12
+LR = 14
+
+BURST_UIS = 16
+ALIGN_DEPTH = 64
+LANES = 8
+RANKS = 4
+CHANNELS = 2
+
+ID_VALUE = 0x4D524442
+LAT_RESET = 0x00001008
+DISCARDS_MAX = 0xFFFF
+ERROR_COUNT_MAX = 0xFFFF
+
+
+def ui_per_cycle(mode_mr):
+    return 4 if mode_mr else 8
+
+
+# PRBS31
+
+class Prbs31Generator:
+    """x[n] = x[n-31] ^ x[n-28], seeded with 31 ones when switched on."""
+
+    def __init__(self):
+        self.history = [1] * 31
+
+    def next_ui(self):
+        bit = self.history[-31] ^ self.history[-28]
+        self.history.append(bit)
+        del self.history[0]
+        return bit
+
+    def next_cycle(self, width, invert_first=False):
+        bits = [self.next_ui() for _ in range(width)]
+        if invert_first:
+            bits[0] ^= 1
+        return bits
+
+
+class Prbs31Checker:
+    """Self-synchronizing checker with one saturating counter per UI position."""
+
+    def __init__(self, width):
+        self.width = width
+        self.history = []
+        self.counts = [0] * 8
+
+    def check_cycle(self, bits):
+        assert len(bits) == self.width
+        for position, bit in enumerate(bits):
+            if len(self.history) >= 31:
+                error = bit ^ self.history[-28] ^ self.history[-31]
+                if error:
+                    self.counts[position] = min(self.counts[position] + 1, ERROR_COUNT_MAX)
+            self.history.append(bit)
+            if len(self.history) > 31:
+                del self.history[0]
+
+    def clear(self):
+        self.counts = [0] * 8
+
+
+def prbs_word(bits):
+    return sum(bit << position for position, bit in enumerate(bits))
+
+
+# Lane tables
+
+@dataclass
+class HostEntry:
+    write_ui: int = 0
+    write_delay: int = 0
+    read_shift: int = 0
+
+    def encode(self):
+        return self.write_ui | (self.write_delay << 4) | (self.read_shift << 8)
+
+    @classmethod
+    def decode(cls, value):
+        return cls(value & 0x7, (value >> 4) & 0x3, (value >> 8) & 0x7)
+
+
+@dataclass
+class AlignEntry:
+    delay: int = 0
+    shift: int = 0
+
+    def encode(self):
+        return self.delay | (self.shift << 8)
+
+    @classmethod
+    def decode(cls, value):
+        return cls(value & 0x7F, (value >> 8) & 0x7)
+
+
+@dataclass
+class LaneTables:
+    host: list = field(default_factory=lambda: [HostEntry(), HostEntry()])
+    # align[mode][rank][channel][direction], direction 0 = write, 1 = read
+    align: list = field(default_factory=lambda: [
+        [[[AlignEntry(), AlignEntry()] for _ in range(CHANNELS)] for _ in range(RANKS)]
+        for _ in range(2)])
+
+    def host_entry(self, mode_mr):
+        return self.host[int(mode_mr)]
+
+    def align_entry(self, mode_mr, rank, channel, read):
+        entry = self.align[int(mode_mr)][rank][channel][int(read)]
+        width = ui_per_cycle(mode_mr)
+        return AlignEntry(entry.delay, entry.shift % width)
+
+
+def table_offset(mode_mr, rank, channel, read):
+    return 0x80 + 0x40 * int(mode_mr) + 0x10 * rank + 8 * channel + 4 * int(read)
+
+
+# Port timing of one burst
+
+@dataclass
+class Command:
+    edge: int
+    write: bool
+    channel: int
+    rank: int
+
+
+def write_host_positions(command, tables, mode_mr, write_latency):
+    """Host stream positions (hwck cycle x 8 + bit) of UIs 0 to 15 for one lane."""
+    host = tables.host_entry(mode_mr)
+    first = (command.edge + write_latency - host.write_delay) * 8 + host.write_ui
+    return [first + ui for ui in range(BURST_UIS)]
+
+
+def write_pc_positions(command, tables, mode_mr, write_latency):
+    """(launch edge, bit) at pcN_wdata of UIs 0 to 15 for one lane."""
+    width = ui_per_cycle(mode_mr)
+    align = tables.align_entry(mode_mr, command.rank, command.channel, False)
+    base = command.edge + write_latency + LW + align.delay
+    return [(base + (align.shift + ui) // width, (align.shift + ui) % width)
+            for ui in range(BURST_UIS)]
+
+
+def write_pc_start(command, tables, mode_mr, write_latency):
+    """PC port UI position of UI 0 (cycle x W + bit), used by the spacing rule."""
+    width = ui_per_cycle(mode_mr)
+    edge, bit = write_pc_positions(command, tables, mode_mr, write_latency)[0]
+    return edge * width + bit
+
+
+def read_pc_positions(command, tables, mode_mr, read_latency):
+    """(rckN cycle, bit) at pcN_rdata of UIs 0 to 15 for one lane."""
+    width = ui_per_cycle(mode_mr)
+    align = tables.align_entry(mode_mr, command.rank, command.channel, True)
+    first = (command.edge + read_latency - align.delay) * width + align.shift
+    return [((first + ui) // width, (first + ui) % width) for ui in range(BURST_UIS)]
+
+
+def read_pc_start(command, tables, mode_mr, read_latency):
+    width = ui_per_cycle(mode_mr)
+    cycle, bit = read_pc_positions(command, tables, mode_mr, read_latency)[0]
+    return cycle * width + bit
+
+
+def read_host_start(command_edge, read_latency, previous_start=None):
+    start = command_edge + read_latency + LR
+    if previous_start is not None:
+        start = max(start, previous_start + 2)
+    return start
+
+
+def read_host_positions(start, tables, mode_mr):
+    """(launch edge, bit) at host_rdata of UIs 0 to 15 for one lane."""
+    shift = tables.host_entry(mode_mr).read_shift
+    return [(start + (shift + ui) // 8, (shift + ui) % 8) for ui in range(BURST_UIS)]
+
+
+def spacing_ok(first_start, second_start):
+    return second_start >= first_start + BURST_UIS
+
+
+def min_command_spacing(mode_mr):
+    return BURST_UIS // ui_per_cycle(mode_mr)
+
+
+# Registers
+
+class LaneRegisters:
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.tables = LaneTables()
+        self.prbs_ctrl = 0
+        self.fifo_centred = [0, 0, 0]
+        self.slip = [0, 0, 0]
+        self.host_errors = [0] * 8
+        self.dram_errors = [0] * 8
+        self.inject_host = 0
+        self.inject_dram = 0
+
+    def decode_table(self, offset):
+        index = offset - 0x80
+        mode = index // 0x40
+        rank = (index % 0x40) // 0x10
+        channel = (index % 0x10) // 8
+        read = (index % 8) // 4
+        return mode, rank, channel, read
+
+    def read(self, offset):
+        if offset in (0x00, 0x04):
+            return self.tables.host[offset // 4].encode(), False
+        if offset == 0x08:
+            return self.prbs_ctrl & 0x1F, False
+        if offset == 0x0C:
+            value = sum(bit << index for index, bit in enumerate(self.fifo_centred))
+            value |= sum(bit << (4 + index) for index, bit in enumerate(self.slip))
+            return value, False
+        if 0x40 <= offset < 0x60:
+            return self.host_errors[(offset - 0x40) // 4], False
+        if 0x60 <= offset < 0x80:
+            return self.dram_errors[(offset - 0x60) // 4], False
+        if 0x80 <= offset < 0x100:
+            mode, rank, channel, read = self.decode_table(offset)
+            return self.tables.align[mode][rank][channel][read].encode(), False
+        return 0, True
+
+    def write(self, offset, value):
+        value &= 0xFFFF
+        if offset in (0x00, 0x04):
+            self.tables.host[offset // 4] = HostEntry.decode(value)
+        elif offset == 0x08:
+            self.prbs_ctrl = value & 0x1F
+            self.inject_host = (value >> 8) & 1
+            self.inject_dram = (value >> 9) & 1
+        elif offset == 0x0C:
+            for index in range(3):
+                if (value >> (4 + index)) & 1:
+                    self.slip[index] = 0
+        elif 0x40 <= offset < 0x60:
+            self.host_errors[(offset - 0x40) // 4] = 0
+        elif 0x60 <= offset < 0x80:
+            self.dram_errors[(offset - 0x60) // 4] = 0
+        elif 0x80 <= offset < 0x100:
+            mode, rank, channel, read = self.decode_table(offset)
+            self.tables.align[mode][rank][channel][read] = AlignEntry.decode(value)
+        else:
+            return True
+        return False
+
+
+# Map of every lane register offset to (access, reset value, writable mask)
+LANE_REGISTER_MAP = {0x00: ("RW", 0, 0x0737), 0x04: ("RW", 0, 0x0737),
+                     0x08: ("RW", 0, 0x001F), 0x0C: ("W1C", 0, 0)}
+for _k in range(8):
+    LANE_REGISTER_MAP[0x40 + 4 * _k] = ("WC", 0, 0)
+    LANE_REGISTER_MAP[0x60 + 4 * _k] = ("WC", 0, 0)
+for _offset in range(0x80, 0x100, 4):
+    LANE_REGISTER_MAP[_offset] = ("RW", 0, 0x077F)
+
+TOP_REGISTER_MAP = {0x000: ("RO", ID_VALUE, 0), 0x004: ("RW", 0, 0x1),
+                    0x008: ("W1C", 0, 0), 0x010: ("RW", LAT_RESET, 0x3F3F),
+                    0x014: ("RW", LAT_RESET, 0x3F3F), 0x018: ("WC", 0, 0)}
+
+
+class Core:
+    """Register file, command acceptance and clock switch of the whole core."""
+
+    def __init__(self):
+        self.lanes = [LaneRegisters() for _ in range(LANES)]
+        self.core_reset()
+
+    def core_reset(self):
+        for lane in self.lanes:
+            lane.reset()
+        self.clk_ctrl = 0
+        self.mode_mr = 0
+        self.switching = 0
+        self.ready = 0
+        self.slip = 0
+        self.lat = [LAT_RESET, LAT_RESET]
+        self.discards = 0
+        self.pending_mode = None
+        self.in_reset = False
+        self.bursts_in_flight = 0
+
+    # Registers
+
+    def apb_read(self, address):
+        address &= 0xFFC
+        if self.in_reset:
+            return 0, True
+        if address >= 0x400:
+            lane = (address - 0x400) >> 8
+            if lane >= LANES:
+                return 0, True
+            return self.lanes[lane].read(address & 0xFF)
+        if address == 0x000:
+            return ID_VALUE, False
+        if address == 0x004:
+            return self.clk_ctrl, False
+        if address == 0x008:
+            return (self.mode_mr | (self.switching << 1) | (self.ready << 2)
+                    | (self.slip << 3)), False
+        if address in (0x010, 0x014):
+            return self.lat[(address - 0x010) // 4] & 0x3F3F, False
+        if address == 0x018:
+            return self.discards, False
+        return 0, True
+
+    def apb_write(self, address, value):
+        address &= 0xFFC
+        if self.in_reset:
+            return True
+        if address >= 0x400:
+            lane = (address - 0x400) >> 8
+            if lane >= LANES:
+                return True
+            return self.lanes[lane].write(address & 0xFF, value)
+        if address == 0x004:
+            self.clk_ctrl = value & 1
+            if self.switching:
+                self.pending_mode = value & 1
+            elif (value & 1) != self.mode_mr:
+                self.start_switch(value & 1)
+            return False
+        if address == 0x008:
+            if (value >> 3) & 1:
+                self.slip = 0
+            return False
+        if address in (0x010, 0x014):
+            self.lat[(address - 0x010) // 4] = value & 0x3F3F
+            return False
+        if address == 0x018:
+            self.discards = 0
+            return False
+        return address != 0x000
+
+    def latencies(self):
+        value = self.lat[self.mode_mr]
+        return value & 0x3F, (value >> 8) & 0x3F
+
+    # Commands and the clock switch
+
+    def command(self, valid):
+        """Returns True when a valid command is accepted."""
+        if not valid or self.in_reset:
+            return False
+        if self.ready and not self.switching:
+            self.bursts_in_flight += 1
+            return True
+        self.discards = min(self.discards + 1, DISCARDS_MAX)
+        return False
+
+    def start_switch(self, mode):
+        self.switching = 1
+        self.target_mode = mode
+
+    def drained(self):
+        """Every accepted burst has left its port: the mux may switch."""
+        self.bursts_in_flight = 0
+        if self.switching:
+            self.mode_mr = self.target_mode
+            self.ready = 0
+
+    def fifos_centred(self):
+        self.ready = 1
+        self.switching = 0
+        if self.pending_mode is not None:
+            mode, self.pending_mode = self.pending_mode, None
+            if mode != self.mode_mr:
+                self.start_switch(mode)
+
+    def fifo_slipped(self):
+        self.slip = 1
+
+
+class ReadReturn:
+    """Host return order of read bursts, with the interleaver's hold."""
+
+    def __init__(self):
+        self.previous_start = None
+
+    def start(self, command_edge, read_latency):
+        start = read_host_start(command_edge, read_latency, self.previous_start)
+        self.previous_start = start
+        return start

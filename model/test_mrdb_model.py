@@ -1,0 +1,203 @@
+import pytest
+
+from mrdb_model import (
+    LW, LR, AlignEntry, Command, Core, HostEntry, LaneTables, Prbs31Checker,
+    Prbs31Generator, ReadReturn, LANE_REGISTER_MAP, TOP_REGISTER_MAP, ID_VALUE,
+    min_command_spacing, prbs_word, read_host_positions, read_pc_positions,
+    spacing_ok, table_offset, write_host_positions, write_pc_positions,
+    write_pc_start)
+
+
+# PRBS
+
+def test_prbs_first_bits():
+    generator = Prbs31Generator()
+    bits = [generator.next_ui() for _ in range(40)]
+    assert bits[:28] == [0] * 28
+    assert bits[28:31] == [1, 1, 1]
+
+
+def test_prbs_first_words_match_bench_constants():
+    generator = Prbs31Generator()
+    words = [prbs_word(generator.next_cycle(8)) for _ in range(6)]
+    assert words[:3] == [0x00, 0x00, 0x00]
+    assert words[3] == 0x70
+
+
+def test_prbs_period_sample():
+    generator = Prbs31Generator()
+    checker = Prbs31Checker(8)
+    for _ in range(500):
+        checker.check_cycle(generator.next_cycle(8))
+    assert checker.counts == [0] * 8
+
+
+@pytest.mark.parametrize("width", [4, 8])
+def test_injected_error_counts_three(width):
+    generator = Prbs31Generator()
+    checker = Prbs31Checker(width)
+    for cycle in range(200):
+        checker.check_cycle(generator.next_cycle(width, invert_first=(cycle == 50)))
+    assert sum(checker.counts) == 3
+    # UI n, n + 28 and n + 31, with n at position 0 of its cycle
+    expected = [0] * 8
+    for offset in (0, 28, 31):
+        expected[offset % width] += 1
+    assert checker.counts == expected
+
+
+def test_checker_ignores_first_31_uis():
+    checker = Prbs31Checker(8)
+    checker.check_cycle([1] * 8)
+    checker.check_cycle([0, 1] * 4)
+    checker.check_cycle([1, 0] * 4)
+    assert checker.counts == [0] * 8
+
+
+# Write and read timing
+
+def test_write_latency_at_zero():
+    tables = LaneTables()
+    command = Command(edge=100, write=True, channel=0, rank=0)
+    host = write_host_positions(command, tables, True, 8)
+    pc = write_pc_positions(command, tables, True, 8)
+    assert host[0] == (100 + 8) * 8
+    assert pc[0] == (100 + 8 + LW, 0)
+    assert pc[0][0] - host[0] // 8 == 12
+
+
+def test_write_deskew_and_shift():
+    tables = LaneTables()
+    tables.host[1] = HostEntry(write_ui=5, write_delay=2, read_shift=0)
+    tables.align[1][2][1][0] = AlignEntry(delay=3, shift=6)
+    command = Command(edge=10, write=True, channel=1, rank=2)
+    host = write_host_positions(command, tables, True, 8)
+    assert host[0] == (10 + 8 - 2) * 8 + 5
+    assert host[15] // 8 == 10 + 8 - 2 + 2
+    pc = write_pc_positions(command, tables, True, 8)
+    # MR takes the shift modulo 4
+    assert pc[0] == (10 + 8 + LW + 3, 2)
+    assert pc[15] == (10 + 8 + LW + 3 + 4, 1)
+
+
+def test_read_latency_and_hold():
+    tables = LaneTables()
+    ret = ReadReturn()
+    first = ret.start(100, 16)
+    second = ret.start(101, 16)
+    third = ret.start(104, 16)
+    assert first == 100 + 16 + LR
+    assert second - 101 - 16 == 15
+    assert third == 104 + 16 + LR
+    pc = read_pc_positions(Command(100, False, 0, 0), tables, True, 16)
+    assert pc[0] == (116, 0)
+    assert pc[15] == (119, 3)
+
+
+def test_read_host_shift():
+    tables = LaneTables()
+    tables.host[0] = HostEntry(read_shift=3)
+    positions = read_host_positions(50, tables, False)
+    assert positions[0] == (50, 3)
+    assert positions[5] == (51, 0)
+    assert positions[15] == (52, 2)
+
+
+def test_spacing_rule():
+    tables = LaneTables()
+    tables.align[1][1][0][0] = AlignEntry(delay=0, shift=3)
+    first = write_pc_start(Command(0, True, 0, 0), tables, True, 8)
+    second = write_pc_start(Command(4, True, 0, 1), tables, True, 8)
+    assert spacing_ok(first, second)
+    tables.align[1][0][0][0] = AlignEntry(delay=1, shift=0)
+    first = write_pc_start(Command(0, True, 0, 0), tables, True, 8)
+    assert not spacing_ok(first, second)
+    assert min_command_spacing(True) == 4
+    assert min_command_spacing(False) == 2
+
+
+# Registers
+
+def test_register_resets():
+    core = Core()
+    for offset, (_, reset, _) in TOP_REGISTER_MAP.items():
+        assert core.apb_read(offset) == (reset, False)
+    for lane in range(8):
+        for offset, (_, reset, _) in LANE_REGISTER_MAP.items():
+            assert core.apb_read(0x400 + 0x100 * lane + offset) == (reset, False)
+
+
+def test_unmapped_offsets():
+    core = Core()
+    for address in (0x00C, 0x01C, 0x100, 0x3FC, 0x410, 0x43C, 0xC00, 0xFFC):
+        assert core.apb_read(address) == (0, True)
+        assert core.apb_write(address, 0xFFFFFFFF) is True
+
+
+def test_read_only_and_clear_on_write():
+    core = Core()
+    assert core.apb_write(0x000, 0) is False
+    assert core.apb_read(0x000)[0] == ID_VALUE
+    core.ready = 0
+    core.command(True)
+    core.command(True)
+    assert core.apb_read(0x018)[0] == 2
+    core.apb_write(0x018, 0)
+    assert core.apb_read(0x018)[0] == 0
+    core.slip = 1
+    core.apb_write(0x008, 0x4)
+    assert core.apb_read(0x008)[0] & 0x8
+    core.apb_write(0x008, 0x8)
+    assert not core.apb_read(0x008)[0] & 0x8
+
+
+def test_prbs_ctrl_pulses_read_zero():
+    core = Core()
+    core.apb_write(0x408, 0x31F)
+    assert core.apb_read(0x408)[0] == 0x1F
+
+
+def test_table_address():
+    assert table_offset(False, 0, 0, False) == 0x80
+    assert table_offset(True, 3, 1, True) == 0xFC
+    core = Core()
+    core.apb_write(0x500 + table_offset(True, 2, 1, False), 0xFFFF)
+    entry = core.lanes[1].tables.align[1][2][1][0]
+    assert (entry.delay, entry.shift) == (0x7F, 7)
+
+
+# Clock switch and discards
+
+def test_switch_discards_and_pending_write():
+    core = Core()
+    core.fifos_centred()
+    assert core.command(True)
+    core.apb_write(0x004, 1)
+    assert core.switching
+    assert not core.command(True)
+    core.apb_write(0x004, 0)
+    core.drained()
+    assert core.mode_mr == 1
+    core.fifos_centred()
+    # the write made during the switch starts another one
+    assert core.switching
+    assert core.discards == 1
+
+
+def test_discards_saturate_and_reset_not_counted():
+    core = Core()
+    for _ in range(0x10005):
+        core.command(True)
+    assert core.discards == 0xFFFF
+    core.core_reset()
+    core.in_reset = True
+    core.command(True)
+    assert core.discards == 0
+    assert core.apb_read(0x000) == (0, True)
+
+
+def test_same_mode_write_is_no_switch():
+    core = Core()
+    core.fifos_centred()
+    core.apb_write(0x004, 0)
+    assert not core.switching
