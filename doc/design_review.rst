@@ -1,0 +1,183 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it. The first review gave DR-1 to DR-13, and a second review of the
+specification gave S-1 to S-6. A serious finding gives wrong data, a hang or a
+missed limit, and a minor one leaves a figure or margin wrong without wrong
+behaviour. The runs named in the last column are testbench runs and project
+scripts described in *MRDB core plan*, section Verification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 32 15
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - Lane 7's hwck phase makes its FIFO crossing one cycle longer than the
+       other lanes', so its second slice of a PC0 burst lands in the SRAM word
+       of the PC1 burst behind it and DQ7 is wrong in both. The write
+       alignment after the SRAM cannot repair that.
+     - serious
+     - The host deskew frames each burst and adds a trained delay of 0 to 3
+       cycles per lane, so all lanes hand the same word to the top in the same
+       cycle. It is trained again after each re-centring.
+     - lane phases and offsets run
+   * - DR-2
+     - A host burst that starts on UI 5 needs the next hwck cycle, and an MR
+       read whose first UI is at position 1 to 3 also ends a cycle later. The
+       latency table had assumed UI 0.
+     - minor
+     - Latency is counted at the worst UI offset and strobe phase: write 12
+       of 14, read 14 of 16.
+     - latency runs in MR and 1N mode
+   * - DR-3
+     - Two PC0 reads two cycles apart in 1N mode, or in MR mode with PC1 idle.
+       A strictly alternating interleaver holds the second burst for a PC1
+       burst that never comes.
+     - serious
+     - The decoder fills a return queue of (channel, burst tag) in command
+       order, and bursts alternate only because commands do.
+     - one-channel streams run, Murphi message model (order)
+   * - DR-4
+     - A PC0 read on rank 0 and a PC1 read on rank 1 two cycles apart overlap
+       in one lane, where a single rank select cannot give each channel its
+       own tap.
+     - serious
+     - Four rank fields per lane, one per channel and direction, each with a
+       burst-start flag.
+     - rank switching run
+   * - DR-5
+     - The second word of an MR read burst was written and read on the same
+       SRAM edge. The macro has no write-through, so the read returned the old
+       word.
+     - serious
+     - A word is read no earlier than the edge after its write, and the
+       latency table carries that cycle.
+     - every data check of the testbench (its SRAM model returns the old word
+       on a same-edge read), Murphi pipeline model
+   * - DR-6
+     - With a toggle handshake, ``apb_rst_n`` alone after an odd number of
+       accesses makes the core perform an access nobody issued, and
+       ``core_rst_n`` alone makes it repeat the last one.
+     - serious
+     - Four-phase level handshake. Either reset clears both halves through a
+       synchronizer, the bridge answers ``apb_pslverr`` while the core is in
+       reset, and the core acts only on a new request after its own reset.
+     - resets runs (each reset alone and both, during an access, and an access
+       in the first cycle after), APB and cfg run
+   * - DR-7
+     - Offsets trained in 1N mode (156 ps UI, 1.25 ns cycle) are wrong in MR
+       mode (227 ps, 0.909 ns). Rewriting eight lanes over APB after the
+       switch leaves microseconds of MR traffic on wrong tables.
+     - serious
+     - One table set per mode in every lane, host deskew included, chosen by
+       the mode. Software loads the MR set under 1N traffic.
+     - live switch run
+   * - DR-8
+     - At 1.1 GHz the half period is 454.5 ps, so 4.5 ps remain above the 450
+       ps limit. An AO or OR cell differs by 5 to 20 ps between rise and fall
+       at the slow corner, and a mux fed over 100 um of buffered wire gives a
+       low phase near 440 ps.
+     - serious
+     - The mux stands under the PLL pins at the north centre and is built
+       from matched cells. STA reports the rise and fall difference from each
+       PLL pin to the mux output at every corner, and the switch check adds
+       it to the phases it measures.
+     - clock switch script in RTL and netlist simulation, both directions
+       under traffic
+   * - DR-9
+     - The PHYs change the strobe rates on their own schedule. A FIFO centred
+       before its strobe changes slips 0.3 entries per ns and under- or
+       overflows within 7 to 17 ns, or stays at an arbitrary offset.
+     - serious
+     - A FIFO centres only once its strobe runs at the core rate, STATUS.ready
+       reports it, later slips are flagged, and commands before ready are
+       discarded and counted. The specification states the order of clock and
+       strobe changes.
+     - live switch run (strobe changes 0, 20 and 100 ns after the mux)
+   * - DR-10
+     - The kit's SRAM view charges 1.345 pJ on each clock edge, 5.9 mW at 1.1
+       GHz, and the sign-off adds 3 mW per SRAM on top, so the IR analysis
+       would see about 8.9 mW per SRAM.
+     - minor
+     - Power and IR use a run-time copy of the view without internal power,
+       and the limits add 3 mW per instance.
+     - sign-off power and IR checks at the top, SRAM share in the instance
+       power report
+   * - DR-11
+     - Eight 40 um lanes and two 12 um channels need 344 um of a 340 um die,
+       and lanes of 39.5 x 100 um start at 66.6% and may reach 72 to 83%.
+     - minor
+     - Lanes of about 40 x 102 um with one centre channel, the west pins on
+       the band's edge, a band of 30 to 36 um with wires over the SRAMs on M5
+       to M7, and a lane flow planned for that density.
+     - lane trial placement (utilization, congestion), floorplan check
+   * - DR-12
+     - At ``ALIGN_DEPTH`` 96 a lane has at least 3,676 flops, and twelve
+       chains of 300 hold 3,600.
+     - minor
+     - The chain count follows the flop count. The interface fixes 16 chains
+       per lane, which hold 4,800 flops.
+     - scan check (chain lengths), scan shift simulation
+   * - DR-13
+     - Insertion counted from the PLL ports includes about 140 ps through the
+       mux, which with a 300 ps trunk and a 200 ps lane tree exceeds 600 ps.
+     - minor
+     - The mux sits under the PLL pins, the trunk budget is 250 ps, and
+       insertion is measured flat from the mux output pin in both modes.
+     - insertion and skew script on the routed design
+   * - S-1
+     - After the switch to MR mode a capture FIFO re-centres with its new
+       strobe phase on the other side of a core edge from the trained one. The
+       MR deskew loaded during 1N traffic is then one cycle off for that lane.
+     - serious
+     - None yet. Each lane would have to measure its offset on a marker burst
+       after re-centring. The specification states that trained values hold
+       only at the trained phase.
+     - directed testbench run (strobe phase moved across a core edge at the
+       switch), listed as an open miss
+   * - S-2
+     - The core clock insertion was said to leave too little time for output
+       ports at 1.1 GHz.
+     - none
+     - Not a fault of this design. Port budgets count from the mean clock
+       arrival at the port registers, to which the PHYs' clock is balanced,
+       not from the PLL pin. An output then has 909 - 320 - 30 = 559 ps for
+       clock to output, buffers and up to about 160 um of wire.
+     - output constraints and placed timing
+   * - S-3
+     - A clock switch requested while bursts are in flight operates the mux
+       before they have left the ports.
+     - serious
+     - The switch stops accepting commands, waits until every accepted burst
+       has left and the return queue is empty, and only then operates the mux.
+     - live switch run, Murphi message model
+   * - S-4
+     - A strobe edge within jitter of the core edge makes the pointer advance
+       15 or 17 entries in 16 cycles, which holds ready off and raises false
+       slip flags.
+     - serious
+     - Centring accepts 15 to 17 entries over 16 cycles, and a slip needs two
+       entries of error.
+     - live switch run (its jittered lane)
+   * - S-5
+     - In scan mode the APB flops would shift on ``apb_clk``, which is
+       asynchronous to ``scan_clk``.
+     - serious
+     - ``apb_clk`` has its own mux to ``scan_clk`` under ``scan_mode``, so
+       all APB flops shift on ``scan_clk``.
+     - shift-mode constraints, scan shift simulation
+   * - S-6
+     - Two write bursts of one channel on different ranks meet in one PC
+       cycle. Rotating the whole cycle by the second burst's UI shift corrupts
+       the last UIs of the first.
+     - serious
+     - Each write-line entry carries its burst's UI shift, and the rotator
+       merges per UI. The specification states the spacing rule (pB >= pA + 16
+       at the PC port).
+     - rank switching run

@@ -1,0 +1,547 @@
+MRDB core plan
+==============
+
+The MRDB core is the digital part of one MRDIMM data buffer. It moves one
+host byte between the host PHY on its north edge and the two pseudo-channel
+PHYs (PC0 and PC1) on its south edge. Eight lane partitions (``mrdb_lane``,
+instances ``u_lane0`` to ``u_lane7``), one per DQ bit, sit in a row along the
+north edge. The top (``mrdb``) holds the command decoder and burst sequencer,
+eight ``fakeregfile_64x64`` SRAMs for retiming, the read-return interleaver,
+the APB register file and the clock muxes. It is built in ASAP7 for 1.1 GHz in
+MR mode and 800 MHz in 1N mode, with scan shift at 100 MHz, all on one layout.
+
+This document is the design half of the specification. Ports, registers and
+cycle timing are given in *MRDB core interface*, and a section named here
+without a title is a section of that document. Figures marked as estimates
+come from the plan and will be replaced by the first synthesis and placement.
+
+Data flow
+---------
+
+In MR mode both pseudo-channels run at 4400 MT/s, so each lane carries 8 host
+UIs and 4 UIs per pseudo-channel in each core cycle. With both channels busy
+the core moves one 64-bit host word per cycle in either direction. In 1N mode
+the host and one pseudo-channel run at 6400 MT/s with 8 UIs per cycle, and only
+one channel is busy at a time.
+
+Write path
+~~~~~~~~~~
+
+A lane captures ``host_wdata`` on its ``hwck`` into a free-running capture
+FIFO. The host deskew then frames the burst (it may start on any UI), rotates
+it to UI 0 and delays it by the lane's trained cycle delay d (0 to 3). All
+eight lanes therefore hand the same host word to the top on ``wr_slice`` in the
+same cycle, whatever their strobe phase. The top registers the word and writes
+the burst, two 64-bit words, into the write SRAM pair of its pseudo-channel.
+The PC side reads the words back and sends each lane its byte on
+``pcN_wr_slice``. The lane packs the word into W-bit PC cycles, applies the
+rank's UI shift and cycle delay from its alignment line and drives
+``pcN_wdata``.
+
+The schedule below follows a write command sampled at edge c, with alignment
+at zero, the worst host UI offset (u = 7) and the strobe phase that gives the
+longest crossing.
+
+==============  ==================================================================
+core edge       write path
+==============  ==================================================================
+hwck cycle      the lane samples UI 0 (bit u of ``host_wdata``), with d = 0
+c+WL
+c+WL+3          the entry leaves the capture FIFO
+c+WL+4          framing gets the rest of the burst's first word from the next
+                hwck cycle
+c+WL+5          the lane launches word 0 on ``wr_slice`` (word 1 at c+WL+6)
+c+WL+6          the top registers word 0, and the lane samples the start flag on
+                ``rank_pcN_wr``
+c+WL+7          SRAM write of word 0 (word 1 at c+WL+8)
+c+WL+8          SRAM read of word 0, the edge after its write (word 1 at c+WL+10
+                in MR mode, c+WL+9 in 1N mode)
+c+WL+9          the lane samples word 0 from ``pcN_wr_slice`` (word 1 at c+WL+11
+                in MR mode, c+WL+10 in 1N mode)
+c+WL+10         gearbox and UI rotation
+c+WL+11         alignment line, bypassed at cycle delay 0
+c+WL+12         the output register launches UI 0 on ``pcN_wdata``
+==============  ==================================================================
+
+Counting from the hwck edge that samples UI 0, the first core edge is c+WL+1
+and UI 0 leaves on the twelfth, so the write latency is 12 edges against the
+limit of 14. The same edges hold in 1N mode. The PC side simply reads word 1
+one cycle earlier because a PC cycle carries 8 UIs.
+
+Read path
+~~~~~~~~~
+
+A lane captures ``pcN_rdata`` on ``rckN`` into a capture FIFO, applies the
+rank's read UI shift and cycle delay, packs the burst into two 8-bit words and
+sends them to the top on ``pcN_rd_slice``. The top registers each word and
+writes it into the read SRAM pair of that pseudo-channel. The decoder queues
+(channel, burst tag) in command order, and the interleaver returns bursts from
+that queue. Bursts alternate only when the commands alternate, so a lone
+channel never waits for the other. The SRAM read data goes through a 4:1
+select and the wire straight to a register in each lane. The lane rotates the
+word by its host UI shift h and drives ``host_rdata``.
+
+The schedule follows a read command sampled at edge c, with alignment at zero
+and the worst PC UI offset (ur = 3 in MR mode).
+
+==============  ==================================================================
+core edge       read path
+==============  ==================================================================
+rckN cycle      the lane samples UI 0 (bit ur of ``pcN_rdata``)
+c+RL
+c+RL+3          the entry leaves the capture FIFO, and the lane samples the start
+                flag on ``rank_pcN_rd``
+c+RL+5          the last UI of word 0 leaves the FIFO (it arrived in rck cycle
+                c+RL+2 in MR mode)
+c+RL+6          read deskew, alignment line bypassed
+c+RL+7          word 0 leaves the lane on ``pcN_rd_slice`` (word 1 at c+RL+9 in MR
+                mode, c+RL+8 in 1N mode)
+c+RL+8          the top registers word 0
+c+RL+9          SRAM write of word 0 (word 1 at c+RL+11 in MR mode, c+RL+10 in 1N
+                mode)
+c+RL+11         SRAM read of word 0 (word 1 at c+RL+12, the edge after its write)
+c+RL+12         the lane samples word 0 from ``rd_slice`` (word 1 at c+RL+13)
+c+RL+13         host UI rotation
+c+RL+14         the output register launches UI 0 on ``host_rdata``
+==============  ==================================================================
+
+The read latency is 14 edges against the limit of 16. Word 0 waits in the SRAM
+until c+RL+11 because the host needs the two words of a burst on consecutive
+cycles, and word 1 of an MR burst cannot be read before c+RL+12. In 1N mode the
+lane holds word 0 one cycle longer (the PC delivers 8 UIs per cycle, so it
+would otherwise be ready at c+RL+6), and the SRAM reads stay at c+RL+11 and
+c+RL+12, which pads 1N mode to the same count. A read that follows another read
+by one cycle is held one cycle by the return queue (latency 15, see Read
+timing).
+
+Both schedules rest on the lane timing constants of the interface (section
+Lane partition). The lane spends 5 edges from the strobe to ``wr_slice``, 3 from
+``pcN_wr_slice`` to ``pcN_wdata``, 7 from the strobe to ``pcN_rd_slice`` and 2
+from ``rd_slice`` to ``host_rdata``. The top spends the rest. The SRAM macro
+has no write-through, so the sequencer reads a word no earlier than the edge
+after the one that writes it. That rule sets the gap between each SRAM write
+and the read of the same word in both tables.
+
+Ranks and lane tables
+~~~~~~~~~~~~~~~~~~~~~
+
+Each lane gets four rank fields, one per channel and direction, each with a
+burst-start flag. The lane samples a write flag at c+WL+6, three edges before
+word 0 arrives from the top, and a read flag at c+RL+3, the edge at which UI 0
+leaves the capture FIFO. It takes the burst's cycle delay and UI shift from the
+table at that edge. The fields leave the top from a register set at each
+lane's pins, one edge earlier. Because WL and RL are at least 4, at least six
+edges pass between the command and the launch of its rank fields, so we
+pipeline the fan-out to all eight lanes instead of driving it across the die
+in one cycle.
+
+Each lane keeps one table set per mode, and the set in use follows the core's
+mode. Software loads the MR set while 1N traffic runs. Each write-line entry
+carries the UI shift of its burst, so when two bursts of different ranks
+meet in one PC cycle the rotator merges them UI by UI (see Spacing for the rule
+the host keeps).
+
+SRAM buffers
+~~~~~~~~~~~~
+
+The eight SRAMs form four pairs: PC0 write, PC0 read, PC1 write and PC1 read.
+Within a pair, bursts with even tags go to SRAM A and odd tags to SRAM B, so
+two consecutive bursts of one channel and direction never share a macro. A
+burst takes two of the 64 words, so each macro has room for 32 bursts, while a
+burst stays in it for only a few cycles. The macro's typical-only timing model (read access
+218 ps) makes all SRAM timing figures in this document estimates.
+
+Units and sizes
+---------------
+
+The cell counts are the plan's estimates at ``ALIGN_DEPTH`` = 64. The measured
+column is filled in from the first synthesis.
+
+====================================  =====  ============================================  ==========  =================
+unit                                  level  contents                                      estimate    measured
+====================================  =====  ============================================  ==========  =================
+capture FIFOs (3)                     lane   8 entries of 8 bits, Gray pointers,           900         to be measured
+                                             synchronizers, fixed read offset
+alignment lines (4)                   lane   PC0 and PC1, read and write, ``ALIGN_DEPTH``  8,000       to be measured
+                                             entries of 8 bits, clock-gated entries,
+                                             tap chosen per burst
+rank tables                           lane   two mode sets of 4 ranks x 2 channels x       1,200       to be measured
+                                             2 directions, host deskew per mode
+gearboxes, framing, UI rotation       lane   8-to-4 and 4-to-8 packing, barrel rotators    900         to be measured
+PRBS (2 sides)                        lane   PRBS31 generators and checkers, 16-bit        1,500       to be measured
+                                             per-UI error counters
+configuration, clock muxes, resets    lane   ``cfg_`` slave, three strobe muxes, reset     700         to be measured
+                                             synchronizers
+lane total                            lane                                                 13,200      to be measured
+command decoder, burst sequencer      top    command register, per-channel schedules,      2,700       to be measured
+                                             return queue, rank fields
+SRAM buffers                          top    8 SRAM wrappers, write staging, pointers,     3,500       to be measured
+                                             A/B ownership
+interleaver                           top    4:1 read select, host return schedule         800         to be measured
+APB register file                     top    APB slave, bridge, ``cfg_`` master             2,500       to be measured
+clock switch, core mux, resets        top    glitch-free mux, switch control, reset        300         to be measured
+                                             synchronizers
+top total                             top                                                  9,800       to be measured
+====================================  =====  ============================================  ==========  =================
+
+The requirements estimate 18,000 cells per lane and 14,000 for the top, which
+is 158,000 in all. The plan's units add up to 13,200 and 9,800, so we expect
+the first synthesis to land below that. The size lever is ``ALIGN_DEPTH``,
+allowed from 48 to 96. The four alignment lines hold about 2,000 of a lane's
+flops at depth 64 and take about 8,000 cells, so depth 96 adds roughly 4,000
+cells per lane (estimate). After the first synthesis we set the depth within
+its range to come nearest to 18,000 per lane. If the count is still off, the
+planned size is corrected, and no logic is added to reach it.
+
+Clocks
+------
+
+Core clock
+~~~~~~~~~~
+
+The core clock comes from one of the two PLL outputs, ``core_clk_mr`` at 1.1
+GHz or ``core_clk_1n`` at 800 MHz, through a glitch-free mux at the top root.
+The mux is driven by the clock-switch control. ``scan_mode`` overrides it to
+``scan_clk`` without a handshake, because the PLL clocks may be stopped in
+test. Each mode's constraints hold the mux selects by case analysis, and the
+muxed clock is timed as the clock of its selected port. One tree behind the mux
+serves both rates.
+
+The mux stands at the north centre, in the channel between lanes 3 and 4, just
+below the PLL pins. The reason is the phase limit. At 1.1 GHz a half period is
+454.5 ps, so only 4.5 ps are left above the 450 ps minimum for all duty-cycle
+distortion from the PLL pin to the mux output. At 800 MHz the margin is 175
+ps. A single AO or OR cell at the slow corner can differ by 5 to 20 ps between
+rise and fall, and each buffer adds a few ps (estimates from the kit's
+tables). The mux is therefore built from matched cells: the same clock gate on
+each PLL branch, one OR cell that joins them and the static scan select. These
+three cells are all that lie between a PLL pin and the mux output, and they
+are placed together with short wires from the PLL pins.
+
+We measure the phase at the mux output, the root of the core tree and the
+point from which insertion is counted. STA reports the rise and fall
+difference from each PLL pin to the mux output at every corner. The clock-switch
+check adds that difference to the high and low phases it measures in RTL and
+netlist simulation, and the result must stay at 450 ps or more.
+
+Strobes, APB and scan clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The strobes ``hwck``, ``rck0`` and ``rck1`` of each lane run at the core
+frequency, each with a phase unrelated to the core clock. Each passes through a static mux in its
+lane that selects ``scan_clk`` when ``scan_mode`` is high. ``apb_clk`` has the
+same kind of mux at the top, so all APB flops shift on ``scan_clk``. These
+muxes see a select that is static in each mode (held by case analysis), and
+``scan_mode`` is only changed while the core is in reset, so they need no
+handshake.
+
+Tree budgets
+~~~~~~~~~~~~
+
+The limits are 600 ps insertion and 100 ps skew for the core clock, counted
+flat from the mux output pin to every flop and SRAM clock pin in both modes,
+and 350 ps insertion and 80 ps skew for each strobe, counted from its port.
+
+===========  ==========  =====  ========================================================
+tree         insertion   skew   budget (estimates)
+===========  ==========  =====  ========================================================
+core         600 ps      100    250 ps trunk from the mux down the centre channel and
+                                along the band to each lane's clock pin, 200 ps lane tree,
+                                150 ps spare, lane internal skew under 40 ps
+``hwck``     350 ps      80     enters at the lane's north pin beside its FIFO, about
+                                100 ps
+``rck0/1``   350 ps      80     crosses the band from its south pin over up to 180 um of
+                                buffered wire (about 150 ps), then the lane's local tree
+===========  ==========  =====  ========================================================
+
+The SRAM clock pins and the top flops are balanced with the lanes on the same
+tree, with no separate macro tree. Buffered wire at the slow corner costs
+about 80 ps per 100 um (estimate from the kit's buffer tables and wire RC),
+which is what the trunk figure assumes for its roughly 270 um path.
+
+Each lane's PC data bits travel beside their strobe through the band. Most of
+the strobe's insertion is then matched by the data's wire, which keeps the
+hold repair on these inputs small even though the input budget allows data
+from 0 ps after the strobe edge.
+
+Clock switch
+~~~~~~~~~~~~
+
+The host trains in 1N mode and then steps up to MR mode live, without a reset.
+The switch runs in this order (see Clock switch):
+
+1. Software stops issuing commands and writes the new mode to CLK_CTRL. The
+   core discards and counts commands from then on and sets STATUS.switching.
+2. The core waits until every accepted burst has left its output port and the
+   return queue is empty.
+3. The core operates the mux. The old clock stops low, and the new one starts
+   after a few cycles of each clock. The lanes change to the other table set.
+4. The PHYs change the strobe rates at any time after the mux has switched.
+5. Each capture FIFO centres once its write pointer, seen in the core domain,
+   has advanced 15, 16 or 17 entries over 16 core cycles. The one-entry
+   tolerance keeps a strobe whose edge sits within jitter of the core edge from
+   holding centring off.
+6. When all 24 FIFOs are centred the core sets STATUS.ready, clears
+   STATUS.switching and accepts commands again.
+
+For example, with RL = 63 the last read accepted in 1N mode leaves the host
+port about 80 cycles (100 ns) after it was accepted. Centring then needs about
+20 cycles at the new rate once the strobes have changed, so a switch takes
+about 125 ns plus the time the PHYs take (estimate).
+
+After centring, a FIFO whose pointer distance moves by two entries or more
+from its centred value sets the lane's slip flag. One entry of movement is
+jitter and is not flagged.
+
+Crossings and resets
+--------------------
+
+================================  =======================================================
+crossing                          scheme
+================================  =======================================================
+strobe to core (data)             capture FIFO, Gray pointers, two-stage synchronizers,
+                                  read offset set at centring
+``apb_clk`` to core and back      four-phase request and acknowledge through two-stage
+                                  synchronizers, address and data held while the request
+                                  is high
+core reset into strobe and APB    reset synchronizers, asynchronous assert and
+domains                           synchronous release
+clock mux selects                 synchronizers inside the glitch-free mux
+``scan_mode``, ``scan_en``        static in the functional modes, held by case analysis
+================================  =======================================================
+
+The top synchronizes ``core_rst_n`` into the core clock once and sends it to
+every lane through one register, so all lanes leave reset on the same edge.
+Each lane synchronizes it again into its three strobe domains. Registers use
+synchronous reset, except the synchronizers, because ASAP7 has no scan flop
+with an asynchronous reset. The clocks must therefore run during a reset, and
+we assume that the PHYs keep the strobes running at either rate while
+``core_rst_n`` is low.
+
+===============  ==========  ==========================================================
+reset            minimum     what it must clear in that time (estimates)
+===============  ==========  ==========================================================
+``core_rst_n``   200 ns      The core mux returns to 1N mode through its handshake (about
+                             3 cycles of the 1N clock). The core and strobe
+                             synchronizers and the register to the lanes take about 6
+                             cycles at 1.25 ns. The APB side must learn of the reset
+                             through a synchronizer and drop any request in flight, and
+                             the core must see that request low, which takes up to 4 APB
+                             cycles (40 ns). That adds up to about 55 ns, and 200 ns
+                             keeps a wide margin.
+``apb_rst_n``    100 ns      The core side sees the reset through its synchronizer
+                             within a few core cycles and clears its acknowledge. The
+                             APB side must see that acknowledge low through its
+                             synchronizer (3 APB cycles) and then release its reset
+                             synchronizer (2 to 3 APB cycles). With the phase of
+                             ``apb_clk`` that is about 70 ns.
+===============  ==========  ==========================================================
+
+``core_rst_n`` resets the whole core, the register file included, except the
+APB side of the bridge. ``apb_rst_n`` resets only the APB side, and the
+register contents are kept. Either reset clears both halves of the bridge's
+handshake, so a reset on one side never leaves a request or an acknowledge
+pending, and the core acts only on a new request seen after its own reset.
+What the ports show during and after each reset is given in Resets and APB.
+
+Floorplan
+---------
+
+Die and partitions
+~~~~~~~~~~~~~~~~~~
+
+The die is 2.5 times as wide as it is tall and sized for 54% starting
+utilization. The cells and SRAMs come to about 25,000 um2 (estimate): 158,000
+cells at about 0.146 um2 each make 23,100 um2, and the eight SRAMs of 8.36 x 28
+um make 1,870 um2. At 54% the core needs about 46,300 um2, which gives a die of
+about 340 x 136 um.
+
+.. code-block:: text
+
+   north: host lanes 0-3 | PLL clocks, core mux, cmd_word | host lanes 4-7
+   +-------+-------+-------+-------+--+-------+-------+-------+-------+
+   |lane 0 |lane 1 |lane 2 |lane 3 |ch|lane 4 |lane 5 |lane 6 |lane 7 |  102 um
+   +-------+-------+-------+-------+--+-------+-------+-------+-------+
+   | APB    PC0 SRAMs (4)    decoder, sequencer    PC1 SRAMs (4)      |  34 um
+   +------------------------------------------------------------------+
+   west: APB, clocks, resets, scan        south: PC0 lanes 0-7 | PC1 lanes 0-7
+
+=====================  =================  ============  ==================================
+region                 size               area          starting utilization (estimate)
+=====================  =================  ============  ==================================
+lane (x 8)             about 40 x 102 um  4,080 um2     about 65% (2,630 um2 of cells)
+top band               340 x 34 um        11,560 um2    about 29% with the channel and
+                                                        the row ends (2,050 um2 of cells
+                                                        and 1,870 um2 of SRAM)
+centre channel         12 x 102 um        1,224 um2
+row ends               2 x 4 x 102 um     816 um2
+=====================  =================  ============  ==================================
+
+The lanes abut the north edge, so each lane's host pins lie directly above it.
+Scan, clock tree and repair may take a lane to 72 to 83% (estimate), and the
+lane flow is planned for that density. One plain channel, at most 12 um wide,
+runs between lanes 3 and 4 and carries the PLL clocks, the core mux and the
+command bus down to the band.
+
+The band along the south edge holds the SRAMs upright (28 um tall, leaving 3
+um above and below). PC0's four SRAMs stand west of centre and PC1's east. Each
+pair is placed as MY on the west and R0 on the east, so that both pin edges
+(M4, on the macro's west side in R0) face the logic column between them, which
+holds the pair's address, enable and write data staging. The SRAMs obstruct M1 to M4
+only, and wires cross them on M5 to M7. The band also carries each PC wire from
+its pin to its lane, because the PHY order puts PC1's lane 0 about 160 um from
+lane 0.
+
+Pins
+~~~~
+
+Pins follow the PHYs: host lanes 0 to 7 on the north in lane order, PC0 then
+PC1 on the south, each in its PHY's lane order, and the rest on the west. The
+east edge has no pins.
+
+=======  =====  ====================================================  ====================
+edge     pins   contents                                              layers and pitch
+=======  =====  ====================================================  ====================
+north    162    18 per lane (8 ``host_wdata``, 8 ``host_rdata``,      M5, 18 pins in each
+                ``host_rdata_en``, ``hwck``), and ``cmd_word`` with   40 um lane
+                both PLL clocks in the channel
+south    288    18 per channel and lane (8 ``pcN_wdata``,             M5 and M7, about
+                8 ``pcN_rdata``, ``pcN_wdata_en``, ``rckN``),         1.2 um apart
+                PC0 on the west half, PC1 on the east half
+west     359    APB (81), ``apb_clk``, ``scan_clk``, resets,          M4 and M6, about
+                ``scan_mode``, ``scan_en``, 136 ``scan_in`` and       0.19 um apart on
+                136 ``scan_out``                                      each layer
+=======  =====  ====================================================  ====================
+
+Each host pin of the top sits on its lane's pin. The west pins fit on the
+band's 34 um edge when both horizontal layers are used (four M4 tracks or
+three M6 tracks per pin). If routing from them congests the west end of the
+band, a second plain channel along lane 0 takes the overflow.
+
+Timing across the floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tightest path is the SRAM read in the read path: SRAM clock to the lane's
+register through the 4:1 select, in one 909 ps cycle. With 30 ps of
+uncertainty, 218 ps of access time, about 40 ps for the select, about 30 ps of
+setup and up to 50 ps of skew between band and lane, about 540 ps remain for
+wire. The longest wire runs from a PC1 SRAM to lane 0, about 250 um, or 200 ps
+at 80 ps per 100 um (all estimates). The 4:1 select for each lane therefore
+sits in the band under that lane. The write path's ``pcN_wr_slice`` has the
+same shape and length.
+
+The port budgets count from the mean core clock arrival at the port registers,
+because the PHYs' clock is balanced to it. An output on the PC side then has
+909 - 320 - 30 = 559 ps for clock to output, buffers and up to about 160 um of
+wire, and a host output has 549 ps over a few microns.
+
+Layers
+~~~~~~
+
+The lanes route on M1 to M6 and bring their supply pins out on M6. The top
+routes signals on M1 to M7, crossing the lanes only on M7, and its power grid
+uses M7 to M9.
+
+Power grid
+----------
+
+We assume the chip's bumps land on our M9 at a pitch of 50 um for each rail,
+VDD and VSS offset by 25 um, which gives about 21 feed points per rail. The
+top's grid is a mesh of M9 straps over the bump columns, M8 straps across
+them and M7 straps that meet each lane's M6 supply pins. In the band the
+cells get the kit's rails and stripes up to M6, and the SRAMs connect through
+their M4 pins.
+
+The static drop limit is 2.5% of the supply. We give 1.5% to the top grid and
+1.0% to each lane, because the two drops add (about 9 mV and 6 mV at 0.63 V).
+For IR analysis each SRAM counts 3 mW at 1.1 GHz. The SRAM view used for power
+and IR is a run-time copy without internal power, since the kit's view alone
+would give 5.9 mW from its clock pins and the sign-off adds the 3 mW on top.
+
+The core draws about 50 mW at 1.1 GHz (estimate: 24 mW for the SRAMs and the
+rest for cells and clock), or about 75 mA. Each feed point then carries about
+4 mA, so the mesh between a bump and the farthest point of its 50 x 50 um tile
+may have about 2.5 ohm of effective resistance. The band's tiles carry about
+twice the average current because of the SRAMs, so the M8 straps are widened
+over the band. The sign-off IR check replaces these figures.
+
+Scan
+----
+
+The scan chains hold at most 300 flops each and shift at 100 MHz. The interface
+fixes 16 chains per lane and 8 at the top (136 in all). At depth 96 a lane has
+at least 3,676 flops, or 230 per chain, and the top's estimate of about 2,000
+flops gives 250 per chain (estimates).
+
+Flops are swapped for scan flops after the floorplan and stitched by location
+after a first placement. Each chain begins and ends on a port of its lane or
+of the top. A lockup latch joins two flops on different clock trees, because
+all trees run from ``scan_clk`` in shift mode but through different muxes and
+buffers. The synchronizers use the kit's asynchronous-reset flop, which has no
+scan version, so they stay off the chains and no chain ends on a synchronizer's
+first stage. ``scan_en`` is driven through a buffer tree.
+
+Verification
+------------
+
+A Python reference model of the ports and registers comes first, and the
+testbench predicts the ports from it. The burst ordering and buffer ownership
+(commands on both channels, A/B SRAMs, the return queue and the interleaver)
+are checked in two small Murphi models before the top's RTL: one of the
+messages, in which a message that a state does not expect is an error, and one
+of the SRAM pipeline, cycle by cycle, which checks the edge order of writes and
+reads. ``make model`` runs them outside CI.
+
+The self-checking testbench is written from the interface document and runs
+on RTL and netlists.
+
+=================================  ==========================================================
+testbench run                      what it shows
+=================================  ==========================================================
+workload                           sustained traffic on both channels, throughput of one word
+                                   per cycle each way, activity for power
+latency                            write and read latency in MR and 1N mode at the worst phase
+                                   and UI offset
+lane phases and offsets            a different strobe phase and burst start UI on every lane,
+                                   writes to both channels back to back
+one-channel streams                PC0-only and PC1-only reads in both modes
+rank switching                     a new rank on every burst with different tables per rank,
+                                   on both channels at once
+live switch                        tables loaded under 1N traffic, switch under traffic, strobe
+                                   rate changes 0, 20 and 100 ns after the mux, one lane with
+                                   jittered strobe edges
+APB and cfg                        all registers, lane accesses during traffic
+PRBS                               generators and checkers on both sides, error injection
+resets                             each reset alone and both together, mid-traffic, at the
+                                   minimum length, from a random state, with an access in the
+                                   first cycle after each reset
+=================================  ==========================================================
+
+Short scripts of the project cover what the sign-off command does not measure:
+
+=================================  ==========================================================
+script                             what it checks
+=================================  ==========================================================
+clock switch                       no core clock phase under 450 ps in RTL and netlist
+                                   simulation, both directions, under traffic, with the STA
+                                   rise and fall difference added
+insertion and skew                 core tree from the mux output, flat, both modes, and the
+                                   strobe trees
+floorplan check                    utilization, keep-outs, pin sides, macro orientation,
+                                   routing layers and channel widths, SLVT share
+scan check and shift simulation    chain lengths and a shift through every chain
+four-state reset                   no control output unknown after reset
+flat timing                        the top and the eight placed lanes in one timing run
+=================================  ==========================================================
+
+Known limits
+------------
+
+A strobe edge that lies within 10% of the period of a core edge may centre one
+cycle early or late. The host deskew and read alignment absorb that at
+training, but the trained values hold only at the trained phase. If a FIFO
+centres on the other side of a core edge after the switch to MR mode, the MR
+values loaded in 1N mode are one cycle off for that lane. This design does not
+correct it. A fix would have each lane measure its offset on a marker burst
+after centring. The case is shown by a directed testbench run and kept as an
+open miss (see *Design review*, item S-1).
