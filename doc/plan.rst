@@ -259,11 +259,6 @@ tree, with no separate macro tree. Buffered wire at the slow corner costs
 about 80 ps per 100 um (estimate from the kit's buffer tables and wire RC),
 which is what the trunk figure assumes for its roughly 270 um path.
 
-Each lane's PC data bits travel beside their strobe through the band. Most of
-the strobe's insertion is then matched by the data's wire, which keeps the
-hold repair on these inputs small even though the input budget allows data
-from 0 ps after the strobe edge.
-
 Clock switch
 ~~~~~~~~~~~~
 
@@ -426,14 +421,18 @@ register through the 4:1 select, in one 909 ps cycle. With 30 ps of
 uncertainty, 218 ps of access time, about 40 ps for the select, about 30 ps of
 setup and up to 50 ps of skew between band and lane, about 540 ps remain for
 wire. The longest wire runs from a PC1 SRAM to lane 0, about 250 um, or 200 ps
-at 80 ps per 100 um (all estimates). The 4:1 select for each lane therefore
-sits in the band under that lane. The write path's ``pcN_wr_slice`` has the
+at 80 ps per 100 um (all estimates), which leaves about 340 ps of margin. Each
+lane's 4:1 select sits in the band under that lane, so the long wire is the
+one between SRAM and select. The write path's ``pcN_wr_slice`` has the
 same shape and length.
 
 The port budgets count from the mean core clock arrival at the port registers,
 because the PHYs' clock is balanced to it. An output on the PC side then has
 909 - 320 - 30 = 559 ps for clock to output, buffers and up to about 160 um of
-wire, and a host output has 549 ps over a few microns.
+wire, and a host output has 549 ps over a few microns. Inputs are timed the
+same way, from the mean arrival of their strobe at the capture flops, so the
+strobe's insertion does not enter the budget. A PC input has the same 559 ps
+for its wire of up to about 180 um and the flop's setup.
 
 Layers
 ~~~~~~
