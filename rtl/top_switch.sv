@@ -1,0 +1,114 @@
+// Clock switch control.
+// When CLK_CTRL names the other mode, commands are refused and we wait until
+// the sequencer and return queue have been idle long enough for the lanes to
+// send their last UIs. The core clock mux is then moved, and after it has
+// settled the lanes get the new mode and a recentre pulse. Commands are
+// accepted again once every lane reports its FIFOs centred.
+module top_switch (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       requested_mr,
+  input  logic       busy,
+  input  logic [7:0] fifo_ready,
+  output logic       select_mr,
+  output logic       mode_mr,
+  output logic       recentre,
+  output logic       switching,
+  output logic       ready,
+  output logic       accept_enable
+);
+
+  // Counts in core edges
+  // A lane can still hold a write burst for its largest write alignment (92
+  // cycles at ALIGN_DEPTH 96) plus its output stages after the top is idle.
+  localparam logic [6:0] DRAIN_CYCLES = 7'd100;
+  // The mux needs about three edges of each clock. We count edges of the
+  // muxed clock, which pauses while neither branch is on.
+  localparam logic [6:0] MUX_CYCLES = 7'd16;
+  // A lane drops fifo_ready a few edges after recentre or reset.
+  localparam logic [6:0] SETTLE_CYCLES = 7'd8;
+
+  typedef enum logic [1:0] {
+    CENTRE,
+    RUN,
+    DRAIN,
+    MOVE
+  } state_t;
+
+  state_t state_q;
+  logic [6:0] count_q;
+  logic [7:0] fifo_ready_q;
+  logic all_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_ready_q <= '0;
+    end else begin
+      fifo_ready_q <= fifo_ready;
+    end
+  end
+
+  assign all_ready = &fifo_ready_q;
+
+  // Sequence
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state_q <= CENTRE;
+      count_q <= SETTLE_CYCLES;
+      select_mr <= 1'b0;
+      mode_mr <= 1'b0;
+      recentre <= 1'b0;
+      switching <= 1'b0;
+      ready <= 1'b0;
+    end else begin
+      recentre <= 1'b0;
+      case (state_q)
+        CENTRE: begin
+          if (count_q != '0) begin
+            count_q <= count_q - 7'd1;
+          end else if (all_ready) begin
+            ready <= 1'b1;
+            switching <= 1'b0;
+            state_q <= RUN;
+          end
+        end
+        RUN: begin
+          if (requested_mr != mode_mr) begin
+            switching <= 1'b1;
+            count_q <= DRAIN_CYCLES;
+            state_q <= DRAIN;
+          end
+        end
+        DRAIN: begin
+          if (busy) begin
+            count_q <= DRAIN_CYCLES;
+          end else if (count_q != '0) begin
+            count_q <= count_q - 7'd1;
+          end else begin
+            select_mr <= ~mode_mr;
+            count_q <= MUX_CYCLES;
+            state_q <= MOVE;
+          end
+        end
+        MOVE: begin
+          if (count_q != '0) begin
+            count_q <= count_q - 7'd1;
+          end else begin
+            mode_mr <= select_mr;
+            recentre <= 1'b1;
+            ready <= 1'b0;
+            count_q <= SETTLE_CYCLES;
+            state_q <= CENTRE;
+          end
+        end
+        default: begin
+          state_q <= CENTRE;
+        end
+      endcase
+    end
+  end
+
+  // A CLK_CTRL write to the other mode stops accepting from the next edge on
+  assign accept_enable = ready & ~switching & (requested_mr == mode_mr);
+
+endmodule
