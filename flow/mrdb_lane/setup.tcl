@@ -1,0 +1,43 @@
+# Lane partition settings
+
+source $::env(FLOW_REPO)/flow/common/flow.tcl
+
+# Outline
+# The lane starts at 54% utilization over its synthesized cells with every
+# flop counted as its scan flop, in the plan's shape of 40 x 102 um.
+set utilization 0.54
+set height_per_width [expr {102.0 / 40.0}]
+set core_margin 1.08
+set site asap7sc7p5t
+set tap_distance 25
+
+# Layers
+set signal_layers M2-M6
+set clock_layers M4-M6
+set pin_layer M5
+
+# Power grid straps, pitch and offsets in um
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+
+# Pins, west to east
+# The lane sits in the top's row with its host PHY above it. Its PC pins face
+# the SRAM band, PC0 to the west and PC1 to the east as in the top, and the
+# SRAM interface of each channel lies next to that channel's PHY pins.
+set north_pins {
+  host_wdata* hwck host_rdata* host_rdata_en
+}
+set south_pins {
+  pc0_wdata* pc0_wdata_en pc0_rdata* rck0
+  pc0_wr_slice* pc0_wr_valid rank_pc0_wr* pc0_rd_slice* rank_pc0_rd*
+  wr_slice* rd_slice* rd_valid
+  core_clk core_rst_n mode_mr recentre fifo_ready fifo_slip
+  cfg_sel cfg_write cfg_addr* cfg_wdata* cfg_rdata* cfg_err
+  scan_clk scan_mode scan_en scan_in* scan_out*
+  rank_pc1_rd* pc1_rd_slice* rank_pc1_wr* pc1_wr_valid pc1_wr_slice*
+  rck1 pc1_rdata* pc1_wdata_en pc1_wdata*
+}
+
+# Scan
+set chain_limit 300
+set lockup_latch DLLx1_ASAP7_75t_R
