@@ -1,0 +1,48 @@
+# Top power grid: cell rails in the band, M7 to M9 mesh over the whole die
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# M9 straps lie under the assumed bump columns: bumps on a 25 um pitch in x,
+# alternating VDD and VSS, so each rail has a bump every 50 um along x, in
+# rows 50 um apart. M8 and M7 spread that over the die, and M5 and M6 reach
+# down to the rails in the band and the channel.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 19.2
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The stock via arrays break V6 and V8 spacing, hence the cut pitches.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Lanes: their M6 supply pins meet the M7 straps
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells mrdb_lane \
+  -halo {0 0 0 0}
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# SRAMs: M4 supply pins, reached by straps up to M7 over the macro
+# The SRAM is narrower than the core's M7 pitch, so it gets M7 straps of
+# its own for both rails.
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeregfile_64x64 \
+  -halo {0.54 0.54 0.54 0.54}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.9
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid srams -layer M7 -width 0.544 -spacing 1.456 -pitch 4.0 -offset 1.0
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid srams -layers {M7 M8}
+
+pdngen

@@ -1,0 +1,118 @@
+# Top pins in PHY order, read from the PHY views
+
+
+# Reads the pins of one LEF macro: name -> {layer x0 y0 x1 y1}, and its size.
+proc read_phy_pins {path} {
+  set file [open $path]
+  set pins [dict create]
+  set size {0 0}
+  set pin ""
+  set layer ""
+  while {[gets $file line] >= 0} {
+    set words [regexp -inline -all {\S+} $line]
+    switch -- [lindex $words 0] {
+      SIZE {
+        set size [list [lindex $words 1] [lindex $words 3]]
+      }
+      PIN {
+        set pin [lindex $words 1]
+      }
+      LAYER {
+        set layer [lindex $words 1]
+      }
+      RECT {
+        if {$pin ne "" && ![dict exists $pins $pin]} {
+          dict set pins $pin [list $layer {*}[lrange $words 1 4]]
+        }
+      }
+      END {
+        if {[lindex $words 1] eq $pin} {
+          set pin ""
+        }
+      }
+    }
+  }
+  close $file
+  return [list $size $pins]
+}
+
+# Puts each top port that a lane's north pin drives or reads straight above
+# that pin, on the same layer, so the host wires are a few microns long.
+proc place_lane_host_pins {die_height} {
+  set db_block [ord::get_db_block]
+  set count 0
+  foreach lane [$db_block getInsts] {
+    set master [$lane getMaster]
+    if {[$master getName] ne "mrdb_lane"} {
+      continue
+    }
+    set lane_box [$lane getBBox]
+    foreach iterm [$lane getITerms] {
+      set pin_box [[$iterm getMTerm] getBBox]
+      if {[$pin_box yMax] < [$master getHeight] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach bterm [[$iterm getNet] getBTerms] {
+        set x [ord::dbu_to_microns [expr {[$lane_box xMin] + ([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+        set layer [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry]
+        set layer [[[lindex $layer 0] getTechLayer] getName]
+        place_pin -pin_name [$bterm getName] -layer $layer -location [list $x $die_height] -force_to_die_boundary
+        incr count
+      }
+    }
+  }
+  puts "placed $count host pins over their lane pins"
+}
+
+# Puts every top port that a PHY pin names, and that has no place yet, on
+# the die edge in the PHY's order. The PHY's x is scaled from its own width
+# to the stretch of edge that it faces, which is the same where the PHY
+# views follow the die.
+proc place_phy_pins {path edge start span die_height} {
+  set block [ord::get_db_block]
+  lassign [read_phy_pins $path] size pins
+  set scale [expr {$span / [lindex $size 0]}]
+  set y [expr {$edge eq "north" ? $die_height : 0.0}]
+  set count 0
+  dict for {name shape} $pins {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [$bterm getFirstPinPlacementStatus] ne "NONE"} {
+      continue
+    }
+    lassign $shape layer x0 y0 x1 y1
+    if {$layer ni {M3 M5 M7}} {
+      set layer M5
+    }
+    set x [expr {$start + $scale * ($x0 + $x1) / 2.0}]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+    incr count
+  }
+  if {$count == 0} {
+    error "no top port matches a pin of $path"
+  }
+  puts [format "placed %d pins from %s on the %s edge, scale %.4f" $count [file tail $path] $edge $scale]
+}
+
+proc place_top_pins {die_width die_height band_height} {
+  set views $::env(PHY_VIEWS)
+  place_lane_host_pins $die_height
+  set half [expr {$die_width / 2.0}]
+  place_phy_pins $views/phy_host.lef north 0.0 $die_width $die_height
+  place_phy_pins $views/phy_pc0.lef south 0.0 $half $die_height
+  place_phy_pins $views/phy_pc1.lef south $half $half $die_height
+
+  # West edge: APB, clocks, resets and scan, on the band's edge only, since
+  # lane 0 abuts the edge above it.
+  set west {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+      lappend west [$bterm getName]
+    }
+  }
+  set top [expr {$band_height - 1.0}]
+  set_io_pin_constraint -pin_names $west -region left:1.0-$top
+  place_pins -hor_layers {M4 M6} -ver_layers {M5} \
+    -min_distance 2 -min_distance_in_tracks \
+    -exclude top:* -exclude bottom:* -exclude right:* \
+    -exclude left:$top-$die_height
+}

@@ -1,0 +1,43 @@
+# Top placement around the fixed lanes and SRAMs, and its timing at the slow corner
+source $::env(FLOW_REPO)/flow/mrdb/setup.tcl
+
+load_stage scan
+set_dont_use $::env(FLOW_DONT_USE)
+set_thread_count $::env(FLOW_THREADS)
+
+# Global placement
+# The band is sparse, so a low target density spreads the logic along it
+# toward the lanes it serves instead of packing it at the centre.
+global_placement -timing_driven -density $band_density
+
+# Electrical repair
+# This also builds the buffer tree of scan_en.
+estimate_parasitics -placement
+repair_design
+
+# Timing repair, before the tree
+repair_timing -setup
+
+# Legal placement
+detailed_placement
+check_placement -verbose
+optimize_mirroring
+
+# Timing
+estimate_parasitics -placement
+report_stage_timing place
+save_stage place
+
+# Paths that decide the milestone
+set reports $::env(FLOW_ROOT)/place/reports
+report_checks -path_delay max -through [get_pins -of_objects [get_cells -hierarchical *u_macro*] -filter "direction == output"] \
+  -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/sram_read_paths.txt
+report_checks -path_delay max -to [get_pins u_lane*/rd_slice*] -group_path_count 8 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $reports/rd_slice_paths.txt
+report_checks -path_delay max -to [get_pins {u_lane*/pc0_wr_slice* u_lane*/pc1_wr_slice*}] -group_path_count 8 \
+  -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $reports/wr_slice_paths.txt
+report_design_area
+
+# Congestion estimate
+# A global route of the placed cells, kept out of the saved database.
+tee -file $reports/congestion.txt {global_route -allow_congestion -verbose}

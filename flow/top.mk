@@ -1,0 +1,117 @@
+# Top layout: lane abstract, floorplan, placement, checks, and the CI target
+
+# The root Makefile sets these again after the include, to the same values.
+TOP ?= mrdb
+TOP_BUILD ?= $(BUILD)/$(TOP)
+
+TOP_NETLIST = $(TOP_BUILD)/synth/$(TOP).v
+LANE_NETLIST = $(LANE_BUILD)/synth/$(LANE).v
+TOP_SCRIPTS := flow/common/flow.tcl flow/mrdb/setup.tcl flow/mrdb/outline.tcl
+SRAM_LEF := $(FLOW_PLATFORM)/lef/fakeregfile_64x64.lef
+SRAM_LIB := $(FLOW_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib
+PHY_VIEWS ?= views
+PHY_LEFS = $(addprefix $(PHY_VIEWS)/,phy_host.lef phy_pc0.lef phy_pc1.lef)
+
+# Lane views
+# The planned abstract stands in until the lane is hardened. Point these at
+# the lane flow's own LEF and Liberty to place the top around the real lane.
+LANE_ABSTRACT := $(TOP_BUILD)/lane_abstract
+LANE_VIEW_LEF ?= $(LANE_ABSTRACT)/$(LANE).lef
+LANE_VIEW_LIB ?= $(LANE_ABSTRACT)/$(LANE).lib
+
+top_env = FLOW_BLOCK=$(TOP) FLOW_ROOT=$(abspath $(TOP_BUILD)) FLOW_SDC=$(abspath $(TOP_SDC)) \
+  FLOW_NETLIST=$(abspath $(TOP_NETLIST)) LANE_NETLIST=$(abspath $(LANE_NETLIST)) \
+  FLOW_MACRO_LEFS="$(SRAM_LEF) $(abspath $(LANE_VIEW_LEF))" \
+  FLOW_MACRO_LIBS="$(SRAM_LIB) $(abspath $(LANE_VIEW_LIB))" PHY_VIEWS=$(abspath $(PHY_VIEWS))
+
+# $(call top_stage,stage): run the stage's script, keep its log, scan it
+define top_stage
+	rm -f $(TOP_BUILD)/$(1)/$(TOP).odb
+	mkdir -p $(TOP_BUILD)/$(1)
+	$(top_env) $(PNR_RUN) flow/mrdb/$(1).tcl > $(TOP_BUILD)/$(1)/$(1).log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/$(1)/$(1).log; exit 1; }
+	$(call scan_log,$(TOP_BUILD)/$(1)/$(1).log,$(PNR_LOG_FAIL),$(TOP_BUILD)/$(1)/$(TOP).odb)
+endef
+
+# Planned lane abstract
+$(LANE_ABSTRACT)/$(LANE).lef $(LANE_ABSTRACT)/$(LANE).lib &: $(LANE_NETLIST) $(TOP_NETLIST) \
+    flow/mrdb/lane_abstract.tcl flow/mrdb/outline.tcl constraints/mrdb_lane_mr.sdc
+	$(top_env) tclsh flow/mrdb/lane_abstract.tcl $(LANE_ABSTRACT)
+
+# Floorplan
+$(TOP_BUILD)/floorplan/inputs.sha: $(TOP_NETLIST) $(LANE_NETLIST) $(LANE_VIEW_LEF) $(LANE_VIEW_LIB) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^) $(TOP_SDC) $(TOP_SCRIPTS) $(PHY_LEFS) flow/mrdb/floorplan.tcl flow/mrdb/pins.tcl flow/mrdb/pdn.tcl,$(FLOW_VT))
+
+$(TOP_BUILD)/floorplan/$(TOP).odb: $(TOP_BUILD)/floorplan/inputs.sha
+	$(call top_stage,floorplan)
+
+# Scan
+$(TOP_BUILD)/scan/inputs.sha: $(TOP_BUILD)/floorplan/$(TOP).odb FORCE
+	$(call content_stamp,$< $(LANE_VIEW_LIB) $(TOP_SDC) $(TOP_SCRIPTS) flow/mrdb/scan.tcl,)
+
+$(TOP_BUILD)/scan/$(TOP).odb: $(TOP_BUILD)/scan/inputs.sha
+	$(call top_stage,scan)
+
+# Placement
+$(TOP_BUILD)/place/inputs.sha: $(TOP_BUILD)/scan/$(TOP).odb FORCE
+	$(call content_stamp,$< $(LANE_VIEW_LIB) $(TOP_SDC) $(TOP_SCRIPTS) flow/mrdb/place.tcl,$(FLOW_DONT_USE))
+
+$(TOP_BUILD)/place/$(TOP).odb: $(TOP_BUILD)/place/inputs.sha
+	$(call top_stage,place)
+
+# Picture of the placed top, drawn from its DEF
+$(TOP_BUILD)/place/$(TOP).png: $(TOP_BUILD)/place/$(TOP).odb flow/common/picture.tcl
+	FLOW_DEF=$(abspath $(TOP_BUILD))/place/$(TOP).def FLOW_IMAGE=$(abspath $@) \
+	  FLOW_MACRO_LEFS="$(SRAM_LEF) $(abspath $(LANE_VIEW_LEF))" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/picture.tcl \
+	  > $(TOP_BUILD)/place/picture.log 2>&1 || { tail -20 $(TOP_BUILD)/place/picture.log; exit 1; }
+
+.PHONY: lane-abstract floorplan-top scan-top place-top picture-top check-top check-lane
+lane-abstract: $(LANE_ABSTRACT)/$(LANE).lef
+floorplan-top: $(TOP_BUILD)/floorplan/$(TOP).odb
+scan-top: $(TOP_BUILD)/scan/$(TOP).odb
+place-top: $(TOP_BUILD)/place/$(TOP).odb
+picture-top: $(TOP_BUILD)/place/$(TOP).png
+top: place-top picture-top
+
+# Floorplan and scan targets
+check-top: $(TOP_BUILD)/place/$(TOP).odb
+	python3 flow/checks/floorplan.py top --def $(TOP_BUILD)/place/$(TOP).def \
+	  --lef $(SRAM_LEF) --lef $(LANE_VIEW_LEF) --lane-netlist $(LANE_NETLIST) \
+	  --netlist $(TOP_NETLIST) --platform $(FLOW_PLATFORM) --scripts flow/mrdb
+
+check-lane: $(LANE_BUILD)/place/$(LANE).odb
+	python3 flow/checks/floorplan.py lane --def $(LANE_BUILD)/place/$(LANE).def \
+	  --platform $(FLOW_PLATFORM) --scripts flow/mrdb_lane
+
+# CI
+# Each step runs whatever the others gave, and the last line counts them.
+CI_OUT := $(BUILD)/ci
+CI_STEPS := ci-lane-bench ci-top-bench ci-lane-place eq-lane ci-lane-early \
+  place-top ci-top-early check-lane check-top
+
+.PHONY: ci $(filter ci-%,$(CI_STEPS))
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "--- $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "--- $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-lane-bench:
+	signoff run signoff/$(LANE).toml --only lock,design,bench --out $(CI_OUT)/lane-bench
+
+ci-top-bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(CI_OUT)/top-bench
+
+ci-lane-early: $(LANE_BUILD)/place/$(LANE).odb
+	signoff run signoff/$(LANE).toml --early $(LANE_BUILD)/place/$(LANE).def --out $(CI_OUT)/lane-early
+
+ci-top-early: $(TOP_BUILD)/place/$(TOP).odb
+	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/place/$(TOP).def --out $(CI_OUT)/top-early
