@@ -8,6 +8,7 @@
 module lane_capture_fifo (
   input  logic       core_clk,
   input  logic       core_rst_n,
+  input  logic       async_rst_n,
   input  logic       strobe,
   input  logic       scan_clk,
   input  logic       scan_mode,
@@ -31,7 +32,7 @@ module lane_capture_fifo (
 
   cell_reset_sync u_reset_sync (
     .clk(strobe_clk),
-    .arst_n(core_rst_n),
+    .arst_n(async_rst_n),
     .scan_mode(scan_mode),
     .rst_n(strobe_rst_n)
   );
@@ -65,7 +66,7 @@ module lane_capture_fifo (
   for (genvar bit_index = 0; bit_index < 3; bit_index++) begin : g_sync
     cell_sync u_sync (
       .clk(core_clk),
-      .rst_n(core_rst_n),
+      .rst_n(async_rst_n),
       .d(write_gray[bit_index]),
       .q(synced_gray[bit_index])
     );

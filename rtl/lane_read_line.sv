@@ -54,12 +54,17 @@ module lane_read_line #(
     assign entries[entry] = stored;
   end
 
-  // Address of each rank for a start in this cycle
+  // Address of each rank for a start in this cycle, the delay behind the pointer
+  logic [ADDRESS_BITS-1:0]      pointer_next;
   logic [3:0][ADDRESS_BITS-1:0] rank_address;
+
+  always_ff @(posedge core_clk) begin
+    pointer_next <= wrap($signed(9'(line_pointer)) + 9'sd2);
+  end
 
   for (genvar r = 0; r < 4; r++) begin : g_rank
     always_ff @(posedge core_clk) begin
-      rank_address[r] <= wrap($signed(9'(line_pointer)) + 9'sd1 - $signed({2'b00, rank_delay[r]}));
+      rank_address[r] <= wrap($signed(9'(pointer_next)) - $signed({2'b00, rank_delay[r]}));
     end
   end
 
@@ -93,12 +98,39 @@ module lane_read_line #(
   end
 
   // Burst being read
-  logic [4:0] stage;
+  logic [4:0]              stage;
   logic [ADDRESS_BITS-1:0] read_low;
   logic [ADDRESS_BITS-1:0] read_high;
-  logic [2:0] read_shift;
-  logic [7:0] read_mask;
-  logic       read_bypass;
+  logic [2:0]              read_shift;
+  logic [7:0]              read_mask;
+  logic                    read_bypass;
+  logic [ADDRESS_BITS-1:0] low_next;
+  logic [ADDRESS_BITS-1:0] high_next;
+  logic [2:0]              shift_next;
+  logic [7:0]              mask_next;
+  logic                    bypass_next;
+
+  always_comb begin
+    if (mode_mr && start) begin
+      low_next = start_low;
+      high_next = start_high;
+      shift_next = start_shift;
+      mask_next = start_mask;
+      bypass_next = start_bypass;
+    end else if (!mode_mr && stage[0]) begin
+      low_next = pending_low;
+      high_next = pending_high;
+      shift_next = pending_shift;
+      mask_next = pending_mask;
+      bypass_next = 1'b0;
+    end else begin
+      low_next = read_low == ADDRESS_BITS'(DEPTH - 1) ? '0 : read_low + 1'b1;
+      high_next = read_high == ADDRESS_BITS'(DEPTH - 1) ? '0 : read_high + 1'b1;
+      shift_next = read_shift;
+      mask_next = read_mask;
+      bypass_next = read_bypass;
+    end
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -107,33 +139,35 @@ module lane_read_line #(
       read_shift <= '0;
       read_mask <= '0;
       read_bypass <= 1'b0;
-    end else if (mode_mr && start) begin
-      read_low <= start_low;
-      read_high <= start_high;
-      read_shift <= start_shift;
-      read_mask <= start_mask;
-      read_bypass <= start_bypass;
-    end else if (!mode_mr && stage[0]) begin
-      read_low <= pending_low;
-      read_high <= pending_high;
-      read_shift <= pending_shift;
-      read_mask <= pending_mask;
-      read_bypass <= 1'b0;
     end else begin
-      read_low <= read_low == ADDRESS_BITS'(DEPTH - 1) ? '0 : read_low + 1'b1;
-      read_high <= read_high == ADDRESS_BITS'(DEPTH - 1) ? '0 : read_high + 1'b1;
+      read_low <= low_next;
+      read_high <= high_next;
+      read_shift <= shift_next;
+      read_mask <= mask_next;
+      read_bypass <= bypass_next;
     end
   end
 
-  // Gather
+  // Gather, with an address register per bit to keep the select tree short
   logic [7:0] gathered;
   logic [7:0] line_word;
   logic [2:0] line_shift;
 
   for (genvar b = 0; b < 8; b++) begin : g_gather
     logic [ADDRESS_BITS-1:0] address;
-    assign address = read_mask[b] ? read_high : read_low;
-    assign gathered[b] = read_mask[b] && read_bypass ? captured[b] : entries[address][b];
+    logic                    bypass;
+
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        address <= '0;
+        bypass <= 1'b0;
+      end else begin
+        address <= mask_next[b] ? high_next : low_next;
+        bypass <= mask_next[b] && bypass_next;
+      end
+    end
+
+    assign gathered[b] = bypass ? captured[b] : entries[address][b];
   end
 
   always_ff @(posedge core_clk) begin

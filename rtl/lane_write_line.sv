@@ -37,12 +37,17 @@ module lane_write_line #(
     return result[ADDRESS_BITS-1:0];
   endfunction
 
-  // Entry of each rank for a start in this cycle
+  // Entry of each rank for a start in this cycle, five entries ahead of the pointer plus the delay
+  logic [ADDRESS_BITS-1:0]      pointer_ahead;
   logic [3:0][ADDRESS_BITS-1:0] rank_address;
+
+  always_ff @(posedge core_clk) begin
+    pointer_ahead <= wrap(9'(line_pointer) + 9'd6);
+  end
 
   for (genvar r = 0; r < 4; r++) begin : g_rank
     always_ff @(posedge core_clk) begin
-      rank_address[r] <= wrap(9'(line_pointer) + {2'b00, rank_delay[r]} + 9'd5);
+      rank_address[r] <= wrap(9'(pointer_ahead) + {2'b00, rank_delay[r]});
     end
   end
 
