@@ -1,0 +1,36 @@
+# Lane partition in scan shift (100 MHz). Times in ps, loads in fF.
+
+set period 10000
+set port_delay 3500
+
+# Scan clock
+# In shift the top's core mux passes scan_clk to core_clk, so both ports carry
+# the same clock. The strobe ports are switched off at the strobe muxes.
+create_clock -name scan_clk -period $period [get_ports {scan_clk core_clk}]
+set_clock_uncertainty -setup 30 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+# Derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Shift mode
+# scan_mode high selects scan_clk at the three strobe muxes and bypasses the
+# reset synchronizers.
+set_case_analysis 1 [get_ports scan_mode]
+# scan_en high selects the scan input of every scan flop.
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set scan [at_mean_arrival scan_clk]
+
+# Ports
+set inputs [get_ports {host_wdata[*] pc0_rdata[*] pc1_rdata[*] core_rst_n mode_mr recentre rank_* rd_slice[*] rd_valid pc0_wr_slice[*] pc1_wr_slice[*] pc0_wr_valid pc1_wr_valid cfg_sel cfg_write cfg_addr[*] cfg_wdata[*] scan_in[*]}]
+set_input_delay {*}$scan -max $port_delay $inputs
+set_input_delay {*}$scan -min 0 $inputs
+set_output_delay {*}$scan -max $port_delay [all_outputs]
+set_output_delay {*}$scan -min 0 [all_outputs]

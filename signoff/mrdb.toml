@@ -1,0 +1,99 @@
+# MRDB core, top level with the eight hardened lanes
+include = "signoff/mrdb.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/mrdb/synth/mrdb.v"
+def = "build/mrdb/place/mrdb.def"
+gds = "build/mrdb/final/mrdb.gds"
+
+[[mode]]
+name = "mr"
+sdc = ["constraints/mrdb_mr.sdc"]
+
+[[mode]]
+name = "1n"
+sdc = ["constraints/mrdb_1n.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mrdb_shift.sdc"]
+
+# SRAM: the kit's LEF, our model, and for power and IR a copy of the kit's
+# view without internal power, written by constraints/sram_power_view.tcl.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["views/fakeregfile_64x64.sv"]
+lib = { typical = "build/constraints/fakeregfile_64x64.lib" }
+
+[[macro]]
+name = "mrdb_lane"
+lef = "build/mrdb_lane/final/mrdb_lane.lef"
+gds = "build/mrdb_lane/final/mrdb_lane.gds"
+lib = { slow = "build/mrdb_lane/final/mrdb_lane_ss.lib", typical = "build/mrdb_lane/final/mrdb_lane_tt.lib", fast = "build/mrdb_lane/final/mrdb_lane_ff.lib" }
+
+# Bumps land on the M9 straps, 50 um apart for each rail, VDD and VSS offset
+# by 25 um, in three rows 50 um apart.
+[power]
+sources.VDD = [
+  ["M9", 20.0, 20.0], ["M9", 70.0, 20.0], ["M9", 120.0, 20.0], ["M9", 170.0, 20.0], ["M9", 220.0, 20.0], ["M9", 270.0, 20.0], ["M9", 320.0, 20.0],
+  ["M9", 20.0, 70.0], ["M9", 70.0, 70.0], ["M9", 120.0, 70.0], ["M9", 170.0, 70.0], ["M9", 220.0, 70.0], ["M9", 270.0, 70.0], ["M9", 320.0, 70.0],
+  ["M9", 20.0, 120.0], ["M9", 70.0, 120.0], ["M9", 120.0, 120.0], ["M9", 170.0, 120.0], ["M9", 220.0, 120.0], ["M9", 270.0, 120.0], ["M9", 320.0, 120.0],
+]
+sources.VSS = [
+  ["M9", 45.0, 20.0], ["M9", 95.0, 20.0], ["M9", 145.0, 20.0], ["M9", 195.0, 20.0], ["M9", 245.0, 20.0], ["M9", 295.0, 20.0],
+  ["M9", 45.0, 70.0], ["M9", 95.0, 70.0], ["M9", 145.0, 70.0], ["M9", 195.0, 70.0], ["M9", 245.0, 70.0], ["M9", 295.0, 70.0],
+  ["M9", 45.0, 120.0], ["M9", 95.0, 120.0], ["M9", 145.0, 120.0], ["M9", 195.0, 120.0], ["M9", 245.0, 120.0], ["M9", 295.0, 120.0],
+]
+
+# Scan ports: the specification's 100 MHz shift, with 3 ns for the tester on
+# each side
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request"]
+reason = "APB request, synchronized into the core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.acknowledge"]
+reason = "core acknowledge, synchronized into apb_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.request_address*", "u_apb_bridge.request_write", "u_apb_bridge.request_wdata*"]
+reason = "APB address and write data, held while the request is up"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.response_rdata*", "u_registers.response_error"]
+reason = "register read data and error, held while the acknowledge is up"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_mux.u_sync_mr*", "u_core_mux.u_sync_1n*"]
+reason = "each branch of the core mux takes the other branch's enable through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["mr", "1n"]
+reason = "asynchronous assert, released by a synchronizer in each domain"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_mode"]
+reason = "test strap that selects scan_clk at every clock mux, constant in every mode"
+
+# Scan chains are stitched in layout
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops and stitched after the floorplan"

@@ -1,0 +1,159 @@
+# Lane partition, hardened once and placed eight times
+include = "signoff/mrdb_lane.limits.toml"
+design = "designs/mrdb_lane.json"
+
+[files]
+synth = "build/mrdb_lane/synth/mrdb_lane.v"
+def = "build/mrdb_lane/place/mrdb_lane.def"
+gds = "build/mrdb_lane/final/mrdb_lane.gds"
+
+[[mode]]
+name = "mr"
+sdc = ["constraints/mrdb_lane_mr.sdc"]
+
+[[mode]]
+name = "1n"
+sdc = ["constraints/mrdb_lane_1n.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mrdb_lane_shift.sdc"]
+
+# The top's RTL in the lane's bench holds the SRAMs.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["views/fakeregfile_64x64.sv"]
+
+# Port budgets toward the PHYs and the top, derived in the budgets document
+[[timing.port]]
+name = "host_*"
+modes = ["mr"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = "host_*"
+modes = ["1n"]
+input_ns = [0.0, 0.480]
+output_ns = [0.0, 0.480]
+
+[[timing.port]]
+name = "pc*_rdata*"
+modes = ["mr"]
+input_ns = [0.0, 0.490]
+
+[[timing.port]]
+name = "pc*_rdata*"
+modes = ["1n"]
+input_ns = [0.0, 0.610]
+
+[[timing.port]]
+name = "pc*_wdata*"
+modes = ["mr"]
+output_ns = [0.0, 0.490]
+
+[[timing.port]]
+name = "pc*_wdata*"
+modes = ["1n"]
+output_ns = [0.0, 0.610]
+
+# SRAM read data through the top's selects, with no register in the top
+[[timing.port]]
+name = "rd_slice*"
+modes = ["mr"]
+input_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = "rd_slice*"
+modes = ["1n"]
+input_ns = [0.0, 0.996]
+
+[[timing.port]]
+name = "pc*_wr_slice*"
+modes = ["mr"]
+input_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = "pc*_wr_slice*"
+modes = ["1n"]
+input_ns = [0.0, 0.996]
+
+# Reset and mode, each from one top register to all eight lanes
+[[timing.port]]
+name = "core_rst_n"
+modes = ["mr"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["1n"]
+input_ns = [0.0, 0.746]
+
+[[timing.port]]
+name = "mode_mr"
+modes = ["mr"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "mode_mr"
+modes = ["1n"]
+input_ns = [0.0, 0.746]
+
+# Other top interface ports, registered on both sides
+[[timing.port]]
+name = "*"
+modes = ["mr"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "*"
+modes = ["1n"]
+input_ns = [0.0, 0.846]
+output_ns = [0.0, 0.846]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["*write_gray*"]
+reason = "Gray write pointer of each capture FIFO, two flops in core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*entries*"]
+reason = "capture FIFO words, read only once the synchronized pointer has passed them"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["mr", "1n"]
+reason = "core reset, released in each strobe domain by its own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift"]
+reason = "in scan mode the strobe domains take core_rst_n straight through the bypass mux"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_mode"]
+reason = "test strap that selects scan_clk at the strobe muxes, constant in every mode"
+
+# Scan chains are stitched in layout
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops and stitched after the floorplan"

@@ -1,0 +1,602 @@
+library (phy_pc0) {
+  delay_model : table_lookup ;
+  time_unit : "1ps" ;
+  voltage_unit : "1V" ;
+  current_unit : "1mA" ;
+  pulling_resistance_unit : "1kohm" ;
+  leakage_power_unit : "1nW" ;
+  capacitive_load_unit (1, ff) ;
+  nom_process : 1 ;
+  nom_voltage : 0.63 ;
+  nom_temperature : 100 ;
+  default_max_transition : 60 ;
+  cell (phy_pc0) {
+    dont_use : true ;
+    dont_touch : true ;
+    interface_timing : true ;
+    pin ("pc0_wdata[0]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[1]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[2]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[3]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[4]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[5]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[6]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[7]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("rck0_0") {
+      direction : output ;
+      clock : true ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[0]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[1]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[2]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[3]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[4]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[5]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[6]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[7]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_wdata_en[0]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[8]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[9]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[10]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[11]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[12]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[13]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[14]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[15]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("rck0_1") {
+      direction : output ;
+      clock : true ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[8]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[9]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[10]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[11]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[12]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[13]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[14]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[15]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_wdata_en[1]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[16]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[17]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[18]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[19]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[20]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[21]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[22]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[23]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("rck0_2") {
+      direction : output ;
+      clock : true ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[16]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[17]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[18]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[19]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[20]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[21]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[22]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[23]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_wdata_en[2]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[24]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[25]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[26]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[27]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[28]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[29]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[30]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[31]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("rck0_3") {
+      direction : output ;
+      clock : true ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[24]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[25]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[26]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[27]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[28]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[29]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[30]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[31]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_wdata_en[3]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[32]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[33]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[34]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[35]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[36]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[37]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[38]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[39]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("rck0_4") {
+      direction : output ;
+      clock : true ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[32]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[33]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[34]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[35]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[36]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[37]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[38]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[39]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_wdata_en[4]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[40]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[41]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[42]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[43]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[44]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[45]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[46]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[47]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("rck0_5") {
+      direction : output ;
+      clock : true ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[40]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[41]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[42]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[43]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[44]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[45]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[46]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[47]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_wdata_en[5]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[48]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[49]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[50]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[51]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[52]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[53]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[54]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[55]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("rck0_6") {
+      direction : output ;
+      clock : true ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[48]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[49]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[50]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[51]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[52]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[53]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[54]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[55]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_wdata_en[6]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[56]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[57]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[58]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[59]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[60]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[61]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[62]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("pc0_wdata[63]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+    pin ("rck0_7") {
+      direction : output ;
+      clock : true ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[56]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[57]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[58]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[59]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[60]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[61]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[62]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_rdata[63]") {
+      direction : output ;
+      max_capacitance : 20 ;
+    }
+    pin ("pc0_wdata_en[7]") {
+      direction : input ;
+      capacitance : 5 ;
+    }
+  }
+}
