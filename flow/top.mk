@@ -80,9 +80,11 @@ check-top: $(TOP_BUILD)/place/$(TOP).odb
 	  --lef $(SRAM_LEF) --lef $(LANE_VIEW_LEF) --lane-netlist $(LANE_NETLIST) \
 	  --netlist $(TOP_NETLIST) --platform $(FLOW_PLATFORM) --scripts flow/mrdb
 
-check-lane: $(LANE_BUILD)/place/$(LANE).odb
+# The lane's slot in the top comes from the same outline as the top's die.
+check-lane: $(LANE_BUILD)/place/$(LANE).odb $(TOP_NETLIST)
+	slot=$$($(top_env) tclsh flow/mrdb/outline.tcl | sed -n 's/.* lane \([0-9.]*\) x \([0-9.]*\) um.*/\1 \2/p'); \
 	python3 flow/checks/floorplan.py lane --def $(LANE_BUILD)/place/$(LANE).def \
-	  --platform $(FLOW_PLATFORM) --scripts flow/mrdb_lane
+	  --platform $(FLOW_PLATFORM) --scripts flow/mrdb_lane --slot $$slot
 
 # CI
 # Each step runs whatever the others gave, and the last line counts them.

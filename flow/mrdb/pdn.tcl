@@ -5,11 +5,24 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Bumps
+# We assume the chip's bumps land on M9 at 50 um for each rail, VDD and VSS
+# offset by 25 um, on a grid that starts 20 um from the die's south-west
+# corner (the feed points of the IR analysis). Each bump column gets an M9
+# strap centred on it, and the feed points inside the die are printed.
+set bump_pitch 50.0
+set bump_first 20.0
+set m9_width 1.6
+for {set x $bump_first} {$x + $m9_width / 2 < $die_width} {set x [expr {$x + $bump_pitch / 2}]} {
+  set net [expr {round(($x - $bump_first) / ($bump_pitch / 2)) % 2 ? "VSS" : "VDD"}]
+  for {set y $bump_first} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
+    puts [format "bump %s M9 %.1f %.1f" $net $x $y]
+  }
+}
+
 # Core grid
-# M9 straps lie under the assumed bump columns: bumps on a 25 um pitch in x,
-# alternating VDD and VSS, so each rail has a bump every 50 um along x, in
-# rows 50 um apart. M8 and M7 spread that over the die, and M5 and M6 reach
-# down to the rails in the band and the channel.
+# M8 and M7 spread the bump current over the die, and M5 and M6 reach down
+# to the rails in the band and the channel.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -17,7 +30,8 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 19.2
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch / 2 - $m9_width}] \
+  -pitch $bump_pitch -offset [expr {$bump_first - $m9_width / 2}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
