@@ -45,15 +45,27 @@ foreach module $::env(FLOW_BLACKBOX) {
 }
 read_rtl -top $block {*}$rtl_options {*}$::env(FLOW_RTL)
 
-# Hierarchy kept for the unit counts, optimised across borders
-set_keep_hierarchy -all -across
+# Hierarchy
+# The layout netlist is flat, so that the constraints name the leaf pins that
+# sign-off sees. A second run keeps every module, optimised across its
+# borders, only to count cells by unit.
+set counting [expr {$::env(FLOW_UNITS) ne ""}]
+if {$counting} {
+  set_keep_hierarchy -all -across
+  set out $::env(FLOW_UNITS)
+  file mkdir $out/reports
+}
 
 read_sdc -read_dir $::env(FLOW_SDC_HELPERS) $::env(FLOW_SDC)
 
-synthesize -effort $::env(FLOW_EFFORT) -stages $out/stages
+if {$counting} {
+  synthesize -effort $::env(FLOW_EFFORT)
+} else {
+  synthesize -effort $::env(FLOW_EFFORT) -stages $out/stages
+  write_netlist -noattr $out/$block.v
+}
 
 # Results
-write_netlist -flat -paths -noattr $out/$block.v
 report_results > $out/reports/results.txt
 report_cell_usage > $out/reports/cell_usage.txt
 report_cell_usage -flat > $out/reports/cell_usage_flat.txt
@@ -63,7 +75,8 @@ report_check_types > $out/reports/design_rules.txt
 write_register_record -flat $out/reports/registers.tsv
 
 # Cell count by unit
-# The unit is the first level of the instance path. The scan area counts every
+# The unit is the first level of the instance path, which only the counting
+# run keeps for every cell. The scan area counts every
 # flop as the scan flop of the same drive that will replace it in layout.
 proc scan_twin {name} {
   if {[regexp {^DFF([HL])QNx([0-9])_(ASAP7_75t_[A-Z]+)$} $name -> edge drive suffix]} {
@@ -81,25 +94,38 @@ foreach cell [get_cells *] {
   set unit "(top level)"
   regexp {^([^./]+)[./]} $name -> unit
   set ref [get_property $cell ref_name]
-  regexp {_([A-Z]+)$} $ref -> threshold
+  set threshold macro
+  regexp {_ASAP7_75t_([A-Z]+)$} $ref -> threshold
   incr threshold_cells($threshold)
   set area [get_property $cell area]
+  if {$area eq ""} {
+    set area 0.0
+  }
   set scan_area $area
   set twin [scan_twin $ref]
   if {$twin ne ""} {
     set scan_area [get_property [lindex [get_lib_cells */$twin] 0] area]
   }
-  foreach key {cells flops area scan_area} { if {![info exists unit_${key}($unit)]} { set unit_${key}($unit) 0 } }
+  if {![info exists unit_cells($unit)]} {
+    set unit_cells($unit) 0
+    set unit_flops($unit) 0
+    set unit_area($unit) 0.0
+    set unit_scan_area($unit) 0.0
+  }
   incr unit_cells($unit)
-  if {[regexp {^(DFF|SDF|DH|DL)} $ref]} { incr unit_flops($unit) }
+  if {[regexp {^(DFF|SDF|DH|DL)} $ref]} {
+    incr unit_flops($unit)
+  }
   set unit_area($unit) [expr {$unit_area($unit) + $area}]
   set unit_scan_area($unit) [expr {$unit_scan_area($unit) + $scan_area}]
 }
-set report [open $out/reports/unit_counts.tsv w]
+set report [open $out/reports/[expr {$counting ? "unit_counts.tsv" : "totals.tsv"}] w]
 puts $report "unit\tcells\tflops\tarea_um2\tarea_with_scan_um2"
 set total {0 0 0.0 0.0}
 foreach unit [lsort [array names unit_cells]] {
-  puts $report [format "%s\t%d\t%d\t%.1f\t%.1f" $unit $unit_cells($unit) $unit_flops($unit) $unit_area($unit) $unit_scan_area($unit)]
+  if {$counting} {
+    puts $report [format "%s\t%d\t%d\t%.1f\t%.1f" $unit $unit_cells($unit) $unit_flops($unit) $unit_area($unit) $unit_scan_area($unit)]
+  }
   lset total 0 [expr {[lindex $total 0] + $unit_cells($unit)}]
   lset total 1 [expr {[lindex $total 1] + $unit_flops($unit)}]
   lset total 2 [expr {[lindex $total 2] + $unit_area($unit)}]
