@@ -42,9 +42,19 @@ define scan_log
 endef
 
 # Synthesis of one block
-# $(call synthesis_env,block,folder,rtl,sdc,parameters,black boxes,macro libs)
+# $(call synthesize,block,folder,rtl,sdc,parameters,black boxes,macro libs)
+# writes the flat netlist, then counts cells by unit in a run that keeps the
+# hierarchy (folder/units).
 synthesis_env = FLOW_BLOCK=$(1) FLOW_OUT=$(abspath $(2)) FLOW_RTL="$(abspath $(3))" \
   FLOW_SDC=$(abspath $(4)) FLOW_PARAMS="$(5)" FLOW_BLACKBOX="$(6)" FLOW_MACRO_LIBS="$(7)"
+
+define synthesize
+	rm -f $(2)/$(1).v
+	$(synthesis_env) FLOW_UNITS= $(SYNTH_RUN) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+	$(call scan_log,$(2)/synth.log,$(SYNTH_LOG_FAIL),$(2)/$(1).v)
+	$(synthesis_env) FLOW_UNITS=$(abspath $(2))/units $(SYNTH_RUN) > $(2)/units.log 2>&1 \
+	  || { tail -20 $(2)/units.log; rm -f $(2)/$(1).v; exit 1; }
+endef
 
 include flow/lane.mk
 -include flow/top.mk
@@ -66,10 +76,7 @@ $(TOP_BUILD)/synth/inputs.sha: FORCE
 	$(call content_stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl,$(FLOW_VT) $(FLOW_DONT_USE) $(FLOW_EFFORT) $(TOP_BOXES))
 
 $(TOP_BUILD)/synth/$(TOP).v: $(TOP_BUILD)/synth/inputs.sha
-	rm -f $@
-	$(call synthesis_env,$(TOP),$(@D),$(TOP_RTL),$(TOP_SDC),,$(TOP_BOXES),$(TOP_MACRO_LIBS)) \
-	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	$(call scan_log,$(@D)/synth.log,$(SYNTH_LOG_FAIL),$@)
+	$(call synthesize,$(TOP),$(@D),$(TOP_RTL),$(TOP_SDC),,$(TOP_BOXES),$(TOP_MACRO_LIBS))
 
 .PHONY: synth-top
 synth-top: $(TOP_BUILD)/synth/$(TOP).v

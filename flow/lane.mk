@@ -9,7 +9,8 @@ LANE_SDC ?= constraints/mrdb_lane_mr.sdc
 LANE_SCRIPTS := flow/common/flow.tcl flow/mrdb_lane/setup.tcl
 
 lane_env = FLOW_BLOCK=$(LANE) FLOW_ROOT=$(abspath $(LANE_BUILD)) FLOW_SDC=$(abspath $(LANE_SDC)) \
-  FLOW_NETLIST=$(abspath $(LANE_BUILD))/synth/$(LANE).v FLOW_MACRO_LEFS= FLOW_MACRO_LIBS=
+  FLOW_NETLIST=$(abspath $(LANE_BUILD))/synth/$(LANE).v FLOW_TOP_NETLIST=$(abspath $(BUILD))/mrdb/synth/mrdb.v \
+  FLOW_MACRO_LEFS= FLOW_MACRO_LIBS=
 
 # $(call lane_stage,stage): run the stage's script, keep its log, scan it
 define lane_stage
@@ -25,14 +26,12 @@ $(LANE_BUILD)/synth/inputs.sha: FORCE
 	$(call content_stamp,$(LANE_RTL) $(LANE_SDC) tools/synth.tcl,$(ALIGN_DEPTH) $(FLOW_VT) $(FLOW_DONT_USE) $(FLOW_EFFORT))
 
 $(LANE_BUILD)/synth/$(LANE).v: $(LANE_BUILD)/synth/inputs.sha
-	rm -f $@
-	$(call synthesis_env,$(LANE),$(@D),$(LANE_RTL),$(LANE_SDC),ALIGN_DEPTH=$(ALIGN_DEPTH),,) \
-	  $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	$(call scan_log,$(@D)/synth.log,$(SYNTH_LOG_FAIL),$@)
+	$(call synthesize,$(LANE),$(@D),$(LANE_RTL),$(LANE_SDC),ALIGN_DEPTH=$(ALIGN_DEPTH),,)
 
 # Floorplan
-$(LANE_BUILD)/floorplan/inputs.sha: $(LANE_BUILD)/synth/$(LANE).v FORCE
-	$(call content_stamp,$(LANE_BUILD)/synth/$(LANE).v $(LANE_SDC) $(LANE_SCRIPTS) flow/mrdb_lane/floorplan.tcl,$(FLOW_VT))
+# The lane's outline is its slot in the top, so it follows the top's cells too.
+$(LANE_BUILD)/floorplan/inputs.sha: $(LANE_BUILD)/synth/$(LANE).v $(BUILD)/mrdb/synth/mrdb.v FORCE
+	$(call content_stamp,$(filter-out FORCE,$^) $(LANE_SDC) $(LANE_SCRIPTS) flow/mrdb/outline.tcl flow/mrdb_lane/floorplan.tcl,$(FLOW_VT))
 
 $(LANE_BUILD)/floorplan/$(LANE).odb: $(LANE_BUILD)/floorplan/inputs.sha
 	$(call lane_stage,floorplan)

@@ -274,7 +274,7 @@ proc check_stage {stage} {
   set failures {}
 
   sta::redirect_file_begin $folder/check_setup.txt
-  check_setup -verbose
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
   sta::redirect_file_end
   set text [read [set file [open $folder/check_setup.txt]]]
   close $file

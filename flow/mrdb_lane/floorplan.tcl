@@ -6,28 +6,27 @@ read_verilog $::env(FLOW_NETLIST)
 link_design $block
 load_timing
 
-# Outline from the cell area
-# Each flop counts at the area of its scan flop, which scan.tcl puts in.
-set cell_area 0.0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  set twin [scan_twin [$master getName]]
-  if {$twin ne ""} {
-    set master [[ord::get_db] findMaster $twin]
-  }
-  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
-}
+# Outline
+# The lane takes exactly its slot in the top's row. The top sizes its die at
+# 54% over all cells (scan flops counted) and SRAMs, 2.5 times as wide as it
+# is tall, and shares the height above the band and the width beside the
+# centre channel among the lanes.
+set lane_netlist $::env(FLOW_NETLIST)
+set ::env(LANE_NETLIST) $lane_netlist
+set ::env(FLOW_NETLIST) $::env(FLOW_TOP_NETLIST)
+source $::env(FLOW_REPO)/flow/mrdb/outline.tcl
+set ::env(FLOW_NETLIST) $lane_netlist
+
 set site_width 0.054
 set row_height 0.27
-set core_area [expr {$cell_area / $utilization}]
-set sites [expr {int(ceil(sqrt($core_area / $height_per_width) / $site_width))}]
-set rows [expr {int(ceil($core_area / ($sites * $site_width) / $row_height))}]
+set sites [expr {int(round(($lane_width - 2 * $core_margin) / $site_width))}]
+set rows [expr {int(round(($lane_height - 2 * $core_margin) / $row_height))}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "cells %.1f um2 with scan flops, core %.3f x %.3f um (%d rows), die %.3f x %.3f um" \
-  $cell_area $core_width $core_height $rows $die_width $die_height]
+puts [format "lane %.1f um2 of cells with scan flops, die %.3f x %.3f um, core %.3f x %.3f um (%d rows), %.1f%% of the core" \
+  $lane_area $die_width $die_height $core_width $core_height $rows [expr {100.0 * $lane_area / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

@@ -6,7 +6,7 @@ set_dont_use $::env(FLOW_DONT_USE)
 set_thread_count $::env(FLOW_THREADS)
 
 # Global placement
-global_placement -timing_driven -routability_driven -density [expr {$utilization + 0.1}]
+global_placement -timing_driven -routability_driven -density $place_density
 
 # Electrical repair
 # This also builds the buffer tree of scan_en, which reaches every scan flop.

@@ -35,13 +35,15 @@ foreach inst [$db_block getInsts] {
 puts "scan flops: $swapped"
 
 # First placement, for the chain order
-global_placement -density [expr {$utilization + 0.1}]
+global_placement -density $place_density
 
 # Chains by clock tree
 # Flops are grouped by the root of their clock (a port or a clock mux, seen
-# through buffers and clock gates). Each group gets chains of its own where
-# the ports allow. Otherwise the groups are laid end to end and cut into
-# chains of equal length, and lockup latches join the groups.
+# through buffers and clock gates). Every chain begins and ends on the
+# largest group, the core clock, as the other ports of the lane do. Each
+# smaller group lies inside one chain, between two lockup latches, so that a
+# chain only crosses between the core clock and one strobe, which the
+# constraints bound both ways.
 set flops {}
 foreach inst [$db_block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
@@ -50,7 +52,8 @@ foreach inst [$db_block getInsts] {
   }
 }
 set chain_ports [llength [expand_bus scan_in]]
-if {[llength $flops] > $chain_ports * $chain_limit} {
+set length [expr {int(ceil(double([llength $flops]) / $chain_ports))}]
+if {$length > $chain_limit} {
   error "[llength $flops] flops do not fit in $chain_ports chains of $chain_limit"
 }
 
@@ -58,16 +61,12 @@ set groups [dict create]
 foreach flop $flops {
   dict lappend groups [lindex $flop 1] $flop
 }
-set needed 0
-dict for {root members} $groups {
-  incr needed [expr {int(ceil(double([llength $members]) / $chain_limit))}]
-  puts "clock root $root: [llength $members] flops"
-}
 
 # Order along a serpentine over the lane
 set band [expr {5.0 * [$db_block getDbUnitsPerMicron]}]
 set sequences {}
 dict for {root members} $groups {
+  puts "clock root $root: [llength $members] flops"
   set ordered {}
   foreach flop $members {
     lassign $flop inst root x y
@@ -76,21 +75,33 @@ dict for {root members} $groups {
   }
   lappend sequences [lsort -integer -index 3 [lsort -integer -index 2 $ordered]]
 }
-if {$needed <= $chain_ports} {
-  set shares [chain_shares $groups $chain_ports $chain_limit]
-  set counts [dict values $shares]
-} else {
-  set sequences [list [concat {*}[lsort -command compare_length $sequences]]]
-  set counts [list $chain_ports]
+set sequences [lsort -decreasing -command compare_length $sequences]
+set core [lindex $sequences 0]
+
+# Pieces of the smaller groups, each wrapped in core flops
+set chains {}
+set position 0
+foreach sequence [lrange $sequences 1 end] {
+  set piece_limit [expr {$length - 2}]
+  for {set i 0} {$i < [llength $sequence]} {incr i $piece_limit} {
+    set piece [lrange $sequence $i [expr {$i + $piece_limit - 1}]]
+    set wrap [expr {$length - [llength $piece]}]
+    set half [expr {$wrap / 2}]
+    lappend chains [concat [lrange $core $position [expr {$position + $half - 1}]] $piece \
+      [lrange $core [expr {$position + $half}] [expr {$position + $wrap - 1}]]]
+    incr position $wrap
+  }
 }
 
-# Cut each sequence into chains of equal length
-set chains {}
-foreach sequence $sequences count $counts {
-  set length [expr {int(ceil(double([llength $sequence]) / $count))}]
-  for {set i 0} {$i < [llength $sequence]} {incr i $length} {
-    lappend chains [lrange $sequence $i [expr {$i + $length - 1}]]
-  }
+# The rest of the core flops in chains of equal length
+set rest [lrange $core $position end]
+set left [expr {$chain_ports - [llength $chains]}]
+if {$left < 1 && [llength $rest] > 0} {
+  error "the clock groups take every chain and leave [llength $rest] core flops"
+}
+set rest_length [expr {int(ceil(double([llength $rest]) / max($left, 1)))}]
+for {set i 0} {$i < [llength $rest]} {incr i $rest_length} {
+  lappend chains [lrange $rest $i [expr {$i + $rest_length - 1}]]
 }
 
 # Stitch

@@ -3,11 +3,10 @@
 source $::env(FLOW_REPO)/flow/common/flow.tcl
 
 # Outline
-# The lane starts at 54% utilization over its synthesized cells with every
-# flop counted as its scan flop, in the plan's shape of 40 x 102 um.
-set utilization 0.54
-set height_per_width [expr {102.0 / 40.0}]
-set core_margin 1.08
+# The outline is the lane's slot in the top (floorplan.tcl). The margin keeps
+# the rows off the pins and off the neighbouring lanes.
+set core_margin 0.54
+set place_density 0.8
 set site asap7sc7p5t
 set tap_distance 25
 
