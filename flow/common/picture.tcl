@@ -11,4 +11,4 @@ read_def $::env(FLOW_DEF)
 
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-save_image -resolution 0.05 $::env(FLOW_IMAGE)
+save_image -resolution 0.1 $::env(FLOW_IMAGE)
