@@ -24,6 +24,12 @@ top_env = FLOW_BLOCK=$(TOP) FLOW_ROOT=$(abspath $(TOP_BUILD)) FLOW_SDC=$(abspath
   FLOW_MACRO_LEFS="$(SRAM_LEF) $(abspath $(LANE_VIEW_LEF))" \
   FLOW_MACRO_LIBS="$(SRAM_LIB) $(abspath $(LANE_VIEW_LIB))" PHY_VIEWS=$(abspath $(PHY_VIEWS))
 
+# SRAM view for power and IR, which sign-off reads at every corner
+SRAM_POWER_LIB := $(BUILD)/constraints/fakeregfile_64x64.lib
+$(SRAM_POWER_LIB): constraints/sram_power_view.tcl
+	mkdir -p $(@D)
+	tclsh constraints/sram_power_view.tcl $@
+
 # $(call top_stage,stage): run the stage's script, keep its log, scan it
 define top_stage
 	rm -f $(TOP_BUILD)/$(1)/$(TOP).odb
@@ -109,11 +115,11 @@ ci:
 ci-lane-bench:
 	signoff run signoff/$(LANE).toml --only lock,design,bench --out $(CI_OUT)/lane-bench
 
-ci-top-bench:
+ci-top-bench: $(SRAM_POWER_LIB)
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(CI_OUT)/top-bench
 
 ci-lane-early: $(LANE_BUILD)/place/$(LANE).odb
 	signoff run signoff/$(LANE).toml --early $(LANE_BUILD)/place/$(LANE).def --out $(CI_OUT)/lane-early
 
-ci-top-early: $(TOP_BUILD)/place/$(TOP).odb
+ci-top-early: $(TOP_BUILD)/place/$(TOP).odb $(SRAM_POWER_LIB)
 	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/place/$(TOP).def --out $(CI_OUT)/top-early

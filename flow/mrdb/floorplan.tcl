@@ -49,12 +49,12 @@ for {set i 0} {$i < 8} {incr i} {
 # edge, a multiple of both the row and the M4 track, which leaves rows below
 # them for the PC pins' buffers.
 set sram_y 2.160
-set pair_gap 16.200
+set pair_gap 25.920
 set pairs {
   pc0_rd  -1  24.840
-  pc0_wr  -1  86.400
+  pc0_wr  -1  80.460
   pc1_rd   1  24.840
-  pc1_wr   1  86.400
+  pc1_wr   1  80.460
 }
 proc find_sram {db_block name} {
   foreach inst [$db_block getInsts] {
@@ -97,7 +97,7 @@ set block_halo 1.080
 create_blockage -region [list $channel_x0 $band_height $channel_x1 [expr {$die_height - 4.32}]] -soft
 
 # Pins
-place_top_pins $die_width $die_height $band_height
+place_top_pins $die_width $die_height $band_height $centre_x
 
 # Taps and rows around the blocks
 set tap [lindex [tap_cells] 0]

@@ -65,41 +65,56 @@ proc place_lane_host_pins {die_height} {
 }
 
 # Puts every top port that a PHY pin names, and that has no place yet, on
-# the die edge in the PHY's order. The PHY's x is scaled from its own width
-# to the stretch of edge that it faces, which is the same where the PHY
-# views follow the die.
-proc place_phy_pins {path edge start span die_height} {
+# the die edge in the PHY's order. With a span, the PHY's x is scaled from
+# its own width to the stretch of edge that it faces. With a centre, the
+# pins keep the PHY's pitch and are shifted to be centred there.
+proc place_phy_pins {path edge die_height args} {
   set block [ord::get_db_block]
   lassign [read_phy_pins $path] size pins
-  set scale [expr {$span / [lindex $size 0]}]
   set y [expr {$edge eq "north" ? $die_height : 0.0}]
-  set count 0
+  set names {}
+  set low 1e9
+  set high -1e9
   dict for {name shape} $pins {
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL" || [$bterm getFirstPinPlacementStatus] ne "NONE"} {
       continue
     }
     lassign $shape layer x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2.0}]
+    lappend names [list $name $layer $x]
+    set low [expr {min($low, $x)}]
+    set high [expr {max($high, $x)}]
+  }
+  if {[llength $names] == 0} {
+    error "no top port matches a pin of $path"
+  }
+  if {[dict exists $args -centre]} {
+    set scale 1.0
+    set offset [expr {[dict get $args -centre] - ($low + $high) / 2.0}]
+  } else {
+    lassign [dict get $args -span] start span
+    set scale [expr {$span / [lindex $size 0]}]
+    set offset $start
+  }
+  foreach entry $names {
+    lassign $entry name layer x
     if {$layer ni {M3 M5 M7}} {
       set layer M5
     }
-    set x [expr {$start + $scale * ($x0 + $x1) / 2.0}]
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
-    incr count
+    place_pin -pin_name $name -layer $layer -location [list [expr {$offset + $scale * $x}] $y] -force_to_die_boundary
   }
-  if {$count == 0} {
-    error "no top port matches a pin of $path"
-  }
-  puts [format "placed %d pins from %s on the %s edge, scale %.4f" $count [file tail $path] $edge $scale]
+  puts [format "placed %d pins from %s on the %s edge, scale %.4f, offset %.3f um" \
+    [llength $names] [file tail $path] $edge $scale $offset]
 }
 
-proc place_top_pins {die_width die_height band_height} {
+proc place_top_pins {die_width die_height band_height centre_x} {
   set views $::env(PHY_VIEWS)
   place_lane_host_pins $die_height
+  place_phy_pins $views/phy_host.lef north $die_height -centre $centre_x
   set half [expr {$die_width / 2.0}]
-  place_phy_pins $views/phy_host.lef north 0.0 $die_width $die_height
-  place_phy_pins $views/phy_pc0.lef south 0.0 $half $die_height
-  place_phy_pins $views/phy_pc1.lef south $half $half $die_height
+  place_phy_pins $views/phy_pc0.lef south $die_height -span [list 0.0 $half]
+  place_phy_pins $views/phy_pc1.lef south $die_height -span [list $half $half]
 
   # West edge: APB, clocks, resets and scan, on the band's edge only, since
   # lane 0 abuts the edge above it.
