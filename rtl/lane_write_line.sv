@@ -40,14 +40,17 @@ module lane_write_line #(
   // Entry of each rank for a start in this cycle, five entries ahead of the pointer plus the delay
   logic [ADDRESS_BITS-1:0]      pointer_ahead;
   logic [3:0][ADDRESS_BITS-1:0] rank_address;
+  logic [3:0][2:0]              rank_ui;
 
   always_ff @(posedge core_clk) begin
     pointer_ahead <= wrap(9'(line_pointer) + 9'd6);
   end
 
+  // The shift is registered with the address, so that a burst sees one table state
   for (genvar r = 0; r < 4; r++) begin : g_rank
     always_ff @(posedge core_clk) begin
       rank_address[r] <= wrap(9'(pointer_ahead) + {2'b00, rank_delay[r]});
+      rank_ui[r] <= rank_shift[r];
     end
   end
 
@@ -59,7 +62,7 @@ module lane_write_line #(
   always_ff @(posedge core_clk) begin
     if (start) begin
       pending_address <= rank_address[rank];
-      pending_shift <= mode_mr ? {1'b0, rank_shift[rank][1:0]} : rank_shift[rank];
+      pending_shift <= mode_mr ? {1'b0, rank_ui[rank][1:0]} : rank_ui[rank];
     end
   end
 
