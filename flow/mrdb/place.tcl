@@ -36,6 +36,8 @@ report_checks -path_delay max -to [get_pins u_lane*/rd_slice*] -group_path_count
   -fields {slew cap fanout} -digits 1 > $reports/rd_slice_paths.txt
 report_checks -path_delay max -to [get_pins {u_lane*/pc0_wr_slice* u_lane*/pc1_wr_slice*}] -group_path_count 8 \
   -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $reports/wr_slice_paths.txt
+report_checks -path_delay max -path_group core_clk_mr -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+  -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/internal_paths.txt
 report_design_area
 
 # Congestion estimate
