@@ -9,7 +9,14 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 =============================  =================  =========  ======  =========  ==========  =====  ===========
 `lane-first-synthesis`_        lane synthesis     --         --      --         --          --     2,063
 `lane-first-placement`_        lane placement     +58.0      0       -8.8       0           --     2,455
+`top-first-placement`_ run 1   top placement      -437.0     -9,202  --         --          --     --
+`top-first-placement`_ run 2   top placement      -6.6       -474    --         --          --     --
+`top-first-placement`_ run 3   top placement      +27.8      0       -18.1      401         --     --
+`top-first-placement`_ run 4   top placement      +27.8      0       -18.1      0           --     936
+`top-floorplan-check`_         check, broken DEF  --         --      --         --          --     --
 =============================  =================  =========  ======  =========  ==========  =====  ===========
 
 .. _lane-first-synthesis: lane-first-synthesis.rst
 .. _lane-first-placement: lane-first-placement.rst
+.. _top-first-placement: top-first-placement.rst
+.. _top-floorplan-check: top-floorplan-check.rst
