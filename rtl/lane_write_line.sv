@@ -37,7 +37,9 @@ module lane_write_line #(
     return result[ADDRESS_BITS-1:0];
   endfunction
 
-  // Entry of each rank for a start in this cycle, five entries ahead of the pointer plus the delay
+  // Entry of each rank for a start in this cycle, four entries ahead of the
+  // pointer plus the delay: the first word is written three cycles later, one
+  // entry past the pointer
   logic [ADDRESS_BITS-1:0]      pointer_ahead;
   logic [3:0][ADDRESS_BITS-1:0] rank_address;
   logic [3:0][2:0]              rank_ui;
@@ -135,8 +137,10 @@ module lane_write_line #(
   logic [DEPTH-1:0] entry_valid;
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    logic entry_clk;
-    logic entry_write;
+    logic       entry_clk;
+    logic       entry_write;
+    logic [7:0] stored_word;
+    logic [2:0] stored_shift;
 
     assign entry_write = write_enable && write_address == ADDRESS_BITS'(entry);
 
@@ -146,9 +150,6 @@ module lane_write_line #(
       .test_enable(scan_en),
       .gclk(entry_clk)
     );
-
-    logic [7:0] stored_word;
-    logic [2:0] stored_shift;
 
     always_ff @(posedge entry_clk) begin
       stored_word <= write_rotated;
@@ -197,7 +198,6 @@ module lane_write_line #(
   // Merge
   logic [7:0] merged;
   logic       merged_en;
-
   logic [7:0] current_below;
   logic [7:0] previous_below;
 
