@@ -61,13 +61,13 @@ module lane_read_line #(
   logic [3:0]                   rank_no_delay;
 
   always_ff @(posedge core_clk) begin
-    pointer_next <= wrap($signed(9'(line_pointer)) + 9'sd2);
+    pointer_next <= wrap(signed'(9'(line_pointer)) + 9'sd2);
   end
 
   // The shift is registered with the address, so that a burst sees one table state
   for (genvar r = 0; r < 4; r++) begin : g_rank
     always_ff @(posedge core_clk) begin
-      rank_address[r] <= wrap($signed(9'(pointer_next)) - $signed({2'b00, rank_delay[r]}));
+      rank_address[r] <= wrap(signed'(9'(pointer_next)) - signed'({2'b00, rank_delay[r]}));
       rank_ui[r] <= rank_shift[r];
       rank_no_delay[r] <= rank_delay[r] == 7'd0;
     end
@@ -81,7 +81,7 @@ module lane_read_line #(
   logic       start_bypass;
 
   assign start_low = rank_address[rank];
-  assign start_high = wrap($signed(9'(start_low)) + 9'sd1);
+  assign start_high = wrap(signed'(9'(start_low)) + 9'sd1);
   assign start_shift = mode_mr ? {1'b0, rank_ui[rank][1:0]} : rank_ui[rank];
   assign start_bypass = mode_mr && rank_no_delay[rank];
 
