@@ -1,4 +1,4 @@
-// Host write framing: UI offset and cycle delay of the host deskew
+// Host write framing by the UI offset and cycle delay of the host deskew
 module lane_host_write (
   input  logic       core_clk,
   input  logic       core_rst_n,

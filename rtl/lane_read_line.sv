@@ -3,8 +3,8 @@
 // The line stores the capture word of every cycle and gathers each burst at
 // its own rank's delay. Bits below the burst's UI shift come from one cycle
 // later than the others, so every read returns W consecutive UIs and the
-// words of two bursts never share a read. In MR mode two reads form a word;
-// in 1N mode one read is a word. Delays and shifts are taken at the start flag.
+// words of two bursts never share a read. Two reads form a word in MR mode
+// and one read is a word in 1N mode.
 module lane_read_line #(
   parameter int DEPTH = 64,
   localparam int ADDRESS_BITS = DEPTH > 64 ? 7 : 6

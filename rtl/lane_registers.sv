@@ -1,4 +1,4 @@
-// Lane register slave: host deskew, PRBS control, status, error counters and rank tables
+// Lane register slave with host deskew, PRBS control, status, error counters and rank tables
 //
 // An access sampled at edge c is decoded in the next cycle. Writes take
 // effect, and read data and the error flag are driven, on edge c+2. The

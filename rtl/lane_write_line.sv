@@ -37,9 +37,9 @@ module lane_write_line #(
     return result[ADDRESS_BITS-1:0];
   endfunction
 
-  // Entry of each rank for a start in this cycle, four entries ahead of the
-  // pointer plus the delay: the first word is written three cycles later, one
-  // entry past the pointer
+  // Entry of each rank for a start in this cycle
+  // The first word is written three cycles after the start, one entry past the
+  // pointer plus the delay, so we keep each rank four entries ahead.
   logic [ADDRESS_BITS-1:0]      pointer_ahead;
   logic [3:0][ADDRESS_BITS-1:0] rank_address;
   logic [3:0][2:0]              rank_ui;
@@ -91,7 +91,8 @@ module lane_write_line #(
     end
   end
 
-  // Gearbox: in MR mode the upper half of a word follows a cycle later
+  // Gearbox
+  // In MR mode the upper half of a word is written a cycle after the lower one.
   logic [3:0] upper_half;
   logic       upper_valid;
   logic       write_enable;
