@@ -21,6 +21,7 @@ LANE_VIEW_LIB ?= $(LANE_ABSTRACT)/$(LANE).lib
 
 top_env = FLOW_BLOCK=$(TOP) FLOW_ROOT=$(abspath $(TOP_BUILD)) FLOW_SDC=$(abspath $(TOP_SDC)) \
   FLOW_NETLIST=$(abspath $(TOP_NETLIST)) LANE_NETLIST=$(abspath $(LANE_NETLIST)) \
+  LANE_PIN_DEF=$(abspath $(LANE_PIN_DEF)) \
   FLOW_MACRO_LEFS="$(SRAM_LEF) $(abspath $(LANE_VIEW_LEF))" \
   FLOW_MACRO_LIBS="$(SRAM_LIB) $(abspath $(LANE_VIEW_LIB))" PHY_VIEWS=$(abspath $(PHY_VIEWS))
 
@@ -39,9 +40,10 @@ define top_stage
 	$(call scan_log,$(TOP_BUILD)/$(1)/$(1).log,$(PNR_LOG_FAIL),$(TOP_BUILD)/$(1)/$(TOP).odb)
 endef
 
-# Planned lane abstract
+# Planned lane abstract, with the pins of the lane's floorplan
+LANE_PIN_DEF = $(LANE_BUILD)/floorplan/$(LANE).def
 $(LANE_ABSTRACT)/$(LANE).lef $(LANE_ABSTRACT)/$(LANE).lib &: $(LANE_NETLIST) $(TOP_NETLIST) \
-    flow/mrdb/lane_abstract.tcl flow/mrdb/outline.tcl constraints/mrdb_lane_mr.sdc
+    $(LANE_BUILD)/floorplan/$(LANE).odb flow/mrdb/lane_abstract.tcl flow/mrdb/outline.tcl constraints/mrdb_lane_mr.sdc
 	$(top_env) tclsh flow/mrdb/lane_abstract.tcl $(LANE_ABSTRACT)
 
 # Floorplan

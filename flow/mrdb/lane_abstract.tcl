@@ -98,8 +98,42 @@ proc bits {name width} {
 }
 
 # Pin positions
-# Each edge's pins are spread evenly over the width on whole tracks, in
-# list order from west to east, bit 0 first.
+# Where the lane flow has made its floorplan, its pins are taken from that
+# DEF. Otherwise each edge's pins are spread evenly over the width on whole
+# tracks, in list order from west to east, bit 0 first.
+proc read_def_pins {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  global lane_width lane_height
+  set units 1000.0
+  regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units
+  set units [expr {double($units)}]
+  if {![regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $text -> width height] ||
+      abs(double($width) / $units - $lane_width) > 0.001 || abs(double($height) / $units - $lane_height) > 0.001} {
+    error [format "the lane floorplan in %s is not the lane's slot of %.3f x %.3f um" $path $lane_width $lane_height]
+  }
+  set pins [dict create]
+  set section [lindex [regexp -inline {PINS \d+ ;(.*?)END PINS} $text] 1]
+  foreach statement [split $section ";"] {
+    if {![regexp {^\s*-\s+(\S+)} $statement -> name] || $name in {VDD VSS}} {
+      continue
+    }
+    if {[regexp {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)} \
+        $statement -> layer x0 y0 x1 y1 x y]} {
+      dict set pins $name [list $layer [expr {($x + $x0) / $units}] [expr {($y + $y0) / $units}] \
+        [expr {($x + $x1) / $units}] [expr {($y + $y1) / $units}]]
+    }
+  }
+  return $pins
+}
+
+set def_pins [dict create]
+if {[info exists ::env(LANE_PIN_DEF)] && [file exists $::env(LANE_PIN_DEF)]} {
+  set def_pins [read_def_pins $::env(LANE_PIN_DEF)]
+  puts "lane pins from $::env(LANE_PIN_DEF): [dict size $def_pins]"
+}
+
 foreach edge {north south} {
   set names {}
   foreach {name width dir side clock group} $ports {
@@ -113,8 +147,18 @@ foreach edge {north south} {
   set index 0
   foreach pin $names {
     set x [expr {0.012 + ($first + $index * $step) * $pin_pitch}]
-    set pin_x($pin) [format %.3f $x]
-    set pin_edge($pin) $edge
+    if {$edge eq "north"} {
+      set shape [list $pin_layer [expr {$x - $pin_width / 2}] [expr {$lane_height - $pin_depth}] \
+        [expr {$x + $pin_width / 2}] $lane_height]
+    } else {
+      set shape [list $pin_layer [expr {$x - $pin_width / 2}] 0.0 [expr {$x + $pin_width / 2}] $pin_depth]
+    }
+    if {[dict exists $def_pins $pin]} {
+      set shape [dict get $def_pins $pin]
+    } elseif {[dict size $def_pins] > 0} {
+      error "lane pin $pin is not in $::env(LANE_PIN_DEF)"
+    }
+    set pin_shape($pin) $shape
     incr index
   }
 }
@@ -134,22 +178,13 @@ puts $lef "  SYMMETRY X Y ;"
 foreach {name width dir side clock group} $ports {
   set use [expr {$name in $clocks ? "CLOCK" : "SIGNAL"}]
   foreach pin [bits $name $width] {
-    set x $pin_x($pin)
-    set x0 [format %.3f [expr {$x - $pin_width / 2.0}]]
-    set x1 [format %.3f [expr {$x + $pin_width / 2.0}]]
-    if {$pin_edge($pin) eq "north"} {
-      set y0 [format %.3f [expr {$lane_height - $pin_depth}]]
-      set y1 [format %.3f $lane_height]
-    } else {
-      set y0 0.000
-      set y1 [format %.3f $pin_depth]
-    }
+    lassign $pin_shape($pin) layer x0 y0 x1 y1
     puts $lef "  PIN $pin"
     puts $lef "    DIRECTION [string toupper $dir] ;"
     puts $lef "    USE $use ;"
     puts $lef "    PORT"
-    puts $lef "      LAYER $pin_layer ;"
-    puts $lef "        RECT $x0 $y0 $x1 $y1 ;"
+    puts $lef "      LAYER $layer ;"
+    puts $lef [format "        RECT %.3f %.3f %.3f %.3f ;" $x0 $y0 $x1 $y1]
     puts $lef "    END"
     puts $lef "  END $pin"
   }
