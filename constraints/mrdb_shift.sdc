@@ -12,6 +12,16 @@ create_clock -name scan_clk -period $period [get_ports scan_clk]
 # flops stay timed.
 create_clock -name core_clk_mr -period $period [get_ports core_clk_mr]
 create_clock -name core_clk_1n -period $period [get_ports core_clk_1n]
+
+# Strobes
+# Each lane's own strobe muxes pass scan_clk in shift, but they sit inside the
+# lane's timing view, which knows only its strobe pins. The strobes are given
+# the scan period so that those pins have a clock.
+foreach lane {0 1 2 3 4 5 6 7} {
+  create_clock -name hwck_$lane -period $period [get_ports hwck_$lane]
+  create_clock -name rck0_$lane -period $period [get_ports rck0_$lane]
+  create_clock -name rck1_$lane -period $period [get_ports rck1_$lane]
+}
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 

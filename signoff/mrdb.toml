@@ -2,6 +2,10 @@
 include = "signoff/mrdb.limits.toml"
 design = "design.json"
 
+# The lane's views, as its flow writes them once it is routed
+[vars]
+lane_views = "build/mrdb_lane/final"
+
 [files]
 synth = "build/mrdb/synth/mrdb.v"
 def = "build/mrdb/place/mrdb.def"
@@ -28,9 +32,9 @@ lib = { typical = "build/constraints/fakeregfile_64x64.lib" }
 
 [[macro]]
 name = "mrdb_lane"
-lef = "build/mrdb_lane/final/mrdb_lane.lef"
-gds = "build/mrdb_lane/final/mrdb_lane.gds"
-lib = { slow = "build/mrdb_lane/final/mrdb_lane_ss.lib", typical = "build/mrdb_lane/final/mrdb_lane_tt.lib", fast = "build/mrdb_lane/final/mrdb_lane_ff.lib" }
+lef = "$lane_views/mrdb_lane.lef"
+gds = "$lane_views/mrdb_lane.gds"
+lib = { slow = "$lane_views/mrdb_lane_ss.lib", typical = "$lane_views/mrdb_lane_tt.lib", fast = "$lane_views/mrdb_lane_ff.lib" }
 
 # Bumps land on the M9 straps, 50 um apart for each rail, VDD and VSS offset
 # by 25 um, in three rows 50 um apart.

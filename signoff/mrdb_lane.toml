@@ -134,17 +134,14 @@ scheme = "qualified"
 from = ["*entries*"]
 reason = "capture FIFO words, read only once the synchronized pointer has passed them"
 
+# core_rst_n comes from a core_clk register in the top and is timed against
+# core_clk, so only its paths into the strobe domains cross.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
+to = ["u_fifo_*.u_reset_sync.*"]
 modes = ["mr", "1n"]
 reason = "core reset, released in each strobe domain by its own synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-modes = ["shift"]
-reason = "in scan mode the strobe domains take core_rst_n straight through the bypass mux"
 
 [[crossing]]
 scheme = "static"
@@ -157,3 +154,13 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops and stitched after the floorplan"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches join flops of different clock trees in one scan chain"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]", "cfg_wdata[7]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]"]
+reason = "the lane window is word addressed, and no lane register has data bits 7 or 11 to 15"

@@ -1,0 +1,187 @@
+Port budgets and constraints
+============================
+
+Each level of the core is timed in three modes, MR, 1N and scan shift, with
+one SDC for each mode and level in ``constraints/`` (``mrdb_mr.sdc`` and
+``mrdb_lane_mr.sdc`` for MR, and likewise for ``1n`` and ``shift``). The top's
+port figures are the specification's, and the lane's are derived here from
+them and from the floorplan. Times are in ps at the SS corner.
+
+How a budget counts
+-------------------
+
+Every port figure is the delay outside the block, counted from the mean clock
+arrival at the registers that launch or capture the port. An input budget B
+means that the data reaches the port B after the mean arrival, so the path
+from the port to its register has T - U - B, where T is the period and U the
+setup uncertainty. An output budget B leaves T - U - B from the mean arrival
+to the port.
+
+As an example, a host output in MR mode has 909 - 30 - 330 = 549 ps for
+clock-to-output, the output buffer and the wire, counted from the clock pin of
+its register and not from the PLL pin. The SDCs write this with
+``at_mean_arrival``, which names the clock alone before the tree is built and
+adds the register nearest the mean as ``-reference_pin`` after it.
+
+A review case claims that outputs timed against the PLL pin leave about 100 ps
+after a 450 ps tree. That would be true of pin timing, where the tree's 450 ps
+comes out of the 549 ps. It does not hold for these budgets, because the tree
+delay is common to the port's clock and its registers and is never charged to
+the port. What the case does show is that the registers on port paths must sit
+close to the mean arrival. Sign-off holds them within 5% of the period or
+30 ps, whichever is more, so 45 ps at 1.1 GHz, and at the top the lanes' own tree (about 200 ps) must be
+balanced into that mean, not added to it.
+
+Estimates used below
+--------------------
+
+The figures below rest on the floorplan of the plan (die of about 340 x
+136 um, lanes of about 41 x 102 um along the north edge, a band of 34 um along
+the south edge) and on these estimates. They are checked by the first routed
+top.
+
+============================================  =======  ================================
+item                                          value    source
+============================================  =======  ================================
+buffered wire on M5, BUFx8 every 100 um       0.7/um   kit Liberty at SS (RVT 0.72, LVT
+                                                       0.57 ps/um) and the M5 RC
+same with a BUFx4 every 60 um                 1.2/um   kit Liberty at SS, RVT
+SRAM clock to read data                       240      218 ps in the kit's view, plus the
+                                                       10% derate of a typical-only view
+port buffer of the top                        25       BUFx4 into a lane pin
+register clock against the mean               20       half of the 40 ps lane skew
+============================================  =======  ================================
+
+All figures take the 5% derate of sign-off. Note that the slow corner is slow:
+a BUFx4 driving 11 fF takes 65 ps, so long top wires need BUFx8 or larger.
+
+PHY side of the lane
+--------------------
+
+A PHY-side lane port sees the top's budget plus what the top adds between its
+port and the lane pin. Host pins lie right above their lane, so only the port
+buffer is added. A PC pin can be half the die away from its lane, because PC1
+lane 0 sits east of the centre while lane 0 is at the west edge. The top then
+carries the signal up to 160 um across the band and 34 um up to the lane, about
+195 um.
+
+==========  ========  ===========  ==============================================
+top budget  top adds  lane budget  lane ports
+MR / 1N               MR / 1N
+==========  ========  ===========  ==============================================
+330 / 450   30        360 / 480    ``host_wdata`` (on ``hwck``), ``host_rdata``,
+                                   ``host_rdata_en``
+320 / 440   170       490 / 610    ``pc0_rdata`` and ``pc1_rdata`` (on ``rck0``
+                                   and ``rck1``), ``pc0_wdata``, ``pc1_wdata``,
+                                   ``pc0_wdata_en``, ``pc1_wdata_en``
+==========  ========  ===========  ==============================================
+
+Each input is referenced to its own strobe, and the outputs to the core
+clock.
+
+Top side of the lane
+--------------------
+
+The ports toward the top fall into four groups. For each we estimate the
+longest path on the top's side, pick a budget, and leave the rest of the MR
+cycle to the lane. The lane keeps the same absolute time in 1N mode, so its
+1N budget is 1250 - 25 minus what it keeps in MR.
+
+=====================  =========  =========  ==========  =========  =========
+group                  top path   budget MR  lane keeps  lane path  budget 1N
+=====================  =========  =========  ==========  =========  =========
+SRAM data (in)         514        650        229         90         996
+registered (in)        290        500        379         90         846
+broadcast (in)         255        400        479         300        746
+outputs                320        500        379         100        846
+=====================  =========  =========  ==========  =========  =========
+
+The groups hold these ports:
+
+- SRAM data: ``rd_slice``, ``pc0_wr_slice`` and ``pc1_wr_slice``, which come
+  from the top's SRAM selects without a register.
+- Registered: ``rank_*``, ``rd_valid``, ``pc0_wr_valid``, ``pc1_wr_valid``,
+  ``recentre`` and the ``cfg_`` inputs, each from a top register.
+- Broadcast: ``core_rst_n`` and ``mode_mr``, each from one top register to all
+  eight lanes and then to most of the lane's flops.
+- Outputs, each to a top register: ``wr_slice``, ``pc0_rd_slice``, ``pc1_rd_slice``,
+  ``fifo_ready``, ``fifo_slip``, ``cfg_rdata`` and ``cfg_err``.
+
+The SRAM data path is the one the plan names as the main risk, so here it is
+step by step for lane 0 reading a PC1 buffer in MR mode.
+
+=================================================  =====
+step                                               ps
+=================================================  =====
+SRAM clock pin against the mean arrival            20
+clock to read data                                 240
+4:1 select                                         70
+250 um to the far lane, centre of the band first   184
+arrival at the lane pin                            514
+lane budget                                        650
+lane: pin buffer, 30 um, setup, clock skew         90
+lane keeps 909 - 30 - 650                          229
+=================================================  =====
+
+That splits the spare time evenly, 136 ps to the top and 139 ps to the lane.
+The registered inputs are led by the ``cfg_`` bus, which runs from the APB
+register file at the west end of the band to lane 7, about 300 um. The
+broadcast inputs need the most room inside the lane for the fan-out of the
+synchronous reset. The outputs are led by ``cfg_rdata``, which crosses the die
+to the register file and its 8:1 read mux.
+
+In shift mode every lane port has 3.5 ns, which covers the top's 3 ns for the
+tester and up to 300 um of wire from the west edge.
+
+Modes and case analysis
+-----------------------
+
+The core clock is timed as the clock of the port that the core mux passes,
+with no generated clock at the mux. Each mode holds the mux selects by case
+analysis.
+
+=====  ==============================  ============================================
+mode   clocks (top)                    held
+=====  ==============================  ============================================
+MR     ``core_clk_mr`` 909, strobes    ``scan_mode`` 0, ``scan_en`` 0,
+       909, ``apb_clk`` 10000,         ``u_core_mux.u_gate_1n.u_icg/ENA`` 0
+       ``core_clk_1n`` 1250
+1N     ``core_clk_1n`` 1250, strobes   ``scan_mode`` 0, ``scan_en`` 0,
+       1250, ``apb_clk`` 10000,        ``u_core_mux.u_gate_mr.u_icg/ENA`` 0
+       ``core_clk_mr`` 909
+shift  ``scan_clk`` 10000, PLL clocks  ``scan_mode`` 1, ``scan_en`` 1,
+       10000                           ``core_rst_n`` 1, ``apb_rst_n`` 1
+=====  ==============================  ============================================
+
+We hold the closed branch's
+clock gate enable at 0 rather than the open one at 1, because the timer passes
+no rising edge through a clock gate whose enable is held at 1. The PLL clock
+that is not selected still clocks its own branch synchronizer, so it is
+defined in every mode. In shift mode the lane's ``core_clk`` and ``scan_clk``
+ports carry one clock, ``scan_clk``, since the top's core mux passes it.
+
+Bounded paths
+-------------
+
+Crossings are bounded by ``set_max_delay -ignore_clock_latency`` with their
+hold cut, never cut outright. The bound is one period of the capturing clock.
+
+=================================  ==============================  ==============
+paths                              scheme                          bound
+=================================  ==============================  ==============
+strobe to ``core_clk`` (lane)      capture FIFO, Gray pointers     core period
+                                   and two-flop synchronizers
+``core_clk`` to strobe (lane)      core reset into the strobe      strobe period
+                                   reset synchronizers
+``apb_clk`` to core                bridge request, held address    core period
+                                   and data
+core to ``apb_clk``                acknowledge, held read data     10000
+between the PLL clocks             core mux branch synchronizers   capturing period
+``core_rst_n``, ``apb_rst_n``      asynchronous assert             core period
+scan ports in MR and 1N            idle outside shift              10000
+=================================  ==============================  ==============
+
+Drivers and loads are those of the specification at both levels: every input,
+clocks included, is driven by a BUFx4 and every output drives 5 fF. Cells and
+nets take a 5% derate each way, and the SRAM 10% because its only view is
+typical.
