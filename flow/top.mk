@@ -98,7 +98,7 @@ check-lane: $(LANE_BUILD)/place/$(LANE).odb $(TOP_NETLIST)
 # Each step runs whatever the others gave, and the last line counts them.
 CI_OUT := $(BUILD)/ci
 CI_STEPS := ci-lane-bench ci-top-bench ci-lane-place eq-lane ci-lane-early \
-  place-top ci-top-early check-lane check-top
+  ci-top-place ci-top-early check-lane check-top
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
 ci:
@@ -119,6 +119,11 @@ ci-lane-bench:
 
 ci-top-bench: $(SRAM_POWER_LIB)
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(CI_OUT)/top-bench
+
+# The placed top with no unconstrained endpoint, illegal cell or loose supply
+ci-top-place: $(TOP_BUILD)/place/$(TOP).odb
+	@cat $(TOP_BUILD)/place/reports/checks.txt
+	@grep -qx PASS $(TOP_BUILD)/place/reports/checks.txt
 
 ci-lane-early: $(LANE_BUILD)/place/$(LANE).odb
 	signoff run signoff/$(LANE).toml --early $(LANE_BUILD)/place/$(LANE).def --out $(CI_OUT)/lane-early

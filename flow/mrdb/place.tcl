@@ -28,6 +28,9 @@ estimate_parasitics -placement
 report_stage_timing place
 save_stage place
 
+# Checks for CI
+check_stage place
+
 # Paths that decide the milestone
 set reports $::env(FLOW_ROOT)/place/reports
 report_checks -path_delay max -through [get_pins -of_objects [get_cells -hierarchical *u_macro*] -filter "direction == output"] \
