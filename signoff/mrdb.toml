@@ -79,16 +79,32 @@ scheme = "qualified"
 from = ["u_registers.response_rdata*", "u_registers.response_error"]
 reason = "register read data and error, held while the acknowledge is up"
 
+# Each branch of the core mux synchronizes the clock select together with the
+# other branch's enable, so each of the two gates the other.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core_mux.u_sync_mr*", "u_core_mux.u_sync_1n*"]
+gated_by = ["u_switch.select_mr"]
 reason = "each branch of the core mux takes the other branch's enable through its own synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_switch.select_mr"]
+gated_by = ["u_core_mux.u_sync_mr*", "u_core_mux.u_sync_1n*"]
+reason = "clock select, synchronized into each branch of the core mux"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "apb_rst_n"]
 modes = ["mr", "1n"]
 reason = "asynchronous assert, released by a synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["mr", "1n"]
+reason = "scan_en is low outside shift, so the lanes' chains ignore their scan inputs"
 
 [[crossing]]
 scheme = "static"
@@ -101,3 +117,8 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops and stitched after the floorplan"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "cmd_word[0]", "cmd_word[1]", "cmd_word[2]", "cmd_word[3]", "cmd_word[4]", "cmd_word[5]", "cmd_word[6]", "cmd_word[7]", "cmd_word[8]", "cmd_word[9]", "cmd_word[10]"]
+reason = "APB addresses are word aligned, no register holds write data above bit 15, and cmd_word bits 10 to 0 are reserved"
