@@ -45,10 +45,10 @@ for {set i 0} {$i < 8} {incr i} {
 # feeds both (MY on the west, R0 on the east). PC0 lies west of the channel
 # and PC1 mirrors it to the east, read pairs nearest the centre, where the
 # 4:1 select and the interleaver sit. The offsets run from the channel's
-# centre to each pair's inner edge. The SRAMs stand 2.16 um above the south
-# edge, a multiple of both the row and the M4 track, which leaves rows below
-# them for the PC pins' buffers.
-set sram_y 2.160
+# centre to each pair's inner edge. The SRAMs stand on the south edge, so
+# that the 6 um between them and the lanes carry the wires that leave the
+# lanes' pins sideways (2.16 um below them left 47 gcell edges short).
+set sram_y 0.000
 set pair_gap 25.920
 set pairs {
   pc0_rd  -1  24.840
