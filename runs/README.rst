@@ -13,6 +13,8 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 `top-first-placement`_ run 2   top placement      -6.6       -474    --         --          --     --
 `top-first-placement`_ run 3   top placement      +27.8      0       -18.1      401         --     --
 `top-first-placement`_ run 4   top placement      +27.8      0       -18.1      0           --     936
+`top-first-placement`_ run 5   top placement      +27.8      0       -18.1      47          --     --
+`top-first-placement`_ run 6   top placement      +27.8      0       -18.1      5           --     939
 `top-floorplan-check`_         check, broken DEF  --         --      --         --          --     --
 =============================  =================  =========  ======  =========  ==========  =====  ===========
 

@@ -61,29 +61,40 @@ um helped a little (360). Halving the M6 straps in the band and over the
 SRAMs to a 10.8 um pitch cleared it. The drop on the sparser grid is not yet
 measured.
 
-=============================  ==========  ==========  ==========  ==========
-figure                         run 1       run 2       run 3       run 4
-=============================  ==========  ==========  ==========  ==========
-host pins                      spread      over lane   over lane   over lane
-lane view output derate        --          counted     left out    left out
-SRAM pair gap / M6 pitch (um)  16.2 / 5.4  16.2 / 5.4  16.2 / 5.4  25.9 / 10.8
-setup WNS (ps)                 -437.0      -6.6        +27.8       +27.8
-setup TNS (ps)                 -9,202      -474        0           0
-global route overflow (edges)  --          --          401         0
-=============================  ==========  ==========  ==========  ==========
+Run 5 took the lane abstract's pins from the lane flow's own floorplan
+instead of an even spread. Timing did not move, but 47 gcell edges were short
+again, now on M6 and M2 at (129, 33) um, in the 3.9 um between the top of
+``u_sram_pc0_rd_b`` and lane 3, where the lane's south pins leave sideways.
+The plan had left 3 um under the SRAMs for the PC pins' buffers, and after
+the 1.08 um row halo only four rows remained there. Run 6 puts the SRAMs on
+the south edge, which gives the strip above them 6 um, and leaves 5 edges.
+
+=============================  ======  =========  =========  =========  =========  =========
+figure                         run 1   run 2      run 3      run 4      run 5      run 6
+=============================  ======  =========  =========  =========  =========  =========
+host pins                      spread  over lane  over lane  over lane  over lane  over lane
+lane view output derate        --      counted    left out   left out   left out   left out
+lane view pins                 even    even       even       even       lane flow  lane flow
+SRAM pair gap (um)             16.2    16.2       16.2       25.9       25.9       25.9
+M6 strap pitch (um)            5.4     5.4        5.4        10.8       10.8       10.8
+SRAM height above edge (um)    2.16    2.16       2.16       2.16       2.16       0
+setup WNS (ps)                 -437.0  -6.6       +27.8      +27.8      +27.8      +27.8
+setup TNS (ps)                 -9,202  -474       0          0          0          0
+global route overflow (edges)  --      --         401        0          47         5
+=============================  ======  =========  =========  =========  =========  =========
 
 Results
 -------
 
 ========================================  ===========================================
-figure                                    value (run 4)
+figure                                    value (run 6)
 ========================================  ===========================================
 die                                       318.600 x 127.440 um, 2.5 : 1
 flat starting utilization                 53.9% (21,903 um2)
-top cells after placement                 5,853 cells, 936 um2 (taps left out)
+top cells after placement                 5,834 cells, 939 um2 (taps left out)
 setup WNS / TNS (MR, SS)                  +27.8 ps / 0 ps
 hold WNS (ideal clocks)                   -18.1 ps, left to the clock tree stage
-global route estimate                     12.8% of the tracks, no overflow
+global route estimate                     12.6% of the tracks, 5 gcell edges short
 scan                                      1,476 flops in 8 chains (7 of 199 to 202
                                           on the core clock, 65 on apb_clk)
 floorplan check                           37 passed, 0 failed
@@ -91,7 +102,8 @@ floorplan check                           37 passed, 0 failed
 
 The worst endpoints are the host write inputs (``host_wdata`` to the lane,
 +27.8 ps), which the port and lane budgets fix. The SRAM read path that the
-plan names as the tightest meets with margin:
+plan names as the tightest meets with margin (figures of run 4; run 6 gives
++136.1 ps on the first line):
 
 =========================================================  ======  ==========
 path                                                       levels  slack (ps)
