@@ -15,6 +15,7 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 `top-first-placement`_ run 4   top placement      +27.8      0       -18.1      0           --     936
 `top-first-placement`_ run 5   top placement      +27.8      0       -18.1      47          --     --
 `top-first-placement`_ run 6   top placement      +27.8      0       -18.1      5           --     939
+`top-first-placement`_ run 7   top placement      +27.8      0       +1.9       5           --     939
 `top-floorplan-check`_         check, broken DEF  --         --      --         --          --     --
 =============================  =================  =========  ======  =========  ==========  =====  ===========
 

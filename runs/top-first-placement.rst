@@ -69,6 +69,14 @@ The plan had left 3 um under the SRAMs for the PC pins' buffers, and after
 the 1.08 um row halo only four rows remained there. Run 6 puts the SRAMs on
 the south edge, which gives the strip above them 6 um, and leaves 5 edges.
 
+Runs 1 to 6 read -18.1 ps of hold on every ``host_wdata`` input of the lanes:
+the budget view asked for 10 ps of hold at the lane pin, and the top added
+its own 10 ps of hold uncertainty to a port whose minimum input delay is 0.
+The lane's own constraints already meet hold for inputs that change at the
+clock edge, with the 10 ps counted inside the lane, so the view now asks for
+-10 ps. Run 7 reads +1.9 ps of hold with ideal clocks and the same setup
+figures.
+
 =============================  ======  =========  =========  =========  =========  =========
 figure                         run 1   run 2      run 3      run 4      run 5      run 6
 =============================  ======  =========  =========  =========  =========  =========
@@ -93,7 +101,7 @@ die                                       318.600 x 127.440 um, 2.5 : 1
 flat starting utilization                 53.9% (21,903 um2)
 top cells after placement                 5,834 cells, 939 um2 (taps left out)
 setup WNS / TNS (MR, SS)                  +27.8 ps / 0 ps
-hold WNS (ideal clocks)                   -18.1 ps, left to the clock tree stage
+hold WNS (ideal clocks)                   +1.9 ps in run 7 (-18.1 ps before)
 global route estimate                     12.6% of the tracks, 5 gcell edges short
 scan                                      1,476 flops in 8 chains (7 of 199 to 202
                                           on the core clock, 65 on apb_clk)

@@ -25,7 +25,11 @@ set figure(register) [expr {$inside - $budget(register_input)}]
 set figure(broadcast) [expr {$inside - $budget(broadcast_input)}]
 set figure(top) [expr {$inside - $budget(top_output)}]
 set figure(test) 150
-set hold 10
+
+# The lane meets hold for inputs that change at its clock edge (minimum
+# input delay 0) with its own margin counted inside, so the view asks for no
+# hold time at its pins and takes that margin back, as the top adds it again.
+set hold [expr {-$budget(hold_margin)}]
 set output_slew 25
 set output_drive 2.0
 set late_derate 1.05
