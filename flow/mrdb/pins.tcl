@@ -1,5 +1,4 @@
-# Top pins in PHY order, read from the PHY views
-
+# Top pins: host lanes over the lane pins, the rest in the PHYs' order
 
 # Reads the pins of one LEF macro: name -> {layer x0 y0 x1 y1}, and its size.
 proc read_phy_pins {path} {
