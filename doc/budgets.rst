@@ -150,7 +150,7 @@ MR     ``core_clk_mr`` 909, strobes    ``scan_mode`` 0, ``scan_en`` 0,
        1250, ``apb_clk`` 10000,        ``u_core_mux.u_gate_mr.u_icg/ENA`` 0
        ``core_clk_mr`` 909
 shift  ``scan_clk`` 10000, PLL clocks  ``scan_mode`` 1, ``scan_en`` 1,
-       10000                           ``core_rst_n`` 1, ``apb_rst_n`` 1
+       and strobes 10000               ``core_rst_n`` 1, ``apb_rst_n`` 1
 =====  ==============================  ============================================
 
 We hold the closed branch's
@@ -158,7 +158,11 @@ clock gate enable at 0 rather than the open one at 1, because the timer passes
 no rising edge through a clock gate whose enable is held at 1. The PLL clock
 that is not selected still clocks its own branch synchronizer, so it is
 defined in every mode. In shift mode the lane's ``core_clk`` and ``scan_clk``
-ports carry one clock, ``scan_clk``, since the top's core mux passes it.
+ports carry one clock, ``scan_clk``, since the top's core mux passes it. At the
+top the strobes keep a clock in shift mode too, because the lanes' strobe muxes
+sit inside the lane views, which know only the strobe pins. The top's shift
+timing therefore covers the top's own chains, and each lane's chains are timed
+at the lane.
 
 Bounded paths
 -------------
