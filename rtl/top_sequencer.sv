@@ -8,7 +8,10 @@
 module top_sequencer (
   input  logic            clk,
   input  logic            rst_n,
+  // Bits 10:0 of the command word are reserved and never read.
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [15:0]     cmd_word,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic            accept_enable,
   input  logic            mode_mr,
   input  logic [5:0]      write_latency_1n,
@@ -49,16 +52,13 @@ module top_sequencer (
   localparam int READ_RETURN_STAGE = 6;
 
   // Command register
-  // Bits 10:0 of the command word are reserved and never read.
-  // verilator lint_off UNUSEDSIGNAL
-  logic [15:0] command_q;
-  // verilator lint_on UNUSEDSIGNAL
+  logic [15:11] command_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       command_q <= '0;
     end else begin
-      command_q <= cmd_word;
+      command_q <= cmd_word[15:11];
     end
   end
 
