@@ -114,6 +114,26 @@ def lef_sizes(paths):
     return sizes
 
 
+def lef_pins(path, macro):
+    """Centre of each pin of one macro in a LEF: name -> (x, y)."""
+    pins = {}
+    inside = False
+    pin = None
+    with open(path) as file:
+        for line in file:
+            words = line.split()
+            if words[:2] == ["MACRO", macro]:
+                inside = True
+            elif inside and words[:1] == ["PIN"]:
+                pin = words[1]
+            elif inside and pin and words[:1] == ["RECT"] and pin not in pins:
+                x0, y0, x1, y1 = (float(word) for word in words[1:5])
+                pins[pin] = ((x0 + x1) / 2, (y0 + y1) / 2)
+            elif inside and words[:2] == ["END", macro]:
+                break
+    return pins
+
+
 def scan_twin(master):
     match = re.fullmatch(r"DFF([HL])QNx(\d)_(ASAP7_75t_[A-Z]+)", master)
     return f"SDF{match.group(1)}x{match.group(2)}_{match.group(3)}" if match else master
@@ -370,6 +390,24 @@ def check_top(arguments, checks):
     pc1 = [pin["place"][0] for name, pin in design.pins.items() if re.match(r"^(pc1_|rck1_)", name)]
     checks.item("top-pin-pc-halves", max(pc0) < min(pc1), "PC0 pins west of PC1 pins")
     centre_pins = [pin["place"][0] for name, pin in design.pins.items() if re.match(r"^(cmd_word|core_clk_)", name)]
+    lane_lef = [path for path in arguments.lef if "mrdb_lane" in lef_sizes([path])]
+    lane_pins = lef_pins(lane_lef[0], "mrdb_lane") if lane_lef else {}
+    offsets = []
+    for lane, component in enumerate(lanes):
+        for pin, (x, y) in lane_pins.items():
+            if y < sizes["mrdb_lane"][1] - 1.0:
+                continue
+            match = re.fullmatch(r"(\w+)\[(\d+)\]", pin)
+            if pin == "hwck":
+                port = f"hwck_{lane}"
+            elif pin == "host_rdata_en":
+                port = f"host_rdata_en[{lane}]"
+            else:
+                port = f"{match.group(1)}[{8 * lane + int(match.group(2))}]"
+            place = design.pins.get(port, {}).get("place")
+            offsets.append(abs(place[0] - component[1] - x) if place else 99.0)
+    checks.item("top-pin-host-over-lane", offsets and max(offsets) < 0.05,
+                f"{len(offsets)} host pins, farthest {max(offsets or [99.0]):.3f} um from the lane pin below it")
     checks.item("top-pin-centre", all(boxes[3][2] <= x <= boxes[4][0] for x in centre_pins),
                 f"{len(centre_pins)} command and PLL clock pins over the centre channel")
 
