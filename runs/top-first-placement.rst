@@ -122,6 +122,10 @@ path                                                       levels  slack (ps)
 ``u_lane7/cfg_rdata`` to ``u_registers.response_rdata``    5       +73.8
 =========================================================  ======  ==========
 
+With parasitics from a global route of run 7, setup stays at +27.8 ps and
+hold at +1.9 ps, and the worst path out of an SRAM reads +107.8 ps (to
+``u_lane2/rd_slice[7]``).
+
 The SRAM path is the macro's 218 ps access (240 ps with the 10% derate), an
 AO32 and an AO221 of the 4:1 select, one buffer and about 180 um of wire to
 lane 0, against the lane's budget of 650 ps from the clock to its pin.
