@@ -21,6 +21,7 @@ SUPPLY_TOP_LAYER = 9
 # Floorplan rules of the plan
 BLOCK_HALO = 1.0
 MUX_REACH = 6.0
+PORT_REACH = 6.0
 SRAM_PAIRS = ("pc0_wr", "pc0_rd", "pc1_wr", "pc1_rd")
 NORTH_PORTS = re.compile(r"^(host_|hwck|cmd_word|core_clk_mr|core_clk_1n)")
 SOUTH_PORTS = re.compile(r"^(pc[01]_|rck[01]_)")
@@ -359,6 +360,16 @@ def check_top(arguments, checks):
     checks.item("top-channel-plain", not in_channel,
                 f"{len(in_channel)} logic cells in the centre channel below the core mux"
                 + (f", first {in_channel[0]}" if in_channel else ""))
+    strays = []
+    for lane, lane_box in enumerate(boxes):
+        for name, component in design.components.items():
+            if name.startswith(f"u_port{lane}."):
+                cell = box(component, sizes)
+                if not (lane_box[0] <= cell[0] and cell[2] <= lane_box[2] and lane_box[1] - PORT_REACH <= cell[1]):
+                    strays.append(name)
+    checks.item("top-lane-ports", not strays,
+                f"{len(strays)} rank and reset register cells away from their lane's pins"
+                + (f", first {strays[0]}" if strays else ""))
     mux = [c for name, c in design.components.items() if name.startswith("u_core_mux.")]
     reach = max((y1 - c[2] for c in mux), default=99.0)
     checks.item("top-core-mux", mux and reach <= MUX_REACH and all(boxes[3][2] <= c[1] <= boxes[4][0] for c in mux),
