@@ -29,7 +29,8 @@ create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 
 set_clock_uncertainty -setup $setup_margin [all_clocks]
 set_clock_uncertainty -hold $hold_margin [all_clocks]
-# Clocks without a 1N figure of their own keep the 1.1 GHz setup margin.
+# core_clk_mr and apb_clk keep the 30 ps setup margin that every clock but
+# the 800 MHz ones has.
 set_clock_uncertainty -setup 30 [get_clocks {core_clk_mr apb_clk}]
 
 # Derates

@@ -4,7 +4,7 @@ set period 1250
 set setup_margin 25
 set hold_margin 10
 
-# Port budgets, derived in the budgets document
+# Port budgets toward the PHYs and the top
 set host_delay 480
 set dram_delay 610
 set sram_input 996

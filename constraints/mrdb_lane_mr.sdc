@@ -4,7 +4,7 @@ set period 909
 set setup_margin 30
 set hold_margin 10
 
-# Port budgets, derived in the budgets document
+# Port budgets toward the PHYs and the top
 set host_delay 360
 set dram_delay 490
 set sram_input 650

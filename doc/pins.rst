@@ -54,7 +54,7 @@ pin, ``host_wdata[40]``, lies 2.16 um further east, on the track at
 The PC PHYs keep lane order within each channel, so PC1's lane 0 sits just
 east of the die centre, about 160 um from lane 0 of the core. The top carries
 that wire across the band, which is why the lane's PC budgets are larger than
-its host budgets (see the port budgets document).
+its host budgets (see Port budgets and constraints, PHY side of the lane).
 
 Liberty
 -------

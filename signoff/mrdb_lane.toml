@@ -24,7 +24,7 @@ sdc = ["constraints/mrdb_lane_shift.sdc"]
 name = "fakeregfile_64x64"
 model = ["views/fakeregfile_64x64.sv"]
 
-# Port budgets toward the PHYs and the top, derived in the budgets document
+# Port budgets toward the PHYs and the top
 [[timing.port]]
 name = "host_*"
 modes = ["mr"]
