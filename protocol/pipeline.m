@@ -31,6 +31,11 @@ const
   READ_RETURN_1: RL + 12;
   HOST_START: RL + 14;
 
+  -- Return queue: a read enters at its push edge and leaves on the edge
+  -- before its first SRAM read
+  RETURN_PUSH: RL + 9;
+  RETURN_DEPTH: 4;
+
   MAX_HOLD: 1;
   HOLD_LIMIT: 3;
   LAST_AGE: HOST_START + HOLD_LIMIT + 2;
@@ -288,6 +293,8 @@ begin
 end;
 
 procedure edge();
+var
+  queued: Count;
 begin
   clear_uses();
   for i: Slot do
@@ -300,6 +307,18 @@ begin
       write_phase(bursts[i]);
     endif;
   endfor;
+  queued := 0;
+  for i: Slot do
+    if i < count then
+      if bursts[i].direction = READ
+         & bursts[i].age >= RETURN_PUSH
+         & bursts[i].age < READ_RETURN_0 - 1 + bursts[i].hold then
+        queued := queued + 1;
+      endif;
+    endif;
+  endfor;
+  assert queued <= RETURN_DEPTH "return queue overflows";
+
   retire();
   clear_uses();
 end;
