@@ -1,8 +1,8 @@
 // Clock switch control.
 // When CLK_CTRL names the other mode, commands are refused and we wait until
 // the sequencer and return queue have been idle long enough for the lanes to
-// send their last UIs. The core clock mux is then moved, and after it has
-// settled the lanes get the new mode and a recentre pulse. Commands are
+// send their last UIs. The lanes then get a recentre pulse, the core clock mux
+// is moved, and once it has settled the lanes get the new mode. Commands are
 // accepted again once every lane reports its FIFOs centred.
 module top_switch (
   input  logic       clk,
@@ -27,6 +27,9 @@ module top_switch (
   localparam logic [6:0] MUX_CYCLES = 7'd16;
   // A lane drops fifo_ready a few edges after recentre or reset.
   localparam logic [6:0] SETTLE_CYCLES = 7'd8;
+  // The recentre pulse leads the mux by a few edges. A FIFO that is still
+  // centred when the core clock changes under it would flag a slip.
+  localparam logic [6:0] RECENTRE_LEAD = 7'd4;
 
   typedef enum logic [1:0] {
     CENTRE,
@@ -83,9 +86,11 @@ module top_switch (
           if (busy) begin
             count_q <= DRAIN_CYCLES;
           end else if (count_q != '0) begin
+            recentre <= count_q == RECENTRE_LEAD;
             count_q <= count_q - 7'd1;
           end else begin
             select_mr <= ~mode_mr;
+            ready <= 1'b0;
             count_q <= MUX_CYCLES;
             state_q <= MOVE;
           end
@@ -95,8 +100,6 @@ module top_switch (
             count_q <= count_q - 7'd1;
           end else begin
             mode_mr <= select_mr;
-            recentre <= 1'b1;
-            ready <= 1'b0;
             count_q <= SETTLE_CYCLES;
             state_q <= CENTRE;
           end
