@@ -23,6 +23,9 @@ const
   -- 1: the interleaver takes the two channels in strict turn
   ALTERNATE: 0;
 
+  -- Channels the host sends commands to, from PC0 up
+  BUSY_CHANNELS: 2;
+
 type
   Mode: enum { ONE_N, MR };
   Direction: enum { READ, WRITE };
@@ -270,7 +273,7 @@ end;
 -- flight, which the model takes as at most TAGS per channel and direction.
 ruleset d: Direction; c: Channel do
   rule "command"
-    !host_stopped & outstanding[d][c] < TAGS & in_flight() < LIMIT
+    !host_stopped & c < BUSY_CHANNELS & outstanding[d][c] < TAGS & in_flight() < LIMIT
   ==>
   var
     burst: Burst;

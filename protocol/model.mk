@@ -11,7 +11,8 @@ MODEL_CC ?= cc -O2 -mcx16
 # Each variant changes one constant and stands for a design the review turned
 # down, so a model that stops finding it has lost its check.
 MODEL_PASS := messages pipeline
-MODEL_FAIL := messages-no-drain messages-alternate pipeline-same-edge pipeline-write-gap
+MODEL_FAIL := messages-no-drain messages-alternate messages-alternate-lone \
+  pipeline-same-edge pipeline-write-gap
 
 messages_deadlock := stuck
 pipeline_deadlock := off
@@ -24,6 +25,10 @@ messages-alternate_source := messages
 messages-alternate_edit := s/^  ALTERNATE: 0;/  ALTERNATE: 1;/
 messages-alternate_expect := burst sent with another burst's data
 
+messages-alternate-lone_source := messages
+messages-alternate-lone_edit := s/^  ALTERNATE: 0;/  ALTERNATE: 1;/; s/^  BUSY_CHANNELS: 2;/  BUSY_CHANNELS: 1;/
+messages-alternate-lone_expect := deadlock
+
 pipeline-same-edge_source := pipeline
 pipeline-same-edge_edit := s/^  READ_RETURN_0: RL + 11;/  READ_RETURN_0: RL + 10;/; s/^  READ_RETURN_1: RL + 12;/  READ_RETURN_1: RL + 11;/
 pipeline-same-edge_expect := word read on or before the edge that writes it
@@ -35,7 +40,7 @@ pipeline-write-gap_expect := host write data of two bursts on one edge
 .PHONY: model
 model: $(MODEL_PASS:%=$(MODEL_OUT)/%.pass) $(MODEL_FAIL:%=$(MODEL_OUT)/%.fail)
 	@for name in $(MODEL_PASS) $(MODEL_FAIL); do \
-	  printf '%-20s %s\n' $$name "$$(grep -h 'states,' $(MODEL_OUT)/$$name.log | sed 's/^[[:space:]]*//')"; \
+	  printf '%-24s %s\n' $$name "$$(grep -h 'states,' $(MODEL_OUT)/$$name.log | sed 's/^[[:space:]]*//')"; \
 	done
 
 # Model sources
