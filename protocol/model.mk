@@ -8,8 +8,8 @@ RUMUR ?= rumur
 MODEL_CC ?= cc -O2 -mcx16
 
 # Models that must pass, and variants that must fail with the given message.
-# Each variant changes one constant and stands for a design the review turned
-# down, so a model that stops finding it has lost its check.
+# Each variant changes a constant or two to a design or a host spacing that was
+# ruled out, so a model that stops finding its counterexample has lost a check.
 MODEL_PASS := messages pipeline
 MODEL_FAIL := messages-no-drain messages-alternate messages-alternate-lone \
   pipeline-same-edge pipeline-write-gap
