@@ -140,10 +140,13 @@ The PRBS generators, when enabled, replace this data (see PRBS).
 Spacing
 -------
 
-One burst takes W-wide cycles on its PC port, so the host keeps commands to
-one channel in one direction at least 16 / W cycles apart (4 in MR mode, 2 in
-1N mode). In 1N mode only one channel is busy at a time, so any two reads, and
-any two writes, are at least 2 cycles apart.
+A burst takes two cycles on a host port, so the host keeps any two writes at
+least 2 cycles apart, and likewise any two reads (a read one cycle after
+another is tolerated and held, as above). It keeps commands to one channel in
+one direction at least 16 / W cycles apart (4 in MR mode, 2 in 1N mode),
+because a burst takes 16 / W cycles on its PC port. Under these rules a read
+is held at most one cycle in MR mode and never in 1N mode. Two writes one cycle
+apart give undefined write data for both bursts, and nothing else.
 
 Where two bursts of one channel and direction use ranks with different
 alignment, their UIs at the PC port must not overlap: if burst A and then
@@ -207,6 +210,10 @@ The core starts in 1N mode. Software switches the mode as follows.
    FIFOs are centred, STATUS.ready is set, STATUS.switching is cleared and
    commands are accepted again.
 
+A burst has left when its last UI has left ``host_rdata`` or ``pcN_wdata``.
+A discarded command moves no data: a discarded write drives nothing on the PC
+port, and the DRAM data of a discarded read is ignored and not waited for.
+
 Writing the mode in use is no switch and has no effect. A write to CLK_CTRL
 while a switch is in progress takes effect when the switch has ended.
 
@@ -267,8 +274,11 @@ offset  name        acc   reset        fields
 0xB00   LANE7
 ======  ==========  ====  ===========  ============================================
 
-WL ranges from 4 to 63 and RL from 4 to 63; RL must not be less than any read
-cycle delay in use.
+WL ranges from 4 to 63 and RL from 4 to 63, and RL must not be less than any
+read cycle delay in use. Software writes LAT_1N and LAT_MR only while no
+burst of that mode is in flight (for the set in use, after a clock switch has
+drained the core, or with the command bus idle for 160 cycles). A write under
+traffic gives undefined data for the bursts in flight.
 
 Lane registers (offset within the lane's 0x100 window, 16 bits, upper APB data
 bits read 0)
