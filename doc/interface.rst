@@ -277,7 +277,7 @@ offset  name        acc   reset        fields
 WL ranges from 4 to 63 and RL from 4 to 63, and RL must not be less than any
 read cycle delay in use. Software writes LAT_1N and LAT_MR only while no
 burst of that mode is in flight (for the set in use, after a clock switch has
-drained the core, or with the command bus idle for 160 cycles). A write under
+drained the core, or with no command for 200 cycles). A write under
 traffic gives undefined data for the bursts in flight.
 
 Lane registers (offset within the lane's 0x100 window, 16 bits, upper APB data
