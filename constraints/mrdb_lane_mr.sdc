@@ -72,8 +72,11 @@ set_output_delay {*}$core -max $top_output $top_outputs
 set_output_delay {*}$core -min 0 $top_outputs
 
 # Scan
-# The chains carry no functional data here, and shift mode times them. Their
-# ports are bounded by one scan period, as asynchronous ports are.
+# The chains carry no functional data here, and shift mode times them. The
+# zero port delays only give the scan paths a clock, and one scan period
+# bounds them in place of the core clock's check.
+set_input_delay {*}$core 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core 0 [get_ports {scan_out[*]}]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 set_max_delay 10000 -ignore_clock_latency -to [get_ports {scan_out[*]}]

@@ -61,6 +61,15 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
 # Crossings
+# The scan outputs come first, since the chain that ends on one may end on
+# held APB data that a later entry would take.
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out*"]
+modes = ["mr", "1n"]
+reason = "outside shift the scan outputs carry nothing, whichever clock ends the chain"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_bridge.request"]
