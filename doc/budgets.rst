@@ -29,8 +29,8 @@ comes out of the 549 ps. It does not hold for these budgets, because the tree
 delay is common to the port's clock and its registers and is never charged to
 the port. What the case does show is that the registers on port paths must sit
 close to the mean arrival. Sign-off holds them within 5% of the period or
-30 ps, whichever is more, so 45 ps at 1.1 GHz, and at the top the lanes' own tree (about 200 ps) must be
-balanced into that mean, not added to it.
+30 ps, whichever is more, so 45 ps at 1.1 GHz. At the top the lanes' own tree
+(about 200 ps) must therefore be balanced into that mean, not added to it.
 
 Estimates used below
 --------------------
@@ -104,8 +104,9 @@ The groups hold these ports:
   ``recentre`` and the ``cfg_`` inputs, each from a top register.
 - Broadcast: ``core_rst_n`` and ``mode_mr``, each from one top register to all
   eight lanes and then to most of the lane's flops.
-- Outputs, each to a top register: ``wr_slice``, ``pc0_rd_slice``, ``pc1_rd_slice``,
-  ``fifo_ready``, ``fifo_slip``, ``cfg_rdata`` and ``cfg_err``.
+- Outputs, each to a top register: ``wr_slice``, ``pc0_rd_slice``,
+  ``pc1_rd_slice``, ``fifo_ready``, ``fifo_slip``, ``cfg_rdata`` and
+  ``cfg_err``.
 
 The SRAM data path is the one the plan names as the main risk, so here it is
 step by step for lane 0 reading a PC1 buffer in MR mode.
@@ -153,9 +154,9 @@ shift  ``scan_clk`` 10000, PLL clocks  ``scan_mode`` 1, ``scan_en`` 1,
        and strobes 10000               ``core_rst_n`` 1, ``apb_rst_n`` 1
 =====  ==============================  ============================================
 
-We hold the closed branch's
-clock gate enable at 0 rather than the open one at 1, because the timer passes
-no rising edge through a clock gate whose enable is held at 1. The PLL clock
+We hold the closed branch's clock gate enable at 0 rather than the open one
+at 1, because the timer passes no rising edge through a clock gate whose
+enable is held at 1. The PLL clock
 that is not selected still clocks its own branch synchronizer, so it is
 defined in every mode. In shift mode the lane's ``core_clk`` and ``scan_clk``
 ports carry one clock, ``scan_clk``, since the top's core mux passes it. At the
@@ -185,7 +186,12 @@ between the PLL clocks             core mux branch synchronizers   capturing per
 scan ports in MR and 1N            idle outside shift              10000
 =================================  ==============================  ==============
 
-Drivers and loads are those of the specification at both levels: every input,
+The scan ports also take a zero delay on the core clock in MR and 1N mode.
+It only gives the first flop of each chain a clock, so that the layout flow's
+own setup check finds no unconstrained endpoint, and the bound of one scan
+period replaces the core clock's check on those paths.
+
+Drivers and loads at both levels are the specification's. Every input,
 clocks included, is driven by a BUFx4 and every output drives 5 fF. Cells and
 nets take a 5% derate each way, and the SRAM 10% because its only view is
 typical.

@@ -27,8 +27,10 @@ The width of 340.2 um is the die width of the plan (2.5 times 136.08 um, 504
 rows). The die itself follows the synthesized area, so it can come out
 narrower. The top's pin placement then keeps the PHY order and spreads each
 PC PHY's pins over the half edge that it faces, and the host lane pins sit
-over the lanes' own pins, so only the pitch changes. Every pin is an M5 shape 0.024 um wide and 0.3 um deep at the facing
-edge, centred on an M5 track (0.048 um pitch). The rest of each view is an
+over the lanes' own pins, so only the pitch changes.
+
+Every pin is an M5 shape 0.024 um wide and 0.3 um deep at the facing edge,
+centred on an M5 track (0.048 um pitch). The rest of each view is an
 obstruction on M1 to M7.
 
 Host lanes take slots of 41.04 um, lanes 0 to 3 from the west corner, then the
