@@ -1,0 +1,78 @@
+# Top-level testbench: twelve runs on the simulator and on Verilator
+
+BENCH_RUNS := workload latency_mr latency_1n lane_skew one_channel rank_switch \
+              clock_switch registers prbs resets reset_handshake holds
+BENCH_KNOWN_MISS := retrain_miss
+BENCH_PERIOD := +period_ns=0.909
+BENCH_SEED ?= 1
+BENCH_THREADS ?= 2
+
+BENCH_RTL := rtl/mrdb_pkg.sv $(filter-out rtl/mrdb_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+             views/fakeregfile_64x64.sv
+BENCH_SOURCES := $(BENCH_RTL) tb/cells/asap7_cells.sv tb/mrdb_tb.sv
+BENCH_DIR := build/bench
+
+VERILATOR ?= verilator
+VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module mrdb_tb
+
+# A run passes when its last line is BENCH PASS and no line says BENCH FAIL.
+define bench_verdict
+if tail -n 1 $(1) | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(1); then \
+  echo "PASS $(2)"; else echo "FAIL $(2): $$(grep -m1 '^ERROR' $(1))"; status=1; fi
+endef
+
+.PHONY: bench bench-verilator bench-miss bench-model
+
+$(BENCH_DIR)/files.f: $(BENCH_SOURCES)
+	mkdir -p $(BENCH_DIR)
+	printf '%s\n' $(BENCH_SOURCES) > $@
+
+bench: $(BENCH_DIR)/files.f
+	status=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/sim_$$run.log; \
+	  $(SIM_RUN) -f $(BENCH_DIR)/files.f $(SIM_TOP) mrdb_tb $(SIM_SEED) $(BENCH_SEED) \
+	    +test=$$run $(BENCH_PERIOD) > $$log 2>&1; \
+	  $(call bench_verdict,$$log,$$run); \
+	done; \
+	exit $$status
+
+$(BENCH_DIR)/verilator/mrdb_tb: $(BENCH_SOURCES)
+	$(VERILATOR) $(VERILATOR_FLAGS) -j $(BENCH_THREADS) -Mdir $(BENCH_DIR)/verilator \
+	  -o mrdb_tb $(BENCH_SOURCES) > $(BENCH_DIR)/verilator_build.log 2>&1
+
+bench-verilator: $(BENCH_DIR)/verilator/mrdb_tb
+	status=0; \
+	for run in $(BENCH_RUNS); do \
+	  log=$(BENCH_DIR)/vl_$$run.log; \
+	  /usr/bin/time -f "$$run %e s" $(BENCH_DIR)/verilator/mrdb_tb +test=$$run $(BENCH_PERIOD) > $$log 2>&1; \
+	  tail -n 2 $$log | head -n 1; \
+	  $(call bench_verdict,$$log,$$run); \
+	done; \
+	exit $$status
+
+# The re-centring case that the design is known to miss; not a sign-off run.
+bench-miss: $(BENCH_DIR)/verilator/mrdb_tb $(BENCH_DIR)/files.f
+	status=0; \
+	for run in $(BENCH_KNOWN_MISS); do \
+	  $(BENCH_DIR)/verilator/mrdb_tb +test=$$run $(BENCH_PERIOD) > $(BENCH_DIR)/vl_$$run.log 2>&1; \
+	  $(call bench_verdict,$(BENCH_DIR)/vl_$$run.log,$$run verilator); \
+	  $(SIM_RUN) -f $(BENCH_DIR)/files.f $(SIM_TOP) mrdb_tb $(SIM_SEED) $(BENCH_SEED) \
+	    +test=$$run $(BENCH_PERIOD) > $(BENCH_DIR)/sim_$$run.log 2>&1; \
+	  $(call bench_verdict,$(BENCH_DIR)/sim_$$run.log,$$run simulator); \
+	done; \
+	exit $$status
+
+# Resets from a random start state of the design, in the simulator
+bench-random-start: $(BENCH_DIR)/files.f
+	status=0; \
+	for seed in 1 2 3; do \
+	  log=$(BENCH_DIR)/sim_random_$$seed.log; \
+	  $(SIM_RUN) -f $(BENCH_DIR)/files.f $(SIM_TOP) mrdb_tb $(SIM_SEED) $$seed \
+	    $(call SIM_RANDOM_START,$$seed,mrdb) +test=reset_handshake $(BENCH_PERIOD) > $$log 2>&1; \
+	  $(call bench_verdict,$$log,reset_handshake from random start $$seed); \
+	done; \
+	exit $$status
+
+bench-model:
+	cd model && python3 -m pytest -q

@@ -1,0 +1,1786 @@
+// Self-checking top-level testbench of the MRDB core
+`timescale 1ns / 1ps
+
+module mrdb_tb;
+
+  // Run selection and clocks
+
+  string test_name;
+  real period_ns;
+  int period_mr_ps;
+  int period_1n_ps;
+  int error_count;
+  int checks_done;
+
+  logic core_clk_mr;
+  logic core_clk_1n;
+  logic apb_clk;
+  logic scan_clk;
+  logic core_rst_n;
+  logic apb_rst_n;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
+    period_mr_ps = int'(period_ns * 1000.0);
+    period_1n_ps = 1250;
+  end
+
+  initial begin
+    core_clk_mr = 1'b0;
+    #0.001;
+    forever begin
+      #((period_mr_ps - period_mr_ps / 2) / 1000.0) core_clk_mr = 1'b1;
+      #((period_mr_ps / 2) / 1000.0) core_clk_mr = 1'b0;
+    end
+  end
+
+  // The two PLL clocks are unrelated, so the 1N clock starts at an odd offset.
+  initial begin
+    core_clk_1n = 1'b0;
+    #0.317;
+    forever begin
+      #((period_1n_ps / 2) / 1000.0) core_clk_1n = 1'b1;
+      #((period_1n_ps / 2) / 1000.0) core_clk_1n = 1'b0;
+    end
+  end
+
+  initial begin
+    apb_clk = 1'b0;
+    #1.3;
+    forever #5 apb_clk = ~apb_clk;
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    #2.9;
+    forever #5 scan_clk = ~scan_clk;
+  end
+
+  // Design under test
+
+  logic [15:0] cmd_word;
+  logic [63:0] host_wdata;
+  logic [63:0] host_rdata;
+  logic [7:0] host_rdata_en;
+  logic [63:0] pc0_wdata;
+  logic [63:0] pc1_wdata;
+  logic [7:0] pc0_wdata_en;
+  logic [7:0] pc1_wdata_en;
+  logic [63:0] pc0_rdata;
+  logic [63:0] pc1_rdata;
+  logic [11:0] apb_paddr;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic scan_mode;
+  logic scan_en;
+  logic [135:0] scan_in;
+  logic [135:0] scan_out;
+
+  // strobe[0] is hwck, strobe[1] rck0 and strobe[2] rck1, one bit per lane
+  logic [7:0] strobe [3];
+
+  mrdb dut (
+    .core_clk_mr(core_clk_mr),
+    .core_clk_1n(core_clk_1n),
+    .cmd_word(cmd_word),
+    .host_wdata(host_wdata),
+    .hwck_0(strobe[0][0]),
+    .hwck_1(strobe[0][1]),
+    .hwck_2(strobe[0][2]),
+    .hwck_3(strobe[0][3]),
+    .hwck_4(strobe[0][4]),
+    .hwck_5(strobe[0][5]),
+    .hwck_6(strobe[0][6]),
+    .hwck_7(strobe[0][7]),
+    .host_rdata(host_rdata),
+    .host_rdata_en(host_rdata_en),
+    .pc0_wdata(pc0_wdata),
+    .pc1_wdata(pc1_wdata),
+    .pc0_wdata_en(pc0_wdata_en),
+    .pc1_wdata_en(pc1_wdata_en),
+    .pc0_rdata(pc0_rdata),
+    .pc1_rdata(pc1_rdata),
+    .rck0_0(strobe[1][0]),
+    .rck0_1(strobe[1][1]),
+    .rck0_2(strobe[1][2]),
+    .rck0_3(strobe[1][3]),
+    .rck0_4(strobe[1][4]),
+    .rck0_5(strobe[1][5]),
+    .rck0_6(strobe[1][6]),
+    .rck0_7(strobe[1][7]),
+    .rck1_0(strobe[2][0]),
+    .rck1_1(strobe[2][1]),
+    .rck1_2(strobe[2][2]),
+    .rck1_3(strobe[2][3]),
+    .rck1_4(strobe[2][4]),
+    .rck1_5(strobe[2][5]),
+    .rck1_6(strobe[2][6]),
+    .rck1_7(strobe[2][7]),
+    .apb_clk(apb_clk),
+    .apb_paddr(apb_paddr),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .core_rst_n(core_rst_n),
+    .apb_rst_n(apb_rst_n),
+    .scan_clk(scan_clk),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Errors and the verdict
+
+  string first_error;
+  int error_limit;
+
+  initial if (!$value$plusargs("error_limit=%d", error_limit)) error_limit = 20;
+
+  function automatic void fail(string text);
+    if (error_count == 0) first_error = text;
+    if (error_count < error_limit) $display("ERROR %0.3f ns: %s", $realtime, text);
+    error_count++;
+  endfunction
+
+  task automatic finish_run();
+    $display("checks %0d, errors %0d", checks_done, error_count);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("first error: %s", first_error);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  int watchdog_us;
+
+  initial begin
+    if (!$value$plusargs("watchdog_us=%d", watchdog_us)) watchdog_us = 400;
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog after %0d us in test %s", watchdog_us, test_name));
+    finish_run();
+  end
+
+  // Shadow of the registers that set the port timing
+
+  int host_u [2][8];
+  int host_d [2][8];
+  int host_h [2][8];
+  int align_delay [2][4][2][2][8];
+  int align_shift [2][4][2][2][8];
+  int write_latency [2];
+  int read_latency [2];
+  int expected_discards;
+
+  function automatic void shadow_reset();
+    for (int m = 0; m < 2; m++) begin
+      write_latency[m] = 8;
+      read_latency[m] = 16;
+      for (int lane = 0; lane < 8; lane++) begin
+        host_u[m][lane] = 0;
+        host_d[m][lane] = 0;
+        host_h[m][lane] = 0;
+        for (int r = 0; r < 4; r++)
+          for (int ch = 0; ch < 2; ch++)
+            for (int dir = 0; dir < 2; dir++) begin
+              align_delay[m][r][ch][dir][lane] = 0;
+              align_shift[m][r][ch][dir][lane] = 0;
+            end
+      end
+    end
+    expected_discards = 0;
+  endfunction
+
+  // Core edge count
+  //
+  // The bench counts the rising edges of the PLL clock that the core uses
+  // (track_mr). Outputs launched by edge e are sampled at the falling edge
+  // after it, and the command for edge e+1 is driven at the same time.
+
+  bit track_mr;
+  longint cycle;
+  realtime edge_time;
+  event tick;
+
+  // Scoreboard: expected port values keyed by edge or strobe cycle
+  //   PC side:   (edge x 16 + channel x 8 + lane)
+  //   host side: (edge x 8 + lane)
+
+  logic [7:0] host_drive [longint];
+  logic [7:0] dram_drive [longint];
+  logic [7:0] pc_expect_data [longint];
+  logic [7:0] pc_expect_mask [longint];
+  logic [7:0] host_expect_data [longint];
+  logic [7:0] host_expect_mask [longint];
+  logic [16:0] command_at [longint];
+  longint last_expected_edge;
+  longint previous_read_start;
+  bit have_previous_read;
+
+  bit check_outputs;
+  bit check_reset_zero;
+  bit [7:0] check_pc_lane [2];
+  bit [7:0] check_host_lane;
+  longint pc_uis_seen [2];
+  longint host_uis_seen;
+
+  function automatic void scoreboard_clear();
+    host_drive.delete();
+    dram_drive.delete();
+    pc_expect_data.delete();
+    pc_expect_mask.delete();
+    host_expect_data.delete();
+    host_expect_mask.delete();
+    command_at.delete();
+    have_previous_read = 1'b0;
+    last_expected_edge = 0;
+  endfunction
+
+  function automatic logic [7:0] with_bit(logic [7:0] word, int position, logic value);
+    word[position] = value;
+    return word;
+  endfunction
+
+  function automatic void book_host(longint key, int position, logic value);
+    host_drive[key] = with_bit(host_drive.exists(key) ? host_drive[key] : 8'h00, position, value);
+    host_mask_book[key] = with_bit(host_mask_book.exists(key) ? host_mask_book[key] : 8'h00, position, 1'b1);
+  endfunction
+
+  function automatic void book_dram(longint key, int position, logic value);
+    dram_drive[key] = with_bit(dram_drive.exists(key) ? dram_drive[key] : 8'h00, position, value);
+    dram_mask_book[key] = with_bit(dram_mask_book.exists(key) ? dram_mask_book[key] : 8'h00, position, 1'b1);
+  endfunction
+
+  function automatic void expect_pc(longint key, int position, logic value);
+    pc_expect_data[key] = with_bit(pc_expect_data.exists(key) ? pc_expect_data[key] : 8'h00, position, value);
+    pc_expect_mask[key] = with_bit(pc_expect_mask.exists(key) ? pc_expect_mask[key] : 8'h00, position, 1'b1);
+  endfunction
+
+  function automatic void expect_host(longint key, int position, logic value);
+    host_expect_data[key] = with_bit(host_expect_data.exists(key) ? host_expect_data[key] : 8'h00, position, value);
+    host_expect_mask[key] = with_bit(host_expect_mask.exists(key) ? host_expect_mask[key] : 8'h00, position, 1'b1);
+  endfunction
+
+  // Latency measurement: first launch edge of each burst, per lane
+
+  //
+  // Each booked burst queues the strobe cycle of its UI 0, and the next rising
+  // enable on that port and lane closes it. Latency runs keep bursts apart,
+  // so every burst gives exactly one rising enable.
+
+  bit measure_latency;
+  longint write_ui0_cycle [16][$];
+  longint read_ui0_cycle [8][$];
+  bit previous_pc_enable [16];
+  bit previous_host_enable [8];
+  int max_write_latency;
+  int max_read_latency;
+  int min_write_latency;
+  int min_read_latency;
+
+  // Commands and their port timing
+
+  function automatic logic [15:0] command_word(bit write, int channel, int rank);
+    return {1'b1, write, channel[0], rank[1:0], 11'($urandom)};
+  endfunction
+
+  // A burst is booked when its word is driven, one edge ahead, from the
+  // tables and mode of that moment, so bookings follow command order.
+  function automatic void book_write(longint c, int channel, int rank);
+    int mode;
+    int width;
+    mode = track_mr;
+    width = track_mr ? 4 : 8;
+    for (int lane = 0; lane < 8; lane++) begin
+      logic [15:0] data;
+      longint first;
+      longint base;
+      int shift;
+      data = 16'($urandom);
+      first = (c + write_latency[mode] - host_d[mode][lane]) * 8 + host_u[mode][lane];
+      base = c + write_latency[mode] + 12 + align_delay[mode][rank][channel][0][lane];
+      shift = align_shift[mode][rank][channel][0][lane] % width;
+      for (int j = 0; j < 16; j++) begin
+        longint position;
+        longint edge_number;
+        position = first + j;
+        book_host((position >> 3) * 8 + lane, int'(position & 7), data[j]);
+        edge_number = base + (shift + j) / width;
+        expect_pc(edge_number * 16 + channel * 8 + lane, (shift + j) % width, data[j]);
+        if (edge_number > last_expected_edge) last_expected_edge = edge_number;
+      end
+      if (measure_latency) write_ui0_cycle[channel * 8 + lane].push_back(first >> 3);
+    end
+  endfunction
+
+  function automatic void book_read(longint c, int channel, int rank);
+    int mode;
+    int width;
+    longint start;
+    mode = track_mr;
+    width = track_mr ? 4 : 8;
+    start = c + read_latency[mode] + 14;
+    if (have_previous_read && start < previous_read_start + 2) start = previous_read_start + 2;
+    previous_read_start = start;
+    have_previous_read = 1'b1;
+    for (int lane = 0; lane < 8; lane++) begin
+      logic [15:0] data;
+      longint first;
+      int shift;
+      data = 16'($urandom);
+      first = (c + read_latency[mode] - align_delay[mode][rank][channel][1][lane]) * width
+              + align_shift[mode][rank][channel][1][lane] % width;
+      shift = host_h[mode][lane];
+      for (int j = 0; j < 16; j++) begin
+        longint position;
+        longint edge_number;
+        position = first + j;
+        book_dram((position / width) * 16 + channel * 8 + lane, int'(position % width), data[j]);
+        edge_number = start + (shift + j) / 8;
+        expect_host(edge_number * 8 + lane, (shift + j) % 8, data[j]);
+        if (edge_number > last_expected_edge) last_expected_edge = edge_number;
+      end
+      if (measure_latency) read_ui0_cycle[lane].push_back(first / width);
+    end
+  endfunction
+
+  // Issue a command for edge c, at least two edges ahead. With accept clear
+  // the core must discard it and count it.
+  function automatic void issue(longint c, bit write, int channel, int rank, bit accept = 1'b1);
+    if (command_at.exists(c) || c < cycle + 2) fail($sformatf("bench issued a command for edge %0d too late", c));
+    command_at[c] = {accept, command_word(write, channel, rank)};
+    if (!accept) expected_discards++;
+  endfunction
+
+  // Port checks at each core edge
+
+  function automatic void check_edge(longint e);
+    for (int channel = 0; channel < 2; channel++) begin
+      logic [63:0] data_port;
+      logic [7:0] enable_port;
+      data_port = channel ? pc1_wdata : pc0_wdata;
+      enable_port = channel ? pc1_wdata_en : pc0_wdata_en;
+      for (int lane = 0; lane < 8; lane++) begin
+        longint key;
+        logic [7:0] mask;
+        logic [7:0] data;
+        key = e * 16 + channel * 8 + lane;
+        mask = pc_expect_mask.exists(key) ? pc_expect_mask[key] : 8'h00;
+        data = pc_expect_data.exists(key) ? pc_expect_data[key] : 8'h00;
+        if (check_pc_lane[channel][lane]) begin
+          checks_done++;
+          if (enable_port[lane] !== (mask != 0))
+            fail($sformatf("edge %0d pc%0d_wdata_en[%0d] = %b, expected %b",
+                           e, channel, lane, enable_port[lane], mask != 0));
+          if (data_port[8 * lane +: 8] !== data)
+            fail($sformatf("edge %0d pc%0d_wdata lane %0d = %h, expected %h (UIs in %h)",
+                           e, channel, lane, data_port[8 * lane +: 8], data, mask));
+          else if (mask != 0) pc_uis_seen[channel] += $countones(mask);
+          if (measure_latency && enable_port[lane] === 1'b1 && !previous_pc_enable[channel * 8 + lane]
+              && write_ui0_cycle[channel * 8 + lane].size() > 0) begin
+            int latency;
+            latency = int'(e - write_ui0_cycle[channel * 8 + lane].pop_front());
+            if (latency > max_write_latency) max_write_latency = latency;
+            if (latency < min_write_latency) min_write_latency = latency;
+          end
+          previous_pc_enable[channel * 8 + lane] = enable_port[lane] === 1'b1;
+        end
+        pc_expect_mask.delete(key);
+        pc_expect_data.delete(key);
+      end
+    end
+
+    for (int lane = 0; lane < 8; lane++) begin
+      longint key;
+      logic [7:0] mask;
+      logic [7:0] data;
+      key = e * 8 + lane;
+      mask = host_expect_mask.exists(key) ? host_expect_mask[key] : 8'h00;
+      data = host_expect_data.exists(key) ? host_expect_data[key] : 8'h00;
+      if (check_host_lane[lane]) begin
+        checks_done++;
+        if (host_rdata_en[lane] !== (mask != 0))
+          fail($sformatf("edge %0d host_rdata_en[%0d] = %b, expected %b",
+                         e, lane, host_rdata_en[lane], mask != 0));
+        if ((host_rdata[8 * lane +: 8] & mask) !== (data & mask))
+          fail($sformatf("edge %0d host_rdata lane %0d = %h, expected %h in bits %h",
+                         e, lane, host_rdata[8 * lane +: 8], data, mask));
+        else if (mask != 0) host_uis_seen += $countones(mask);
+        if (check_reset_zero && host_rdata[8 * lane +: 8] !== 8'h00)
+          fail($sformatf("edge %0d host_rdata lane %0d = %h in reset", e, lane, host_rdata[8 * lane +: 8]));
+        if (measure_latency && host_rdata_en[lane] === 1'b1 && !previous_host_enable[lane]
+            && read_ui0_cycle[lane].size() > 0) begin
+          int latency;
+          latency = int'(e - read_ui0_cycle[lane].pop_front());
+          if (latency > max_read_latency) max_read_latency = latency;
+          if (latency < min_read_latency) min_read_latency = latency;
+        end
+        previous_host_enable[lane] = host_rdata_en[lane] === 1'b1;
+      end
+      host_expect_mask.delete(key);
+      host_expect_data.delete(key);
+    end
+  endfunction
+
+  // Core edge process
+
+  initial begin
+    cycle = 0;
+    track_mr = 1'b0;
+    cmd_word = 16'h0000;
+    forever begin
+      if (track_mr) begin
+        @(posedge core_clk_mr);
+        cycle++;
+        edge_time = $realtime;
+        @(negedge core_clk_mr);
+      end else begin
+        @(posedge core_clk_1n);
+        cycle++;
+        edge_time = $realtime;
+        @(negedge core_clk_1n);
+      end
+      if (check_outputs) check_edge(cycle);
+      if (command_at.exists(cycle + 1)) begin
+        logic [16:0] entry;
+        entry = command_at[cycle + 1];
+        command_at.delete(cycle + 1);
+        cmd_word = entry[15:0];
+        if (entry[16] && entry[14]) book_write(cycle + 1, entry[13], entry[12:11]);
+        else if (entry[16]) book_read(cycle + 1, entry[13], entry[12:11]);
+      end else begin
+        // idle words carry noise in every ignored bit
+        cmd_word = {1'b0, 15'($urandom)};
+      end
+      -> tick;
+    end
+  end
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(tick);
+  endtask
+
+  // Wait until every booked burst has left its port
+  task automatic wait_drained();
+    while (cycle <= last_expected_edge + 1) @(tick);
+  endtask
+
+  // Strobes and the PHY models
+  //
+  // Each strobe runs at the rate that strobe_mr selects, locked to the PLL
+  // clock of that rate with its own phase (permille of a period after the
+  // clock's rising edge) and optional jitter. Data for strobe cycle n+1 is
+  // driven at the falling edge of cycle n, the centre of the eye.
+
+  bit strobe_mr [3];
+  int phase_permille [3][8];
+  int jitter_ps [3][8];
+  int strobe_skip [3][8];
+  bit [7:0] relock [3];
+
+  // PRBS sources in the bench, for the lanes' checkers
+  bit [7:0] host_drive_prbs;
+  bit [7:0] dram_drive_prbs [2];
+  logic [30:0] host_source [8];
+  logic [30:0] dram_source [2][8];
+  bit [7:0] host_inject;
+  bit [7:0] dram_inject [2];
+
+  // x[n] = x[n-31] ^ x[n-28]; history[0] is the newest UI
+  function automatic logic [30:0] prbs_advance(logic [30:0] history);
+    return {history[29:0], history[30] ^ history[27]};
+  endfunction
+
+  // Positions of booked UIs, so that noise never lands on them
+  logic [7:0] host_mask_book [longint];
+  logic [7:0] dram_mask_book [longint];
+
+  function automatic logic [7:0] host_value(int lane, longint n);
+    logic [7:0] value;
+    longint key;
+    key = n * 8 + lane;
+    value = 8'($urandom);
+    if (host_drive_prbs[lane]) begin
+      for (int k = 0; k < 8; k++) begin
+        host_source[lane] = prbs_advance(host_source[lane]);
+        value[k] = host_source[lane][0];
+      end
+      if (host_inject[lane]) begin
+        value[3] = ~value[3];
+        host_inject[lane] = 1'b0;
+      end
+    end else if (host_drive.exists(key)) begin
+      value = host_drive[key] | (value & ~host_mask_book[key]);
+      host_drive.delete(key);
+      host_mask_book.delete(key);
+    end
+    return value;
+  endfunction
+
+  // In MR mode bits 7:4 carry noise, which the lane must ignore.
+  function automatic logic [7:0] dram_value(int channel, int lane, longint n);
+    logic [7:0] value;
+    longint key;
+    int width;
+    key = n * 16 + channel * 8 + lane;
+    width = strobe_mr[channel + 1] ? 4 : 8;
+    value = 8'($urandom);
+    if (dram_drive_prbs[channel][lane]) begin
+      for (int k = 0; k < width; k++) begin
+        dram_source[channel][lane] = prbs_advance(dram_source[channel][lane]);
+        value[k] = dram_source[channel][lane][0];
+      end
+      if (dram_inject[channel][lane]) begin
+        value[1] = ~value[1];
+        dram_inject[channel][lane] = 1'b0;
+      end
+    end else if (dram_drive.exists(key)) begin
+      value = dram_drive[key] | (value & ~dram_mask_book[key]);
+      dram_drive.delete(key);
+      dram_mask_book.delete(key);
+    end
+    return value;
+  endfunction
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0 + 0.5);
+  endfunction
+
+  task automatic run_strobe(int kind, int lane);
+    longint nominal_ps;
+    int period_ps;
+    bit rate;
+    forever begin
+      rate = strobe_mr[kind];
+      relock[kind][lane] = 1'b0;
+      if (rate) @(posedge core_clk_mr);
+      else @(posedge core_clk_1n);
+      period_ps = rate ? period_mr_ps : period_1n_ps;
+      nominal_ps = now_ps() + period_ps * phase_permille[kind][lane] / 1000;
+      while (strobe_mr[kind] == rate && !relock[kind][lane]) begin
+        longint rise_ps;
+        longint n;
+        rise_ps = nominal_ps;
+        if (jitter_ps[kind][lane] != 0)
+          rise_ps += int'($urandom_range(2 * jitter_ps[kind][lane])) - jitter_ps[kind][lane];
+        if (rise_ps > now_ps()) #((rise_ps - now_ps()) / 1000.0);
+        n = cycle;
+        if (strobe_skip[kind][lane] > 0) strobe_skip[kind][lane]--;
+        else strobe[kind][lane] = 1'b1;
+        #((period_ps / 2) / 1000.0);
+        strobe[kind][lane] = 1'b0;
+        if (kind == 0) host_wdata[8 * lane +: 8] = host_value(lane, n + 1);
+        else if (kind == 1) pc0_rdata[8 * lane +: 8] = dram_value(0, lane, n + 1);
+        else pc1_rdata[8 * lane +: 8] = dram_value(1, lane, n + 1);
+        nominal_ps += period_ps;
+      end
+    end
+  endtask
+
+  for (genvar kind = 0; kind < 3; kind++) begin : g_strobe_kind
+    for (genvar lane = 0; lane < 8; lane++) begin : g_strobe_lane
+      initial begin
+        strobe[kind][lane] = 1'b0;
+        #0.002;
+        run_strobe(kind, lane);
+      end
+    end
+  end
+
+  // PRBS checkers on the outputs
+  //
+  // A checker arms when the bench sets its bit and starts at the first cycle
+  // with the enable high. From then on the enable must stay high.
+
+  bit [7:0] host_prbs_check;
+  bit [7:0] pc_prbs_check [2];
+  bit [7:0] host_prbs_started;
+  bit [7:0] pc_prbs_started [2];
+  logic [30:0] host_seen [8];
+  logic [30:0] pc_seen [2][8];
+  int host_seen_count [8];
+  int pc_seen_count [2][8];
+  int host_prbs_errors [8][8];
+  int pc_prbs_errors [2][8][8];
+  int prbs_start_errors;
+
+  always @(tick) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!host_prbs_check[lane]) host_prbs_started[lane] = 1'b0;
+      else begin
+        if (host_rdata_en[lane] === 1'b1) host_prbs_started[lane] = 1'b1;
+        if (host_prbs_started[lane]) begin
+          if (host_rdata_en[lane] !== 1'b1) fail($sformatf("host_rdata_en[%0d] low with the generator on", lane));
+          for (int k = 0; k < 8; k++) begin
+            logic value;
+            value = host_rdata[8 * lane + k];
+            if (host_seen_count[lane] >= 31 && (value ^ host_seen[lane][27] ^ host_seen[lane][30]) !== 1'b0)
+              host_prbs_errors[lane][k]++;
+            host_seen[lane] = {host_seen[lane][29:0], value};
+            host_seen_count[lane]++;
+          end
+          // a generator starts with 28 zeros, then three ones
+          if (host_seen_count[lane] == 32 && (host_seen[lane][3:1] !== 3'b111 || host_seen[lane][30:4] !== '0))
+            prbs_start_errors++;
+        end
+      end
+      for (int channel = 0; channel < 2; channel++) begin
+        logic [63:0] data_port;
+        logic [7:0] enable_port;
+        int width;
+        data_port = channel ? pc1_wdata : pc0_wdata;
+        enable_port = channel ? pc1_wdata_en : pc0_wdata_en;
+        width = track_mr ? 4 : 8;
+        if (!pc_prbs_check[channel][lane]) pc_prbs_started[channel][lane] = 1'b0;
+        else begin
+          if (enable_port[lane] === 1'b1) pc_prbs_started[channel][lane] = 1'b1;
+          if (pc_prbs_started[channel][lane]) begin
+            if (enable_port[lane] !== 1'b1)
+              fail($sformatf("pc%0d_wdata_en[%0d] low with the generator on", channel, lane));
+            for (int k = 0; k < width; k++) begin
+              logic value;
+              value = data_port[8 * lane + k];
+              if (pc_seen_count[channel][lane] >= 31
+                  && (value ^ pc_seen[channel][lane][27] ^ pc_seen[channel][lane][30]) !== 1'b0)
+                pc_prbs_errors[channel][lane][k]++;
+              pc_seen[channel][lane] = {pc_seen[channel][lane][29:0], value};
+              pc_seen_count[channel][lane]++;
+            end
+            if (pc_seen_count[channel][lane] == 32
+                && (pc_seen[channel][lane][3:1] !== 3'b111 || pc_seen[channel][lane][30:4] !== '0))
+              prbs_start_errors++;
+          end
+        end
+      end
+    end
+  end
+
+  // APB requester
+  //
+  // One process drives the bus. Callers fill in a request, take a ticket
+  // and wait until the requester has served it.
+
+  bit apb_abort;
+  int apb_tickets;
+  int apb_served;
+  bit request_write;
+  logic [11:0] request_address;
+  logic [31:0] request_wdata;
+  logic [31:0] response_data;
+  logic response_error;
+
+  initial begin
+    apb_tickets = 0;
+    apb_served = 0;
+    forever begin
+      int waits;
+      wait (apb_tickets != apb_served);
+      waits = 0;
+      response_data = 32'h0;
+      response_error = 1'b0;
+      @(negedge apb_clk);
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = request_write;
+      apb_paddr = request_address;
+      apb_pwdata = request_write ? request_wdata : 32'($urandom);
+      @(negedge apb_clk);
+      apb_penable = 1'b1;
+      #1;
+      while (apb_pready !== 1'b1 && !apb_abort) begin
+        @(negedge apb_clk);
+        #1;
+        waits++;
+        if (waits == 400) begin
+          fail($sformatf("APB access to %h never completed", request_address));
+          apb_abort = 1'b1;
+        end
+      end
+      if (!apb_abort) begin
+        response_data = apb_prdata;
+        response_error = apb_pslverr;
+        if ($isunknown(response_error) || (!request_write && $isunknown(response_data)))
+          fail($sformatf("APB access to %h ended with an unknown response", request_address));
+        @(posedge apb_clk);
+        #1;
+      end
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_paddr = 12'($urandom);
+      apb_pwdata = 32'($urandom);
+      apb_served++;
+    end
+  end
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic error);
+    int ticket;
+    wait (apb_tickets == apb_served);
+    request_write = write;
+    request_address = address;
+    request_wdata = wdata;
+    apb_tickets++;
+    ticket = apb_tickets;
+    wait (apb_served == ticket);
+    rdata = response_data;
+    error = response_error;
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] value);
+    logic [31:0] rdata;
+    logic error;
+    apb_access(1'b1, address, value, rdata, error);
+    if (error !== 1'b0) fail($sformatf("APB write to %h ended with pslverr", address));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
+    logic error;
+    apb_access(1'b0, address, 32'h0, value, error);
+    if (error !== 1'b0) fail($sformatf("APB read of %h ended with pslverr", address));
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] value;
+    reg_read(address, value);
+    checks_done++;
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("register %h reads %h, expected %h under mask %h", address, value, expected, mask));
+  endtask
+
+  // Register addresses
+
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] CLK_CTRL = 12'h004;
+  localparam logic [11:0] STATUS = 12'h008;
+  localparam logic [11:0] LAT_1N = 12'h010;
+  localparam logic [11:0] LAT_MR = 12'h014;
+  localparam logic [11:0] DISCARDS = 12'h018;
+
+  function automatic logic [11:0] lane_address(int lane, int offset);
+    return 12'(12'h400 + lane * 12'h100 + offset);
+  endfunction
+
+  function automatic int table_offset(int mode, int rank, int channel, int dir);
+    return 8'h80 + 8'h40 * mode + 8'h10 * rank + 8 * channel + 4 * dir;
+  endfunction
+
+  task automatic set_host(int mode, int lane, int u, int d, int h);
+    reg_write(lane_address(lane, 4 * mode), 32'(u | (d << 4) | (h << 8)));
+    host_u[mode][lane] = u;
+    host_d[mode][lane] = d;
+    host_h[mode][lane] = h;
+  endtask
+
+  task automatic set_align(int mode, int rank, int channel, int dir, int lane, int delay, int shift);
+    reg_write(lane_address(lane, table_offset(mode, rank, channel, dir)), 32'(delay | (shift << 8)));
+    align_delay[mode][rank][channel][dir][lane] = delay;
+    align_shift[mode][rank][channel][dir][lane] = shift;
+  endtask
+
+  task automatic set_latency(int mode, int wl, int rl);
+    reg_write(mode ? LAT_MR : LAT_1N, 32'(wl | (rl << 8)));
+    write_latency[mode] = wl;
+    read_latency[mode] = rl;
+  endtask
+
+  // Ready, resets and clock switches
+
+  task automatic wait_ready(int limit_ns = 4000);
+    logic [31:0] value;
+    realtime start;
+    start = $realtime;
+    value = 32'h0;
+    while (value[2] !== 1'b1 || value[1] !== 1'b0) begin
+      reg_read(STATUS, value);
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("STATUS.ready not set within %0d ns (STATUS %h)", limit_ns, value));
+        return;
+      end
+    end
+  endtask
+
+  task automatic set_strobes(bit rate_mr);
+    for (int kind = 0; kind < 3; kind++) strobe_mr[kind] = rate_mr;
+  endtask
+
+  // Spacing state of the traffic generators, forgotten at a reset or switch
+  longint last_command [2][2];
+  int last_rank [2][2];
+  longint last_write;
+
+  function automatic void spacing_reset();
+    for (int channel = 0; channel < 2; channel++)
+      for (int dir = 0; dir < 2; dir++) begin
+        last_command[channel][dir] = -1000;
+        last_rank[channel][dir] = 0;
+      end
+    last_write = -1000;
+    have_previous_read = 1'b0;
+  endfunction
+
+  task automatic core_reset_pulse(int length_ns);
+    realtime start;
+    start = $realtime;
+    check_outputs = 1'b0;
+    core_rst_n = 1'b0;
+    scoreboard_clear();
+    shadow_reset();
+    spacing_reset();
+    track_mr = 1'b0;
+    set_strobes(1'b0);
+    wait_cycles(2);
+    check_outputs = 1'b1;
+    check_reset_zero = 1'b1;
+    #(start + length_ns + 0.213 - $realtime);
+    core_rst_n = 1'b1;
+    fork
+      begin
+        wait_cycles(3);
+        check_reset_zero = 1'b0;
+      end
+    join_none
+  endtask
+
+  // Start of every run: both resets at their minimum lengths
+  task automatic power_up();
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = 12'h0;
+    apb_pwdata = 32'h0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    host_wdata = '0;
+    pc0_rdata = '0;
+    pc1_rdata = '0;
+    check_outputs = 1'b0;
+    check_reset_zero = 1'b0;
+    check_pc_lane[0] = 8'hFF;
+    check_pc_lane[1] = 8'hFF;
+    check_host_lane = 8'hFF;
+    shadow_reset();
+    scoreboard_clear();
+    spacing_reset();
+    #100 apb_rst_n = 1'b1;
+    #90;
+    // judge outputs only once the reset has acted on them
+    check_outputs = 1'b1;
+    check_reset_zero = 1'b1;
+    #10.07 core_rst_n = 1'b1;
+    wait_cycles(3);
+    check_reset_zero = 1'b0;
+    #100;
+    wait_ready();
+  endtask
+
+  // A switch with the command bus idle. The strobes change rate well after
+  // the mux, and the given number of commands arrive before ready.
+  task automatic switch_mode(bit to_mr, int strobe_delay_ns = 150, int early_commands = 0);
+    wait_drained();
+    reg_write(CLK_CTRL, 32'(to_mr));
+    #(strobe_delay_ns);
+    track_mr = to_mr;
+    for (int k = 0; k < early_commands; k++) issue(cycle + 3 + k, k[0], k[1], 0, 1'b0);
+    set_strobes(to_mr);
+    wait_ready();
+    reg_expect(STATUS, 32'(to_mr) | 32'h4, 32'h0000_000F);
+    spacing_reset();
+  endtask
+
+  // Lane PRBS control
+  task automatic prbs_control(int lane, int value);
+    reg_write(lane_address(lane, 8'h08), 32'(value));
+  endtask
+
+  // Switch with the mux located at the ports: lane 7 runs its host generator,
+  // so host_rdata lane 7 changes on nearly every core edge and shows when the
+  // new clock takes over. The strobes change rate strobe_delay_ns later.
+  realtime host7_change [$];
+
+  always @(host_rdata[63:56]) host7_change.push_back($realtime);
+
+  task automatic switch_located(bit to_mr, int strobe_delay_ns, output realtime switched_at);
+    int new_period_ps;
+    int short_ps;
+    realtime start;
+    bit found;
+    new_period_ps = to_mr ? period_mr_ps : period_1n_ps;
+    short_ps = period_mr_ps < period_1n_ps ? period_mr_ps : period_1n_ps;
+    reg_write(CLK_CTRL, 32'(to_mr));
+    host7_change.delete();
+    start = $realtime;
+    found = 1'b0;
+    switched_at = 0.0;
+    while (!found && $realtime - start < 2000.0) begin
+      #0.1;
+      while (host7_change.size() >= 3 && !found) begin
+        int first_gap;
+        int second_gap;
+        first_gap = int'((host7_change[1] - host7_change[0]) * 1000.0);
+        second_gap = int'((host7_change[2] - host7_change[1]) * 1000.0);
+        if (first_gap < short_ps - 2)
+          fail($sformatf("core edges %0d ps apart during the switch at %0.3f ns", first_gap, host7_change[0]));
+        if (first_gap == new_period_ps && second_gap == new_period_ps) begin
+          found = 1'b1;
+          switched_at = host7_change[0];
+        end else begin
+          void'(host7_change.pop_front());
+        end
+      end
+    end
+    if (!found) begin
+      fail("new core clock not seen at host_rdata lane 7 within 2 us");
+      switched_at = $realtime;
+    end
+    track_mr = to_mr;
+    if ($realtime < switched_at + strobe_delay_ns) #(switched_at + strobe_delay_ns - $realtime);
+    set_strobes(to_mr);
+    $display("switch to %s: core clock at %0.3f ns, strobes at %0.3f ns", to_mr ? "MR" : "1N",
+             switched_at, $realtime);
+  endtask
+
+  // Traffic
+
+  // Earliest legal edge from c on for a burst: commands of one channel and
+  // direction keep their PC port UIs apart, host write bursts never overlap,
+  // and no two commands share an edge.
+  function automatic bit spacing_ok(int channel, int dir, int rank, longint c);
+    int mode;
+    int width;
+    longint previous;
+    mode = track_mr;
+    width = track_mr ? 4 : 8;
+    previous = last_command[channel][dir];
+    if (dir == 0 && c < last_write + 2) return 1'b0;
+    if (command_at.exists(c)) return 1'b0;
+    for (int lane = 0; lane < 8; lane++) begin
+      longint p_a;
+      longint p_b;
+      int sign;
+      sign = dir == 0 ? 1 : -1;
+      p_a = (previous + sign * align_delay[mode][last_rank[channel][dir]][channel][dir][lane]) * width
+            + align_shift[mode][last_rank[channel][dir]][channel][dir][lane] % width;
+      p_b = (c + sign * align_delay[mode][rank][channel][dir][lane]) * width
+            + align_shift[mode][rank][channel][dir][lane] % width;
+      if (p_b < p_a + 16) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic issue_spaced(longint earliest, bit write, int channel, int rank);
+    longint c;
+    int dir;
+    dir = write ? 0 : 1;
+    c = earliest;
+    if (c < cycle + 3) c = cycle + 3;
+    while (!spacing_ok(channel, dir, rank, c)) c++;
+    issue(c, write, channel, rank);
+    last_command[channel][dir] = c;
+    last_rank[channel][dir] = rank;
+    if (write) last_write = c;
+    while (cycle + 6 < c) @(tick);
+  endtask
+
+  // Full rate: write PC0, read PC0, write PC1, read PC1 on consecutive edges
+  task automatic full_rate(longint start, int groups);
+    for (int g = 0; g < groups; g++) begin
+      longint c;
+      c = start + 4 * g;
+      issue(c, 1'b1, 0, 0);
+      issue(c + 1, 1'b0, 0, 0);
+      issue(c + 2, 1'b1, 1, 0);
+      issue(c + 3, 1'b0, 1, 0);
+      while (cycle + 8 < c) @(tick);
+    end
+  endtask
+
+  // Mixed reads and writes on both channels, each as early as the rules allow
+  bit traffic_stop;
+
+  int traffic_bursts;
+  int traffic_rank_mask;
+  bit traffic_busy;
+
+  initial begin
+    traffic_bursts = 0;
+    traffic_busy = 1'b0;
+    forever begin
+      longint c;
+      wait (traffic_bursts > 0);
+      traffic_busy = 1'b1;
+      c = cycle + 4;
+      for (int b = 0; b < traffic_bursts && !traffic_stop; b++) begin
+        issue_spaced(c, b[0], b[1], int'($urandom) & traffic_rank_mask);
+        c += track_mr ? 1 : 2;
+      end
+      traffic_bursts = 0;
+      traffic_busy = 1'b0;
+    end
+  end
+
+  task automatic mixed_traffic(int bursts, int rank_mask = 3);
+    wait (!traffic_busy && traffic_bursts == 0);
+    traffic_rank_mask = rank_mask;
+    traffic_bursts = bursts;
+    #0.001;
+    wait (!traffic_busy && traffic_bursts == 0);
+  endtask
+
+  task automatic print_figure(string name, longint value);
+    $display("FIGURE %s %0d", name, value);
+  endtask
+
+  // Strobe phases of each run, set before the first centring
+  function automatic void configure_phases();
+    for (int kind = 0; kind < 3; kind++)
+      for (int lane = 0; lane < 8; lane++) begin
+        // Strobes rise on the falling core edge by default, which keeps
+        // the number of distinct event times, and so the run time, low.
+        phase_permille[kind][lane] = 500;
+        jitter_ps[kind][lane] = 0;
+        strobe_skip[kind][lane] = 0;
+      end
+    if (test_name == "latency_mr" || test_name == "latency_1n") begin
+      // spread over the legal range, 10% to 90% of a period after the core edge
+      for (int lane = 0; lane < 8; lane++) begin
+        phase_permille[0][lane] = 100 + lane * 800 / 7;
+        phase_permille[1][lane] = 900 - lane * 800 / 7;
+        phase_permille[2][lane] = 100 + ((lane * 3) % 8) * 800 / 7;
+      end
+    end
+    if (test_name == "lane_skew") begin
+      for (int lane = 0; lane < 8; lane++) begin
+        phase_permille[0][lane] = 130 + lane * 105;
+        phase_permille[1][lane] = 870 - lane * 97;
+        phase_permille[2][lane] = 150 + ((lane * 5) % 8) * 95;
+      end
+    end
+  endfunction
+
+  // Runs
+
+  task automatic run_workload();
+    longint start;
+    int window;
+    longint pc_before;
+    longint host_before;
+    switch_mode(1'b1);
+    start = cycle + 8;
+    window = 1600;
+    fork
+      full_rate(start, 500);
+      begin
+        // windows of whole bursts in the steady part, 50 groups in
+        while (cycle < start + 200 + 8 + 12) @(tick);
+        pc_before = pc_uis_seen[0] + pc_uis_seen[1];
+        while (cycle < start + 200 + 8 + 12 + window) @(tick);
+        print_figure("write_words_per_kcycle", (pc_uis_seen[0] + pc_uis_seen[1] - pc_before) * 1000 / 64 / window);
+      end
+      begin
+        while (cycle < start + 201 + 16 + 14) @(tick);
+        host_before = host_uis_seen;
+        while (cycle < start + 201 + 16 + 14 + window) @(tick);
+        print_figure("read_words_per_kcycle", (host_uis_seen - host_before) * 1000 / 64 / window);
+      end
+    join
+    wait_drained();
+  endtask
+
+  // Latency at zero alignment with the latest burst start UI on every lane
+  task automatic run_latency(bit mode_mr);
+    int width;
+    width = mode_mr ? 4 : 8;
+    if (mode_mr) switch_mode(1'b1);
+    for (int lane = 0; lane < 8; lane++) begin
+      set_host(mode_mr, lane, 7, 0, 0);
+      for (int channel = 0; channel < 2; channel++)
+        set_align(mode_mr, 0, channel, 1, lane, 0, width - 1);
+    end
+    measure_latency = 1'b1;
+    max_write_latency = 0;
+    max_read_latency = 0;
+    min_write_latency = 1000;
+    min_read_latency = 1000;
+    for (int b = 0; b < 16; b++) begin
+      issue(cycle + 4, b[0], b[1], 0);
+      wait_cycles(6);
+    end
+    wait_drained();
+    measure_latency = 1'b0;
+    print_figure("write_latency_cycles", max_write_latency);
+    print_figure("read_latency_cycles", max_read_latency);
+    if (min_write_latency != max_write_latency || min_read_latency != max_read_latency)
+      fail($sformatf("latency varies over lanes: write %0d to %0d, read %0d to %0d",
+                     min_write_latency, max_write_latency, min_read_latency, max_read_latency));
+  endtask
+
+  // Every lane with its own strobe phases, burst start UI and deskew
+  task automatic run_lane_skew();
+    set_latency(1, 9, 18);
+    for (int lane = 0; lane < 8; lane++) begin
+      set_host(1, lane, (lane * 3 + 1) % 8, lane % 4, (lane * 5) % 8);
+      set_host(0, lane, (lane * 5 + 2) % 8, (lane + 1) % 4, (lane * 3) % 8);
+    end
+    mixed_traffic(24, 0);
+    wait_drained();
+    switch_mode(1'b1);
+
+    // writes to both channels on every other edge
+    for (int g = 0; g < 40; g++) begin
+      issue(cycle + 4, 1'b1, g % 2, 0);
+      wait_cycles(2);
+    end
+    wait_drained();
+    spacing_reset();
+    mixed_traffic(60, 0);
+    wait_drained();
+  endtask
+
+  // One channel only: a strictly alternating return would hold these
+  task automatic one_channel_reads(int channel, int spacing, int bursts);
+    longint c;
+    c = cycle + 4;
+    for (int b = 0; b < bursts; b++) begin
+      issue(c, 1'b0, channel, b % 4);
+      c += spacing;
+      while (cycle + 6 < c) @(tick);
+    end
+    wait_drained();
+  endtask
+
+  task automatic run_one_channel();
+    one_channel_reads(0, 2, 24);
+    one_channel_reads(1, 2, 24);
+    switch_mode(1'b1);
+    one_channel_reads(0, 4, 24);
+    one_channel_reads(1, 4, 24);
+  endtask
+
+  // Rank switching on every burst with distinct tables for every rank
+  task automatic run_rank_switch();
+    for (int lane = 0; lane < 8; lane++)
+      for (int rank = 0; rank < 4; rank++)
+        for (int channel = 0; channel < 2; channel++) begin
+          set_align(1, rank, channel, 0, lane, (rank + lane + channel) % 3, (rank + lane) % 4);
+          set_align(1, rank, channel, 1, lane, (2 * rank + lane + channel) % 5, (rank + 2 * lane + 1) % 4);
+        end
+    switch_mode(1'b1);
+
+    // every burst to another rank, on both channels at once
+    for (int g = 0; g < 48; g++)
+      for (int slot = 0; slot < 4; slot++) begin
+        int channel;
+        int dir;
+        channel = slot / 2;
+        dir = slot % 2;
+        issue_spaced(cycle + 3, dir == 0, channel, (last_rank[channel][dir] + 1 + g % 3) % 4);
+      end
+    wait_drained();
+
+    // back-to-back writes at the minimum spacing to ranks with different UI shifts
+    for (int lane = 0; lane < 8; lane++) begin
+      set_align(1, 0, 0, 0, lane, 1, 1);
+      set_align(1, 1, 0, 0, lane, 1, 3);
+      set_align(1, 2, 0, 0, lane, 2, 0);
+    end
+    spacing_reset();
+    for (int b = 0; b < 12; b++) issue_spaced(cycle + 3, 1'b1, 0, b % 3);
+    wait_drained();
+  endtask
+
+  // Live 1N to MR switch and back under traffic
+  task automatic run_clock_switch();
+    realtime switched_at;
+
+    // 1N tables, with a 60-cycle read alignment on rank 3 of PC0
+    set_latency(0, 6, 62);
+    for (int lane = 0; lane < 7; lane++) begin
+      set_host(0, lane, lane, lane % 3, 7 - lane);
+      set_align(0, 1, 1, 0, lane, 3, lane);
+      set_align(0, 3, 0, 1, lane, 60, lane);
+    end
+    check_host_lane[7] = 1'b0;
+    check_pc_lane[0][7] = 1'b0;
+    check_pc_lane[1][7] = 1'b0;
+    prbs_control(7, 1);
+    fork
+      mixed_traffic(40, 1);
+      begin
+        // MR tables loaded under 1N traffic
+        set_latency(1, 7, 17);
+        for (int lane = 0; lane < 7; lane++) begin
+          set_host(1, lane, 7 - lane, (lane + 2) % 4, lane);
+          set_align(1, 1, 0, 0, lane, 2, lane % 4);
+          set_align(1, 2, 1, 1, lane, 5, (lane + 1) % 4);
+        end
+      end
+    join
+    wait_drained();
+
+    // a long read still in flight when the switch is requested
+    spacing_reset();
+    issue(cycle + 4, 1'b0, 0, 3);
+    issue(cycle + 6, 1'b0, 1, 0);
+    wait_cycles(8);
+    for (int lane = 0; lane < 7; lane++) begin
+      phase_permille[0][lane] = 200 + 90 * lane;
+      phase_permille[1][lane] = 750 - 80 * lane;
+      phase_permille[2][lane] = 300 + 60 * lane;
+    end
+    // lane 7 strobes ride on the core edge with 20 ps of jitter
+    for (int kind = 0; kind < 3; kind++) begin
+      phase_permille[kind][7] = 0;
+      jitter_ps[kind][7] = 20;
+    end
+    switch_located(1'b1, 20, switched_at);
+    issue(cycle + 3, 1'b1, 0, 1, 1'b0);
+    issue(cycle + 5, 1'b0, 1, 2, 1'b0);
+    wait_ready();
+    reg_expect(STATUS, 32'h5, 32'hF);
+    reg_expect(DISCARDS, 32'(expected_discards), 32'hFFFF);
+    spacing_reset();
+    mixed_traffic(60, 3);
+    wait_drained();
+    reg_expect(lane_address(7, 8'h0C), 32'h7, 32'h77);
+    reg_expect(STATUS, 32'h5, 32'hF);
+
+    // back to 1N, strobes 100 ns after the core clock
+    for (int kind = 0; kind < 3; kind++) begin
+      phase_permille[kind][7] = 500;
+      jitter_ps[kind][7] = 0;
+    end
+    switch_located(1'b0, 100, switched_at);
+    wait_ready();
+    reg_expect(STATUS, 32'h4, 32'hF);
+    spacing_reset();
+    mixed_traffic(30, 3);
+    wait_drained();
+
+    // and to MR again with the strobes on the same edge as the core clock
+    switch_located(1'b1, 0, switched_at);
+    wait_ready();
+    reg_expect(STATUS, 32'h5, 32'hF);
+    for (int lane = 0; lane < 8; lane++) reg_expect(lane_address(lane, 8'h0C), 32'h7, 32'h77);
+    spacing_reset();
+    mixed_traffic(40, 3);
+    wait_drained();
+    prbs_control(7, 0);
+  endtask
+
+  // Registers: reset values, access types, unmapped offsets
+  task automatic run_registers();
+    logic [31:0] value;
+    logic error;
+
+    // top registers
+    reg_expect(ID, 32'h4D52_4442);
+    reg_expect(CLK_CTRL, 32'h0);
+    reg_expect(STATUS, 32'h4);
+    reg_expect(LAT_1N, 32'h1008);
+    reg_expect(LAT_MR, 32'h1008);
+    reg_expect(DISCARDS, 32'h0);
+    reg_write(ID, 32'h0);
+    reg_expect(ID, 32'h4D52_4442);
+    reg_write(LAT_1N, 32'hFFFF_FFFF);
+    reg_expect(LAT_1N, 32'h3F3F);
+    reg_write(LAT_1N, 32'h1008);
+    reg_write(LAT_MR, 32'h0000_2A15);
+    reg_expect(LAT_MR, 32'h2A15);
+    reg_write(LAT_MR, 32'h1008);
+    reg_write(CLK_CTRL, 32'h0);
+    reg_expect(STATUS, 32'h4);
+    reg_write(STATUS, 32'hFFFF_FFF7);
+    reg_expect(STATUS, 32'h4);
+
+    // byte address bits 1:0 are ignored
+    reg_expect(12'h003, 32'h4D52_4442);
+    reg_expect(12'h012, 32'h1008);
+
+    // lane 2 loses 16 cycles of each strobe: every FIFO there slips
+    for (int kind = 0; kind < 3; kind++) strobe_skip[kind][2] = 16;
+    check_pc_lane[0][2] = 1'b0;
+    check_pc_lane[1][2] = 1'b0;
+    check_host_lane[2] = 1'b0;
+    wait_cycles(60);
+    reg_expect(STATUS, 32'h8, 32'h8);
+    reg_expect(lane_address(2, 8'h0C), 32'h70, 32'h70);
+    reg_expect(lane_address(0, 8'h0C), 32'h07, 32'h77);
+
+    // slip flags: a written 0 keeps them, a written 1 clears them
+    reg_write(lane_address(2, 8'h0C), 32'h0);
+    reg_expect(lane_address(2, 8'h0C), 32'h70, 32'h70);
+    reg_write(lane_address(2, 8'h0C), 32'h50);
+    reg_expect(lane_address(2, 8'h0C), 32'h20, 32'h70);
+    reg_write(lane_address(2, 8'h0C), 32'h20);
+    reg_expect(lane_address(2, 8'h0C), 32'h00, 32'h70);
+    reg_write(STATUS, 32'h0);
+    reg_expect(STATUS, 32'h8, 32'h8);
+    reg_write(STATUS, 32'h8);
+    reg_expect(STATUS, 32'h0, 32'h8);
+
+    // a switch re-centres, and commands before ready are counted
+    switch_mode(1'b1, 150, 3);
+    reg_expect(DISCARDS, 32'(expected_discards));
+    reg_write(DISCARDS, 32'h1234);
+    reg_expect(DISCARDS, 32'h0);
+    expected_discards = 0;
+    reg_expect(CLK_CTRL, 32'h1);
+    reg_expect(STATUS, 32'h5);
+    for (int lane = 0; lane < 8; lane++) reg_expect(lane_address(lane, 8'h0C), 32'h7);
+
+    // lane windows: lanes 0 and 7 in full, the others in part
+    for (int lane = 0; lane < 8; lane++) begin
+      bit full;
+      full = lane == 0 || lane == 7;
+      for (int offset = 0; offset < 256; offset += 4) begin
+        logic [31:0] writable;
+        logic [31:0] pattern;
+        logic [31:0] reset_value;
+        bit mapped;
+        mapped = 1'b1;
+        reset_value = 32'h0;
+        writable = 32'h0;
+        pattern = 32'hFFFF_FFFF;
+        if (offset == 8'h00 || offset == 8'h04) writable = 32'h0737;
+        else if (offset == 8'h08) begin
+          // checkers, channel select and both inject pulses, no generator
+          writable = 32'h001A;
+          pattern = 32'h0000_031A;
+        end else if (offset == 8'h0C) reset_value = 32'h7;
+        else if (offset >= 8'h80) writable = 32'h077F;
+        else if (offset < 8'h40) mapped = 1'b0;
+        if (!full && mapped && offset > 8'h08 && offset != table_offset(lane % 2, lane % 4, lane / 4, lane % 2)) continue;
+        if (!full && !mapped && offset != 8'h10 + 4 * lane) continue;
+        apb_access(1'b0, lane_address(lane, offset), 32'h0, value, error);
+        checks_done++;
+        if (!mapped) begin
+          if (error !== 1'b1 || value !== 32'h0)
+            fail($sformatf("lane %0d offset %h reads %h with pslverr %b, expected an error", lane, offset, value, error));
+          apb_access(1'b1, lane_address(lane, offset), 32'hFFFF_FFFF, value, error);
+          if (error !== 1'b1) fail($sformatf("lane %0d offset %h write without pslverr", lane, offset));
+          continue;
+        end
+        if (error !== 1'b0 || value !== reset_value)
+          fail($sformatf("lane %0d offset %h reads %h (pslverr %b) after reset, expected %h",
+                         lane, offset, value, error, reset_value));
+        reg_write(lane_address(lane, offset), pattern);
+        reg_expect(lane_address(lane, offset), writable == 0 ? reset_value : writable);
+        if (writable != 0) begin
+          reg_write(lane_address(lane, offset), 32'h0);
+          reg_expect(lane_address(lane, offset), 32'h0);
+        end
+      end
+    end
+
+    // unmapped top offsets
+    for (int k = 0; k < 6; k++) begin
+      logic [11:0] address;
+      address = k == 0 ? 12'h00C : k == 1 ? 12'h01C : k == 2 ? 12'h100 : k == 3 ? 12'h3FC : k == 4 ? 12'hC00 : 12'hFFC;
+      apb_access(1'b0, address, 32'h0, value, error);
+      checks_done++;
+      if (error !== 1'b1 || value !== 32'h0)
+        fail($sformatf("offset %h reads %h with pslverr %b, expected an error", address, value, error));
+      apb_access(1'b1, address, 32'hFFFF_FFFF, value, error);
+      if (error !== 1'b1) fail($sformatf("write to offset %h without pslverr", address));
+    end
+    reg_expect(ID, 32'h4D52_4442);
+    reg_expect(LAT_1N, 32'h1008);
+    reg_expect(CLK_CTRL, 32'h1);
+
+    // traffic on every lane after the sweep
+    check_pc_lane[0] = 8'hFF;
+    check_pc_lane[1] = 8'hFF;
+    check_host_lane = 8'hFF;
+    mixed_traffic(16, 3);
+    wait_drained();
+  endtask
+
+  // PRBS generators and checkers with injected errors
+  localparam int INJECTIONS = 3;
+
+  task automatic prbs_round(bit mode_mr);
+    int width;
+    width = mode_mr ? 4 : 8;
+
+    // generators: host side on lanes 1 and 6, lane 3 on PC0, lane 4 on PC1
+    check_host_lane[1] = 1'b0;
+    check_host_lane[6] = 1'b0;
+    check_pc_lane[0][3] = 1'b0;
+    check_pc_lane[1][4] = 1'b0;
+    for (int lane = 0; lane < 8; lane++) begin
+      host_seen_count[lane] = 0;
+      pc_seen_count[0][lane] = 0;
+      pc_seen_count[1][lane] = 0;
+      for (int k = 0; k < 8; k++) begin
+        host_prbs_errors[lane][k] = 0;
+        pc_prbs_errors[0][lane][k] = 0;
+        pc_prbs_errors[1][lane][k] = 0;
+      end
+    end
+    prbs_start_errors = 0;
+    host_prbs_check[1] = 1'b1;
+    host_prbs_check[6] = 1'b1;
+    pc_prbs_check[0][3] = 1'b1;
+    pc_prbs_check[1][4] = 1'b1;
+    prbs_control(1, 32'h1);
+    prbs_control(6, 32'h1);
+    prbs_control(3, 32'h4);
+    prbs_control(4, 32'h14);
+    wait_cycles(60);
+    for (int k = 0; k < INJECTIONS; k++) begin
+      prbs_control(1, 32'h101);
+      prbs_control(3, 32'h204);
+      prbs_control(4, 32'h214);
+      wait_cycles(50);
+    end
+    host_prbs_check = '0;
+    pc_prbs_check[0] = '0;
+    pc_prbs_check[1] = '0;
+    for (int lane = 0; lane < 8; lane++) prbs_control(lane, 0);
+    wait_cycles(4);
+    check_host_lane = 8'hFF;
+    check_pc_lane[0] = 8'hFF;
+    check_pc_lane[1] = 8'hFF;
+    for (int k = 0; k < 8; k++) begin
+      int expected_host;
+      int expected_pc;
+      expected_host = INJECTIONS * ((k == 0) + (k == 4) + (k == 7));
+      expected_pc = k < width ? INJECTIONS * ((k == 0) + (k == 28 % width) + (k == 31 % width)) : 0;
+      checks_done++;
+      if (host_prbs_errors[1][k] != expected_host || host_prbs_errors[6][k] != 0)
+        fail($sformatf("host generator errors in UI %0d: lane 1 %0d (expected %0d), lane 6 %0d",
+                       k, host_prbs_errors[1][k], expected_host, host_prbs_errors[6][k]));
+      if (pc_prbs_errors[0][3][k] != expected_pc || pc_prbs_errors[1][4][k] != expected_pc)
+        fail($sformatf("DRAM generator errors in UI %0d: PC0 lane 3 %0d, PC1 lane 4 %0d, expected %0d",
+                       k, pc_prbs_errors[0][3][k], pc_prbs_errors[1][4][k], expected_pc));
+    end
+    if (prbs_start_errors != 0) fail("a generator did not start with 28 zeros and then ones");
+    if (host_seen_count[1] < 100 || pc_seen_count[0][3] < 100) fail("a generator never drove its port");
+
+    // checkers: host side on lanes 0 and 5, lane 2 on PC0, lane 6 on PC1
+    host_drive_prbs[0] = 1'b1;
+    host_drive_prbs[5] = 1'b1;
+    dram_drive_prbs[0][2] = 1'b1;
+    dram_drive_prbs[1][6] = 1'b1;
+    host_source[0] = '1;
+    host_source[5] = '1;
+    dram_source[0][2] = '1;
+    dram_source[1][6] = '1;
+    wait_cycles(8);
+    prbs_control(0, 32'h2);
+    prbs_control(5, 32'h2);
+    prbs_control(2, 32'h8);
+    prbs_control(6, 32'h18);
+    wait_cycles(50);
+    for (int k = 0; k < INJECTIONS; k++) begin
+      host_inject[0] = 1'b1;
+      dram_inject[0][2] = 1'b1;
+      dram_inject[1][6] = 1'b1;
+      wait_cycles(60);
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      for (int k = 0; k < 8; k++) begin
+        int expected;
+        int u;
+        // bit 3 of a host cycle flips; the checker counts in framed positions
+        u = host_u[mode_mr][lane];
+        expected = 0;
+        if (lane == 0)
+          expected = INJECTIONS * ((k == (11 - u) % 8) + (k == (39 - u) % 8) + (k == (42 - u) % 8));
+        reg_expect(lane_address(lane, 8'h40 + 4 * k), 32'(expected));
+        expected = 0;
+        if ((lane == 2 || lane == 6) && k < width)
+          expected = INJECTIONS * ((k == 1) + (k == 29 % width) + (k == 32 % width));
+        if (lane == 0 || lane == 2 || lane == 5 || lane == 6 || k < 2)
+          reg_expect(lane_address(lane, 8'h60 + 4 * k), 32'(expected));
+      end
+    end
+    reg_write(lane_address(0, 8'h48), 32'h0);
+    reg_write(lane_address(2, 8'h64), 32'hFFFF);
+    for (int k = 0; k < 8; k++) begin
+      reg_expect(lane_address(0, 8'h40 + 4 * k), 32'h0, k == 2 ? 32'hFFFF : 32'h0);
+      reg_expect(lane_address(2, 8'h60 + 4 * k), 32'h0, k == 1 ? 32'hFFFF : 32'h0);
+    end
+    for (int lane = 0; lane < 8; lane++) prbs_control(lane, 0);
+    host_drive_prbs = '0;
+    dram_drive_prbs[0] = '0;
+    dram_drive_prbs[1] = '0;
+
+    // normal traffic once every generator is off
+    spacing_reset();
+    mixed_traffic(16, 3);
+    wait_drained();
+  endtask
+
+  task automatic run_prbs();
+    set_host(0, 0, 5, 1, 0);
+    set_host(1, 0, 2, 0, 0);
+    prbs_round(1'b0);
+    switch_mode(1'b1);
+    prbs_round(1'b1);
+  endtask
+
+  // Each reset alone in mid-traffic, then an access and a command right after
+  task automatic run_resets();
+    logic [31:0] value;
+    logic error;
+    set_latency(0, 10, 20);
+    set_latency(1, 11, 21);
+
+    // APB reset alone: traffic carries on and registers keep their values
+    fork
+      mixed_traffic(60, 3);
+      begin
+        wait_cycles(50);
+        #0.37 apb_rst_n = 1'b0;
+        #100.2 apb_rst_n = 1'b1;
+        apb_access(1'b0, LAT_1N, 32'h0, value, error);
+        checks_done++;
+        if (error !== 1'b0 || value !== 32'h140A)
+          fail($sformatf("first read after apb_rst_n gives %h (pslverr %b)", value, error));
+      end
+    join
+    wait_drained();
+    reg_expect(LAT_MR, 32'h150B);
+
+    // core reset alone in mid-traffic
+    traffic_stop = 1'b0;
+    fork
+      mixed_traffic(80, 3);
+      begin
+        wait_cycles(60);
+        traffic_stop = 1'b1;
+        fork
+          core_reset_pulse(200);
+          begin
+            #30;
+            apb_access(1'b0, LAT_1N, 32'h0, value, error);
+            checks_done++;
+            if (error !== 1'b1 || value !== 32'h0)
+              fail($sformatf("read during core reset gives %h, pslverr %b", value, error));
+          end
+        join
+      end
+    join
+    traffic_stop = 1'b0;
+
+    // in the first cycles after the release commands are ignored and not counted
+    issue(cycle + 2, 1'b1, 0, 0, 1'b0);
+    expected_discards = 0;
+    apb_access(1'b1, LAT_MR, 32'h0000_0C06, value, error);
+    #200;
+    wait_ready();
+    reg_expect(LAT_MR, error ? 32'h1008 : 32'h0C06);
+    reg_expect(LAT_1N, 32'h1008);
+    reg_expect(DISCARDS, 32'h0);
+    reg_expect(STATUS, 32'h4);
+    write_latency[1] = error ? 8 : 6;
+    read_latency[1] = error ? 16 : 12;
+
+    // the first command after ready is carried out
+    issue(cycle + 3, 1'b0, 1, 2);
+    mixed_traffic(20, 3);
+    wait_drained();
+    switch_mode(1'b1);
+    mixed_traffic(20, 3);
+    wait_drained();
+  endtask
+
+  // Resets at their minimum lengths and in each cycle of an APB transfer
+  task automatic run_reset_handshake();
+    logic [31:0] value;
+    logic error;
+    logic [31:0] previous_value;
+
+    // apb_rst_n in each APB cycle of a write, from its setup phase on
+    for (int k = 0; k < 10; k++) begin
+      logic [15:0] attempt;
+      attempt = 16'h0400 + 16'h0100 * (k % 8) + 16'(4 + k);
+      reg_read(LAT_MR, previous_value);
+      fork
+        begin
+          logic [31:0] ignored;
+          logic aborted_error;
+          apb_access(1'b1, LAT_MR, 32'(attempt), ignored, aborted_error);
+        end
+        begin
+          @(negedge apb_clk);
+          repeat (k) @(posedge apb_clk);
+          #2.3;
+          apb_rst_n = 1'b0;
+          apb_abort = 1'b1;
+          #100 apb_rst_n = 1'b1;
+        end
+      join
+      apb_abort = 1'b0;
+      apb_access(1'b0, LAT_MR, 32'h0, value, error);
+      checks_done++;
+      if (error !== 1'b0 || (value !== previous_value && value !== 32'(attempt)))
+        fail($sformatf("apb_rst_n in cycle %0d of a write: LAT_MR %h, before %h", k, value, previous_value));
+      reg_write(LAT_MR, 32'(16'h1000 + k + 8));
+      #300;
+      reg_expect(LAT_MR, 32'(16'h1000 + k + 8));
+    end
+
+    // core_rst_n in each APB cycle of a write, and in two of a read
+    for (int k = 0; k < 11; k++) begin
+      bit write;
+      int delay_cycles;
+      write = k < 9;
+      delay_cycles = write ? k : 3 * (k - 9) + 1;
+      fork
+        apb_access(write, LAT_1N, 32'(16'h0A05 + k), value, error);
+        begin
+          @(negedge apb_clk);
+          repeat (delay_cycles) @(posedge apb_clk);
+          #3.1;
+          core_reset_pulse(200);
+        end
+      join
+      #100;
+      wait_ready();
+      reg_expect(LAT_1N, 32'h1008);
+      #300;
+      reg_expect(LAT_1N, 32'h1008);
+    end
+
+    // both together at their minimum lengths, traffic before and after
+    mixed_traffic(30, 3);
+    wait_drained();
+    fork
+      core_reset_pulse(200);
+      begin
+        #0.4 apb_rst_n = 1'b0;
+        #100 apb_rst_n = 1'b1;
+        apb_access(1'b0, ID, 32'h0, value, error);
+        checks_done++;
+        if (error !== 1'b1) fail("access with the core in reset ended without pslverr");
+      end
+    join
+    #100;
+    wait_ready();
+    reg_expect(ID, 32'h4D52_4442);
+    mixed_traffic(30, 3);
+    wait_drained();
+    reg_expect(DISCARDS, 32'h0);
+  endtask
+
+  // Interleaver holds and switch requests that meet
+  task automatic run_holds();
+    switch_mode(1'b1);
+
+    // reads one edge apart: the second is held one cycle
+    for (int g = 0; g < 12; g++) begin
+      issue(cycle + 4, 1'b0, 0, 0);
+      issue(cycle + 5, 1'b0, 1, 0);
+      wait_cycles(4);
+    end
+    wait_drained();
+    for (int g = 0; g < 6; g++) begin
+      issue(cycle + 4, 1'b0, g % 2, 0);
+      issue(cycle + 5, 1'b0, 1 - g % 2, 0);
+      issue(cycle + 8, 1'b0, g % 2, 0);
+      issue(cycle + 9, 1'b0, 1 - g % 2, 0);
+      wait_cycles(8);
+    end
+    wait_drained();
+
+    // a write of the mode in use is no switch
+    reg_write(CLK_CTRL, 32'h1);
+    issue(cycle + 3, 1'b1, 0, 0);
+    wait_drained();
+    reg_expect(DISCARDS, 32'h0);
+    reg_expect(STATUS, 32'h5);
+
+    // a switch requested during a switch follows when the first one ends
+    reg_write(CLK_CTRL, 32'h0);
+    reg_write(CLK_CTRL, 32'h1);
+    #150;
+    track_mr = 1'b0;
+    issue(cycle + 3, 1'b1, 1, 0, 1'b0);
+    set_strobes(1'b0);
+    #400;
+    track_mr = 1'b1;
+    set_strobes(1'b1);
+    wait_ready();
+    reg_expect(STATUS, 32'h5);
+    reg_expect(DISCARDS, 32'(expected_discards));
+    spacing_reset();
+    mixed_traffic(24, 3);
+    wait_drained();
+  endtask
+
+  // Deskew preloaded for the MR phase that 1N training implies, while the
+  // MR strobes land close to the core edge, on both sides of it
+  task automatic run_retrain_miss();
+    mixed_traffic(20, 3);
+    wait_drained();
+    for (int lane = 0; lane < 8; lane++) phase_permille[0][lane] = lane < 4 ? 960 : 40;
+    switch_mode(1'b1);
+    mixed_traffic(40, 3);
+    wait_drained();
+  endtask
+
+  // Run selection
+
+  initial begin
+    error_count = 0;
+    checks_done = 0;
+    apb_abort = 1'b0;
+    traffic_stop = 1'b0;
+    measure_latency = 1'b0;
+    host_prbs_check = '0;
+    pc_prbs_check[0] = '0;
+    pc_prbs_check[1] = '0;
+    host_drive_prbs = '0;
+    dram_drive_prbs[0] = '0;
+    dram_drive_prbs[1] = '0;
+    host_inject = '0;
+    dram_inject[0] = '0;
+    dram_inject[1] = '0;
+    pc_uis_seen[0] = 0;
+    pc_uis_seen[1] = 0;
+    host_uis_seen = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      strobe_mr[kind] = 1'b0;
+      relock[kind] = '0;
+    end
+    #0.001;
+    configure_phases();
+    power_up();
+    case (test_name)
+      "workload": run_workload();
+      "latency_mr": run_latency(1'b1);
+      "latency_1n": run_latency(1'b0);
+      "lane_skew": run_lane_skew();
+      "one_channel": run_one_channel();
+      "rank_switch": run_rank_switch();
+      "clock_switch": run_clock_switch();
+      "registers": run_registers();
+      "prbs": run_prbs();
+      "resets": run_resets();
+      "reset_handshake": run_reset_handshake();
+      "holds": run_holds();
+      "retrain_miss": run_retrain_miss();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(8);
+    finish_run();
+  end
+
+endmodule
