@@ -64,13 +64,6 @@ module mrdb_lane
 
   assign scan_out = '0;
 
-  // Local copy of the core reset, so that the port drives one register. The
-  // strobe domains and the synchronizers still take the port directly.
-  logic lane_rst_n;
-
-  always_ff @(posedge core_clk) begin
-    lane_rst_n <= core_rst_n;
-  end
 
   // Input registers
   logic       mode_mr_q;
@@ -87,7 +80,7 @@ module mrdb_lane
   logic       rd_valid_q;
 
   always_ff @(posedge core_clk) begin
-    if (!lane_rst_n) begin
+    if (!core_rst_n) begin
       mode_mr_q <= 1'b0;
       recentre_q <= 1'b0;
       rank_pc0_wr_q <= '0;
@@ -135,7 +128,7 @@ module mrdb_lane
 
   lane_registers u_registers (
     .core_clk(core_clk),
-    .core_rst_n(lane_rst_n),
+    .core_rst_n(core_rst_n),
     .mode_mr(mode_mr_q),
     .cfg_sel(cfg_sel),
     .cfg_write(cfg_write),
@@ -161,7 +154,7 @@ module mrdb_lane
   );
 
   always_ff @(posedge core_clk) begin
-    if (!lane_rst_n) begin
+    if (!core_rst_n) begin
       fifo_ready <= 1'b0;
       fifo_slip <= 1'b0;
     end else begin
@@ -177,7 +170,7 @@ module mrdb_lane
 
   lane_capture_fifo u_fifo_hwck (
     .core_clk(core_clk),
-    .core_rst_n(lane_rst_n),
+    .core_rst_n(core_rst_n),
     .async_rst_n(core_rst_n),
     .strobe(hwck),
     .scan_clk(scan_clk),
@@ -191,7 +184,7 @@ module mrdb_lane
 
   lane_capture_fifo u_fifo_rck0 (
     .core_clk(core_clk),
-    .core_rst_n(lane_rst_n),
+    .core_rst_n(core_rst_n),
     .async_rst_n(core_rst_n),
     .strobe(rck0),
     .scan_clk(scan_clk),
@@ -205,7 +198,7 @@ module mrdb_lane
 
   lane_capture_fifo u_fifo_rck1 (
     .core_clk(core_clk),
-    .core_rst_n(lane_rst_n),
+    .core_rst_n(core_rst_n),
     .async_rst_n(core_rst_n),
     .strobe(rck1),
     .scan_clk(scan_clk),
@@ -220,7 +213,7 @@ module mrdb_lane
   // Host write framing
   lane_host_write u_host_write (
     .core_clk(core_clk),
-    .core_rst_n(lane_rst_n),
+    .core_rst_n(core_rst_n),
     .captured(host_captured),
     .ui_offset(write_offset),
     .cycle_delay(write_delay),
@@ -242,7 +235,7 @@ module mrdb_lane
 
   lane_prbs_checker u_host_checker (
     .core_clk(core_clk),
-    .core_rst_n(lane_rst_n),
+    .core_rst_n(core_rst_n),
     .enable(prbs_control[1]),
     .narrow(1'b0),
     .received(wr_slice),
@@ -262,7 +255,7 @@ module mrdb_lane
 
   lane_prbs_checker u_dram_checker (
     .core_clk(core_clk),
-    .core_rst_n(lane_rst_n),
+    .core_rst_n(core_rst_n),
     .enable(prbs_control[3]),
     .narrow(mode_mr_q),
     .received(dram_received),
@@ -274,7 +267,7 @@ module mrdb_lane
   logic [ADDRESS_BITS-1:0] line_pointer;
 
   always_ff @(posedge core_clk) begin
-    if (!lane_rst_n) begin
+    if (!core_rst_n) begin
       line_pointer <= '0;
     end else if (line_pointer == ADDRESS_BITS'(ALIGN_DEPTH - 1)) begin
       line_pointer <= '0;
@@ -288,7 +281,7 @@ module mrdb_lane
     .DEPTH(ALIGN_DEPTH)
   ) u_pc0_write (
     .core_clk(core_clk),
-    .core_rst_n(lane_rst_n),
+    .core_rst_n(core_rst_n),
     .scan_en(scan_en),
     .mode_mr(mode_mr_q),
     .line_pointer(line_pointer),
@@ -308,7 +301,7 @@ module mrdb_lane
     .DEPTH(ALIGN_DEPTH)
   ) u_pc0_read (
     .core_clk(core_clk),
-    .core_rst_n(lane_rst_n),
+    .core_rst_n(core_rst_n),
     .scan_en(scan_en),
     .mode_mr(mode_mr_q),
     .line_pointer(line_pointer),
@@ -324,7 +317,7 @@ module mrdb_lane
     .DEPTH(ALIGN_DEPTH)
   ) u_pc1_write (
     .core_clk(core_clk),
-    .core_rst_n(lane_rst_n),
+    .core_rst_n(core_rst_n),
     .scan_en(scan_en),
     .mode_mr(mode_mr_q),
     .line_pointer(line_pointer),
@@ -344,7 +337,7 @@ module mrdb_lane
     .DEPTH(ALIGN_DEPTH)
   ) u_pc1_read (
     .core_clk(core_clk),
-    .core_rst_n(lane_rst_n),
+    .core_rst_n(core_rst_n),
     .scan_en(scan_en),
     .mode_mr(mode_mr_q),
     .line_pointer(line_pointer),
@@ -359,7 +352,7 @@ module mrdb_lane
   // Host read rotation
   lane_host_read u_host_read (
     .core_clk(core_clk),
-    .core_rst_n(lane_rst_n),
+    .core_rst_n(core_rst_n),
     .word(rd_slice_q),
     .word_valid(rd_valid_q),
     .ui_shift(read_shift),
