@@ -1,9 +1,10 @@
 // Clock switch control.
 // When CLK_CTRL names the other mode, commands are refused and we wait until
 // the sequencer and return queue have been idle long enough for the lanes to
-// send their last UIs. The lanes then get a recentre pulse, the core clock mux
-// is moved, and once it has settled the lanes get the new mode. Commands are
-// accepted again once every lane reports its FIFOs centred.
+// send their last UIs. The lanes get a recentre pulse, the core clock mux is
+// moved, and once it has settled the lanes get the new mode and a second
+// recentre pulse. Commands are accepted again once every lane reports its
+// FIFOs centred.
 module top_switch (
   input  logic       clk,
   input  logic       rst_n,
@@ -22,14 +23,16 @@ module top_switch (
   // A lane can still hold a write burst for its largest write alignment (92
   // cycles at ALIGN_DEPTH 96) plus its output stages after the top is idle.
   localparam logic [6:0] DRAIN_CYCLES = 7'd100;
-  // The mux needs about three edges of each clock. We count edges of the
-  // muxed clock, which pauses while neither branch is on.
-  localparam logic [6:0] MUX_CYCLES = 7'd16;
+  // We recentre the lanes before the mux moves and again after it, because a
+  // FIFO still centred when the clock changes under it flags a slip, and one
+  // whose window spans the gap between the clocks can centre at the wrong
+  // rate. The two pulses are 13 edges apart, less than the 16-edge window, so
+  // no FIFO centres between them. The mux itself needs two or three edges of
+  // the old clock, and the muxed clock pauses while neither branch is on.
+  localparam logic [6:0] RECENTRE_LEAD = 7'd4;
+  localparam logic [6:0] MUX_CYCLES = 7'd8;
   // A lane drops fifo_ready a few edges after recentre or reset.
   localparam logic [6:0] SETTLE_CYCLES = 7'd8;
-  // The recentre pulse leads the mux by a few edges. A FIFO that is still
-  // centred when the core clock changes under it would flag a slip.
-  localparam logic [6:0] RECENTRE_LEAD = 7'd4;
 
   typedef enum logic [1:0] {
     CENTRE,
@@ -100,6 +103,7 @@ module top_switch (
             count_q <= count_q - 7'd1;
           end else begin
             mode_mr <= select_mr;
+            recentre <= 1'b1;
             count_q <= SETTLE_CYCLES;
             state_q <= CENTRE;
           end
