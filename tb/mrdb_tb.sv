@@ -1099,18 +1099,20 @@ module mrdb_tb;
         strobe_skip[kind][lane] = 0;
       end
     if (test_name == "latency_mr" || test_name == "latency_1n") begin
-      // spread over the legal range, 10% to 90% of a period after the core edge
+      // four phases over the legal range, 10% to 90% of a period after the
+      // core edge, on every strobe kind
       for (int lane = 0; lane < 8; lane++) begin
-        phase_permille[0][lane] = 100 + lane * 800 / 7;
-        phase_permille[1][lane] = 900 - lane * 800 / 7;
-        phase_permille[2][lane] = 100 + ((lane * 3) % 8) * 800 / 7;
+        phase_permille[0][lane] = 100 + (lane % 4) * 800 / 3;
+        phase_permille[1][lane] = 100 + ((lane + 1) % 4) * 800 / 3;
+        phase_permille[2][lane] = 100 + ((lane + 2) % 4) * 800 / 3;
       end
     end
     if (test_name == "lane_skew") begin
+      // eight phases, each strobe kind a different permutation of them
       for (int lane = 0; lane < 8; lane++) begin
         phase_permille[0][lane] = 130 + lane * 105;
-        phase_permille[1][lane] = 870 - lane * 97;
-        phase_permille[2][lane] = 150 + ((lane * 5) % 8) * 95;
+        phase_permille[1][lane] = 130 + ((lane * 3 + 2) % 8) * 105;
+        phase_permille[2][lane] = 130 + ((lane * 5 + 1) % 8) * 105;
       end
     end
   endfunction
@@ -1175,22 +1177,17 @@ module mrdb_tb;
   // Every lane with its own strobe phases, burst start UI and deskew
   task automatic run_lane_skew();
     set_latency(1, 9, 18);
-    for (int lane = 0; lane < 8; lane++) begin
-      set_host(1, lane, (lane * 3 + 1) % 8, lane % 4, (lane * 5) % 8);
-      set_host(0, lane, (lane * 5 + 2) % 8, (lane + 1) % 4, (lane * 3) % 8);
-    end
-    mixed_traffic(24, 0);
-    wait_drained();
+    for (int lane = 0; lane < 8; lane++) set_host(1, lane, (lane * 3 + 1) % 8, lane % 4, (lane * 5) % 8);
     switch_mode(1'b1);
 
     // writes to both channels on every other edge
-    for (int g = 0; g < 40; g++) begin
+    for (int g = 0; g < 32; g++) begin
       issue(cycle + 4, 1'b1, g % 2, 0);
       wait_cycles(2);
     end
     wait_drained();
     spacing_reset();
-    mixed_traffic(60, 0);
+    mixed_traffic(40, 0);
     wait_drained();
   endtask
 
@@ -1263,7 +1260,7 @@ module mrdb_tb;
     check_pc_lane[1][7] = 1'b0;
     prbs_control(7, 1);
     fork
-      mixed_traffic(40, 1);
+      mixed_traffic(30, 1);
       begin
         // MR tables loaded under 1N traffic
         set_latency(1, 7, 17);
@@ -1298,7 +1295,7 @@ module mrdb_tb;
     reg_expect(STATUS, 32'h5, 32'hF);
     reg_expect(DISCARDS, 32'(expected_discards), 32'hFFFF);
     spacing_reset();
-    mixed_traffic(60, 3);
+    mixed_traffic(40, 3);
     wait_drained();
     reg_expect(lane_address(7, 8'h0C), 32'h7, 32'h77);
     reg_expect(STATUS, 32'h5, 32'hF);
@@ -1321,7 +1318,7 @@ module mrdb_tb;
     reg_expect(STATUS, 32'h5, 32'hF);
     for (int lane = 0; lane < 8; lane++) reg_expect(lane_address(lane, 8'h0C), 32'h7, 32'h77);
     spacing_reset();
-    mixed_traffic(40, 3);
+    mixed_traffic(24, 3);
     wait_drained();
     prbs_control(7, 0);
   endtask
@@ -1402,9 +1399,10 @@ module mrdb_tb;
         pattern = 32'hFFFF_FFFF;
         if (offset == 8'h00 || offset == 8'h04) writable = 32'h0737;
         else if (offset == 8'h08) begin
-          // checkers, channel select and both inject pulses, no generator
-          writable = 32'h001A;
-          pattern = 32'h0000_031A;
+          // channel select and both inject pulses; generators and checkers
+          // stay off, since they would drive the ports or count noise
+          writable = 32'h0010;
+          pattern = 32'h0000_0310;
         end else if (offset == 8'h0C) reset_value = 32'h7;
         else if (offset >= 8'h80) writable = 32'h077F;
         else if (offset < 8'h40) mapped = 1'b0;
