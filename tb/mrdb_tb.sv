@@ -227,6 +227,8 @@ module mrdb_tb;
 
   logic [7:0] host_drive [longint];
   logic [7:0] dram_drive [longint];
+  logic [7:0] host_mask_book [longint];
+  logic [7:0] dram_mask_book [longint];
   logic [7:0] pc_expect_data [longint];
   logic [7:0] pc_expect_mask [longint];
   logic [7:0] host_expect_data [longint];
@@ -517,10 +519,6 @@ module mrdb_tb;
   function automatic logic [30:0] prbs_advance(logic [30:0] history);
     return {history[29:0], history[30] ^ history[27]};
   endfunction
-
-  // Positions of booked UIs, so that noise never lands on them
-  logic [7:0] host_mask_book [longint];
-  logic [7:0] dram_mask_book [longint];
 
   function automatic logic [7:0] host_value(int lane, longint n);
     logic [7:0] value;
