@@ -21,7 +21,7 @@ if tail -n 1 $(1) | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(1); then \
   echo "PASS $(2)"; else echo "FAIL $(2): $$(grep -m1 '^ERROR' $(1))"; status=1; fi
 endef
 
-.PHONY: bench bench-verilator bench-miss bench-model
+.PHONY: bench bench-verilator bench-miss bench-random-start bench-model
 
 $(BENCH_DIR)/files.f: $(BENCH_SOURCES)
 	mkdir -p $(BENCH_DIR)
