@@ -1727,12 +1727,14 @@ module mrdb_tb;
       wait_cycles(4);
     end
     wait_drained();
+    // the channel order swaps every group, which the nine-cycle group
+    // length allows without two reads of one channel closer than four edges
     for (int g = 0; g < 6; g++) begin
       issue(cycle + 4, 1'b0, g % 2, 0);
       issue(cycle + 5, 1'b0, 1 - g % 2, 0);
       issue(cycle + 8, 1'b0, g % 2, 0);
       issue(cycle + 9, 1'b0, 1 - g % 2, 0);
-      wait_cycles(8);
+      wait_cycles(9);
     end
     wait_drained();
 
