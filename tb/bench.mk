@@ -16,8 +16,11 @@ VERILATOR ?= verilator
 VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module mrdb_tb
 
 # A run passes when its last line is BENCH PASS and no line says BENCH FAIL.
+# The simulators' own closing notes (lines that start with "- " or name the
+# simulator) come after it and are skipped.
 define bench_verdict
-if tail -n 1 $(1) | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(1); then \
+if grep -v '^- \|^[a-z]*: \(note\|warning\)' $(1) | tail -n 1 | grep -qx 'BENCH PASS' \
+  && ! grep -q 'BENCH FAIL' $(1); then \
   echo "PASS $(2)"; else echo "FAIL $(2): $$(grep -m1 '^ERROR' $(1))"; status=1; fi
 endef
 
@@ -45,8 +48,9 @@ bench-verilator: $(BENCH_DIR)/verilator/mrdb_tb
 	status=0; \
 	for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/vl_$$run.log; \
-	  /usr/bin/time -f "$$run %e s" $(BENCH_DIR)/verilator/mrdb_tb +test=$$run $(BENCH_PERIOD) > $$log 2>&1; \
-	  tail -n 2 $$log | head -n 1; \
+	  /usr/bin/time -o $(BENCH_DIR)/vl_$$run.time -f "%e" \
+	    $(BENCH_DIR)/verilator/mrdb_tb +test=$$run $(BENCH_PERIOD) > $$log 2>&1; \
+	  echo "$$run $$(cat $(BENCH_DIR)/vl_$$run.time) s"; \
 	  $(call bench_verdict,$$log,$$run); \
 	done; \
 	exit $$status
