@@ -1455,6 +1455,10 @@ module mrdb_tb;
   // PRBS generators and checkers with injected errors
   localparam int INJECTIONS = 3;
 
+  // Counters keep their counts from one round to the next unless written
+  int host_err_expected [8];
+  int dram_err_expected [2][8];
+
   task automatic prbs_round(bit mode_mr);
     int width;
     width = mode_mr ? 4 : 8;
@@ -1537,19 +1541,23 @@ module mrdb_tb;
       wait_cycles(60);
     end
     for (int k = 0; k < 8; k++) begin
-      int expected;
+      int added;
       int u;
       // bit 3 of a host cycle flips; the checker counts in framed positions
       u = host_u[mode_mr][0];
-      expected = INJECTIONS * ((k == (11 - u) % 8) + (k == (39 - u) % 8) + (k == (42 - u) % 8));
-      reg_expect(lane_address(0, 8'h40 + 4 * k), 32'(expected));
+      host_err_expected[k] += INJECTIONS * ((k == (11 - u) % 8) + (k == (39 - u) % 8) + (k == (42 - u) % 8));
+      reg_expect(lane_address(0, 8'h40 + 4 * k), 32'(host_err_expected[k]));
       if (k == 3 || k == 7) reg_expect(lane_address(5, 8'h40 + 4 * k), 32'h0);
-      expected = k < width ? INJECTIONS * ((k == 1) + (k == 29 % width) + (k == 32 % width)) : 0;
-      reg_expect(lane_address(2, 8'h60 + 4 * k), 32'(expected));
-      if (k < width) reg_expect(lane_address(6, 8'h60 + 4 * k), 32'(expected));
+      added = k < width ? INJECTIONS * ((k == 1) + (k == 29 % width) + (k == 32 % width)) : 0;
+      dram_err_expected[0][k] += added;
+      dram_err_expected[1][k] += added;
+      reg_expect(lane_address(2, 8'h60 + 4 * k), 32'(dram_err_expected[0][k]));
+      if (k < width) reg_expect(lane_address(6, 8'h60 + 4 * k), 32'(dram_err_expected[1][k]));
     end
     reg_write(lane_address(0, 8'h48), 32'h0);
     reg_write(lane_address(2, 8'h64), 32'hFFFF);
+    host_err_expected[2] = 0;
+    dram_err_expected[0][1] = 0;
     reg_expect(lane_address(0, 8'h48), 32'h0);
     reg_expect(lane_address(2, 8'h64), 32'h0);
     for (int lane = 0; lane < 8; lane++)
@@ -1565,6 +1573,11 @@ module mrdb_tb;
   endtask
 
   task automatic run_prbs();
+    for (int k = 0; k < 8; k++) begin
+      host_err_expected[k] = 0;
+      dram_err_expected[0][k] = 0;
+      dram_err_expected[1][k] = 0;
+    end
     set_host(0, 0, 5, 1, 0);
     set_host(1, 0, 2, 0, 0);
     prbs_round(1'b0);
