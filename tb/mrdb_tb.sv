@@ -1777,11 +1777,15 @@ module mrdb_tb;
   endtask
 
   // Deskew preloaded for the MR phase that 1N training implies, while the
-  // MR strobes land close to the core edge, on both sides of it
+  // MR strobes land within 10 ps of the core edge, on both sides of it, with
+  // 8 ps of jitter
   task automatic run_retrain_miss();
     mixed_traffic(20, 3);
     wait_drained();
-    for (int lane = 0; lane < 8; lane++) phase_permille[0][lane] = lane < 4 ? 960 : 40;
+    for (int lane = 0; lane < 8; lane++) begin
+      phase_permille[0][lane] = lane < 4 ? 990 : 10;
+      jitter_ps[0][lane] = 8;
+    end
     switch_mode(1'b1);
     mixed_traffic(40, 3);
     wait_drained();
