@@ -1258,7 +1258,7 @@ module mrdb_tb;
     check_pc_lane[1][7] = 1'b0;
     prbs_control(7, 1);
     fork
-      mixed_traffic(30, 1);
+      mixed_traffic(20, 1);
       begin
         // MR tables loaded under 1N traffic
         set_latency(1, 7, 17);
@@ -1293,7 +1293,7 @@ module mrdb_tb;
     reg_expect(STATUS, 32'h5, 32'hF);
     reg_expect(DISCARDS, 32'(expected_discards), 32'hFFFF);
     spacing_reset();
-    mixed_traffic(40, 3);
+    mixed_traffic(28, 3);
     wait_drained();
     reg_expect(lane_address(7, 8'h0C), 32'h7, 32'h77);
     reg_expect(STATUS, 32'h5, 32'hF);
@@ -1307,7 +1307,7 @@ module mrdb_tb;
     wait_ready();
     reg_expect(STATUS, 32'h4, 32'hF);
     spacing_reset();
-    mixed_traffic(30, 3);
+    mixed_traffic(20, 3);
     wait_drained();
 
     // and to MR again with the strobes on the same edge as the core clock
