@@ -121,8 +121,9 @@ scripts described in *MRDB core plan*, section Verification.
      - At ``ALIGN_DEPTH`` 96 a lane has at least 3,676 flops, and twelve
        chains of 300 hold 3,600.
      - minor
-     - The chain count follows the flop count. The interface fixes 16 chains
-       per lane, which hold 4,800 flops.
+     - The chain count follows the flop count. The first synthesis gave 5,697
+       flops at depth 96 (the plan's 3,676 was low), so a lane has 20 chains,
+       which hold 6,000.
      - scan check (chain lengths), scan shift simulation
    * - DR-13
      - Insertion counted from the PLL ports includes about 140 ps through the

@@ -67,8 +67,8 @@ apb_prdata[31:0], apb_pready,     out    west       apb_clk     APB completer si
 apb_pslverr
 core_rst_n, apb_rst_n             in     west       async       active low, asynchronous assert
 scan_clk, scan_mode, scan_en      in     west       --          test
-scan_in[135:0]                    in     west       scan_clk    chain inputs: 7:0 top, 8+16i+15:8+16i lane i
-scan_out[135:0]                   out    west       scan_clk    chain outputs, same order
+scan_in[167:0]                    in     west       scan_clk    chain inputs: 7:0 top, 8+20i+19:8+20i lane i
+scan_out[167:0]                   out    west       scan_clk    chain outputs, same order
 ================================  =====  =========  ==========  ===============================================
 
 In the RTL the scan outputs are tied low. The chains are stitched after
@@ -168,7 +168,7 @@ so a table write never changes a burst already started. A write that lands in
 the same cycle as a burst start may or may not be seen by that burst. Software
 loads the MR set while 1N traffic runs, and the other way round.
 
-Cycle delays range from 0 to ALIGN_DEPTH - 4, where ALIGN_DEPTH is 64. A
+Cycle delays range from 0 to ALIGN_DEPTH - 4, where ALIGN_DEPTH is 96. A
 larger value gives undefined data for that rank, and nothing else.
 
 All table entries reset to 0, which is "alignment at zero".
@@ -378,8 +378,8 @@ hwck, rck0, rck1       in     strobes of this lane
 scan_clk               in     test clock for the three strobe muxes
 core_rst_n             in     core reset, already synchronized to core_clk
 scan_mode, scan_en     in     test
-scan_in[15:0]          in     chain inputs (16 chains)
-scan_out[15:0]         out    chain outputs, tied low in RTL
+scan_in[19:0]          in     chain inputs (20 chains)
+scan_out[19:0]         out    chain outputs, tied low in RTL
 host_wdata[7:0]        in     from the host PHY, on hwck
 host_rdata[7:0]        out    to the host PHY
 host_rdata_en          out

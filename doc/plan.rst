@@ -467,10 +467,10 @@ over the band. The sign-off IR check replaces these figures.
 Scan
 ----
 
-The scan chains hold at most 300 flops each and shift at 100 MHz. The interface
-fixes 16 chains per lane and 8 at the top (136 in all). At depth 96 a lane has
-at least 3,676 flops, or 230 per chain, and the top's estimate of about 2,000
-flops gives 250 per chain (estimates).
+The scan chains hold at most 300 flops each and shift at 100 MHz. The first
+synthesis counted 5,697 flops in a lane at ``ALIGN_DEPTH`` 96, so the lane has
+20 chains (285 flops each) and the top, with about 1,500 flops, has 8 (168
+chain ports in all).
 
 Flops are swapped for scan flops after the floorplan and stitched by location
 after a first placement. Each chain begins and ends on a port of its lane or

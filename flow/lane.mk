@@ -2,7 +2,8 @@
 
 LANE := mrdb_lane
 LANE_BUILD := $(BUILD)/$(LANE)
-ALIGN_DEPTH ?= 64
+# The top instantiates the lane without an override, so the depth is the RTL's
+ALIGN_DEPTH := $(shell sed -n 's/.*parameter int ALIGN_DEPTH = \([0-9]*\).*/\1/p' rtl/mrdb_lane.sv)
 LANE_RTL_FILES = $(sort $(wildcard rtl/lane_*.sv)) rtl/mrdb_lane.sv
 LANE_RTL ?= rtl/mrdb_pkg.sv $(wildcard rtl/cell_*.sv) $(LANE_RTL_FILES)
 LANE_SDC ?= constraints/mrdb_lane_mr.sdc

@@ -9,7 +9,7 @@
 module mrdb_lane
   import mrdb_pkg::*;
 #(
-  parameter int ALIGN_DEPTH = 64,
+  parameter int ALIGN_DEPTH = 96,
   localparam int ADDRESS_BITS = ALIGN_DEPTH > 64 ? 7 : 6
 ) (
   input  logic        core_clk,
@@ -25,9 +25,9 @@ module mrdb_lane
   input  logic        scan_en,
   // verilator lint_off UNUSEDSIGNAL
   // Scan chains are stitched after synthesis.
-  input  logic [15:0] scan_in,
+  input  logic [19:0] scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [15:0] scan_out,
+  output logic [19:0] scan_out,
   input  logic [7:0]  host_wdata,
   output logic [7:0]  host_rdata,
   output logic        host_rdata_en,

@@ -15,7 +15,7 @@ package mrdb_pkg;
   localparam int LANE_CFG_LATENCY = 2;
 
   // Scan chains
-  localparam int LANE_SCAN_CHAINS = 16;
+  localparam int LANE_SCAN_CHAINS = 20;
   localparam int TOP_SCAN_CHAINS = 8;
   localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + 8 * LANE_SCAN_CHAINS;
 

@@ -75,8 +75,8 @@ set ports {
   scan_clk       1  input   south  {}        {}
   scan_mode      1  input   south  core_clk  test
   scan_en        1  input   south  core_clk  test
-  scan_in       16  input   south  core_clk  test
-  scan_out      16  output  south  core_clk  test
+  scan_in       20  input   south  core_clk  test
+  scan_out      20  output  south  core_clk  test
   rank_pc1_rd    3  input   south  core_clk  register
   pc1_rd_slice   8  output  south  core_clk  top
   rank_pc1_wr    3  input   south  core_clk  register
