@@ -83,8 +83,8 @@ module mrdb_tb;
   logic apb_pslverr;
   logic scan_mode;
   logic scan_en;
-  logic [135:0] scan_in;
-  logic [135:0] scan_out;
+  logic [167:0] scan_in;
+  logic [167:0] scan_out;
 
   // strobe[0] is hwck, strobe[1] rck0 and strobe[2] rck1, one bit per lane
   logic [7:0] strobe [3];
