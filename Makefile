@@ -61,6 +61,11 @@ include flow/lane.mk
 -include tools/sim.mk
 -include tb/bench.mk
 -include protocol/model.mk
+-include tools/lane_backend.mk
+-include tools/top_backend.mk
+-include tools/checks.mk
+-include flow/signoff.mk
+-include flow/checks/checks.mk
 
 # Top synthesis
 # The lane is a hardened partition and stays a box, declared by its RTL. The
