@@ -154,44 +154,44 @@ burst stays in it for only a few cycles. The macro's typical-only timing model (
 Units and sizes
 ---------------
 
-The cell counts are the plan's estimates at ``ALIGN_DEPTH`` = 64. The measured
-column is filled in from the first synthesis.
+The first synthesis (SS Liberty, RVT with some LVT, registers kept one to one,
+every flop counted as the scan flop that replaces it) gave the counts below at
+``ALIGN_DEPTH`` 96, next to the plan's estimates at depth 64. The counts come
+from a synthesis run that keeps every module. The flat netlist that layout
+takes has the same totals. Almost every lane cell that is not a flop is an
+inverter behind a QN-only flop, a mux of the alignment lines or part of an
+error counter.
 
-====================================  =====  ============================================  ==========  =================
-unit                                  level  contents                                      estimate    measured
-====================================  =====  ============================================  ==========  =================
-capture FIFOs (3)                     lane   8 entries of 8 bits, Gray pointers,           900         to be measured
-                                             synchronizers, fixed read offset
-alignment lines (4)                   lane   PC0 and PC1, read and write, ``ALIGN_DEPTH``  8,000       to be measured
-                                             entries of 8 bits, clock-gated entries,
-                                             tap chosen per burst
-rank tables                           lane   two mode sets of 4 ranks x 2 channels x       1,200       to be measured
-                                             2 directions, host deskew per mode
-gearboxes, framing, UI rotation       lane   8-to-4 and 4-to-8 packing, barrel rotators    900         to be measured
-PRBS (2 sides)                        lane   PRBS31 generators and checkers, 16-bit        1,500       to be measured
-                                             per-UI error counters
-configuration, clock muxes, resets    lane   ``cfg_`` slave, three strobe muxes, reset     700         to be measured
-                                             synchronizers
-lane total                            lane                                                 13,200      to be measured
-command decoder, burst sequencer      top    command register, per-channel schedules,      2,700       to be measured
-                                             return queue, rank fields
-SRAM buffers                          top    8 SRAM wrappers, write staging, pointers,     3,500       to be measured
-                                             A/B ownership
-interleaver                           top    4:1 read select, host return schedule         800         to be measured
-APB register file                     top    APB slave, bridge, ``cfg_`` master             2,500       to be measured
-clock switch, core mux, resets        top    glitch-free mux, switch control, reset        300         to be measured
-                                             synchronizers
-top total                             top                                                  9,800       to be measured
-====================================  =====  ============================================  ==========  =================
+==================================  =====  ===================================  ========  =======  =====
+unit                                level  instances                            estimate  cells    flops
+==================================  =====  ===================================  ========  =======  =====
+capture FIFOs (3)                   lane   ``u_fifo_hwck``, ``u_fifo_rck0``,    900       1,165    327
+                                           ``u_fifo_rck1``
+alignment lines (4) with gearboxes  lane   ``u_pc0_write``, ``u_pc1_write``,    8,900     9,394    4,440
+and rotators                               ``u_pc0_read``, ``u_pc1_read``
+host framing, host read rotation    lane   ``u_host_write``, ``u_host_read``    (above)   270      72
+PRBS (2 sides)                      lane   generators and checkers              1,500     1,867    408
+rank tables and ``cfg_`` slave      lane   ``u_registers``                      1,900     1,451    400
+lane glue, strobe muxes, resets     lane   top level of ``mrdb_lane``           --        582      50
+lane total                          lane                                        13,200    14,729   5,697
+command decoder, burst sequencer    top    ``u_sequencer``, ``u_port0..7``      2,700     969      969
+SRAM buffers and interleaver        top    ``u_datapath``, ``u_return``, SRAMs  4,300     270      262
+APB register file and bridge        top    ``u_registers``, ``u_apb_bridge``    2,500     230      230
+clock switch, core mux, resets      top    ``u_switch``, ``u_core_mux``, muxes  300       41       30
+top logic between the units         top    top level of ``mrdb``                --        2,979    1
+top total                           top                                         9,800     4,489    1,492
+==================================  =====  ===================================  ========  =======  =====
 
 The requirements estimate 18,000 cells per lane and 14,000 for the top, which
-is 158,000 in all. The plan's units add up to 13,200 and 9,800, so we expect
-the first synthesis to land below that. The size lever is ``ALIGN_DEPTH``,
-allowed from 48 to 96. The four alignment lines hold about 2,000 of a lane's
-flops at depth 64 and take about 8,000 cells, so depth 96 adds roughly 4,000
-cells per lane (estimate). After the first synthesis we set the depth within
-its range to come nearest to 18,000 per lane. If the count is still off, the
-planned size is corrected, and no logic is added to reach it.
+is 158,000 in all. The size lever is ``ALIGN_DEPTH``, allowed from 48 to 96.
+The lane came to 10,909 cells at depth 48, 11,820 at 64 and 14,729 at 96, so
+depth 96 comes nearest 18,000 and is the depth we build. The core then has
+8 x 14,729 + 4,489 = 122,321 cells as synthesized (about 23% below the
+estimate), and the planned size is corrected to that rather than filled with
+logic. The top's own logic is small because the SRAMs hold the data and most
+of its cells are the 64-bit staging registers and selects, which synthesis
+puts in the top level rather than the units. At depth 96 a lane has 5,697
+flops, which sets its scan chain count (see Scan).
 
 Clocks
 ------
