@@ -97,7 +97,7 @@ check-lane: $(LANE_BUILD)/place/$(LANE).odb $(TOP_NETLIST)
 # CI
 # Each step runs whatever the others gave, and the last line counts them.
 CI_OUT := $(BUILD)/ci
-CI_STEPS := ci-lane-bench ci-top-bench ci-lane-place eq-lane ci-lane-early \
+CI_STEPS := bench-model ci-lane-bench ci-top-bench ci-lane-place eq-lane ci-lane-early \
   ci-top-place ci-top-early check-lane check-top
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
@@ -115,10 +115,10 @@ ci:
 	test $$failed -eq 0
 
 ci-lane-bench:
-	signoff run signoff/$(LANE).toml --only lock,design,bench --out $(CI_OUT)/lane-bench
+	signoff run signoff/$(LANE).toml --only lock,design,bench,mutants --out $(CI_OUT)/lane-bench
 
 ci-top-bench: $(SRAM_POWER_LIB)
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(CI_OUT)/top-bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(CI_OUT)/top-bench
 
 # The placed top with no unconstrained endpoint, illegal cell or loose supply
 ci-top-place: $(TOP_BUILD)/place/$(TOP).odb
