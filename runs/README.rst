@@ -17,9 +17,12 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 `top-first-placement`_ run 6   top placement      +27.8      0       -18.1      5           --     939
 `top-first-placement`_ run 7   top placement      +27.8      0       +1.9       5           --     939
 `top-floorplan-check`_         check, broken DEF  --         --      --         --          --     --
+`depth-96`_                    lane placement     +63.7      0       -8.8       0           --     3,182
+`depth-96`_                    top placement      +27.8      0       --         --          --     --
 =============================  =================  =========  ======  =========  ==========  =====  ===========
 
 .. _lane-first-synthesis: lane-first-synthesis.rst
 .. _lane-first-placement: lane-first-placement.rst
 .. _top-first-placement: top-first-placement.rst
 .. _top-floorplan-check: top-floorplan-check.rst
+.. _depth-96: depth-96.rst
