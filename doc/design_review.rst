@@ -26,7 +26,7 @@ scripts described in *MRDB core plan*, section Verification.
      - The host deskew frames each burst and adds a trained delay of 0 to 3
        cycles per lane, so all lanes hand the same word to the top in the same
        cycle. It is trained again after each re-centring.
-     - lane phases and offsets run
+     - bench run ``lane_skew``
    * - DR-2
      - A host burst that starts on UI 5 needs the next hwck cycle, and an MR
        read whose first UI is at position 1 to 3 also ends a cycle later. The
@@ -34,7 +34,7 @@ scripts described in *MRDB core plan*, section Verification.
      - minor
      - Latency is counted at the worst UI offset and strobe phase: write 12
        of 14, read 14 of 16.
-     - latency runs in MR and 1N mode
+     - bench runs ``latency_mr`` and ``latency_1n``
    * - DR-3
      - Two PC0 reads two cycles apart in 1N mode, or in MR mode with PC1 idle.
        A strictly alternating interleaver holds the second burst for a PC1
@@ -42,7 +42,7 @@ scripts described in *MRDB core plan*, section Verification.
      - serious
      - The decoder fills a return queue of (channel, burst tag) in command
        order, and bursts alternate only because commands do.
-     - one-channel streams run, Murphi message model (order)
+     - bench run ``one_channel``, Murphi message model (order)
    * - DR-4
      - A PC0 read on rank 0 and a PC1 read on rank 1 two cycles apart overlap
        in one lane, where a single rank select cannot give each channel its
@@ -50,7 +50,7 @@ scripts described in *MRDB core plan*, section Verification.
      - serious
      - Four rank fields per lane, one per channel and direction, each with a
        burst-start flag.
-     - rank switching run
+     - bench run ``rank_switch``
    * - DR-5
      - The second word of an MR read burst was written and read on the same
        SRAM edge. The macro has no write-through, so the read returned the old
@@ -68,8 +68,9 @@ scripts described in *MRDB core plan*, section Verification.
      - Four-phase level handshake. Either reset clears both halves through a
        synchronizer, the bridge answers ``apb_pslverr`` while the core is in
        reset, and the core acts only on a new request after its own reset.
-     - resets runs (each reset alone and both, during an access, and an access
-       in the first cycle after), APB and cfg run
+     - bench runs ``resets`` and ``reset_handshake`` (each reset alone and
+       both, during an access, and an access in the first cycle after),
+       ``registers``
    * - DR-7
      - Offsets trained in 1N mode (156 ps UI, 1.25 ns cycle) are wrong in MR
        mode (227 ps, 0.909 ns). Rewriting eight lanes over APB after the
@@ -77,7 +78,7 @@ scripts described in *MRDB core plan*, section Verification.
      - serious
      - One table set per mode in every lane, host deskew included, chosen by
        the mode. Software loads the MR set under 1N traffic.
-     - live switch run
+     - bench run ``clock_switch``
    * - DR-8
      - At 1.1 GHz the half period is 454.5 ps, so 4.5 ps remain above the 450
        ps limit. An AO or OR cell differs by 5 to 20 ps between rise and fall
@@ -99,7 +100,8 @@ scripts described in *MRDB core plan*, section Verification.
        reports it, later slips are flagged, and commands before ready are
        discarded and counted. The specification states the order of clock and
        strobe changes.
-     - live switch run (strobe changes 0, 20 and 100 ns after the mux)
+     - bench run ``clock_switch`` (strobe changes 0, 20 and 100 ns after the
+       mux)
    * - DR-10
      - The kit's SRAM view charges 1.345 pJ on each clock edge, 5.9 mW at 1.1
        GHz, and the sign-off adds 3 mW per SRAM on top, so the IR analysis
@@ -140,8 +142,10 @@ scripts described in *MRDB core plan*, section Verification.
      - None yet. Each lane would have to measure its offset on a marker burst
        after re-centring. The specification states that trained values hold
        only at the trained phase.
-     - directed testbench run (strobe phase moved across a core edge at the
-       switch), listed as an open miss
+     - directed bench run ``retrain_miss``, outside the sign-off list. It
+       passes so far, because the phases it applies do not yet move a strobe
+       edge across a core edge between training and traffic, so the case is
+       open and its test is listed as too weak
    * - S-2
      - The core clock insertion was said to leave too little time for output
        ports at 1.1 GHz.
@@ -157,7 +161,7 @@ scripts described in *MRDB core plan*, section Verification.
      - serious
      - The switch stops accepting commands, waits until every accepted burst
        has left and the return queue is empty, and only then operates the mux.
-     - live switch run, Murphi message model
+     - bench run ``clock_switch``, Murphi message model
    * - S-4
      - A strobe edge within jitter of the core edge makes the pointer advance
        15 or 17 entries in 16 cycles, which holds ready off and raises false
@@ -165,7 +169,7 @@ scripts described in *MRDB core plan*, section Verification.
      - serious
      - Centring accepts 15 to 17 entries over 16 cycles, and a slip needs two
        entries of error.
-     - live switch run (its jittered lane)
+     - bench run ``clock_switch`` (its jittered lane)
    * - S-5
      - In scan mode the APB flops would shift on ``apb_clk``, which is
        asynchronous to ``scan_clk``.
@@ -181,4 +185,4 @@ scripts described in *MRDB core plan*, section Verification.
      - Each write-line entry carries its burst's UI shift, and the rotator
        merges per UI. The specification states the spacing rule (pB >= pA + 16
        at the PC port).
-     - rank switching run
+     - bench run ``rank_switch``
