@@ -1,0 +1,147 @@
+# Project checks beside sign-off: scan shift, four-state reset, clock switch,
+# flat timing, clock trees, and the cell mix of every level
+#
+# CHECK_FROM=place reads the placed and stitched netlists with parasitics
+# estimated from their placement and ideal clocks. CHECK_FROM=final reads the
+# routed levels and the parasitics that sign-off extracted.
+
+CHECK_OUT := $(BUILD)/checks/$(or $(CHECK_FROM),place)
+CHECK_FROM ?= place
+CHECK_PLATFORM := $(FLOW_PLATFORM)
+CHECK_SRAM_MODEL := views/fakeregfile_64x64.sv
+CHECK_CORNERS := SS FF
+CHECK_DUTY_CORNERS := SS TT FF
+
+ifeq ($(CHECK_FROM),final)
+CHECK_LANE_NETLIST ?= $(BUILD)/mrdb_lane/final/mrdb_lane.v
+CHECK_TOP_NETLIST ?= $(BUILD)/mrdb/final/mrdb.v
+CHECK_LANE_DEF ?= $(BUILD)/mrdb_lane/final/mrdb_lane.def
+CHECK_TOP_DEF ?= $(BUILD)/mrdb/final/mrdb.def
+CHECK_CLOCKS := propagated
+# Sign-off's extraction of each corner, else the flow's own final SPEF
+check_spef = $$(ls $(BUILD)/signoff/$(1)/parasitics/$(2).spef $(BUILD)/$(1)/final/$(1).spef 2>/dev/null | head -1)
+else
+CHECK_LANE_NETLIST ?= $(BUILD)/mrdb_lane/place/mrdb_lane.v
+CHECK_TOP_NETLIST ?= $(BUILD)/mrdb/place/mrdb.v
+CHECK_LANE_DEF ?= $(BUILD)/mrdb_lane/place/mrdb_lane.def
+CHECK_TOP_DEF ?= $(BUILD)/mrdb/place/mrdb.def
+CHECK_CLOCKS := ideal
+check_spef = $(CHECK_OUT)/spef/$(1).spef
+endif
+CHECK_NETLISTS := $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
+
+# $(call check_total,files): every item of the files, then their sum. Fails on
+# a FAIL line or on a file without its closing count.
+define check_total
+	@cat $(1) | grep -E '^(PASS|FAIL|INFO)  ' || true
+	@for file in $(1); do grep -Eq '^[0-9]+ passed, [0-9]+ failed$$' $$file \
+	  || { echo "FAIL  $$file has no closing count"; exit 1; }; done
+	@cat $(1) | awk '/^PASS  /{p++} /^FAIL  /{f++} END {printf "%d passed, %d failed\n", p, f; exit f > 0}'
+endef
+
+.PHONY: checks check-scan check-reset check-switch check-flat check-clocks check-cells
+checks: check-scan check-reset check-switch check-flat check-clocks check-cells check-lane check-top
+
+# Cell models written from the kit's Liberty, every threshold voltage
+$(BUILD)/checks/cells.v: flow/checks/cell_models.py
+	mkdir -p $(@D)
+	python3 flow/checks/cell_models.py -o $@ \
+	  $(foreach vt,RVT LVT SLVT,$(wildcard $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_TT_nldm_2*.lib*))
+
+# Scan shift through every chain of the top with its lanes
+check-scan: $(BUILD)/checks/cells.v
+	mkdir -p $(CHECK_OUT)/scan
+	python3 flow/checks/scan.py trace --top-netlist $(CHECK_TOP_NETLIST) --lane-netlist $(CHECK_LANE_NETLIST) \
+	  -o $(CHECK_OUT)/scan/chains.txt
+	printf '%s\n' $< $(CHECK_SRAM_MODEL) $(CHECK_NETLISTS) flow/checks/scan_tb.sv > $(CHECK_OUT)/scan/files.f
+	$(CHECK_SIM) $(CHECK_SIM_NETLIST) -f $(CHECK_OUT)/scan/files.f $(CHECK_SIM_TOP) scan_tb \
+	  > $(CHECK_OUT)/scan/sim.log 2>&1 || { tail -20 $(CHECK_OUT)/scan/sim.log; exit 1; }
+	python3 flow/checks/scan.py judge --chains $(CHECK_OUT)/scan/chains.txt --log $(CHECK_OUT)/scan/sim.log \
+	  > $(CHECK_OUT)/scan.txt || true
+	$(call check_total,$(CHECK_OUT)/scan.txt)
+
+# Four-state reset of the netlists
+check-reset: $(BUILD)/checks/cells.v
+	mkdir -p $(CHECK_OUT)/reset
+	printf '%s\n' $< $(CHECK_SRAM_MODEL) $(CHECK_NETLISTS) flow/checks/check_tb.sv > $(CHECK_OUT)/reset/files.f
+	$(CHECK_SIM) $(CHECK_SIM_NETLIST) $(CHECK_SIM_DEFINE) NETLIST -f $(CHECK_OUT)/reset/files.f \
+	  $(CHECK_SIM_TOP) check_tb +check=reset > $(CHECK_OUT)/reset.txt 2>&1 || true
+	$(call check_total,$(CHECK_OUT)/reset.txt)
+
+# Clock switch in RTL and netlist simulation, with the mux's rise and fall
+# difference from timing at every corner
+CHECK_RTL := rtl/mrdb_pkg.sv $(filter-out rtl/mrdb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+check-switch: $(BUILD)/checks/cells.v check-spef
+	mkdir -p $(CHECK_OUT)/switch
+	printf '%s\n' $< $(CHECK_SRAM_MODEL) $(CHECK_RTL) flow/checks/check_tb.sv > $(CHECK_OUT)/switch/rtl.f
+	printf '%s\n' $< $(CHECK_SRAM_MODEL) $(CHECK_NETLISTS) flow/checks/check_tb.sv > $(CHECK_OUT)/switch/netlist.f
+	$(CHECK_SIM) -f $(CHECK_OUT)/switch/rtl.f $(CHECK_SIM_TOP) check_tb +check=switch \
+	  > $(CHECK_OUT)/switch/rtl.log 2>&1 || true
+	$(CHECK_SIM) $(CHECK_SIM_NETLIST) $(CHECK_SIM_DEFINE) NETLIST -f $(CHECK_OUT)/switch/netlist.f \
+	  $(CHECK_SIM_TOP) check_tb +check=switch > $(CHECK_OUT)/switch/netlist.log 2>&1 || true
+	for corner in $(CHECK_DUTY_CORNERS); do for mode in mr 1n; do \
+	  $(call check_env,$$mode,$$corner) $(CHECK_TIMER) flow/checks/mux_duty.tcl \
+	    > $(CHECK_OUT)/switch/duty_$${mode}_$$corner.log 2>&1 || true; \
+	done; done
+	python3 flow/checks/switch.py --simulation rtl=$(CHECK_OUT)/switch/rtl.log \
+	  --simulation netlist=$(CHECK_OUT)/switch/netlist.log \
+	  $(foreach corner,$(CHECK_DUTY_CORNERS),$(foreach mode,mr 1n,--duty $(CHECK_OUT)/switch/duty_$(mode)_$(corner).log)) \
+	  --corners "$(CHECK_DUTY_CORNERS)" > $(CHECK_OUT)/switch.txt || true
+	$(call check_total,$(CHECK_OUT)/switch.txt)
+
+# Timing sessions of the flat top: settings of one mode and corner. The lane's
+# parasitics are read once for each lane instance.
+check_env = CHECK_PLATFORM=$(CHECK_PLATFORM) CHECK_MODE=$(1) CHECK_CORNER=$(2) \
+  CHECK_SDC=constraints/mrdb_$(1).sdc CHECK_CLOCKS=$(CHECK_CLOCKS) \
+  CHECK_LANE_NETLIST=$(CHECK_LANE_NETLIST) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+  CHECK_TOP_SPEF=$(call check_spef,mrdb,$(2)) CHECK_LANE_SPEF=$(call check_spef,mrdb_lane,$(2))
+
+# Parasitics estimated from each placed level, for runs before routing. They
+# are estimated afresh each time, without a rule on the databases, so that a
+# check never starts the layout flow.
+.PHONY: check-spef
+check-spef:
+	mkdir -p $(CHECK_OUT)/spef
+	$(if $(filter place,$(CHECK_FROM)),for level in mrdb_lane mrdb; do \
+	  CHECK_PLATFORM=$(CHECK_PLATFORM) CHECK_DB=$(BUILD)/$$level/place/$$level.odb \
+	    CHECK_SPEF=$(CHECK_OUT)/spef/$$level.spef CHECK_MACRO_LIB=$(BUILD)/mrdb/lane_abstract/mrdb_lane.lib \
+	    $(CHECK_TIMER) flow/checks/estimate_spef.tcl > $(CHECK_OUT)/spef/$$level.log 2>&1 \
+	    || { tail -20 $(CHECK_OUT)/spef/$$level.log; rm -f $(CHECK_OUT)/spef/$$level.spef; }; \
+	done)
+
+check_files = $(foreach corner,$(2),$(foreach mode,$(3),$(CHECK_OUT)/$(1)/$(mode)_$(corner).txt))
+
+# Flat timing in every mode at the slow and fast corners
+check-flat: check-spef
+	mkdir -p $(CHECK_OUT)/flat
+	for corner in $(CHECK_CORNERS); do for mode in mr 1n shift; do \
+	  $(call check_env,$$mode,$$corner) $(CHECK_TIMER) flow/checks/flat_timing.tcl \
+	    > $(CHECK_OUT)/flat/$${mode}_$$corner.txt 2>&1 || true; \
+	done; done
+	$(call check_total,$(call check_files,flat,$(CHECK_CORNERS),mr 1n shift))
+
+# Core clock from the mux output and the strobes from their ports, both modes
+check-clocks: check-spef
+	mkdir -p $(CHECK_OUT)/clocks
+	for corner in $(CHECK_CORNERS); do for mode in mr 1n; do \
+	  $(call check_env,$$mode,$$corner) $(CHECK_TIMER) flow/checks/clock_tree.tcl \
+	    > $(CHECK_OUT)/clocks/$${mode}_$$corner.txt 2>&1 || true; \
+	done; done
+	$(call check_total,$(call check_files,clocks,$(CHECK_CORNERS),mr 1n))
+
+# SLVT share and utilization of each level
+check-cells:
+	mkdir -p $(CHECK_OUT)
+	python3 flow/checks/cells.py --lane-def $(CHECK_LANE_DEF) --top-def $(CHECK_TOP_DEF) \
+	  --platform $(CHECK_PLATFORM) --lef $(SRAM_LEF) > $(CHECK_OUT)/cells.txt || true
+	$(call check_total,$(CHECK_OUT)/cells.txt)
+
+# Bad inputs of tests/cases, on which the judges must fail
+.PHONY: check-cases
+checks: check-cases
+check-cases:
+	! python3 flow/checks/cells.py --lane-def tests/cases/slvt_heavy_lane.def \
+	  --top-def tests/cases/slvt_heavy_top.def --platform $(CHECK_PLATFORM) --lef $(SRAM_LEF)
+	! python3 flow/checks/switch.py --simulation rtl=tests/cases/switch_rtl_run.log \
+	  --duty tests/cases/mux_duty_skewed.log

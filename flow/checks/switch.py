@@ -1,0 +1,92 @@
+#!/usr/bin/env python3
+"""Clock-switch phases from simulation, with the rise and fall difference of the core mux from timing added."""
+
+import argparse
+import re
+import sys
+
+PHASE_LIMIT = 450.0
+
+
+def read_simulation(path):
+    """Shortest high and low phase in ps, and the bench's own items."""
+    phases = None
+    items = []
+    with open(path) as file:
+        for line in file:
+            match = re.match(r"PHASES (\d+) high ([\d.]+) ps at ([\d.]+) ns, low ([\d.]+) ps at ([\d.]+) ns", line)
+            if match:
+                phases = (int(match.group(1)), float(match.group(2)), float(match.group(4)))
+            if re.match(r"^(PASS|FAIL)  switch-", line):
+                items.append(line.rstrip())
+    return phases, items
+
+
+def read_duty(paths):
+    """(mode, corner) -> (fall minus rise early, late) in ps at the mux output."""
+    table = {}
+    for path in paths:
+        with open(path) as file:
+            for line in file:
+                words = line.split()
+                if len(words) == 6 and words[0] == "DUTY":
+                    table[(words[1], words[2])] = (float(words[4]), float(words[5]))
+    return table
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--simulation", action="append", required=True, help="NAME=LOG of one simulation")
+    parser.add_argument("--duty", action="append", required=True, help="output of the mux duty timing runs")
+    parser.add_argument("--corners", default="SS TT FF")
+    arguments = parser.parse_args()
+
+    passed = failed = 0
+
+    def item(ok, text):
+        nonlocal passed, failed
+        print(f"{'PASS' if ok else 'FAIL'}  {text}")
+        passed += ok
+        failed += not ok
+
+    try:
+        duty = read_duty(arguments.duty)
+    except OSError as error:
+        duty = {}
+        item(False, f"switch-duty: {error}")
+
+    for entry in arguments.simulation:
+        name, path = entry.split("=", 1)
+        try:
+            phases, items = read_simulation(path)
+        except OSError as error:
+            item(False, f"switch-{name}: {error}")
+            continue
+        ready = [line for line in items if "switch-to-" in line]
+        item(len(ready) == 2 and all(line.startswith("PASS") for line in ready),
+             f"switch-{name}-done: " + ("; ".join(line[6:] for line in ready) or "no switch ended"))
+        if phases is None:
+            item(False, f"switch-{name}: no phases measured in {path}")
+            continue
+        count, high, low = phases
+
+        # A positive difference lengthens the high phase and shortens the low one.
+        for corner in arguments.corners.split():
+            rows = [duty.get((mode, corner)) for mode in ("mr", "1n")]
+            if None in rows:
+                item(False, f"switch-{name}-{corner}: no rise and fall difference from timing at {corner}")
+                continue
+            differences = [value for row in rows for value in row]
+            worst_high = high + min(differences)
+            worst_low = low - max(differences)
+            item(min(worst_high, worst_low) >= PHASE_LIMIT,
+                 f"switch-{name}-{corner}: {count} phases, shortest high {high:.1f} ps and low {low:.1f} ps simulated, "
+                 f"with {min(differences):+.2f} / {max(differences):+.2f} ps from timing {worst_high:.1f} and "
+                 f"{worst_low:.1f} ps (limit {PHASE_LIMIT:.0f})")
+
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
