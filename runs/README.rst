@@ -19,6 +19,7 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 `top-floorplan-check`_         check, broken DEF  --         --      --         --          --     --
 `depth-96`_                    lane placement     +63.7      0       -8.8       0           --     3,182
 `depth-96`_                    top placement      +27.8      0       --         --          --     --
+`checks-placed`_               checks, placed     +63.7      0       -12.9      --          --     --
 =============================  =================  =========  ======  =========  ==========  =====  ===========
 
 .. _lane-first-synthesis: lane-first-synthesis.rst
@@ -26,3 +27,4 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 .. _top-first-placement: top-first-placement.rst
 .. _top-floorplan-check: top-floorplan-check.rst
 .. _depth-96: depth-96.rst
+.. _checks-placed: checks-placed.rst

@@ -1,0 +1,106 @@
+Project checks on the placed netlists
+=====================================
+
+The first run of the project checks (see *Project checks*) read the placed
+and scan-stitched netlists of both levels: ``build/mrdb_lane/place`` from
+05:54 and ``build/mrdb/place`` from 06:09, which did not change during the
+run. There is no clock tree at either level yet, so flat timing ran with
+ideal clocks and parasitics estimated from each level's placement, while
+the clock-tree and duty checks propagate clocks through nets that still
+drive every sink directly. The whole set took about four minutes on two
+threads.
+
+Results
+-------
+
+==================  ======  ======  ===================================================
+check               passed  failed  figure
+==================  ======  ======  ===================================================
+check-scan          168     0       6 top chains of 202 flops, one of 199 and one of 65;
+                                    lane chains of 284 and 277 flops
+check-reset         139     0       no control signal unknown, ready after 149.7 ns
+check-switch        2       6       simulated phases 454.5 ps in RTL and netlist, mux
+                                    difference -34,338 ps at SS (no tree)
+check-flat          8       4       setup +63.7 ps (mr, SS), hold -3.1 ps (mr, FF) and
+                                    -12.9 ps (shift, FF)
+check-clocks        48      52      core insertion 60.9 to 120.1 ns at SS (no tree),
+                                    strobes pass at FF and fail at SS
+check-cells         4       0       no SLVT cell; lane 68.5%, top 21.5%, die 55.9%
+check-cases         2       0       both judges fail on their bad inputs, as they must
+==================  ======  ======  ===================================================
+
+The scan chains shift correctly, with the polarity that the netlist trace
+predicts (top chains 6 and 7 and the lane's chain of 277 flops invert, the
+others do not). The 20 lane chains are seen through each of the
+eight lane instances, so the lane's own chains were shifted in all eight
+copies.
+
+Flat timing fails hold at FF in every mode. In MR and 1N the worst endpoints
+are the SRAMs' write data, which want 60 ps at the fast corner:
+
+.. code-block:: text
+
+   u_sram_pc1_wr_b.u_macro/wdata_in[60] (fakeregfile_64x64)   60.0   52.3   -7.7 (VIOLATED)
+   u_sram_pc0_rd_a.u_macro/wdata_in[59] (fakeregfile_64x64)   60.0   53.8   -6.2 (VIOLATED)
+
+In shift mode the scan inputs of the APB read registers miss by 11 to 13 ps:
+
+.. code-block:: text
+
+   u_registers.response_rdata[23]$_DFFE_PP_/SI (SDFHx1_ASAP7_75t_R)   13.8    0.5  -13.2 (VIOLATED)
+   u_apb_bridge.prdata[25]$_SDFFE_PP0P_/SI (SDFHx1_ASAP7_75t_R)   13.7    0.9  -12.8 (VIOLATED)
+
+Both are hold misses of a top that has had neither its clock tree nor hold
+repair yet.
+An earlier run on the top placed at 06:03 gave setup -35.8 ps at SS in MR
+(``u_registers.response_error``), which the 06:09 placement no longer shows.
+
+The clock checks measure a design without trees. The mux output drives
+45,289 clock pins (every flop of the top and lanes and the SRAMs' ``rclk``
+and ``wclk``), so insertion, skew and the mux's rise and fall difference
+come out in nanoseconds. The strobe figures at SS (hwck 403 to 409 ps, rck1
+up to 544 ps) are unbuffered too. With the lane's final netlist and its own
+SPEF in place of the placed lane, the strobes pass at SS, with insertion from
+112 ps (rck1 of lane 7) to 256 ps (rck0 of lane 7) and skew under 3 ps.
+
+The nets left without parasitics in the flat runs (555) are those of the tie
+cells, a few unloaded outputs and some input ports. The estimates give them
+no wire.
+
+Failing on bad inputs
+---------------------
+
+Each check was seen to fail. Flat timing, clock trees and the duty figure
+fail on the real placed design above. For the others:
+
+- Scan: a copy of the lane netlist with one scan input (``SI`` of
+  ``u_pc0_read.g_entry[28].stored[2]``) tied to 0 gave ``160 passed, 8
+  failed``, one chain in each lane, for example ``FAIL scan-chain-18:
+  scan_in[18] to scan_out[18] through 284 flops, not inverting; pattern never
+  seen``. Traced from the cut netlist itself, the same chains end after 108
+  flops with no scan output.
+- Reset: a copy of the top netlist with ``core_rst_n`` of ``u_lane3`` tied
+  high gave ``100 passed, 39 failed``: lane 3's enables were unknown from
+  100.6 ns, its ``fifo_ready`` carried X into the top, STATUS read as
+  ``0000000x`` and the simulator exited with 1.
+- Clock switch: ``tests/cases/mux_duty_skewed.log`` gives the mux a
+  difference of -6.3 ps at SS, which leaves a high phase of 448.2 ps and
+  fails. ``make check-cases`` runs it.
+- SLVT: ``tests/cases/slvt_heavy_lane.def`` has two SLVT cells of four, which
+  fails the lane (50.0%) and the die (48.5%).
+
+Both netlist copies are made from build outputs and are not kept.
+
+Not run or not judged
+---------------------
+
+- No routed top exists yet, so ``make checks CHECK_FROM=final`` has not run.
+  The clock-tree, duty and switch figures above say nothing about the
+  design's trees.
+- The simulations have no cell delays. A glitch that only delays make at the
+  mux is not seen, and the duty figure from timing stands in for the delays.
+- Utilization of each level is printed, not judged. The starting 54% and the
+  aspect and channels are held by the floorplan check.
+- The STATUS.slip bit was set after the switch to MR in the clock-switch
+  bench (STATUS ``0000000d``), where the strobes change rate 60 ns after the
+  CLK_CTRL write. The check does not judge it.
