@@ -74,7 +74,9 @@ The bench resets the core in 1N mode, waits for STATUS.ready and then issues a
 command in every fourth core cycle on both channels and in both directions,
 with fresh data on every strobe, until the end. It writes CLK_CTRL to MR,
 moves the strobes to the MR rate 60 ns later, waits for ready, runs 500 ns
-and switches back the same way. Commands during a switch are discarded, as
+and switches back the same way. The phases are kept in two windows, one up to
+the write back to 1N and one after it, and each direction is judged on its
+own window. Commands during a switch are discarded, as
 the specification says, so the bursts in flight when CLK_CTRL is written are
 the traffic that the switch sees.
 

@@ -19,7 +19,7 @@ check               passed  failed  figure
 check-scan          168     0       6 top chains of 202 flops, one of 199 and one of 65;
                                     lane chains of 284 and 277 flops
 check-reset         139     0       no control signal unknown, ready after 149.7 ns
-check-switch        2       6       simulated phases 454.5 ps in RTL and netlist, mux
+check-switch        2       12      simulated phases 454.5 ps in RTL and netlist, mux
                                     difference -34,338 ps at SS (no tree)
 check-flat          8       4       setup +63.7 ps (mr, SS), hold -3.1 ps (mr, FF) and
                                     -12.9 ps (shift, FF)
@@ -83,13 +83,19 @@ fail on the real placed design above. For the others:
   high gave ``100 passed, 39 failed``: lane 3's enables were unknown from
   100.6 ns, its ``fifo_ready`` carried X into the top, STATUS read as
   ``0000000x`` and the simulator exited with 1.
-- Clock switch: ``tests/cases/mux_duty_skewed.log`` gives the mux a
+- Clock switch: a copy of the RTL whose core mux requests a branch without
+  waiting for the other branch's enable to fall (no break before make) gave
+  a low phase of 11.5 ps at 1021.3 ns in the window of the switch to MR, and
+  ``FAIL switch-rtl-to-mr-FF: 2327 phases, shortest high 454.5 and low 11.5
+  ps simulated``. The window of the switch back stayed at 454.5 ps.
+- Clock switch, timing side: ``tests/cases/mux_duty_skewed.log`` gives the mux a
   difference of -6.3 ps at SS, which leaves a high phase of 448.2 ps and
   fails. ``make check-cases`` runs it.
 - SLVT: ``tests/cases/slvt_heavy_lane.def`` has two SLVT cells of four, which
   fails the lane (50.0%) and the die (48.5%).
 
-Both netlist copies are made from build outputs and are not kept.
+The netlist and RTL copies are made from build outputs or by hand under
+build/ and are not kept.
 
 Not run or not judged
 ---------------------

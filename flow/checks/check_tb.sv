@@ -144,10 +144,12 @@ module check_tb;
   end
 
   // Phases of the core clock at the mux output
+  // Window 0 runs up to the write back to 1N, window 1 from there to the end.
   realtime last_edge = 0.0;
-  realtime shortest [2] = '{1.0e9, 1.0e9};
-  realtime shortest_at [2];
-  int phases = 0;
+  realtime shortest [2][2] = '{'{1.0e9, 1.0e9}, '{1.0e9, 1.0e9}};
+  realtime shortest_at [2][2];
+  int phases [2] = '{0, 0};
+  int window = 0;
   bit measure = 1'b0;
   always @(core_clk) begin
     int level;
@@ -156,10 +158,10 @@ module check_tb;
       // A rising edge ends a low phase (1), a falling edge a high phase (0)
       level = core_clk === 1'b1 ? 1 : 0;
       phase = $realtime - last_edge;
-      phases++;
-      if (phase < shortest[level]) begin
-        shortest[level] = phase;
-        shortest_at[level] = $realtime;
+      phases[window]++;
+      if (phase < shortest[window][level]) begin
+        shortest[window][level] = phase;
+        shortest_at[window][level] = $realtime;
       end
       if (core_clk !== 1'b0 && core_clk !== 1'b1) $display("UNKNOWN core clock at %0.1f ns", $realtime);
     end
@@ -242,12 +244,15 @@ module check_tb;
     measure = 1'b1;
     #500;
     switch_to(1'b1, "switch-to-mr");
+    window = 1;
     switch_to(1'b0, "switch-to-1n");
     measure = 1'b0;
     traffic = 1'b0;
     $display("TRAFFIC %0d command slots, %0d cycles with an output enable high", commands, busy_cycles);
-    $display("PHASES %0d high %0.1f ps at %0.1f ns, low %0.1f ps at %0.1f ns", phases,
-             1000.0 * shortest[0], shortest_at[0], 1000.0 * shortest[1], shortest_at[1]);
+    for (int index = 0; index < 2; index++)
+      $display("PHASES %s %0d high %0.1f ps at %0.1f ns, low %0.1f ps at %0.1f ns", index ? "to-1n" : "to-mr",
+               phases[index], 1000.0 * shortest[index][0], shortest_at[index][0],
+               1000.0 * shortest[index][1], shortest_at[index][1]);
   endtask
 
   initial begin

@@ -9,14 +9,14 @@ PHASE_LIMIT = 450.0
 
 
 def read_simulation(path):
-    """Shortest high and low phase in ps, and the bench's own items."""
-    phases = None
+    """Shortest high and low phase in ps of each direction's window, and the bench's own items."""
+    phases = {}
     items = []
     with open(path) as file:
         for line in file:
-            match = re.match(r"PHASES (\d+) high ([\d.]+) ps at ([\d.]+) ns, low ([\d.]+) ps at ([\d.]+) ns", line)
+            match = re.match(r"PHASES (to-\w+) (\d+) high ([\d.]+) ps at ([\d.]+) ns, low ([\d.]+) ps at ([\d.]+) ns", line)
             if match:
-                phases = (int(match.group(1)), float(match.group(2)), float(match.group(4)))
+                phases[match.group(1)] = (int(match.group(2)), float(match.group(3)), float(match.group(5)))
             if re.match(r"^(PASS|FAIL)  switch-", line):
                 items.append(line.rstrip())
     return phases, items
@@ -65,24 +65,25 @@ def main():
         ready = [line for line in items if "switch-to-" in line]
         item(len(ready) == 2 and all(line.startswith("PASS") for line in ready),
              f"switch-{name}-done: " + ("; ".join(line[6:] for line in ready) or "no switch ended"))
-        if phases is None:
-            item(False, f"switch-{name}: no phases measured in {path}")
-            continue
-        count, high, low = phases
-
-        # A positive difference lengthens the high phase and shortens the low one.
-        for corner in arguments.corners.split():
-            rows = [duty.get((mode, corner)) for mode in ("mr", "1n")]
-            if None in rows:
-                item(False, f"switch-{name}-{corner}: no rise and fall difference from timing at {corner}")
+        for direction in ("to-mr", "to-1n"):
+            if direction not in phases or phases[direction][0] == 0:
+                item(False, f"switch-{name}-{direction}: no phases measured in {path}")
                 continue
-            differences = [value for row in rows for value in row]
-            worst_high = high + min(differences)
-            worst_low = low - max(differences)
-            item(min(worst_high, worst_low) >= PHASE_LIMIT,
-                 f"switch-{name}-{corner}: {count} phases, shortest high {high:.1f} ps and low {low:.1f} ps simulated, "
-                 f"with {min(differences):+.2f} / {max(differences):+.2f} ps from timing {worst_high:.1f} and "
-                 f"{worst_low:.1f} ps (limit {PHASE_LIMIT:.0f})")
+            count, high, low = phases[direction]
+
+            # A positive difference lengthens the high phase and shortens the low one.
+            for corner in arguments.corners.split():
+                rows = [duty.get((mode, corner)) for mode in ("mr", "1n")]
+                if None in rows:
+                    item(False, f"switch-{name}-{direction}-{corner}: no rise and fall difference from timing")
+                    continue
+                differences = [value for row in rows for value in row]
+                worst_high = high + min(differences)
+                worst_low = low - max(differences)
+                item(min(worst_high, worst_low) >= PHASE_LIMIT,
+                     f"switch-{name}-{direction}-{corner}: {count} phases, shortest high {high:.1f} and low "
+                     f"{low:.1f} ps simulated, with {min(differences):+.2f} / {max(differences):+.2f} ps from "
+                     f"timing {worst_high:.1f} and {worst_low:.1f} ps (limit {PHASE_LIMIT:.0f})")
 
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
