@@ -20,7 +20,7 @@ check-scan          168     0       6 top chains of 202 flops, one of 199 and on
                                     lane chains of 284 and 277 flops
 check-reset         139     0       no control signal unknown, ready after 149.7 ns
 check-switch        2       12      simulated phases 454.5 ps in RTL and netlist, mux
-                                    difference -34,338 ps at SS (no tree)
+                                    difference about -34 ns at SS (no tree)
 check-flat          8       4       setup +63.7 ps (mr, SS), hold -3.1 ps (mr, FF) and
                                     -12.9 ps (shift, FF)
 check-clocks        48      52      core insertion 60.9 to 120.1 ns at SS (no tree),

@@ -14,11 +14,12 @@ SLVT_MAX = 0.25
 LANES = 8
 LANE_MASTER = "mrdb_lane"
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+FILL = re.compile(r"^(FILLER|DECAP)")
 MACROS = {LANE_MASTER, "fakeregfile_64x64"}
 
 
 def count(design, sizes):
-    """Logic cells, SLVT cells, standard cell area and macro area of one level."""
+    """Logic cells, SLVT cells, cell area with taps and without fill, and macro area of one level."""
     cells = slvt = 0
     cell_area = macro_area = 0.0
     for name, component in design.components.items():
@@ -28,6 +29,8 @@ def count(design, sizes):
         if master in MACROS:
             if master != LANE_MASTER:
                 macro_area += area
+            continue
+        if FILL.match(master):
             continue
         cell_area += area
         if PHYSICAL.match(master):
