@@ -7,9 +7,10 @@ ALIGN_DEPTH := $(shell sed -n 's/.*parameter int ALIGN_DEPTH = \([0-9]*\).*/\1/p
 LANE_RTL_FILES = $(sort $(wildcard rtl/lane_*.sv)) rtl/mrdb_lane.sv
 LANE_RTL ?= rtl/mrdb_pkg.sv $(wildcard rtl/cell_*.sv) $(LANE_RTL_FILES)
 LANE_SDC ?= constraints/mrdb_lane_mr.sdc
+LANE_SHIFT_SDC := constraints/mrdb_lane_shift.sdc
 LANE_SCRIPTS := flow/common/flow.tcl flow/mrdb_lane/setup.tcl
 
-lane_env = FLOW_BLOCK=$(LANE) FLOW_ROOT=$(abspath $(LANE_BUILD)) FLOW_SDC=$(abspath $(LANE_SDC)) \
+lane_env = FLOW_BLOCK=$(LANE) FLOW_ROOT=$(abspath $(LANE_BUILD)) FLOW_SDC=$(abspath $(LANE_SDC)) FLOW_SHIFT_SDC=$(abspath $(LANE_SHIFT_SDC)) \
   FLOW_NETLIST=$(abspath $(LANE_BUILD))/synth/$(LANE).v FLOW_TOP_NETLIST=$(abspath $(BUILD))/mrdb/synth/mrdb.v \
   FLOW_MACRO_LEFS= FLOW_MACRO_LIBS=
 
@@ -51,17 +52,79 @@ $(LANE_BUILD)/place/inputs.sha: $(LANE_BUILD)/scan/$(LANE).odb FORCE
 $(LANE_BUILD)/place/$(LANE).odb: $(LANE_BUILD)/place/inputs.sha
 	$(call lane_stage,place)
 
+# Clock trees and repair
+$(LANE_BUILD)/cts/inputs.sha: $(LANE_BUILD)/place/$(LANE).odb FORCE
+	$(call content_stamp,$(LANE_BUILD)/place/$(LANE).odb $(LANE_SDC) $(LANE_SHIFT_SDC) $(LANE_SCRIPTS) flow/mrdb_lane/cts.tcl,$(FLOW_DONT_USE))
+
+$(LANE_BUILD)/cts/$(LANE).odb: $(LANE_BUILD)/cts/inputs.sha
+	$(call lane_stage,cts)
+
+# Routing and fill, which also write the final database, DEF and netlist
+$(LANE_BUILD)/route/inputs.sha: $(LANE_BUILD)/cts/$(LANE).odb FORCE
+	$(call content_stamp,$(LANE_BUILD)/cts/$(LANE).odb $(LANE_SDC) $(LANE_SHIFT_SDC) $(LANE_SCRIPTS) flow/mrdb_lane/route.tcl,$(FLOW_DONT_USE))
+
+$(LANE_BUILD)/route/$(LANE).odb: $(LANE_BUILD)/route/inputs.sha
+	$(call lane_stage,route)
+
+# ECO on the routed lane
+# Only for what a sign-off run leaves: it writes the final views again, and
+# the GDS and views below then follow them.
+$(LANE_BUILD)/eco/$(LANE).odb: $(LANE_BUILD)/route/$(LANE).odb $(LANE_SDC) $(LANE_SHIFT_SDC) flow/mrdb_lane/eco.tcl
+	$(call lane_stage,eco)
+
+LANE_FINAL := $(LANE_BUILD)/final
+$(LANE_FINAL)/$(LANE).def $(LANE_FINAL)/$(LANE).spef: $(LANE_BUILD)/route/$(LANE).odb
+
+# GDS: the final DEF with the kit's cell layouts
+$(LANE_FINAL)/$(LANE).gds: $(LANE_FINAL)/$(LANE).def flow/common/gds.py
+	python3 flow/common/gds.py $< $@ > $(LANE_FINAL)/gds.log 2>&1 || { tail -20 $(LANE_FINAL)/gds.log; rm -f $@; exit 1; }
+
+# Views for the top
+# The timing models are written from the MR constraints without their
+# driving cells, one corner a session.
+LANE_VIEW_SDC := $(LANE_BUILD)/views/$(LANE)_mr.sdc
+$(LANE_VIEW_SDC): $(LANE_SDC)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(LANE_FINAL)/$(LANE)_%.lib: $(LANE_BUILD)/route/$(LANE).odb $(LANE_VIEW_SDC) flow/mrdb_lane/views.tcl
+	mkdir -p $(LANE_BUILD)/views
+	$(lane_env) FLOW_CORNER=$(call upper,$*) FLOW_VIEW_SDC=$(abspath $(LANE_VIEW_SDC)) \
+	  $(PNR_RUN) flow/mrdb_lane/views.tcl > $(LANE_BUILD)/views/$*.log 2>&1 \
+	  || { tail -20 $(LANE_BUILD)/views/$*.log; rm -f $@; exit 1; }
+	$(call scan_log,$(LANE_BUILD)/views/$*.log,$(PNR_LOG_FAIL),$@)
+
+$(LANE_FINAL)/$(LANE).lef: $(LANE_FINAL)/$(LANE)_ss.lib
+
+upper = $(shell echo $(1) | tr a-z A-Z)
+LANE_VIEWS := $(LANE_FINAL)/$(LANE).lef $(foreach corner,ss tt ff,$(LANE_FINAL)/$(LANE)_$(corner).lib)
+
 # Picture of the placed lane, drawn from its DEF
 $(LANE_BUILD)/place/$(LANE).png: $(LANE_BUILD)/place/$(LANE).odb flow/common/picture.tcl
 	FLOW_DEF=$(abspath $(LANE_BUILD))/place/$(LANE).def FLOW_IMAGE=$(abspath $@) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/picture.tcl \
 	  > $(LANE_BUILD)/place/picture.log 2>&1 || { tail -20 $(LANE_BUILD)/place/picture.log; exit 1; }
 
-.PHONY: synth-lane floorplan-lane scan-lane place-lane picture-lane ci-lane-place eq-lane
+# Picture of the routed lane, small enough for the README
+$(LANE_FINAL)/$(LANE).png: $(LANE_FINAL)/$(LANE).def flow/common/picture.tcl
+	FLOW_DEF=$(abspath $<) FLOW_IMAGE=$(abspath $@) FLOW_PIXEL=0.2 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/picture.tcl \
+	  > $(LANE_FINAL)/picture.log 2>&1 || { tail -20 $(LANE_FINAL)/picture.log; exit 1; }
+
+.PHONY: synth-lane floorplan-lane scan-lane place-lane cts-lane route-lane gds-lane views-lane picture-lane-final lane-final eco-lane lane-eco
+.PHONY: picture-lane ci-lane-place eq-lane
 synth-lane: $(LANE_BUILD)/synth/$(LANE).v
 floorplan-lane: $(LANE_BUILD)/floorplan/$(LANE).odb
 scan-lane: $(LANE_BUILD)/scan/$(LANE).odb
 place-lane: $(LANE_BUILD)/place/$(LANE).odb
+cts-lane: $(LANE_BUILD)/cts/$(LANE).odb
+route-lane: $(LANE_BUILD)/route/$(LANE).odb
+gds-lane: $(LANE_FINAL)/$(LANE).gds
+views-lane: $(LANE_VIEWS)
+picture-lane-final: $(LANE_FINAL)/$(LANE).png
+lane-final: route-lane gds-lane views-lane picture-lane-final
+eco-lane: $(LANE_BUILD)/eco/$(LANE).odb
+lane-eco: eco-lane gds-lane views-lane picture-lane-final
 picture-lane: $(LANE_BUILD)/place/$(LANE).png
 lane: place-lane picture-lane
 

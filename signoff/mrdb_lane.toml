@@ -4,7 +4,7 @@ design = "designs/mrdb_lane.json"
 
 [files]
 synth = "build/mrdb_lane/synth/mrdb_lane.v"
-def = "build/mrdb_lane/place/mrdb_lane.def"
+def = "build/mrdb_lane/final/mrdb_lane.def"
 gds = "build/mrdb_lane/final/mrdb_lane.gds"
 
 [[mode]]

@@ -16,16 +16,17 @@ proc read_platform {corner} {
   read_corner_liberty $corner
 }
 
-proc read_corner_liberty {corner} {
+proc read_corner_liberty {corner {scene ""}} {
   global platform
+  set options [expr {$scene eq "" ? {} : [list -corner $scene]}]
   foreach vt $::env(FLOW_VT) {
     foreach group {SIMPLE INVBUF AO OA} {
-      read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
+      read_liberty {*}$options [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
     }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    read_liberty {*}$options $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
   foreach lib $::env(FLOW_MACRO_LIBS) {
-    read_liberty $lib
+    read_liberty {*}$options $lib
   }
 }
 
@@ -40,8 +41,8 @@ proc set_wire_values {} {
 
 # Timing setup of a saved stage
 # The derates are the 5% OCV of sign-off, early and late, on cells and nets.
-proc load_timing {} {
-  read_sdc $::env(FLOW_SDC)
+proc load_timing {{mode ""}} {
+  read_sdc {*}[expr {$mode eq "" ? {} : [list -mode $mode]}] $::env(FLOW_SDC)
   set_wire_values
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
@@ -55,6 +56,30 @@ proc load_stage {stage} {
   load_timing
 }
 
+# Open a stage with the slow and fast corners, for hold repair at both
+# Each corner is named as its Liberty files end.
+proc load_stage_corners {stage corners} {
+  global block
+  read_db $::env(FLOW_ROOT)/$stage/$block.odb
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_corner_liberty $corner $corner
+  }
+  load_timing mr
+}
+
+# A second mode at the same corners, so that repair sees both
+# The scenes are made before the constraints are read, because the port
+# budgets measure the tree in the scenes of their own mode.
+proc add_timing_mode {mode sdc corners} {
+  set_mode $mode
+  foreach corner $corners {
+    define_scene ${mode}_$corner -mode $mode -liberty [lmap lib [get_libs *_${corner}_*] { get_name $lib }]
+  }
+  read_sdc -mode $mode $sdc
+  set_mode mr
+}
+
 # Database, DEF and netlist of a stage
 proc save_stage {stage} {
   global block
@@ -63,7 +88,16 @@ proc save_stage {stage} {
   global_connect
   write_db $folder/$block.odb
   write_def $folder/$block.def
-  write_verilog -remove_cells [tap_cells] $folder/$block.v
+  write_verilog -remove_cells [physical_cells] $folder/$block.v
+}
+
+# Cells with no logic, left out of netlists
+proc physical_cells {} {
+  set names [tap_cells]
+  foreach vt_tag $::env(FLOW_VT_TAGS) {
+    lappend names FILLER_ASAP7_75t_$vt_tag FILLERxp5_ASAP7_75t_$vt_tag
+  }
+  return $names
 }
 
 proc tap_cells {} {
@@ -81,7 +115,25 @@ proc report_stage_timing {stage} {
     -fields {slew cap fanout input_pins} -digits 1 > $folder/setup_paths.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/design_rules.txt
   report_design_area > $folder/area.txt
-  puts [format "%s: setup WNS %.1f ps, TNS %.1f ps" $stage [sta::worst_slack -max] [sta::total_negative_slack -max]]
+  puts [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $stage [sta::worst_slack -max] \
+    [sta::total_negative_slack -max] [sta::worst_slack -min]]
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    puts "corner $name"
+    report_checks -path_delay max -corner $name -group_path_count 1 -format summary -digits 1
+    report_checks -path_delay min -corner $name -group_path_count 1 -format summary -digits 1
+  }
+}
+
+# Insertion and skew of every clock at each corner
+proc report_clock_tree {stage} {
+  set folder $::env(FLOW_ROOT)/$stage/reports
+  file mkdir $folder
+  report_clock_skew -setup -digits 1 > $folder/clock_skew.txt
+  report_clock_skew -hold -digits 1 >> $folder/clock_skew.txt
+  report_clock_latency -digits 1 > $folder/clock_latency.txt
+  puts [read [set file [open $folder/clock_skew.txt]]]
+  close $file
 }
 
 # Scan flop of the same drive that replaces a flop, or nothing
@@ -252,8 +304,16 @@ proc remove_dead_drivers {net} {
 }
 
 # Drivers and loads of a net after repair
+# A lone port buffer is looked through.
 proc report_net_fanout {stage name} {
   set net [[ord::get_db_block] findNet $name]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1} {
+    set port_buffer [[lindex $iterms 0] getInst]
+    if {[string match BUF* [[$port_buffer getMaster] getName]]} {
+      set net [[$port_buffer findITerm Y] getNet]
+    }
+  }
   set buffers 0
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match *BUF* [[$inst getMaster] getName]]} {

@@ -11,4 +11,5 @@ read_def $::env(FLOW_DEF)
 
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-save_image -resolution 0.1 $::env(FLOW_IMAGE)
+set pixel [expr {[info exists ::env(FLOW_PIXEL)] ? $::env(FLOW_PIXEL) : 0.1}]
+save_image -resolution $pixel $::env(FLOW_IMAGE)

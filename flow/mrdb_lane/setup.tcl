@@ -37,6 +37,29 @@ set south_pins {
   rck1 pc1_rdata* pc1_wdata_en pc1_wdata*
 }
 
+# Ports
+set port_buffer BUFx4_ASAP7_75t_R
+
+# Clock trees
+# Skew inside the lane must stay under 40 ps, and the tree builder's bound
+# holds back some of that for routing.
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_port_buffer BUFx4_ASAP7_75t_R
+set clock_cluster_size 20
+set clock_max_skew 25
+
+# Repair margins, ps
+# Hold inside the lane reads 4 to 6 ps worse when the top is timed flat, so
+# the lane keeps 8 ps at both corners.
+set setup_margin 10
+set hold_margin 8
+
+# Fill
+# Each threshold flavour has its own implant, so each gets its own spacers.
+set fill_cells [lmap vt_tag $::env(FLOW_VT_TAGS) { list FILLER_ASAP7_75t_$vt_tag FILLERxp5_ASAP7_75t_$vt_tag }]
+set fill_cells [concat {*}$fill_cells]
+
 # Scan
 set chain_limit 300
 set lockup_latch DLLx1_ASAP7_75t_R
