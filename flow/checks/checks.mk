@@ -2,7 +2,9 @@
 # flat timing, clock trees, and the cell mix of every level
 #
 # CHECK_FROM=place reads the placed and stitched netlists with parasitics
-# estimated from their placement and ideal clocks. CHECK_FROM=final reads the
+# estimated from their placement and ideal clocks. CHECK_LANE_DB and
+# CHECK_TOP_DB point it at another stage of either level, and
+# CHECK_CLOCKS=propagated times it with its trees. CHECK_FROM=final reads the
 # routed levels and the parasitics that sign-off extracted.
 
 CHECK_OUT := $(BUILD)/checks/$(or $(CHECK_FROM),place)
@@ -21,11 +23,13 @@ CHECK_CLOCKS := propagated
 # Sign-off's extraction of each corner, else the flow's own final SPEF
 check_spef = $$(ls $(BUILD)/signoff/$(1)/parasitics/$(2).spef $(BUILD)/$(1)/final/$(1).spef 2>/dev/null | head -1)
 else
-CHECK_LANE_NETLIST ?= $(BUILD)/mrdb_lane/place/mrdb_lane.v
-CHECK_TOP_NETLIST ?= $(BUILD)/mrdb/place/mrdb.v
-CHECK_LANE_DEF ?= $(BUILD)/mrdb_lane/place/mrdb_lane.def
-CHECK_TOP_DEF ?= $(BUILD)/mrdb/place/mrdb.def
-CHECK_CLOCKS := ideal
+CHECK_LANE_DB ?= $(BUILD)/mrdb_lane/place/mrdb_lane.odb
+CHECK_TOP_DB ?= $(BUILD)/mrdb/place/mrdb.odb
+CHECK_LANE_NETLIST ?= $(CHECK_LANE_DB:.odb=.v)
+CHECK_TOP_NETLIST ?= $(CHECK_TOP_DB:.odb=.v)
+CHECK_LANE_DEF ?= $(CHECK_LANE_DB:.odb=.def)
+CHECK_TOP_DEF ?= $(CHECK_TOP_DB:.odb=.def)
+CHECK_CLOCKS ?= ideal
 check_spef = $(CHECK_OUT)/spef/$(1).spef
 endif
 CHECK_NETLISTS := $(CHECK_LANE_NETLIST) $(CHECK_TOP_NETLIST)
@@ -103,11 +107,11 @@ check_env = CHECK_PLATFORM=$(CHECK_PLATFORM) CHECK_MODE=$(1) CHECK_CORNER=$(2) \
 .PHONY: check-spef
 check-spef:
 	mkdir -p $(CHECK_OUT)/spef
-	$(if $(filter place,$(CHECK_FROM)),for level in mrdb_lane mrdb; do \
-	  CHECK_PLATFORM=$(CHECK_PLATFORM) CHECK_DB=$(BUILD)/$$level/place/$$level.odb \
-	    CHECK_SPEF=$(CHECK_OUT)/spef/$$level.spef CHECK_MACRO_LIB=$(BUILD)/mrdb/lane_abstract/mrdb_lane.lib \
-	    $(CHECK_TIMER) flow/checks/estimate_spef.tcl > $(CHECK_OUT)/spef/$$level.log 2>&1 \
-	    || { tail -20 $(CHECK_OUT)/spef/$$level.log; rm -f $(CHECK_OUT)/spef/$$level.spef; }; \
+	$(if $(filter place,$(CHECK_FROM)),for level in mrdb_lane:$(CHECK_LANE_DB) mrdb:$(CHECK_TOP_DB); do \
+	  CHECK_PLATFORM=$(CHECK_PLATFORM) CHECK_DB=$${level#*:} \
+	    CHECK_SPEF=$(CHECK_OUT)/spef/$${level%%:*}.spef CHECK_MACRO_LIB=$(BUILD)/mrdb/lane_abstract/mrdb_lane.lib \
+	    $(CHECK_TIMER) flow/checks/estimate_spef.tcl > $(CHECK_OUT)/spef/$${level%%:*}.log 2>&1 \
+	    || { tail -20 $(CHECK_OUT)/spef/$${level%%:*}.log; rm -f $(CHECK_OUT)/spef/$${level%%:*}.spef; }; \
 	done)
 
 check_files = $(foreach corner,$(2),$(foreach mode,$(3),$(CHECK_OUT)/$(1)/$(mode)_$(corner).txt))

@@ -1,6 +1,27 @@
 # Setup and hold of the top with its lanes linked in, one mode and one corner
 
+set port_budgets 1
 source [file join [file dirname [info script]] flat_design.tcl]
+
+# Lane crossings
+# The top's constraints see each lane as a box, so the crossings inside a
+# lane are bounded here as the lane's own constraints bound them, with the
+# top's clock names: strobe FIFOs into the core clock, and the core reset
+# into each strobe domain's synchronizer, one core period each way and no
+# hold check. In shift mode every lane clock is scan_clk.
+set core_clock [dict get {mr core_clk_mr 1n core_clk_1n shift {}} $::env(CHECK_MODE)]
+if {$core_clock ne ""} {
+  set period [get_property [get_clocks $core_clock] period]
+  foreach lane {0 1 2 3 4 5 6 7} {
+    foreach strobe {hwck rck0 rck1} {
+      set strobe_clock [get_clocks ${strobe}_$lane]
+      set_max_delay $period -ignore_clock_latency -from $strobe_clock -to [get_clocks $core_clock]
+      set_false_path -hold -from $strobe_clock -to [get_clocks $core_clock]
+      set_max_delay $period -ignore_clock_latency -from [get_clocks $core_clock] -to $strobe_clock
+      set_false_path -hold -from [get_clocks $core_clock] -to $strobe_clock
+    }
+  }
+}
 
 set passed 0
 set failed 0
