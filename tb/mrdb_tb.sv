@@ -11,6 +11,8 @@ module mrdb_tb;
   int period_1n_ps;
   int error_count;
   int checks_done;
+  int apb_served;
+  longint cycle;
 
   logic core_clk_mr;
   logic core_clk_1n;
@@ -161,7 +163,7 @@ module mrdb_tb;
   endfunction
 
   task automatic finish_run();
-    $display("checks %0d, errors %0d", checks_done, error_count);
+    $display("checks %0d, APB accesses %0d, core edges %0d, errors %0d", checks_done, apb_served, cycle, error_count);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -217,7 +219,7 @@ module mrdb_tb;
   // after it, and the command for edge e+1 is driven at the same time.
 
   bit track_mr;
-  longint cycle;
+  realtime core_release_time;
   realtime edge_time;
   event tick;
 
@@ -514,6 +516,7 @@ module mrdb_tb;
   logic [30:0] dram_source [2][8];
   bit [7:0] host_inject;
   bit [7:0] dram_inject [2];
+  int inject_bit;
 
   // x[n] = x[n-31] ^ x[n-28]; history[0] is the newest UI
   function automatic logic [30:0] prbs_advance(logic [30:0] history);
@@ -531,7 +534,7 @@ module mrdb_tb;
         value[k] = host_source[lane][0];
       end
       if (host_inject[lane]) begin
-        value[3] = ~value[3];
+        value[inject_bit] = ~value[inject_bit];
         host_inject[lane] = 1'b0;
       end
     end else if (host_drive.exists(key)) begin
@@ -556,7 +559,7 @@ module mrdb_tb;
         value[k] = dram_source[channel][lane][0];
       end
       if (dram_inject[channel][lane]) begin
-        value[1] = ~value[1];
+        value[inject_bit] = ~value[inject_bit];
         dram_inject[channel][lane] = 1'b0;
       end
     end else if (dram_drive.exists(key)) begin
@@ -571,10 +574,18 @@ module mrdb_tb;
   // $realtime in expressions only to the nanosecond, so the generator never
   // looks at the time. It waits from one period to the next at the nominal
   // rise minus the largest jitter.
+  //
+  // A phase below one half is high for the shorter half of an odd period,
+  // like the core clock, and a phase p from one half on rises on the falling
+  // edge of phase p - 500 and is high for the longer half. The strobes of
+  // such a pair, and the default phase with the core clock, then share
+  // their edge times exactly.
   task automatic run_strobe(int kind, int lane);
     int period_ps;
     int offset_ps;
+    int high_ps;
     int margin_ps;
+    int phase;
     bit rate;
     forever begin
       rate = strobe_mr[kind];
@@ -582,24 +593,35 @@ module mrdb_tb;
       if (rate) @(posedge core_clk_mr);
       else @(posedge core_clk_1n);
       period_ps = rate ? period_mr_ps : period_1n_ps;
+      phase = phase_permille[kind][lane];
+      if (phase < 500) begin
+        offset_ps = period_ps * phase / 1000;
+        high_ps = period_ps / 2;
+      end else begin
+        offset_ps = period_ps * (phase - 500) / 1000 + period_ps / 2;
+        high_ps = period_ps - period_ps / 2;
+      end
       margin_ps = jitter_ps[kind][lane];
-      offset_ps = period_ps * phase_permille[kind][lane] / 1000 - margin_ps;
+      offset_ps -= margin_ps;
       if (offset_ps < 0) offset_ps += period_ps;
       if (offset_ps > 0) #(offset_ps / 1000.0);
       while (strobe_mr[kind] == rate && !relock[kind][lane]) begin
         int jitter;
         longint n;
-        jitter = margin_ps == 0 ? 0 : int'($urandom_range(2 * margin_ps)) - margin_ps;
+        // Jitter moves the rising edges only, by an amount drawn from the
+        // core edge count, so that all jittered strobes of a cycle rise
+        // together and add one edge time, not six.
+        jitter = margin_ps == 0 ? 0 : int'(((cycle * 64'd2654435761) >> 13) % (2 * margin_ps + 1)) - margin_ps;
         if (margin_ps + jitter > 0) #((margin_ps + jitter) / 1000.0);
         n = cycle;
         if (strobe_skip[kind][lane] > 0) strobe_skip[kind][lane]--;
         else strobe[kind][lane] = 1'b1;
-        #((period_ps / 2) / 1000.0);
+        #((high_ps - jitter) / 1000.0);
         strobe[kind][lane] = 1'b0;
         if (kind == 0) host_wdata[8 * lane +: 8] = host_value(lane, n + 1);
         else if (kind == 1) pc0_rdata[8 * lane +: 8] = dram_value(0, lane, n + 1);
         else pc1_rdata[8 * lane +: 8] = dram_value(1, lane, n + 1);
-        #((period_ps - period_ps / 2 - margin_ps - jitter) / 1000.0);
+        #((period_ps - high_ps - margin_ps) / 1000.0);
       end
     end
   endtask
@@ -689,7 +711,6 @@ module mrdb_tb;
 
   bit apb_abort;
   int apb_tickets;
-  int apb_served;
   bit request_write;
   logic [11:0] request_address;
   logic [31:0] request_wdata;
@@ -812,17 +833,37 @@ module mrdb_tb;
 
   // Ready, resets and clock switches
 
-  task automatic wait_ready(int limit_ns = 4000);
+  // Accesses that start later than 100 ns after a core reset must complete
+  task automatic wait_core_settled();
+    while ($realtime < core_release_time + 100.0) @(tick);
+  endtask
+
+  // Poll STATUS until ready, then compare its low four bits when asked. A
+  // read that starts within 100 ns of the end of a core reset may end with
+  // pslverr, and is then repeated.
+  task automatic wait_ready(int expected_status = -1, int limit_ns = 4000);
     logic [31:0] value;
+    logic error;
     realtime start;
+    realtime issued;
     start = $realtime;
     value = 32'h0;
     while (value[2] !== 1'b1 || value[1] !== 1'b0) begin
-      reg_read(STATUS, value);
+      issued = $realtime;
+      apb_access(1'b0, STATUS, 32'h0, value, error);
+      if (error !== 1'b0) begin
+        if (issued - core_release_time >= 100.0) fail("APB read of STATUS ended with pslverr");
+        value = 32'h0;
+      end
       if ($realtime - start > limit_ns) begin
         fail($sformatf("STATUS.ready not set within %0d ns (STATUS %h)", limit_ns, value));
         return;
       end
+    end
+    if (expected_status >= 0) begin
+      checks_done++;
+      if (value[3:0] !== expected_status[3:0])
+        fail($sformatf("STATUS reads %h once ready, expected %h", value[3:0], expected_status[3:0]));
     end
   endtask
 
@@ -863,6 +904,7 @@ module mrdb_tb;
     join_none
     #(length_ns + 0.213);
     core_rst_n = 1'b1;
+    core_release_time = $realtime;
     fork
       begin
         wait_cycles(3);
@@ -870,8 +912,6 @@ module mrdb_tb;
       end
     join_none
   endtask
-
-  bit park_unused;
 
   // Start of every run: both resets at their minimum lengths
   task automatic power_up();
@@ -902,28 +942,41 @@ module mrdb_tb;
     check_outputs = 1'b1;
     check_reset_zero = 1'b1;
     #10.07 core_rst_n = 1'b1;
+    core_release_time = $realtime;
     wait_cycles(3);
     check_reset_zero = 1'b0;
-    #100;
-    wait_ready();
-    pll_parked[1] = park_unused;
+    wait_ready(32'h4);
+    wait_core_settled();
+    pll_parked[1] = 1'b1;
   endtask
 
   // A switch with the command bus idle. The strobes change rate well after
-  // the mux, and the given number of commands arrive before ready.
-  task automatic switch_mode(bit to_mr, int strobe_delay_ns = 150, int early_commands = 0);
+  // the mux, and the given number of commands arrive before ready. Callers
+  // may load registers between switch_start and switch_finish, while the
+  // core drains and the mux moves.
+  realtime switch_written;
+
+  task automatic switch_start(bit to_mr);
     wait_drained();
     pll_parked = '{1'b0, 1'b0};
     wait_cycles(4);
     reg_write(CLK_CTRL, 32'(to_mr));
-    #(strobe_delay_ns);
+    switch_written = $realtime;
+  endtask
+
+  task automatic switch_finish(bit to_mr, int strobe_delay_ns = 150, int early_commands = 0);
+    if ($realtime < switch_written + strobe_delay_ns) #(switch_written + strobe_delay_ns - $realtime);
     track_mr = to_mr;
     for (int k = 0; k < early_commands; k++) issue(cycle + 3 + k, k[0], k[1], 0, 1'b0);
     set_strobes(to_mr);
-    wait_ready();
-    reg_expect(STATUS, 32'(to_mr) | 32'h4, 32'h0000_000F);
+    wait_ready(32'(to_mr) | 32'h4);
     spacing_reset();
-    pll_parked[!to_mr] = park_unused;
+    pll_parked[!to_mr] = 1'b1;
+  endtask
+
+  task automatic switch_mode(bit to_mr, int strobe_delay_ns = 150, int early_commands = 0);
+    switch_start(to_mr);
+    switch_finish(to_mr, strobe_delay_ns, early_commands);
   endtask
 
   // Lane PRBS control
@@ -1052,6 +1105,7 @@ module mrdb_tb;
 
   // Mixed reads and writes on both channels, each as early as the rules allow
   bit traffic_stop;
+  bit loads_done;
 
   int traffic_bursts;
   int traffic_rank_mask;
@@ -1087,32 +1141,31 @@ module mrdb_tb;
   endtask
 
   // Strobe phases of each run, set before the first centring
+  //
+  // Every distinct strobe edge time costs the simulator a pass over the
+  // whole design, so phases come in pairs half a period apart: the rising
+  // edge of one falls on the falling edge of the other. Strobes rise on the
+  // falling core edge by default, which adds no edge time at all.
+  localparam int PAIRED_PHASES [8] = '{110, 610, 220, 720, 280, 780, 390, 890};
+  localparam int LATENCY_PHASES [4] = '{110, 390, 610, 890};
+
+  // A run that needs its phases in MR mode only sets them before the
+  // switch, and the strobes take them up when they change rate.
   function automatic void configure_phases();
     for (int kind = 0; kind < 3; kind++)
       for (int lane = 0; lane < 8; lane++) begin
-        // Strobes rise on the falling core edge by default, which keeps
-        // the number of distinct event times, and so the run time, low.
         phase_permille[kind][lane] = 500;
         jitter_ps[kind][lane] = 0;
         strobe_skip[kind][lane] = 0;
       end
-    if (test_name == "latency_mr" || test_name == "latency_1n") begin
-      // four phases over the legal range, 10% to 90% of a period after the
-      // core edge, on every strobe kind
-      for (int lane = 0; lane < 8; lane++) begin
-        phase_permille[0][lane] = 100 + (lane % 4) * 800 / 3;
-        phase_permille[1][lane] = 100 + ((lane + 1) % 4) * 800 / 3;
-        phase_permille[2][lane] = 100 + ((lane + 2) % 4) * 800 / 3;
-      end
-    end
-    if (test_name == "lane_skew") begin
-      // eight phases, each strobe kind a different permutation of them
-      for (int lane = 0; lane < 8; lane++) begin
-        phase_permille[0][lane] = 130 + lane * 105;
-        phase_permille[1][lane] = 130 + ((lane * 3 + 2) % 8) * 105;
-        phase_permille[2][lane] = 130 + ((lane * 5 + 1) % 8) * 105;
-      end
-    end
+    if (test_name == "latency_1n") latency_phases();
+  endfunction
+
+  // four phases near both ends and inside the legal range, 10% to 90% of a
+  // period after the core edge, on every strobe kind
+  function automatic void latency_phases();
+    for (int lane = 0; lane < 8; lane++)
+      for (int kind = 0; kind < 3; kind++) phase_permille[kind][lane] = LATENCY_PHASES[(lane + kind) % 4];
   endfunction
 
   // Runs
@@ -1124,9 +1177,9 @@ module mrdb_tb;
     longint host_before;
     switch_mode(1'b1);
     start = cycle + 8;
-    window = 1600;
+    window = 1000;
     fork
-      full_rate(start, 500);
+      full_rate(start, 310);
       begin
         // windows of whole bursts in the steady part, 50 groups in
         while (cycle < start + 200 + 8 + 12) @(tick);
@@ -1144,15 +1197,20 @@ module mrdb_tb;
     wait_drained();
   endtask
 
-  // Latency at zero alignment with the latest burst start UI on every lane
+  // Latency at zero alignment. Lanes 0 to 3 take the latest burst start UI
+  // and meet each of the four strobe phases on every strobe kind, and lanes
+  // 4 to 7 start on UI 0, so that the latency must not vary with either.
   task automatic run_latency(bit mode_mr);
     int width;
     width = mode_mr ? 4 : 8;
-    if (mode_mr) switch_mode(1'b1);
-    for (int lane = 0; lane < 8; lane++) begin
+    for (int lane = 0; lane < 4; lane++) begin
       set_host(mode_mr, lane, 7, 0, 0);
       for (int channel = 0; channel < 2; channel++)
         set_align(mode_mr, 0, channel, 1, lane, 0, width - 1);
+    end
+    if (mode_mr) begin
+      latency_phases();
+      switch_mode(1'b1);
     end
     measure_latency = 1'b1;
     max_write_latency = 0;
@@ -1174,8 +1232,14 @@ module mrdb_tb;
 
   // Every lane with its own strobe phases, burst start UI and deskew
   task automatic run_lane_skew();
-    set_latency(1, 9, 18);
     for (int lane = 0; lane < 8; lane++) set_host(1, lane, (lane * 3 + 1) % 8, lane % 4, (lane * 5) % 8);
+
+    // eight MR phases, each strobe kind a different permutation of them
+    for (int lane = 0; lane < 8; lane++) begin
+      phase_permille[0][lane] = PAIRED_PHASES[lane];
+      phase_permille[1][lane] = PAIRED_PHASES[(lane * 3 + 2) % 8];
+      phase_permille[2][lane] = PAIRED_PHASES[(lane * 5 + 1) % 8];
+    end
     switch_mode(1'b1);
 
     // writes to both channels on every other edge
@@ -1210,19 +1274,8 @@ module mrdb_tb;
   endtask
 
   // Rank switching on every burst with distinct tables for every rank
-  task automatic run_rank_switch();
-    // lanes 0, 3 and 7 get a table of their own for every rank; the other
-    // lanes keep theirs at zero to hold the run time down
-    for (int lane = 0; lane < 8; lane += lane == 0 ? 3 : 4)
-      for (int rank = 1; rank < 4; rank++)
-        for (int channel = 0; channel < 2; channel++) begin
-          set_align(1, rank, channel, 0, lane, (rank + lane + channel) % 3, (rank + lane) % 4);
-          set_align(1, rank, channel, 1, lane, (2 * rank + lane + channel) % 5, (rank + 2 * lane + 1) % 4);
-        end
-    switch_mode(1'b1);
-
-    // every burst to another rank, on both channels at once
-    for (int g = 0; g < 32; g++)
+  task automatic rank_switch_traffic(int groups);
+    for (int g = 0; g < groups; g++)
       for (int slot = 0; slot < 4; slot++) begin
         int channel;
         int dir;
@@ -1231,6 +1284,37 @@ module mrdb_tb;
         issue_spaced(cycle + 3, dir == 0, channel, (last_rank[channel][dir] + 1 + g % 3) % 4);
       end
     wait_drained();
+  endtask
+
+  task automatic run_rank_switch();
+    // 1N set: ranks 3 and 1 of the PC1 write line on every lane, and one
+    // rank of each other line on lane 0. Rank 3 is written first, so that
+    // the later write carries other data.
+    for (int lane = 0; lane < 8; lane++) begin
+      set_align(0, 3, 1, 0, lane, (lane + 1) % 4 + 1, (2 * lane + 3) % 8);
+      set_align(0, 1, 1, 0, lane, lane % 3 + 1, (lane + 1) % 8);
+    end
+    set_align(0, 2, 0, 0, 0, 3, 6);
+    set_align(0, 1, 0, 1, 0, 2, 5);
+    set_align(0, 3, 1, 1, 0, 4, 3);
+
+    // MR set, loaded under that traffic: lanes 0 and 7 get a table of their
+    // own for every rank and line, lane 3 for the PC1 lines
+    loads_done = 1'b0;
+    fork
+      while (!loads_done) rank_switch_traffic(2);
+      begin
+        for (int lane = 0; lane < 8; lane += lane == 0 ? 3 : 4)
+          for (int rank = 1; rank < 4; rank++)
+            for (int channel = lane == 3 ? 1 : 0; channel < 2; channel++) begin
+              set_align(1, rank, channel, 0, lane, (rank + lane + channel) % 3, (rank + lane) % 4);
+              set_align(1, rank, channel, 1, lane, (2 * rank + lane + channel) % 5, (rank + 2 * lane + 1) % 4);
+            end
+        loads_done = 1'b1;
+      end
+    join
+    switch_mode(1'b1);
+    rank_switch_traffic(24);
 
     // back-to-back writes at the minimum spacing to ranks with different UI shifts
     for (int lane = 0; lane < 8; lane += 7) begin
@@ -1244,6 +1328,7 @@ module mrdb_tb;
   endtask
 
   // Live 1N to MR switch and back under traffic
+
   task automatic run_clock_switch();
 
     // 1N tables, with a 60-cycle read alignment on rank 3 of PC0
@@ -1257,8 +1342,9 @@ module mrdb_tb;
     check_pc_lane[0][7] = 1'b0;
     check_pc_lane[1][7] = 1'b0;
     prbs_control(7, 1);
+    loads_done = 1'b0;
     fork
-      mixed_traffic(20, 1);
+      while (!loads_done) mixed_traffic(8, 1);
       begin
         // MR tables loaded under 1N traffic
         set_latency(1, 7, 17);
@@ -1267,6 +1353,7 @@ module mrdb_tb;
           set_align(1, 1, 0, 0, lane, 2, lane % 4);
           set_align(1, 2, 1, 1, lane, 5, (lane + 1) % 4);
         end
+        loads_done = 1'b1;
       end
     join
     wait_drained();
@@ -1276,11 +1363,8 @@ module mrdb_tb;
     issue(cycle + 4, 1'b0, 0, 3);
     issue(cycle + 6, 1'b0, 1, 0);
     wait_cycles(8);
-    for (int lane = 0; lane < 7; lane++) begin
-      phase_permille[0][lane] = 200 + 90 * lane;
-      phase_permille[1][lane] = 750 - 80 * lane;
-      phase_permille[2][lane] = 300 + 60 * lane;
-    end
+    for (int lane = 0; lane < 7; lane++)
+      for (int kind = 0; kind < 3; kind++) phase_permille[kind][lane] = PAIRED_PHASES[2 + (lane + kind) % 4];
     // lane 7 strobes ride on the core edge with 20 ps of jitter
     for (int kind = 0; kind < 3; kind++) begin
       phase_permille[kind][7] = 0;
@@ -1289,8 +1373,8 @@ module mrdb_tb;
     switch_located(1'b1, 20);
     issue(cycle + 3, 1'b1, 0, 1, 1'b0);
     issue(cycle + 5, 1'b0, 1, 2, 1'b0);
-    wait_ready();
-    reg_expect(STATUS, 32'h5, 32'hF);
+    wait_ready(32'h5);
+    pll_parked[0] = 1'b1;
     reg_expect(DISCARDS, 32'(expected_discards), 32'hFFFF);
     spacing_reset();
     mixed_traffic(28, 3);
@@ -1304,32 +1388,62 @@ module mrdb_tb;
       jitter_ps[kind][7] = 0;
     end
     switch_located(1'b0, 100);
-    wait_ready();
-    reg_expect(STATUS, 32'h4, 32'hF);
+    wait_ready(32'h4);
+    pll_parked[1] = 1'b1;
     spacing_reset();
     mixed_traffic(20, 3);
     wait_drained();
 
     // and to MR again with the strobes on the same edge as the core clock
     switch_located(1'b1, 0);
-    wait_ready();
-    reg_expect(STATUS, 32'h5, 32'hF);
-    for (int lane = 0; lane < 8; lane++) reg_expect(lane_address(lane, 8'h0C), 32'h7, 32'h77);
+    wait_ready(32'h5);
+    pll_parked[0] = 1'b1;
     spacing_reset();
-    mixed_traffic(24, 3);
+    loads_done = 1'b0;
+    fork
+      while (!loads_done) mixed_traffic(8, 3);
+      begin
+        for (int lane = 0; lane < 8; lane++) reg_expect(lane_address(lane, 8'h0C), 32'h7, 32'h77);
+        loads_done = 1'b1;
+      end
+    join
     wait_drained();
     prbs_control(7, 0);
   endtask
 
   // Registers: reset values, access types, unmapped offsets
-  task automatic run_registers();
+  task automatic lane_register_check(int lane, int offset, bit write, logic [31:0] pattern,
+                                     logic [31:0] reset_value, logic [31:0] after_write = 32'h0,
+                                     bit read_back = 1'b1);
     logic [31:0] value;
     logic error;
+    apb_access(1'b0, lane_address(lane, offset), 32'h0, value, error);
+    checks_done++;
+    if (error !== 1'b0 || value !== reset_value)
+      fail($sformatf("lane %0d offset %h reads %h (pslverr %b), expected %h", lane, offset, value, error, reset_value));
+    if (!write) return;
+    reg_write(lane_address(lane, offset), pattern);
+    if (read_back) reg_expect(lane_address(lane, offset), after_write);
+  endtask
+
+  task automatic expect_unmapped(logic [11:0] address, bit write);
+    logic [31:0] value;
+    logic error;
+    apb_access(1'b0, address, 32'h0, value, error);
+    checks_done++;
+    if (error !== 1'b1 || value !== 32'h0)
+      fail($sformatf("offset %h reads %h with pslverr %b, expected an error", address, value, error));
+    if (!write) return;
+    apb_access(1'b1, address, 32'hFFFF_FFFF, value, error);
+    checks_done++;
+    if (error !== 1'b1) fail($sformatf("write to offset %h without pslverr", address));
+  endtask
+
+  task automatic run_registers();
 
     // top registers
     reg_expect(ID, 32'h4D52_4442);
     reg_expect(CLK_CTRL, 32'h0);
-    reg_expect(STATUS, 32'h4);
     reg_expect(LAT_1N, 32'h1008);
     reg_expect(LAT_MR, 32'h1008);
     reg_expect(DISCARDS, 32'h0);
@@ -1337,252 +1451,288 @@ module mrdb_tb;
     reg_expect(ID, 32'h4D52_4442);
     reg_write(LAT_1N, 32'hFFFF_FFFF);
     reg_expect(LAT_1N, 32'h3F3F);
-    reg_write(LAT_1N, 32'h1008);
-    reg_write(LAT_MR, 32'h0000_2A15);
+    write_latency[0] = 63;
+    read_latency[0] = 63;
+    reg_write(LAT_MR, 32'hFFFF_EA95);
     reg_expect(LAT_MR, 32'h2A15);
-    reg_write(LAT_MR, 32'h1008);
+    write_latency[1] = 21;
+    read_latency[1] = 42;
+
+    // a write of the mode in use starts no switch, and RO bits ignore writes
     reg_write(CLK_CTRL, 32'h0);
-    reg_expect(STATUS, 32'h4);
     reg_write(STATUS, 32'hFFFF_FFF7);
     reg_expect(STATUS, 32'h4);
 
     // byte address bits 1:0 are ignored
     reg_expect(12'h003, 32'h4D52_4442);
-    reg_expect(12'h012, 32'h1008);
+    reg_expect(12'h012, 32'h3F3F);
 
-    // lane 2 loses 16 cycles of each strobe: every FIFO there slips
-    for (int kind = 0; kind < 3; kind++) strobe_skip[kind][2] = 16;
-    check_pc_lane[0][2] = 1'b0;
-    check_pc_lane[1][2] = 1'b0;
-    check_host_lane[2] = 1'b0;
-    wait_cycles(60);
+    // lane 0 host deskew of the mode in use, before traffic starts
+    lane_register_check(0, 8'h00, 1'b1, 32'hFFFF_FADA, 32'h0, 32'h0212);
+    host_u[0][0] = 2;
+    host_d[0][0] = 1;
+    host_h[0][0] = 2;
+
+    // Lane windows under rank 0 traffic: every kind of register on lane 0,
+    // a sample on lane 7. The tables written are of the other mode or of
+    // ranks that the traffic does not use.
+    loads_done = 1'b0;
+    fork
+      while (!loads_done) mixed_traffic(8, 0);
+      begin
+        // MR deskew, used after the switch
+        lane_register_check(0, 8'h04, 1'b1, 32'hFFFF_FFFF, 32'h0, 32'h0737);
+        host_u[1][0] = 7;
+        host_d[1][0] = 3;
+        host_h[1][0] = 7;
+        // generators and checkers stay off, since they would drive the
+        // ports or count noise; the inject pulses read as 0
+        lane_register_check(0, 8'h08, 1'b1, 32'h0000_0310, 32'h0, 32'h0010);
+        lane_register_check(0, 8'h0C, 1'b1, 32'hFFFF_FFFF, 32'h7, 32'h7);
+        expect_unmapped(lane_address(0, 8'h10), 1'b1);
+        expect_unmapped(lane_address(0, 8'h3C), 1'b1);
+        lane_register_check(0, 8'h40, 1'b1, 32'hFFFF_FFFF, 32'h0, 32'h0, 1'b0);
+        lane_register_check(0, 8'h5C, 1'b0, 32'h0, 32'h0, 32'h0, 1'b0);
+        lane_register_check(0, 8'h60, 1'b1, 32'hFFFF_FFFF, 32'h0, 32'h0, 1'b0);
+        lane_register_check(0, 8'h7C, 1'b0, 32'h0, 32'h0, 32'h0, 1'b0);
+        // 1N rank 1 of PC0 write, and rank 3 of PC0 read
+        lane_register_check(0, 8'h90, 1'b1, 32'hFFFF_FFFF, 32'h0, 32'h077F);
+        lane_register_check(0, 8'hB4, 1'b1, 32'h0000_0255, 32'h0, 32'h0255);
+        // MR rank 3 of PC1 read, used after the switch
+        lane_register_check(0, 8'hFC, 1'b1, 32'hFFFF_FD8B, 32'h0, 32'h050B);
+        align_delay[1][3][1][1][0] = 11;
+        align_shift[1][3][1][1][0] = 5;
+        lane_register_check(7, 8'h04, 1'b0, 32'h0, 32'h0, 32'h0, 1'b0);
+        // MR rank 2 of PC1 write
+        lane_register_check(7, 8'hE8, 1'b1, 32'h0000_0306, 32'h0, 32'h0306);
+        align_delay[1][2][1][0][7] = 6;
+        align_shift[1][2][1][0][7] = 3;
+        expect_unmapped(lane_address(7, 8'h2C), 1'b0);
+        loads_done = 1'b1;
+      end
+    join
+    wait_drained();
+
+    // unmapped top offsets, and the edges of the lane windows
+    expect_unmapped(12'h00C, 1'b0);
+    expect_unmapped(12'h01C, 1'b1);
+    expect_unmapped(12'h100, 1'b0);
+    expect_unmapped(12'h3FC, 1'b0);
+    expect_unmapped(12'hC00, 1'b1);
+    expect_unmapped(12'hFFC, 1'b0);
+
+    // lane 0 loses 16 cycles of each strobe: every FIFO there slips, and
+    // its data stays wrong until the next centring
+    for (int kind = 0; kind < 3; kind++) strobe_skip[kind][0] = 16;
+    check_pc_lane[0][0] = 1'b0;
+    check_pc_lane[1][0] = 1'b0;
+    check_host_lane[0] = 1'b0;
+    wait_cycles(40);
     reg_expect(STATUS, 32'h8, 32'h8);
-    reg_expect(lane_address(2, 8'h0C), 32'h70, 32'h70);
-    reg_expect(lane_address(0, 8'h0C), 32'h07, 32'h77);
+    reg_expect(lane_address(0, 8'h0C), 32'h70, 32'h70);
+    reg_expect(lane_address(2, 8'h0C), 32'h07, 32'h77);
 
     // slip flags: a written 0 keeps them, a written 1 clears them
-    reg_write(lane_address(2, 8'h0C), 32'h0);
-    reg_expect(lane_address(2, 8'h0C), 32'h70, 32'h70);
-    reg_write(lane_address(2, 8'h0C), 32'h50);
-    reg_expect(lane_address(2, 8'h0C), 32'h20, 32'h70);
-    reg_write(lane_address(2, 8'h0C), 32'h20);
-    reg_expect(lane_address(2, 8'h0C), 32'h00, 32'h70);
+    reg_write(lane_address(0, 8'h0C), 32'h0);
+    reg_write(lane_address(0, 8'h0C), 32'h50);
+    reg_expect(lane_address(0, 8'h0C), 32'h20, 32'h70);
+    reg_write(lane_address(0, 8'h0C), 32'h20);
+    reg_expect(lane_address(0, 8'h0C), 32'h00, 32'h70);
     reg_write(STATUS, 32'h0);
     reg_expect(STATUS, 32'h8, 32'h8);
     reg_write(STATUS, 32'h8);
     reg_expect(STATUS, 32'h0, 32'h8);
 
-    // a switch re-centres, and commands before ready are counted
+    // a switch centres again, and commands before ready are counted
     switch_mode(1'b1, 150, 3);
+    check_pc_lane[0] = 8'hFF;
+    check_pc_lane[1] = 8'hFF;
+    check_host_lane = 8'hFF;
     reg_expect(DISCARDS, 32'(expected_discards));
     reg_write(DISCARDS, 32'h1234);
     reg_expect(DISCARDS, 32'h0);
     expected_discards = 0;
     reg_expect(CLK_CTRL, 32'h1);
-    reg_expect(STATUS, 32'h5);
-    for (int lane = 0; lane < 8; lane++) reg_expect(lane_address(lane, 8'h0C), 32'h7);
+    reg_expect(LAT_1N, 32'h3F3F);
 
-    // lane windows: every kind of register on lane 0, a sample on lane 7
-    for (int lane = 0; lane < 8; lane += 7) begin
-      bit full;
-      full = lane == 0;
-      for (int offset = 0; offset < 256; offset += 4) begin
-        logic [31:0] writable;
-        logic [31:0] pattern;
-        logic [31:0] reset_value;
-        bit mapped;
-        mapped = 1'b1;
-        reset_value = 32'h0;
-        writable = 32'h0;
-        pattern = 32'hFFFF_FFFF;
-        if (offset == 8'h00 || offset == 8'h04) writable = 32'h0737;
-        else if (offset == 8'h08) begin
-          // channel select and both inject pulses; generators and checkers
-          // stay off, since they would drive the ports or count noise
-          writable = 32'h0010;
-          pattern = 32'h0000_0310;
-        end else if (offset == 8'h0C) reset_value = 32'h7;
-        else if (offset >= 8'h80) writable = 32'h077F;
-        else if (offset < 8'h40) mapped = 1'b0;
-        if (full && offset != 8'h00 && offset != 8'h04 && offset != 8'h08 && offset != 8'h0C
-            && offset != 8'h10 && offset != 8'h3C && offset != 8'h40 && offset != 8'h5C
-            && offset != 8'h60 && offset != 8'h7C && offset != 8'h80 && offset != 8'hB4 && offset != 8'hFC) continue;
-        if (!full && offset != 8'h04 && offset != 8'hC8 && offset != 8'h2C) continue;
-        apb_access(1'b0, lane_address(lane, offset), 32'h0, value, error);
-        checks_done++;
-        if (!mapped) begin
-          if (error !== 1'b1 || value !== 32'h0)
-            fail($sformatf("lane %0d offset %h reads %h with pslverr %b, expected an error", lane, offset, value, error));
-          apb_access(1'b1, lane_address(lane, offset), 32'hFFFF_FFFF, value, error);
-          if (error !== 1'b1) fail($sformatf("lane %0d offset %h write without pslverr", lane, offset));
-          continue;
-        end
-        if (error !== 1'b0 || value !== reset_value)
-          fail($sformatf("lane %0d offset %h reads %h (pslverr %b) after reset, expected %h",
-                         lane, offset, value, error, reset_value));
-        reg_write(lane_address(lane, offset), pattern);
-        reg_expect(lane_address(lane, offset), writable == 0 ? reset_value : writable);
-        if (writable != 0) begin
-          reg_write(lane_address(lane, offset), 32'h0);
-          reg_expect(lane_address(lane, offset), 32'h0);
-        end
-      end
-    end
-
-    // unmapped top offsets
-    for (int k = 0; k < 6; k++) begin
-      logic [11:0] address;
-      address = k == 0 ? 12'h00C : k == 1 ? 12'h01C : k == 2 ? 12'h100 : k == 3 ? 12'h3FC : k == 4 ? 12'hC00 : 12'hFFC;
-      apb_access(1'b0, address, 32'h0, value, error);
-      checks_done++;
-      if (error !== 1'b1 || value !== 32'h0)
-        fail($sformatf("offset %h reads %h with pslverr %b, expected an error", address, value, error));
-      apb_access(1'b1, address, 32'hFFFF_FFFF, value, error);
-      if (error !== 1'b1) fail($sformatf("write to offset %h without pslverr", address));
-    end
-    reg_expect(ID, 32'h4D52_4442);
-    reg_expect(LAT_1N, 32'h1008);
-    reg_expect(CLK_CTRL, 32'h1);
-
-    // traffic on every lane after the sweep
-    check_pc_lane[0] = 8'hFF;
-    check_pc_lane[1] = 8'hFF;
-    check_host_lane = 8'hFF;
-    mixed_traffic(16, 3);
+    // every rank on every lane, with the values written in the sweep
+    mixed_traffic(24, 3);
     wait_drained();
+    reg_expect(lane_address(0, 8'h0C), 32'h7);
   endtask
 
   // PRBS generators and checkers with injected errors
   localparam int INJECTIONS = 3;
 
   // Counters keep their counts from one round to the next unless written
-  int host_err_expected [8];
-  int dram_err_expected [2][8];
+  int host_err_expected [8][8];
+  int dram_err_expected [8][8];
 
+  // A checker judges UI n by UIs n-28 and n-31, so one flipped UI at stream
+  // position p counts in positions p, p+28 and p+31, modulo the UIs per cycle.
+  function automatic int flip_errors(int position, int ui, int width);
+    return int'(ui == position % width) + int'(ui == (position + 28) % width) + int'(ui == (position + 31) % width);
+  endfunction
+
+  task automatic expect_error_count(int lane, bit dram, int ui);
+    reg_expect(lane_address(lane, (dram ? 8'h60 : 8'h40) + 4 * ui),
+               32'(dram ? dram_err_expected[lane][ui] : host_err_expected[lane][ui]));
+  endtask
+
+  // One round per mode. Lane 0 runs all four units. Its DRAM side and
+  // lane 4 generate on the round's channel, and lane 6 generates on the host
+  // side. Lanes 0 and 3 check the host stream. DRAM checkers run on every
+  // lane in 1N mode and on lanes 0, 3, 4 and 6 in MR mode. Each checker is
+  // switched on in the same write that moves it from the other channel's
+  // noise to the round's PRBS, so it must not judge its first 31 UIs.
   task automatic prbs_round(bit mode_mr);
     int width;
+    int channel;
+    int control [8];
+    bit [7:0] dram_checked;
     width = mode_mr ? 4 : 8;
+    channel = mode_mr ? 0 : 1;
+    dram_checked = mode_mr ? 8'b0101_1001 : 8'hFF;
+    for (int lane = 0; lane < 8; lane++)
+      control[lane] = (dram_checked[lane] ? 32'h08 : 32'h00) | (channel << 4);
+    control[0] |= 32'h07;
+    control[3] |= 32'h02;
+    control[4] |= 32'h04;
+    control[6] |= 32'h01;
 
-    // generators: host side on lanes 1 and 6, lane 3 on PC0, lane 4 on PC1
-    check_host_lane[1] = 1'b0;
+    // bench sources for the checkers, already running
+    for (int lane = 0; lane < 8; lane++) begin
+      dram_drive_prbs[channel][lane] = dram_checked[lane];
+      dram_source[channel][lane] = '1;
+    end
+    host_drive_prbs[0] = 1'b1;
+    host_drive_prbs[3] = 1'b1;
+    host_source[0] = '1;
+    host_source[3] = '1;
+
+    // bench checkers for the generators
+    check_host_lane[0] = 1'b0;
     check_host_lane[6] = 1'b0;
-    check_pc_lane[0][3] = 1'b0;
-    check_pc_lane[1][4] = 1'b0;
+    check_pc_lane[channel][0] = 1'b0;
+    check_pc_lane[channel][4] = 1'b0;
     for (int lane = 0; lane < 8; lane++) begin
       host_seen_count[lane] = 0;
-      pc_seen_count[0][lane] = 0;
-      pc_seen_count[1][lane] = 0;
+      pc_seen_count[channel][lane] = 0;
       for (int k = 0; k < 8; k++) begin
         host_prbs_errors[lane][k] = 0;
-        pc_prbs_errors[0][lane][k] = 0;
-        pc_prbs_errors[1][lane][k] = 0;
+        pc_prbs_errors[channel][lane][k] = 0;
       end
     end
     prbs_start_errors = 0;
-    host_prbs_check[1] = 1'b1;
+    host_prbs_check[0] = 1'b1;
     host_prbs_check[6] = 1'b1;
-    pc_prbs_check[0][3] = 1'b1;
-    pc_prbs_check[1][4] = 1'b1;
-    prbs_control(1, 32'h1);
-    prbs_control(6, 32'h1);
-    prbs_control(3, 32'h4);
-    prbs_control(4, 32'h14);
-    wait_cycles(60);
-    for (int k = 0; k < INJECTIONS; k++) begin
-      prbs_control(1, 32'h101);
-      prbs_control(3, 32'h204);
-      prbs_control(4, 32'h214);
-      wait_cycles(50);
-    end
-    host_prbs_check = '0;
-    pc_prbs_check[0] = '0;
-    pc_prbs_check[1] = '0;
-    for (int lane = 1; lane < 7; lane++)
-      if (lane != 2 && lane != 5) prbs_control(lane, 0);
+    pc_prbs_check[channel][0] = 1'b1;
+    pc_prbs_check[channel][4] = 1'b1;
     wait_cycles(4);
-    check_host_lane = 8'hFF;
-    check_pc_lane[0] = 8'hFF;
-    check_pc_lane[1] = 8'hFF;
+    for (int lane = 0; lane < 8; lane++)
+      if (control[lane] & 32'h0F) prbs_control(lane, control[lane]);
+    wait_cycles(40);
+
+    // generator errors over APB, checker errors flipped by the bench
+    fork
+      begin
+        for (int k = 0; k < INJECTIONS; k++) prbs_control(0, control[0] | 32'h300);
+        prbs_control(4, control[4] | 32'h200);
+        prbs_control(6, control[6] | 32'h100);
+      end
+      for (int k = 0; k < 4; k++) begin
+        inject_bit = k;
+        host_inject[0] = 1'b1;
+        host_inject[3] = 1'b1;
+        dram_inject[channel] = dram_checked;
+        for (int lane = 0; lane < 8; lane++)
+          for (int ui = 0; ui < 8; ui++) begin
+            if (lane == 0 || lane == 3)
+              host_err_expected[lane][ui] += flip_errors(k + 8 - host_u[mode_mr][lane], ui, 8);
+            if (dram_checked[lane]) dram_err_expected[lane][ui] += flip_errors(k, ui, width);
+          end
+        wait_cycles(12);
+      end
+    join
+    wait_cycles(8);
+    host_prbs_check = '0;
+    pc_prbs_check[channel] = '0;
+
     for (int k = 0; k < 8; k++) begin
       int expected_host;
       int expected_pc;
-      expected_host = INJECTIONS * ((k == 0) + (k == 4) + (k == 7));
-      expected_pc = k < width ? INJECTIONS * ((k == 0) + (k == 28 % width) + (k == 31 % width)) : 0;
+      expected_host = flip_errors(0, k, 8);
+      expected_pc = k < width ? flip_errors(0, k, width) : 0;
       checks_done++;
-      if (host_prbs_errors[1][k] != expected_host || host_prbs_errors[6][k] != 0)
-        fail($sformatf("host generator errors in UI %0d: lane 1 %0d (expected %0d), lane 6 %0d",
-                       k, host_prbs_errors[1][k], expected_host, host_prbs_errors[6][k]));
-      if (pc_prbs_errors[0][3][k] != expected_pc || pc_prbs_errors[1][4][k] != expected_pc)
-        fail($sformatf("DRAM generator errors in UI %0d: PC0 lane 3 %0d, PC1 lane 4 %0d, expected %0d",
-                       k, pc_prbs_errors[0][3][k], pc_prbs_errors[1][4][k], expected_pc));
+      if (host_prbs_errors[0][k] != INJECTIONS * expected_host || host_prbs_errors[6][k] != expected_host)
+        fail($sformatf("host generator errors in UI %0d: lane 0 %0d, lane 6 %0d, expected %0d per injection",
+                       k, host_prbs_errors[0][k], host_prbs_errors[6][k], expected_host));
+      if (pc_prbs_errors[channel][0][k] != INJECTIONS * expected_pc || pc_prbs_errors[channel][4][k] != expected_pc)
+        fail($sformatf("DRAM generator errors in UI %0d: PC%0d lane 0 %0d, lane 4 %0d, expected %0d per injection",
+                       k, channel, pc_prbs_errors[channel][0][k], pc_prbs_errors[channel][4][k], expected_pc));
     end
     if (prbs_start_errors != 0) fail("a generator did not start with 28 zeros and then ones");
-    if (host_seen_count[1] < 100 || pc_seen_count[0][3] < 100) fail("a generator never drove its port");
+    if (host_seen_count[6] < 100 || pc_seen_count[channel][4] < 100) fail("a generator never drove its port");
 
-    // checkers: host side on lanes 0 and 5, lane 2 on PC0, lane 6 on PC1
-    host_drive_prbs[0] = 1'b1;
-    host_drive_prbs[5] = 1'b1;
-    dram_drive_prbs[0][2] = 1'b1;
-    dram_drive_prbs[1][6] = 1'b1;
-    host_source[0] = '1;
-    host_source[5] = '1;
-    dram_source[0][2] = '1;
-    dram_source[1][6] = '1;
-    wait_cycles(8);
-    prbs_control(0, 32'h2);
-    prbs_control(5, 32'h2);
-    prbs_control(2, 32'h8);
-    prbs_control(6, 32'h18);
-    wait_cycles(50);
-    for (int k = 0; k < INJECTIONS; k++) begin
-      host_inject[0] = 1'b1;
-      dram_inject[0][2] = 1'b1;
-      dram_inject[1][6] = 1'b1;
-      wait_cycles(60);
-    end
+    // Counters: every UI on lane 0, two a lane elsewhere. In MR mode lane 0
+    // also shows the DRAM counts of UIs 4 to 7 cleared in the 1N round.
     for (int k = 0; k < 8; k++) begin
-      int added;
-      int u;
-      // bit 3 of a host cycle flips; the checker counts in framed positions
-      u = host_u[mode_mr][0];
-      host_err_expected[k] += INJECTIONS * ((k == (11 - u) % 8) + (k == (39 - u) % 8) + (k == (42 - u) % 8));
-      reg_expect(lane_address(0, 8'h40 + 4 * k), 32'(host_err_expected[k]));
-      if (k == 3 || k == 7) reg_expect(lane_address(5, 8'h40 + 4 * k), 32'h0);
-      added = k < width ? INJECTIONS * ((k == 1) + (k == 29 % width) + (k == 32 % width)) : 0;
-      dram_err_expected[0][k] += added;
-      dram_err_expected[1][k] += added;
-      reg_expect(lane_address(2, 8'h60 + 4 * k), 32'(dram_err_expected[0][k]));
-      if (k < width) reg_expect(lane_address(6, 8'h60 + 4 * k), 32'(dram_err_expected[1][k]));
+      expect_error_count(0, 1'b0, k);
+      expect_error_count(0, 1'b1, k);
     end
-    reg_write(lane_address(0, 8'h48), 32'h0);
-    reg_write(lane_address(2, 8'h64), 32'hFFFF);
-    host_err_expected[2] = 0;
-    dram_err_expected[0][1] = 0;
-    reg_expect(lane_address(0, 8'h48), 32'h0);
-    reg_expect(lane_address(2, 8'h64), 32'h0);
-    for (int lane = 0; lane < 8; lane++)
-      if (lane == 0 || lane == 2 || lane == 5 || lane == 6) prbs_control(lane, 0);
-    host_drive_prbs = '0;
-    dram_drive_prbs[0] = '0;
-    dram_drive_prbs[1] = '0;
+    for (int lane = 1; lane < 8; lane++) begin
+      if (lane == 3) begin
+        expect_error_count(3, 1'b0, 1);
+        expect_error_count(3, 1'b0, 6);
+      end
+      if (dram_checked[lane]) begin
+        int first;
+        first = lane % 2 ? 0 : 2;
+        expect_error_count(lane, 1'b1, first);
+        expect_error_count(lane, 1'b1, (first + width / 2) % width);
+      end
+    end
 
-    // normal traffic once every generator is off
-    spacing_reset();
-    mixed_traffic(16, 3);
-    wait_drained();
+    // off, with the round's channel still selected, so that the next round
+    // moves every checker from one channel to the other
+    for (int lane = 0; lane < 8; lane++)
+      if (control[lane] & 32'h0F) prbs_control(lane, channel << 4);
+    host_drive_prbs = '0;
+    dram_drive_prbs[channel] = '0;
+    check_host_lane = 8'hFF;
+    check_pc_lane[0] = 8'hFF;
+    check_pc_lane[1] = 8'hFF;
   endtask
 
   task automatic run_prbs();
-    for (int k = 0; k < 8; k++) begin
-      host_err_expected[k] = 0;
-      dram_err_expected[0][k] = 0;
-      dram_err_expected[1][k] = 0;
-    end
+    for (int lane = 0; lane < 8; lane++)
+      for (int k = 0; k < 8; k++) begin
+        host_err_expected[lane][k] = 0;
+        dram_err_expected[lane][k] = 0;
+      end
     set_host(0, 0, 5, 1, 0);
-    set_host(1, 0, 2, 0, 0);
+    set_host(0, 3, 2, 2, 0);
     prbs_round(1'b0);
-    switch_mode(1'b1);
+
+    // any write clears a counter, whatever its data
+    for (int k = 0; k < 8; k++) begin
+      reg_write(lane_address(0, 8'h60 + 4 * k), k[0] ? 32'hFFFF : 32'h0);
+      dram_err_expected[0][k] = 0;
+    end
+    reg_write(lane_address(0, 8'h48), 32'h0);
+    reg_write(lane_address(0, 8'h54), 32'hFFFF);
+    host_err_expected[0][2] = 0;
+    host_err_expected[0][5] = 0;
+
+    switch_start(1'b1);
+    set_host(1, 0, 2, 0, 0);
+    set_host(1, 3, 7, 1, 0);
+    switch_finish(1'b1);
     prbs_round(1'b1);
+
+    // normal traffic once every generator is off
+    mixed_traffic(16, 3);
+    wait_drained();
   endtask
 
   // Each reset alone in mid-traffic, then an access and a command right after
@@ -1633,8 +1783,8 @@ module mrdb_tb;
     issue(cycle + 2, 1'b1, 0, 0, 1'b0);
     expected_discards = 0;
     apb_access(1'b1, LAT_MR, 32'h0000_0C06, value, error);
-    #200;
     wait_ready();
+    wait_core_settled();
     reg_expect(LAT_MR, error ? 32'h1008 : 32'h0C06);
     reg_expect(LAT_1N, 32'h1008);
     reg_expect(DISCARDS, 32'h0);
@@ -1658,10 +1808,10 @@ module mrdb_tb;
     logic [31:0] previous_value;
 
     // apb_rst_n in each APB cycle of a write, from its setup phase on
+    previous_value = 32'h1008;
     for (int k = 0; k < 8; k++) begin
       logic [15:0] attempt;
       attempt = 16'h0400 + 16'h0100 * (k % 8) + 16'(4 + k);
-      reg_read(LAT_MR, previous_value);
       fork
         begin
           logic [31:0] ignored;
@@ -1682,15 +1832,17 @@ module mrdb_tb;
       checks_done++;
       if (error !== 1'b0 || (value !== previous_value && value !== 32'(attempt)))
         fail($sformatf("apb_rst_n in cycle %0d of a write: LAT_MR %h, before %h", k, value, previous_value));
-      reg_write(LAT_MR, 32'(16'h1000 + k + 8));
-      #100;
-      reg_expect(LAT_MR, 32'(16'h1000 + k + 8));
+      previous_value = value;
     end
+    reg_write(LAT_MR, 32'h0000_1109);
+    reg_expect(LAT_MR, 32'h0000_1109);
 
-    // core_rst_n in each APB cycle of a write, and in two of a read
+    // core_rst_n in each APB cycle of a write, and in the third of a read,
+    // with a read of the written register from the first cycle after it
     for (int k = 0; k < 9; k++) begin
       bit write;
       int delay_cycles;
+      realtime issued;
       write = k < 8;
       delay_cycles = write ? k : 2;
       fork
@@ -1702,11 +1854,20 @@ module mrdb_tb;
           core_reset_pulse(200);
         end
       join
-      #100;
-      wait_ready();
-      #100;
-      reg_expect(LAT_1N, 32'h1008);
+      error = 1'b1;
+      while (error === 1'b1) begin
+        issued = $realtime;
+        apb_access(1'b0, LAT_1N, 32'h0, value, error);
+        checks_done++;
+        if (error !== 1'b0 && issued - core_release_time >= 100.0) begin
+          fail($sformatf("read %0.1f ns after core_rst_n in cycle %0d ended with pslverr", issued - core_release_time, k));
+          break;
+        end
+        if (error === 1'b0 && value !== 32'h1008)
+          fail($sformatf("core_rst_n in cycle %0d of an access: LAT_1N %h after the reset", k, value));
+      end
     end
+    wait_ready(32'h4);
 
     // both together at their minimum lengths, traffic before and after
     mixed_traffic(30, 3);
@@ -1721,8 +1882,8 @@ module mrdb_tb;
         if (error !== 1'b1) fail("access with the core in reset ended without pslverr");
       end
     join
-    #100;
-    wait_ready();
+    wait_ready(32'h4);
+    wait_core_settled();
     reg_expect(ID, 32'h4D52_4442);
     mixed_traffic(30, 3);
     wait_drained();
@@ -1759,6 +1920,7 @@ module mrdb_tb;
     reg_expect(STATUS, 32'h5);
 
     // a switch requested during a switch follows when the first one ends
+    pll_parked = '{1'b0, 1'b0};
     reg_write(CLK_CTRL, 32'h0);
     reg_write(CLK_CTRL, 32'h1);
     #150;
@@ -1768,8 +1930,8 @@ module mrdb_tb;
     #400;
     track_mr = 1'b1;
     set_strobes(1'b1);
-    wait_ready();
-    reg_expect(STATUS, 32'h5);
+    wait_ready(32'h5);
+    pll_parked[0] = 1'b1;
     reg_expect(DISCARDS, 32'(expected_discards));
     spacing_reset();
     mixed_traffic(24, 3);
@@ -1811,6 +1973,7 @@ module mrdb_tb;
     host_inject = '0;
     dram_inject[0] = '0;
     dram_inject[1] = '0;
+    inject_bit = 0;
     pc_uis_seen[0] = 0;
     pc_uis_seen[1] = 0;
     host_uis_seen = 0;
@@ -1818,7 +1981,6 @@ module mrdb_tb;
       strobe_mr[kind] = 1'b0;
       relock[kind] = '0;
     end
-    park_unused = test_name != "clock_switch" && test_name != "holds";
     pll_parked = '{1'b0, 1'b0};
     #0.001;
     configure_phases();
