@@ -22,9 +22,11 @@ class Level:
 
 def next_stage(level, net, ends):
     """Nearest scan flop, lane chain or end behind net, through buffers, inverters and lockup latches."""
+    # Repair can string dozens of buffers between a chain's last flop and its
+    # port, so the search runs deep.
     frontier = [(net, 0)]
     seen = set()
-    for _ in range(12):
+    for _ in range(200):
         reached = []
         for current, inversions in frontier:
             if current in ends:
