@@ -4,3 +4,7 @@
 # the values are the flow's
 export FLOW_TOP_SKEW_BOUND := -max_skew
 export FLOW_TOP_ROUTE_TIME_LIMIT := -droute_time_limit
+
+# Extraction that goes past shorts and opens and reports them, for a route
+# that has not closed
+export FLOW_TOP_EXTRACT_FAULTS := -allow_connection_faults
