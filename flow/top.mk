@@ -18,12 +18,16 @@ PHY_LEFS = $(addprefix $(PHY_VIEWS)/,phy_host.lef phy_pc0.lef phy_pc1.lef)
 LANE_ABSTRACT := $(TOP_BUILD)/lane_abstract
 LANE_VIEW_LEF ?= $(LANE_ABSTRACT)/$(LANE).lef
 LANE_VIEW_LIB ?= $(LANE_ABSTRACT)/$(LANE).lib
+LANE_VIEW_LIB_FF ?= $(LANE_VIEW_LIB)
+LANE_VIEW_GDS ?= $(LANE_BUILD)/final/$(LANE).gds
 
 top_env = FLOW_BLOCK=$(TOP) FLOW_ROOT=$(abspath $(TOP_BUILD)) FLOW_SDC=$(abspath $(TOP_SDC)) \
   FLOW_NETLIST=$(abspath $(TOP_NETLIST)) LANE_NETLIST=$(abspath $(LANE_NETLIST)) \
   LANE_PIN_DEF=$(abspath $(LANE_PIN_DEF)) \
   FLOW_MACRO_LEFS="$(SRAM_LEF) $(abspath $(LANE_VIEW_LEF))" \
-  FLOW_MACRO_LIBS="$(SRAM_LIB) $(abspath $(LANE_VIEW_LIB))" PHY_VIEWS=$(abspath $(PHY_VIEWS))
+  FLOW_MACRO_LIBS="$(SRAM_LIB) $(abspath $(LANE_VIEW_LIB))" PHY_VIEWS=$(abspath $(PHY_VIEWS)) \
+  FLOW_MACRO_LIBS_SS="$(SRAM_LIB) $(abspath $(LANE_VIEW_LIB))" \
+  FLOW_MACRO_LIBS_FF="$(SRAM_LIB) $(abspath $(LANE_VIEW_LIB_FF))"
 
 # SRAM view for power and IR, which sign-off reads at every corner
 SRAM_POWER_LIB := $(BUILD)/constraints/fakeregfile_64x64.lib
@@ -67,6 +71,51 @@ $(TOP_BUILD)/place/inputs.sha: $(TOP_BUILD)/scan/$(TOP).odb FORCE
 $(TOP_BUILD)/place/$(TOP).odb: $(TOP_BUILD)/place/inputs.sha
 	$(call top_stage,place)
 
+# Clock trees and repair at both corners
+$(TOP_BUILD)/cts/inputs.sha: $(TOP_BUILD)/place/$(TOP).odb FORCE
+	$(call content_stamp,$< $(LANE_VIEW_LIB) $(LANE_VIEW_LIB_FF) $(TOP_SDC) $(TOP_SCRIPTS) flow/mrdb/cts.tcl,$(FLOW_DONT_USE))
+
+$(TOP_BUILD)/cts/$(TOP).odb: $(TOP_BUILD)/cts/inputs.sha
+	$(call top_stage,cts)
+
+# Routing and fill
+$(TOP_BUILD)/route/inputs.sha: $(TOP_BUILD)/cts/$(TOP).odb FORCE
+	$(call content_stamp,$< $(TOP_SDC) $(TOP_SCRIPTS) flow/mrdb/route.tcl,$(FLOW_DONT_USE))
+
+$(TOP_BUILD)/route/$(TOP).odb: $(TOP_BUILD)/route/inputs.sha
+	$(call top_stage,route)
+
+# ECO on the routed database, which also writes the final views
+TOP_FINAL := $(TOP_BUILD)/final
+$(TOP_BUILD)/eco/inputs.sha: $(TOP_BUILD)/route/$(TOP).odb FORCE
+	$(call content_stamp,$< $(TOP_SDC) $(TOP_SCRIPTS) flow/mrdb/eco.tcl,$(FLOW_DONT_USE))
+
+$(TOP_BUILD)/eco/$(TOP).odb: $(TOP_BUILD)/eco/inputs.sha
+	$(call top_stage,eco)
+
+$(TOP_FINAL)/$(TOP).def $(TOP_FINAL)/$(TOP).v: $(TOP_BUILD)/eco/$(TOP).odb
+
+# GDS: the final DEF with the kit's cells and the lane's own layout. The
+# SRAM has no layout and stays a black box.
+TOP_GDS_CELLS = $(LANE_VIEW_GDS) $(foreach tag,$(FLOW_VT_TAGS),$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+TOP_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach tag,$(FLOW_VT_TAGS),$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+  $(SRAM_LEF) $(abspath $(LANE_VIEW_LEF))
+
+$(TOP_FINAL)/$(TOP).gds: $(TOP_FINAL)/$(TOP).def $(LANE_VIEW_GDS) flow/mrdb/gds.py
+	python3 flow/mrdb/gds.py --def $< --top $(TOP) --tech $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(TOP_LEFS)) $(addprefix --gds ,$(TOP_GDS_CELLS)) \
+	  --allow-empty 'fakeregfile_.*' --out $@ > $(TOP_FINAL)/gds.log 2>&1 \
+	  || { tail -20 $(TOP_FINAL)/gds.log; rm -f $@; exit 1; }
+
+# Picture of the routed top, with the grid hidden so that lanes, SRAMs and
+# channel show
+$(TOP_FINAL)/$(TOP).png: $(TOP_FINAL)/$(TOP).def flow/mrdb/picture.tcl
+	FLOW_DEF=$(abspath $<) FLOW_IMAGE=$(abspath $@) FLOW_PIXEL=0.25 \
+	  FLOW_MACRO_LEFS="$(SRAM_LEF) $(abspath $(LANE_VIEW_LEF))" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/mrdb/picture.tcl \
+	  > $(TOP_FINAL)/picture.log 2>&1 || { tail -20 $(TOP_FINAL)/picture.log; exit 1; }
+
 # Picture of the placed top, drawn from its DEF
 $(TOP_BUILD)/place/$(TOP).png: $(TOP_BUILD)/place/$(TOP).odb flow/common/picture.tcl
 	FLOW_DEF=$(abspath $(TOP_BUILD))/place/$(TOP).def FLOW_IMAGE=$(abspath $@) \
@@ -75,6 +124,13 @@ $(TOP_BUILD)/place/$(TOP).png: $(TOP_BUILD)/place/$(TOP).odb flow/common/picture
 	  > $(TOP_BUILD)/place/picture.log 2>&1 || { tail -20 $(TOP_BUILD)/place/picture.log; exit 1; }
 
 .PHONY: lane-abstract floorplan-top scan-top place-top picture-top check-top check-lane
+.PHONY: cts-top route-top eco-top gds-top picture-top-final top-final
+cts-top: $(TOP_BUILD)/cts/$(TOP).odb
+route-top: $(TOP_BUILD)/route/$(TOP).odb
+eco-top: $(TOP_BUILD)/eco/$(TOP).odb
+gds-top: $(TOP_FINAL)/$(TOP).gds
+picture-top-final: $(TOP_FINAL)/$(TOP).png
+top-final: eco-top gds-top picture-top-final
 lane-abstract: $(LANE_ABSTRACT)/$(LANE).lef
 floorplan-top: $(TOP_BUILD)/floorplan/$(TOP).odb
 scan-top: $(TOP_BUILD)/scan/$(TOP).odb

@@ -1,6 +1,8 @@
 # MRDB core, top level with the eight hardened lanes
 include = "signoff/mrdb.limits.toml"
 design = "design.json"
+# The layout is read flat with eight routed lanes, some 120,000 cells.
+patience = 2
 
 # The lane's views, as its flow writes them once it is routed
 [vars]
@@ -8,7 +10,7 @@ lane_views = "build/mrdb_lane/final"
 
 [files]
 synth = "build/mrdb/synth/mrdb.v"
-def = "build/mrdb/place/mrdb.def"
+def = "build/mrdb/final/mrdb.def"
 gds = "build/mrdb/final/mrdb.gds"
 
 [[mode]]
@@ -37,19 +39,20 @@ gds = "$lane_views/mrdb_lane.gds"
 lib = { slow = "$lane_views/mrdb_lane_ss.lib", typical = "$lane_views/mrdb_lane_tt.lib", fast = "$lane_views/mrdb_lane_ff.lib" }
 
 # Bumps land on the M9 straps, 50 um apart for each rail, VDD and VSS offset
-# by 25 um, in three rows 50 um apart. The first VSS column is at x = 19.2 um
-# and the first VDD column at 44.2 um, and six columns of each fit a die of
-# 300 um or wider.
+# by 25 um, in rows 50 um apart from 20 um. The floorplan reads these points
+# back from the grid it drew (build/mrdb/floorplan/power_sources.toml): on
+# the 356.4 um die the VSS columns run from x = 20 um and the VDD columns
+# from 45 um, seven of each.
 [power]
 sources.VDD = [
-  ["M9", 44.2, 20.0], ["M9", 94.2, 20.0], ["M9", 144.2, 20.0], ["M9", 194.2, 20.0], ["M9", 244.2, 20.0], ["M9", 294.2, 20.0],
-  ["M9", 44.2, 70.0], ["M9", 94.2, 70.0], ["M9", 144.2, 70.0], ["M9", 194.2, 70.0], ["M9", 244.2, 70.0], ["M9", 294.2, 70.0],
-  ["M9", 44.2, 120.0], ["M9", 94.2, 120.0], ["M9", 144.2, 120.0], ["M9", 194.2, 120.0], ["M9", 244.2, 120.0], ["M9", 294.2, 120.0],
+  ["M9", 45.0, 20.0], ["M9", 95.0, 20.0], ["M9", 145.0, 20.0], ["M9", 195.0, 20.0], ["M9", 245.0, 20.0], ["M9", 295.0, 20.0], ["M9", 345.0, 20.0],
+  ["M9", 45.0, 70.0], ["M9", 95.0, 70.0], ["M9", 145.0, 70.0], ["M9", 195.0, 70.0], ["M9", 245.0, 70.0], ["M9", 295.0, 70.0], ["M9", 345.0, 70.0],
+  ["M9", 45.0, 120.0], ["M9", 95.0, 120.0], ["M9", 145.0, 120.0], ["M9", 195.0, 120.0], ["M9", 245.0, 120.0], ["M9", 295.0, 120.0], ["M9", 345.0, 120.0],
 ]
 sources.VSS = [
-  ["M9", 19.2, 20.0], ["M9", 69.2, 20.0], ["M9", 119.2, 20.0], ["M9", 169.2, 20.0], ["M9", 219.2, 20.0], ["M9", 269.2, 20.0],
-  ["M9", 19.2, 70.0], ["M9", 69.2, 70.0], ["M9", 119.2, 70.0], ["M9", 169.2, 70.0], ["M9", 219.2, 70.0], ["M9", 269.2, 70.0],
-  ["M9", 19.2, 120.0], ["M9", 69.2, 120.0], ["M9", 119.2, 120.0], ["M9", 169.2, 120.0], ["M9", 219.2, 120.0], ["M9", 269.2, 120.0],
+  ["M9", 20.0, 20.0], ["M9", 70.0, 20.0], ["M9", 120.0, 20.0], ["M9", 170.0, 20.0], ["M9", 220.0, 20.0], ["M9", 270.0, 20.0], ["M9", 320.0, 20.0],
+  ["M9", 20.0, 70.0], ["M9", 70.0, 70.0], ["M9", 120.0, 70.0], ["M9", 170.0, 70.0], ["M9", 220.0, 70.0], ["M9", 270.0, 70.0], ["M9", 320.0, 70.0],
+  ["M9", 20.0, 120.0], ["M9", 70.0, 120.0], ["M9", 120.0, 120.0], ["M9", 170.0, 120.0], ["M9", 220.0, 120.0], ["M9", 270.0, 120.0], ["M9", 320.0, 120.0],
 ]
 
 # Shift at the specification's 100 MHz, with 3 ns for the tester on either

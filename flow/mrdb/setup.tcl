@@ -15,3 +15,79 @@ set tap_distance 25
 # Scan
 set chain_limit 300
 set lockup_latch DLLx1_ASAP7_75t_R
+
+# Clock trees
+# The trunk runs from the core mux down the centre channel and along the
+# band, so it gets the larger buffers. The tree builder's skew bound keeps
+# room for the lanes' own 40 ps inside the flat 100 ps.
+set core_mux_output u_core_mux.u_scan_mux.u_mux
+set apb_mux_output u_apb_clock_mux.u_mux
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_sram_buffer BUFx8_ASAP7_75t_L
+set clock_cluster_size 24
+set clock_max_skew 50
+set sram_clock_pins {rclk wclk}
+
+# Repair margins, ps
+# Hold into the SRAMs needs about 50 ps at every corner, which repair pays
+# with buffers in front of their pins. The margin on top is for flat timing.
+set setup_margin 10
+set hold_margin 15
+
+# Routing and fill, time limits in seconds
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set route_time_limit 1200
+set eco_route_time_limit 600
+
+# Corners
+# The fast SIMPLE cells come in two releases, and the older one matches the
+# slow corner's.
+# Stages from the tree on see the slow and the fast corner together, with
+# each corner's own view of the macros (FLOW_MACRO_LIBS_SS, _FF).
+proc read_top_liberty {corner} {
+  global platform
+  foreach vt $::env(FLOW_VT) {
+    foreach group {SIMPLE INVBUF AO OA} {
+      set files [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]]
+      read_liberty -corner $corner [lindex $files 0]
+    }
+    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  foreach lib $::env(FLOW_MACRO_LIBS_$corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+
+proc load_top_stage {stage} {
+  global block
+  define_corners SS FF
+  read_top_liberty SS
+  read_top_liberty FF
+  read_db $::env(FLOW_ROOT)/$stage/$block.odb
+  load_timing
+}
+
+# Setup and hold at both corners, written to the stage's reports
+proc report_corners {stage} {
+  set folder $::env(FLOW_ROOT)/$stage/reports
+  file mkdir $folder
+  set summary [open $folder/corners.txt w]
+  foreach corner {SS FF} {
+    set scene [sta::find_corner $corner]
+    set figures {}
+    foreach check {max min} {
+      lappend figures [expr {1e12 * [sta::worst_slack_scene $scene $check]}] \
+        [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $check]}]
+    }
+    set line [format "%s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $stage $corner {*}$figures]
+    puts $summary $line
+    puts $line
+  }
+  close $summary
+  report_checks -path_delay min -corner FF -group_path_count 10 -endpoint_path_count 1 -digits 1 > $folder/hold_paths_ff.txt
+  report_checks -path_delay max -corner SS -group_path_count 20 -endpoint_path_count 1 -digits 1 \
+    -fields {slew cap fanout} > $folder/setup_paths_ss.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/design_rules.txt
+  report_design_area > $folder/area.txt
+}

@@ -1,0 +1,47 @@
+# Sign-off of every level, from a clean checkout
+#
+# The lane is built to GDS and its views first, then the top around those
+# views, ECO stages included. A whole sign-off run needs most of the
+# machine's memory, so each one waits for the lock that every whole run
+# takes. Each step runs whatever the earlier ones gave, and the target
+# fails at the end if any of them did.
+
+SIGNOFF_LOCK := /tmp/mrdb-signoff.lock
+LANE_FINAL_VIEWS = LANE_VIEW_LEF=$(LANE_BUILD)/final/$(LANE).lef \
+  LANE_VIEW_LIB=$(LANE_BUILD)/final/$(LANE)_ss.lib \
+  LANE_VIEW_LIB_FF=$(LANE_BUILD)/final/$(LANE)_ff.lib \
+  LANE_VIEW_GDS=$(LANE_BUILD)/final/$(LANE).gds
+
+SIGNOFF_STEPS := signoff-build-lane signoff-build-top signoff-lane signoff-top
+ifneq ($(wildcard flow/checks/checks.mk),)
+SIGNOFF_STEPS += signoff-checks
+endif
+
+.PHONY: signoff $(SIGNOFF_STEPS)
+signoff:
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    echo "--- $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "--- $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "sign-off: $$failed of $(words $(SIGNOFF_STEPS)) steps failed"; \
+	test $$failed -eq 0
+
+signoff-build-lane:
+	$(MAKE) --no-print-directory lane-final
+
+signoff-build-top: $(SRAM_POWER_LIB)
+	$(MAKE) --no-print-directory $(LANE_FINAL_VIEWS) top-final
+
+signoff-lane:
+	flock $(SIGNOFF_LOCK) signoff run signoff/$(LANE).toml
+
+signoff-top: $(SRAM_POWER_LIB)
+	flock $(SIGNOFF_LOCK) signoff run signoff/$(TOP).toml
+
+signoff-checks:
+	$(MAKE) --no-print-directory CHECK_FROM=final checks
