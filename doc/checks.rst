@@ -91,7 +91,9 @@ PLL half periods. Timing gives the rest. For each PLL pin and corner,
 arrival less the half period, early and late. A positive difference lengthens
 the high phase and shortens the low one, so the check takes the shortest
 simulated high phase plus the smallest difference, and the shortest low phase
-less the largest. For example, at 1.1 GHz a difference of -6 ps leaves a high
+less the largest. The differences of both PLL pins are applied to every
+phase, because a phase next to the switch can start on one PLL and end on the
+other. For example, at 1.1 GHz a difference of -6 ps leaves a high
 phase of 448.5 ps, which fails. ``mux_duty.tcl`` also judges the difference on
 its own against the half period of its mode.
 

@@ -20,6 +20,8 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 `depth-96`_                    lane placement     +63.7      0       -8.8       0           --     3,182
 `depth-96`_                    top placement      +27.8      0       --         --          --     --
 `checks-placed`_               checks, placed     +63.7      0       -12.9      --          --     --
+`checks-top-cts`_              checks, top tree   +63.8      0       -495.8     --          --     --
+`checks-top-cts`_              checks, routed     -1.6       -7.2    -664.1     --          --     --
 =============================  =================  =========  ======  =========  ==========  =====  ===========
 
 .. _lane-first-synthesis: lane-first-synthesis.rst
@@ -28,3 +30,4 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 .. _top-floorplan-check: top-floorplan-check.rst
 .. _depth-96: depth-96.rst
 .. _checks-placed: checks-placed.rst
+.. _checks-top-cts: checks-top-cts.rst

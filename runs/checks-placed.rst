@@ -2,13 +2,13 @@ Project checks on the placed netlists
 =====================================
 
 The first run of the project checks (see *Project checks*) read the placed
-and scan-stitched netlists of both levels: ``build/mrdb_lane/place`` from
-05:54 and ``build/mrdb/place`` from 06:09, which did not change during the
-run. There is no clock tree at either level yet, so flat timing ran with
-ideal clocks and parasitics estimated from each level's placement, while
-the clock-tree and duty checks propagate clocks through nets that still
-drive every sink directly. The whole set took about four minutes on two
-threads.
+and scan-stitched netlists of both levels. Both flows were rewriting their
+stages during the day, so the run read copies taken at one moment: the lane
+placed at 06:24 and the top placed at 06:31. There is no clock tree at either
+level in these files, so flat timing ran with ideal clocks and parasitics
+estimated from each level's placement, while the clock-tree and duty checks
+propagate clocks through nets that still drive every sink directly. The whole
+set took about three minutes on two threads.
 
 Results
 -------
@@ -21,11 +21,11 @@ check-scan          168     0       6 top chains of 202 flops, one of 199 and on
 check-reset         139     0       no control signal unknown, ready after 149.7 ns
 check-switch        2       12      simulated phases 454.5 ps in RTL and netlist, mux
                                     difference about -34 ns at SS (no tree)
-check-flat          8       4       setup +63.7 ps (mr, SS), hold -3.1 ps (mr, FF) and
-                                    -12.9 ps (shift, FF)
-check-clocks        48      52      core insertion 60.9 to 120.1 ns at SS (no tree),
+check-flat          8       4       setup +63.7 ps (mr, SS), hold -5.8 ps (mr, FF) and
+                                    -13.2 ps (shift, FF)
+check-clocks        48      52      core insertion 60.9 to 119.8 ns at SS (no tree),
                                     strobes pass at FF and fail at SS
-check-cells         4       0       no SLVT cell; lane 68.5%, top 21.5%, die 55.9%
+check-cells         4       0       no SLVT cell; lane 68.9%, top 22.7%, die 56.5%
 check-cases         2       0       both judges fail on their bad inputs, as they must
 ==================  ======  ======  ===================================================
 
@@ -36,12 +36,12 @@ eight lane instances, so the lane's own chains were shifted in all eight
 copies.
 
 Flat timing fails hold at FF in every mode. In MR and 1N the worst endpoints
-are the SRAMs' write data, which want 60 ps at the fast corner:
+are SRAM address pins, which want 60 ps at the fast corner:
 
 .. code-block:: text
 
-   u_sram_pc1_wr_b.u_macro/wdata_in[60] (fakeregfile_64x64)   60.0   52.3   -7.7 (VIOLATED)
-   u_sram_pc0_rd_a.u_macro/wdata_in[59] (fakeregfile_64x64)   60.0   53.8   -6.2 (VIOLATED)
+   u_sram_pc1_rd_a.u_macro/raddr_in[5] (fakeregfile_64x64)   60.0   54.2   -5.8 (VIOLATED)
+   u_sram_pc1_rd_a.u_macro/waddr_in[1] (fakeregfile_64x64)   60.0   55.0   -5.0 (VIOLATED)
 
 In shift mode the scan inputs of the APB read registers miss by 11 to 13 ps:
 
@@ -51,21 +51,20 @@ In shift mode the scan inputs of the APB read registers miss by 11 to 13 ps:
    u_apb_bridge.prdata[25]$_SDFFE_PP0P_/SI (SDFHx1_ASAP7_75t_R)   13.7    0.9  -12.8 (VIOLATED)
 
 Both are hold misses of a top that has had neither its clock tree nor hold
-repair yet.
-An earlier run on the top placed at 06:03 gave setup -35.8 ps at SS in MR
-(``u_registers.response_error``), which the 06:09 placement no longer shows.
+repair yet. A run on the top placed at 06:03 gave setup -35.8 ps at SS in MR
+(``u_registers.response_error``), which later placements no longer show.
 
 The clock checks measure a design without trees. The mux output drives
 45,289 clock pins (every flop of the top and lanes and the SRAMs' ``rclk``
 and ``wclk``), so insertion, skew and the mux's rise and fall difference
 come out in nanoseconds. The strobe figures at SS (hwck 403 to 409 ps, rck1
-up to 544 ps) are unbuffered too. With the lane's final netlist and its own
-SPEF in place of the placed lane, the strobes pass at SS, with insertion from
-112 ps (rck1 of lane 7) to 256 ps (rck0 of lane 7) and skew under 3 ps.
+up to 545 ps) are unbuffered too. The figures that mean something come from
+the run on the top after its clock tree (see *Project checks on the top's
+clock tree*).
 
-The nets left without parasitics in the flat runs (555) are those of the tie
-cells, a few unloaded outputs and some input ports. The estimates give them
-no wire.
+The nets left without parasitics in the flat runs (about 550) are those of
+the tie cells, a few unloaded outputs and some input ports. The estimates
+give them no wire.
 
 Failing on bad inputs
 ---------------------
@@ -96,6 +95,12 @@ fail on the real placed design above. For the others:
 
 The netlist and RTL copies are made from build outputs or by hand under
 build/ and are not kept.
+
+The scan check also failed once on its own fault. On the top placed at
+06:31 it reported chain 149 with "no scan output", while the simulation saw
+the pattern after exactly 284 cycles. Repair had put 16 buffers in a row
+between lane 7's ``scan_out[1]`` and the port, and the trace gave up after 12
+levels. It now searches 200 levels deep, and the chain passes.
 
 Not run or not judged
 ---------------------
