@@ -29,6 +29,9 @@ check-cells         4       0       no SLVT cell; lane 68.9%, top 22.7%, die 56.
 check-cases         2       0       both judges fail on their bad inputs, as they must
 ==================  ======  ======  ===================================================
 
+The four-state reset also passes on the synthesized netlists of both levels
+(05:12 and 05:15), with the same 139 items.
+
 The scan chains shift correctly, with the polarity that the netlist trace
 predicts (top chains 6 and 7 and the lane's chain of 277 flops invert, the
 others do not). The 20 lane chains are seen through each of the
