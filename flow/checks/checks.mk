@@ -20,8 +20,10 @@ CHECK_TOP_NETLIST ?= $(BUILD)/mrdb/final/mrdb.v
 CHECK_LANE_DEF ?= $(BUILD)/mrdb_lane/final/mrdb_lane.def
 CHECK_TOP_DEF ?= $(BUILD)/mrdb/final/mrdb.def
 CHECK_CLOCKS := propagated
-# Sign-off's extraction of each corner, else the flow's own final SPEF
-check_spef = $$(ls $(BUILD)/signoff/$(1)/parasitics/$(2).spef $(BUILD)/$(1)/final/$(1).spef 2>/dev/null | head -1)
+# Sign-off's extraction of each corner, else the flow's own final SPEF. With
+# neither, the timer is given sign-off's path and fails to read it.
+check_spef = $$(ls $(BUILD)/signoff/$(1)/parasitics/$(2).spef $(BUILD)/$(1)/final/$(1).spef 2>/dev/null \
+  | head -1 | grep . || echo $(BUILD)/signoff/$(1)/parasitics/$(2).spef)
 else
 CHECK_LANE_DB ?= $(BUILD)/mrdb_lane/place/mrdb_lane.odb
 CHECK_TOP_DB ?= $(BUILD)/mrdb/place/mrdb.odb
