@@ -1,8 +1,4 @@
-// Reset and clock-switch checks of the top, on its RTL or its netlist.
-// +check=reset starts from all X with both resets low and reports every control
-// output that is still unknown once the resets have acted. +check=switch runs
-// traffic through a switch from 1N to MR and back, and reports every high and
-// low phase of the core clock at the mux output.
+// Reset and clock-switch checks of the top, on its RTL or its netlist
 `timescale 1ns/100fs
 module check_tb;
 
@@ -151,6 +147,7 @@ module check_tb;
   int phases [2] = '{0, 0};
   int window = 0;
   bit measure = 1'b0;
+  bit clock_unknown = 1'b0;
   always @(core_clk) begin
     int level;
     realtime phase;
@@ -163,7 +160,10 @@ module check_tb;
         shortest[window][level] = phase;
         shortest_at[window][level] = $realtime;
       end
-      if (core_clk !== 1'b0 && core_clk !== 1'b1) $display("UNKNOWN core clock at %0.1f ns", $realtime);
+      if (core_clk !== 1'b0 && core_clk !== 1'b1 && !clock_unknown) begin
+        clock_unknown = 1'b1;
+        item(1'b0, $sformatf("switch-clock-known: core clock unknown at %0.1f ns", $realtime));
+      end
     end
     last_edge = $realtime;
   end

@@ -1,11 +1,4 @@
-# Project checks beside sign-off: scan shift, four-state reset, clock switch,
-# flat timing, clock trees, and the cell mix of every level
-#
-# CHECK_FROM=place reads the placed and stitched netlists with parasitics
-# estimated from their placement and ideal clocks. CHECK_LANE_DB and
-# CHECK_TOP_DB point it at another stage of either level, and
-# CHECK_CLOCKS=propagated times it with its trees. CHECK_FROM=final reads the
-# routed levels and the parasitics that sign-off extracted.
+# Project checks beside sign-off, on the placed or the final levels
 
 CHECK_OUT := $(BUILD)/checks/$(or $(CHECK_FROM),place)
 CHECK_FROM ?= place
@@ -14,6 +7,8 @@ CHECK_SRAM_MODEL := views/fakeregfile_64x64.sv
 CHECK_CORNERS := SS FF
 CHECK_DUTY_CORNERS := SS TT FF
 
+# Inputs by stage
+# A placed run can read any stage through CHECK_LANE_DB and CHECK_TOP_DB.
 ifeq ($(CHECK_FROM),final)
 CHECK_LANE_NETLIST ?= $(BUILD)/mrdb_lane/final/mrdb_lane.v
 CHECK_TOP_NETLIST ?= $(BUILD)/mrdb/final/mrdb.v

@@ -65,6 +65,9 @@ def main():
         ready = [line for line in items if "switch-to-" in line]
         item(len(ready) == 2 and all(line.startswith("PASS") for line in ready),
              f"switch-{name}-done: " + ("; ".join(line[6:] for line in ready) or "no switch ended"))
+        for line in items:
+            if line.startswith("FAIL") and "switch-to-" not in line:
+                item(False, f"{name} bench: {line[6:]}")
         for direction in ("to-mr", "to-1n"):
             if direction not in phases or phases[direction][0] == 0:
                 item(False, f"switch-{name}-{direction}: no phases measured in {path}")
