@@ -22,6 +22,8 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 `checks-placed`_               checks, placed     +63.7      0       -12.9      --          --     --
 `checks-top-cts`_              checks, top tree   +63.8      0       -495.8     --          --     --
 `checks-top-cts`_              checks, routed     -1.6       -7.2    -664.1     --          --     --
+`lane-first-route`_ run 1      lane sign-off      +70.8      0       -42.6      0           0      3,325
+`lane-first-route`_ run 2      lane sign-off      +31.7      0       +8.6       0           0      3,334
 =============================  =================  =========  ======  =========  ==========  =====  ===========
 
 .. _lane-first-synthesis: lane-first-synthesis.rst
@@ -31,3 +33,4 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 .. _depth-96: depth-96.rst
 .. _checks-placed: checks-placed.rst
 .. _checks-top-cts: checks-top-cts.rst
+.. _lane-first-route: lane-first-route.rst
