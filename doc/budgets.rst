@@ -134,6 +134,46 @@ to the register file and its 8:1 read mux.
 In shift mode every lane port has 3.5 ns, which covers the top's 3 ns for the
 tester and up to 300 um of wire from the west edge.
 
+Core tree of the top
+--------------------
+
+The core tree starts at the output of the root mux
+(``u_core_mux.u_scan_mux.u_mux``) and serves both rate modes. Its limits are
+600 ps of insertion and 100 ps of skew, counted flat to every flop and SRAM
+clock pin, the lanes' own flops included. The top builds its part as follows.
+
+=====================================  ========  ======================================
+item                                   value     reason
+=====================================  ========  ======================================
+tree builder's skew bound              50 ps     100 ps flat, less 40 ps inside a lane
+                                                 and 10 ps for routing
+trunk from the mux to a lane pin       250 ps    the plan's budget, leaving the lane
+                                                 its 200 ps and 150 ps spare
+repair margins, setup and hold         10, 15    at the slow and the fast corner
+=====================================  ========  ======================================
+
+The lane's timing views carry the latency of its own tree (99 to 200 ps at
+SS), and the tree builder counts it, so a lane's clock pin is reached that
+much earlier than the top's flops. Each SRAM has two clock pins of 25 fF,
+more than a leaf buffer of the tree can drive from several microns away. The
+SRAM pins are therefore taken off the net before the tree is built, and each
+SRAM then gets a BUFx8 of its own beside its pins, fed from the branch that
+feeds the nearest leaf buffer. The SRAM is clocked with the flops of that
+leaf, on the register tree. The SRAM inputs need about 50 ps of hold at
+every corner, which hold repair pays with buffers in the band.
+
+The host write data cannot be padded for hold at the top. Each
+``host_wdata`` port sits right above its lane pin, and the lanes fill the
+north edge, so a hold buffer would stand in the band, 110 um away, and break
+setup by up to 320 ps. These nets stay a bare wire. The lane's view asks for
+24 to 29 ps of hold at the FF corner, measured against the strobe at its pin,
+while the specification counts the input from the mean strobe arrival at the
+capture flops inside the lane. The top's constraints can only count from the
+strobe at the port, because the lanes' flops are not seen from the top, so
+the top reads a hold miss of about the lane's view figure plus the 10 ps of
+uncertainty on these 64 inputs. The lane meets that hold inside, with the
+strobe's own latency in view.
+
 Modes and case analysis
 -----------------------
 

@@ -22,6 +22,9 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 `checks-placed`_               checks, placed     +63.7      0       -12.9      --          --     --
 `checks-top-cts`_              checks, top tree   +63.8      0       -495.8     --          --     --
 `checks-top-cts`_              checks, routed     -1.6       -7.2    -664.1     --          --     --
+`top-band-congestion`_         top global route   +27.8      0       --         477         --     --
+`top-band-congestion`_ 143     top route, copy    +6.8       0       -0.3       1           31     --
+`top-first-route`_             top ECO and GDS    +76.1      0       -36.7      448         2,965  --
 `lane-first-route`_ run 1      lane sign-off      +70.8      0       -42.6      0           0      3,325
 `lane-first-route`_ run 2      lane sign-off      +31.7      0       +8.6       0           0      3,334
 =============================  =================  =========  ======  =========  ==========  =====  ===========
@@ -33,4 +36,6 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 .. _depth-96: depth-96.rst
 .. _checks-placed: checks-placed.rst
 .. _checks-top-cts: checks-top-cts.rst
+.. _top-band-congestion: top-band-congestion.rst
+.. _top-first-route: top-first-route.rst
 .. _lane-first-route: lane-first-route.rst
