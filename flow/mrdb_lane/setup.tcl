@@ -42,7 +42,8 @@ set port_buffer BUFx4_ASAP7_75t_R
 
 # Clock trees
 # Skew inside the lane must stay under 40 ps, and the tree builder's bound
-# holds back some of that for routing.
+# holds back some of that for routing. The buffers are LVT, because RVT ones
+# took the core tree to 250 ps at SS, over the lane's 200 ps.
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_port_buffer BUFx4_ASAP7_75t_R
