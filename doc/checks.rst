@@ -6,9 +6,9 @@ out: the scan chains, unknown values after reset, the clock switch, timing
 and clock trees across the lane boundary, and the cell mix. ``make checks``
 runs them all on the placed and stitched netlists, with parasitics estimated
 from placement and ideal clocks for flat timing. ``make checks
-CHECK_FROM=final`` runs them on the routed levels, with the parasitics that
-sign-off extracted for each corner (the flow's own final SPEF where sign-off
-has not run yet). ``CHECK_LANE_DB`` and ``CHECK_TOP_DB`` point the placed
+CHECK_FROM=final`` runs them on the routed levels, with the netlist and the
+parasitics that sign-off wrote for each corner (the flow's own final netlist
+and SPEF where sign-off has not run yet). ``CHECK_LANE_DB`` and ``CHECK_TOP_DB`` point the placed
 run at another stage of either level, and ``CHECK_CLOCKS=propagated`` then
 times it with its trees, for example the top after its clock tree with the
 routed lane. Every check prints one PASS or FAIL line per item and a

@@ -27,6 +27,7 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 `top-first-route`_             top ECO and GDS    +76.1      0       -36.7      448         2,965  --
 `lane-first-route`_ run 1      lane sign-off      +70.8      0       -42.6      0           0      3,325
 `lane-first-route`_ run 2      lane sign-off      +31.7      0       +8.6       0           0      3,334
+`checks-final`_                checks, final      -81.3      -1,065  -657.4     --          --     --
 =============================  =================  =========  ======  =========  ==========  =====  ===========
 
 .. _lane-first-synthesis: lane-first-synthesis.rst
@@ -39,3 +40,4 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 .. _top-band-congestion: top-band-congestion.rst
 .. _top-first-route: top-first-route.rst
 .. _lane-first-route: lane-first-route.rst
+.. _checks-final: checks-final.rst

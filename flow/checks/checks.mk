@@ -10,8 +10,9 @@ CHECK_DUTY_CORNERS := SS TT FF
 # Inputs by stage
 # A placed run can read any stage through CHECK_LANE_DB and CHECK_TOP_DB.
 ifeq ($(CHECK_FROM),final)
-CHECK_LANE_NETLIST ?= $(BUILD)/mrdb_lane/final/mrdb_lane.v
-CHECK_TOP_NETLIST ?= $(BUILD)/mrdb/final/mrdb.v
+# Sign-off's own netlist of a level goes with its extraction, where it ran.
+CHECK_LANE_NETLIST ?= $(firstword $(wildcard $(BUILD)/signoff/mrdb_lane/layout/final.v) $(BUILD)/mrdb_lane/final/mrdb_lane.v)
+CHECK_TOP_NETLIST ?= $(firstword $(wildcard $(BUILD)/signoff/mrdb/layout/final.v) $(BUILD)/mrdb/final/mrdb.v)
 CHECK_LANE_DEF ?= $(BUILD)/mrdb_lane/final/mrdb_lane.def
 CHECK_TOP_DEF ?= $(BUILD)/mrdb/final/mrdb.def
 CHECK_CLOCKS := propagated
