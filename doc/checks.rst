@@ -8,10 +8,10 @@ runs them all on the placed and stitched netlists, with parasitics estimated
 from placement and ideal clocks for flat timing. ``make checks
 CHECK_FROM=final`` runs them on the routed levels, with the netlist and the
 parasitics that sign-off wrote for each corner (the flow's own final netlist
-and SPEF where sign-off has not run yet). ``CHECK_LANE_DB`` and ``CHECK_TOP_DB`` point the placed
-run at another stage of either level, and ``CHECK_CLOCKS=propagated`` then
-times it with its trees, for example the top after its clock tree with the
-routed lane. Every check prints one PASS or FAIL line per item and a
+and SPEF where sign-off has not run yet). ``CHECK_LANE_DB`` and
+``CHECK_TOP_DB`` point the placed run at another stage of either level, and
+``CHECK_CLOCKS=propagated`` then times it with its trees, for example the top
+after its clock tree with the routed lane. Every check prints one PASS or FAIL line per item and a
 closing count, and its make target fails on any FAIL, on a run that ends
 without its count, or on an input it could not read. Results go to
 ``build/checks/place`` or ``build/checks/final``.
@@ -22,7 +22,7 @@ hand, since its state table is not a function), and the project's own SRAM
 model. Timing runs link the top netlist with the lane netlist under all eight
 lane instances and read the lane's parasitics once for each instance. With
 trees, flat timing counts the port budgets from the mean clock arrival, as
-sign-off does, and each of its sessions then takes about 90 seconds.
+sign-off does, and each of its sessions then takes up to a minute and a half.
 
 Checks
 ------
