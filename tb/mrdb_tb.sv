@@ -1331,13 +1331,15 @@ module mrdb_tb;
 
   task automatic run_clock_switch();
 
-    // 1N tables, with a 60-cycle read alignment on rank 3 of PC0
+    // 1N tables, with a 60-cycle read alignment on rank 3 of PC0, and on
+    // lane 0 one of 45 cycles on rank 0 of PC1
     set_latency(0, 6, 62);
     for (int lane = 0; lane < 7; lane += 3) begin
       set_host(0, lane, lane, lane % 3, 7 - lane);
       set_align(0, 1, 1, 0, lane, 3, lane);
       set_align(0, 3, 0, 1, lane, 60, lane);
     end
+    set_align(0, 0, 1, 1, 0, 45, 2);
     check_host_lane[7] = 1'b0;
     check_pc_lane[0][7] = 1'b0;
     check_pc_lane[1][7] = 1'b0;
