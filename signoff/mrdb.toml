@@ -113,6 +113,17 @@ from = ["core_rst_n", "apb_rst_n"]
 modes = ["mr", "1n"]
 reason = "asynchronous assert, released by a synchronizer in each domain"
 
+# Each lane's reset register in the top feeds the lane's core_rst_n pin. The
+# lane's view relates that pin to its strobes too, because inside the lane the
+# reset goes on into each strobe domain through a reset synchronizer, which
+# the lane's own sign-off checks.
+[[crossing]]
+scheme = "other"
+from = ["u_port*.core_rst_n"]
+to = ["u_lane*.core_rst_n"]
+modes = ["mr", "1n"]
+reason = "timed on the core clock into the lane, and released in each strobe domain by the lane's own reset synchronizers"
+
 [[crossing]]
 scheme = "other"
 from = ["scan_in"]
