@@ -39,20 +39,58 @@ gds = "$lane_views/mrdb_lane.gds"
 lib = { slow = "$lane_views/mrdb_lane_ss.lib", typical = "$lane_views/mrdb_lane_tt.lib", fast = "$lane_views/mrdb_lane_ff.lib" }
 
 # Bumps land on the M9 straps, 50 um apart for each rail, VDD and VSS offset
-# by 25 um, in rows 50 um apart from 20 um. The floorplan reads these points
-# back from the grid it drew (build/mrdb/floorplan/power_sources.toml): on
-# the 356.4 um die the VSS columns run from x = 20 um and the VDD columns
-# from 45 um, seven of each.
+# by 25 um, in rows 50 um apart from 20 um. Each bump's pad covers 16 um of
+# its strap, so it feeds the strap at nine points 2 um apart; a single point
+# on a 1.6 um strap would charge the strap's spreading resistance to the grid.
+# The floorplan reads these points back from the grid it drew
+# (build/mrdb/floorplan/power_sources.toml): on the 356.4 um die the VSS
+# columns run from x = 20 um and the VDD columns from 45 um, seven of each.
 [power]
 sources.VDD = [
-  ["M9", 45.0, 20.0], ["M9", 95.0, 20.0], ["M9", 145.0, 20.0], ["M9", 195.0, 20.0], ["M9", 245.0, 20.0], ["M9", 295.0, 20.0], ["M9", 345.0, 20.0],
-  ["M9", 45.0, 70.0], ["M9", 95.0, 70.0], ["M9", 145.0, 70.0], ["M9", 195.0, 70.0], ["M9", 245.0, 70.0], ["M9", 295.0, 70.0], ["M9", 345.0, 70.0],
-  ["M9", 45.0, 120.0], ["M9", 95.0, 120.0], ["M9", 145.0, 120.0], ["M9", 195.0, 120.0], ["M9", 245.0, 120.0], ["M9", 295.0, 120.0], ["M9", 345.0, 120.0],
+  ["M9", 45.0, 12.0], ["M9", 45.0, 14.0], ["M9", 45.0, 16.0], ["M9", 45.0, 18.0], ["M9", 45.0, 20.0], ["M9", 45.0, 22.0], ["M9", 45.0, 24.0], ["M9", 45.0, 26.0], ["M9", 45.0, 28.0],
+  ["M9", 95.0, 12.0], ["M9", 95.0, 14.0], ["M9", 95.0, 16.0], ["M9", 95.0, 18.0], ["M9", 95.0, 20.0], ["M9", 95.0, 22.0], ["M9", 95.0, 24.0], ["M9", 95.0, 26.0], ["M9", 95.0, 28.0],
+  ["M9", 145.0, 12.0], ["M9", 145.0, 14.0], ["M9", 145.0, 16.0], ["M9", 145.0, 18.0], ["M9", 145.0, 20.0], ["M9", 145.0, 22.0], ["M9", 145.0, 24.0], ["M9", 145.0, 26.0], ["M9", 145.0, 28.0],
+  ["M9", 195.0, 12.0], ["M9", 195.0, 14.0], ["M9", 195.0, 16.0], ["M9", 195.0, 18.0], ["M9", 195.0, 20.0], ["M9", 195.0, 22.0], ["M9", 195.0, 24.0], ["M9", 195.0, 26.0], ["M9", 195.0, 28.0],
+  ["M9", 245.0, 12.0], ["M9", 245.0, 14.0], ["M9", 245.0, 16.0], ["M9", 245.0, 18.0], ["M9", 245.0, 20.0], ["M9", 245.0, 22.0], ["M9", 245.0, 24.0], ["M9", 245.0, 26.0], ["M9", 245.0, 28.0],
+  ["M9", 295.0, 12.0], ["M9", 295.0, 14.0], ["M9", 295.0, 16.0], ["M9", 295.0, 18.0], ["M9", 295.0, 20.0], ["M9", 295.0, 22.0], ["M9", 295.0, 24.0], ["M9", 295.0, 26.0], ["M9", 295.0, 28.0],
+  ["M9", 345.0, 12.0], ["M9", 345.0, 14.0], ["M9", 345.0, 16.0], ["M9", 345.0, 18.0], ["M9", 345.0, 20.0], ["M9", 345.0, 22.0], ["M9", 345.0, 24.0], ["M9", 345.0, 26.0], ["M9", 345.0, 28.0],
+  ["M9", 45.0, 62.0], ["M9", 45.0, 64.0], ["M9", 45.0, 66.0], ["M9", 45.0, 68.0], ["M9", 45.0, 70.0], ["M9", 45.0, 72.0], ["M9", 45.0, 74.0], ["M9", 45.0, 76.0], ["M9", 45.0, 78.0],
+  ["M9", 95.0, 62.0], ["M9", 95.0, 64.0], ["M9", 95.0, 66.0], ["M9", 95.0, 68.0], ["M9", 95.0, 70.0], ["M9", 95.0, 72.0], ["M9", 95.0, 74.0], ["M9", 95.0, 76.0], ["M9", 95.0, 78.0],
+  ["M9", 145.0, 62.0], ["M9", 145.0, 64.0], ["M9", 145.0, 66.0], ["M9", 145.0, 68.0], ["M9", 145.0, 70.0], ["M9", 145.0, 72.0], ["M9", 145.0, 74.0], ["M9", 145.0, 76.0], ["M9", 145.0, 78.0],
+  ["M9", 195.0, 62.0], ["M9", 195.0, 64.0], ["M9", 195.0, 66.0], ["M9", 195.0, 68.0], ["M9", 195.0, 70.0], ["M9", 195.0, 72.0], ["M9", 195.0, 74.0], ["M9", 195.0, 76.0], ["M9", 195.0, 78.0],
+  ["M9", 245.0, 62.0], ["M9", 245.0, 64.0], ["M9", 245.0, 66.0], ["M9", 245.0, 68.0], ["M9", 245.0, 70.0], ["M9", 245.0, 72.0], ["M9", 245.0, 74.0], ["M9", 245.0, 76.0], ["M9", 245.0, 78.0],
+  ["M9", 295.0, 62.0], ["M9", 295.0, 64.0], ["M9", 295.0, 66.0], ["M9", 295.0, 68.0], ["M9", 295.0, 70.0], ["M9", 295.0, 72.0], ["M9", 295.0, 74.0], ["M9", 295.0, 76.0], ["M9", 295.0, 78.0],
+  ["M9", 345.0, 62.0], ["M9", 345.0, 64.0], ["M9", 345.0, 66.0], ["M9", 345.0, 68.0], ["M9", 345.0, 70.0], ["M9", 345.0, 72.0], ["M9", 345.0, 74.0], ["M9", 345.0, 76.0], ["M9", 345.0, 78.0],
+  ["M9", 45.0, 112.0], ["M9", 45.0, 114.0], ["M9", 45.0, 116.0], ["M9", 45.0, 118.0], ["M9", 45.0, 120.0], ["M9", 45.0, 122.0], ["M9", 45.0, 124.0], ["M9", 45.0, 126.0], ["M9", 45.0, 128.0],
+  ["M9", 95.0, 112.0], ["M9", 95.0, 114.0], ["M9", 95.0, 116.0], ["M9", 95.0, 118.0], ["M9", 95.0, 120.0], ["M9", 95.0, 122.0], ["M9", 95.0, 124.0], ["M9", 95.0, 126.0], ["M9", 95.0, 128.0],
+  ["M9", 145.0, 112.0], ["M9", 145.0, 114.0], ["M9", 145.0, 116.0], ["M9", 145.0, 118.0], ["M9", 145.0, 120.0], ["M9", 145.0, 122.0], ["M9", 145.0, 124.0], ["M9", 145.0, 126.0], ["M9", 145.0, 128.0],
+  ["M9", 195.0, 112.0], ["M9", 195.0, 114.0], ["M9", 195.0, 116.0], ["M9", 195.0, 118.0], ["M9", 195.0, 120.0], ["M9", 195.0, 122.0], ["M9", 195.0, 124.0], ["M9", 195.0, 126.0], ["M9", 195.0, 128.0],
+  ["M9", 245.0, 112.0], ["M9", 245.0, 114.0], ["M9", 245.0, 116.0], ["M9", 245.0, 118.0], ["M9", 245.0, 120.0], ["M9", 245.0, 122.0], ["M9", 245.0, 124.0], ["M9", 245.0, 126.0], ["M9", 245.0, 128.0],
+  ["M9", 295.0, 112.0], ["M9", 295.0, 114.0], ["M9", 295.0, 116.0], ["M9", 295.0, 118.0], ["M9", 295.0, 120.0], ["M9", 295.0, 122.0], ["M9", 295.0, 124.0], ["M9", 295.0, 126.0], ["M9", 295.0, 128.0],
+  ["M9", 345.0, 112.0], ["M9", 345.0, 114.0], ["M9", 345.0, 116.0], ["M9", 345.0, 118.0], ["M9", 345.0, 120.0], ["M9", 345.0, 122.0], ["M9", 345.0, 124.0], ["M9", 345.0, 126.0], ["M9", 345.0, 128.0],
 ]
 sources.VSS = [
-  ["M9", 20.0, 20.0], ["M9", 70.0, 20.0], ["M9", 120.0, 20.0], ["M9", 170.0, 20.0], ["M9", 220.0, 20.0], ["M9", 270.0, 20.0], ["M9", 320.0, 20.0],
-  ["M9", 20.0, 70.0], ["M9", 70.0, 70.0], ["M9", 120.0, 70.0], ["M9", 170.0, 70.0], ["M9", 220.0, 70.0], ["M9", 270.0, 70.0], ["M9", 320.0, 70.0],
-  ["M9", 20.0, 120.0], ["M9", 70.0, 120.0], ["M9", 120.0, 120.0], ["M9", 170.0, 120.0], ["M9", 220.0, 120.0], ["M9", 270.0, 120.0], ["M9", 320.0, 120.0],
+  ["M9", 20.0, 12.0], ["M9", 20.0, 14.0], ["M9", 20.0, 16.0], ["M9", 20.0, 18.0], ["M9", 20.0, 20.0], ["M9", 20.0, 22.0], ["M9", 20.0, 24.0], ["M9", 20.0, 26.0], ["M9", 20.0, 28.0],
+  ["M9", 70.0, 12.0], ["M9", 70.0, 14.0], ["M9", 70.0, 16.0], ["M9", 70.0, 18.0], ["M9", 70.0, 20.0], ["M9", 70.0, 22.0], ["M9", 70.0, 24.0], ["M9", 70.0, 26.0], ["M9", 70.0, 28.0],
+  ["M9", 120.0, 12.0], ["M9", 120.0, 14.0], ["M9", 120.0, 16.0], ["M9", 120.0, 18.0], ["M9", 120.0, 20.0], ["M9", 120.0, 22.0], ["M9", 120.0, 24.0], ["M9", 120.0, 26.0], ["M9", 120.0, 28.0],
+  ["M9", 170.0, 12.0], ["M9", 170.0, 14.0], ["M9", 170.0, 16.0], ["M9", 170.0, 18.0], ["M9", 170.0, 20.0], ["M9", 170.0, 22.0], ["M9", 170.0, 24.0], ["M9", 170.0, 26.0], ["M9", 170.0, 28.0],
+  ["M9", 220.0, 12.0], ["M9", 220.0, 14.0], ["M9", 220.0, 16.0], ["M9", 220.0, 18.0], ["M9", 220.0, 20.0], ["M9", 220.0, 22.0], ["M9", 220.0, 24.0], ["M9", 220.0, 26.0], ["M9", 220.0, 28.0],
+  ["M9", 270.0, 12.0], ["M9", 270.0, 14.0], ["M9", 270.0, 16.0], ["M9", 270.0, 18.0], ["M9", 270.0, 20.0], ["M9", 270.0, 22.0], ["M9", 270.0, 24.0], ["M9", 270.0, 26.0], ["M9", 270.0, 28.0],
+  ["M9", 320.0, 12.0], ["M9", 320.0, 14.0], ["M9", 320.0, 16.0], ["M9", 320.0, 18.0], ["M9", 320.0, 20.0], ["M9", 320.0, 22.0], ["M9", 320.0, 24.0], ["M9", 320.0, 26.0], ["M9", 320.0, 28.0],
+  ["M9", 20.0, 62.0], ["M9", 20.0, 64.0], ["M9", 20.0, 66.0], ["M9", 20.0, 68.0], ["M9", 20.0, 70.0], ["M9", 20.0, 72.0], ["M9", 20.0, 74.0], ["M9", 20.0, 76.0], ["M9", 20.0, 78.0],
+  ["M9", 70.0, 62.0], ["M9", 70.0, 64.0], ["M9", 70.0, 66.0], ["M9", 70.0, 68.0], ["M9", 70.0, 70.0], ["M9", 70.0, 72.0], ["M9", 70.0, 74.0], ["M9", 70.0, 76.0], ["M9", 70.0, 78.0],
+  ["M9", 120.0, 62.0], ["M9", 120.0, 64.0], ["M9", 120.0, 66.0], ["M9", 120.0, 68.0], ["M9", 120.0, 70.0], ["M9", 120.0, 72.0], ["M9", 120.0, 74.0], ["M9", 120.0, 76.0], ["M9", 120.0, 78.0],
+  ["M9", 170.0, 62.0], ["M9", 170.0, 64.0], ["M9", 170.0, 66.0], ["M9", 170.0, 68.0], ["M9", 170.0, 70.0], ["M9", 170.0, 72.0], ["M9", 170.0, 74.0], ["M9", 170.0, 76.0], ["M9", 170.0, 78.0],
+  ["M9", 220.0, 62.0], ["M9", 220.0, 64.0], ["M9", 220.0, 66.0], ["M9", 220.0, 68.0], ["M9", 220.0, 70.0], ["M9", 220.0, 72.0], ["M9", 220.0, 74.0], ["M9", 220.0, 76.0], ["M9", 220.0, 78.0],
+  ["M9", 270.0, 62.0], ["M9", 270.0, 64.0], ["M9", 270.0, 66.0], ["M9", 270.0, 68.0], ["M9", 270.0, 70.0], ["M9", 270.0, 72.0], ["M9", 270.0, 74.0], ["M9", 270.0, 76.0], ["M9", 270.0, 78.0],
+  ["M9", 320.0, 62.0], ["M9", 320.0, 64.0], ["M9", 320.0, 66.0], ["M9", 320.0, 68.0], ["M9", 320.0, 70.0], ["M9", 320.0, 72.0], ["M9", 320.0, 74.0], ["M9", 320.0, 76.0], ["M9", 320.0, 78.0],
+  ["M9", 20.0, 112.0], ["M9", 20.0, 114.0], ["M9", 20.0, 116.0], ["M9", 20.0, 118.0], ["M9", 20.0, 120.0], ["M9", 20.0, 122.0], ["M9", 20.0, 124.0], ["M9", 20.0, 126.0], ["M9", 20.0, 128.0],
+  ["M9", 70.0, 112.0], ["M9", 70.0, 114.0], ["M9", 70.0, 116.0], ["M9", 70.0, 118.0], ["M9", 70.0, 120.0], ["M9", 70.0, 122.0], ["M9", 70.0, 124.0], ["M9", 70.0, 126.0], ["M9", 70.0, 128.0],
+  ["M9", 120.0, 112.0], ["M9", 120.0, 114.0], ["M9", 120.0, 116.0], ["M9", 120.0, 118.0], ["M9", 120.0, 120.0], ["M9", 120.0, 122.0], ["M9", 120.0, 124.0], ["M9", 120.0, 126.0], ["M9", 120.0, 128.0],
+  ["M9", 170.0, 112.0], ["M9", 170.0, 114.0], ["M9", 170.0, 116.0], ["M9", 170.0, 118.0], ["M9", 170.0, 120.0], ["M9", 170.0, 122.0], ["M9", 170.0, 124.0], ["M9", 170.0, 126.0], ["M9", 170.0, 128.0],
+  ["M9", 220.0, 112.0], ["M9", 220.0, 114.0], ["M9", 220.0, 116.0], ["M9", 220.0, 118.0], ["M9", 220.0, 120.0], ["M9", 220.0, 122.0], ["M9", 220.0, 124.0], ["M9", 220.0, 126.0], ["M9", 220.0, 128.0],
+  ["M9", 270.0, 112.0], ["M9", 270.0, 114.0], ["M9", 270.0, 116.0], ["M9", 270.0, 118.0], ["M9", 270.0, 120.0], ["M9", 270.0, 122.0], ["M9", 270.0, 124.0], ["M9", 270.0, 126.0], ["M9", 270.0, 128.0],
+  ["M9", 320.0, 112.0], ["M9", 320.0, 114.0], ["M9", 320.0, 116.0], ["M9", 320.0, 118.0], ["M9", 320.0, 120.0], ["M9", 320.0, 122.0], ["M9", 320.0, 124.0], ["M9", 320.0, 126.0], ["M9", 320.0, 128.0],
 ]
 
 # Shift at the specification's 100 MHz, with 3 ns for the tester on either

@@ -57,9 +57,11 @@ add_pdn_connect -grid srams -layers {M7 M8}
 pdngen
 
 # Feed points
-# The IR analysis feeds each rail at the bumps that land on its M9 straps.
-# They are read back from the grid as drawn and written as the [power]
+# The IR analysis feeds each rail at the bumps that land on its M9 straps,
+# each bump at nine points 2 um apart along the 16 um of strap under its
+# pad. They are read back from the grid as drawn and written as the [power]
 # sources of the sign-off configuration.
+set pad_points {-8 -6 -4 -2 0 2 4 6 8}
 set sources [dict create VDD {} VSS {}]
 foreach name {VDD VSS} {
   foreach swire [[$db_block findNet $name] getSWires] {
@@ -70,7 +72,9 @@ foreach name {VDD VSS} {
       set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
       for {set y $bump_first} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
         if {$y >= [ord::dbu_to_microns [$box yMin]] && $y <= [ord::dbu_to_microns [$box yMax]]} {
-          dict lappend sources $name [format {["M9", %.1f, %.1f]} $x $y]
+          foreach step $pad_points {
+            dict lappend sources $name [format {["M9", %.1f, %.1f]} $x [expr {$y + $step}]]
+          }
         }
       }
     }
