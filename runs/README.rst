@@ -28,6 +28,8 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 `lane-first-route`_ run 1      lane sign-off      +70.8      0       -42.6      0           0      3,325
 `lane-first-route`_ run 2      lane sign-off      +31.7      0       +8.6       0           0      3,334
 `checks-final`_                checks, final      -81.3      -1,065  -657.4     --          --     --
+`bench-depth-96`_              testbench          --         --      --         --          --     --
+`top-first-signoff`_           top sign-off       +25.3      0       -36.9      448         2,965  --
 =============================  =================  =========  ======  =========  ==========  =====  ===========
 
 .. _lane-first-synthesis: lane-first-synthesis.rst
@@ -41,3 +43,5 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 .. _top-first-route: top-first-route.rst
 .. _lane-first-route: lane-first-route.rst
 .. _checks-final: checks-final.rst
+.. _bench-depth-96: bench-depth-96.rst
+.. _top-first-signoff: top-first-signoff.rst
