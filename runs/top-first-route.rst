@@ -96,4 +96,5 @@ Not checked
 -----------
 
 The flow's own timing ran in MR mode only. The 1N and shift figures, IR
-drop, DRC and LVS come from the sign-off run.
+drop, DRC and LVS are in `Top: first whole sign-off
+<top-first-signoff.rst>`_.
