@@ -33,6 +33,10 @@ electrical                193 ports meet logic with no buffer
 parasitics                144 nets with no wire (the host pins)
 routing                   34 of 38 rules broken, as the route did not close
 lvs                       138 shorts from the same route
+drc                       679 markers in 9 rules on the 108 windows checked (of
+                          540), nearly all at x = 143 to 152 um over
+                          ``u_sram_pc0_rd_b``: M6 spacing 258, M4 spacing 186, V5
+                          spacing 137, V6 spacing 58, M5 spacing 28
 ir                        2.50% on VDD and 1.67% on VSS against 1.5%, with the pad
                           feed points (``--only power,ir``)
 ========================  ==========================================================
@@ -103,7 +107,7 @@ Proposed pending rows
 
    mrdb:routing             2,965 router markers over the two SRAMs next to the centre, where about 780 nets cross a 34 um band with only M6 over the SRAM; a band of 143 rows routes to 31
    mrdb:lvs                 138 shorts, all from the route that did not close
-   mrdb:drc                 the route did not close (see routing)
+   mrdb:drc                 679 markers in 9 rules on 108 of 540 windows, over u_sram_pc0_rd_b where the route did not close
    mrdb:parasitics          144 host nets join the lanes' pins by abutment at the north edge and carry no wire
    mrdb:slack:hold/mr/*     -36.9 ps at SS, -38.7 ps at FF on host_wdata: the lane's view asks for hold against the strobe at its pin, and the top has no row at the north edge for delay; flat timing meets it (+37.2 ps)
    mrdb:slack:hold/1n/*     the same 64 host_wdata inputs
