@@ -97,7 +97,7 @@ $(TOP_FINAL)/$(TOP).def $(TOP_FINAL)/$(TOP).v: $(TOP_BUILD)/eco/$(TOP).odb
 
 # GDS: the final DEF with the kit's cells and the lane's own layout. The
 # SRAM has no layout and stays a black box.
-TOP_GDS_CELLS = $(LANE_VIEW_GDS) $(foreach tag,$(FLOW_VT_TAGS),$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+TOP_GDS_CELLS = $(foreach tag,$(FLOW_VT_TAGS),$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) $(LANE_VIEW_GDS)
 TOP_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach tag,$(FLOW_VT_TAGS),$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
   $(SRAM_LEF) $(abspath $(LANE_VIEW_LEF))
@@ -111,7 +111,7 @@ $(TOP_FINAL)/$(TOP).gds: $(TOP_FINAL)/$(TOP).def $(LANE_VIEW_GDS) flow/mrdb/gds.
 # Picture of the routed top, with the grid hidden so that lanes, SRAMs and
 # channel show
 $(TOP_FINAL)/$(TOP).png: $(TOP_FINAL)/$(TOP).def flow/mrdb/picture.tcl
-	FLOW_DEF=$(abspath $<) FLOW_IMAGE=$(abspath $@) FLOW_PIXEL=0.25 \
+	FLOW_DEF=$(abspath $<) FLOW_IMAGE=$(abspath $@) FLOW_PIXEL=0.3 \
 	  FLOW_MACRO_LEFS="$(SRAM_LEF) $(abspath $(LANE_VIEW_LEF))" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/mrdb/picture.tcl \
 	  > $(TOP_FINAL)/picture.log 2>&1 || { tail -20 $(TOP_FINAL)/picture.log; exit 1; }
