@@ -2,7 +2,7 @@ Top: first whole sign-off
 =========================
 
 The routed top of `Top: first clock tree, route and GDS
-<top-first-route.rst>`_ (commit f3b2d2a, lane views of the lane's first
+<top-first-route.rst>`_ (the flow of commit 8a3d76b, lane views of the lane's first
 routed run) went through one whole ``signoff run signoff/mrdb.toml`` under
 the sign-off lock, on 4 threads. Two entries of the configuration were then
 mended and their groups run again with ``--only``, each into its own folder
