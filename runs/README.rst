@@ -1,7 +1,9 @@
 Runs
 ====
 
-One row per run that decided something. Timing is setup at SS in MR mode
+One row per run that decided something. ``signoff.csv`` holds the figures
+of the last whole sign-off run of each level, written by ``signoff run
+--record``, which later runs compare against. Timing is setup at SS in MR mode
 with 5% OCV derates, before the clock tree unless the stage says otherwise.
 
 =============================  =================  =========  ======  =========  ==========  =====  ===========
@@ -30,6 +32,7 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 `checks-final`_                checks, final      -81.3      -1,065  -657.4     --          --     --
 `bench-depth-96`_              testbench          --         --      --         --          --     --
 `top-first-signoff`_           top sign-off       +25.3      0       -36.9      448         679    --
+`lane-signoff`_                lane sign-off      +31.7      0       +8.6       0           0      3,334
 =============================  =================  =========  ======  =========  ==========  =====  ===========
 
 .. _lane-first-synthesis: lane-first-synthesis.rst
@@ -45,3 +48,4 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 .. _checks-final: checks-final.rst
 .. _bench-depth-96: bench-depth-96.rst
 .. _top-first-signoff: top-first-signoff.rst
+.. _lane-signoff: lane-signoff.rst
