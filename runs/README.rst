@@ -31,7 +31,7 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 `lane-first-route`_ run 2      lane sign-off      +31.7      0       +8.6       0           0      3,334
 `checks-final`_                checks, final      -81.3      -1,065  -657.4     --          --     --
 `bench-depth-96`_              testbench          --         --      --         --          --     --
-`top-first-signoff`_           top sign-off       +25.3      0       -36.9      448         679    --
+`top-first-signoff`_           top sign-off       +25.3      0       -36.9      448         679    1,520
 `lane-signoff`_                lane sign-off      +31.7      0       +8.6       0           0      3,334
 =============================  =================  =========  ======  =========  ==========  =====  ===========
 

@@ -13,7 +13,9 @@ Verdict
 
 .. code-block:: text
 
-   SIGNOFF FAIL mrdb (not signed off)
+   SIGNOFF FAIL mrdb (not signed off): 10 passed; failed: coverage, mutants, gatesim,
+   crossings, macros, power, corners, sdc, constrained, exceptions; open: routing, ir, drc,
+   lvs, parasitics, slack, clocks, electrical, levels, record
 
 ========================  ==========================================================
 check                     result
@@ -22,7 +24,8 @@ lock, size, structure,    pass
 design, equiv, rtl,
 placement, grid, bench
 gatesim, power, macros,   every item passes, and the check fails only on its stale
-coverage, corners, sdc,   pending row
+coverage, mutants,        pending row
+corners, sdc,
 constrained, exceptions
 crossings                 failed on 8 unlisted crossings into the lanes' reset pins;
                           passes with the new entry (``--only crossings``)
@@ -31,7 +34,7 @@ clocks                    no tree at the two branch synchronizers of the core mu
                           and the port skew of scan_clk in shift
 electrical                193 ports meet logic with no buffer
 parasitics                144 nets with no wire (the host pins)
-routing                   34 of 38 rules broken, as the route did not close
+routing                   3,388 markers in 34 of 38 rules, as the route did not close
 lvs                       138 shorts from the same route
 drc                       679 markers in 9 rules on the 108 windows checked (of
                           540), nearly all at x = 143 to 152 um over
@@ -39,7 +42,14 @@ drc                       679 markers in 9 rules on the 108 windows checked (of
                           spacing 137, V6 spacing 58, M5 spacing 28
 ir                        2.50% on VDD and 1.67% on VSS against 1.5%, with the pad
                           feed points (``--only power,ir``)
+levels                    the lane's own whole run says FAIL
+record                    no row for the top in ``runs/signoff.csv`` yet
 ========================  ==========================================================
+
+The placed top holds 12,516 cells (1,519.5 um2 of logic, without fill and
+taps) and 122,116 cells with the lanes, and the core is 80.0% full with the
+lanes and SRAMs counted. The workload's figures pass their goals: 1,000 words
+per thousand cycles each way, and latencies of 12 and 14 cycles.
 
 Timing
 ------
@@ -105,7 +115,7 @@ Proposed pending rows
 
 .. code-block:: text
 
-   mrdb:routing             2,965 router markers over the two SRAMs next to the centre, where about 780 nets cross a 34 um band with only M6 over the SRAM; a band of 143 rows routes to 31
+   mrdb:routing             3,388 router markers over the two SRAMs next to the centre, where about 780 nets cross a 34 um band with only M6 over the SRAM; a band of 143 rows routes to 31
    mrdb:lvs                 138 shorts, all from the route that did not close
    mrdb:drc                 679 markers in 9 rules on 108 of 540 windows, over u_sram_pc0_rd_b where the route did not close
    mrdb:parasitics          144 host nets join the lanes' pins by abutment at the north edge and carry no wire
@@ -120,8 +130,10 @@ Proposed pending rows
 
 Stale rows that now fail because nothing fails under them:
 ``mrdb:corners``, ``mrdb:sdc``, ``mrdb:constrained``, ``mrdb:exceptions``,
-``mrdb:power``, ``mrdb:macros``, ``mrdb:coverage``, ``mrdb:gatesim`` and
-``mrdb:crossings`` once its entry is in.
+``mrdb:power``, ``mrdb:macros``, ``mrdb:coverage``, ``mrdb:mutants``,
+``mrdb:gatesim`` and ``mrdb:crossings`` once its entry is in. The rows
+``mrdb:levels`` and ``mrdb:record`` stay, with the lane's run and the first
+recorded run as their causes.
 
 Next work
 ---------
