@@ -47,7 +47,7 @@ about 15 seconds.
 ==============================================================  ==============  ======================================
 change                                                          edges short     where
 ==============================================================  ==============  ======================================
-none (126 rows, pairs 24.84 and 80.46 um from the centre)      477             over ``u_sram_pc0_rd_b``
+none (126 rows, pairs 24.84 and 80.46 um from centre)          477             over ``u_sram_pc0_rd_b``
 SRAM grid's M6 straps at 21.6 um instead of 10.8 um             370             same
 both PC0 and PC1 pairs 11.88 um further out                     846             over the innermost SRAM
 pairs 34.02 um further out                                      393             over the innermost SRAM (x = 109)
