@@ -47,14 +47,14 @@ about 15 seconds.
 ==============================================================  ==============  ======================================
 change                                                          edges short     where
 ==============================================================  ==============  ======================================
-none (126 rows, pairs 24.84 and 80.46 um from centre)          477             over ``u_sram_pc0_rd_b``
+none (126 rows, pairs 24.84 and 80.46 um from centre)           477             over ``u_sram_pc0_rd_b``
 SRAM grid's M6 straps at 21.6 um instead of 10.8 um             370             same
 both PC0 and PC1 pairs 11.88 um further out                     846             over the innermost SRAM
 pairs 34.02 um further out                                      393             over the innermost SRAM (x = 109)
 pairs 51.84 um further out, near the die's ends                 566             over the innermost SRAM (x = 92)
 SRAMs lying down (R270), pins facing north                      9               see below
-band of 143 rows (38.61 um), lane abstract 103.95 um tall      1               --
-band of 152 rows (41.04 um), lane abstract 101.52 um tall      6               --
+band of 143 rows (38.61 um), lane abstract 103.95 um tall       1               --
+band of 152 rows (41.04 um), lane abstract 101.52 um tall       6               --
 ==============================================================  ==============  ======================================
 
 Moving the pairs does not help, because the logic moves with them. The
