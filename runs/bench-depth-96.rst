@@ -162,8 +162,8 @@ lane, first run  27 of 30      20 of 20      4, 6, 30
 lane, rerun      28 of 30      20 of 20      4, 6
 ===============  ============  ============  ======================================
 
-The top was not run again after the change for survivor 30, which only adds
-one table write to ``clock_switch``.
+A last run of the top after the change for survivor 30 gave the same 29 of
+30 and 19 of 20, with the same two survivors.
 
 Coverage
 --------
