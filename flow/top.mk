@@ -171,10 +171,10 @@ ci:
 	test $$failed -eq 0
 
 ci-lane-bench:
-	signoff run signoff/$(LANE).toml --only lock,design,bench,mutants --out $(CI_OUT)/lane-bench
+	signoff run signoff/$(LANE).toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/lane-bench
 
 ci-top-bench: $(SRAM_POWER_LIB)
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(CI_OUT)/top-bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/top-bench
 
 # The placed top with no unconstrained endpoint, illegal cell or loose supply
 ci-top-place: $(TOP_BUILD)/place/$(TOP).odb
