@@ -351,6 +351,13 @@ cells at about 0.146 um2 each make 23,100 um2, and the eight SRAMs of 8.36 x 28
 um make 1,870 um2. At 54% the core needs about 46,300 um2, which gives a die of
 about 340 x 136 um.
 
+The frozen netlists replace these estimates. The eight lanes take 3,076 um2
+each with scan flops and the top's cells and SRAMs 2,708 um2, 27,316 um2 in
+all, so 54% and the 2.5 aspect give a die of 356.4 x 142.56 um. The lane
+slots are 42.768 x 108.540 um, the band 34.02 um and the centre channel
+11.664 um (``flow/mrdb/outline.tcl`` derives them). The figures in the table
+below are the plan's estimates.
+
 .. code-block:: text
 
    north: host lanes 0-3 | PLL clocks, core mux, cmd_word | host lanes 4-7
