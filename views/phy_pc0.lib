@@ -1,3 +1,4 @@
+/* Written by views/phy_views.tcl; edit that script, not this file */
 library (phy_pc0) {
   delay_model : table_lookup ;
   time_unit : "1ps" ;

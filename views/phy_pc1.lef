@@ -1,3 +1,4 @@
+# Written by views/phy_views.tcl; edit that script, not this file
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

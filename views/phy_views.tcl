@@ -86,6 +86,7 @@ proc direction {name} {
 proc write_lef {path cell width pins edge} {
   global phy_height pin_width pin_depth
   set file [open $path w]
+  puts $file "# Written by views/phy_views.tcl; edit that script, not this file"
   puts $file "VERSION 5.8 ;"
   puts $file "BUSBITCHARS \"\[\]\" ;"
   puts $file "DIVIDERCHAR \"/\" ;"
@@ -133,6 +134,7 @@ proc write_lef {path cell width pins edge} {
 # counted from the core's own registers, so the view has no arcs.
 proc write_lib {path cell pins} {
   set file [open $path w]
+  puts $file "/* Written by views/phy_views.tcl; edit that script, not this file */"
   puts $file "library ($cell) {"
   puts $file "  delay_model : table_lookup ;"
   puts $file "  time_unit : \"1ps\" ;"
