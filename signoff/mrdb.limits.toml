@@ -118,6 +118,12 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# Outline: 356.4 x 142.56 um (width 2.5 x height), sized so that the cells
+# and SRAMs of the frozen netlists (27,316 um2) start at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 50810
+
 # Throughput, from the sustained workload run
 [[goal]]
 figure = "bench_write_words_per_kcycle"
