@@ -301,6 +301,32 @@ module mrdb_tb;
   int min_write_latency;
   int min_read_latency;
 
+  // First MR bursts, UI by UI
+  //
+  // Slots 0 and 1 hold the first MR writes to PC0 and PC1, slots 2 and 3 the
+  // first MR reads from them. Each lane keeps the port position of UI 0
+  // (edge x UIs per cycle + bit), the booked UIs and the port bits seen at
+  // those 16 positions.
+  bit watch_first;
+  bit first_booked [4];
+  longint first_command [4];
+  longint first_start [4][8];
+  logic [15:0] first_data [4][8];
+  logic [15:0] first_seen [4][8];
+
+  function automatic void first_burst_clear();
+    watch_first = 1'b0;
+    for (int slot = 0; slot < 4; slot++) first_booked[slot] = 1'b0;
+  endfunction
+
+  function automatic void first_burst_book(int slot, longint c, int lane, longint start, logic [15:0] data);
+    if (!watch_first || !track_mr || first_booked[slot]) return;
+    first_command[slot] = c;
+    first_start[slot][lane] = start;
+    first_data[slot][lane] = data;
+    first_seen[slot][lane] = 'x;
+  endfunction
+
   // Commands and their port timing
 
   function automatic logic [15:0] command_word(bit write, int channel, int rank);
@@ -332,8 +358,10 @@ module mrdb_tb;
         expect_pc(edge_number * 16 + channel * 8 + lane, (shift + j) % width, data[j]);
         if (edge_number > last_expected_edge) last_expected_edge = edge_number;
       end
+      first_burst_book(channel, c, lane, base * width + shift, data);
       if (measure_latency) write_ui0_cycle[channel * 8 + lane].push_back(first >> 3);
     end
+    if (watch_first && track_mr) first_booked[channel] = 1'b1;
   endfunction
 
   function automatic void book_read(longint c, int channel, int rank);
@@ -363,8 +391,10 @@ module mrdb_tb;
         expect_host(edge_number * 8 + lane, (shift + j) % 8, data[j]);
         if (edge_number > last_expected_edge) last_expected_edge = edge_number;
       end
+      first_burst_book(2 + channel, c, lane, start * 8 + shift, data);
       if (measure_latency) read_ui0_cycle[lane].push_back(first / width);
     end
+    if (watch_first && track_mr) first_booked[2 + channel] = 1'b1;
   endfunction
 
   // Issue a command for edge c, at least two edges ahead. With accept clear
@@ -453,6 +483,29 @@ module mrdb_tb;
     end
   endfunction
 
+  // Port bits at the positions of the first MR bursts, whatever the lane
+  // checks are set to
+  function automatic void watch_edge(longint e);
+    for (int slot = 0; slot < 4; slot++) begin
+      int width;
+      if (!first_booked[slot]) continue;
+      width = slot < 2 ? 4 : 8;
+      for (int lane = 0; lane < 8; lane++)
+        for (int k = 0; k < width; k++) begin
+          longint index;
+          logic value;
+          index = e * width + k - first_start[slot][lane];
+          if (index < 0 || index > 15) continue;
+          case (slot)
+            0: value = pc0_wdata[8 * lane + k];
+            1: value = pc1_wdata[8 * lane + k];
+            default: value = host_rdata[8 * lane + k];
+          endcase
+          first_seen[slot][lane][index] = value;
+        end
+    end
+  endfunction
+
   // Core edge process
 
   initial begin
@@ -472,6 +525,7 @@ module mrdb_tb;
         @(negedge core_clk_1n);
       end
       if (check_outputs) check_edge(cycle);
+      if (watch_first) watch_edge(cycle);
       if (command_at.exists(cycle + 1)) begin
         logic [16:0] entry;
         entry = command_at[cycle + 1];
@@ -505,6 +559,7 @@ module mrdb_tb;
 
   bit strobe_mr [3];
   int phase_permille [3][8];
+  int trained_permille [3][8];
   int jitter_ps [3][8];
   int strobe_skip [3][8];
   bit [7:0] relock [3];
@@ -570,6 +625,18 @@ module mrdb_tb;
     return value;
   endfunction
 
+  // A PHY launches its data on its own strobe pulses. Where an MR strobe
+  // runs at another phase than its tables were trained for (trained_permille,
+  // -1 for none), each pulse keeps the label it had at the trained phase as
+  // long as the edge moved by less than half a period. The PHY then drives
+  // label n + shift on the pulse that the core labels n.
+  function automatic int pulse_shift(int trained, int phase);
+    if (trained < 0) return 0;
+    if (phase - trained > 500) return 1;
+    if (trained - phase > 500) return -1;
+    return 0;
+  endfunction
+
   // Every delay here is relative and in whole picoseconds: Verilator reads
   // $realtime in expressions only to the nanosecond, so the generator never
   // looks at the time. It waits from one period to the next at the nominal
@@ -586,6 +653,7 @@ module mrdb_tb;
     int high_ps;
     int margin_ps;
     int phase;
+    int shift;
     bit rate;
     forever begin
       rate = strobe_mr[kind];
@@ -594,6 +662,7 @@ module mrdb_tb;
       else @(posedge core_clk_1n);
       period_ps = rate ? period_mr_ps : period_1n_ps;
       phase = phase_permille[kind][lane];
+      shift = rate ? pulse_shift(trained_permille[kind][lane], phase) : 0;
       if (phase < 500) begin
         offset_ps = period_ps * phase / 1000;
         high_ps = period_ps / 2;
@@ -618,9 +687,9 @@ module mrdb_tb;
         else strobe[kind][lane] = 1'b1;
         #((high_ps - jitter) / 1000.0);
         strobe[kind][lane] = 1'b0;
-        if (kind == 0) host_wdata[8 * lane +: 8] = host_value(lane, n + 1);
-        else if (kind == 1) pc0_rdata[8 * lane +: 8] = dram_value(0, lane, n + 1);
-        else pc1_rdata[8 * lane +: 8] = dram_value(1, lane, n + 1);
+        if (kind == 0) host_wdata[8 * lane +: 8] = host_value(lane, n + 1 + shift);
+        else if (kind == 1) pc0_rdata[8 * lane +: 8] = dram_value(0, lane, n + 1 + shift);
+        else pc1_rdata[8 * lane +: 8] = dram_value(1, lane, n + 1 + shift);
         #((period_ps - high_ps - margin_ps) / 1000.0);
       end
     end
@@ -1155,10 +1224,12 @@ module mrdb_tb;
     for (int kind = 0; kind < 3; kind++)
       for (int lane = 0; lane < 8; lane++) begin
         phase_permille[kind][lane] = 500;
+        trained_permille[kind][lane] = -1;
         jitter_ps[kind][lane] = 0;
         strobe_skip[kind][lane] = 0;
       end
     if (test_name == "latency_1n") latency_phases();
+    if (test_name == "retrain_miss") retrain_phases(1'b0);
   endfunction
 
   // four phases near both ends and inside the legal range, 10% to 90% of a
@@ -1940,19 +2011,196 @@ module mrdb_tb;
     wait_drained();
   endtask
 
-  // Deskew preloaded for the MR phase that 1N training implies, while the
-  // MR strobes land within 10 ps of the core edge, on both sides of it, with
-  // 8 ps of jitter
-  task automatic run_retrain_miss();
-    mixed_traffic(20, 3);
-    wait_drained();
-    for (int lane = 0; lane < 8; lane++) begin
-      phase_permille[0][lane] = lane < 4 ? 990 : 10;
-      jitter_ps[0][lane] = 8;
+  // Re-centring across a core edge after the switch to MR mode
+  //
+  // Each strobe has a delay from the PHY's clock, which gives its phase in
+  // either mode, so the phase that 1N training finds implies the MR phase.
+  // The tables of both modes are the values that training finds at those
+  // phases. On RETRAIN_LANE the MR delay of each strobe moves by
+  // retrain_drift_ps (later for hwck and rck1, earlier for rck0), which takes
+  // its edge from one side of a core edge to the other, with jitter on that
+  // lane. Every other strobe lies clear of the core edges in both modes.
+  // They share one delay, which keeps the number of distinct edge times and
+  // so the run time low.
+  localparam int RETRAIN_LANE = 5;
+  localparam int RETRAIN_DELAY_PS [3] = '{886, 931, 886};
+  localparam int RETRAIN_DRIFT_SIGN [3] = '{1, -1, 1};
+  localparam int RETRAIN_JITTER_PS = 10;
+
+  int retrain_drift_ps;
+
+  initial if (!$value$plusargs("retrain_drift_ps=%d", retrain_drift_ps)) retrain_drift_ps = 45;
+
+  // 500 permille in MR mode and 364 in 1N mode
+  function automatic int strobe_delay_ps(int kind, int lane);
+    return lane == RETRAIN_LANE ? RETRAIN_DELAY_PS[kind] : 455;
+  endfunction
+
+  function automatic int phase_of(int delay_ps, int period_ps);
+    return (delay_ps % period_ps) * 1000 / period_ps;
+  endfunction
+
+  function automatic void retrain_phases(bit mode_mr);
+    int period_ps;
+    period_ps = mode_mr ? period_mr_ps : period_1n_ps;
+    for (int kind = 0; kind < 3; kind++)
+      for (int lane = 0; lane < 8; lane++) begin
+        int delay_ps;
+        delay_ps = strobe_delay_ps(kind, lane);
+        phase_permille[kind][lane] = phase_of(delay_ps, period_ps);
+        if (lane == RETRAIN_LANE) begin
+          jitter_ps[kind][lane] = RETRAIN_JITTER_PS;
+          if (mode_mr) begin
+            trained_permille[kind][lane] = phase_permille[kind][lane];
+            phase_permille[kind][lane] = phase_of(delay_ps + RETRAIN_DRIFT_SIGN[kind] * retrain_drift_ps, period_ps);
+          end
+        end
+      end
+  endfunction
+
+  // Offset of a wrong burst: the smallest s for which every UI j that holds
+  // some UI of the burst holds UI j + s
+  function automatic string burst_offset(logic [15:0] seen, logic [15:0] data, int cycle_uis, string strobe_name);
+    for (int size = 1; size <= 8; size++)
+      for (int sign = 1; sign >= -1; sign -= 2) begin
+        int s;
+        bit fits;
+        string text;
+        s = sign * size;
+        fits = 1'b1;
+        for (int j = 0; j < 16; j++)
+          if (j + s >= 0 && j + s < 16 && seen[j] !== data[j + s]) fits = 1'b0;
+        if (!fits) continue;
+        if (s > 0) text = $sformatf("UI j + %0d in place of UI j, %0d UIs early", size, size);
+        else text = $sformatf("UI j - %0d in place of UI j, %0d UIs late", size, size);
+        if (size == cycle_uis) text = {text, ", one ", strobe_name, " cycle"};
+        return text;
+      end
+    return "no single offset fits";
+  endfunction
+
+  // Lane by lane, UI by UI, against the booking
+  task automatic report_first_bursts();
+    string names [4];
+    string strobes [4];
+    names = '{"write at pc0_wdata", "write at pc1_wdata", "read from PC0 at host_rdata",
+              "read from PC1 at host_rdata"};
+    strobes = '{"hwck", "hwck", "rck0", "rck1"};
+    for (int slot = 0; slot < 4; slot++) begin
+      int width;
+      string counts;
+      width = slot < 2 ? 4 : 8;
+      counts = "";
+      if (!first_booked[slot]) begin
+        fail($sformatf("no first MR %s was booked", names[slot]));
+        continue;
+      end
+      for (int lane = 0; lane < 8; lane++) begin
+        int wrong;
+        wrong = 0;
+        for (int j = 0; j < 16; j++) begin
+          longint position;
+          position = first_start[slot][lane] + j;
+          checks_done++;
+          if (first_seen[slot][lane][j] !== first_data[slot][lane][j]) begin
+            wrong++;
+            $display("mismatch lane %0d UI %0d of the first MR %s: edge %0d bit %0d is %b, expected %b",
+                     lane, j, names[slot], position / width, position % width,
+                     first_seen[slot][lane][j], first_data[slot][lane][j]);
+          end
+        end
+        counts = {counts, $sformatf(" %0d", wrong)};
+        if (wrong > 0)
+          fail($sformatf("lane %0d: %0d of 16 UIs wrong in the first MR %s (command at edge %0d, UI 0 at edge %0d): %s",
+                         lane, wrong, names[slot], first_command[slot], first_start[slot][lane] / width,
+                         burst_offset(first_seen[slot][lane], first_data[slot][lane], slot < 2 ? 8 : 4,
+                                      strobes[slot])));
+      end
+      $display("first MR %s, command at edge %0d: wrong UIs of lanes 0 to 7:%s", names[slot],
+               first_command[slot], counts);
     end
-    switch_mode(1'b1);
-    mixed_traffic(40, 3);
+  endtask
+
+  task automatic run_retrain_miss();
+    logic [31:0] status;
+    string strobe_names [3];
+    strobe_names = '{"hwck", "rck0", "rck1"};
+
+    // 1N tables as training finds them, checked under 1N traffic: host
+    // deskew on every lane, rank 1 alignment on lanes 2 and RETRAIN_LANE
+    set_latency(0, 6, 40);
+    for (int lane = 0; lane < 8; lane++) begin
+      set_host(0, lane, (5 * lane + 1) % 8, lane % 4, (3 * lane) % 8);
+      if (lane == 2 || lane == RETRAIN_LANE)
+        for (int channel = 0; channel < 2; channel++) begin
+          set_align(0, 1, channel, 0, lane, lane % 3 + 2, (3 * lane + channel) % 8);
+          set_align(0, 1, channel, 1, lane, (lane + channel) % 4 + 3, (2 * lane + channel) % 8);
+        end
+    end
+    mixed_traffic(12, 1);
     wait_drained();
+
+    // MR tables for the implied MR phases, loaded under 1N traffic
+    retrain_phases(1'b1);
+    for (int kind = 0; kind < 3; kind++)
+      $display("lane %0d %s: %0d ps, 1N phase %0d, MR tables trained for %0d, MR phase %0d permille, %0d ps jitter",
+               RETRAIN_LANE, strobe_names[kind], strobe_delay_ps(kind, RETRAIN_LANE),
+               phase_of(strobe_delay_ps(kind, RETRAIN_LANE), period_1n_ps), trained_permille[kind][RETRAIN_LANE],
+               phase_permille[kind][RETRAIN_LANE], jitter_ps[kind][RETRAIN_LANE]);
+    loads_done = 1'b0;
+    fork
+      while (!loads_done) mixed_traffic(8, 1);
+      begin
+        set_latency(1, 9, 18);
+        for (int lane = 0; lane < 8; lane++) begin
+          set_host(1, lane, (3 * lane + 2) % 8, (lane + 1) % 4, (5 * lane + 3) % 8);
+          if (lane == 2 || lane == RETRAIN_LANE)
+            for (int channel = 0; channel < 2; channel++) begin
+              set_align(1, 1, channel, 0, lane, (lane + channel) % 3 + 1, (lane + 2 * channel) % 4);
+              set_align(1, 1, channel, 1, lane, (2 * lane + channel) % 5 + 1, (lane + channel + 1) % 4);
+            end
+        end
+        loads_done = 1'b1;
+      end
+    join
+    wait_drained();
+
+    $display("1N traffic on the trained tables ends with %0d errors", error_count);
+
+    // switch requested with a long read and a write still in flight
+    spacing_reset();
+    issue(cycle + 4, 1'b0, 0, 1);
+    issue(cycle + 6, 1'b1, 1, 1);
+    pll_parked = '{1'b0, 1'b0};
+    wait_cycles(6);
+    reg_write(CLK_CTRL, 32'h1);
+    switch_written = $realtime;
+    $display("CLK_CTRL written by edge %0d, the last 1N burst leaves by edge %0d", cycle, last_expected_edge);
+    switch_finish(1'b1, 150, 2);
+    reg_expect(DISCARDS, 32'(expected_discards), 32'hFFFF);
+
+    // First MR bursts as soon as the core is ready. The lane checks leave
+    // RETRAIN_LANE to the UI-by-UI report, whose lines name lane, UI and edge.
+    check_pc_lane[0][RETRAIN_LANE] = 1'b0;
+    check_pc_lane[1][RETRAIN_LANE] = 1'b0;
+    check_host_lane[RETRAIN_LANE] = 1'b0;
+    first_burst_clear();
+    watch_first = 1'b1;
+    issue_spaced(cycle + 3, 1'b1, 0, 1);
+    issue_spaced(cycle + 3, 1'b0, 0, 1);
+    issue_spaced(cycle + 3, 1'b1, 1, 1);
+    issue_spaced(cycle + 3, 1'b0, 1, 1);
+    mixed_traffic(12, 1);
+    wait_drained();
+    watch_first = 1'b0;
+    report_first_bursts();
+
+    // the FIFOs centred and report no slip, so nothing flags the offset
+    reg_read(lane_address(RETRAIN_LANE, 8'h0C), status);
+    $display("lane %0d LANE_STATUS %h after the MR traffic", RETRAIN_LANE, status[15:0]);
+    checks_done++;
+    if ((status & 32'h77) !== 32'h7) fail($sformatf("lane %0d LANE_STATUS %h, expected 0007", RETRAIN_LANE, status));
+    reg_expect(STATUS, 32'h5, 32'hF);
   endtask
 
   // Run selection
@@ -1963,6 +2211,7 @@ module mrdb_tb;
     apb_abort = 1'b0;
     traffic_stop = 1'b0;
     watch_host7 = 1'b0;
+    first_burst_clear();
     pll_edges[0] = 0;
     pll_edges[1] = 0;
     measure_latency = 1'b0;
