@@ -66,6 +66,7 @@ include flow/lane.mk
 -include tools/checks.mk
 -include flow/signoff.mk
 -include flow/checks/checks.mk
+-include flow/handoff.mk
 
 # Top synthesis
 # The lane is a hardened partition and stays a box, declared by its RTL. The
