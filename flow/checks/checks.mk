@@ -147,3 +147,19 @@ check-cases:
 	  --top-def tests/cases/slvt_heavy_top.def --platform $(CHECK_PLATFORM) --lef $(SRAM_LEF)
 	! python3 flow/checks/switch.py --simulation rtl=tests/cases/switch_rtl_run.log \
 	  --duty tests/cases/mux_duty_skewed.log
+
+# Top pins of the hand-off abstract against the PHYs' order. A copy with two
+# PC1 pins swapped is judged first, and the target fails unless that copy
+# fails on the south order.
+CHECK_PINS_LEF ?= $(BUILD)/handoff/lef/mrdb.lef
+CHECK_PINS_OUT := $(BUILD)/checks/pins
+
+.PHONY: check-pins
+check-pins: $(CHECK_PINS_LEF)
+	mkdir -p $(CHECK_PINS_OUT)
+	python3 flow/checks/pins.py swap $< $(CHECK_PINS_OUT)/swapped.lef 'pc1_wdata[3]' 'pc1_wdata[4]'
+	python3 flow/checks/pins.py check $(CHECK_PINS_OUT)/swapped.lef > $(CHECK_PINS_OUT)/swapped.txt || true
+	@grep '^FAIL  order/south' $(CHECK_PINS_OUT)/swapped.txt \
+	  || { echo "FAIL  pins: a LEF with two pins swapped passes"; exit 1; }
+	python3 flow/checks/pins.py check $< > $(CHECK_PINS_OUT)/pins.txt || true
+	$(call check_total,$(CHECK_PINS_OUT)/pins.txt)
