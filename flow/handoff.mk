@@ -116,3 +116,8 @@ handoff-cases:
 	echo '{"inputs": {"build/$(TOP)/final/$(TOP).def": "0000"}}' > $(HANDOFF)/cases/report.json
 	echo 'DESIGN $(TOP) ;' > $(HANDOFF)/cases/build/$(TOP)/final/$(TOP).def
 	! python3 flow/handoff/signoff_inputs.py $(HANDOFF)/cases/report.json $(HANDOFF)/cases/build $(TOP)/final/$(TOP).def
+
+# Pin tables of the documents, from the abstracts handed off
+.PHONY: pin-tables
+pin-tables: $(HANDOFF)/lef/$(LANE).lef $(HANDOFF)/lef/$(TOP).lef flow/handoff/pin_tables.py
+	python3 flow/handoff/pin_tables.py $(filter %.lef,$^) > doc/pin_order.rst
