@@ -69,3 +69,26 @@ the load of every PHY input, 5 fF, which is the load that the port budgets
 assume. It has no timing arcs, because the budgets count from the core's own
 register clocks, which the PHY does not see. The drive of a PHY output is the
 BUFx4 that the core's constraints assume.
+
+Pins as built
+-------------
+
+The tables below are written from the LEF abstracts of the hand-off by
+``flow/handoff/pin_tables.py`` (``make pin-tables``), so they show the pins
+exactly as the layout has them. ``make check-pins`` holds the top's abstract
+to the order above: every pin on its edge, host lanes 0 to 7 and the channel
+on the north edge in the host PHY's order, PC0 and then PC1 on the south edge
+in their PHYs' order, each on its own half, and the rest on the west edge.
+
+The built pins keep every edge and the whole south order, but not the north
+order within a lane. The lane's pin plan names its host read pins with a
+pattern that also matches ``host_rdata_en``, so the pin placer put the drive
+enable second among the read pins, between ``host_rdata[8i]`` and
+``host_rdata[8i+1]``, where the host PHY has it last. The top's host pins sit
+over the lane pins and inherit that order, so 64 north pins are out of the
+PHY's order, and the enable of each lane sits seven pin pitches (about
+15 um) west of its place in the PHY's order. The lane's PC side has the same
+pattern (``pcN_wdata_en`` beside ``pcN_wdata[0]``), which the top's band
+absorbs, because the top places its south pins in the PHYs' order.
+
+.. include:: pin_order.rst
