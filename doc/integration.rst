@@ -1,0 +1,272 @@
+Chip integration notes
+======================
+
+The MRDB core (``mrdb``) is a hard block of 356.4 x 142.56 um that sits
+between three PHYs: the host PHY on its north edge and the two
+pseudo-channel PHYs, PC0 and PC1, side by side on its south edge. Inside, eight
+copies of the hardened lane (``mrdb_lane``, 42.768 x 108.54 um) fill the
+north row, split by a centre channel, and the SRAM band with the top's own
+logic runs along the south edge. The ports, registers and timing in cycles are
+given in MRDB core interface. These notes give what the chip needs beyond
+that: views, clocks, resets, the clock switch, power, scan and the hand-off
+files.
+
+Edges and PHYs
+--------------
+
+========  ==========  ========================================================
+edge      PHY         pins
+========  ==========  ========================================================
+north     host        8 lanes of 18 (``host_wdata``, ``hwck_i``,
+                      ``host_rdata``, ``host_rdata_en``), and in the centre
+                      channel ``cmd_word`` and the two PLL clocks, all on M5
+south     PC0, PC1    16 lanes of 18 (``pcN_wdata``, ``rckN_i``, ``pcN_rdata``,
+                      ``pcN_wdata_en``), PC0 on the west half and PC1 on the
+                      east half, on M5
+west      --          APB, ``apb_clk``, both resets and the test ports
+                      (423 pins on M4 and M6, along the band's 34 um)
+east      --          none
+========  ==========  ========================================================
+
+We have no layout of the PHYs. ``views/`` holds a black-box LEF and Liberty
+for each (``phy_host``, ``phy_pc0``, ``phy_pc1``). Their pins fixed the
+core's pin order, and their Liberty gives the 5 fF load that the port
+budgets assume on every PHY input. PHY views and pin order gives the geometry,
+and its section Pins as built gives the pins as the layout has them. Note
+that the built north edge does not keep the host PHY's order within a lane
+(see Open misses).
+
+Clocks
+------
+
+============================  =========  ============================================
+clock                         period     relation
+============================  =========  ============================================
+``core_clk_mr``               909 ps     PLL output, core clock in MR mode
+``core_clk_1n``               1250 ps    PLL output, core clock in 1N mode and after
+                                         reset
+``hwck_i``, ``rck0_i``,       core       from the PHYs, at the core frequency with a
+``rck1_i``                    period     phase of their own; each lane crosses them
+                                         into the core clock through capture FIFOs
+``apb_clk``                   10 ns      asynchronous to everything, crossed by a
+                                         four-phase handshake
+``scan_clk``                  10 ns      test only, 100 MHz shift
+============================  =========  ============================================
+
+Both PLL clocks enter at the centre of the north edge and meet in the core
+mux just below their pins, which passes one of them, or ``scan_clk`` when
+``scan_mode`` is high. The core tree starts at the mux output, with 600 ps of
+insertion and 100 ps of skew at most, counted flat to every flop and SRAM
+clock pin. Both PLL clocks must run during a switch and while ``core_rst_n``
+is low, because the mux hands over through a synchronizer in each branch's
+own clock. The strobes must run during ``core_rst_n`` too, since the lanes
+release their strobe domains synchronously.
+
+Every port budget counts from the mean clock arrival at the registers that
+launch or capture the port, not from the clock port, because the PHYs'
+clocks are taken as balanced to that point (Port budgets and constraints, How
+a budget counts). A host output in MR mode, for example, has 909 - 30 - 330
+= 549 ps from its register's clock pin to the PHY pin. An input counts from
+the mean arrival of its strobe at the lane's capture flops. The budgets below
+are the delay outside the core, in ps.
+
+=====  ========================================  ====  ====  =====  ================
+edge   ports                                     MR    1N    shift  counted from
+=====  ========================================  ====  ====  =====  ================
+north  ``host_wdata`` (in)                       330   450   3000   ``hwck_i``
+north  ``host_rdata``, ``host_rdata_en`` (out)   330   450   3000   core clock
+north  ``cmd_word`` (in)                         400   550   3000   core clock
+south  ``pcN_rdata`` (in)                        320   440   3000   ``rckN_i``
+south  ``pcN_wdata``, ``pcN_wdata_en`` (out)     320   440   3000   core clock
+west   APB inputs and outputs                    5500  5500  3000   ``apb_clk``
+west   ``scan_in``, ``scan_out``                 --    --    3000   ``scan_clk``
+=====  ========================================  ====  ====  =====  ================
+
+In shift mode every port counts from ``scan_clk``. In MR and 1N mode the scan
+ports are idle and only bounded by one scan period. The setup uncertainty is
+30 ps, 25 ps on the 800 MHz clocks in 1N mode, and hold uncertainty is 10 ps.
+The SDCs in ``constraints/`` state all of this per level and mode. They
+source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which
+turns each budget into a delay with ``-reference_pin`` at the register
+nearest the mean arrival once the tree is built. A chip-level run without
+that helper must set the same reference pins itself.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released
+synchronously inside the core, and the clocks must run while they are low.
+
+==============  =======  ======================================================
+reset           minimum  resets
+==============  =======  ======================================================
+``core_rst_n``  200 ns   the whole core and its clock domains, registers
+                         included, except the APB side of the bridge; the mode
+                         returns to 1N
+``apb_rst_n``   100 ns   the APB side of the bridge only; registers are kept
+==============  =======  ======================================================
+
+A power-on sequence is as follows.
+
+1. Start ``apb_clk``, both PLL clocks and the strobes, with ``scan_mode`` and
+   ``scan_en`` low and both resets low.
+2. Hold ``core_rst_n`` low for at least 200 ns and ``apb_rst_n`` for at
+   least 100 ns. They can be released in either order or together.
+3. Wait 100 ns after ``core_rst_n`` rises before the first APB access, since
+   an earlier one may end with ``apb_pslverr``.
+4. Poll STATUS until ready is 1. The capture FIFOs centre as after a clock
+   switch. In the run checks-final, STATUS read ready 149.7 ns after the
+   release, polled over APB.
+5. Load the 1N tables and latencies, then send commands.
+
+Command words are ignored for up to three core edges after ``core_rst_n``
+rises, and valid commands from then until ready are discarded and counted in
+DISCARDS.
+
+Live switch from 1N to MR mode
+------------------------------
+
+The host trains in 1N mode and steps up to MR without a reset. Software does
+the following.
+
+1. While 1N traffic runs, load the MR set: HOST_MR and the MR table entries
+   of every lane, and LAT_MR.
+2. Stop issuing commands, and write 1 to CLK_CTRL.
+3. The core sets STATUS.switching and discards (and counts) any command from
+   then on. It drains every accepted burst, stops the 1N clock low at the
+   mux, starts the MR clock, and moves the lanes to the MR table set.
+4. Once the mux has switched, the PHYs change their strobes to the MR rate.
+5. Poll STATUS until mode is 1, switching is 0 and ready is 1. Ready follows
+   when all 24 capture FIFOs of the eight lanes have centred at the new rate.
+6. Clear STATUS.slip and the lanes' slip flags (write 1), read DISCARDS, and
+   start MR traffic.
+
+A switch takes about 125 ns plus the time that the PHYs take to change rate
+(estimate of MRDB core plan, Clock switch): up to about 100 ns to drain the
+last read at RL = 63, a few cycles of each clock at the mux, and about 20
+cycles at the new rate to centre. LANE_STATUS shows which FIFOs have centred
+while software waits. A strobe whose edge moves across a core edge at the
+switch can leave a lane's deskew one cycle off (MRDB core interface, Capture
+FIFOs), so the host checks the lanes with PRBS after the switch.
+
+Power
+-----
+
+The core has one supply, VDD, and one ground, VSS, at the kit's voltages
+(0.63 V at SS, 0.7 V at TT, 0.77 V at FF). The top's abstract gives them as
+its M9 straps, seven of 1.6 um for each rail over the whole height: VSS
+centred at x = 20 + 50k um and VDD at x = 45 + 50k um (k = 0 to 6). We assume
+the chip's bumps land on those straps in rows 50 um apart from y = 20 um,
+each pad over 16 um of its strap, so each rail has 21 bumps. The sign-off IR
+analysis feeds the grid at nine points along each pad, as the floorplan
+writes them (``flow/mrdb/pdn.tcl``). The lane brings VDD and VSS out as M6
+straps across its width every 5.4 um, which the top's M7 straps meet.
+
+Power at TT comes from sign-off's workload run in MR mode.
+
+==============  =========  =======  ==============================================
+level           power      current  source
+==============  =========  =======  ==============================================
+top, MR         89.8 mW    128 mA   top sign-off, run top-first-signoff: 7.3 mW
+                                    for each lane and 3 mW for each of the 8 SRAMs
+lane, MR        7.29 mW    10.4 mA  lane sign-off, run lane-signoff
+top, 1N         about      about    estimate: MR scaled by 800 / 1100 MHz, since
+                65 mW      93 mA    sign-off measures MR only
+shift           --         --       not measured
+==============  =========  =======  ==============================================
+
+The static drop limit is 2.5% of the supply, of which 1.5% goes to the top's
+grid and 1.0% to each lane, because the two drops add. The lane meets its
+share (0.65%, run lane-signoff). The top does not yet (see Open misses).
+
+Scan
+----
+
+The core has 168 chains, each of at most 300 flops, which shift at 100 MHz.
+
+=========================  ===========  ==============  ================================
+ports                      chains       flops           clock trees
+=========================  ===========  ==============  ================================
+``scan_in`` and            the top's 8  1,476, about    core and APB trees, one chain
+``scan_out`` bits 0 to 7                185 a chain     per tree group, no lockup latch
+bits 8 + 20i to            lane i's 20  5,673 a lane,   core and three strobe trees, 6
+8 + 20i + 19                            about 284 a     lockup latches (``DLLx1``) where
+                                        chain           a chain changes tree
+=========================  ===========  ==============  ================================
+
+Each chain begins and ends on a port. The reset synchronizers use the kit's
+asynchronous-reset flop, which has no scan version, so they stay off the
+chains (16 flops at the top and 24 in each lane). In test, the tester holds:
+
+- ``scan_mode`` high, which selects ``scan_clk`` at the core mux, the APB
+  clock mux and the three strobe muxes of every lane, without a handshake,
+  and bypasses the reset synchronizers. It changes only while ``core_rst_n``
+  is low.
+- ``scan_en`` high to shift and low to capture. It reaches every scan flop
+  through a buffer tree.
+- both resets high while the chains shift.
+
+Sign-off times the shift mode only, at 3 ns for the tester on either side of
+every port. Capture with ``scan_mode`` high and ``scan_en`` low has no
+constraints of its own.
+
+Hand-off files
+--------------
+
+``make handoff`` collects every file below in ``build/handoff``, with a
+MANIFEST that gives the commit, the folder of the databases and each file's
+hash. The databases come from ``HANDOFF_FROM``, which is this checkout's
+``build`` unless it is set, and which is only read. GDS, netlists and SPEF
+are built, never committed.
+
+===================================  ============================================  ===================
+file                                 contents                                      built by
+===================================  ============================================  ===================
+``gds/mrdb.gds``                     the top with the kit's cells and the lane's   ``make gds-top``
+                                     GDS under its eight instances; the SRAM cell
+                                     is empty, as the kit has no layout of it
+``gds/mrdb_lane.gds``                the lane with the kit's cells                 ``make gds-lane``
+``lef/mrdb.lef``                     top abstract: pins with layer and position,   ``make handoff``
+                                     obstructions by layer, VDD and VSS with the
+                                     M9 straps
+``lef/mrdb_lane.lef``                lane abstract, supply pins on M6              ``make views-lane``
+``lib/mrdb_{ss,tt,ff}.lib``          top timing models, MR mode, one corner a      ``make handoff``
+                                     session, from an SDC without driving cells
+``lib/mrdb_lane_{ss,tt,ff}.lib``     lane timing models, written the same way      ``make views-lane``
+``netlist/mrdb.v``,                  final netlists with the scan chains           ``make top-final``,
+``netlist/mrdb_lane.v``              stitched, fill and taps left out              ``make lane-final``
+``spef/mrdb_{ss,tt,ff}.spef``,       sign-off's own extraction with the kit's RC   ``make signoff``
+``spef/mrdb_lane_{ss,tt,ff}.spef``   rules; the kit has one set, so the three
+                                     corners hold the same values
+``sdc/*.sdc``                        MR, 1N and shift constraints of both levels   committed in
+                                                                                   ``constraints/``
+pin tables in PHY views and pin      the built pin order of both levels            ``make pin-tables``
+order
+===================================  ============================================  ===================
+
+``make handoff`` takes a level's parasitics only while that level's DEF is the
+one its sign-off report read, and ``make handoff-cases`` shows that guard
+failing on a DEF that the report did not read. ``make check-pins`` holds the
+top's abstract to the PHYs' pin order, and first shows itself failing on a
+copy with two PC1 pins swapped.
+
+The top's abstract covers every layer from M1 to M9 with one obstruction over
+the whole die, so the chip routes nothing over the core. The edge pins and
+the M9 supply straps lie inside that obstruction, which a router that does
+not exempt pin shapes from obstructions will read as blocked.
+
+Open misses
+-----------
+
+The sign-off items that are still open, with their figures, are listed in
+``signoff/pending``, which is kept up to date with every run. For chip
+integration the ones that matter most are the top's unclosed route in the
+band (with its DRC, LVS and parasitics items), the hold of ``host_wdata`` at
+the top, the early APB tree in shift mode, and the top's IR drop. Until the
+top's whole sign-off passes, the top's views and GDS in the hand-off are
+those of a layout that is not signed off.
+
+``make check-pins`` fails on the built abstract: the host drive enable of
+every lane is out of the host PHY's order (PHY views and pin order, Pins as
+built). The fix belongs to the lane's pin plan and needs the lane hardened
+again.
