@@ -41,6 +41,7 @@ bench: $(BENCH_DIR)/files.f
 	exit $$status
 
 $(BENCH_DIR)/verilator/mrdb_tb: $(BENCH_SOURCES)
+	mkdir -p $(BENCH_DIR)
 	$(VERILATOR) $(VERILATOR_FLAGS) -j $(BENCH_THREADS) -Mdir $(BENCH_DIR)/verilator \
 	  -o mrdb_tb $(BENCH_SOURCES) > $(BENCH_DIR)/verilator_build.log 2>&1
 
