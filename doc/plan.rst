@@ -353,10 +353,24 @@ about 340 x 136 um.
 
 The frozen netlists replace these estimates. The eight lanes take 3,076 um2
 each with scan flops and the top's cells and SRAMs 2,708 um2, 27,316 um2 in
-all, so 54% and the 2.5 aspect give a die of 356.4 x 142.56 um. The lane
-slots are 42.768 x 108.540 um, the band 34.02 um and the centre channel
-11.664 um (``flow/mrdb/outline.tcl`` derives them). The figures in the table
-below are the plan's estimates.
+all, so 54% and the 2.5 aspect give a die of 356.4 x 142.56 um (528 rows).
+``flow/mrdb/outline.tcl`` derives the slots from it:
+
+=================  ==========  =================================================
+region             rows        size
+=================  ==========  =================================================
+north strip        6           356.4 x 1.62 um, host port and strobe buffers
+lane slot (x 8)    379         42.768 x 102.33 um
+band               143         356.4 x 38.61 um, SRAMs and the top's logic
+centre channel     --          11.664 um wide, from the band to the north edge
+=================  ==========  =================================================
+
+The first layout gave the band 126 rows (34.02 um) and the lanes 108.54 um
+abutting the north edge. Its route did not close, because about 780 nets
+cross the SRAM next to the centre on each side (see Wires across the band
+below), and the host wires, which met the lane pins by abutment, had no wire,
+no port buffer and no room for hold delay. The band and the strip above
+replace that. The figures in the table below are the plan's first estimates.
 
 .. code-block:: text
 
@@ -379,9 +393,11 @@ centre channel         12 x 102 um        1,224 um2
 row ends               2 x 4 x 102 um     816 um2
 =====================  =================  ============  ==================================
 
-The lanes abut the north edge, so each lane's host pins lie directly above it.
-Scan, clock tree and repair may take a lane to 72 to 83% (estimate), and the
-lane flow is planned for that density. One plain channel, at most 12 um wide,
+Each lane's host pins lie directly below the top's host pins, 1.62 um
+apart across the north strip. In its 42.768 x 102.33 um slot (core 41.688 x
+101.25 um) a lane starts at 72.9% of its core. Scan, clock tree and repair
+take it to 79% (3,351 um2), and it routes without a marker (run
+`Floorplan: band, strip and lane slot`, in the run records). One plain channel, at most 12 um wide,
 runs between lanes 3 and 4 and carries the PLL clocks, the core mux and the
 command bus down to the band.
 

@@ -21,7 +21,10 @@ LANE_VIEW_LIB ?= $(LANE_ABSTRACT)/$(LANE).lib
 LANE_VIEW_LIB_FF ?= $(LANE_VIEW_LIB)
 LANE_VIEW_GDS ?= $(LANE_BUILD)/final/$(LANE).gds
 
+TOP_SHIFT_SDC := constraints/mrdb_shift.sdc
+TOP_1N_SDC := constraints/mrdb_1n.sdc
 top_env = FLOW_BLOCK=$(TOP) FLOW_ROOT=$(abspath $(TOP_BUILD)) FLOW_SDC=$(abspath $(TOP_SDC)) \
+  FLOW_SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC)) FLOW_1N_SDC=$(abspath $(TOP_1N_SDC)) \
   FLOW_NETLIST=$(abspath $(TOP_NETLIST)) LANE_NETLIST=$(abspath $(LANE_NETLIST)) \
   LANE_PIN_DEF=$(abspath $(LANE_PIN_DEF)) \
   FLOW_MACRO_LEFS="$(SRAM_LEF) $(abspath $(LANE_VIEW_LEF))" \
@@ -73,14 +76,14 @@ $(TOP_BUILD)/place/$(TOP).odb: $(TOP_BUILD)/place/inputs.sha
 
 # Clock trees and repair at both corners
 $(TOP_BUILD)/cts/inputs.sha: $(TOP_BUILD)/place/$(TOP).odb FORCE
-	$(call content_stamp,$< $(LANE_VIEW_LIB) $(LANE_VIEW_LIB_FF) $(TOP_SDC) $(TOP_SCRIPTS) flow/mrdb/cts.tcl,$(FLOW_DONT_USE))
+	$(call content_stamp,$< $(LANE_VIEW_LIB) $(LANE_VIEW_LIB_FF) $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_1N_SDC) $(TOP_SCRIPTS) flow/mrdb/cts.tcl,$(FLOW_DONT_USE))
 
 $(TOP_BUILD)/cts/$(TOP).odb: $(TOP_BUILD)/cts/inputs.sha
 	$(call top_stage,cts)
 
 # Routing and fill
 $(TOP_BUILD)/route/inputs.sha: $(TOP_BUILD)/cts/$(TOP).odb FORCE
-	$(call content_stamp,$< $(TOP_SDC) $(TOP_SCRIPTS) flow/mrdb/route.tcl,$(FLOW_DONT_USE))
+	$(call content_stamp,$< $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_1N_SDC) $(TOP_SCRIPTS) flow/mrdb/route.tcl,$(FLOW_DONT_USE))
 
 $(TOP_BUILD)/route/$(TOP).odb: $(TOP_BUILD)/route/inputs.sha
 	$(call top_stage,route)
@@ -88,7 +91,7 @@ $(TOP_BUILD)/route/$(TOP).odb: $(TOP_BUILD)/route/inputs.sha
 # ECO on the routed database, which also writes the final views
 TOP_FINAL := $(TOP_BUILD)/final
 $(TOP_BUILD)/eco/inputs.sha: $(TOP_BUILD)/route/$(TOP).odb FORCE
-	$(call content_stamp,$< $(TOP_SDC) $(TOP_SCRIPTS) flow/mrdb/eco.tcl,$(FLOW_DONT_USE))
+	$(call content_stamp,$< $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_1N_SDC) $(TOP_SCRIPTS) flow/mrdb/eco.tcl,$(FLOW_DONT_USE))
 
 $(TOP_BUILD)/eco/$(TOP).odb: $(TOP_BUILD)/eco/inputs.sha
 	$(call top_stage,eco)

@@ -111,21 +111,40 @@ foreach sram [lsort -unique [lmap iterm $sram_pins { $iterm getInst }]] {
 }
 global_connect
 
+# APB tree in shift mode
+# In shift mode the core flops get scan_clk through the core mux and its
+# tree, some 600 ps after the port, while the APB mux took it straight from
+# the port. Its scan input now taps the core leaf nearest to it, which
+# carries scan_clk in shift mode, so the APB flops arrive with the core
+# flops. In the functional modes scan_mode masks that input.
+set apb_mux [$db_block findInst $apb_mux_output]
+set apb_scan_pin [$apb_mux findITerm $apb_mux_scan_pin]
+lassign [$apb_mux getLocation] x y
+set best ""
+set best_distance 1e18
+foreach leaf $leaves {
+  lassign $leaf driver leaf_x leaf_y
+  set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+  if {$distance < $best_distance} {
+    set best $driver
+    set best_distance $distance
+  }
+}
+set tap_net [[$best findITerm Y] getNet]
+$apb_scan_pin disconnect
+$apb_scan_pin connect $tap_net
+puts [format "APB mux scan input on %s, %.1f um away" [$tap_net getName] [ord::dbu_to_microns $best_distance]]
+
 # Constraints again
 # The port budgets count from the mean clock arrival, which only exists
 # once the tree is built.
 set ::clock_tree_built 1
-load_timing
+load_timing mr
+add_top_modes
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $reports/clock_skew.txt
 report_clock_latency -digits 1 > $reports/clock_latency.txt
 report_clock_latency -include_internal_latency -digits 1 > $reports/clock_latency_flat.txt
-
-# Host write data
-# Each host_wdata port sits right above its lane pin, and the lanes leave no
-# row there, so a hold buffer on one of these nets would stand in the band
-# 110 um away and break setup. The nets stay a bare wire.
-set_dont_touch [get_nets -of_objects [get_ports host_wdata*]]
 
 # Repair
 repair_design

@@ -3,6 +3,7 @@ source $::env(FLOW_REPO)/flow/mrdb/setup.tcl
 
 set ::clock_tree_built 1
 load_top_stage route
+add_top_modes
 set_dont_use $::env(FLOW_DONT_USE)
 set_thread_count $::env(FLOW_THREADS)
 set_routing_layers -signal $signal_layers -clock $clock_layers

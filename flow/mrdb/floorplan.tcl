@@ -19,7 +19,8 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 
 # Lane row
-# A hardened lane may come out smaller than its slot, never larger.
+# The lanes stand on the band, with the north strip above them. A hardened
+# lane may come out smaller than its slot, never larger.
 set lane_master [[ord::get_db] findMaster mrdb_lane]
 set lane_size [list [ord::dbu_to_microns [$lane_master getWidth]] [ord::dbu_to_microns [$lane_master getHeight]]]
 if {[lindex $lane_size 0] > $lane_width + 0.001 || [lindex $lane_size 1] > $lane_height + 0.001} {
@@ -35,7 +36,7 @@ for {set i 0} {$i < 8} {incr i} {
   if {$lane eq "NULL"} {
     error "lane instance u_lane$i not found"
   }
-  set y [expr {$die_height - [lindex $lane_size 1]}]
+  set y $band_height
   place_macro -macro_name u_lane$i -location [list $x $y] -orientation R0 -exact
   $lane setPlacementStatus FIRM
 }
@@ -85,11 +86,8 @@ foreach {pair side offset} $pairs {
 }
 
 # Keep-outs
-# Rows end 1.08 um from every block, so no cell comes nearer. That leaves
-# the SRAM pin edges free for pin access, keeps cells off each lane's pin
-# row, and keeps the outer rails of the cut rows outside the blocks' grid
-# halos, where they still get vias up to the straps.
 set block_halo 1.080
+set row_halo_y 0.540
 
 # Centre channel
 # The channel carries the core clock trunk and the command bus. A soft
@@ -100,9 +98,14 @@ create_blockage -region [list $channel_x0 $band_height $channel_x1 [expr {$die_h
 place_top_pins $die_width $die_height $band_height $centre_x
 
 # Taps and rows around the blocks
+# Rows end 1.08 um beside every block and 0.54 um above and below it. The
+# sides keep the SRAM pin edges free for pin access. Above and below, 0.54 um
+# is the SRAM grid's halo, so the outer rails still get vias up to the
+# straps, and the north strip keeps four rows over the lanes (a larger halo
+# there cuts them all).
 set tap [lindex [tap_cells] 0]
 tapcell -distance $tap_distance -tapcell_master $tap -endcap_master $tap \
-  -halo_width_x $block_halo -halo_width_y $block_halo
+  -halo_width_x $block_halo -halo_width_y $row_halo_y
 
 # Fences
 # The core clock mux stands at the north end of the channel, right under

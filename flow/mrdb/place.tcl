@@ -10,6 +10,21 @@ set_thread_count $::env(FLOW_THREADS)
 # toward the lanes it serves instead of packing it at the centre.
 global_placement -timing_driven -density $band_density
 
+# Port buffers
+# Every port that switches gets a buffer of its own. The host ports' buffers
+# land in the north strip, between each pin and the lane pin below it.
+buffer_ports -inputs -outputs
+
+# The test inputs are held by case analysis, and clock ports are passed by,
+# so these get their buffers by hand. A host strobe's buffer is also the
+# root of its net, which has one sink, the lane pin below.
+foreach name {scan_en scan_mode} {
+  insert_buffer -net $name -buffer_cell $port_buffer -buffer_name ${name}_port -net_name ${name}_port
+}
+foreach name [concat {apb_clk scan_clk core_clk_mr core_clk_1n} [lmap lane {0 1 2 3 4 5 6 7} { string cat hwck_$lane }]] {
+  insert_buffer -net $name -buffer_cell $clock_port_buffer -buffer_name ${name}_port -net_name ${name}_port
+}
+
 # Electrical repair
 # This also builds the buffer tree of scan_en.
 estimate_parasitics -placement

@@ -12,6 +12,10 @@ set clock_layers M4-M7
 set band_density 0.45
 set tap_distance 25
 
+# Ports
+set port_buffer BUFx4_ASAP7_75t_R
+set clock_port_buffer BUFx8_ASAP7_75t_L
+
 # Scan
 set chain_limit 300
 set lockup_latch DLLx1_ASAP7_75t_R
@@ -22,6 +26,7 @@ set lockup_latch DLLx1_ASAP7_75t_R
 # room for the lanes' own 40 ps inside the flat 100 ps.
 set core_mux_output u_core_mux.u_scan_mux.u_mux
 set apb_mux_output u_apb_clock_mux.u_mux
+set apb_mux_scan_pin B1
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_sram_buffer BUFx8_ASAP7_75t_L
@@ -46,26 +51,42 @@ set eco_route_time_limit 600
 # Stages from the tree on see the slow and the fast corner together, with
 # each corner's own view of the macros (FLOW_MACRO_LIBS_SS, _FF).
 proc read_top_liberty {corner} {
-  global platform
+  global platform corner_libs
+  set files {}
   foreach vt $::env(FLOW_VT) {
     foreach group {SIMPLE INVBUF AO OA} {
-      set files [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]]
-      read_liberty -corner $corner [lindex $files 0]
+      lappend files [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]] 0]
     }
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    lappend files $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
   }
-  foreach lib $::env(FLOW_MACRO_LIBS_$corner) {
-    read_liberty -corner $corner $lib
+  lappend files {*}$::env(FLOW_MACRO_LIBS_$corner)
+  foreach file $files {
+    read_liberty -corner $corner $file
   }
+  dict set corner_libs $corner $files
 }
 
+# MR mode times the stage; the shift and 1N modes join it once the trees
+# stand, so that hold repair sees the scan paths and the slower budgets too.
 proc load_top_stage {stage} {
   global block
   define_corners SS FF
   read_top_liberty SS
   read_top_liberty FF
   read_db $::env(FLOW_ROOT)/$stage/$block.odb
-  load_timing
+  load_timing mr
+}
+
+proc add_top_modes {} {
+  global corner_libs
+  foreach {mode sdc} [list shift $::env(FLOW_SHIFT_SDC) 1n $::env(FLOW_1N_SDC)] {
+    set_mode $mode
+    foreach corner {SS FF} {
+      define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_libs $corner]
+    }
+    read_sdc -mode $mode $sdc
+  }
+  set_mode mr
 }
 
 # Setup and hold at both corners, written to the stage's reports
