@@ -42,19 +42,20 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # Host PHY side
-# The hold budget of a strobe-captured input counts from the strobe at the
-# lane's pin, not from its mean arrival at the flops, so that the lane carries
-# the hold delay beside its capture flops and the top adds none on its wires.
-set_input_delay {*}[at_mean_arrival hwck] -max $host_delay [get_ports {host_wdata[*]}]
+# A strobe-captured input counts from the strobe at the lane's pin, where the
+# PHY's data and strobe arrive together, not from the strobe's mean arrival
+# at the flops. The lane then carries the hold delay beside its capture flops,
+# and the top adds none on its wires.
+set_input_delay -clock hwck -max $host_delay [get_ports {host_wdata[*]}]
 set_input_delay -clock hwck -min 0 [get_ports {host_wdata[*]}]
 set host_outputs [get_ports {host_rdata[*] host_rdata_en}]
 set_output_delay {*}$core -max $host_delay $host_outputs
 set_output_delay {*}$core -min 0 $host_outputs
 
 # DRAM PHY side
-set_input_delay {*}[at_mean_arrival rck0] -max $dram_delay [get_ports {pc0_rdata[*]}]
+set_input_delay -clock rck0 -max $dram_delay [get_ports {pc0_rdata[*]}]
 set_input_delay -clock rck0 -min 0 [get_ports {pc0_rdata[*]}]
-set_input_delay {*}[at_mean_arrival rck1] -max $dram_delay [get_ports {pc1_rdata[*]}]
+set_input_delay -clock rck1 -max $dram_delay [get_ports {pc1_rdata[*]}]
 set_input_delay -clock rck1 -min 0 [get_ports {pc1_rdata[*]}]
 set dram_outputs [get_ports {pc0_wdata[*] pc0_wdata_en pc1_wdata[*] pc1_wdata_en}]
 set_output_delay {*}$core -max $dram_delay $dram_outputs

@@ -17,6 +17,19 @@ from the port to its register has T - U - B, where T is the period and U the
 setup uncertainty. An output budget B leaves T - U - B from the mean arrival
 to the port.
 
+Hold of a strobe-captured input is the one exception. The lane times the
+hold of ``host_wdata``, ``pc0_rdata`` and ``pc1_rdata`` against the strobe at
+its own pin (``set_input_delay -clock hwck -min 0``, with no reference pin),
+and their setup from the mean arrival as above. The two levels then meet at
+the same reference: the top times the lane by its timing view, which knows
+only the lane's pins, so it can only count the input against the strobe at the
+lane pin. Were the lane to count hold from the mean strobe arrival at its
+capture flops, it would leave out the strobe's insertion inside the lane
+(about 100 ps), and the top would read a hold miss of that size that flat
+timing does not show. With the pin as reference, the lane's repair puts the
+hold delay beside its capture flops, where it costs no setup on the top's
+long wires, and its view asks for no hold at the pin.
+
 As an example, a host output in MR mode has 909 - 30 - 330 = 549 ps for
 clock-to-output, the output buffer and the wire, counted from the clock pin of
 its register and not from the PLL pin. The SDCs write this with
@@ -59,10 +72,11 @@ PHY side of the lane
 --------------------
 
 A PHY-side lane port sees the top's budget plus what the top adds between its
-port and the lane pin. Host pins lie right above their lane, so only the port
-buffer is added. A PC pin can be half the die away from its lane, because PC1
-lane 0 sits east of the centre while lane 0 is at the west edge. The top then
-carries the signal up to 160 um across the band and 34 um up to the lane, about
+port and the lane pin. Host pins lie right above their lane across the
+strip, so only the port buffer is added. A PC pin can be half the die away
+from its lane, because PC1 lane 0 sits east of the centre while lane 0 is at
+the west edge. The top then carries the signal up to 160 um across the band
+and 38 um up to the lane, about
 195 um.
 
 ==========  ========  ===========  ==============================================
@@ -162,17 +176,10 @@ feeds the nearest leaf buffer. The SRAM is clocked with the flops of that
 leaf, on the register tree. The SRAM inputs need about 50 ps of hold at
 every corner, which hold repair pays with buffers in the band.
 
-The host write data cannot be padded for hold at the top. Each
-``host_wdata`` port sits right above its lane pin, and the lanes fill the
-north edge, so a hold buffer would stand in the band, 110 um away, and break
-setup by up to 320 ps. These nets stay a bare wire. The lane's view asks for
-24 to 29 ps of hold at the FF corner, measured against the strobe at its pin,
-while the specification counts the input from the mean strobe arrival at the
-capture flops inside the lane. The top's constraints can only count from the
-strobe at the port, because the lanes' flops are not seen from the top, so
-the top reads a hold miss of about the lane's view figure plus the 10 ps of
-uncertainty on these 64 inputs. The lane meets that hold inside, with the
-strobe's own latency in view.
+The host ports meet their buffers in the north strip, 1.6 um from the lane
+pin. A hold buffer on the PC read data would sit on a wire of up to 195 um
+that its setup needs, so the lanes hold those inputs themselves (see How a
+budget counts), and the top's hold repair finds nothing to do there.
 
 Modes and case analysis
 -----------------------

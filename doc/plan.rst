@@ -410,6 +410,53 @@ only, and wires cross them on M5 to M7. The band also carries each PC wire from
 its pin to its lane, because the PHY order puts PC1's lane 0 about 160 um from
 lane 0.
 
+North strip
+~~~~~~~~~~~
+
+The strip's six rows run along the north edge above the lanes. The rows end
+0.54 um from every block above and below it, so four rows of cells remain
+there. Each host port meets a buffer in the strip, right under its pin, and
+the buffer drives a wire of 1.6 um down to the lane pin on M5 (or the other
+way for the read data). Each ``hwck`` port gets a clock buffer there, which is
+the root of its net. The strip thus gives the host nets a wire that
+extraction sees, a buffer at every port, and rows for hold delay should the
+top need any. It needs none by design: a lane times the hold of its
+strobe-captured inputs against the strobe at its own pin (see *MRDB core
+budgets*), so the hold delay stands inside the lane beside its capture flops.
+
+Wires across the band
+~~~~~~~~~~~~~~~~~~~~~
+
+Every wire between the centre and the outer lanes crosses the SRAM columns
+east to west. A cut through the placed top at x = 130 um (through the PC0
+pair next to the centre) is crossed by about 850 nets: 200 scan wires, 112
+SRAM read and write data, 53 of the lanes' ``cfg_`` bus, about 90 PC wires of
+PC0 lanes 4 to 7 and PC1 lanes 0 to 3, and top logic. The horizontal tracks
+across such a column are these:
+
+===========================  ========  =======  ===========================
+where in the band            layer     pitch    tracks
+===========================  ========  =======  ===========================
+over the SRAM (28 um)        M6        0.064    about 420 (437 less its straps)
+above it (10.61 um)          M2        7 a row  about 235 (one a row is a rail)
+above it                     M4        0.048    about 220
+above it                     M6        0.064    about 155 (166 less one strap pair)
+in all                                          about 1,030
+===========================  ========  =======  ===========================
+
+With 126 rows the strip above the SRAM was 6 um and the column had about 760
+tracks for about 780 nets. With 143 rows it has about 1,030 for about 850,
+and the global route of the placed top leaves 2 gcell edges short after its
+congestion passes.
+
+Scan wires carry no timing weight at 100 MHz. Each lane brings its 20
+``scan_in`` and 20 ``scan_out`` pins out on its south edge, and the top's scan
+ports stand on the west edge, so the router takes each chain's two wires
+through the band from the west end to the lane. They are 320 of the band's
+wires at x = 50 um and about 200 at x = 130 um. They are routed as ordinary
+signals, with no layer or rule of their own, and the shift-mode timing holds
+them (see Scan).
+
 Pins
 ~~~~
 
@@ -426,15 +473,17 @@ north    162    18 per lane (8 ``host_wdata``, 8 ``host_rdata``,      M5, 18 pin
 south    288    18 per channel and lane (8 ``pcN_wdata``,             M5 and M7, about
                 8 ``pcN_rdata``, ``pcN_wdata_en``, ``rckN``),         1.2 um apart
                 PC0 on the west half, PC1 on the east half
-west     359    APB (81), ``apb_clk``, ``scan_clk``, resets,          M4 and M6, about
-                ``scan_mode``, ``scan_en``, 136 ``scan_in`` and       0.19 um apart on
-                136 ``scan_out``                                      each layer
+west     423    APB (81), ``apb_clk``, ``scan_clk``, resets,          M4 and M6, two
+                ``scan_mode``, ``scan_en``, 168 ``scan_in`` and       tracks apart, off
+                168 ``scan_out``                                      the M6 straps
 =======  =====  ====================================================  ====================
 
-Each host pin of the top sits on its lane's pin. The west pins fit on the
-band's 34 um edge when both horizontal layers are used (four M4 tracks or
-three M6 tracks per pin). If routing from them congests the west end of the
-band, a second plain channel along lane 0 takes the overflow.
+Each host pin of the top sits right above its lane's pin, across the strip.
+The west pins stand on the band's edge below 37.6 um, on both horizontal
+layers, two tracks apart, and keep 0.1 um off each M6 strap pair of the grid,
+which runs out to the edge. That leaves 617 places for 423 pins (81 APB,
+``apb_clk``, ``scan_clk``, resets, ``scan_mode``, ``scan_en``, 168
+``scan_in`` and 168 ``scan_out``).
 
 Timing across the floorplan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -25,6 +25,21 @@ name = "fakeregfile_64x64"
 model = ["views/fakeregfile_64x64.sv"]
 
 # Port budgets toward the PHYs and the top
+# Inputs captured by a strobe are timed against the strobe at the lane's pin,
+# where data and strobe arrive together from the PHY and the top times them
+# by the lane's view; the lane's own strobe insertion stays inside it.
+[[timing.port]]
+name = "host_wdata*"
+modes = ["mr"]
+input_ns = [0.0, 0.360]
+against = "pin"
+
+[[timing.port]]
+name = "host_wdata*"
+modes = ["1n"]
+input_ns = [0.0, 0.480]
+against = "pin"
+
 [[timing.port]]
 name = "host_*"
 modes = ["mr"]
@@ -41,11 +56,13 @@ output_ns = [0.0, 0.480]
 name = "pc*_rdata*"
 modes = ["mr"]
 input_ns = [0.0, 0.490]
+against = "pin"
 
 [[timing.port]]
 name = "pc*_rdata*"
 modes = ["1n"]
 input_ns = [0.0, 0.610]
+against = "pin"
 
 [[timing.port]]
 name = "pc*_wdata*"

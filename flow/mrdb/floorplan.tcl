@@ -94,8 +94,6 @@ set row_halo_y 0.540
 # blockage keeps the placer's logic out and lets repair put buffers there.
 create_blockage -region [list $channel_x0 $band_height $channel_x1 [expr {$die_height - 4.32}]] -soft
 
-# Pins
-place_top_pins $die_width $die_height $band_height $centre_x
 
 # Taps and rows around the blocks
 # Rows end 1.08 um beside every block and 0.54 um above and below it. The
@@ -145,6 +143,10 @@ for {set i 0} {$i < 8} {incr i} {
 
 # Power grid
 source $flow_dir/pdn.tcl
+
+# Pins
+# They come after the grid, so that the west pins can keep off its straps.
+place_top_pins $die_width $die_height $band_height $centre_x
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 save_stage floorplan

@@ -128,5 +128,27 @@ proc place_top_pins {die_width die_height band_height centre_x} {
   place_pins -hor_layers {M4 M6} -ver_layers {M5} \
     -min_distance 2 -min_distance_in_tracks \
     -exclude top:* -exclude bottom:* -exclude right:* \
-    -exclude left:$top-$die_height
+    -exclude left:$top-$die_height {*}[strap_exclusions M6 0.1]
+}
+
+# The grid's straps on a pin layer run out to the west edge, and a pin on
+# one of them shorts to it. Each strap there, with a margin, is kept free.
+proc strap_exclusions {layer margin} {
+  set exclusions {}
+  foreach name {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer || [$box xMin] > 0} {
+          continue
+        }
+        set y0 [expr {[ord::dbu_to_microns [$box yMin]] - $margin}]
+        set y1 [expr {[ord::dbu_to_microns [$box yMax]] + $margin}]
+        lappend exclusions -exclude [format "left:%.3f-%.3f" $y0 $y1]
+      }
+    }
+  }
+  if {[llength $exclusions] == 0} {
+    error "no $layer strap reaches the west edge"
+  }
+  return $exclusions
 }

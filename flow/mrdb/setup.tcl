@@ -94,8 +94,10 @@ proc report_corners {stage} {
   set folder $::env(FLOW_ROOT)/$stage/reports
   file mkdir $folder
   set summary [open $folder/corners.txt w]
-  foreach corner {SS FF} {
-    set scene [sta::find_corner $corner]
+  foreach corner {SS FF shift_SS shift_FF 1n_SS 1n_FF} {
+    if {[catch {sta::find_corner $corner} scene] || $scene eq "NULL" || $scene eq ""} {
+      continue
+    }
     set figures {}
     foreach check {max min} {
       lappend figures [expr {1e12 * [sta::worst_slack_scene $scene $check]}] \

@@ -26,17 +26,17 @@ set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 # A pattern with a bracket matches the bus bits alone, so that an enable
 # with the same stem keeps its own place.
 set north_pins {
-  host_wdata\[* hwck host_rdata\[* host_rdata_en
+  {host_wdata\[*} hwck {host_rdata\[*} host_rdata_en
 }
 set south_pins {
-  pc0_wdata\[* pc0_wdata_en pc0_rdata\[* rck0
+  {pc0_wdata\[*} pc0_wdata_en {pc0_rdata\[*} rck0
   pc0_wr_slice* pc0_wr_valid rank_pc0_wr* pc0_rd_slice* rank_pc0_rd*
   wr_slice* rd_slice* rd_valid
   core_clk core_rst_n mode_mr recentre fifo_ready fifo_slip
   cfg_sel cfg_write cfg_addr* cfg_wdata* cfg_rdata* cfg_err
   scan_clk scan_mode scan_en scan_in* scan_out*
   rank_pc1_rd* pc1_rd_slice* rank_pc1_wr* pc1_wr_valid pc1_wr_slice*
-  rck1 pc1_rdata\[* pc1_wdata_en pc1_wdata\[*
+  rck1 {pc1_rdata\[*} pc1_wdata_en {pc1_wdata\[*}
 }
 
 # Ports
