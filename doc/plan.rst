@@ -360,8 +360,8 @@ all, so 54% and the 2.5 aspect give a die of 356.4 x 142.56 um (528 rows).
 region             rows        size
 =================  ==========  =================================================
 north strip        6           356.4 x 1.62 um, host port and strobe buffers
-lane slot (x 8)    379         42.768 x 102.33 um
-band               143         356.4 x 38.61 um, SRAMs and the top's logic
+lane slot (x 8)    371         42.768 x 100.17 um
+band               151         356.4 x 40.77 um, SRAMs and the top's logic
 centre channel     --          11.664 um wide, from the band to the north edge
 =================  ==========  =================================================
 
@@ -394,10 +394,10 @@ row ends               2 x 4 x 102 um     816 um2
 =====================  =================  ============  ==================================
 
 Each lane's host pins lie directly below the top's host pins, 1.62 um
-apart across the north strip. In its 42.768 x 102.33 um slot (core 41.688 x
-101.25 um) a lane starts at 72.9% of its core. Scan, clock tree and repair
-take it to 79% (3,351 um2), and it routes without a marker (run
-`Floorplan: band, strip and lane slot`, in the run records). One plain channel, at most 12 um wide,
+apart across the north strip. In its 42.768 x 100.17 um slot (core 41.688 x
+99.09 um) a lane starts at 74.5% of its core. Scan, clock tree and repair
+take it to 85% (3,497 um2), and it routes without a marker (run
+``floorplan-band-strip``). One plain channel, at most 12 um wide,
 runs between lanes 3 and 4 and carries the PLL clocks, the core mux and the
 command bus down to the band.
 
@@ -438,22 +438,28 @@ across such a column are these:
 where in the band            layer     pitch    tracks
 ===========================  ========  =======  ===========================
 over the SRAM (28 um)        M6        0.064    about 420 (437 less its straps)
-above it (10.61 um)          M2        7 a row  about 235 (one a row is a rail)
-above it                     M4        0.048    about 220
-above it                     M6        0.064    about 155 (166 less one strap pair)
-in all                                          about 1,030
+above it (12.77 um)          M2        7 a row  about 280 (one a row is a rail)
+above it                     M4        0.048    about 265
+above it                     M6        0.064    about 190 (200 less one strap pair)
+in all                                          about 1,155
 ===========================  ========  =======  ===========================
 
-With 126 rows the strip above the SRAM was 6 um and the column had about 760
-tracks for about 780 nets. With 143 rows it has about 1,030 for about 850,
-and the global route of the placed top leaves 2 gcell edges short after its
-congestion passes.
+Cell pins take about half of M2 above the SRAM, where the selects and the
+staging sit, and vias take some 5 to 10% of M4 and M6, so the usable count
+is about 1,000 for about 850 nets. With 126 rows the strip above the SRAM was
+6 um and the column had about 760 tracks for about 780 nets. With 143 rows
+(about 1,030 tracks, 850 to 900 usable) the detailed route closed in one run
+and left 51 markers in another, all over the two innermost SRAMs, so the band
+takes 151 rows. Its global route leaves 2 gcell edges short, at the pin corner
+of ``u_sram_pc0_rd_b`` next to the south edge, and the detailed route closes
+without a marker (run ``floorplan-band-strip``).
 
 Scan wires carry no timing weight at 100 MHz. Each lane brings its 20
 ``scan_in`` and 20 ``scan_out`` pins out on its south edge, and the top's scan
 ports stand on the west edge, so the router takes each chain's two wires
-through the band from the west end to the lane. They are 320 of the band's
-wires at x = 50 um and about 200 at x = 130 um. They are routed as ordinary
+through the band from the west end to the lane. They are about 280 of the
+band's wires at x = 50 um (lane 0's lie west of it) and about 200 at
+x = 130 um. They are routed as ordinary
 signals, with no layer or rule of their own, and the shift-mode timing holds
 them (see Scan).
 
@@ -479,9 +485,11 @@ west     423    APB (81), ``apb_clk``, ``scan_clk``, resets,          M4 and M6,
 =======  =====  ====================================================  ====================
 
 Each host pin of the top sits right above its lane's pin, across the strip.
-The west pins stand on the band's edge below 37.6 um, on both horizontal
+The west pins stand on the band's edge below 39.8 um, on both horizontal
 layers, two tracks apart, and keep 0.1 um off each M6 strap pair of the grid,
-which runs out to the edge. That leaves 617 places for 423 pins (81 APB,
+which runs out to the edge. Two tracks apart, the 39.8 um hold about 415
+places on M4 and 310 on M6, less those beside the straps, and the pin placer
+counts 656 places for the 423 pins (81 APB,
 ``apb_clk``, ``scan_clk``, resets, ``scan_mode``, ``scan_en``, 168
 ``scan_in`` and 168 ``scan_out``).
 

@@ -70,14 +70,14 @@ set die_height [expr {$die_rows * $row_height}]
 set die_width [expr {$aspect_ratio * $die_height}]
 
 # Band, strip and lane slots
-# The band takes 143 rows (38.61 um): the SRAMs, a halo, and 10.6 um above
+# The band takes 151 rows (40.77 um): the SRAMs, a halo, and 12.8 um above
 # them for the wires that cross each SRAM column between the centre and the
 # outer lanes. The north strip takes 6 rows (1.62 um) above the lanes for
 # the host port buffers and the host strobe buffers; the block halo keeps its
 # lower 4 rows free, so 2 rows of cells remain at the die's edge. Lane widths
 # and the channel are multiples of 0.432 um, the common step of the site and
 # the M5 track, so that the lane pins land on the top's tracks.
-set band_height [expr {143 * $row_height}]
+set band_height [expr {151 * $row_height}]
 set strip_height [expr {6 * $row_height}]
 set lane_height [expr {$die_height - $band_height - $strip_height}]
 set lane_step 0.432
