@@ -6,6 +6,9 @@
     "rtl/cell_reset_sync.sv",
     "rtl/cell_clock_gate.sv",
     "rtl/cell_clock_mux2.sv",
+    "rtl/cell_clock_mux2_balanced.sv",
+    "rtl/cell_clock_or2_balanced.sv",
+    "rtl/cell_clock_buffer.sv",
     "rtl/lane_*.sv",
     "rtl/mrdb_lane.sv",
     "rtl/top_*.sv",

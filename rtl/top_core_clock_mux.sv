@@ -2,7 +2,9 @@
 // Each branch synchronizes its request in its own clock and opens its clock
 // gate only after the other branch's enable has been seen low, so the old
 // clock stops low before the new one starts. scan_mode bypasses the handshake
-// because the PLL clocks may be stopped in test.
+// because the PLL clocks may be stopped in test. From each PLL pin to the
+// output the clock passes the gate and four NAND2x2 stages, so the rise and
+// fall of each stage are undone by the next and the duty cycle is kept.
 module top_core_clock_mux (
   input  logic clk_mr,
   input  logic clk_1n,
@@ -21,6 +23,9 @@ module top_core_clock_mux (
   logic gated_mr;
   logic gated_1n;
   logic functional_clk;
+  logic functional_mode;
+  logic sync_clk_mr;
+  logic sync_clk_1n;
 
   // Requests
   // Reset forces the request to 1N without touching the 1N synchronizer, so
@@ -31,15 +36,27 @@ module top_core_clock_mux (
   assign request_1n = ~want_mr & ~enable_mr;
 
   // Branch enables
-  cell_sync u_sync_mr (
+  // The synchronizers hang on a buffer of their own, so that the path
+  // through the gates carries no other load and each PLL pin feeds a tree.
+  cell_clock_buffer u_sync_clock_mr (
     .clk(clk_mr),
+    .clk_out(sync_clk_mr)
+  );
+
+  cell_clock_buffer u_sync_clock_1n (
+    .clk(clk_1n),
+    .clk_out(sync_clk_1n)
+  );
+
+  cell_sync u_sync_mr (
+    .clk(sync_clk_mr),
     .rst_n(rst_n),
     .d(request_mr),
     .q(enable_mr)
   );
 
   cell_sync u_sync_1n (
-    .clk(clk_1n),
+    .clk(sync_clk_1n),
     .rst_n(1'b1),
     .d(request_1n),
     .q(enable_1n)
@@ -60,14 +77,17 @@ module top_core_clock_mux (
     .gclk(gated_1n)
   );
 
-  OR2x2_ASAP7_75t_R u_clock_or (
-    .Y(functional_clk),
-    .A(gated_mr),
-    .B(gated_1n)
+  assign functional_mode = ~scan_mode;
+
+  cell_clock_or2_balanced u_clock_or (
+    .clk0(gated_mr),
+    .clk1(gated_1n),
+    .enable(functional_mode),
+    .clk_out(functional_clk)
   );
 
   // Scan override
-  cell_clock_mux2 u_scan_mux (
+  cell_clock_mux2_balanced u_scan_mux (
     .clk0(functional_clk),
     .clk1(scan_clk),
     .sel(scan_mode),
