@@ -100,3 +100,13 @@ its own against the half period of its mode.
 Before the clock tree is built the mux output drives every core clock pin
 directly, so the insertion, skew and duty figures of a placed design are far
 off their limits. They only mean something on the routed design.
+
+The mux itself can be judged before layout. ``make check-switch
+CHECK_FROM=synth`` runs both simulations on the synthesized top (with the
+routed lane), and ``mux_duty.tcl`` then loads the mux output with the input
+of the root buffer (``BUFx16f_ASAP7_75t_L``) instead of the clock pins. Every
+net of the mux gets the largest wire load that the routed top gave the nets
+of its kind (PLL pin, inside the mux, output), set in ``CHECK_MUX_WIRES``. On
+the former mux of OR2 and AO22 cells this gave the differences of the top
+after its clock tree within 0.4 ps, as the run record "Core mux duty cycle"
+shows.

@@ -20,6 +20,17 @@ CHECK_CLOCKS := propagated
 # neither, the timer is given sign-off's path and fails to read it.
 check_spef = $$(ls $(BUILD)/signoff/$(1)/parasitics/$(2).spef $(BUILD)/$(1)/final/$(1).spef 2>/dev/null \
   | head -1 | grep . || echo $(BUILD)/signoff/$(1)/parasitics/$(2).spef)
+else ifeq ($(CHECK_FROM),synth)
+# The synthesized top, for the clock switch alone. Its core mux output drives
+# the root buffer's input. The wire loads are the largest that the routed top
+# gave the former mux of OR2 and AO22 cells, on the PLL pin, inside the mux
+# and at its output, because a mux that is not placed has none.
+CHECK_LANE_NETLIST ?= $(BUILD)/mrdb_lane/final/mrdb_lane.v
+CHECK_TOP_NETLIST ?= $(BUILD)/mrdb/synth/mrdb.v
+CHECK_CLOCKS := propagated
+CHECK_MUX_LOAD := root
+CHECK_MUX_WIRES := 0.65 0.15 0.08
+check_spef =
 else
 CHECK_LANE_DB ?= $(BUILD)/mrdb_lane/place/mrdb_lane.odb
 CHECK_TOP_DB ?= $(BUILD)/mrdb/place/mrdb.odb
@@ -97,7 +108,8 @@ check-switch: $(BUILD)/checks/cells.v check-spef
 check_env = CHECK_PLATFORM=$(CHECK_PLATFORM) CHECK_MODE=$(1) CHECK_CORNER=$(2) \
   CHECK_SDC=constraints/mrdb_$(1).sdc CHECK_CLOCKS=$(CHECK_CLOCKS) \
   CHECK_LANE_NETLIST=$(CHECK_LANE_NETLIST) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
-  CHECK_TOP_SPEF=$(call check_spef,mrdb,$(2)) CHECK_LANE_SPEF=$(call check_spef,mrdb_lane,$(2))
+  CHECK_TOP_SPEF=$(call check_spef,mrdb,$(2)) CHECK_LANE_SPEF=$(call check_spef,mrdb_lane,$(2)) \
+  CHECK_MUX_LOAD=$(or $(CHECK_MUX_LOAD),netlist) CHECK_MUX_WIRES="$(CHECK_MUX_WIRES)"
 
 # Parasitics estimated from each placed level, for runs before routing. They
 # are estimated afresh each time, without a rule on the databases, so that a
