@@ -1063,13 +1063,51 @@ module mrdb_tb;
   longint host7_edges [2][$];
   bit watch_host7;
 
-  always @(posedge core_clk_1n) pll_edges[0]++;
-  always @(posedge core_clk_mr) pll_edges[1]++;
+  // Pause of the core clock at a switch. Each change of host_rdata lane 7
+  // that falls on a rising edge of only one PLL clock belongs to that clock.
+  // Where the clock of a change differs from that of the change before, the
+  // time between them spans the pause, from the old clock's last rising edge
+  // to the new clock's first. The new branch synchronizer takes two rising
+  // edges of its clock after the old enable falls, and the new gate opens on
+  // the third, so the pause is more than two new periods. A change that the
+  // data leaves out only lengthens the time seen, so no upper bound is
+  // judged. The pause is watched from the CLK_CTRL write to the strobe
+  // change of each located switch.
+  realtime pll_rise [2];
+  realtime host7_last;
+  int host7_clock;
+  bit watch_pause;
+
+  always @(posedge core_clk_1n) begin
+    pll_edges[0]++;
+    pll_rise[0] = $realtime;
+  end
+  always @(posedge core_clk_mr) begin
+    pll_edges[1]++;
+    pll_rise[1] = $realtime;
+  end
 
   always @(host_rdata[63:56]) begin
+    int clock;
+    realtime new_period;
     if (watch_host7) begin
       host7_edges[0].push_back(pll_edges[0]);
       host7_edges[1].push_back(pll_edges[1]);
+    end
+    clock = -1;
+    if (pll_rise[0] == $realtime && pll_rise[1] != $realtime) clock = 0;
+    if (pll_rise[1] == $realtime && pll_rise[0] != $realtime) clock = 1;
+    if (watch_pause && clock >= 0) begin
+      if (host7_clock >= 0 && clock != host7_clock) begin
+        new_period = (clock == 1 ? period_mr_ps : period_1n_ps) / 1000.0;
+        $display("switch to %s: core clock paused at least %0.3f ns", clock == 1 ? "MR" : "1N",
+                 $realtime - host7_last);
+        if ($realtime - host7_last < 2.0 * new_period - 0.001)
+          fail($sformatf("core clock paused %0.3f ns at the switch, less than two new periods (%0.3f ns)",
+                         $realtime - host7_last, new_period));
+      end
+      host7_clock = clock;
+      host7_last = $realtime;
     end
   end
 
@@ -1083,6 +1121,8 @@ module mrdb_tb;
     pll_parked = '{1'b0, 1'b0};
     host7_edges[0].delete();
     host7_edges[1].delete();
+    host7_clock = -1;
+    watch_pause = 1'b1;
     watch_host7 = 1'b1;
     reg_write(CLK_CTRL, 32'(to_mr));
     found = 1'b0;
@@ -1113,6 +1153,7 @@ module mrdb_tb;
     track_mr = to_mr;
     #(strobe_delay_ns);
     set_strobes(to_mr);
+    watch_pause = 1'b0;
     $display("switch to %s: strobes change %0d ns after the new clock was seen at %0.3f ns",
              to_mr ? "MR" : "1N", strobe_delay_ns, $realtime - strobe_delay_ns);
   endtask
