@@ -5,6 +5,21 @@ load_stage scan
 set_dont_use $::env(FLOW_DONT_USE)
 set_thread_count $::env(FLOW_THREADS)
 
+# Core mux output path
+# Its NAND2x2 stages are matched for rise and fall, so no repair may resize
+# or buffer them.
+set matched 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match {u_core_mux.u_clock_or.*} [$inst getName]] || [string match {u_core_mux.u_scan_mux.*} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr matched
+  }
+}
+if {$matched == 0} {
+  error "no cell of the core mux's output path found"
+}
+puts "core mux output path: $matched cells kept as drawn"
+
 # Global placement
 # The band is sparse, so a low target density spreads the logic along it
 # toward the lanes it serves instead of packing it at the centre.
