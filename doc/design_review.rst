@@ -2,8 +2,9 @@ Design review
 =============
 
 The plan was reviewed against the requirements by working concrete cases
-through it. The first review gave DR-1 to DR-13, and a second review of the
-specification gave S-1 to S-6. A serious finding gives wrong data, a hang or a
+through it. The first review gave DR-1 to DR-13, a second review of the
+specification gave S-1 to S-6, and a review of the revised floorplan after the
+first full pass gave F-1 to F-6 (see Revised floorplan below). A serious finding gives wrong data, a hang or a
 missed limit, and a minor one leaves a figure or margin wrong without wrong
 behaviour. The runs named in the last column are testbench runs and project
 scripts described in *MRDB core plan*, section Verification.
@@ -186,3 +187,75 @@ scripts described in *MRDB core plan*, section Verification.
        merges per UI. The specification states the spacing rule (pB >= pA + 16
        at the PC port).
      - bench run ``rank_switch``
+
+Revised floorplan
+-----------------
+
+The floorplan of the first full pass did not route (see *MRDB core plan*,
+section Floorplan). Its revision, a taller band, a north strip and shorter
+lane slots, was reviewed before it was built, by working the cases below
+through the revised plan sections with figures. The review read a band of 143
+rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 32 15
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - run
+   * - F-1
+     - The cut through the SRAM next to the centre has about 1,030 tracks for
+       about 850 nets, but cell pins take about half of M2 above the SRAM and
+       vias some 5 to 10% of M4 and M6, so 810 to 900 are usable. The margin
+       is -5% to +5%, and the global route's two short edges are what a full
+       cut looks like.
+     - serious
+     - The band takes 151 rows, which adds about 95 usable tracks. The
+       143-row band had closed its route once and left 51 markers over the
+       innermost SRAMs in a second run; the 151-row band routes without a
+       marker.
+     - ``floorplan-band-strip``
+   * - F-2
+     - The lane starts at 72.9% and ends at 79% in its slot, with about 20%
+       room left for hold and ECOs.
+     - holds
+     - With 151 rows the lane starts at 74.5% and routes clean at 85%, with
+       the setup slack of the old slot.
+     - ``floorplan-band-strip``
+   * - F-3
+     - Pins: the north, south and west edges fit; the plan's count of west
+       places could not be reproduced.
+     - minor
+     - The plan now shows the count per layer beside the pin placer's.
+     - --
+   * - F-4
+     - The north strip holds its buffers with room to spare. The host data and
+       strobe buffers differ in cell and load, which lies outside the lane's
+       budget; the strip's rails must reach the grid.
+     - minor
+     - The difference sits between the top's ports and the lane pins, where
+       the top times host data against the strobe at the lane pin, so it is
+       covered by the top's own hold and setup. The sign-off grid check
+       passes with the strip.
+     - sign-off slack and grid of the top
+   * - F-5
+     - At the SRAM supply pins the drop is about 15.8 mV against 9.5 mV, and
+       60 to 70% of the path's resistance lies below M7, mostly in the
+       0.12 um M5 straps fed only where the M6 straps cross them, 21.6 um
+       apart.
+     - serious
+     - Stacked vias from M7 straps down to the M5 straps under them, with M6
+       only as landing pads on one track, at matching pitches (see Power
+       grid in the plan).
+     - ``top-ir``
+   * - F-6
+     - The plan's 2.5 ohm a tile does not hold in the band, whose tiles carry
+       about twice the current (1.2 ohm), and wider M8 alone removes only
+       about a fifth of the drop.
+     - minor
+     - The plan's power section is corrected with the measured figures.
+     - ``top-ir``
+
