@@ -524,25 +524,85 @@ uses M7 to M9.
 Power grid
 ----------
 
-We assume the chip's bumps land on our M9 at a pitch of 50 um for each rail,
-VDD and VSS offset by 25 um, which gives about 21 feed points per rail. The
-top's grid is a mesh of M9 straps over the bump columns, M8 straps across
-them and M7 straps that meet each lane's M6 supply pins. In the band the
-cells get the kit's rails and stripes up to M6, and the SRAMs connect through
-their M4 pins.
+The top's grid is a mesh from the cell rails up to M9. In the band and the
+channel the cells get the kit's M1 and M2 rails, reached by M5 straps of 0.12
+um every 5.4 um and M6 straps of 0.288 um every 10.8 um. M7 straps of 0.544 um
+every 10.8 um meet each lane's M6 supply pins. M8 straps of 1.6 um run east to
+west every 5.4 um over the whole die, and M9 straps of 1.6 um stand on the bump
+columns. Each SRAM has a small grid of its own over the macro, from its M4
+supply pins to the M8 straps (see The path to the SRAMs below).
 
 The static drop limit is 2.5% of the supply. We give 1.5% to the top grid and
-1.0% to each lane, because the two drops add (about 9 mV and 6 mV at 0.63 V).
-For IR analysis each SRAM counts 3 mW at 1.1 GHz. The SRAM view used for power
-and IR is a run-time copy without internal power, since the kit's view alone
-would give 5.9 mW from its clock pins and the sign-off adds the 3 mW on top.
+1.0% to each lane, because the two drops add (10.5 mV and 7 mV at the typical
+corner's 0.7 V, where the IR analysis runs). For IR analysis each SRAM counts
+3 mW at 1.1 GHz. The SRAM view used for power and IR is a run-time copy
+without internal power, since the kit's view alone would give 5.9 mW from its
+clock pins and the sign-off adds the 3 mW on top. The workload draws 89.8 mW,
+of which the eight lanes take 7.3 mW each (the lane's own sign-off) and the
+SRAMs 24 mW.
 
-The core draws about 50 mW at 1.1 GHz (estimate: 24 mW for the SRAMs and the
-rest for cells and clock), or about 75 mA. Each feed point then carries about
-4 mA, so the mesh between a bump and the farthest point of its 50 x 50 um tile
-may have about 2.5 ohm of effective resistance. The band's tiles carry about
-twice the average current because of the SRAMs, so the M8 straps are widened
-over the band. The sign-off IR check replaces these figures.
+Bumps
+~~~~~
+
+We assume the chip's bumps land on our M9 as the table gives. Each bump column
+gets an M9 strap of its own rail centred on it.
+
+==============  ===============================================================
+item            assumption
+==============  ===============================================================
+pitch           50 um for each rail, the VDD columns 25 um from the VSS columns
+columns         VSS from x = 20 um and VDD from x = 45 um, seven of each
+rows            50 um apart from y = 20 um, three on the die, 21 bumps a rail
+pad             16 um, centred on its rail's M9 strap
+feed points     nine a bump, 2 um apart along the 16 um of strap under the pad
+==============  ===============================================================
+
+A bump's current enters the top metal over the whole pad, so the IR analysis
+feeds each bump along the 16 um of strap that its pad covers. The grid draws
+only the 1.6 um strap there and no pad-wide M9 plate, so the feed is no wider
+than the strap. One point a bump would charge the strap's own spreading
+resistance to the grid, and would read about twice the drop (5.17% against
+2.50% on VDD, run `Top: first whole sign-off`, on the earlier floorplan). The
+grid script writes the feed points from the straps it drew to
+``build/mrdb/floorplan/power_sources.toml``, and the sign-off configuration
+lists the same points as its power sources, so a change of bump pitch or pad
+must change both.
+
+The path to the SRAMs
+~~~~~~~~~~~~~~~~~~~~~
+
+The worst nodes are the SRAMs' supply pins. An SRAM's current leaves its M4
+pins through 0.12 um M5 straps, 2.16 um apart over the macro, rises through
+the SRAM grid's M6 straps to its own M7 straps, spreads on M8 to its rail's
+nearest M9 column, up to 25 um east or west, and climbs M9 to the bump. With
+M8 every 10.8 um and two M6 strap pairs over each SRAM, 21.6 um apart, the
+cells beside ``u_sram_pc0_rd_a`` dropped about 9 mV and its pins 17 mV, so the
+M8 leg and the M5 leg each took about half.
+
+Two changes bring the drop within the limit:
+
+- M8 runs every 5.4 um instead of 10.8 um. The top routes no signal above
+  M7, so this costs no track.
+- Each SRAM has three M6 strap pairs, 10.8 um apart, instead of two pairs
+  21.6 um apart, so no pin is more than 5.4 um of M5 from an M6 strap.
+
+About 780 to 850 nets cross each of the two SRAMs next to the centre, and over
+an SRAM only M6 runs east to west, so the SRAM's M6 straps are kept as few as
+the drop allows. The three pairs take 36 of the 446 M6 tracks over the macro
+(24 before). The table gives the sign-off IR check on each grid (run `Top:
+static IR drop`, in the run records), the first three on one routed top with
+only its grid redrawn.
+
+======================================  =======  =======  ====================
+grid                                    VDD      VSS      M6 tracks over an
+                                                          SRAM
+======================================  =======  =======  ====================
+M8 every 10.8 um, two M6 pairs          2.48%    1.66%    24
+M8 every 5.4 um, two M6 pairs           1.43%    1.38%    24
+M8 every 5.4 um, three M6 pairs         1.08%    1.04%    36
+the same, routed                        1.08%    1.04%    36
+limit                                   1.5%     1.5%
+======================================  =======  =======  ====================
 
 Scan
 ----

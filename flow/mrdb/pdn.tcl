@@ -15,14 +15,16 @@ set m9_width 1.6
 
 # Core grid
 # M8 and M7 spread the bump current over the die, and M5 and M6 reach down
-# to the rails in the band and the channel.
+# to the rails in the band and the channel. The band's current runs east or
+# west along M8 to its rail's nearest M9 column, up to 25 um away, so M8
+# stands at 5.4 um, twice as dense as M7. No signal routes on M8.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch / 2 - $m9_width}] \
   -pitch $bump_pitch -offset $bump_first
 add_pdn_connect -grid core -layers {M1 M2}
@@ -42,12 +44,14 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.078 0.078}
 # SRAMs: M4 supply pins, reached by straps up to M7 over the macro
 # The SRAM is narrower than the core's M7 pitch, so it gets M7 straps of
 # its own for both rails. Over an SRAM only M6 runs east to west, and every
-# wire between the centre and the western lanes crosses there, so its M6
-# straps, which only join M5 to M7, stand 21.6 um apart.
+# wire between the centre and the western lanes crosses there, so M6 takes
+# three strap pairs, 10.8 um apart (36 of the 446 tracks over the macro).
+# With two pairs 21.6 um apart the pins halfway between them drew their
+# current along 10.8 um of the 0.12 um M5 straps.
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeregfile_64x64 \
   -halo {0.54 0.54 0.54 0.54}
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.9
-add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 2.673
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.673
 add_pdn_stripe -grid srams -layer M7 -width 0.544 -spacing 1.456 -pitch 4.0 -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
