@@ -45,6 +45,10 @@
   "bench": {
     "top": "mrdb_tb",
     "files": [
+      "rtl/cell_clock_buffer.sv",
+      "rtl/cell_clock_or2_balanced.sv",
+      "rtl/cell_clock_mux2_balanced.sv",
+      "tb/cells/top_clock_cells.sv",
       "rtl/top_*.sv",
       "rtl/mrdb.sv",
       "tb/mrdb_tb.sv"

@@ -247,9 +247,12 @@ rows.
        0.12 um M5 straps fed only where the M6 straps cross them, 21.6 um
        apart.
      - serious
-     - Stacked vias from M7 straps down to the M5 straps under them, with M6
-       only as landing pads on one track, at matching pitches (see Power
-       grid in the plan).
+     - The IR check found the M8 leg as large as the M5 leg, since sign-off
+       gives M7 to M9 0.4 ohm a square. M8 now runs every 5.4 um and each
+       SRAM has three M6 strap pairs instead of two, which cost 12 more M6
+       tracks over the SRAM and read 1.08% on VDD. The stacked vias read
+       about 0.1% lower for the same tracks but need landing pads drawn by
+       hand, for which the kit has no via rule (see Power grid in the plan).
      - ``top-ir``
    * - F-6
      - The plan's 2.5 ohm a tile does not hold in the band, whose tiles carry

@@ -9,7 +9,7 @@ BENCH_THREADS ?= 2
 
 BENCH_RTL := rtl/mrdb_pkg.sv $(filter-out rtl/mrdb_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
              views/fakeregfile_64x64.sv
-BENCH_SOURCES := $(BENCH_RTL) tb/cells/asap7_cells.sv tb/mrdb_tb.sv
+BENCH_SOURCES := $(BENCH_RTL) tb/cells/asap7_cells.sv tb/cells/top_clock_cells.sv tb/mrdb_tb.sv
 BENCH_DIR := build/bench
 
 VERILATOR ?= verilator

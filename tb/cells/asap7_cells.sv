@@ -37,21 +37,6 @@ module INVx1_ASAP7_75t_R (
   assign Y = ~A;
 endmodule
 
-module BUFx2_ASAP7_75t_R (
-  output logic Y,
-  input  logic A
-);
-  assign Y = A;
-endmodule
-
-module NAND2x2_ASAP7_75t_R (
-  output logic Y,
-  input  logic A,
-  input  logic B
-);
-  assign Y = ~(A & B);
-endmodule
-
 module AO22x1_ASAP7_75t_R (
   output logic Y,
   input  logic A1,
