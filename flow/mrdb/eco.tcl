@@ -1,23 +1,31 @@
 # Top ECO on the routed database: the last setup and hold misses, rerouted in place
+#
+# It runs twice. The first round starts from the route with the flow's own
+# extraction. The second starts from the first, with sign-off's extraction
+# of it, because the flow's extraction reads the long band wires far lighter:
+# pc1_rdata[15] into lane 1 arrives at 438 ps in the flow's view and at 660 ps
+# in sign-off's, which missed setup by 28 ps.
 source $::env(FLOW_REPO)/flow/mrdb/setup.tcl
 
+set from $::env(FLOW_ECO_FROM)
+set stage $::env(FLOW_ECO_STAGE)
 set ::clock_tree_built 1
-load_top_stage route
+load_top_stage $from
 add_top_modes
 set_dont_use $::env(FLOW_DONT_USE)
 set_thread_count $::env(FLOW_THREADS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set db_block [ord::get_db_block]
-set reports $::env(FLOW_ROOT)/eco/reports
+set reports $::env(FLOW_ROOT)/$stage/reports
 file mkdir $reports
 
 # Timing on the routed wires
-# The parasitics come from the routing stage's extraction, because an
+# The parasitics come from an extraction of the stage before, because an
 # extraction here would drop the router's patches before the reroute.
 foreach corner {SS FF} {
-  read_spef -corner $corner $::env(FLOW_ROOT)/route/$block.spef
+  read_spef -corner $corner [string map [list CORNER $corner] $::env(FLOW_ECO_SPEF)]
 }
-report_corners route
+report_corners $from
 
 # Cells as routed
 set before [dict create]
@@ -29,7 +37,11 @@ foreach inst [$db_block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+# The second round keeps a wider margin, because rerouting the nets that it
+# touches moves their neighbours' delays too: the round that mended
+# pc1_rdata[15] (-28 ps) left an SRAM read into lane 0 at -22 ps.
+set margin [expr {[info exists ::env(FLOW_ECO_FINAL)] ? $signoff_eco_setup_margin : $setup_margin}]
+repair_timing -setup -setup_margin $margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
@@ -69,11 +81,13 @@ check_placement -verbose
 
 # The database and DEF are written before the extraction, which would drop
 # the router's patches.
-save_stage eco
-save_stage final
+save_stage $stage
+if {[info exists ::env(FLOW_ECO_FINAL)]} {
+  save_stage final
+}
 
 # Timing after the ECO
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$::env(FLOW_TOP_EXTRACT_FAULTS)
-report_corners eco
+report_corners $stage
 report_clock_skew -digits 1 > $reports/clock_skew.txt
 report_clock_latency -digits 1 > $reports/clock_latency.txt

@@ -39,6 +39,7 @@ set sram_clock_pins {rclk wclk}
 # with buffers in front of their pins. The margin on top is for flat timing.
 set setup_margin 10
 set hold_margin 15
+set signoff_eco_setup_margin 40
 
 # Routing and fill, time limits in seconds
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
