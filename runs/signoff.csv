@@ -1,4 +1,23 @@
 name,figure,value
+mrdb,bench_read_latency_cycles,14
+mrdb,bench_read_words_per_kcycle,1000
+mrdb,bench_write_latency_cycles,12
+mrdb,bench_write_words_per_kcycle,1000
+mrdb,cell_area_um2,1652.31
+mrdb,core_area_um2,50808.4
+mrdb,die_area_um2,50808.4
+mrdb,excepted_endpoints,1688
+mrdb,exceptions,43
+mrdb,hold_slack_ns,0.012606
+mrdb,max_delays_ns,12.159
+mrdb,period_ns,0.909
+mrdb,power_mw,98.5683
+mrdb,read_latency_mode_spread,0
+mrdb,setup_slack_ns,0.010071
+mrdb,synth_cells,4504
+mrdb,timed_endpoints,14541
+mrdb,wire_length_um,268981
+mrdb,write_latency_mode_spread,0
 mrdb_lane,bench_read_latency_cycles,14
 mrdb_lane,bench_read_words_per_kcycle,1000
 mrdb_lane,bench_write_latency_cycles,12
