@@ -33,6 +33,11 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 `bench-depth-96`_              testbench          --         --      --         --          --     --
 `top-first-signoff`_           top sign-off       +25.3      0       -36.9      448         679    1,520
 `lane-signoff`_                lane sign-off      +31.7      0       +8.6       0           0      3,334
+`floorplan-band-strip`_        top ECO and GDS    +26.8      0       +13.6      2           0      --
+`core-mux-duty`_               checks, synthesis  --         --      --         --          --     --
+`top-ir`_                      top route, IR      +9.2       0       +9.5       72          33     --
+`signoff-151`_ lane            lane sign-off      +54.5      0       +8.5       0           0      3,470
+`signoff-151`_ top             top sign-off       +10.1      0       +12.6      16          0      1,652
 =============================  =================  =========  ======  =========  ==========  =====  ===========
 
 .. _lane-first-synthesis: lane-first-synthesis.rst
@@ -49,3 +54,7 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 .. _bench-depth-96: bench-depth-96.rst
 .. _top-first-signoff: top-first-signoff.rst
 .. _lane-signoff: lane-signoff.rst
+.. _floorplan-band-strip: floorplan-band-strip.rst
+.. _core-mux-duty: core-mux-duty.rst
+.. _top-ir: top-ir.rst
+.. _signoff-151: signoff-151.rst
