@@ -484,7 +484,13 @@ west     423    APB (81), ``apb_clk``, ``scan_clk``, resets,          M4 and M6,
                 168 ``scan_out``                                      the M6 straps
 =======  =====  ====================================================  ====================
 
-Each host pin of the top sits right above its lane's pin, across the strip.
+Each host pin of the top sits right above its lane's pin, across the strip,
+to within 0.2 um: the pin placer moves a few pins by one to three tracks to
+clear a neighbour (0.144 um at most in run ``signoff-151``). The floorplan
+check holds the lanes under the strip, the band at 151 rows, rows 1.08 um
+beside and 0.54 um above and below each block, and this pin rule, and it is
+seen failing on copies of the placed top that break each of the three last
+ones (``make check-top-cases``).
 The west pins stand on the band's edge below 39.8 um, on both horizontal
 layers, two tracks apart, and keep 0.1 um off each M6 strap pair of the grid,
 which runs out to the edge. Two tracks apart, the 39.8 um hold about 415

@@ -151,7 +151,7 @@ $(TOP_BUILD)/place/$(TOP).png: $(TOP_BUILD)/place/$(TOP).odb flow/common/picture
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/picture.tcl \
 	  > $(TOP_BUILD)/place/picture.log 2>&1 || { tail -20 $(TOP_BUILD)/place/picture.log; exit 1; }
 
-.PHONY: lane-abstract floorplan-top scan-top place-top picture-top check-top check-lane
+.PHONY: lane-abstract floorplan-top scan-top place-top picture-top check-top check-top-cases check-lane
 .PHONY: cts-top route-top eco-top gds-top picture-top-final top-final
 cts-top: $(TOP_BUILD)/cts/$(TOP).odb
 route-top: $(TOP_BUILD)/route/$(TOP).odb
@@ -172,6 +172,22 @@ check-top: $(TOP_BUILD)/place/$(TOP).odb
 	  --lef $(SRAM_LEF) --lef $(LANE_VIEW_LEF) --lane-netlist $(LANE_NETLIST) \
 	  --netlist $(TOP_NETLIST) --platform $(FLOW_PLATFORM) --scripts flow/mrdb
 
+# The same check on copies of the placed top that each break one rule: a
+# lane over the north strip, a cell in an SRAM's halo, a host pin off its
+# lane pin. Each copy must fail on its own rule.
+TOP_BAD_FLOORPLAN := $(TOP_BUILD)/check_bad_floorplan
+check-top-cases: $(TOP_BUILD)/place/$(TOP).odb flow/checks/bad_floorplan.py
+	mkdir -p $(TOP_BAD_FLOORPLAN)
+	for case in lane:top-lane-north cell:top-halo pin:top-pin-host-over-lane; do \
+	  rule=$${case%%:*}; item=$${case#*:}; \
+	  python3 flow/checks/bad_floorplan.py $$rule $(TOP_BUILD)/place/$(TOP).def $(TOP_BAD_FLOORPLAN)/$$rule.def || exit 1; \
+	  ! python3 flow/checks/floorplan.py top --def $(TOP_BAD_FLOORPLAN)/$$rule.def \
+	    --lef $(SRAM_LEF) --lef $(LANE_VIEW_LEF) --lane-netlist $(LANE_NETLIST) \
+	    --netlist $(TOP_NETLIST) --platform $(FLOW_PLATFORM) --scripts flow/mrdb \
+	    > $(TOP_BAD_FLOORPLAN)/$$rule.log || exit 1; \
+	  grep "^FAIL  $$item:" $(TOP_BAD_FLOORPLAN)/$$rule.log || exit 1; \
+	done
+
 # The lane's slot in the top comes from the same outline as the top's die.
 check-lane: $(LANE_BUILD)/place/$(LANE).odb $(TOP_NETLIST)
 	slot=$$($(top_env) tclsh flow/mrdb/outline.tcl | sed -n 's/.* lane \([0-9.]*\) x \([0-9.]*\) um.*/\1 \2/p'); \
@@ -182,7 +198,7 @@ check-lane: $(LANE_BUILD)/place/$(LANE).odb $(TOP_NETLIST)
 # Each step runs whatever the others gave, and the last line counts them.
 CI_OUT := $(BUILD)/ci
 CI_STEPS := bench-model ci-lane-bench ci-top-bench ci-lane-place eq-lane ci-lane-early \
-  ci-top-place ci-top-early check-lane check-top
+  ci-top-place ci-top-early check-lane check-top check-top-cases
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
 ci:

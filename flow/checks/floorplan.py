@@ -12,14 +12,20 @@ import sys
 ASPECT_RATIO = 2.5
 START_UTILIZATION = 0.54
 CHANNEL_MAX = 12.0
-BAND_MIN = 30.0
-BAND_MAX = 36.0
 CHAIN_MAX = 300
 TOP_LAYER = {"top": 7, "lane": 6}
 SUPPLY_TOP_LAYER = 9
 
-# Floorplan rules of the plan
-BLOCK_HALO = 1.0
+# Floorplan rules of the plan (MRDB core plan, Floorplan): the band's 151
+# rows and the north strip's 6 rows replace the first plan's band of 30 to
+# 36 um with lanes at the north edge; rows end 1.08 um beside a block and
+# 0.54 um above and below it; a host pin stands above its lane pin to
+# within a few tracks, which the pin placer may take to clear a neighbour.
+BAND = 40.77
+STRIP = 1.62
+HALO_X = 1.08
+HALO_Y = 0.54
+HOST_PIN_REACH = 0.2
 MUX_REACH = 6.0
 PORT_REACH = 6.0
 SRAM_PAIRS = ("pc0_wr", "pc0_rd", "pc1_wr", "pc1_rd")
@@ -195,6 +201,12 @@ def box(component, sizes):
     return (x, y, x + width, y + height)
 
 
+def intrudes(cell, block):
+    """True where a cell stands inside a block's halo: HALO_X beside it, HALO_Y above or below."""
+    return (cell[0] < block[2] + HALO_X - 0.001 and cell[2] > block[0] - HALO_X + 0.001
+            and cell[1] < block[3] + HALO_Y - 0.001 and cell[3] > block[1] - HALO_Y + 0.001)
+
+
 def distance(a, b):
     dx = max(a[0] - b[2], b[0] - a[2], 0.0)
     dy = max(a[1] - b[3], b[1] - a[3], 0.0)
@@ -311,7 +323,9 @@ def check_top(arguments, checks):
     boxes = [box(lane, sizes) for lane in lanes]
     checks.item("top-lane-orientation", all(lane[3] == "N" for lane in lanes),
                 "lanes in R0: " + " ".join(lane[3] for lane in lanes))
-    checks.item("top-lane-north", all(abs(b[3] - y1) < 0.001 for b in boxes), "every lane abuts the north edge")
+    checks.item("top-lane-north", all(abs(b[3] - (y1 - STRIP)) < 0.001 for b in boxes),
+                f"every lane ends under the north strip ({STRIP} um): lane tops at "
+                + " ".join(sorted({f"{b[3]:.2f}" for b in boxes})) + f" um, die {y1:.2f}")
     checks.item("top-lane-order", all(boxes[i][2] <= boxes[i + 1][0] + 0.001 for i in range(7)),
                 "lane 0 at the west, lanes in order, no overlap")
     gaps = [boxes[0][0] - x0] + [boxes[i + 1][0] - boxes[i][2] for i in range(7)] + [x1 - boxes[7][2]]
@@ -320,7 +334,7 @@ def check_top(arguments, checks):
     checks.item("top-centre-channel", gaps[4] == max(gaps) and gaps[4] > 5.0,
                 f"centre channel between lanes 3 and 4 is {gaps[4]:.3f} um")
     band = min(b[1] for b in boxes) - y0
-    checks.item("top-band", BAND_MIN <= band <= BAND_MAX, f"band {band:.2f} um tall, {BAND_MIN:.0f} to {BAND_MAX:.0f}")
+    checks.item("top-band", abs(band - BAND) < 0.001, f"band {band:.2f} um tall, plan {BAND:.2f}")
     centre = (boxes[3][2] + boxes[4][0]) / 2
 
     # SRAMs
@@ -350,12 +364,12 @@ def check_top(arguments, checks):
         if component[0] in ("mrdb_lane", "fakeregfile_64x64") or TAP_CELLS.match(component[0]):
             continue
         cell = box(component, sizes)
-        if any(distance(cell, block) < BLOCK_HALO - 0.001 for block in blocks):
+        if any(intrudes(cell, block) for block in blocks):
             near.append(name)
         if y0 + band <= cell[1] and cell[3] < y1 - MUX_REACH and boxes[3][2] <= cell[0] and cell[2] <= boxes[4][0]:
             if not CHANNEL_CELLS.match(component[0]):
                 in_channel.append(name)
-    checks.item("top-halo", not near, f"{len(near)} cells within {BLOCK_HALO} um of a lane or SRAM"
+    checks.item("top-halo", not near, f"{len(near)} cells within {HALO_X} um beside or {HALO_Y} um above or below a lane or SRAM"
                 + (f", first {near[0]}" if near else ""))
     checks.item("top-channel-plain", not in_channel,
                 f"{len(in_channel)} logic cells in the centre channel below the core mux"
@@ -417,7 +431,7 @@ def check_top(arguments, checks):
                 port = f"{match.group(1)}[{8 * lane + int(match.group(2))}]"
             place = design.pins.get(port, {}).get("place")
             offsets.append(abs(place[0] - component[1] - x) if place else 99.0)
-    checks.item("top-pin-host-over-lane", offsets and max(offsets) < 0.05,
+    checks.item("top-pin-host-over-lane", offsets and max(offsets) <= HOST_PIN_REACH,
                 f"{len(offsets)} host pins, farthest {max(offsets or [99.0]):.3f} um from the lane pin below it")
     checks.item("top-pin-centre", all(boxes[3][2] <= x <= boxes[4][0] for x in centre_pins),
                 f"{len(centre_pins)} command and PLL clock pins over the centre channel")
