@@ -140,13 +140,19 @@ scripts described in *MRDB core plan*, section Verification.
        strobe phase on the other side of a core edge from the trained one. The
        MR deskew loaded during 1N traffic is then one cycle off for that lane.
      - serious
-     - None yet. Each lane would have to measure its offset on a marker burst
-       after re-centring. The specification states that trained values hold
-       only at the trained phase.
-     - directed bench run ``retrain_miss``, outside the sign-off list. It
-       passes so far, because the phases it applies do not yet move a strobe
-       edge across a core edge between training and traffic, so the case is
-       open and its test is listed as too weak
+     - Proposed, not fixed. Each FIFO samples its write pointer's lowest bit
+       on the falling edge as well, and the table set of each mode chooses
+       the rising or falling edge as the FIFO's crossing edge (EDGE_1N,
+       EDGE_MR). Software takes the edge farther from the phase it computed
+       the tables for, so the step of the crossing lies at least a quarter
+       period from the strobe, and computes the values from the rule in
+       *MRDB core interface*, section Capture FIFOs. PHASE reports the half
+       period of each strobe and a sticky near flag. A strobe whose assumed
+       phase is off by more than 15% of the period less the jitter stays
+       exposed. The RTL is unchanged so far.
+     - directed bench run ``retrain_miss``, outside the sign-off list, kept
+       as an open miss until the RTL carries the crossing edges; the run must
+       write EDGE_MR and compute its tables for the selected edge
    * - S-2
      - The core clock insertion was said to leave too little time for output
        ports at 1.1 GHz.

@@ -14,11 +14,24 @@ Core clock edges are numbered. A command "sampled at edge c" was on
 ``cmd_word`` at the rising core clock edge c.
 
 Each strobe (``hwck_i``, ``rck0_i``, ``rck1_i``) runs at the core frequency
-with a phase of its own. We label a strobe cycle by the core edge before its
-rising edge: strobe cycle n is the one whose rising edge falls between core
-edges n and n+1. The timing below holds when every strobe edge is at least 10%
-of the period away from a core edge. Closer to the core edge a capture FIFO can
-centre one cycle either way, which training absorbs (see Capture FIFOs).
+with a phase of its own. Its capture FIFO crosses into the core clock at one
+of two crossing edges, chosen for each FIFO and mode in EDGE_1N and EDGE_MR:
+the rising edge of the core clock (the reset value) or its falling edge.
+Strobe cycles are labelled by the crossing edge. With the rising edge, strobe
+cycle n is the one whose rising edge falls between core edges n and n+1. With
+the falling edge, it is the one whose rising edge falls within half a period
+of core edge n, between the falling edges before and after it. The timing
+below holds when every rising edge of the strobe, jitter included, is at least
+10% of the period away from the crossing edge of its FIFO. Edges are taken at
+the lane, the core clock at the port registers and the strobe at its capture
+flops. The two crossing edges are half a period apart, so every phase meets
+the rule for at least one of them (see Capture FIFOs).
+
+For example, take MR mode (909 ps). A strobe that rises 3 ps after core edge
+40 is strobe cycle 40 with the falling edge, wherever jitter of up to 20 ps
+puts it, but breaks the rule for the rising edge. A strobe that rises 700 ps
+after core edge 40 meets the rule for both edges, and is cycle 40 with the
+rising edge and cycle 41 with the falling edge.
 
 A unit interval (UI) is one bit of one lane. Lane i of a 64-bit bus is bits
 8i+7 down to 8i, and the first UI of a cycle is in bit 8i. A burst is BL16,
@@ -160,10 +173,11 @@ Lane tables
 -----------
 
 Every lane holds two table sets, one for 1N mode and one for MR mode. A set is
-the host deskew (write cycle delay and UI offset, read UI shift) and, for each
-rank, channel and direction, a cycle delay and a UI shift. The set in use
-follows the core's mode. A burst takes its values from the table at its start
-(the cycle in which the lane receives its burst-start flag, see Lane partition),
+the host deskew (write cycle delay and UI offset, read UI shift), the crossing
+edge of each capture FIFO and, for each rank, channel and direction, a cycle
+delay and a UI shift. The set in use follows the core's mode. A burst takes
+its values from the table at its start (the cycle in which the lane receives
+its burst-start flag, see Lane partition),
 so a table write never changes a burst already started. A write that lands in
 the same cycle as a burst start may or may not be seen by that burst. Software
 loads the MR set while 1N traffic runs, and the other way round.
@@ -177,20 +191,73 @@ Capture FIFOs
 -------------
 
 Each lane has three capture FIFOs, one per strobe, of 8 entries of 8 bits.
-They write on every strobe edge and are read on every core edge. After reset,
-and after each clock switch, a FIFO centres itself once its write pointer, as
-seen in the core clock domain, has advanced by 15, 16 or 17 entries over 16
-core cycles. Centring sets the read pointer so that the crossing always takes
-the same number of core edges for a given strobe phase. The one-entry tolerance
-keeps a strobe whose edge lies within jitter of the core edge from holding
-centring off. A FIFO whose distance between write and read pointers later
-differs from its centred value by two entries or more has slipped, and sets the
-lane's slip flag. A slip is not repaired until the next clock switch or reset.
+They write on every strobe edge and are read on every core edge. The crossing
+takes the same number of core edges for every strobe cycle, counted in the
+labels of the FIFO's crossing edge, in both modes and with either edge. The
+lane timing below counts from there.
 
-A strobe edge close to a core edge may centre one cycle early or late. The
-host deskew and read alignment absorb that, but values trained at one phase
-are not right after a phase change of that size; see the design review, first
-item of the second review.
+After reset, and after each clock switch, a FIFO centres itself once its write
+pointer, as seen at its crossing edge, has advanced by 15, 16 or 17 entries
+over 16 core cycles. Centring takes the crossing edge from the set of the mode
+in use, and a later write to that set takes effect at the next centring. The
+one-entry tolerance keeps a strobe that has come within jitter of its crossing
+edge from holding centring off.
+
+A FIFO whose distance between write and read pointers later differs from its
+centred value by two entries or more has slipped, and sets the lane's slip
+flag. A difference of exactly one entry sets the FIFO's near flag in PHASE
+instead: the strobe has come within jitter of its crossing edge, and the
+timing above no longer holds for it. Neither is repaired until the next clock
+switch or reset.
+
+PHASE also shows, for each FIFO, whether the latest rising edge of its strobe
+fell in the low phase of the core clock. This bit follows the strobe all the
+time, in either mode and with either crossing edge. It is unsure within jitter
+of either core edge, so it changes where the strobe crosses one, which lets
+software locate the core edges in the PHY's strobe delay.
+
+Choosing the crossing edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The phase of a strobe is the time from a core rising edge to the strobe's
+rising edge. Software takes the falling edge for a FIFO whose phase lies
+within a quarter period of a rising edge (below 25% or above 75% of the
+period), and the rising edge otherwise. The strobe then lies at least a
+quarter period from its crossing edge, so an estimate of the mean phase that
+is off by up to 15% of the period less the jitter still meets the 10% rule.
+With 20 ps of jitter that is 116 ps in MR mode and 167 ps in 1N mode.
+
+The table values follow from the arrival time a of the strobe's rising edge
+that carries UI 0, counted from core edge c + WL for a write or c + RL for a
+read (negative when it comes earlier), and from the period T. UI 0 lies in
+strobe cycle c + WL + k or c + RL + k, where
+
+- k = floor(a / T) with the rising edge,
+- k = floor(a / T + 1/2) with the falling edge.
+
+The host deskew of the lane is then d = -k and u the bit of UI 0, and the read
+alignment of that rank is cr = -k and ur the bit of UI 0. Where d or cr would
+be negative, software raises WL or RL for the mode. The strobe's phase is a
+less floor(a / T) x T.
+
+=====  ======  ==========  ==========  ==  ==================================
+T      a       phase       edge        k   with 20 ps of jitter
+=====  ======  ==========  ==========  ==  ==================================
+909    -1,815  3           falling     -2  k = -2 throughout, d = 2; the
+                                           rising edge gives -3 or -2
+909    -1,360  458         rising      -2  k = -2 throughout; the falling edge
+                                           gives -2 or -1
+909    -200    709         falling     0   k = 0, d = 0; the rising edge would
+                                           give -1 (d = 1), also clean
+1,250  -1,240  10          falling     -1  k = -1 throughout; the rising edge
+                                           gives -2 or -1
+1,250  -640    610         rising      -1  k = -1 throughout; the falling edge
+                                           gives -1 or 0
+=====  ======  ==========  ==========  ==  ==================================
+
+The third row shows that a clean strobe can have different values for the two
+edges, so every table value must be computed for the edge that the same set
+selects.
 
 Clock switch
 ------------
@@ -206,7 +273,8 @@ The core starts in 1N mode. Software switches the mode as follows.
    one starts after a few cycles of each clock. Every high and low phase of the
    core clock is then at least 450 ps. The lanes change to the new table set.
 5. The PHYs change the strobe rates at any time after the mux has switched.
-6. Each capture FIFO centres once its strobe runs at the new rate. When all 24
+6. Each capture FIFO centres once its strobe runs at the new rate, at the
+   crossing edge of the new mode's set. When all 24
    FIFOs are centred, STATUS.ready is set, STATUS.switching is cleared and
    commands are accepted again.
 
@@ -299,6 +367,16 @@ offset          name          acc   fields
                               W1C   [2] rck1 centred, [4] hwck slip,
                                     [5] rck0 slip, [6] rck1 slip (sticky,
                                     write 1 to clear)
+0x10            EDGE_1N       RW    crossing edge of [0] hwck, [1] rck0,
+                                    [2] rck1 FIFO in 1N mode: 0 = rising,
+                                    1 = falling
+0x14            EDGE_MR       RW    same, for MR mode
+0x18            PHASE         RO/   [0] hwck, [1] rck0, [2] rck1: the latest
+                              W1C   strobe rising edge fell in the low phase
+                                    of the core clock (follows the strobe, no
+                                    reset value); [4] hwck near, [5] rck0
+                                    near, [6] rck1 near (sticky, write 1 to
+                                    clear, reset 0)
 0x40 + 4k       HOST_ERR_k    RO/W  host checker errors in UI k (k = 0..7),
                                     16 bits, saturating; any write clears it
 0x60 + 4k       DRAM_ERR_k    RO/W  DRAM checker errors in UI k, likewise
@@ -351,11 +429,12 @@ two channels' read data at once         both are buffered; the host order is the
 table write and burst start in one      either value may be used by that burst
 cycle
 table write to the set in use           later bursts use the new value
+crossing edge write to the set in use   taken at the next centring
 lane register access and traffic        independent
 APB access and core reset               pslverr, no effect (see Resets)
 APB reset during an access              write done once or not at all, no access
                                         invented or repeated
-command during a switch or before ready discarded and counted
+command in a switch or before ready     discarded and counted
 CLK_CTRL write during a switch          applied after the switch ends
 overlapping bursts (spacing broken)     data of both bursts undefined at that port
 PRBS generator on during traffic        generator wins on its port

@@ -272,8 +272,8 @@ The switch runs in this order (see Clock switch):
 3. The core operates the mux. The old clock stops low, and the new one starts
    after a few cycles of each clock. The lanes change to the other table set.
 4. The PHYs change the strobe rates at any time after the mux has switched.
-5. Each capture FIFO centres once its write pointer, seen in the core domain,
-   has advanced 15, 16 or 17 entries over 16 core cycles. The one-entry
+5. Each capture FIFO centres once its write pointer, seen at the FIFO's
+   crossing edge, has advanced 15, 16 or 17 entries over 16 core cycles. The one-entry
    tolerance keeps a strobe whose edge sits within jitter of the core edge from
    holding centring off.
 6. When all 24 FIFOs are centred the core sets STATUS.ready, clears
@@ -288,6 +288,130 @@ After centring, a FIFO whose pointer distance moves by two entries or more
 from its centred value sets the lane's slip flag. One entry of movement is
 jitter and is not flagged.
 
+Crossing edge of a capture FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A capture FIFO turns the continuous phase of its strobe into a whole number of
+core edges, so its crossing has a step somewhere in the period. The pointer
+synchronizer decides the step, and it is unsure exactly at its own sampling
+edge. With a single rising-edge sampler, a strobe within jitter of a core
+rising edge can centre one cycle early or late, and software, which loads the
+MR tables during 1N traffic, cannot tell which. We therefore give each FIFO a
+second sampler on the falling edge and let the table set choose which of the
+two sets the step. The two edges are half a period apart, so the one farther
+from the strobe is at least a quarter period away: 227 ps at 909 ps and 312 ps
+at 1250 ps, against 20 ps of jitter.
+
+The choice must come from software. The lane sees only the phase it runs at,
+and the same phase can need two different results. Take a strobe trained for
+990 per mille of the MR period that runs at 10 per mille, 18 ps later, and one
+trained for 30 per mille that also runs at 10. The PHY keeps the label of each
+pulse across so small a move, so the first must cross one cycle earlier than
+the second, at the same phase. Any rule built on the two samples alone steps
+at one of the two core edges, which only moves the problem. Software knows the
+phase it computed the tables for, and picks the edge far from it.
+
+Operation
+^^^^^^^^^
+
+The write pointer's lowest bit toggles on every strobe edge. A three-stage
+synchronizer samples it on the falling core edge and retimes it twice on the
+rising edge, so its output appears on the same edge as the Gray pointer's
+synchronizer output and is half a period older. Within those half a period
+at most one strobe edge can occur, so the two samples differ by 0 or 1 entry,
+and the parity of the rising sample xor the falling bit gives that difference.
+With the rising crossing edge the FIFO uses the rising sample as now. With
+the falling edge it uses the rising sample less the difference, which is the
+pointer as the falling sampler saw it. Near a rising edge the rising sample is
+unsure, but the difference follows it, so the pointer is clean. The 16-cycle
+window, the centring and the slip check all use this selected pointer, and no
+window is added before ``centred`` or ready.
+
+The FIFO takes the crossing edge of the mode in use while it is not centred
+and holds it from centring on, so a table write never moves a centred FIFO.
+After reset both EDGE registers are 0, and every FIFO crosses on the rising
+edge exactly as before. 1N mode works the same way with EDGE_1N, so software
+can also make the re-centring after a switch back to 1N mode, or after a
+reset, independent of the 1N phases.
+
+The read pointer takes the correction, not the lane's cycle delays. The host
+deskew, the read alignment lines and the DRAM checker then see one crossing
+rule, and the delay ranges are unchanged. With the falling edge the crossing
+lasts 2.5 to 3.5 cycles instead of 2 to 3, well inside 8 entries. Counted as
+the requirements count latency, a strobe in the low phase then adds one edge,
+giving 13 of 14 for writes and 15 of 16 for reads.
+
+A selected pointer that moves by one entry after centring sets the FIFO's near
+flag, and one that moves by two sets slip as before. With a clean sampler the
+distance does not move with jitter, so near means that the strobe has drifted
+to within jitter of its crossing edge, or that the phase software assumed was
+wrong by more than a quarter period. Only the second case can leave the lane
+misaligned after centring, and the flag catches it only if jitter makes the
+sampler toggle.
+
+Cost and timing
+^^^^^^^^^^^^^^^
+
+=================================  ======  =========================================
+addition, per lane                 flops   note
+=================================  ======  =========================================
+falling-bit synchronizers (3)      9       off the chains, like every synchronizer
+edge held at centring (3)          3       scan flops
+EDGE_1N, EDGE_MR                   6       scan flops in the register slave
+near flags (3)                     3       sticky, beside the slip flags
+pointer select, decode, read mux   --      about 70 cells
+=================================  ======  =========================================
+
+That is about 100 cells and 12 scan flops on a lane of 14,729 cells and 5,697
+flops (estimate), or 0.7%. The chains grow to 286 flops of the 300 allowed.
+
+The falling stage drives the second stage through the low phase of the core
+clock, a half-cycle path that is timed as usual and needs no exception. The
+project checks on the routed levels (run record *Project checks on the routed
+levels*) found a low phase of 440.6 ps at SS in MR mode at the mux, where the
+specification asks for 450. Less 30 ps of uncertainty, about 10 ps for the
+inverter in the falling stage's clock, about 95 ps clock to output and 30 ps
+setup (kit tables at SS) and 5 ps of local skew, about 270 ps remain for wire
+and settling. The two stages are placed side by side, so almost all of it is
+settling time, and the third stage adds a full cycle. In 1N mode the low phase
+is 625 ps.
+
+The strobe bit and the Gray bits reach their first stages under the existing
+strobe-to-core bound of one core period. They must also stay short and nearly
+equal, because their delay moves the sampling points. The lane constraints
+should bound the paths into the first stages to about 50 ps, with the stages
+placed beside the FIFO.
+
+Scan
+^^^^
+
+The falling stage is the kit's asynchronous-reset flop on an inverted core
+clock, which has no scan version, so it stays off the chains with the other
+synchronizer stages and no chain changes edge. The kit does have a
+falling-edge scan flop (SDFLx1), and the flop swap maps a plain falling-edge
+flop to it, so a falling-edge flop must not be written as a plain flop here.
+On a chain it would have to stand before the rising-edge flops of its chain,
+since a falling-edge flop after a rising-edge one takes the same bit in the
+same shift cycle.
+
+Limits
+^^^^^^
+
+Software must know each strobe's mean phase in each mode to within 15% of the
+period less the jitter, 116 ps in MR mode and 167 ps in 1N mode with 20 ps of
+jitter. PHASE.low gives it the core edges in 1N mode. A strobe whose phase is
+assumed wrongly by more than that can centre on the wrong side of its crossing
+edge, as any strobe could before.
+
+Each sampling point lies ahead of its core edge by the pointer's clock to
+output, the wire and the setup of the first stage, about 50 ps at FF and 120
+ps at SS (kit tables, estimates), and the falling point also moves with the
+clock's duty error (13.9 ps in the same run). The 10% rule of the
+specification (91 ps in MR mode) is counted from the core edges and does not
+contain that offset at SS. The rising-edge crossing has the same offset today.
+The lane's timing views should give the offset, and the rule and the choice of
+edge should count from the sampling points.
+
 Crossings and resets
 --------------------
 
@@ -295,7 +419,9 @@ Crossings and resets
 crossing                          scheme
 ================================  =======================================================
 strobe to core (data)             capture FIFO, Gray pointers, two-stage synchronizers,
-                                  read offset set at centring
+                                  the pointer's lowest bit through a three-stage
+                                  synchronizer from the falling edge, read offset set
+                                  at centring on the selected crossing edge
 ``apb_clk`` to core and back      four-phase request and acknowledge through two-stage
                                   synchronizers, address and data held while the request
                                   is high
@@ -624,7 +750,8 @@ of the top. A lockup latch joins two flops on different clock trees, because
 all trees run from ``scan_clk`` in shift mode but through different muxes and
 buffers. The synchronizers use the kit's asynchronous-reset flop, which has no
 scan version, so they stay off the chains and no chain ends on a synchronizer's
-first stage. ``scan_en`` is driven through a buffer tree.
+first stage. The falling-edge stage of each capture FIFO is one of them (see
+Crossing edge of a capture FIFO). ``scan_en`` is driven through a buffer tree.
 
 Verification
 ------------
@@ -682,11 +809,10 @@ flat timing                        the top and the eight placed lanes in one tim
 Known limits
 ------------
 
-A strobe edge that lies within 10% of the period of a core edge may centre one
-cycle early or late. The host deskew and read alignment absorb that at
-training, but the trained values hold only at the trained phase. If a FIFO
-centres on the other side of a core edge after the switch to MR mode, the MR
-values loaded in 1N mode are one cycle off for that lane. This design does not
-correct it. A fix would have each lane measure its offset on a marker burst
-after centring. The case is shown by a directed testbench run and kept as an
-open miss (see *Design review*, item S-1).
+The crossing edges remove the step from every strobe whose phase software
+knows to within 15% of the period less the jitter (see Crossing edge of a
+capture FIFO). A strobe outside that bound can still centre one cycle early or
+late after a switch, and the MR values loaded in 1N mode are then one cycle
+off for that lane. The RTL does not carry the crossing edges yet, so until it
+does every strobe near a core rising edge is in that case, and the directed
+testbench run is kept as an open miss (see *Design review*, item S-1).
