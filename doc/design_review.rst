@@ -140,19 +140,24 @@ scripts described in *MRDB core plan*, section Verification.
        strobe phase on the other side of a core edge from the trained one. The
        MR deskew loaded during 1N traffic is then one cycle off for that lane.
      - serious
-     - Proposed, not fixed. Each FIFO samples its write pointer's lowest bit
-       on the falling edge as well, and the table set of each mode chooses
-       the rising or falling edge as the FIFO's crossing edge (EDGE_1N,
-       EDGE_MR). Software takes the edge farther from the phase it computed
-       the tables for, so the step of the crossing lies at least a quarter
-       period from the strobe, and computes the values from the rule in
-       *MRDB core interface*, section Capture FIFOs. PHASE reports the half
-       period of each strobe and a sticky near flag. A strobe whose assumed
-       phase is off by more than 15% of the period less the jitter stays
-       exposed. The RTL is unchanged so far.
+     - Proposed, second version, not fixed. Each FIFO samples its write
+       pointer's lowest bit on the falling edge as well, and the table set of
+       each mode chooses the rising or falling edge as the FIFO's crossing
+       edge (EDGE_1N, EDGE_MR). After the switch to MR mode, and before any
+       traffic, software reads each FIFO's half bit and changed flag in
+       PHASE, which the crossing's own samplers measure, checks them against
+       its estimate of the MR arrival time from 1N training, takes the edge
+       whose decision point is not the nearest one, writes EDGE_MR and the MR
+       tables computed for it, and re-centres with CLK_CTRL.recentre (see
+       *MRDB core interface*, section Aligning the crossing edges). The
+       estimate must be within 178 ps at SS in MR mode. An error beyond that
+       which PHASE cannot see, including a whole number of periods, stays
+       undetected. The MTBF of a parked strobe is an estimate for an assumed
+       tau. The RTL is unchanged so far.
      - directed bench run ``retrain_miss``, outside the sign-off list, kept
-       as an open miss until the RTL carries the crossing edges; the run must
-       write EDGE_MR and compute its tables for the selected edge
+       as an open miss until the RTL carries the crossing edges and the
+       re-centring request; its software steps gain the alignment (see *MRDB
+       core plan*, section Crossing edge of a capture FIFO)
    * - S-2
      - The core clock insertion was said to leave too little time for output
        ports at 1.1 GHz.

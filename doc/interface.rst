@@ -20,18 +20,26 @@ the rising edge of the core clock (the reset value) or its falling edge.
 Strobe cycles are labelled by the crossing edge. With the rising edge, strobe
 cycle n is the one whose rising edge falls between core edges n and n+1. With
 the falling edge, it is the one whose rising edge falls within half a period
-of core edge n, between the falling edges before and after it. The timing
-below holds when every rising edge of the strobe, jitter included, is at least
-10% of the period away from the crossing edge of its FIFO. Edges are taken at
-the lane, the core clock at the port registers and the strobe at its capture
-flops. The two crossing edges are half a period apart, so every phase meets
-the rule for at least one of them (see Capture FIFOs).
+of core edge n, between the falling edges before and after it.
 
-For example, take MR mode (909 ps). A strobe that rises 3 ps after core edge
-40 is strobe cycle 40 with the falling edge, wherever jitter of up to 20 ps
-puts it, but breaks the rule for the rising edge. A strobe that rises 700 ps
-after core edge 40 meets the rule for both edges, and is cycle 40 with the
-rising edge and cycle 41 with the falling edge.
+Each crossing edge has a decision point, the latest time at which a strobe
+edge is still seen at that core edge. It lies ahead of the core edge by the
+pointer's clock to output, wire and the setup of the first synchronizer stage
+(0 in RTL simulation, about 50 ps at FF and 120 ps at SS from the kit tables,
+estimate), and the falling one also moves with the duty error of the core
+clock. Labels and the 10% rule count from the decision points, not from the
+core edges. The timing below holds when every rising edge of the strobe,
+jitter included, is at least 10% of the period away from the decision point
+of its FIFO's crossing edge. The two decision points are half a period apart,
+less the duty error, so every phase meets the rule for at least one of them
+(see Capture FIFOs).
+
+For example, take MR mode (909 ps). A strobe that rises 3 ps after the rising
+decision point of core edge 40 is strobe cycle 40 with the falling edge,
+wherever jitter of up to 20 ps puts it, but breaks the rule for the rising
+edge. A strobe that rises 700 ps after that decision point meets the rule for
+both edges, and is cycle 40 with the rising edge and cycle 41 with the falling
+edge.
 
 A unit interval (UI) is one bit of one lane. Lane i of a 64-bit bus is bits
 8i+7 down to 8i, and the first UI of a cycle is in bit 8i. A burst is BL16,
@@ -123,9 +131,12 @@ write alignment of rank r on channel N (cycle delay, UI shift 0 to W-1).
   ``pcN_wdata_en[i]`` is high in every cycle in which lane i launches at least
   one UI. Bits that carry no UI are 0.
 
-LW is 12 in both modes. With d = 0 it is the write latency counted as the
-requirements define it: the number of core edges after the hwck edge that
-samples UI 0, up to and including the edge that launches UI 0 at the PC port.
+LW is 12 in both modes. With d = 0 and the rising crossing edge on the hwck
+FIFO it is the write latency counted as the requirements define it: the number
+of core edges after the hwck edge that samples UI 0, up to and including the
+edge that launches UI 0 at the PC port. With the falling crossing edge, a
+strobe that rises in the low phase of the core clock is labelled one cycle
+later, so its write latency is 13.
 
 Read timing
 -----------
@@ -144,9 +155,11 @@ for that mode.
   launches at least one UI.
 
 LR is 14 in both modes. A read that follows the previous read by two cycles or
-more is never held, so its latency is exactly LR. The host must keep reads two
-cycles apart on average, since a burst takes two host cycles. A read one cycle
-after another is held one cycle (latency 15).
+more is never held, so with the rising crossing edge on the rck FIFO its
+latency is exactly LR. The host must keep reads two cycles apart on average,
+since a burst takes two host cycles. A read one cycle after another is held
+one cycle (latency 15). With the falling crossing edge and a strobe that rises
+in the low phase, every read latency is one more (15, and 16 for a held read).
 
 The PRBS generators, when enabled, replace this data (see PRBS).
 
@@ -196,49 +209,54 @@ takes the same number of core edges for every strobe cycle, counted in the
 labels of the FIFO's crossing edge, in both modes and with either edge. The
 lane timing below counts from there.
 
-After reset, and after each clock switch, a FIFO centres itself once its write
-pointer, as seen at its crossing edge, has advanced by 15, 16 or 17 entries
-over 16 core cycles. Centring takes the crossing edge from the set of the mode
-in use, and a later write to that set takes effect at the next centring. The
-one-entry tolerance keeps a strobe that has come within jitter of its crossing
-edge from holding centring off.
+After reset, after each clock switch and after a re-centring request
+(CLK_CTRL.recentre), a FIFO centres itself once its write pointer, as seen at
+its crossing edge, has advanced by 15, 16 or 17 entries over 16 core cycles.
+The one-entry tolerance keeps a strobe that has come within jitter of its
+crossing edge from holding centring off. Centring takes the crossing edge from
+the set of the mode in use and holds it until the next centring, so a write to
+EDGE_1N or EDGE_MR never moves a centred FIFO.
 
 A FIFO whose distance between write and read pointers later differs from its
 centred value by two entries or more has slipped, and sets the lane's slip
 flag. A difference of exactly one entry sets the FIFO's near flag in PHASE
-instead: the strobe has come within jitter of its crossing edge, and the
-timing above no longer holds for it. Neither is repaired until the next clock
-switch or reset.
+instead. Near is advisory: it means that the strobe has come within jitter of
+its crossing edge's decision point, which harmless drift can also do, and it
+says nothing about whether the tables fit. Neither flag is repaired until the
+next centring.
 
-PHASE also shows, for each FIFO, whether the latest rising edge of its strobe
-fell in the low phase of the core clock. This bit follows the strobe all the
-time, in either mode and with either crossing edge. It is unsure within jitter
-of either core edge, so it changes where the strobe crosses one, which lets
-software locate the core edges in the PHY's strobe delay.
+The half bit of a FIFO in PHASE is 1 when the latest rising edge of its strobe
+came after the falling decision point and before the next rising one, that is
+in the low phase as the samplers see it. The same two samplers make the
+crossing, so their offset and the duty error do not enter the bit. It is live
+in either mode and with either crossing edge. A strobe whose jitter carries it
+across either decision point makes the bit change, and every change sets the
+FIFO's sticky changed flag. A changed flag that stays clear for 1 us (about
+1,100 MR cycles) shows that the strobe stayed clear of both decision points
+for that time.
 
 Choosing the crossing edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The phase of a strobe is the time from a core rising edge to the strobe's
-rising edge. Software takes the falling edge for a FIFO whose phase lies
-within a quarter period of a rising edge (below 25% or above 75% of the
-period), and the rising edge otherwise. The strobe then lies at least a
-quarter period from its crossing edge, so an estimate of the mean phase that
-is off by up to 15% of the period less the jitter still meets the 10% rule.
-With 20 ps of jitter that is 116 ps in MR mode and 167 ps in 1N mode.
+The phase p of a strobe is the time from a rising decision point to the
+strobe's rising edge, modulo the period T. Software takes the falling edge for
+a FIFO whose nearest decision point is the rising one (p below T/4 or above
+3T/4) and the rising edge otherwise. The strobe then lies at least a quarter
+period from its crossing edge's decision point, less the duty error.
 
 The table values follow from the arrival time a of the strobe's rising edge
-that carries UI 0, counted from core edge c + WL for a write or c + RL for a
-read (negative when it comes earlier), and from the period T. UI 0 lies in
-strobe cycle c + WL + k or c + RL + k, where
+that carries UI 0, counted from the rising decision point of core edge c + WL
+for a write or c + RL for a read (negative when it comes earlier). UI 0 lies
+in strobe cycle c + WL + k or c + RL + k, where
 
 - k = floor(a / T) with the rising edge,
 - k = floor(a / T + 1/2) with the falling edge.
 
 The host deskew of the lane is then d = -k and u the bit of UI 0, and the read
 alignment of that rank is cr = -k and ur the bit of UI 0. Where d or cr would
-be negative, software raises WL or RL for the mode. The strobe's phase is a
-less floor(a / T) x T.
+be negative, software raises WL or RL for the mode by one and adds one to
+every other cycle delay of that kind in the mode. The strobe's phase is
+a - floor(a / T) x T.
 
 =====  ======  ==========  ==========  ==  ==================================
 T      a       phase       edge        k   with 20 ps of jitter
@@ -259,6 +277,44 @@ The third row shows that a clean strobe can have different values for the two
 edges, so every table value must be computed for the edge that the same set
 selects.
 
+Software works from an estimate of a, and the choice and the values are right
+for every estimate within the bound below of the true a. The estimate comes
+from 1N training with EDGE_1N at 0, which places UI 0 of each lane and strobe
+to one 1N UI (156 ps, so within 78 ps) against the same rising samplers. It
+is carried into MR mode through the strobe delay of the PHY, which is the same
+in both modes. Drift between training and the switch adds to the error.
+
+===========================================  =======  =======
+bound on the estimate's error                MR       1N
+===========================================  =======  =======
+quarter period                               227 ps   312 ps
+less jitter                                  20 ps    20 ps
+less duty error of the falling point         14 ps    14 ps
+less skew between the samplers' inputs       15 ps    15 ps
+bound                                        178 ps   263 ps
+===========================================  =======  =======
+
+The duty error is the 13.9 ps of the run record *Project checks on the routed
+levels* at SS in MR mode, and is assumed for 1N mode, where no run has measured
+it. The samplers' offset of 50 to 120 ps is common to the estimate and to the
+crossing, because both count from the rising samplers, so it does not enter
+the bound. An estimate counted from the core edges instead would lose up to
+120 ps of it at SS, leaving 58 ps in MR mode, which is less than training's own
+78 ps.
+
+The bound keeps every label right when the FIFOs centre again, but it can
+leave a strobe only its jitter away from its decision point. For the 10% rule
+to hold as well, which is the room left for drift after the alignment, the
+error must stay within 107 ps in MR mode and 158 ps in 1N mode (the bound less
+10% of the period, plus the jitter already counted).
+
+For example, take lane 5's hwck FIFO in MR mode with an estimate of a = -1,820
+ps, good to 78 ps of training plus 45 ps of drift (123 ps, within the bound).
+The estimated phase is 907 ps, 2 ps before a rising decision point, so the
+falling edge is taken. Every a from -1,943 to -1,697 gives a / T + 1/2 between
+-1.64 and -1.37, so k = -2 and d = 2 wherever the strobe really is. The
+rising edge would give k = -3 or -2 over the same range.
+
 Clock switch
 ------------
 
@@ -274,16 +330,48 @@ The core starts in 1N mode. Software switches the mode as follows.
    core clock is then at least 450 ps. The lanes change to the new table set.
 5. The PHYs change the strobe rates at any time after the mux has switched.
 6. Each capture FIFO centres once its strobe runs at the new rate, at the
-   crossing edge of the new mode's set. When all 24
-   FIFOs are centred, STATUS.ready is set, STATUS.switching is cleared and
-   commands are accepted again.
+   crossing edge that EDGE_MR or EDGE_1N holds at that time. When all 24 FIFOs
+   are centred, STATUS.ready is set, STATUS.switching is cleared and commands
+   are accepted again.
 
 A burst has left when its last UI has left ``host_rdata`` or ``pcN_wdata``.
 A discarded command moves no data: a discarded write drives nothing on the PC
 port, and the DRAM data of a discarded read is ignored and not waited for.
 
-Writing the mode in use is no switch and has no effect. A write to CLK_CTRL
-while a switch is in progress takes effect when the switch has ended.
+Writing the mode in use is no switch, and has no effect unless it sets
+CLK_CTRL.recentre. A write to CLK_CTRL while a switch or a re-centring is in
+progress takes effect when it has ended.
+
+Aligning the crossing edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In MR mode the first centring after the switch uses whatever EDGE_MR holds (0
+after reset), so software measures the MR phases and centres again before it
+issues traffic.
+
+1. Software waits for STATUS.ready, and issues no command.
+2. It clears the changed flags of every lane (PHASE, write 0x0700), waits 1 us
+   and reads PHASE of every lane.
+3. For each FIFO it checks the reading against its estimate (see Choosing the
+   crossing edge). A steady half bit must name the half of the period in
+   which the estimated phase lies, unless that phase is within the estimate's
+   stated error of a decision point. A set changed flag needs an estimated
+   phase within that error of a decision point. A lane that fails is
+   retrained before use.
+4. It takes for each FIFO the crossing edge whose decision point is not the
+   nearest one to the estimated phase, and computes that FIFO's MR table
+   values from k for that edge.
+5. It writes EDGE_MR and every MR table entry that changed, and LAT_MR where a
+   cycle delay would have been negative.
+6. It writes CLK_CTRL with the mode unchanged and recentre set (0x3). The
+   core treats this like a switch to the same mode: it refuses commands, sets
+   STATUS.switching, waits until every accepted burst has left, and centres
+   every FIFO again without moving the mux.
+7. When STATUS.ready is set again, software may read PHASE once more (the
+   near flags should be clear) and issues traffic.
+
+The alignment takes about 8 us of APB accesses and 1 us of waiting (estimate).
+It works the same way in 1N mode with EDGE_1N.
 
 Resets
 ------
@@ -298,8 +386,11 @@ return of the core clock to 1N mode. While it is low, and for up to three core
 edges after it rises, command words are ignored without being counted, the
 output enables are low and the outputs are 0, and APB accesses end with
 ``apb_pslverr``. Registers take their reset values and the mode returns to 1N.
-After the release the FIFOs centre, as after a clock switch, and STATUS.ready
-follows. Valid commands between the release and ready are discarded and counted.
+After the release the FIFOs centre on the rising edge, because EDGE_1N and
+EDGE_MR reset to 0 and the FIFOs centre before software can write them, and
+STATUS.ready follows. To use the falling edge in 1N mode, software then writes
+EDGE_1N and the 1N tables for it and re-centres (see Aligning the crossing
+edges). Valid commands between the release and ready are discarded and counted.
 
 ``apb_rst_n`` resets the APB side of the bridge only. Its minimum length is
 100 ns. The register contents are kept. An access in progress is abandoned: a
@@ -330,8 +421,11 @@ Top registers
 offset  name        acc   reset        fields
 ======  ==========  ====  ===========  ============================================
 0x000   ID          RO    0x4D524442   "MRDB"
-0x004   CLK_CTRL    RW    0            [0] mode: 0 = 1N, 1 = MR (writes start a switch)
-0x008   STATUS      RO/   0            [0] mode in use, [1] switching, [2] ready,
+0x004   CLK_CTRL    RW    0            [0] mode: 0 = 1N, 1 = MR (writes start a switch);
+                                       [1] recentre: write 1 to centre every FIFO
+                                       again in the mode in use, reads 0
+0x008   STATUS      RO/   0            [0] mode in use, [1] switching or
+                                       re-centring, [2] ready,
                     W1C                [3] slip (sticky, write 1 to clear)
 0x010   LAT_1N      RW    0x0000_1008  [5:0] WL, [13:8] RL in 1N mode
 0x014   LAT_MR      RW    0x0000_1008  [5:0] WL, [13:8] RL in MR mode
@@ -371,12 +465,14 @@ offset          name          acc   fields
                                     [2] rck1 FIFO in 1N mode: 0 = rising,
                                     1 = falling
 0x14            EDGE_MR       RW    same, for MR mode
-0x18            PHASE         RO/   [0] hwck, [1] rck0, [2] rck1: the latest
-                              W1C   strobe rising edge fell in the low phase
-                                    of the core clock (follows the strobe, no
-                                    reset value); [4] hwck near, [5] rck0
-                                    near, [6] rck1 near (sticky, write 1 to
-                                    clear, reset 0)
+0x18            PHASE         RO/   [0] hwck, [1] rck0, [2] rck1 half: the
+                              W1C   latest strobe rising edge came between
+                                    the falling and the next rising decision
+                                    point (live, no reset value); [4] hwck,
+                                    [5] rck0, [6] rck1 near (advisory);
+                                    [8] hwck, [9] rck0, [10] rck1 changed: the
+                                    half bit has changed; near and changed are
+                                    sticky, write 1 to clear, reset 0
 0x40 + 4k       HOST_ERR_k    RO/W  host checker errors in UI k (k = 0..7),
                                     16 bits, saturating; any write clears it
 0x60 + 4k       DRAM_ERR_k    RO/W  DRAM checker errors in UI k, likewise
@@ -430,6 +526,14 @@ table write and burst start in one      either value may be used by that burst
 cycle
 table write to the set in use           later bursts use the new value
 crossing edge write to the set in use   taken at the next centring
+crossing edge write during a switch or  may or may not be taken by that centring;
+re-centring                             software writes EDGE_MR before CLK_CTRL,
+                                        or re-centres afterwards
+CLK_CTRL.recentre under traffic         commands refused and counted from the
+                                        write on; accepted bursts complete, then
+                                        the FIFOs centre and ready follows
+CLK_CTRL.recentre during a switch or    carried out once it has ended
+re-centring
 lane register access and traffic        independent
 APB access and core reset               pslverr, no effect (see Resets)
 APB reset during an access              write done once or not at all, no access

@@ -279,6 +279,13 @@ The switch runs in this order (see Clock switch):
 6. When all 24 FIFOs are centred the core sets STATUS.ready, clears
    STATUS.switching and accepts commands again.
 
+A write of CLK_CTRL with the mode in use and recentre set runs the same
+sequence without the mux. The top keeps the request in one flop until the
+switch control is idle, then refuses commands, drains, pulses ``recentre`` to
+every lane and waits for ``fifo_ready`` as after a switch. Software uses it
+after the switch to MR mode, once it has chosen the crossing edges (see
+Crossing edge of a capture FIFO).
+
 For example, with RL = 63 the last read accepted in 1N mode leaves the host
 port about 80 cycles (100 ns) after it was accepted. Centring then needs about
 20 cycles at the new rate once the strobes have changed, so a switch takes
@@ -299,8 +306,8 @@ rising edge can centre one cycle early or late, and software, which loads the
 MR tables during 1N traffic, cannot tell which. We therefore give each FIFO a
 second sampler on the falling edge and let the table set choose which of the
 two sets the step. The two edges are half a period apart, so the one farther
-from the strobe is at least a quarter period away: 227 ps at 909 ps and 312 ps
-at 1250 ps, against 20 ps of jitter.
+from the strobe is at least a quarter period away, less the duty error: 227 ps
+at 909 ps and 312 ps at 1250 ps, against 20 ps of jitter.
 
 The choice must come from software. The lane sees only the phase it runs at,
 and the same phase can need two different results. Take a strobe trained for
@@ -309,7 +316,8 @@ trained for 30 per mille that also runs at 10. The PHY keeps the label of each
 pulse across so small a move, so the first must cross one cycle earlier than
 the second, at the same phase. Any rule built on the two samples alone steps
 at one of the two core edges, which only moves the problem. Software knows the
-phase it computed the tables for, and picks the edge far from it.
+arrival time it computed the tables for, picks the edge far from it, and
+checks that time against PHASE in MR mode before traffic.
 
 Operation
 ^^^^^^^^^
@@ -327,60 +335,141 @@ unsure, but the difference follows it, so the pointer is clean. The 16-cycle
 window, the centring and the slip check all use this selected pointer, and no
 window is added before ``centred`` or ready.
 
+The difference is also the half bit in PHASE. It is 1 exactly when a strobe
+edge fell between the two samplers' decision points, so it is measured where
+the crossing decides, and the samplers' offset and the duty error drop out of
+it. A flop holds the last value, and a change sets the sticky changed flag.
+
 The FIFO takes the crossing edge of the mode in use while it is not centred
 and holds it from centring on, so a table write never moves a centred FIFO.
-After reset both EDGE registers are 0, and every FIFO crosses on the rising
-edge exactly as before. 1N mode works the same way with EDGE_1N, so software
-can also make the re-centring after a switch back to 1N mode, or after a
-reset, independent of the 1N phases.
+After reset both EDGE registers are 0 and the FIFOs centre before software can
+write them, so every FIFO first crosses on the rising edge exactly as before.
+Software that wants the falling edge in 1N mode writes EDGE_1N and 1N tables
+computed for it and re-centres with CLK_CTRL.recentre. Without the re-centring
+those values wait for the next switch back to 1N mode.
 
 The read pointer takes the correction, not the lane's cycle delays. The host
 deskew, the read alignment lines and the DRAM checker then see one crossing
 rule, and the delay ranges are unchanged. With the falling edge the crossing
 lasts 2.5 to 3.5 cycles instead of 2 to 3, well inside 8 entries. Counted as
 the requirements count latency, a strobe in the low phase then adds one edge,
-giving 13 of 14 for writes and 15 of 16 for reads.
+giving 13 of 14 for writes and 15 of 16 for reads, and 16 for a held read.
 
 A selected pointer that moves by one entry after centring sets the FIFO's near
-flag, and one that moves by two sets slip as before. With a clean sampler the
-distance does not move with jitter, so near means that the strobe has drifted
-to within jitter of its crossing edge, or that the phase software assumed was
-wrong by more than a quarter period. Only the second case can leave the lane
-misaligned after centring, and the flag catches it only if jitter makes the
-sampler toggle.
+flag, and one that moves by two sets slip as before. Near is advisory. Drift
+that brings a strobe within jitter of its crossing edge sets it too, and it
+does not show whether the tables fit.
+
+Alignment in MR mode
+^^^^^^^^^^^^^^^^^^^^
+
+Software loads the MR tables during 1N traffic, but 1N training measures only
+1N phases, and the MR phase of a strobe is not known inside the core before it
+runs at the MR rate. The software sequence therefore centres once after the
+switch, reads PHASE in MR mode, chooses the edges, writes EDGE_MR and the MR
+tables and centres again before any traffic (see *MRDB core interface*,
+section Aligning the crossing edges). The choice and the table values come
+from software's estimate of the MR arrival time, and PHASE checks that
+estimate against the samplers themselves. The side of the nearest decision
+point on which the strobe lies does not change k for the far edge, so the
+values need no more than the estimate, and PHASE serves as the check.
+
+The estimate must put the strobe on the right side of the midpoint between
+the two decision points whenever the strobe is within jitter of one of them.
+That midpoint is a quarter period from the rising point and a quarter period
+less the falling point's own error from the falling one. The falling point
+differs from the rising point by the duty error (13.9 ps at SS in MR mode) and
+by the skew between the pointer's lowest bit and its Gray bits at their first
+stages (15 ps at most, see Cost and timing), so the bound on the estimate's
+error at SS is 227 - 20 - 14 - 15 = 178 ps in MR mode. The 50 to 120 ps offset
+of the samplers does not enter, because 1N training counted from the same
+rising samplers. Training is good to 78 ps, which leaves 100 ps for drift
+between training and the switch.
+
+PHASE catches an estimate that is wrong by more than its stated error E
+whenever that error puts the estimated phase more than E into the wrong half
+of the period, or far from both decision points while the half bit changes.
+Nothing inside the core catches the rest. These cases stay undetected:
+
+- an error between the bound and half a period that keeps the estimated phase
+  in the half that PHASE reports (the edge is then taken at the strobe, and the
+  lane can be one cycle off),
+- an error of about half a period that puts the estimate at the other decision
+  point,
+- an error of a whole number of periods, which PHASE cannot see at all and
+  which gives tables a whole cycle off with a clean crossing,
+- drift after the alignment that brings a strobe to its crossing edge, which
+  sets near (advisory) or slip only.
+
+The PRBS checkers synchronize themselves, so they see none of these either.
 
 Cost and timing
 ^^^^^^^^^^^^^^^
 
 =================================  ======  =========================================
-addition, per lane                 flops   note
+addition                           flops   note
 =================================  ======  =========================================
-falling-bit synchronizers (3)      9       off the chains, like every synchronizer
-edge held at centring (3)          3       scan flops
-EDGE_1N, EDGE_MR                   6       scan flops in the register slave
-near flags (3)                     3       sticky, beside the slip flags
-pointer select, decode, read mux   --      about 70 cells
+falling-bit synchronizers (3)      9       per lane, off the chains, like every
+                                           synchronizer
+edge held at centring (3)          3       per lane, scan flops
+EDGE_1N, EDGE_MR                   6       per lane, scan flops in the register slave
+near flags (3)                     3       per lane, sticky, beside the slip flags
+half bit and changed flag (3)      6       per lane, scan flops
+pointer select, decode, read mux   --      per lane, about 80 cells
+re-centring request                1       top, in the switch control
 =================================  ======  =========================================
 
-That is about 100 cells and 12 scan flops on a lane of 14,729 cells and 5,697
-flops (estimate), or 0.7%. The chains grow to 286 flops of the 300 allowed.
+That is about 110 cells and 18 scan flops on a lane of 14,729 cells and 5,697
+flops (estimate), or 0.75%. The chains grow to 286 flops of the 300 allowed.
 
 The falling stage drives the second stage through the low phase of the core
 clock, a half-cycle path that is timed as usual and needs no exception. The
 project checks on the routed levels (run record *Project checks on the routed
-levels*) found a low phase of 440.6 ps at SS in MR mode at the mux, where the
-specification asks for 450. Less 30 ps of uncertainty, about 10 ps for the
-inverter in the falling stage's clock, about 95 ps clock to output and 30 ps
-setup (kit tables at SS) and 5 ps of local skew, about 270 ps remain for wire
+levels*) found a low phase of 440.6 ps at SS in MR mode at the mux, which
+already misses the 450 ps that the specification promises. The half-cycle
+path is timed against the 440.6 ps. Less 30 ps of uncertainty, about 10 ps for
+the inverter in the falling stage's clock, about 95 ps clock to output and 30
+ps setup (kit tables at SS) and 5 ps of local skew, 270.6 ps remain for wire
 and settling. The two stages are placed side by side, so almost all of it is
-settling time, and the third stage adds a full cycle. In 1N mode the low phase
-is 625 ps.
+settling time, and the third stage adds a full cycle. In 1N mode the low
+phase is 625 ps.
 
 The strobe bit and the Gray bits reach their first stages under the existing
-strobe-to-core bound of one core period. They must also stay short and nearly
-equal, because their delay moves the sampling points. The lane constraints
-should bound the paths into the first stages to about 50 ps, with the stages
-placed beside the FIFO.
+strobe-to-core bound of one core period. Clock to output alone is about 95 ps
+at SS, so the lane constraints bound the wire, not the whole path. Two bounds
+are added:
+
+- a maximum delay of 30 ps from the output pin of each write-pointer flop to
+  the data pin of its first synchronizer stage, with the stages placed beside
+  the FIFO,
+- a skew of at most 15 ps between the arrival of the pointer's lowest bit at
+  its falling stage and the arrival of each Gray bit at its rising stage.
+
+The timing tool has no constraint for the second, so the lane's timing report
+script compares the two arrivals and fails above 15 ps.
+
+A strobe that stays within jitter of a rising decision point, the case the
+falling edge is for, makes the rising Gray synchronizer see a transition
+inside its window on about half of all samples. At 20 ps of jitter and a
+window of 20 ps that is 5.5 x 10^8 events a second per FIFO, 23 times the rate
+of a strobe at a random phase. The synchronizer has about 750 ps to resolve
+(909 ps less 95 ps clock to output, 30 ps setup, 30 ps uncertainty and 5 ps
+of skew). The kit gives no resolution time constant, so the figures below are
+an estimate for assumed values of tau at SS.
+
+=========  ===================  ==========================
+tau at SS  MTBF, Gray bits      MTBF, falling chain
+           (750 ps)             (1,020 ps)
+=========  ===================  ==========================
+10 ps      10^16 years          10^28 years
+15 ps      280,000 years        10^13 years
+20 ps      1 year               800,000 years
+=========  ===================  ==========================
+
+The same exposure exists today for a strobe parked at the rising edge. The
+figure falls steeply between 15 and 20 ps, so tau of the kit's flop at SS must
+be characterized before sign-off. If it is near 20 ps, a third stage on the
+Gray bits is the remedy, at one more cycle of crossing.
 
 Scan
 ^^^^
@@ -394,23 +483,97 @@ On a chain it would have to stand before the rising-edge flops of its chain,
 since a falling-edge flop after a rising-edge one takes the same bit in the
 same shift cycle.
 
+Implementation
+^^^^^^^^^^^^^^
+
+The RTL does not carry the crossing edges yet. These are the changes.
+
+================================  ==================================================
+file (module)                     change
+================================  ==================================================
+``rtl/lane_capture_fifo.sv``      falling-edge stage of the lowest pointer bit and
+(``lane_capture_fifo``)           two rising retiming stages (``cell_sync``), the
+                                  difference, the selected pointer for the window,
+                                  centring and slip, the edge input held at
+                                  centring, the near flag, the half bit, its last
+                                  value and the changed flag
+``rtl/mrdb_lane.sv``              EDGE bits of the mode in use to each FIFO, near,
+(``mrdb_lane``)                   half and changed to the registers, the W1C clears
+``rtl/lane_registers.sv``         EDGE_1N (0x10), EDGE_MR (0x14), PHASE (0x18) with
+(``lane_registers``)              W1C on bits 6:4 and 10:8. Both EDGE registers
+                                  reset to 0.
+``rtl/mrdb_pkg.sv``               ``LANE_EDGE_1N``, ``LANE_EDGE_MR``, ``LANE_PHASE``
+``rtl/top_registers.sv``          CLK_CTRL bit 1 as a write pulse that reads 0, and
+(``top_registers``)               its request to the switch control
+``rtl/top_switch.sv``             the pending request flop, set by the pulse and
+(``top_switch``)                  cleared on entering DRAIN. RUN leaves for DRAIN
+                                  on a request too. At the end of DRAIN
+                                  ``select_mr`` takes the requested mode, so a
+                                  same-mode request passes MOVE without moving the
+                                  mux and ends in CENTRE.
+``rtl/mrdb.sv``                   the request between the registers and the
+                                  switch control
+lane constraints                  the wire bound of 30 ps and the timing script's
+                                  skew check of 15 ps, each seen to fail once on a
+                                  bad input
+================================  ==================================================
+
+Register map changes, all in *MRDB core interface*, section APB: CLK_CTRL
+gains [1] recentre (write 1, reads 0), STATUS [1] also covers a re-centring,
+and each lane gains EDGE_1N at 0x10 ([2:0]), EDGE_MR at 0x14 ([2:0]) and PHASE
+at 0x18 ([2:0] half, live, with [6:4] near and [10:8] changed, sticky W1C). No
+offset moves, and 0x00C stays unmapped.
+
+The reference model (``model/mrdb_model.py``) needs:
+
+- ``LaneRegisters.reset``, ``read`` and ``write`` for offsets 0x10, 0x14 and
+  0x18 and their access table entry,
+- ``Core.apb_write`` for CLK_CTRL bit 1, a pending request beside
+  ``pending_mode``, and ``Core.start_recentre``, which refuses commands like
+  ``start_switch`` without changing the mode,
+- ``Core.drained`` and ``Core.fifos_centred`` to end a re-centring as they end
+  a switch,
+- new functions ``strobe_label(arrival_ps, period_ps, falling)`` for k,
+  ``choose_edge(phase_ps, period_ps)`` for the edge, and
+  ``phase_consistent(half, changed, phase_ps, period_ps, error_ps)`` for step 3
+  of the alignment, each with its own tests in ``model/test_mrdb_model.py``.
+
+The directed testbench run ``retrain_miss`` keeps its stimulus and checks and
+adds these software steps between the switch to MR mode (the DISCARDS check)
+and its first MR bursts:
+
+1. Write 0x0700 to PHASE of every lane, wait 1 us and read PHASE of every lane.
+2. Take as each FIFO's estimate the MR phase that 1N training implies (the
+   trained phase where one is set, the running phase otherwise), with an
+   error of 78 ps plus ``retrain_drift_ps``, and apply the check of step 3 of
+   the alignment. A reading that fails it fails the run, as software would
+   stop there.
+3. Take the falling edge where the estimated phase is below 250 or above 750
+   per mille. That is every FIFO of ``RETRAIN_LANE`` (hwck and rck1 at 974,
+   rck0 at 24). Every other FIFO runs at 500 and keeps the rising edge.
+4. Recompute the MR tables for those edges. A falling-edge FIFO whose
+   estimated phase is 500 per mille or more has k one higher. The HOST_MR
+   write cycle delay d of ``RETRAIN_LANE`` drops from 2 to 1, and its channel
+   1 read cycle delays drop by one, which takes rank 0 to -1. RL in LAT_MR
+   therefore rises from 18 to 19 and every other MR read cycle delay of every
+   lane, rank and channel rises by one, so the channel 1 read entries of
+   ``RETRAIN_LANE`` keep their old values. The writes go through
+   ``set_host``, ``set_align`` and ``set_latency``, so the checks follow them.
+5. Write 0x7 to EDGE_MR of ``RETRAIN_LANE``, write 0x3 to CLK_CTRL, wait for
+   ready with STATUS 0x5 and reset the spacing state.
+
 Limits
 ^^^^^^
 
-Software must know each strobe's mean phase in each mode to within 15% of the
-period less the jitter, 116 ps in MR mode and 167 ps in 1N mode with 20 ps of
-jitter. PHASE.low gives it the core edges in 1N mode. A strobe whose phase is
-assumed wrongly by more than that can centre on the wrong side of its crossing
-edge, as any strobe could before.
-
-Each sampling point lies ahead of its core edge by the pointer's clock to
-output, the wire and the setup of the first stage, about 50 ps at FF and 120
-ps at SS (kit tables, estimates), and the falling point also moves with the
-clock's duty error (13.9 ps in the same run). The 10% rule of the
-specification (91 ps in MR mode) is counted from the core edges and does not
-contain that offset at SS. The rising-edge crossing has the same offset today.
-The lane's timing views should give the offset, and the rule and the choice of
-edge should count from the sampling points.
+Software must know each strobe's arrival time in each mode, counted from the
+rising decision point, to within 178 ps in MR mode and 263 ps in 1N mode at
+SS, and to within 107 ps and 158 ps for the 10% rule to hold after the
+alignment as well. Training's 78 ps leaves 29 ps of drift for the second
+figure in MR mode. An estimate outside the first bound can centre the strobe
+on the wrong side of its crossing edge, as any strobe could before, and only
+some such estimates are caught by the PHASE check (see Alignment in MR mode).
+The estimate's transfer from 1N to MR mode assumes that the PHY's strobe delay
+and the phase between the two PLL outputs are the same in both modes.
 
 Crossings and resets
 --------------------
@@ -809,10 +972,12 @@ flat timing                        the top and the eight placed lanes in one tim
 Known limits
 ------------
 
-The crossing edges remove the step from every strobe whose phase software
-knows to within 15% of the period less the jitter (see Crossing edge of a
-capture FIFO). A strobe outside that bound can still centre one cycle early or
-late after a switch, and the MR values loaded in 1N mode are then one cycle
-off for that lane. The RTL does not carry the crossing edges yet, so until it
-does every strobe near a core rising edge is in that case, and the directed
-testbench run is kept as an open miss (see *Design review*, item S-1).
+The crossing edges remove the step from every strobe whose arrival time
+software knows to within 178 ps in MR mode (see Crossing edge of a capture
+FIFO), once the alignment after the switch has re-centred the FIFOs. A strobe
+outside that bound can still centre one cycle early or late, and the PHASE
+check catches only part of those cases. The RTL does not carry the crossing
+edges or the re-centring request yet, so until it does every strobe near a
+core rising edge is exposed, and the directed testbench run is kept as an open
+miss (see *Design review*, item S-1). The resolution time constant of the
+kit's flop at SS is not known, so the MTBF of a parked strobe is an estimate.
