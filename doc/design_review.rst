@@ -140,24 +140,22 @@ scripts described in *MRDB core plan*, section Verification.
        strobe phase on the other side of a core edge from the trained one. The
        MR deskew loaded during 1N traffic is then one cycle off for that lane.
      - serious
-     - Proposed, second version, not fixed. Each FIFO samples its write
-       pointer's lowest bit on the falling edge as well, and the table set of
-       each mode chooses the rising or falling edge as the FIFO's crossing
-       edge (EDGE_1N, EDGE_MR). After the switch to MR mode, and before any
-       traffic, software reads each FIFO's half bit and changed flag in
-       PHASE, which the crossing's own samplers measure, checks them against
-       its estimate of the MR arrival time from 1N training, takes the edge
-       whose decision point is not the nearest one, writes EDGE_MR and the MR
-       tables computed for it, and re-centres with CLK_CTRL.recentre (see
-       *MRDB core interface*, section Aligning the crossing edges). The
-       estimate must be within 178 ps at SS in MR mode. An error beyond that
-       which PHASE cannot see, including a whole number of periods, stays
-       undetected. The MTBF of a parked strobe is an estimate for an assumed
-       tau. The RTL is unchanged so far.
+     - Designed, RTL pending. Each FIFO samples its write pointer's lowest
+       bit on the falling edge as well, and the table set of each mode
+       chooses the rising or falling edge as the FIFO's crossing edge
+       (EDGE_1N, EDGE_MR). Software first moves any FIFO at a 1N rising
+       decision point to the falling edge, trains in 1N mode, chooses the MR
+       edges and every MR value from its estimate during 1N traffic and
+       writes EDGE_MR before the switch, so the first MR centring is final.
+       PHASE checks every FIFO after each switch, and a slip in MR mode sends
+       the lane back to 1N training (see *MRDB core interface*, section Live
+       switch). The estimate must be within 168 ps at SS in MR mode, and its
+       transfer from 1N to MR mode is an assumption on the PHY. The review of
+       the design is below (S1-1 to S1-21).
      - directed bench run ``retrain_miss``, outside the sign-off list, kept
-       as an open miss until the RTL carries the crossing edges and the
-       re-centring request; its software steps gain the alignment (see *MRDB
-       core plan*, section Crossing edge of a capture FIFO)
+       as an open miss until the RTL carries the crossing edges and its
+       software steps follow the live switch (see *MRDB core plan*, section
+       Crossing edge of a capture FIFO)
    * - S-2
      - The core clock insertion was said to leave too little time for output
        ports at 1.1 GHz.
@@ -273,3 +271,150 @@ rows.
      - The plan's power section is corrected with the measured figures.
      - ``top-ir``
 
+Review of the S-1 design
+------------------------
+
+The crossing-edge design for S-1 was reviewed twice. The first review rejected
+its first version and gave S1-1 to S1-11. The second accepted the second
+version with the changes S1-12 to S1-21, which the design now carries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 9 43
+
+   * - item
+     - failing case
+     - severity
+     - disposition
+   * - S1-1
+     - The MR phase of a strobe is not available from 1N training.
+     - serious
+     - Fixed in the design. The estimate's source (1N training through the
+       PHY's strobe delay), its accuracy (78 ps plus drift) and the
+       assumption that carries it into MR mode are stated, and PHASE checks
+       it in MR mode.
+   * - S1-2
+     - At SS a strobe halfway between the edges keeps only 73 ps, and the 10%
+       rule counted from the core edges misses the samplers' 50 to 120 ps
+       offset.
+     - serious
+     - Fixed in the design. Labels, the rule and the choice of edge count
+       from the samplers' decision points, and the bound is derived from
+       them.
+   * - S1-3
+     - An error above the bound gives a silent one-cycle error.
+     - serious
+     - Partly fixed. PHASE is checked after every switch, but an error of a
+       whole number of periods, or one that keeps the estimate in the half
+       that PHASE reports, stays undetected. Still open: a framed check after
+       centring.
+   * - S1-4
+     - No re-centring in MR mode, so an EDGE_MR write waits for the next
+       switch.
+     - minor
+     - Fixed in the design. CLK_CTRL.recentre runs drain and centring in the
+       mode in use, with commands refused until ready.
+   * - S1-5
+     - The bound on the first-stage paths was ill-posed, and the duty error
+       was not constrained.
+     - minor
+     - Fixed in the design as a 30 ps wire bound plus a 15 ps skew check. The
+       duty error at the lane clock pins is still to be measured.
+   * - S1-6
+     - A parked strobe raises the metastable event rate about 23 times, and
+       no MTBF was given.
+     - minor
+     - Open. The MTBF is given for assumed tau, because the kit gives none
+       for its flop at SS.
+   * - S1-7
+     - Scan chains grow to 286 flops.
+     - none
+     - Holds, within 300.
+   * - S1-8
+     - Latency is 13 of 14 and 15 of 16, 16 for a held read.
+     - minor
+     - Fixed in the text, see also S1-19.
+   * - S1-9
+     - Cost of about half a point of density.
+     - none
+     - Holds.
+   * - S1-10
+     - The 1N edges are not independent of the 1N phases after reset, because
+       EDGE_1N resets to 0 and the FIFOs centre before software can write it.
+     - minor
+     - Fixed in the text, and the 1N alignment before training uses the re-
+       centring request.
+   * - S1-11
+     - An EDGE write during a switch may or may not be taken by that
+       centring.
+     - minor
+     - Fixed. The edge is latched when the centring window starts and the
+       held edge can be read (see S1-18).
+   * - S1-12
+     - A same-mode re-centring had no pulse path, and a stale fifo_ready
+       could end it with the data one cycle off.
+     - serious
+     - Fixed in the design. The same-mode request runs drain and both
+       recentre pulses without moving the mux, and CENTRE ends only after it
+       has seen fifo_ready low and then high. The re-centre testbench run is
+       still to be written.
+   * - S1-13
+     - A 1N strobe at a 1N rising decision point puts the estimate off by
+       1,250 ps on 38 to 70% of such lanes, silently.
+     - serious
+     - Fixed in the design. Before 1N training every FIFO whose changed flag
+       sets moves to the falling edge and keeps it only if near stays clear
+       for 1 us. The 1N-to-MR transfer is stated as an assumption for the PHY
+       owner to confirm.
+   * - S1-14
+     - The check's tolerances left out jitter and the 29 ps offset of the
+       falling point, so good lanes failed.
+     - serious
+     - Fixed. The tolerances are E + 20 ps at the rising point, E + 59 ps at
+       the falling one and E + 29 ps for the half bit.
+   * - S1-15
+     - Raising WL or RL after the switch moves host reads or DRAM writes by a
+       cycle.
+     - serious
+     - Fixed in the design. Edges and all MR values, WL and RL included, are
+       chosen during 1N traffic and EDGE_MR is written before CLK_CTRL, so
+       the first MR centring is final and PHASE checks it afterwards. A
+       raised WL lowers every write cycle delay, and a raised RL changes the
+       host read latency, which is stated.
+   * - S1-16
+     - The return from MR to 1N mode and the recovery from a slip centred
+       without alignment.
+     - serious
+     - Fixed in the design. EDGE_1N from the 1N alignment is kept, the check
+       follows every switch in both directions, and a slip in MR mode returns
+       the lane to 1N mode for training.
+   * - S1-17
+     - The bound left out the 10 ps inverter and the tree's duty distortion.
+     - minor
+     - Fixed in the text. The bound is 168 ps in MR mode. The duty error at
+       the lane clock pins is still to be measured.
+   * - S1-18
+     - An EDGE write was not atomic with the centring, and neither the held
+       edge nor a re-centring was visible.
+     - minor
+     - Fixed in the design. The edge is latched at the start of the window,
+       LANE_STATUS [10:8] shows the held edges and STATUS.recentred is
+       sticky.
+   * - S1-19
+     - Latency 13, 15 and 16 also occurs with the rising edge, and an equal
+       count in both modes was not confirmed.
+     - minor
+     - Fixed in the text. The latency run with the falling edge and a held
+       read is still to be added.
+   * - S1-20
+     - The table of requests that meet lacked five cases.
+     - minor
+     - Fixed. Re-centring with a mode change, re-centring and a command in
+       one cycle, a PRBS checker across a re-centring, flags left after reset
+       or a switch, and labels in netlist simulation are added.
+   * - S1-21
+     - A statistical check near a decision point is weakened by a large
+       stated error.
+     - minor
+     - Fixed. The check after each switch is mandatory, a set near flag fails
+       it, and E is the real error rather than the bound.

@@ -134,9 +134,11 @@ write alignment of rank r on channel N (cycle delay, UI shift 0 to W-1).
 LW is 12 in both modes. With d = 0 and the rising crossing edge on the hwck
 FIFO it is the write latency counted as the requirements define it: the number
 of core edges after the hwck edge that samples UI 0, up to and including the
-edge that launches UI 0 at the PC port. With the falling crossing edge, a
-strobe that rises in the low phase of the core clock is labelled one cycle
-later, so its write latency is 13.
+edge that launches UI 0 at the PC port. A strobe that is labelled one core
+edge after the one that follows it has a write latency of 13. That happens
+with the falling crossing edge for a strobe that rises in the low phase of the
+core clock, and with the rising edge for a strobe that rises between a rising
+decision point and its core edge.
 
 Read timing
 -----------
@@ -158,8 +160,10 @@ LR is 14 in both modes. A read that follows the previous read by two cycles or
 more is never held, so with the rising crossing edge on the rck FIFO its
 latency is exactly LR. The host must keep reads two cycles apart on average,
 since a burst takes two host cycles. A read one cycle after another is held
-one cycle (latency 15). With the falling crossing edge and a strobe that rises
-in the low phase, every read latency is one more (15, and 16 for a held read).
+one cycle (latency 15). For a strobe labelled one edge late, as in Write
+timing, every read latency is one more (15, and 16 for a held read). The
+count is the same in both modes only if the strobe is in the same case in
+both, which the testbench checks with the falling edge and a held read.
 
 The PRBS generators, when enabled, replace this data (see PRBS).
 
@@ -213,9 +217,10 @@ After reset, after each clock switch and after a re-centring request
 (CLK_CTRL.recentre), a FIFO centres itself once its write pointer, as seen at
 its crossing edge, has advanced by 15, 16 or 17 entries over 16 core cycles.
 The one-entry tolerance keeps a strobe that has come within jitter of its
-crossing edge from holding centring off. Centring takes the crossing edge from
-the set of the mode in use and holds it until the next centring, so a write to
-EDGE_1N or EDGE_MR never moves a centred FIFO.
+crossing edge from holding centring off. A FIFO takes the crossing edge from the set of the mode in use
+when its centring window starts (at the release of reset and at each recentre
+pulse of a switch or re-centring) and holds it until the next window, so a
+write to EDGE_1N or EDGE_MR never moves a FIFO between centrings.
 
 A FIFO whose distance between write and read pointers later differs from its
 centred value by two entries or more has slipped, and sets the lane's slip
@@ -255,7 +260,12 @@ in strobe cycle c + WL + k or c + RL + k, where
 The host deskew of the lane is then d = -k and u the bit of UI 0, and the read
 alignment of that rank is cr = -k and ur the bit of UI 0. Where d or cr would
 be negative, software raises WL or RL for the mode by one and adds one to
-every other cycle delay of that kind in the mode. The strobe's phase is
+every other cycle delay of that kind in the mode. A raised WL also moves every
+DRAM write by one cycle unless software lowers every write cycle delay cw of
+the mode by one, which it does where all of them are 1 or more. A raised RL
+adds one cycle to the host read latency of that mode, which the host must be
+told. Both are settled during 1N traffic, before the switch (see Live
+switch), so no latency changes once MR traffic runs. The strobe's phase is
 a - floor(a / T) x T.
 
 =====  ======  ==========  ==========  ==  ==================================
@@ -279,10 +289,18 @@ selects.
 
 Software works from an estimate of a, and the choice and the values are right
 for every estimate within the bound below of the true a. The estimate comes
-from 1N training with EDGE_1N at 0, which places UI 0 of each lane and strobe
-to one 1N UI (156 ps, so within 78 ps) against the same rising samplers. It
-is carried into MR mode through the strobe delay of the PHY, which is the same
-in both modes. Drift between training and the switch adds to the error.
+from 1N training, which places UI 0 of each lane and strobe to one 1N UI
+(156 ps, so within 78 ps) against the samplers of the FIFO's 1N crossing edge.
+Software takes k for that edge when it converts the trained position into a,
+and adds back the half period between the decision points for a FIFO whose
+1N edge is the falling one. Drift between training and the switch adds to the
+error. The stated error E of an estimate is this real error, 78 ps plus the
+drift that software has measured since training, not the bound.
+
+Carrying the estimate from 1N into MR mode is an assumption that the PHY
+owner must confirm: the PHY's strobe delay of each lane and strobe is the same
+in both modes, and so is the phase between the two PLL outputs that the core
+clocks come from. Nothing inside the core measures either.
 
 ===========================================  =======  =======
 bound on the estimate's error                MR       1N
@@ -291,21 +309,23 @@ quarter period                               227 ps   312 ps
 less jitter                                  20 ps    20 ps
 less duty error of the falling point         14 ps    14 ps
 less skew between the samplers' inputs       15 ps    15 ps
-bound                                        178 ps   263 ps
+less inverter in the falling stage's clock   10 ps    10 ps
+bound                                        168 ps   253 ps
 ===========================================  =======  =======
 
 The duty error is the 13.9 ps of the run record *Project checks on the routed
 levels* at SS in MR mode, and is assumed for 1N mode, where no run has measured
 it. The samplers' offset of 50 to 120 ps is common to the estimate and to the
 crossing, because both count from the rising samplers, so it does not enter
-the bound. An estimate counted from the core edges instead would lose up to
-120 ps of it at SS, leaving 58 ps in MR mode, which is less than training's own
-78 ps.
+the bound. The inverter's 10 ps is an estimate from the kit tables until the
+lane's timing views give it. An estimate counted from the core edges instead
+would lose up to 120 ps of it at SS, leaving 48 ps in MR mode, which is less
+than training's own 78 ps.
 
 The bound keeps every label right when the FIFOs centre again, but it can
 leave a strobe only its jitter away from its decision point. For the 10% rule
 to hold as well, which is the room left for drift after the alignment, the
-error must stay within 107 ps in MR mode and 158 ps in 1N mode (the bound less
+error must stay within 97 ps in MR mode and 148 ps in 1N mode (the bound less
 10% of the period, plus the jitter already counted).
 
 For example, take lane 5's hwck FIFO in MR mode with an estimate of a = -1,820
@@ -330,7 +350,8 @@ The core starts in 1N mode. Software switches the mode as follows.
    core clock is then at least 450 ps. The lanes change to the new table set.
 5. The PHYs change the strobe rates at any time after the mux has switched.
 6. Each capture FIFO centres once its strobe runs at the new rate, at the
-   crossing edge that EDGE_MR or EDGE_1N holds at that time. When all 24 FIFOs
+   crossing edge that EDGE_MR or EDGE_1N held when its centring window
+   started. When all 24 FIFOs
    are centred, STATUS.ready is set, STATUS.switching is cleared and commands
    are accepted again.
 
@@ -339,39 +360,73 @@ A discarded command moves no data: a discarded write drives nothing on the PC
 port, and the DRAM data of a discarded read is ignored and not waited for.
 
 Writing the mode in use is no switch, and has no effect unless it sets
-CLK_CTRL.recentre. A write to CLK_CTRL while a switch or a re-centring is in
+CLK_CTRL.recentre. A write with recentre set runs steps 2, 3 and 6 in the mode
+in use without moving the mux, and STATUS.recentred is set when it ends. A
+write that changes the mode and sets recentre makes one switch, and also sets
+STATUS.recentred. A write to CLK_CTRL while a switch or a re-centring is in
 progress takes effect when it has ended.
 
-Aligning the crossing edges
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Ready is set only after every lane has reported its FIFOs not centred and then
+centred again, so a ready left over from before the request never ends it.
 
-In MR mode the first centring after the switch uses whatever EDGE_MR holds (0
-after reset), so software measures the MR phases and centres again before it
-issues traffic.
+Live switch
+~~~~~~~~~~~
 
-1. Software waits for STATUS.ready, and issues no command.
-2. It clears the changed flags of every lane (PHASE, write 0x0700), waits 1 us
-   and reads PHASE of every lane.
-3. For each FIFO it checks the reading against its estimate (see Choosing the
-   crossing edge). A steady half bit must name the half of the period in
-   which the estimated phase lies, unless that phase is within the estimate's
-   stated error of a decision point. A set changed flag needs an estimated
-   phase within that error of a decision point. A lane that fails is
-   retrained before use.
-4. It takes for each FIFO the crossing edge whose decision point is not the
-   nearest one to the estimated phase, and computes that FIFO's MR table
-   values from k for that edge.
-5. It writes EDGE_MR and every MR table entry that changed, and LAT_MR where a
-   cycle delay would have been negative.
-6. It writes CLK_CTRL with the mode unchanged and recentre set (0x3). The
-   core treats this like a switch to the same mode: it refuses commands, sets
-   STATUS.switching, waits until every accepted burst has left, and centres
-   every FIFO again without moving the mux.
-7. When STATUS.ready is set again, software may read PHASE once more (the
-   near flags should be clear) and issues traffic.
+Software chooses the crossing edges and all MR values during 1N traffic, so
+the first MR centring is final and the FIFOs are only checked afterwards. The
+sequence below is the one the core is verified with. Times are minimums.
 
-The alignment takes about 8 us of APB accesses and 1 us of waiting (estimate).
-It works the same way in 1N mode with EDGE_1N.
+1. After reset and ready, software clears the flags of every lane (PHASE,
+   write 0x0770), waits 1 us and reads PHASE of every lane.
+2. For each FIFO whose changed flag is set, the strobe sits at a 1N rising
+   decision point. Software sets its bit in EDGE_1N (falling), writes 0x2 to
+   CLK_CTRL and waits for STATUS.ready and STATUS.recentred.
+3. It clears the flags again, waits 1 us and reads PHASE. A FIFO moved in step
+   2 keeps the falling edge only if its near flag stayed clear. Otherwise its
+   EDGE_1N bit returns to 0, and software re-centres as in step 2. The held
+   edges in LANE_STATUS [10:8] show what each FIFO uses.
+4. Software trains in 1N mode and derives a for every lane, strobe and rank,
+   with k of each FIFO's 1N edge (see Choosing the crossing edge). It stores E
+   for each estimate.
+5. From the estimate of the MR arrival time it chooses each FIFO's MR edge and
+   computes HOST_MR, the MR table entries and LAT_MR. It writes EDGE_MR, then
+   the tables and LAT_MR, all while 1N traffic runs or is drained.
+6. It stops issuing commands, writes 0x1 to CLK_CTRL, and waits for STATUS to
+   read mode 1 and ready. The FIFOs centre on the EDGE_MR written in step 5.
+7. It clears the flags of every lane (write 0x0770 to PHASE), waits 1 us and
+   reads PHASE and LANE_STATUS of every lane, and applies the check below to
+   every FIFO. This step is never skipped.
+8. If every FIFO passes, MR traffic may start. If one fails, software returns
+   to 1N mode (0x0 to CLK_CTRL) and repeats from step 1 for that lane.
+
+The check of step 7 uses the estimated MR phase p of the FIFO and its E.
+Tolerances include 20 ps of jitter. The falling point also carries 29 ps of
+its own offset (duty error and skew), and 10 ps more for the inverter until
+the lane's timing views give it.
+
+=====================  =============================================================
+reading                passes when
+=====================  =============================================================
+near set               never: the FIFO fails
+slip set               never: the FIFO fails (LANE_STATUS)
+changed set            p lies within E + 20 ps of the rising decision point, or
+                       within E + 59 ps of the falling one
+changed clear          the half bit names the half of the period in which p lies,
+                       unless p lies within E + 29 ps of either decision point
+=====================  =============================================================
+
+The switch back to 1N mode is the same from step 6 on, with EDGE_1N kept from
+steps 2 and 3 and the 1N estimates. After a switch in either direction the
+check of step 7 is made. A slip in MR mode (STATUS.slip or a lane's slip flag)
+means that the lane's estimate no longer holds, and software returns to 1N
+mode and retrains from step 1.
+
+A re-centring request alone (0x2 in 1N mode, 0x3 in MR mode) centres every
+FIFO again on the edges of the mode in use, for example after a write to
+EDGE_1N. It is followed by the same check.
+
+The sequence takes about 10 us of APB accesses and 2 us of waiting in each
+mode, besides training (estimate).
 
 Resets
 ------
@@ -389,8 +444,7 @@ output enables are low and the outputs are 0, and APB accesses end with
 After the release the FIFOs centre on the rising edge, because EDGE_1N and
 EDGE_MR reset to 0 and the FIFOs centre before software can write them, and
 STATUS.ready follows. To use the falling edge in 1N mode, software then writes
-EDGE_1N and the 1N tables for it and re-centres (see Aligning the crossing
-edges). Valid commands between the release and ready are discarded and counted.
+EDGE_1N and the 1N tables for it and re-centres (see Live switch). Valid commands between the release and ready are discarded and counted.
 
 ``apb_rst_n`` resets the APB side of the bridge only. Its minimum length is
 100 ns. The register contents are kept. An access in progress is abandoned: a
@@ -426,7 +480,9 @@ offset  name        acc   reset        fields
                                        again in the mode in use, reads 0
 0x008   STATUS      RO/   0            [0] mode in use, [1] switching or
                                        re-centring, [2] ready,
-                    W1C                [3] slip (sticky, write 1 to clear)
+                    W1C                [3] slip, [4] recentred: a requested
+                                       re-centring has ended (both sticky, write 1
+                                       to clear)
 0x010   LAT_1N      RW    0x0000_1008  [5:0] WL, [13:8] RL in 1N mode
 0x014   LAT_MR      RW    0x0000_1008  [5:0] WL, [13:8] RL in MR mode
 0x018   DISCARDS    RO/W  0            [15:0] valid commands discarded, saturating;
@@ -460,7 +516,9 @@ offset          name          acc   fields
 0x0C            LANE_STATUS   RO/   [0] hwck FIFO centred, [1] rck0 centred,
                               W1C   [2] rck1 centred, [4] hwck slip,
                                     [5] rck0 slip, [6] rck1 slip (sticky,
-                                    write 1 to clear)
+                                    write 1 to clear), [8] hwck, [9] rck0,
+                                    [10] rck1 edge held since the last
+                                    centring (read only, reset 0)
 0x10            EDGE_1N       RW    crossing edge of [0] hwck, [1] rck0,
                                     [2] rck1 FIFO in 1N mode: 0 = rising,
                                     1 = falling
@@ -472,7 +530,8 @@ offset          name          acc   fields
                                     [5] rck0, [6] rck1 near (advisory);
                                     [8] hwck, [9] rck0, [10] rck1 changed: the
                                     half bit has changed; near and changed are
-                                    sticky, write 1 to clear, reset 0
+                                    sticky, write 1 to clear, reset 0, and may
+                                    be set after a reset or a switch
 0x40 + 4k       HOST_ERR_k    RO/W  host checker errors in UI k (k = 0..7),
                                     16 bits, saturating; any write clears it
 0x60 + 4k       DRAM_ERR_k    RO/W  DRAM checker errors in UI k, likewise
@@ -481,7 +540,8 @@ offset          name          acc   fields
 4w                                  w: 0 = write, 1 = read
 ==============  ============  ====  ==========================================
 
-Other offsets in a lane window give ``apb_pslverr``. In MR mode a UI shift of
+EDGE_1N and EDGE_MR reset to 0 and use bits 2:0 only. Other offsets in a lane
+window, 0x1C to 0x3C among them, give ``apb_pslverr``. In MR mode a UI shift of
 4 to 7 in a write or read table entry is taken modulo 4.
 
 PRBS
@@ -526,14 +586,31 @@ table write and burst start in one      either value may be used by that burst
 cycle
 table write to the set in use           later bursts use the new value
 crossing edge write to the set in use   taken at the next centring
-crossing edge write during a switch or  may or may not be taken by that centring;
-re-centring                             software writes EDGE_MR before CLK_CTRL,
-                                        or re-centres afterwards
+crossing edge write during a switch or  taken if it lands before the centring
+re-centring                             window starts (the last recentre pulse),
+                                        else at the next centring; LANE_STATUS
+                                        [10:8] shows the edge held
 CLK_CTRL.recentre under traffic         commands refused and counted from the
                                         write on; accepted bursts complete, then
                                         the FIFOs centre and ready follows
-CLK_CTRL.recentre during a switch or    carried out once it has ended
-re-centring
+CLK_CTRL.recentre during a switch or    carried out once it has ended, as a
+re-centring                             second centring
+CLK_CTRL mode change and recentre in    one switch, STATUS.recentred set at its
+one write                               end
+CLK_CTRL.recentre and a command in the  the command is discarded and counted
+same cycle                              if it is sampled on or after the edge
+                                        that takes the write, else accepted
+PRBS checker across a re-centring       the stream jumps, and each jump counts
+                                        about 3 errors (as one flipped UI);
+                                        clear the counters after ready
+changed and near flags after reset or   may be set; software clears them
+a switch                                before it reads them
+crossing edge in netlist simulation     a testbench that does not know the
+                                        decision point offset cannot predict
+                                        the label of a strobe within 120 ps of
+                                        a decision point, so it places strobes
+                                        outside that range or reads the held
+                                        edge and PHASE instead
 lane register access and traffic        independent
 APB access and core reset               pslverr, no effect (see Resets)
 APB reset during an access              write done once or not at all, no access

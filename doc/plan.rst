@@ -340,8 +340,11 @@ edge fell between the two samplers' decision points, so it is measured where
 the crossing decides, and the samplers' offset and the duty error drop out of
 it. A flop holds the last value, and a change sets the sticky changed flag.
 
-The FIFO takes the crossing edge of the mode in use while it is not centred
-and holds it from centring on, so a table write never moves a centred FIFO.
+The FIFO latches the crossing edge of the mode in use when its centring
+window starts, at the release of reset and at every recentre pulse, and holds
+it until the next one, so an EDGE write that lands inside a window waits for
+the next centring instead of changing the pointer halfway through it. The held
+edges can be read in LANE_STATUS.
 After reset both EDGE registers are 0 and the FIFOs centre before software can
 write them, so every FIFO first crosses on the rising edge exactly as before.
 Software that wants the falling edge in 1N mode writes EDGE_1N and 1N tables
@@ -352,8 +355,10 @@ The read pointer takes the correction, not the lane's cycle delays. The host
 deskew, the read alignment lines and the DRAM checker then see one crossing
 rule, and the delay ranges are unchanged. With the falling edge the crossing
 lasts 2.5 to 3.5 cycles instead of 2 to 3, well inside 8 entries. Counted as
-the requirements count latency, a strobe in the low phase then adds one edge,
+the requirements count latency, a strobe labelled one edge late adds one edge,
 giving 13 of 14 for writes and 15 of 16 for reads, and 16 for a held read.
+That is a strobe in the low phase with the falling edge, and equally a strobe
+between a rising decision point and its core edge with the rising edge.
 
 A selected pointer that moves by one entry after centring sets the FIFO's near
 flag, and one that moves by two sets slip as before. Near is advisory. Drift
@@ -363,30 +368,44 @@ does not show whether the tables fit.
 Alignment in MR mode
 ^^^^^^^^^^^^^^^^^^^^
 
-Software loads the MR tables during 1N traffic, but 1N training measures only
-1N phases, and the MR phase of a strobe is not known inside the core before it
-runs at the MR rate. The software sequence therefore centres once after the
-switch, reads PHASE in MR mode, chooses the edges, writes EDGE_MR and the MR
-tables and centres again before any traffic (see *MRDB core interface*,
-section Aligning the crossing edges). The choice and the table values come
-from software's estimate of the MR arrival time, and PHASE checks that
-estimate against the samplers themselves. The side of the nearest decision
-point on which the strobe lies does not change k for the far edge, so the
-values need no more than the estimate, and PHASE serves as the check.
+1N training measures only 1N phases, and the MR phase of a strobe is not known
+inside the core before it runs at the MR rate. Changing edges or tables after
+the switch would move host reads or DRAM writes by a cycle under a raised WL
+or RL, so software chooses the MR edges and every MR value from its estimate
+during 1N traffic, writes EDGE_MR before CLK_CTRL, and the first MR centring
+is final. PHASE then checks the estimate against the samplers themselves (see
+*MRDB core interface*, section Live switch). The estimate is carried from 1N
+into MR mode on the assumption that the PHY's strobe delay and the phase
+between the two PLL outputs are the same in both modes, which the PHY owner
+must confirm.
+
+The 1N estimate itself needs a clean 1N crossing. A strobe at a 1N rising
+decision point would be trained against an unsure label, which puts the
+estimate off by a whole 1N period on 38 to 70% of such lanes. Before training,
+software therefore moves every FIFO whose changed flag sets in 1N mode to the
+falling edge, re-centres, and keeps the falling edge only where near stays
+clear for 1 us. Training then counts k for each FIFO's own 1N edge.
 
 The estimate must put the strobe on the right side of the midpoint between
 the two decision points whenever the strobe is within jitter of one of them.
 That midpoint is a quarter period from the rising point and a quarter period
 less the falling point's own error from the falling one. The falling point
-differs from the rising point by the duty error (13.9 ps at SS in MR mode) and
-by the skew between the pointer's lowest bit and its Gray bits at their first
-stages (15 ps at most, see Cost and timing), so the bound on the estimate's
-error at SS is 227 - 20 - 14 - 15 = 178 ps in MR mode. The 50 to 120 ps offset
-of the samplers does not enter, because 1N training counted from the same
-rising samplers. Training is good to 78 ps, which leaves 100 ps for drift
-between training and the switch.
+differs from the rising point by the duty error (13.9 ps at SS in MR mode), by
+the skew between the pointer's lowest bit and its Gray bits at their first
+stages (15 ps at most, see Cost and timing) and by the inverter in the falling
+stage's clock (about 10 ps), so the bound on the estimate's error at SS is
+227 - 20 - 14 - 15 - 10 = 168 ps in MR mode. The duty error at the lane clock
+pins is to be measured on the routed top, and the bound restated from it. The
+50 to 120 ps offset of the samplers does not enter, because training counted
+from the same samplers. Training is good to 78 ps, which leaves 90 ps for
+drift between training and the switch.
 
-PHASE catches an estimate that is wrong by more than its stated error E
+The check after every switch is mandatory, and a set near flag fails it. E is
+the estimate's real error (78 ps plus the measured drift), never the bound,
+because a large stated E widens every tolerance and lets a wrong estimate
+pass. The tolerances are E + 20 ps at the rising point, E + 59 ps at the
+falling one (jitter, its 29 ps offset and the inverter) and E + 29 ps for the
+half bit. PHASE catches an estimate that is wrong by more than E
 whenever that error puts the estimated phase more than E into the wrong half
 of the period, or far from both decision points while the half bit changes.
 Nothing inside the core catches the rest. These cases stay undetected:
@@ -399,7 +418,8 @@ Nothing inside the core catches the rest. These cases stay undetected:
 - an error of a whole number of periods, which PHASE cannot see at all and
   which gives tables a whole cycle off with a clean crossing,
 - drift after the alignment that brings a strobe to its crossing edge, which
-  sets near (advisory) or slip only.
+  sets near or slip only. A slip in MR mode sends the lane back to 1N mode for
+  training, because no MR-mode step can move its labels safely.
 
 The PRBS checkers synchronize themselves, so they see none of these either.
 
@@ -416,7 +436,8 @@ EDGE_1N, EDGE_MR                   6       per lane, scan flops in the register 
 near flags (3)                     3       per lane, sticky, beside the slip flags
 half bit and changed flag (3)      6       per lane, scan flops
 pointer select, decode, read mux   --      per lane, about 80 cells
-re-centring request                1       top, in the switch control
+re-centring control (3)            3       top, request, seen-low and recentred
+                                           flags
 =================================  ======  =========================================
 
 That is about 110 cells and 18 scan flops on a lane of 14,729 cells and 5,697
@@ -497,20 +518,28 @@ file (module)                     change
                                   centring and slip, the edge input held at
                                   centring, the near flag, the half bit, its last
                                   value and the changed flag
+``rtl/cell_sync_falling.sv``      the falling-edge first stage, the kit's
+(``cell_sync_falling``)           asynchronous-reset flop on an inverted clock
 ``rtl/mrdb_lane.sv``              EDGE bits of the mode in use to each FIFO, near,
-(``mrdb_lane``)                   half and changed to the registers, the W1C clears
+(``mrdb_lane``)                   half, changed and held edge to the registers,
+                                  the recentre input register as before
 ``rtl/lane_registers.sv``         EDGE_1N (0x10), EDGE_MR (0x14), PHASE (0x18) with
-(``lane_registers``)              W1C on bits 6:4 and 10:8. Both EDGE registers
-                                  reset to 0.
+(``lane_registers``)              W1C on bits 6:4 and 10:8, held edges in
+                                  LANE_STATUS [10:8]. Both EDGE registers reset
+                                  to 0.
 ``rtl/mrdb_pkg.sv``               ``LANE_EDGE_1N``, ``LANE_EDGE_MR``, ``LANE_PHASE``
 ``rtl/top_registers.sv``          CLK_CTRL bit 1 as a write pulse that reads 0, and
-(``top_registers``)               its request to the switch control
+(``top_registers``)               its request to the switch control, STATUS [4]
+                                  recentred (sticky, W1C)
 ``rtl/top_switch.sv``             the pending request flop, set by the pulse and
 (``top_switch``)                  cleared on entering DRAIN. RUN leaves for DRAIN
                                   on a request too. At the end of DRAIN
                                   ``select_mr`` takes the requested mode, so a
                                   same-mode request passes MOVE without moving the
-                                  mux and ends in CENTRE.
+                                  mux and ends in CENTRE. CENTRE ends only after
+                                  it has seen ``fifo_ready`` of some lane low and
+                                  then every lane high, so a ready left from
+                                  before the request never ends it.
 ``rtl/mrdb.sv``                   the request between the registers and the
                                   switch control
 lane constraints                  the wire bound of 30 ps and the timing script's
@@ -519,8 +548,9 @@ lane constraints                  the wire bound of 30 ps and the timing script'
 ================================  ==================================================
 
 Register map changes, all in *MRDB core interface*, section APB: CLK_CTRL
-gains [1] recentre (write 1, reads 0), STATUS [1] also covers a re-centring,
-and each lane gains EDGE_1N at 0x10 ([2:0]), EDGE_MR at 0x14 ([2:0]) and PHASE
+gains [1] recentre (write 1, reads 0), STATUS [1] also covers a re-centring
+and STATUS [4] is the sticky recentred flag, LANE_STATUS gains the held edges
+in [10:8], and each lane gains EDGE_1N at 0x10 ([2:0]), EDGE_MR at 0x14 ([2:0]) and PHASE
 at 0x18 ([2:0] half, live, with [6:4] near and [10:8] changed, sticky W1C). No
 offset moves, and 0x00C stays unmapped.
 
@@ -539,36 +569,45 @@ The reference model (``model/mrdb_model.py``) needs:
   of the alignment, each with its own tests in ``model/test_mrdb_model.py``.
 
 The directed testbench run ``retrain_miss`` keeps its stimulus and checks and
-adds these software steps between the switch to MR mode (the DISCARDS check)
-and its first MR bursts:
+follows the sequence of *MRDB core interface*, section Live switch:
 
-1. Write 0x0700 to PHASE of every lane, wait 1 us and read PHASE of every lane.
-2. Take as each FIFO's estimate the MR phase that 1N training implies (the
-   trained phase where one is set, the running phase otherwise), with an
-   error of 78 ps plus ``retrain_drift_ps``, and apply the check of step 3 of
-   the alignment. A reading that fails it fails the run, as software would
-   stop there.
+1. After reset and ready, write 0x0770 to PHASE of every lane, wait 1 us and
+   read PHASE. No 1N strobe of the run sits at a rising decision point, so no
+   changed flag may be set and EDGE_1N stays 0. A set flag fails the run.
+2. Before the switch, take as each FIFO's estimate the MR phase that 1N
+   training implies (the trained phase where one is set, the running phase
+   otherwise), with E = 78 ps plus ``retrain_drift_ps``.
 3. Take the falling edge where the estimated phase is below 250 or above 750
    per mille. That is every FIFO of ``RETRAIN_LANE`` (hwck and rck1 at 974,
    rck0 at 24). Every other FIFO runs at 500 and keeps the rising edge.
-4. Recompute the MR tables for those edges. A falling-edge FIFO whose
-   estimated phase is 500 per mille or more has k one higher. The HOST_MR
-   write cycle delay d of ``RETRAIN_LANE`` drops from 2 to 1, and its channel
-   1 read cycle delays drop by one, which takes rank 0 to -1. RL in LAT_MR
-   therefore rises from 18 to 19 and every other MR read cycle delay of every
-   lane, rank and channel rises by one, so the channel 1 read entries of
-   ``RETRAIN_LANE`` keep their old values. The writes go through
-   ``set_host``, ``set_align`` and ``set_latency``, so the checks follow them.
-5. Write 0x7 to EDGE_MR of ``RETRAIN_LANE``, write 0x3 to CLK_CTRL, wait for
-   ready with STATUS 0x5 and reset the spacing state.
+4. Compute the MR tables for those edges. A falling-edge FIFO whose estimated
+   phase is 500 per mille or more has k one higher. The HOST_MR write cycle
+   delay d of ``RETRAIN_LANE`` drops from 2 to 1, and its channel 1 read cycle
+   delays drop by one, which takes rank 0 to -1. RL in LAT_MR therefore rises
+   from 18 to 19 and every other MR read cycle delay of every lane, rank and
+   channel rises by one, so the channel 1 read entries of ``RETRAIN_LANE``
+   keep their old values. The writes go through ``set_host``, ``set_align``
+   and ``set_latency``, so the checks follow them.
+5. Write 0x7 to EDGE_MR of ``RETRAIN_LANE`` and the tables of step 4, all
+   before CLK_CTRL, then switch with 0x1 and wait for STATUS 0x5.
+6. Check LANE_STATUS [10:8] of ``RETRAIN_LANE`` reads 0x7, write 0x0770 to
+   PHASE of every lane, wait 1 us, read PHASE and apply the check of the
+   interface's step 7 with E from step 2. A failing FIFO fails the run, as
+   software would return to 1N mode there. Then reset the spacing state and
+   clear the DRAM checker counters.
+
+A second directed run, ``recentre``, is still to be written. It writes 0x3 in
+MR mode under traffic and
+checks the refused commands, STATUS.recentred, the ready handshake and that
+the data after ready keeps its labels.
 
 Limits
 ^^^^^^
 
 Software must know each strobe's arrival time in each mode, counted from the
-rising decision point, to within 178 ps in MR mode and 263 ps in 1N mode at
-SS, and to within 107 ps and 158 ps for the 10% rule to hold after the
-alignment as well. Training's 78 ps leaves 29 ps of drift for the second
+decision points of its 1N edge, to within 168 ps in MR mode and 253 ps in 1N
+mode at SS, and to within 97 ps and 148 ps for the 10% rule to hold after the
+alignment as well. Training's 78 ps leaves 19 ps of drift for the second
 figure in MR mode. An estimate outside the first bound can centre the strobe
 on the wrong side of its crossing edge, as any strobe could before, and only
 some such estimates are caught by the PHASE check (see Alignment in MR mode).
@@ -973,7 +1012,7 @@ Known limits
 ------------
 
 The crossing edges remove the step from every strobe whose arrival time
-software knows to within 178 ps in MR mode (see Crossing edge of a capture
+software knows to within 168 ps in MR mode (see Crossing edge of a capture
 FIFO), once the alignment after the switch has re-centred the FIFOs. A strobe
 outside that bound can still centre one cycle early or late, and the PHASE
 check catches only part of those cases. The RTL does not carry the crossing
