@@ -3,6 +3,7 @@
   "files": [
     "rtl/mrdb_pkg.sv",
     "rtl/cell_sync.sv",
+    "rtl/cell_sync_falling.sv",
     "rtl/cell_reset_sync.sv",
     "rtl/cell_clock_gate.sv",
     "rtl/cell_clock_mux2.sv",

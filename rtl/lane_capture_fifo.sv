@@ -4,7 +4,10 @@
 // edge. Once the synchronized write pointer has advanced by 15 to 17 entries
 // over a window of 16 core cycles, we set the read pointer one entry behind
 // it, so that the data of strobe cycle n is in read_data after core edge n+3.
-// A pointer distance two or more entries away from that raises slip.
+// A pointer distance two or more entries away from that raises slip, and one
+// entry away raises near. The lowest pointer bit is also sampled on the
+// falling edge, and with the falling crossing edge the pointer as that sampler
+// saw it drives the window, centring and slip.
 module lane_capture_fifo (
   input  logic       core_clk,
   input  logic       core_rst_n,
@@ -14,9 +17,14 @@ module lane_capture_fifo (
   input  logic       scan_mode,
   input  logic [7:0] strobe_data,
   input  logic       recentre,
+  input  logic       crossing_edge,
   output logic [7:0] read_data,
   output logic       centred,
-  output logic       slip
+  output logic       slip,
+  output logic       near,
+  output logic       held_edge,
+  output logic       half,
+  output logic       changed
 );
 
   // Strobe clock and reset
@@ -72,9 +80,59 @@ module lane_capture_fifo (
     );
   end
 
-  assign synced_pointer[2] = synced_gray[2];
-  assign synced_pointer[1] = synced_gray[2] ^ synced_gray[1];
-  assign synced_pointer[0] = synced_gray[2] ^ synced_gray[1] ^ synced_gray[0];
+  // Falling sample of the lowest bit, retimed twice on the rising edge. The
+  // stage passes QN, so the retimed bit is inverted and resets to 1.
+  logic falling_qn;
+  logic falling_retimed_n;
+  logic rising_pointer_0;
+
+  cell_sync_falling u_sync_falling (
+    .clk(core_clk),
+    .rst_n(async_rst_n),
+    .d(write_pointer[0]),
+    .qn(falling_qn)
+  );
+
+  cell_sync #(
+    .RESET_VALUE(1'b1)
+  ) u_sync_retime (
+    .clk(core_clk),
+    .rst_n(async_rst_n),
+    .d(falling_qn),
+    .q(falling_retimed_n)
+  );
+
+  // Rising sample less the half-period difference
+  logic [2:0] rising_pointer;
+  logic       difference;
+
+  assign rising_pointer[2] = synced_gray[2];
+  assign rising_pointer[1] = synced_gray[2] ^ synced_gray[1];
+  assign rising_pointer_0 = synced_gray[2] ^ synced_gray[1] ^ synced_gray[0];
+  assign rising_pointer[0] = rising_pointer_0;
+  assign difference = rising_pointer_0 ^ ~falling_retimed_n;
+
+  // Edge latched at the start of each centring window
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      held_edge <= 1'b0;
+    end else if (recentre) begin
+      held_edge <= crossing_edge;
+    end
+  end
+
+  assign synced_pointer = rising_pointer - {2'd0, held_edge & difference};
+
+  // Half bit and its changes
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      half <= 1'b0;
+      changed <= 1'b0;
+    end else begin
+      half <= difference;
+      changed <= half ^ difference;
+    end
+  end
 
   // Advance over a 16-cycle window
   logic [2:0] last_pointer;
@@ -124,10 +182,12 @@ module lane_capture_fifo (
       read_pointer <= '0;
       centred <= 1'b0;
       slip <= 1'b0;
+      near <= 1'b0;
       read_data <= '0;
     end else begin
       read_data <= entries[read_pointer];
       slip <= centred && distance > 3'd2;
+      near <= centred && (distance == 3'd0 || distance == 3'd2);
       if (recentre) begin
         centred <= 1'b0;
         read_pointer <= read_pointer + 3'd1;

@@ -21,6 +21,11 @@ module lane_registers
   input  logic [2:0]            centred,
   input  logic [2:0]            slip_seen,
   output logic [2:0]            slip_flags,
+  input  logic [2:0]            near_seen,
+  input  logic [2:0]            half,
+  input  logic [2:0]            changed_seen,
+  input  logic [2:0]            held_edge,
+  output logic [2:0]            crossing_edge,
   input  logic [7:0][15:0]      host_errors,
   input  logic [7:0][15:0]      dram_errors,
   output logic [7:0]            host_error_clear,
@@ -77,7 +82,8 @@ module lane_registers
     decoded_word <= access_word;
     decoded_high <= access_high;
     decoded_low <= access_low;
-    decoded_unmapped <= access_word[5:4] == 2'd0 && access_word[3:2] != 2'd0;
+    decoded_unmapped <= access_word[5:4] == 2'd0 && access_word[3:2] != 2'd0
+                        && !(access_word[3:2] == 2'd1 && access_word[1:0] != 2'd3);
   end
 
   // Write strobes
@@ -87,6 +93,9 @@ module lane_registers
   logic       store_prbs;
   logic       store_status;
   logic       store_table;
+  logic       store_edge_1n;
+  logic       store_edge_mr;
+  logic       store_phase;
 
   assign store = decoded && decoded_write;
   assign store_host_1n = store && decoded_word == LANE_HOST_1N[7:2];
@@ -94,6 +103,9 @@ module lane_registers
   assign store_prbs = store && decoded_word == LANE_PRBS_CTRL[7:2];
   assign store_status = store && decoded_word == LANE_STATUS[7:2];
   assign store_table = store && decoded_word[5];
+  assign store_edge_1n = store && decoded_word == LANE_EDGE_1N[7:2];
+  assign store_edge_mr = store && decoded_word == LANE_EDGE_MR[7:2];
+  assign store_phase = store && decoded_word == LANE_PHASE[7:2];
 
   for (genvar k = 0; k < 8; k++) begin : g_clear
     assign host_error_clear[k] = store && decoded_word == LANE_HOST_ERR[7:2] + 6'(k);
@@ -150,6 +162,50 @@ module lane_registers
     end
   end
 
+  // Crossing edges of both modes
+  logic [2:0] edge_1n;
+  logic [2:0] edge_mr;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      edge_1n <= '0;
+      edge_mr <= '0;
+    end else begin
+      if (store_edge_1n) begin
+        edge_1n <= decoded_low[2:0];
+      end
+      if (store_edge_mr) begin
+        edge_mr <= decoded_low[2:0];
+      end
+    end
+  end
+
+  assign crossing_edge = mode_mr ? edge_mr : edge_1n;
+
+  // Sticky near and changed flags
+  logic [2:0] near_flags;
+  logic [2:0] changed_flags;
+
+  for (genvar f = 0; f < 3; f++) begin : g_phase
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_n) begin
+        near_flags[f] <= 1'b0;
+        changed_flags[f] <= 1'b0;
+      end else begin
+        if (near_seen[f]) begin
+          near_flags[f] <= 1'b1;
+        end else if (store_phase && decoded_low[4 + f]) begin
+          near_flags[f] <= 1'b0;
+        end
+        if (changed_seen[f]) begin
+          changed_flags[f] <= 1'b1;
+        end else if (store_phase && decoded_high[f]) begin
+          changed_flags[f] <= 1'b0;
+        end
+      end
+    end
+  end
+
   // Rank tables, indexed by {mode, rank, channel, direction}
   logic [6:0] table_delay [32];
   logic [2:0] table_shift [32];
@@ -186,11 +242,15 @@ module lane_registers
     end else if (decoded_word[4:3] == 2'b10) begin
       read_value = host_errors[decoded_word[2:0]];
     end else begin
-      case (decoded_word[1:0])
-        2'd0: read_value = {5'd0, host_1n[7:5], 2'd0, host_1n[4:3], 1'b0, host_1n[2:0]};
-        2'd1: read_value = {5'd0, host_mr[7:5], 2'd0, host_mr[4:3], 1'b0, host_mr[2:0]};
-        2'd2: read_value = {11'd0, prbs_control};
-        default: read_value = {9'd0, slip_flags, 1'b0, centred};
+      case (decoded_word[2:0])
+        3'd0: read_value = {5'd0, host_1n[7:5], 2'd0, host_1n[4:3], 1'b0, host_1n[2:0]};
+        3'd1: read_value = {5'd0, host_mr[7:5], 2'd0, host_mr[4:3], 1'b0, host_mr[2:0]};
+        3'd2: read_value = {11'd0, prbs_control};
+        3'd3: read_value = {5'd0, held_edge, 1'b0, slip_flags, 1'b0, centred};
+        3'd4: read_value = {13'd0, edge_1n};
+        3'd5: read_value = {13'd0, edge_mr};
+        3'd6: read_value = {5'd0, changed_flags, 1'b0, near_flags, 1'b0, half};
+        default: read_value = '0;
       endcase
     end
   end

@@ -151,6 +151,8 @@ module mrdb (
   logic [7:0] fifo_slip;
   logic mode_mr;
   logic recentre;
+  logic recentre_request;
+  logic recentred;
   logic switching;
   logic ready;
   logic accept_enable;
@@ -183,7 +185,9 @@ module mrdb (
     .mode_in_use(mode_mr),
     .switching(switching),
     .ready(ready),
+    .recentred(recentred),
     .requested_mr(requested_mr),
+    .recentre_request(recentre_request),
     .write_latency_1n(write_latency_1n),
     .read_latency_1n(read_latency_1n),
     .write_latency_mr(write_latency_mr),
@@ -198,6 +202,7 @@ module mrdb (
     .clk(core_clk),
     .rst_n(top_reset_n_q),
     .requested_mr(requested_mr),
+    .recentre_request(recentre_request),
     .busy(sequencer_busy | return_busy),
     .fifo_ready(fifo_ready),
     .select_mr(select_mr),
@@ -205,7 +210,8 @@ module mrdb (
     .recentre(recentre),
     .switching(switching),
     .ready(ready),
-    .accept_enable(accept_enable)
+    .accept_enable(accept_enable),
+    .recentred(recentred)
   );
 
   // Sequencer

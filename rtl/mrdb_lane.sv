@@ -125,6 +125,11 @@ module mrdb_lane
   logic [2:0]           read_shift;
   logic [3:0][3:0][6:0] rank_delay;
   logic [3:0][3:0][2:0] rank_shift;
+  logic [2:0]           near_seen;
+  logic [2:0]           half;
+  logic [2:0]           changed_seen;
+  logic [2:0]           held_edge;
+  logic [2:0]           crossing_edge;
 
   lane_registers u_registers (
     .core_clk(core_clk),
@@ -139,6 +144,11 @@ module mrdb_lane
     .centred(centred),
     .slip_seen(slip_seen),
     .slip_flags(slip_flags),
+    .near_seen(near_seen),
+    .half(half),
+    .changed_seen(changed_seen),
+    .held_edge(held_edge),
+    .crossing_edge(crossing_edge),
     .host_errors(host_errors),
     .dram_errors(dram_errors),
     .host_error_clear(host_error_clear),
@@ -178,8 +188,13 @@ module mrdb_lane
     .strobe_data(host_wdata),
     .recentre(recentre_q),
     .read_data(host_captured),
+    .crossing_edge(crossing_edge[0]),
     .centred(centred[0]),
-    .slip(slip_seen[0])
+    .slip(slip_seen[0]),
+    .near(near_seen[0]),
+    .held_edge(held_edge[0]),
+    .half(half[0]),
+    .changed(changed_seen[0])
   );
 
   lane_capture_fifo u_fifo_rck0 (
@@ -192,8 +207,13 @@ module mrdb_lane
     .strobe_data(pc0_rdata),
     .recentre(recentre_q),
     .read_data(pc0_captured),
+    .crossing_edge(crossing_edge[1]),
     .centred(centred[1]),
-    .slip(slip_seen[1])
+    .slip(slip_seen[1]),
+    .near(near_seen[1]),
+    .held_edge(held_edge[1]),
+    .half(half[1]),
+    .changed(changed_seen[1])
   );
 
   lane_capture_fifo u_fifo_rck1 (
@@ -206,8 +226,13 @@ module mrdb_lane
     .strobe_data(pc1_rdata),
     .recentre(recentre_q),
     .read_data(pc1_captured),
+    .crossing_edge(crossing_edge[2]),
     .centred(centred[2]),
-    .slip(slip_seen[2])
+    .slip(slip_seen[2]),
+    .near(near_seen[2]),
+    .held_edge(held_edge[2]),
+    .half(half[2]),
+    .changed(changed_seen[2])
   );
 
   // Host write framing

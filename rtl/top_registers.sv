@@ -29,7 +29,9 @@ module top_registers
   input  logic            mode_in_use,
   input  logic            switching,
   input  logic            ready,
+  input  logic            recentred,
   output logic            requested_mr,
+  output logic            recentre_request,
   output logic [5:0]      write_latency_1n,
   output logic [5:0]      read_latency_1n,
   output logic [5:0]      write_latency_mr,
@@ -85,6 +87,7 @@ module top_registers
   logic lane_error;
   logic clk_ctrl_q;
   logic slip_q;
+  logic recentred_q;
   logic [5:0] write_latency_1n_q;
   logic [5:0] read_latency_1n_q;
   logic [5:0] write_latency_mr_q;
@@ -204,7 +207,7 @@ module top_registers
     case ({address_q[11:2], 2'b00})
       REG_ID: top_rdata = ID_VALUE;
       REG_CLK_CTRL: top_rdata = {31'b0, clk_ctrl_q};
-      REG_STATUS: top_rdata = {28'b0, slip_q, ready, switching, mode_in_use};
+      REG_STATUS: top_rdata = {27'b0, recentred_q, slip_q, ready, switching, mode_in_use};
       REG_LAT_1N: top_rdata = {18'b0, read_latency_1n_q, 2'b00, write_latency_1n_q};
       REG_LAT_MR: top_rdata = {18'b0, read_latency_mr_q, 2'b00, write_latency_mr_q};
       REG_DISCARDS: top_rdata = {16'b0, discards_q};
@@ -216,6 +219,8 @@ module top_registers
     if (!rst_n) begin
       clk_ctrl_q <= 1'b0;
       slip_q <= 1'b0;
+      recentred_q <= 1'b0;
+      recentre_request <= 1'b0;
       write_latency_1n_q <= LAT_RESET[5:0];
       read_latency_1n_q <= LAT_RESET[13:8];
       write_latency_mr_q <= LAT_RESET[5:0];
@@ -227,6 +232,13 @@ module top_registers
 
       if (top_write && address_q == REG_CLK_CTRL[11:2]) begin
         clk_ctrl_q <= wdata_q[0];
+      end
+      recentre_request <= top_write && address_q == REG_CLK_CTRL[11:2] && wdata_q[1];
+
+      if (recentred) begin
+        recentred_q <= 1'b1;
+      end else if (top_write && address_q == REG_STATUS[11:2] && wdata_q[4]) begin
+        recentred_q <= 1'b0;
       end
 
       // Slip stays set while any lane still reports one

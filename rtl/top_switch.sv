@@ -4,11 +4,13 @@
 // send their last UIs. The lanes get a recentre pulse, the core clock mux is
 // moved, and once it has settled the lanes get the new mode and a second
 // recentre pulse. Commands are accepted again once every lane reports its
-// FIFOs centred.
+// FIFOs centred. A re-centring request runs the same sequence without moving
+// the mux.
 module top_switch (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       requested_mr,
+  input  logic       recentre_request,
   input  logic       busy,
   input  logic [7:0] fifo_ready,
   output logic       select_mr,
@@ -16,7 +18,8 @@ module top_switch (
   output logic       recentre,
   output logic       switching,
   output logic       ready,
-  output logic       accept_enable
+  output logic       accept_enable,
+  output logic       recentred
 );
 
   // Counts in core edges
@@ -45,6 +48,21 @@ module top_switch (
   logic [6:0] count_q;
   logic [7:0] fifo_ready_q;
   logic all_ready;
+  logic pending_q;
+  logic asked_q;
+  logic target_mr_q;
+  logic seen_low_q;
+
+  // Request pending until the next drain starts
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_q <= 1'b0;
+    end else if (recentre_request) begin
+      pending_q <= 1'b1;
+    end else if (state_q == RUN && (pending_q || requested_mr != mode_mr)) begin
+      pending_q <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -66,20 +84,33 @@ module top_switch (
       recentre <= 1'b0;
       switching <= 1'b0;
       ready <= 1'b0;
+      asked_q <= 1'b0;
+      target_mr_q <= 1'b0;
+      seen_low_q <= 1'b0;
+      recentred <= 1'b0;
     end else begin
       recentre <= 1'b0;
+      recentred <= 1'b0;
       case (state_q)
         CENTRE: begin
+          // A lane's ready from before the pulse must not end the wait
+          if (!all_ready) begin
+            seen_low_q <= 1'b1;
+          end
           if (count_q != '0) begin
             count_q <= count_q - 7'd1;
-          end else if (all_ready) begin
+          end else if (all_ready && seen_low_q) begin
             ready <= 1'b1;
             switching <= 1'b0;
+            recentred <= asked_q;
+            asked_q <= 1'b0;
             state_q <= RUN;
           end
         end
         RUN: begin
-          if (requested_mr != mode_mr) begin
+          if (requested_mr != mode_mr || pending_q) begin
+            asked_q <= pending_q;
+            target_mr_q <= requested_mr;
             switching <= 1'b1;
             count_q <= DRAIN_CYCLES;
             state_q <= DRAIN;
@@ -92,7 +123,7 @@ module top_switch (
             recentre <= count_q == RECENTRE_LEAD;
             count_q <= count_q - 7'd1;
           end else begin
-            select_mr <= ~mode_mr;
+            select_mr <= target_mr_q;
             ready <= 1'b0;
             count_q <= MUX_CYCLES;
             state_q <= MOVE;
@@ -104,6 +135,7 @@ module top_switch (
           end else begin
             mode_mr <= select_mr;
             recentre <= 1'b1;
+            seen_low_q <= 1'b0;
             count_q <= SETTLE_CYCLES;
             state_q <= CENTRE;
           end
