@@ -1603,7 +1603,7 @@ module mrdb_tb;
         // ports or count noise; the inject pulses read as 0
         lane_register_check(0, 8'h08, 1'b1, 32'h0000_0310, 32'h0, 32'h0010);
         lane_register_check(0, 8'h0C, 1'b1, 32'hFFFF_FFFF, 32'h7, 32'h7);
-        expect_unmapped(lane_address(0, 8'h10), 1'b1);
+        expect_unmapped(lane_address(0, 8'h1C), 1'b1);
         expect_unmapped(lane_address(0, 8'h3C), 1'b1);
         lane_register_check(0, 8'h40, 1'b1, 32'hFFFF_FFFF, 32'h0, 32'h0, 1'b0);
         lane_register_check(0, 8'h5C, 1'b0, 32'h0, 32'h0, 32'h0, 1'b0);
