@@ -54,13 +54,20 @@ module top_switch (
   logic seen_low_q;
 
   // Request pending until the next drain starts
+  // A drain that starts takes the request of its own cycle too, because a
+  // CLK_CTRL write of 0x3 from 1N changes the mode and asks for a re-centring
+  // at the same edge, and must make exactly one switch.
+  logic start;
+
+  assign start = state_q == RUN && (requested_mr != mode_mr || pending_q);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_q <= 1'b0;
+    end else if (start) begin
+      pending_q <= 1'b0;
     end else if (recentre_request) begin
       pending_q <= 1'b1;
-    end else if (state_q == RUN && (pending_q || requested_mr != mode_mr)) begin
-      pending_q <= 1'b0;
     end
   end
 
@@ -108,8 +115,8 @@ module top_switch (
           end
         end
         RUN: begin
-          if (requested_mr != mode_mr || pending_q) begin
-            asked_q <= pending_q;
+          if (start) begin
+            asked_q <= pending_q | recentre_request;
             target_mr_q <= requested_mr;
             switching <= 1'b1;
             count_q <= DRAIN_CYCLES;
