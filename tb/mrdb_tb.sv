@@ -1523,6 +1523,35 @@ module mrdb_tb;
     join
     wait_drained();
     prbs_control(7, 0);
+    switch_combined();
+  endtask
+
+  // Mode change and re-centring in one write
+  // The strobes change rate 1 us after the write, so the switch waits in its
+  // centring while lane 0 gets a new EDGE_MR. A second, same-mode centring
+  // would hold that edge, and exactly one switch keeps the old one.
+  task automatic switch_combined();
+    logic [31:0] status;
+    switch_mode(1'b0);
+    reg_write(STATUS, 32'h18);
+    wait_drained();
+    pll_parked = '{1'b0, 1'b0};
+    wait_cycles(4);
+    reg_write(CLK_CTRL, 32'h3);
+    switch_written = $realtime;
+    status = 32'h0;
+    while (status[0] !== 1'b1) reg_read(STATUS, status);
+    reg_write(lane_address(0, 8'h14), 32'h7);
+    switch_finish(1'b1, 1000);
+    reg_expect(STATUS, 32'h15, 32'h1F);
+    reg_expect(lane_address(0, 8'h0C), 32'h007, 32'h777);
+
+    // a re-centring alone then takes the new edge
+    reg_write(STATUS, 32'h10);
+    reg_write(CLK_CTRL, 32'h3);
+    wait_ready(32'h5);
+    reg_expect(STATUS, 32'h15, 32'h1F);
+    reg_expect(lane_address(0, 8'h0C), 32'h707, 32'h777);
   endtask
 
   // Registers: reset values, access types, unmapped offsets
