@@ -147,6 +147,12 @@ from = ["*write_gray*"]
 reason = "Gray write pointer of each capture FIFO, two flops in core_clk"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo_*.write_pointer[0]*"]
+to = ["u_fifo_*.u_sync_falling.u_stage"]
+reason = "lowest write pointer bit of each capture FIFO, sampled on the falling core_clk edge and retimed by two rising flops"
+
+[[crossing]]
 scheme = "qualified"
 from = ["*entries*"]
 reason = "capture FIFO words, read only once the synchronized pointer has passed them"
