@@ -390,3 +390,53 @@ class ReadReturn:
         start = read_host_start(command_edge, read_latency, self.previous_start)
         self.previous_start = start
         return start
+
+
+# Crossing edge of a capture FIFO
+#
+# Times are in picoseconds and count from a rising decision point. In RTL
+# simulation the decision points are the core edges themselves.
+
+JITTER_PS = 20
+FALLING_OFFSET_PS = 29
+INVERTER_PS = 10
+HALF_MARGIN_PS = 29
+
+
+def strobe_label(arrival_ps, period_ps, falling):
+    """k: the strobe cycle of an edge arriving at arrival_ps, less the core edge."""
+    if falling:
+        return (2 * arrival_ps + period_ps) // (2 * period_ps)
+    return arrival_ps // period_ps
+
+
+def strobe_phase(arrival_ps, period_ps):
+    return arrival_ps - (arrival_ps // period_ps) * period_ps
+
+
+def choose_edge(phase_ps, period_ps):
+    """True (falling) when the nearest decision point is the rising one."""
+    phase = phase_ps % period_ps
+    return 4 * phase < period_ps or 4 * phase > 3 * period_ps
+
+
+def decision_distances(phase_ps, period_ps):
+    """Distances from the rising and the falling decision point."""
+    phase = phase_ps % period_ps
+    rising = min(phase, period_ps - phase)
+    falling = abs(phase - period_ps / 2)
+    return rising, falling
+
+
+def phase_consistent(half, changed, phase_ps, period_ps, error_ps, near=False, slip=False):
+    """The check after a switch, for one FIFO with estimated phase phase_ps and error error_ps."""
+    if near or slip:
+        return False
+    rising, falling = decision_distances(phase_ps, period_ps)
+    if changed:
+        return (rising <= error_ps + JITTER_PS
+                or falling <= error_ps + JITTER_PS + FALLING_OFFSET_PS + INVERTER_PS)
+    if min(rising, falling) <= error_ps + HALF_MARGIN_PS:
+        return True
+    expected_half = 1 if 2 * (phase_ps % period_ps) >= period_ps else 0
+    return half == expected_half

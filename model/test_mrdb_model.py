@@ -1,11 +1,11 @@
 import pytest
 
 from mrdb_model import (
-    LW, LR, AlignEntry, Command, Core, HostEntry, LaneTables, Prbs31Checker,
+    JITTER_PS, LW, LR, AlignEntry, Command, Core, HostEntry, LaneTables, Prbs31Checker,
     Prbs31Generator, ReadReturn, LANE_REGISTER_MAP, TOP_REGISTER_MAP, ID_VALUE,
     min_command_spacing, prbs_word, read_host_positions, read_pc_positions,
     spacing_ok, table_offset, write_host_positions, write_pc_positions,
-    write_pc_start)
+    write_pc_start, choose_edge, phase_consistent, strobe_label, strobe_phase)
 
 
 # PRBS
@@ -201,3 +201,106 @@ def test_same_mode_write_is_no_switch():
     core.fifos_centred()
     core.apb_write(0x004, 0)
     assert not core.switching
+
+
+# Crossing edge, labels and the check after a switch
+
+
+def labels_over(arrival_ps, spread_ps, period_ps, falling):
+    return {strobe_label(a, period_ps, falling) for a in range(arrival_ps - spread_ps, arrival_ps + spread_ps + 1)}
+
+
+@pytest.mark.parametrize("period, arrival, phase, falling, k, rising_range, falling_range", [
+    (909, -1815, 3, True, -2, {-3, -2}, {-2}),
+    (909, -1360, 458, False, -2, {-2}, {-2, -1}),
+    (909, -200, 709, True, 0, {-1}, {0}),
+    (1250, -1240, 10, True, -1, {-2, -1}, {-1}),
+    (1250, -640, 610, False, -1, {-1}, {-1, 0}),
+])
+def test_label_table(period, arrival, phase, falling, k, rising_range, falling_range):
+    assert strobe_phase(arrival, period) == phase
+    assert choose_edge(phase, period) == falling
+    assert strobe_label(arrival, period, falling) == k
+    assert labels_over(arrival, JITTER_PS, period, False) == rising_range
+    assert labels_over(arrival, JITTER_PS, period, True) == falling_range
+
+
+
+def test_label_conventions_example():
+    # 3 ps and 700 ps after the rising decision point of a core edge
+    assert labels_over(3, JITTER_PS, 909, True) == {0}
+    assert labels_over(3, JITTER_PS, 909, False) == {-1, 0}
+    assert strobe_label(700, 909, False) == 0
+    assert strobe_label(700, 909, True) == 1
+
+
+def test_label_drifted_lane_example():
+    # lane 5's hwck FIFO: estimate -1,820 ps, good to 123 ps
+    period = 909
+    assert strobe_phase(-1820, period) == 907
+    assert choose_edge(907, period)
+    assert {strobe_label(a, period, True) for a in range(-1943, -1696)} == {-2}
+    assert {strobe_label(a, period, False) for a in range(-1943, -1696)} == {-3, -2}
+
+
+def test_edge_choice_quarters():
+    assert choose_edge(0, 909)
+    assert choose_edge(226, 909)
+    assert not choose_edge(228, 909)
+    assert not choose_edge(681, 909)
+    assert choose_edge(682, 909)
+    assert choose_edge(312, 1250)
+    assert not choose_edge(313, 1250)
+
+
+def test_label_rising_steps_at_core_edge():
+    assert strobe_label(-1, 909, False) == -1
+    assert strobe_label(0, 909, False) == 0
+    assert strobe_label(908, 909, False) == 0
+    assert strobe_label(909, 909, False) == 1
+
+
+def test_label_falling_steps_at_half_period():
+    assert strobe_label(453, 908, True) == 0
+    assert strobe_label(454, 908, True) == 1
+    assert strobe_label(-454, 908, True) == 0
+    assert strobe_label(-455, 908, True) == -1
+
+
+def test_check_near_or_slip_fails():
+    assert not phase_consistent(0, False, 400, 909, 78, near=True)
+    assert not phase_consistent(0, False, 400, 909, 78, slip=True)
+
+
+def test_check_changed_at_rising_point():
+    # estimate 885 ps (974 permille), 123 ps error: 24 ps from the rising point
+    assert phase_consistent(0, True, 885, 909, 123)
+    assert phase_consistent(0, True, 909 - 98, 909, 78)
+    assert not phase_consistent(0, True, 909 - 99, 909, 78)
+
+
+def test_check_changed_at_falling_point():
+    assert phase_consistent(1, True, 454 + 137, 909, 78)
+    assert not phase_consistent(1, True, 454 + 138, 909, 78)
+    assert not phase_consistent(1, True, 300, 909, 78)
+
+
+def test_check_half_bit():
+    assert phase_consistent(0, False, 250, 909, 78)
+    assert not phase_consistent(1, False, 250, 909, 78)
+    assert phase_consistent(1, False, 700, 909, 78)
+    assert not phase_consistent(0, False, 700, 909, 78)
+
+
+def test_check_half_bit_near_a_decision_point_passes_either_way():
+    for half in (0, 1):
+        assert phase_consistent(half, False, 885, 909, 123)
+        assert phase_consistent(half, False, 22, 909, 123)
+        assert phase_consistent(half, False, 454, 909, 123)
+        assert phase_consistent(half, False, 909 - 107, 909, 78)
+    assert not phase_consistent(0, False, 909 - 108, 909, 78)
+
+
+def test_check_wrong_estimate_caught():
+    # trained for 974 permille but the strobe really sits mid low phase
+    assert not phase_consistent(1, False, 200, 909, 78)
