@@ -191,6 +191,7 @@ module mrdb_tb;
   int align_shift [2][4][2][2][8];
   int write_latency [2];
   int read_latency [2];
+  bit [2:0] edge_falling [2][8];
   int expected_discards;
 
   function automatic void shadow_reset();
@@ -201,6 +202,7 @@ module mrdb_tb;
         host_u[m][lane] = 0;
         host_d[m][lane] = 0;
         host_h[m][lane] = 0;
+        edge_falling[m][lane] = 3'b000;
         for (int r = 0; r < 4; r++)
           for (int ch = 0; ch < 2; ch++)
             for (int dir = 0; dir < 2; dir++) begin
@@ -637,6 +639,18 @@ module mrdb_tb;
     return 0;
   endfunction
 
+  // With the falling crossing edge the core labels a pulse that rises in the
+  // low phase one cycle later than the rising edge does, so the PHY drives
+  // the data booked for that later label on it. The phase that decides is
+  // the one the tables were trained for, where there is one.
+  function automatic int edge_label_step(int kind, int lane, bit rate);
+    int reference;
+    if (!edge_falling[rate][lane][kind]) return 0;
+    reference = rate && trained_permille[kind][lane] >= 0 ? trained_permille[kind][lane]
+                                                          : phase_permille[kind][lane];
+    return reference >= 500 ? 1 : 0;
+  endfunction
+
   // Every delay here is relative and in whole picoseconds: Verilator reads
   // $realtime in expressions only to the nanosecond, so the generator never
   // looks at the time. It waits from one period to the next at the nominal
@@ -663,6 +677,7 @@ module mrdb_tb;
       period_ps = rate ? period_mr_ps : period_1n_ps;
       phase = phase_permille[kind][lane];
       shift = rate ? pulse_shift(trained_permille[kind][lane], phase) : 0;
+      shift += edge_label_step(kind, lane, rate);
       if (phase < 500) begin
         offset_ps = period_ps * phase / 1000;
         high_ps = period_ps / 2;
@@ -892,6 +907,11 @@ module mrdb_tb;
     reg_write(lane_address(lane, table_offset(mode, rank, channel, dir)), 32'(delay | (shift << 8)));
     align_delay[mode][rank][channel][dir][lane] = delay;
     align_shift[mode][rank][channel][dir][lane] = shift;
+  endtask
+
+  task automatic set_edges(int mode, int lane, bit [2:0] falling);
+    reg_write(lane_address(lane, mode ? 8'h14 : 8'h10), 32'(falling));
+    edge_falling[mode][lane] = falling;
   endtask
 
   task automatic set_latency(int mode, int wl, int rl);
@@ -2191,10 +2211,61 @@ module mrdb_tb;
     end
   endtask
 
+  // PHASE and the check after a switch
+  localparam logic [7:0] LANE_PHASE = 8'h18;
+  localparam int TRAINING_ERROR_PS = 78;
+  localparam int CHECK_JITTER_PS = 20;
+  localparam int CHECK_FALLING_PS = 59;
+  localparam int CHECK_HALF_PS = 29;
+
+  task automatic phase_flags_settle();
+    for (int lane = 0; lane < 8; lane++) reg_write(lane_address(lane, LANE_PHASE), 32'h0770);
+    #1000;
+  endtask
+
+  function automatic bit edge_for(int phase_permille);
+    return phase_permille < 250 || phase_permille > 750;
+  endfunction
+
+  function automatic bit phase_check_passes(bit half, bit changed, bit near, bit slip, int phase_ps, int period_ps,
+                                            int error_ps);
+    int rising;
+    int falling;
+    if (near || slip) return 1'b0;
+    rising = phase_ps < period_ps - phase_ps ? phase_ps : period_ps - phase_ps;
+    falling = 2 * phase_ps > period_ps ? 2 * phase_ps - period_ps : period_ps - 2 * phase_ps;
+    if (changed) return rising <= error_ps + CHECK_JITTER_PS || falling <= 2 * (error_ps + CHECK_FALLING_PS);
+    if (rising <= error_ps + CHECK_HALF_PS || falling <= 2 * (error_ps + CHECK_HALF_PS)) return 1'b1;
+    return half == (2 * phase_ps >= period_ps);
+  endfunction
+
   task automatic run_retrain_miss();
     logic [31:0] status;
+    logic [31:0] phase_reading;
     string strobe_names [3];
+    int estimate_permille [3][8];
+    int error_ps;
+    int label_step [3][8];
+    int mr_host_d [8];
+    int mr_write_delay [4][2][8];
+    int mr_write_shift [4][2][8];
+    int mr_read_delay [4][2][8];
+    int mr_read_shift [4][2][8];
+    int mr_wl;
+    int mr_rl;
+    bit raise_wl;
+    bit raise_rl;
+    bit lower_cw;
     strobe_names = '{"hwck", "rck0", "rck1"};
+
+    // no 1N strobe sits at a rising decision point, so EDGE_1N stays 0
+    phase_flags_settle();
+    for (int lane = 0; lane < 8; lane++) begin
+      reg_read(lane_address(lane, LANE_PHASE), phase_reading);
+      checks_done++;
+      if (phase_reading[10:8] !== 3'b000)
+        fail($sformatf("lane %0d PHASE %h in 1N mode: a changed flag is set", lane, phase_reading[15:0]));
+    end
 
     // 1N tables as training finds them, checked under 1N traffic: host
     // deskew on every lane, rank 1 alignment on lanes 2 and RETRAIN_LANE
@@ -2217,19 +2288,94 @@ module mrdb_tb;
                RETRAIN_LANE, strobe_names[kind], strobe_delay_ps(kind, RETRAIN_LANE),
                phase_of(strobe_delay_ps(kind, RETRAIN_LANE), period_1n_ps), trained_permille[kind][RETRAIN_LANE],
                phase_permille[kind][RETRAIN_LANE], jitter_ps[kind][RETRAIN_LANE]);
+
+    // MR values as training implies them for the rising edge
+    mr_wl = 9;
+    mr_rl = 18;
+    for (int lane = 0; lane < 8; lane++) begin
+      mr_host_d[lane] = (lane + 1) % 4;
+      for (int rank = 0; rank < 4; rank++)
+        for (int channel = 0; channel < 2; channel++) begin
+          mr_write_delay[rank][channel][lane] = 0;
+          mr_write_shift[rank][channel][lane] = 0;
+          mr_read_delay[rank][channel][lane] = 0;
+          mr_read_shift[rank][channel][lane] = 0;
+        end
+      if (lane == 2 || lane == RETRAIN_LANE)
+        for (int channel = 0; channel < 2; channel++) begin
+          mr_write_delay[1][channel][lane] = (lane + channel) % 3 + 1;
+          mr_write_shift[1][channel][lane] = (lane + 2 * channel) % 4;
+          mr_read_delay[1][channel][lane] = (2 * lane + channel) % 5 + 1;
+          mr_read_shift[1][channel][lane] = (lane + channel + 1) % 4;
+        end
+    end
+
+    // MR edges from the estimate, and k one higher for a falling edge past
+    // the half period
+    error_ps = TRAINING_ERROR_PS + retrain_drift_ps;
+    for (int kind = 0; kind < 3; kind++)
+      for (int lane = 0; lane < 8; lane++) begin
+        bit falling;
+        estimate_permille[kind][lane] = trained_permille[kind][lane] >= 0 ? trained_permille[kind][lane]
+                                                                         : phase_permille[kind][lane];
+        falling = edge_for(estimate_permille[kind][lane]);
+        edge_falling[1][lane][kind] = falling;
+        label_step[kind][lane] = falling && estimate_permille[kind][lane] >= 500;
+      end
+    raise_wl = 1'b0;
+    raise_rl = 1'b0;
+    lower_cw = 1'b1;
+    for (int lane = 0; lane < 8; lane++) begin
+      mr_host_d[lane] -= label_step[0][lane];
+      if (mr_host_d[lane] < 0) raise_wl = 1'b1;
+      for (int rank = 0; rank < 4; rank++)
+        for (int channel = 0; channel < 2; channel++) begin
+          mr_read_delay[rank][channel][lane] -= label_step[1 + channel][lane];
+          if (mr_read_delay[rank][channel][lane] < 0) raise_rl = 1'b1;
+          if (mr_write_delay[rank][channel][lane] < 1) lower_cw = 1'b0;
+        end
+    end
+    if (raise_wl) begin
+      mr_wl++;
+      for (int lane = 0; lane < 8; lane++) begin
+        mr_host_d[lane]++;
+        if (lower_cw)
+          for (int rank = 0; rank < 4; rank++)
+            for (int channel = 0; channel < 2; channel++) mr_write_delay[rank][channel][lane]--;
+      end
+    end
+    if (raise_rl) begin
+      mr_rl++;
+      for (int lane = 0; lane < 8; lane++)
+        for (int rank = 0; rank < 4; rank++)
+          for (int channel = 0; channel < 2; channel++) mr_read_delay[rank][channel][lane]++;
+    end
+    for (int kind = 0; kind < 3; kind++)
+      $display("lane %0d %s: estimate %0d permille, E %0d ps, MR edge %s", RETRAIN_LANE, strobe_names[kind],
+               estimate_permille[kind][RETRAIN_LANE], error_ps,
+               edge_falling[1][RETRAIN_LANE][kind] ? "falling" : "rising");
+    $display("MR WL %0d RL %0d, lane %0d HOST_MR d %0d", mr_wl, mr_rl, RETRAIN_LANE, mr_host_d[RETRAIN_LANE]);
+
+    // EDGE_MR first, then the tables and LAT_MR, under 1N traffic
     loads_done = 1'b0;
     fork
       while (!loads_done) mixed_traffic(8, 1);
       begin
-        set_latency(1, 9, 18);
+        for (int lane = 0; lane < 8; lane++)
+          if (edge_falling[1][lane] != 3'b000) set_edges(1, lane, edge_falling[1][lane]);
         for (int lane = 0; lane < 8; lane++) begin
-          set_host(1, lane, (3 * lane + 2) % 8, (lane + 1) % 4, (5 * lane + 3) % 8);
-          if (lane == 2 || lane == RETRAIN_LANE)
+          set_host(1, lane, (3 * lane + 2) % 8, mr_host_d[lane], (5 * lane + 3) % 8);
+          for (int rank = 0; rank < 4; rank++)
             for (int channel = 0; channel < 2; channel++) begin
-              set_align(1, 1, channel, 0, lane, (lane + channel) % 3 + 1, (lane + 2 * channel) % 4);
-              set_align(1, 1, channel, 1, lane, (2 * lane + channel) % 5 + 1, (lane + channel + 1) % 4);
+              if (mr_write_delay[rank][channel][lane] != 0 || mr_write_shift[rank][channel][lane] != 0)
+                set_align(1, rank, channel, 0, lane, mr_write_delay[rank][channel][lane],
+                          mr_write_shift[rank][channel][lane]);
+              if (mr_read_delay[rank][channel][lane] != 0 || mr_read_shift[rank][channel][lane] != 0)
+                set_align(1, rank, channel, 1, lane, mr_read_delay[rank][channel][lane],
+                          mr_read_shift[rank][channel][lane]);
             end
         end
+        set_latency(1, mr_wl, mr_rl);
         loads_done = 1'b1;
       end
     join
@@ -2249,7 +2395,30 @@ module mrdb_tb;
     switch_finish(1'b1, 150, 2);
     reg_expect(DISCARDS, 32'(expected_discards), 32'hFFFF);
 
-    // First MR bursts as soon as the core is ready. The lane checks leave
+    // the check after the switch, before any MR traffic
+    for (int lane = 0; lane < 8; lane++)
+      reg_expect(lane_address(lane, 8'h0C), 32'(edge_falling[1][lane]) << 8, 32'h700);
+    phase_flags_settle();
+    for (int lane = 0; lane < 8; lane++) begin
+      reg_read(lane_address(lane, LANE_PHASE), phase_reading);
+      reg_read(lane_address(lane, 8'h0C), status);
+      if (lane == RETRAIN_LANE) $display("lane %0d PHASE %h LANE_STATUS %h in MR mode", lane, phase_reading[15:0],
+                                         status[15:0]);
+      for (int kind = 0; kind < 3; kind++) begin
+        int phase_ps;
+        phase_ps = estimate_permille[kind][lane] * period_mr_ps / 1000;
+        checks_done++;
+        if (!phase_check_passes(phase_reading[kind], phase_reading[8 + kind], phase_reading[4 + kind],
+                                status[4 + kind], phase_ps, period_mr_ps, error_ps))
+          fail($sformatf("lane %0d %s fails the check after the switch: PHASE %h, LANE_STATUS %h, estimate %0d ps, E %0d ps",
+                         lane, strobe_names[kind], phase_reading[15:0], status[15:0], phase_ps, error_ps));
+      end
+    end
+    spacing_reset();
+    for (int lane = 0; lane < 8; lane++)
+      for (int ui = 0; ui < 8; ui++) reg_write(lane_address(lane, 8'h60 + 4 * ui), 32'h0);
+
+    // First MR bursts once the check has passed. The lane checks leave
     // RETRAIN_LANE to the UI-by-UI report, whose lines name lane, UI and edge.
     check_pc_lane[0][RETRAIN_LANE] = 1'b0;
     check_pc_lane[1][RETRAIN_LANE] = 1'b0;
