@@ -2353,7 +2353,7 @@ module mrdb_tb;
     for (int kind = 0; kind < 3; kind++)
       $display("lane %0d %s: estimate %0d permille, E %0d ps, MR edge %s", RETRAIN_LANE, strobe_names[kind],
                estimate_permille[kind][RETRAIN_LANE], error_ps,
-               edge_falling[1][RETRAIN_LANE][kind] ? "falling" : "rising");
+               edge_falling[1][RETRAIN_LANE][kind] ? string'("falling") : string'("rising"));
     $display("MR WL %0d RL %0d, lane %0d HOST_MR d %0d", mr_wl, mr_rl, RETRAIN_LANE, mr_host_d[RETRAIN_LANE]);
 
     // EDGE_MR first, then the tables and LAT_MR, under 1N traffic
@@ -2442,6 +2442,41 @@ module mrdb_tb;
     reg_expect(STATUS, 32'h5, 32'hF);
   endtask
 
+  // Re-centring request in MR mode with bursts in flight
+  task automatic run_recentre();
+    logic [31:0] value;
+    switch_mode(1'b1);
+    set_latency(1, 8, 60);
+    mixed_traffic(16, 3);
+
+    // a long read and a write in flight, then refused commands
+    issue_spaced(cycle + 4, 1'b0, 0, 1);
+    issue_spaced(cycle + 4, 1'b1, 1, 2);
+    wait_cycles(6);
+    reg_write(CLK_CTRL, 32'h3);
+    $display("CLK_CTRL 0x3 written by edge %0d, the last burst leaves by edge %0d", cycle, last_expected_edge);
+    for (int k = 0; k < 4; k++) issue(cycle + 3 + 2 * k, k[0], k[1], k % 4, 1'b0);
+    reg_read(STATUS, value);
+    $display("STATUS %h after the request", value[7:0]);
+    checks_done++;
+    if (value[1] !== 1'b1 || value[4] !== 1'b0 || value[0] !== 1'b1)
+      fail($sformatf("STATUS %h after the re-centring request, expected mode 1, [1] set, [4] clear", value[7:0]));
+
+    wait_ready(32'h5);
+    reg_expect(STATUS, 32'h15, 32'h1F);
+    reg_expect(CLK_CTRL, 32'h1, 32'h3);
+    reg_expect(DISCARDS, 32'(expected_discards), 32'hFFFF);
+    reg_write(STATUS, 32'h10);
+    reg_expect(STATUS, 32'h05, 32'h1F);
+    for (int lane = 0; lane < 8; lane++) reg_expect(lane_address(lane, 8'h0C), 32'h7, 32'h777);
+
+    // traffic after ready on the same labels
+    spacing_reset();
+    mixed_traffic(24, 3);
+    wait_drained();
+    reg_expect(DISCARDS, 32'(expected_discards), 32'hFFFF);
+  endtask
+
   // Run selection
 
   initial begin
@@ -2489,6 +2524,7 @@ module mrdb_tb;
       "reset_handshake": run_reset_handshake();
       "holds": run_holds();
       "retrain_miss": run_retrain_miss();
+      "recentre": run_recentre();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(8);
