@@ -191,7 +191,9 @@
       "+test=prbs",
       "+test=resets",
       "+test=reset_handshake",
-      "+test=holds"
+      "+test=holds",
+  "+test=retrain_miss",
+  "+test=recentre"
     ]
   },
   "spec": "doc/interface.rst",
