@@ -18,8 +18,9 @@ CHECK_TOP_DEF ?= $(BUILD)/mrdb/final/mrdb.def
 CHECK_CLOCKS := propagated
 # Sign-off's extraction of each corner, else the flow's own final SPEF. With
 # neither, the timer is given sign-off's path and fails to read it.
-check_spef = $$(ls $(BUILD)/signoff/$(1)/parasitics/$(2).spef $(BUILD)/$(1)/final/$(1).spef 2>/dev/null \
-  | head -1 | grep . || echo $(BUILD)/signoff/$(1)/parasitics/$(2).spef)
+# The list keeps its order (ls would sort the flow's file first).
+check_spef = $$(for file in $(BUILD)/signoff/$(1)/parasitics/$(2).spef $(BUILD)/$(1)/final/$(1).spef; do \
+  test -f $$file && { echo $$file; break; }; done | grep . || echo $(BUILD)/signoff/$(1)/parasitics/$(2).spef)
 else ifeq ($(CHECK_FROM),synth)
 # The synthesized top, for the clock switch alone. Its core mux output drives
 # the root buffer's input. The wire loads are the largest that the routed top
