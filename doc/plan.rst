@@ -229,7 +229,12 @@ Strobes, APB and scan clocks
 
 The strobes ``hwck``, ``rck0`` and ``rck1`` of each lane run at the core
 frequency, each with a phase unrelated to the core clock. Each passes through a static mux in its
-lane that selects ``scan_clk`` when ``scan_mode`` is high. ``apb_clk`` has the
+lane that selects ``scan_clk`` when ``scan_mode`` is high. The top connects each lane's
+``scan_clk`` pin to the core clock, which is ``scan_clk`` behind the core mux
+in scan mode, so that both sides of every capture FIFO shift on the core
+tree. Fed from the port instead, the strobe side ran about 350 ps ahead of
+the core side, and flat timing found hold misses of up to 350 ps at SS across
+every FIFO in shift mode (run ``flat-shift-lane-clock``). ``apb_clk`` has the
 same kind of mux at the top, so all APB flops shift on ``scan_clk``. These
 muxes see a select that is static in each mode (held by case analysis), and
 ``scan_mode`` is only changed while the core is in reset, so they need no

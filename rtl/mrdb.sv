@@ -504,12 +504,17 @@ module mrdb (
     .rank_pc1_rd(rank_pc1_rd[7])
   );
 
+  // Lane instances
+  // Each lane's strobe muxes take their shift clock from the core tree, which
+  // carries scan_clk in scan mode, so the FIFOs' strobe and core sides shift
+  // on one tree. Straight from the port, the strobe side ran some 350 ps
+  // ahead of the core side and missed hold across every FIFO.
   mrdb_lane u_lane0 (
     .core_clk(core_clk),
     .hwck(hwck_0),
     .rck0(rck0_0),
     .rck1(rck1_0),
-    .scan_clk(scan_clk),
+    .scan_clk(core_clk),
     .core_rst_n(lane_rst_n[0]),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
@@ -554,7 +559,7 @@ module mrdb (
     .hwck(hwck_1),
     .rck0(rck0_1),
     .rck1(rck1_1),
-    .scan_clk(scan_clk),
+    .scan_clk(core_clk),
     .core_rst_n(lane_rst_n[1]),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
@@ -599,7 +604,7 @@ module mrdb (
     .hwck(hwck_2),
     .rck0(rck0_2),
     .rck1(rck1_2),
-    .scan_clk(scan_clk),
+    .scan_clk(core_clk),
     .core_rst_n(lane_rst_n[2]),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
@@ -644,7 +649,7 @@ module mrdb (
     .hwck(hwck_3),
     .rck0(rck0_3),
     .rck1(rck1_3),
-    .scan_clk(scan_clk),
+    .scan_clk(core_clk),
     .core_rst_n(lane_rst_n[3]),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
@@ -689,7 +694,7 @@ module mrdb (
     .hwck(hwck_4),
     .rck0(rck0_4),
     .rck1(rck1_4),
-    .scan_clk(scan_clk),
+    .scan_clk(core_clk),
     .core_rst_n(lane_rst_n[4]),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
@@ -734,7 +739,7 @@ module mrdb (
     .hwck(hwck_5),
     .rck0(rck0_5),
     .rck1(rck1_5),
-    .scan_clk(scan_clk),
+    .scan_clk(core_clk),
     .core_rst_n(lane_rst_n[5]),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
@@ -779,7 +784,7 @@ module mrdb (
     .hwck(hwck_6),
     .rck0(rck0_6),
     .rck1(rck1_6),
-    .scan_clk(scan_clk),
+    .scan_clk(core_clk),
     .core_rst_n(lane_rst_n[6]),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
@@ -824,7 +829,7 @@ module mrdb (
     .hwck(hwck_7),
     .rck0(rck0_7),
     .rck1(rck1_7),
-    .scan_clk(scan_clk),
+    .scan_clk(core_clk),
     .core_rst_n(lane_rst_n[7]),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
