@@ -140,6 +140,7 @@ puts [format "APB mux scan input on %s, %.1f um away" [$tap_net getName] [ord::d
 # once the tree is built.
 set ::clock_tree_built 1
 load_timing mr
+lane_flop_budgets
 add_top_modes
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $reports/clock_skew.txt

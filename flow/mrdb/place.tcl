@@ -2,6 +2,7 @@
 source $::env(FLOW_REPO)/flow/mrdb/setup.tcl
 
 load_stage scan
+lane_flop_budgets
 set_dont_use $::env(FLOW_DONT_USE)
 set_thread_count $::env(FLOW_THREADS)
 

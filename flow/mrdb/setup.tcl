@@ -76,6 +76,7 @@ proc load_top_stage {stage} {
   read_top_liberty FF
   read_db $::env(FLOW_ROOT)/$stage/$block.odb
   load_timing mr
+  lane_flop_budgets
 }
 
 proc add_top_modes {} {
@@ -86,8 +87,32 @@ proc add_top_modes {} {
       define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_libs $corner]
     }
     read_sdc -mode $mode $sdc
+    if {$mode eq "1n"} {
+      lane_flop_budgets
+    }
   }
   set_mode mr
+}
+
+# Strobe-captured inputs counted from the lanes' flops
+# The specification counts an input budget from the mean arrival at the
+# capture flops, and flat timing does so too. The top sees each lane by its
+# timing view, so its mean arrival stops at the lane's strobe pin, about
+# 100 ps ahead of the flops (the view's clock tree path at SS), and the
+# band wires of the PC read data came out that much too slow in flat
+# timing. The flow adds the lanes' insertion to those budgets, in the mode
+# whose constraints were read last.
+set lane_strobe_insertion 100
+proc lane_flop_budgets {} {
+  global host_delay dram_delay lane_strobe_insertion
+  foreach lane {0 1 2 3 4 5 6 7} {
+    set_input_delay {*}[at_mean_arrival hwck_$lane] -max [expr {$host_delay + $lane_strobe_insertion}] \
+      [lane_bits host_wdata $lane]
+    foreach channel {0 1} {
+      set_input_delay {*}[at_mean_arrival rck${channel}_$lane] -max [expr {$dram_delay + $lane_strobe_insertion}] \
+        [lane_bits pc${channel}_rdata $lane]
+    }
+  }
 }
 
 # Setup and hold at both corners, written to the stage's reports
