@@ -64,6 +64,15 @@ muxes of each lane and the APB clock mux) to ``scan_clk`` at once, without a
 handshake, since the PLL clocks may be stopped in test. Functional modes hold
 ``scan_mode`` and ``scan_en`` low.
 
+``scan_mode`` changes only while ``core_rst_n`` is low. Because the muxes have
+no handshake, a change at any other time can cut a pulse short on every clock
+root, and the state of the core is then undefined until the next core reset.
+The APB clock switches as well, so the APB side is undefined until the next
+``apb_rst_n``. The reset synchronizers are bypassed while ``scan_mode`` is
+high, but a change of ``scan_mode`` gives no reset of its own. After scan use
+both resets are applied before functional use, since the chains leave every
+flop at the value last shifted in.
+
 Top ports
 ---------
 
@@ -193,11 +202,17 @@ Every lane holds two table sets, one for 1N mode and one for MR mode. A set is
 the host deskew (write cycle delay and UI offset, read UI shift), the crossing
 edge of each capture FIFO and, for each rank, channel and direction, a cycle
 delay and a UI shift. The set in use follows the core's mode. A burst takes
-its values from the table at its start (the cycle in which the lane receives
-its burst-start flag, see Lane partition),
+its rank's cycle delay and UI shift from the table at its start (the cycle in
+which the lane receives its burst-start flag, see Lane partition),
 so a table write never changes a burst already started. A write that lands in
 the same cycle as a burst start may or may not be seen by that burst. Software
 loads the MR set while 1N traffic runs, and the other way round.
+
+The host deskew is not held per burst. Each host word is framed or rotated
+with the values of its own cycle, so a write to the host deskew of the set in
+use gives undefined data for the host bursts in flight at that time, and
+nothing else. Software writes it with no host burst in flight, for example
+during a clock switch after the drain (see Clock switch).
 
 Cycle delays range from 0 to ALIGN_DEPTH - 4, where ALIGN_DEPTH is 96. A
 larger value gives undefined data for that rank, and nothing else.
@@ -218,9 +233,11 @@ After reset, after each clock switch and after a re-centring request
 its crossing edge, has advanced by 15, 16 or 17 entries over 16 core cycles.
 The one-entry tolerance keeps a strobe that has come within jitter of its
 crossing edge from holding centring off. A FIFO takes the crossing edge from the set of the mode in use
-when its centring window starts (at the release of reset and at each recentre
-pulse of a switch or re-centring) and holds it until the next window, so a
-write to EDGE_1N or EDGE_MR never moves a FIFO between centrings.
+when its centring window starts, at each recentre pulse of a switch or
+re-centring, and holds it until the next window, so a write to EDGE_1N or
+EDGE_MR never moves a FIFO between centrings. A reset gives no recentre
+pulse. The first window starts at the release, and the held edge resets to the
+rising one whatever EDGE_1N holds.
 
 A FIFO whose distance between write and read pointers later differs from its
 centred value by two entries or more has slipped, and sets the lane's slip
@@ -228,7 +245,16 @@ flag. A difference of exactly one entry sets the FIFO's near flag in PHASE
 instead. Near is advisory: it means that the strobe has come within jitter of
 its crossing edge's decision point, which harmless drift can also do, and it
 says nothing about whether the tables fit. Neither flag is repaired until the
-next centring.
+next centring. Both are raised on every core edge for as long as the distance
+stays off, so a flag that is written clear while its FIFO is still off sets
+again at once.
+
+The first recentre pulse of a switch or re-centring clears the centred state
+of every FIFO, and a FIFO that is not centred raises neither slip nor near.
+The switch itself therefore sets no slip or near flag. Flags set before it are
+kept until software clears them. A FIFO that has centred flags slip and near
+as above from that edge on, also while other FIFOs are still centring, so a
+strobe that moves after its FIFO has centred is seen as drift.
 
 The half bit of a FIFO in PHASE is 1 when the latest rising edge of its strobe
 came after the falling decision point and before the next rising one, that is
@@ -369,6 +395,44 @@ progress takes effect when it has ended.
 Ready is set only after every lane has reported its FIFOs not centred and then
 centred again, so a ready left over from before the request never ends it.
 
+STATUS.ready stays 1 while the core drains and falls when the mux is operated
+(for a re-centring, when the drain has ended). STATUS.mode changes when the
+lanes take the new table set, before the FIFOs centre. So while STATUS reads
+switching and not ready, no burst is in flight. A request written during a
+switch starts one core cycle after the switch ends. For that one cycle STATUS
+reads ready and not switching, so software that has queued a request waits
+for STATUS.recentred or for the mode it asked for, not for ready alone.
+
+Requests that meet a switch or a re-centring:
+
+========================================  ============================================
+case                                      outcome
+========================================  ============================================
+command sampled at the edge that sets     accepted; one sampled at the edge before is
+STATUS.ready (after a switch, a           discarded and counted
+re-centring or a reset)
+command and a CLK_CTRL write that         accepted if sampled before the APB access
+starts a switch or re-centring            starts, discarded and counted if sampled
+                                          after it has completed, either in between
+command at the end of a switch with a     a queued re-centring accepts the command
+request queued during it                  sampled at the edge that ends the switch
+                                          and drains it; a queued mode change
+                                          discards it
+APB access to any register                completes normally; its answer waits while
+                                          the core clock pauses at the mux
+LAT_1N, LAT_MR, host deskew or table      as under traffic while the core drains; from
+write during a switch or re-centring      the end of the drain to ready no burst is
+                                          in flight, so either set may be written
+strobe rate change after the mux          the FIFO centres once the strobe runs at
+                                          the new rate, whenever it changes
+strobe rate change before the mux         data of bursts still passing that FIFO is
+(during the drain)                        undefined and its slip flag may be set; the
+                                          switch ends normally once the strobe and
+                                          the core clock run at the new rate
+strobe that stops during a switch         its FIFO does not centre, and ready stays
+                                          low until the strobe runs again
+========================================  ============================================
+
 Live switch
 ~~~~~~~~~~~
 
@@ -437,14 +501,18 @@ synchronously inside the core.
 ``core_rst_n`` resets the whole core: top, lanes and all their clock domains,
 except the APB side of the register bridge. Its minimum length is 200 ns, which
 covers the synchronizers of every strobe domain and of the APB clock and the
-return of the core clock to 1N mode. While it is low, and for up to three core
-edges after it rises, command words are ignored without being counted, the
-output enables are low and the outputs are 0, and APB accesses end with
-``apb_pslverr``. Registers take their reset values and the mode returns to 1N.
-After the release the FIFOs centre on the rising edge, because EDGE_1N and
-EDGE_MR reset to 0 and the FIFOs centre before software can write them, and
-STATUS.ready follows. To use the falling edge in 1N mode, software then writes
-EDGE_1N and the 1N tables for it and re-centres (see Live switch). Valid commands between the release and ready are discarded and counted.
+return of the core clock to 1N mode. While it is low, APB accesses end with
+``apb_pslverr``. It acts on the core at the second core edge after it falls,
+because the top and each lane take the synchronized reset through a register
+of their own. From that edge the output enables are low and the outputs are 0,
+registers take their reset values and the mode returns to 1N. Command words
+are ignored without being counted while it is low and at the first three core
+edges after it rises (four, where the release falls within the setup time of
+the synchronizer's first flop). Valid commands from then until ready are
+discarded and counted. After the release the FIFOs centre on the rising edge
+whatever EDGE_1N holds (see Capture FIFOs), and STATUS.ready follows once the
+strobes run at the 1N rate. To use the falling edge in 1N mode, software then
+writes EDGE_1N and the 1N tables for it and re-centres (see Live switch).
 
 ``apb_rst_n`` resets the APB side of the bridge only. Its minimum length is
 100 ns. The register contents are kept. An access in progress is abandoned: a
@@ -455,6 +523,21 @@ through a synchronizer, so no request or acknowledge stays pending.
 Each reset alone, or both together, brings the core to a state where the first
 APB access after the release completes normally (with ``apb_pslverr`` only if
 the core is in reset), and the first command after ready is carried out.
+
+==========================================  ==========================================
+case                                        outcome
+==========================================  ==========================================
+``core_rst_n`` during a switch or           the switch is abandoned; the mux closes
+re-centring                                 the MR branch at its next falling edge and
+                                            opens ``core_clk_1n`` within three of its
+                                            cycles, and the reset acts two core edges
+                                            later; after the release the core is in
+                                            1N mode as after power-up
+``apb_rst_n`` alone, under traffic or       bursts in flight, the switch, every
+during a switch                             register and counter and the FIFOs carry
+                                            on; only the access in progress is
+                                            abandoned, as above
+==========================================  ==========================================
 
 APB
 ---
@@ -544,6 +627,24 @@ EDGE_1N and EDGE_MR reset to 0 and use bits 2:0 only. Other offsets in a lane
 window, 0x1C to 0x3C among them, give ``apb_pslverr``. In MR mode a UI shift of
 4 to 7 in a write or read table entry is taken modulo 4.
 
+STATUS.slip is set while any lane's slip flag is set, and a write of 1 clears
+it only once every lane's flags are clear, so software clears the lanes'
+flags first. Where an event and a write that clears its bit or counter meet on
+one core edge, the outcome is as follows.
+
+======================================  ==========================================
+bit or counter                          outcome
+======================================  ==========================================
+STATUS.slip                             the lanes' flags win, as above
+STATUS.recentred                        the event wins
+LANE_STATUS slip, PHASE near and        the event wins
+changed
+DISCARDS                                the clear wins, and that discard is not
+                                        counted
+HOST_ERR_k, DRAM_ERR_k                  the clear wins, and that error is not
+                                        counted
+======================================  ==========================================
+
 PRBS
 ----
 
@@ -570,6 +671,33 @@ counts three errors, in the positions of n, n+28 and n+31. The inject bit
 inverts the generator's output in UI 0 of one cycle, without changing its
 state, so that the far checker sees three errors.
 
+The DRAM generator and checker take W from the mode in use. In a switch they
+change to the new W when the lanes take the new mode, a few core edges after
+the new clock has started.
+
+=========================================  =========================================
+case                                       outcome
+=========================================  =========================================
+generator switched on and its inject bit   UI 0 of the first cycle is inverted
+set in one write
+inject bit with the generator off          no effect
+generator on across a switch               the sequence continues without a break,
+                                           at the W of each mode
+DRAM channel changed with the generator    the sequence moves to the other channel
+on                                         without restarting, and the first
+                                           channel carries write data again
+checker on across a re-centring or a       the stream jumps; each jump counts up to
+switch, or with its channel changed        31 errors, about half of them on average,
+                                           in the 31 UIs after it, and a FIFO that
+                                           is not centred gives no sequence at all;
+                                           software clears the counters after ready
+checker on while its stream carries no     errors are counted by the rule above; a
+sequence                                   stream held at 0 counts none once the
+                                           history is full, so software shows that
+                                           a stream is live by one flipped UI at the
+                                           far end, which counts three
+=========================================  =========================================
+
 Where requests meet
 -------------------
 
@@ -578,13 +706,19 @@ case                                    outcome
 ======================================  ============================================
 SRAM word written and read on one edge  cannot happen: the sequencer reads a word no
                                         earlier than the edge after its write
+a write and a read of one channel       they use separate SRAMs and never meet
+bursts of one channel and direction     they alternate between the two SRAMs of
+back to back                            that channel and direction, and a word's
+                                        address is used again only 64 bursts
+                                        later
 read bursts on the host port            returned in command order; a burst whose
                                         start falls inside the previous one waits
 two channels' read data at once         both are buffered; the host order is the
                                         command order
 table write and burst start in one      either value may be used by that burst
 cycle
-table write to the set in use           later bursts use the new value
+rank table write to the set in use      later bursts use the new value (host
+                                        deskew: see Lane tables)
 crossing edge write to the set in use   taken at the next centring
 crossing edge write during a switch or  taken if it lands before the centring
 re-centring                             window starts (the last recentre pulse),
@@ -597,12 +731,6 @@ CLK_CTRL.recentre during a switch or    carried out once it has ended, as a
 re-centring                             second centring
 CLK_CTRL mode change and recentre in    one switch, STATUS.recentred set at its
 one write                               end
-CLK_CTRL.recentre and a command in the  the command is discarded and counted
-same cycle                              if it is sampled on or after the edge
-                                        that takes the write, else accepted
-PRBS checker across a re-centring       the stream jumps, and each jump counts
-                                        about 3 errors (as one flipped UI);
-                                        clear the counters after ready
 changed and near flags after reset or   may be set; software clears them
 a switch                                before it reads them
 crossing edge in netlist simulation     a testbench that does not know the
@@ -687,3 +815,10 @@ Lane timing, in core edges at the lane's ports (constants in ``mrdb_pkg``):
   bit (h + k) mod 8 (LANE_HOST_RD = 2).
 - Registers: ``cfg_rdata`` and ``cfg_err`` are valid two edges after the edge
   that samples ``cfg_sel``; a write takes effect on that same edge.
+- Tables: a burst whose start flag is sampled at edge s takes its rank's
+  cycle delay and UI shift as they stood after edge s-1, so it uses a table
+  write whose ``cfg_sel`` was sampled at edge s-3 or earlier, and no later
+  one. The host deskew
+  is taken word by word: ``wr_slice`` launched by edge e is framed with the
+  values after edge e-1, and a word sampled from ``rd_slice`` at edge e is
+  rotated with the shift after edge e.
