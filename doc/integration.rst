@@ -119,35 +119,50 @@ A power-on sequence is as follows.
    release, polled over APB.
 5. Load the 1N tables and latencies, then send commands.
 
-Command words are ignored for up to three core edges after ``core_rst_n``
-rises, and valid commands from then until ready are discarded and counted in
-DISCARDS.
+Command words are ignored for three core edges after ``core_rst_n`` rises
+(four where the release falls within the setup time of the reset
+synchronizer), and valid commands from then until ready are discarded and
+counted in DISCARDS.
 
 Live switch from 1N to MR mode
 ------------------------------
 
-The host trains in 1N mode and steps up to MR without a reset. Software does
-the following.
+The host trains in 1N mode and steps up to MR without a reset. The software
+sequence is the eight steps of *MRDB core interface*, section Live switch, and
+it is the one the core is verified with (testbench runs ``retrain_miss`` and
+``recentre``). In short:
 
-1. While 1N traffic runs, load the MR set: HOST_MR and the MR table entries
-   of every lane, and LAT_MR.
-2. Stop issuing commands, and write 1 to CLK_CTRL.
-3. The core sets STATUS.switching and discards (and counts) any command from
-   then on. It drains every accepted burst, stops the 1N clock low at the
-   mux, starts the MR clock, and moves the lanes to the MR table set.
-4. Once the mux has switched, the PHYs change their strobes to the MR rate.
-5. Poll STATUS until mode is 1, switching is 0 and ready is 1. Ready follows
-   when all 24 capture FIFOs of the eight lanes have centred at the new rate.
-6. Clear STATUS.slip and the lanes' slip flags (write 1), read DISCARDS, and
-   start MR traffic.
+1. After reset, software finds the FIFOs whose strobe sits at a 1N crossing
+   edge (PHASE changed flags), moves them to the falling edge in EDGE_1N and
+   re-centres (write 0x2 to CLK_CTRL).
+2. It trains in 1N mode, and from each estimate chooses every FIFO's MR
+   crossing edge (EDGE_MR) and computes HOST_MR, the MR tables and LAT_MR,
+   all while 1N traffic runs.
+3. It stops issuing commands and writes 1 to CLK_CTRL. The core sets
+   STATUS.switching, discards (and counts) any command from then on, drains
+   every accepted burst, stops the 1N clock low at the mux, starts the MR
+   clock and moves the lanes to the MR set. The PHYs change their strobes to
+   the MR rate once the mux has switched.
+4. It polls STATUS until mode is 1, switching is 0 and ready is 1. Ready
+   follows when all 24 capture FIFOs have centred at the new rate on their
+   EDGE_MR edges. STATUS can read ready for one core cycle between a switch
+   and a re-centring request written during it, so software waits for the
+   mode it asked for, or for STATUS.recentred after a request.
+5. It reads the slip flags (STATUS.slip and each lane's LANE_STATUS) before
+   clearing them, clears the PHASE flags, waits 1 us, and checks every FIFO
+   against its estimate (PHASE and LANE_STATUS). A slip or a failed check
+   sends that lane back to 1N mode for training. Only then does MR traffic
+   start.
 
 A switch takes about 125 ns plus the time that the PHYs take to change rate
 (estimate of MRDB core plan, Clock switch): up to about 100 ns to drain the
 last read at RL = 63, a few cycles of each clock at the mux, and about 20
-cycles at the new rate to centre. LANE_STATUS shows which FIFOs have centred
-while software waits. A strobe whose edge moves across a core edge at the
-switch can leave a lane's deskew one cycle off (MRDB core interface, Capture
-FIFOs), so the host checks the lanes with PRBS after the switch.
+cycles at the new rate to centre. The whole sequence takes about 10 us of APB
+accesses and 2 us of waiting in each mode, besides training (estimate).
+LANE_STATUS shows which FIFOs have centred while software waits. The
+sequence relies on the PHY keeping each lane's strobe delay and the phase
+between the two PLL outputs the same in both modes, which nothing inside the
+core measures.
 
 Power
 -----
@@ -205,6 +220,10 @@ chains (16 flops at the top and 24 in each lane). In test, the tester holds:
 - ``scan_en`` high to shift and low to capture. It reaches every scan flop
   through a buffer tree.
 - both resets high while the chains shift.
+
+After scan use, both ``core_rst_n`` and ``apb_rst_n`` must be applied before
+functional use. Without ``apb_rst_n`` the APB side of the bridge can be left
+with a request pending and hang the next access.
 
 Sign-off times the shift mode only, at 3 ns for the tester on either side of
 every port. Capture with ``scan_mode`` high and ``scan_en`` low has no
