@@ -191,9 +191,7 @@
       "+test=prbs",
       "+test=resets",
       "+test=reset_handshake",
-      "+test=holds",
-  "+test=retrain_miss",
-  "+test=recentre"
+      "+test=holds"
     ]
   },
   "spec": "doc/interface.rst",

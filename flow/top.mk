@@ -197,7 +197,7 @@ check-lane: $(LANE_BUILD)/place/$(LANE).odb $(TOP_NETLIST)
 # CI
 # Each step runs whatever the others gave, and the last line counts them.
 CI_OUT := $(BUILD)/ci
-CI_STEPS := bench-model ci-lane-bench ci-top-bench ci-lane-place eq-lane ci-lane-early \
+CI_STEPS := bench-model ci-lane-bench ci-top-bench ci-bench-directed ci-lane-place eq-lane ci-lane-early \
   ci-top-place ci-top-early check-lane check-top check-top-cases
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
@@ -216,6 +216,10 @@ ci:
 
 ci-lane-bench:
 	signoff run signoff/$(LANE).toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/lane-bench
+
+# The live-switch runs outside sign-off's list, in the simulator
+ci-bench-directed:
+	$(MAKE) --no-print-directory bench BENCH_RUNS="$(BENCH_DIRECTED)"
 
 ci-top-bench: $(SRAM_POWER_LIB)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/top-bench

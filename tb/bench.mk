@@ -1,7 +1,8 @@
-# Top-level testbench: fourteen runs on the simulator and on Verilator
+# Top-level testbench: twelve runs on the simulator and on Verilator
 
 BENCH_RUNS := workload latency_mr latency_1n lane_skew one_channel rank_switch \
-              clock_switch registers prbs resets reset_handshake holds retrain_miss recentre
+              clock_switch registers prbs resets reset_handshake holds
+BENCH_DIRECTED := retrain_miss recentre
 BENCH_PERIOD := +period_ns=0.909
 BENCH_SEED ?= 1
 BENCH_THREADS ?= 2
@@ -23,7 +24,7 @@ if grep -v '^- \|^[a-z]*: \(note\|warning\)' $(1) | tail -n 1 | grep -qx 'BENCH 
   echo "PASS $(2)"; else echo "FAIL $(2): $$(grep -m1 '^ERROR' $(1))"; status=1; fi
 endef
 
-.PHONY: bench bench-verilator bench-random-start bench-model
+.PHONY: bench bench-verilator bench-directed bench-random-start bench-model
 
 $(BENCH_DIR)/files.f: $(BENCH_SOURCES)
 	mkdir -p $(BENCH_DIR)
@@ -52,6 +53,19 @@ bench-verilator: $(BENCH_DIR)/verilator/mrdb_tb
 	    $(BENCH_DIR)/verilator/mrdb_tb +test=$$run $(BENCH_PERIOD) > $$log 2>&1; \
 	  echo "$$run $$(cat $(BENCH_DIR)/vl_$$run.time) s"; \
 	  $(call bench_verdict,$$log,$$run); \
+	done; \
+	exit $$status
+
+# Directed runs outside the sign-off list, in Verilator and the simulator
+# Sign-off takes at most twelve runs, so the live-switch runs stand here.
+bench-directed: $(BENCH_DIR)/verilator/mrdb_tb $(BENCH_DIR)/files.f
+	status=0; \
+	for run in $(BENCH_DIRECTED); do \
+	  $(BENCH_DIR)/verilator/mrdb_tb +test=$$run $(BENCH_PERIOD) > $(BENCH_DIR)/vl_$$run.log 2>&1; \
+	  $(call bench_verdict,$(BENCH_DIR)/vl_$$run.log,$$run verilator); \
+	  $(SIM_RUN) -f $(BENCH_DIR)/files.f $(SIM_TOP) mrdb_tb $(SIM_SEED) $(BENCH_SEED) \
+	    +test=$$run $(BENCH_PERIOD) > $(BENCH_DIR)/sim_$$run.log 2>&1; \
+	  $(call bench_verdict,$(BENCH_DIR)/sim_$$run.log,$$run simulator); \
 	done; \
 	exit $$status
 
