@@ -88,7 +88,6 @@ module lane_capture_fifo (
 
   cell_sync_falling u_sync_falling (
     .clk(core_clk),
-    .rst_n(async_rst_n),
     .d(write_pointer[0]),
     .qn(falling_qn)
   );
