@@ -140,7 +140,7 @@ scripts described in *MRDB core plan*, section Verification.
        strobe phase on the other side of a core edge from the trained one. The
        MR deskew loaded during 1N traffic is then one cycle off for that lane.
      - serious
-     - Designed, RTL pending. Each FIFO samples its write pointer's lowest
+     - Fixed in the design. Each FIFO samples its write pointer's lowest
        bit on the falling edge as well, and the table set of each mode
        chooses the rising or falling edge as the FIFO's crossing edge
        (EDGE_1N, EDGE_MR). Software first moves any FIFO at a 1N rising
@@ -152,10 +152,11 @@ scripts described in *MRDB core plan*, section Verification.
        switch). The estimate must be within 168 ps at SS in MR mode, and its
        transfer from 1N to MR mode is an assumption on the PHY. The review of
        the design is below (S1-1 to S1-21).
-     - directed bench run ``retrain_miss``, outside the sign-off list, kept
-       as an open miss until the RTL carries the crossing edges and its
-       software steps follow the live switch (see *MRDB core plan*, section
-       Crossing edge of a capture FIFO)
+     - directed bench runs ``retrain_miss`` and ``recentre``, outside the
+       sign-off list, which takes twelve runs at most. ``retrain_miss``
+       failed on the design before the change (lane 5 one strobe cycle off)
+       and passes on it. Its stimulus and checks are unchanged, and its
+       software steps now follow the live switch of the specification.
    * - S-2
      - The core clock insertion was said to leave too little time for output
        ports at 1.1 GHz.

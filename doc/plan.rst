@@ -509,10 +509,16 @@ On a chain it would have to stand before the rising-edge flops of its chain,
 since a falling-edge flop after a rising-edge one takes the same bit in the
 same shift cycle.
 
+The stage's reset is tied off. Its release would have had half a cycle of
+recovery, and the lane's sign-off found it 171 ps short at SS in 1N mode
+(``core_rst_n`` comes with the broadcast budget). While ``core_rst_n`` is low
+the strobe side holds its pointer at 0, and the stage samples it on every
+falling edge, so it leaves reset with a defined value.
+
 Implementation
 ^^^^^^^^^^^^^^
 
-The RTL does not carry the crossing edges yet. These are the changes.
+These are the changes that the RTL carries.
 
 ================================  ==================================================
 file (module)                     change
