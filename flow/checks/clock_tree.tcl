@@ -10,12 +10,37 @@ set strobe_limit {350 80}
 set passed 0
 set failed 0
 
+# Arrival of the clock's rising edge at a register's clock pin. The falling
+# stages of the capture FIFOs are clocked through an inverter, so there the
+# rising edge arrives as the pin's fall, and the pin's rise comes half a
+# period later.
+proc active_arrival {pin} {
+  set rise [get_property $pin arrival_max_rise]
+  set fall [get_property $pin arrival_max_fall]
+  if {$rise eq "" || $fall eq "" || $fall < -1e20} {
+    return $rise
+  }
+  return [expr {min($rise, $fall)}]
+}
+
+# Registers that a clock reaches with case analysis applied. all_registers
+# also lists those behind a mux input that a constant select closes.
+proc clocked_by {clock pins} {
+  set clocked {}
+  foreach pin $pins {
+    if {[lsearch -exact [lmap found [get_property $pin clocks] { get_name $found }] $clock] >= 0} {
+      lappend clocked $pin
+    }
+  }
+  return $clocked
+}
+
 proc judge {name pins origin limits} {
   upvar passed passed failed failed
   lassign $limits insertion_limit skew_limit
   set arrivals {}
   foreach pin $pins {
-    set arrival [get_property $pin arrival_max_rise]
+    set arrival [active_arrival $pin]
     if {$arrival ne "" && $arrival > -1e20} {
       lappend arrivals [expr {$arrival - $origin}]
     }
@@ -42,7 +67,7 @@ set core_clock [dict get {mr core_clk_mr 1n core_clk_1n} $mode]
 set mux_output [get_pins u_core_mux.u_scan_mux.u_mux/Y]
 set origin [get_property $mux_output arrival_max_rise]
 set sinks {}
-foreach pin [all_registers -clock $core_clock -edge_triggered -clock_pins] {
+foreach pin [clocked_by $core_clock [all_registers -clock $core_clock -edge_triggered -clock_pins]] {
   if {![string match u_core_mux.* [get_full_name $pin]]} {
     lappend sinks $pin
   }
@@ -57,7 +82,8 @@ foreach lane {0 1 2 3 4 5 6 7} {
   foreach strobe {hwck rck0 rck1} {
     set clock ${strobe}_$lane
     set origin [get_property [get_ports $clock] arrival_max_rise]
-    judge $clock-$mode-$corner [all_registers -clock $clock -edge_triggered -clock_pins] $origin $strobe_limit
+    judge $clock-$mode-$corner [clocked_by $clock [all_registers -clock $clock -edge_triggered -clock_pins]] $origin \
+      $strobe_limit
   }
 }
 
