@@ -42,6 +42,23 @@ foreach inst [$db_block getInsts] {
 }
 puts "SRAM clock pins taken off the tree: [llength $sram_pins]"
 
+# Lane scan clocks off the tree
+# A lane's scan_clk pin feeds its strobe muxes, which pass it only in shift
+# mode. The tree builder would balance it as a sink with no insertion of its
+# own, some 200 ps after the lane's core_clk pin, whose view carries the
+# lane's tree. The pin joins its core_clk pin's leaf net once the tree
+# stands, so that both arrive together, as the lane's shift constraints
+# assume.
+set lane_scan_pins {}
+foreach lane {0 1 2 3 4 5 6 7} {
+  set iterm [[$db_block findInst u_lane$lane] findITerm scan_clk]
+  if {[$iterm getNet] ne $core_root} {
+    error "u_lane$lane/scan_clk is not on the core clock root net"
+  }
+  $iterm disconnect
+  lappend lane_scan_pins $iterm
+}
+
 # Trees
 # One core tree behind the root mux serves both rate modes. Each strobe runs
 # from its PHY pin straight to its lane. The read strobes cross the band and
@@ -110,6 +127,13 @@ foreach sram [lsort -unique [lmap iterm $sram_pins { $iterm getInst }]] {
     [ord::dbu_to_microns $best_distance]]
 }
 global_connect
+
+# Lane scan clocks onto the core_clk leaf nets
+foreach iterm $lane_scan_pins {
+  set core_net [[[$iterm getInst] findITerm core_clk] getNet]
+  $iterm connect $core_net
+  puts "[[$iterm getInst] getName]/scan_clk on [$core_net getName]"
+}
 
 # APB tree in shift mode
 # In shift mode the core flops get scan_clk through the core mux and its

@@ -96,21 +96,25 @@ proc add_top_modes {} {
 
 # Strobe-captured inputs counted from the lanes' flops
 # The specification counts an input budget from the mean arrival at the
-# capture flops, and flat timing does so too. The top sees each lane by its
-# timing view, so its mean arrival stops at the lane's strobe pin, about
-# 100 ps ahead of the flops (the view's clock tree path at SS), and the
-# band wires of the PC read data came out that much too slow in flat
-# timing. The flow adds the lanes' insertion to those budgets, in the mode
-# whose constraints were read last.
+# capture flops, and flat timing does so too. The top sees a strobe's flops
+# only as the lane's pin, which has no register behind it in the view, so
+# the SDC's mean arrival falls back to the port, some 170 ps ahead of the
+# flops, and the band wires of the PC read data came out up to 125 ps too
+# slow in flat timing. Once the tree stands, the flow counts these inputs
+# from the strobe at the lane pin plus the lane's own insertion (about
+# 90 ps at SS, the view's clock tree path), in the mode whose constraints
+# were read last.
 set lane_strobe_insertion 100
 proc lane_flop_budgets {} {
   global host_delay dram_delay lane_strobe_insertion
   foreach lane {0 1 2 3 4 5 6 7} {
-    set_input_delay {*}[at_mean_arrival hwck_$lane] -max [expr {$host_delay + $lane_strobe_insertion}] \
-      [lane_bits host_wdata $lane]
-    foreach channel {0 1} {
-      set_input_delay {*}[at_mean_arrival rck${channel}_$lane] -max [expr {$dram_delay + $lane_strobe_insertion}] \
-        [lane_bits pc${channel}_rdata $lane]
+    foreach {strobe pin delay bus} [list hwck_$lane hwck $host_delay host_wdata \
+        rck0_$lane rck0 $dram_delay pc0_rdata rck1_$lane rck1 $dram_delay pc1_rdata] {
+      set reference [list -clock $strobe]
+      if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        lappend reference -reference_pin [get_pins u_lane$lane/$pin]
+      }
+      set_input_delay {*}$reference -max [expr {$delay + $lane_strobe_insertion}] [lane_bits $bus $lane]
     }
   }
 }
