@@ -54,7 +54,7 @@ define check_total
 endef
 
 .PHONY: checks check-scan check-reset check-switch check-flat check-clocks check-cells
-checks: check-scan check-reset check-switch check-flat check-clocks check-cells check-lane check-top
+checks: check-scan check-reset check-switch check-flat check-clocks check-cells check-first-stage check-lane check-top
 
 # Cell models written from the kit's Liberty, every threshold voltage
 $(BUILD)/checks/cells.v: flow/checks/cell_models.py
@@ -144,6 +144,46 @@ check-clocks: check-spef
 	    > $(CHECK_OUT)/clocks/$${mode}_$$corner.txt 2>&1 || true; \
 	done; done
 	$(call check_total,$(call check_files,clocks,$(CHECK_CORNERS),mr 1n))
+
+# Skew at the first synchronizer stages of the lane's capture FIFOs, judged
+# at SS and FF and reported at TT
+first_stage_env = CHECK_PLATFORM=$(CHECK_PLATFORM) CHECK_CORNER=$(1) CHECK_SDC=$(LANE_SDC) \
+  CHECK_CLOCKS=$(CHECK_CLOCKS) CHECK_LANE_NETLIST=$(CHECK_LANE_NETLIST) CHECK_LANE_SPEF=$(2)
+CHECK_FIRST_STAGE_OUT := $(CHECK_OUT)/first_stage
+
+.PHONY: check-first-stage check-first-stage-cases
+check-first-stage: check-spef
+	mkdir -p $(CHECK_FIRST_STAGE_OUT)
+	for corner in $(CHECK_CORNERS) TT; do \
+	  $(call first_stage_env,$$corner,$(call check_spef,mrdb_lane,$$corner)) CHECK_SKEW_INFO=$$([ $$corner = TT ] && echo 1 || echo 0) \
+	    $(CHECK_TIMER) flow/checks/first_stage_skew.tcl > $(CHECK_FIRST_STAGE_OUT)/$$corner.txt 2>&1 || true; \
+	done
+	$(call check_total,$(foreach corner,$(CHECK_CORNERS) TT,$(CHECK_FIRST_STAGE_OUT)/$(corner).txt))
+
+# Bad inputs made from the lane: a Gray wire of hwck's FIFO 30 times as long,
+# rck1's falling stage renamed in the netlist, and parasitics that do not
+# exist. Each must fail for its own reason.
+CHECK_FIRST_STAGE_CASES := $(CHECK_FIRST_STAGE_OUT)/cases
+checks: check-first-stage-cases
+check-first-stage-cases: check-spef
+	mkdir -p $(CHECK_FIRST_STAGE_CASES)
+	python3 flow/checks/long_wire.py $(call check_spef,mrdb_lane,SS) 'u_fifo_hwck.g_sync[1].u_sync.g_clear.u_first/D' \
+	  -o $(CHECK_FIRST_STAGE_CASES)/long_gray.spef
+	$(call first_stage_env,SS,$(CHECK_FIRST_STAGE_CASES)/long_gray.spef) $(CHECK_TIMER) flow/checks/first_stage_skew.tcl \
+	  > $(CHECK_FIRST_STAGE_CASES)/long_gray.txt 2>&1 || true
+	@grep '^FAIL  first-stage-skew-u_fifo_hwck-SS: skew' $(CHECK_FIRST_STAGE_CASES)/long_gray.txt \
+	  || { echo "FAIL  first-stage: a lane with a long Gray wire passes"; exit 1; }
+	sed 's/u_fifo_rck1\.u_sync_falling\.u_stage /u_fifo_rck1.u_sync_falling.u_renamed /' $(CHECK_LANE_NETLIST) \
+	  > $(CHECK_FIRST_STAGE_CASES)/renamed.v
+	$(call first_stage_env,SS,$(call check_spef,mrdb_lane,SS)) CHECK_LANE_NETLIST=$(CHECK_FIRST_STAGE_CASES)/renamed.v \
+	  $(CHECK_TIMER) flow/checks/first_stage_skew.tcl > $(CHECK_FIRST_STAGE_CASES)/renamed.txt 2>&1 || true
+	@grep '^FAIL  first-stage-skew-u_fifo_rck1-SS: no pin' $(CHECK_FIRST_STAGE_CASES)/renamed.txt \
+	  || { echo "FAIL  first-stage: a lane without rck1's falling stage passes"; exit 1; }
+	$(call first_stage_env,SS,$(CHECK_FIRST_STAGE_CASES)/missing.spef) $(CHECK_TIMER) flow/checks/first_stage_skew.tcl \
+	  > $(CHECK_FIRST_STAGE_CASES)/missing.txt 2>&1 || true
+	@grep '^FAIL  first-stage-skew-SS: parasitics' $(CHECK_FIRST_STAGE_CASES)/missing.txt \
+	  || { echo "FAIL  first-stage: a lane without parasitics passes"; exit 1; }
+	@echo "PASS  first-stage cases: each bad input fails"
 
 # SLVT share and utilization of each level
 check-cells:
