@@ -62,6 +62,10 @@ check-cells     both DEFs                              SLVT cells are at most 25
 check-top,      the placed DEFs and the flow's         outline, aspect, channels, pins,    (see the script)
 check-lane      settings (``floorplan.py``)            macros, keep-outs, layers and
                                                        chains
+check-first-    the lane netlist and its extraction,   bit 0 at its falling first stage    the 30 ps wire bound and the
+stage           SS, FF and TT                          and each Gray bit at its rising     core clock at the stages
+                                                       one differ by at most 15 ps, late
+                                                       and early, at SS and FF
 check-cases     bad inputs in tests/cases              the judges fail on them
 ==============  =====================================  ==================================  ==============================
 

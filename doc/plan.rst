@@ -471,8 +471,22 @@ are added:
 - a skew of at most 15 ps between the arrival of the pointer's lowest bit at
   its falling stage and the arrival of each Gray bit at its rising stage.
 
-The timing tool has no constraint for the second, so the lane's timing report
-script compares the two arrivals and fails above 15 ps.
+The timing tool has no constraint for the second, so a project check
+(``make CHECK_FROM=final check-first-stage``) times the routed lane with its
+extraction and compares the arrivals. One strobe edge moves bit 0 and exactly
+one Gray bit, Gray bit 0 while bit 0 rises and bits 1 or 2 while it falls, so
+the check judges those six pairs of transitions, late against late and early
+against early, for every FIFO at SS and FF, and reports TT. The 30 ps bound
+is not in the constraints (see the pending list).
+
+On the routed lane (run *First-stage skew*) the skew at SS was 12.9 ps for
+hwck, 52.3 ps for rck0 and 37.9 ps for rck1, with bit 0 early. Shift-mode hold
+repair puts two or three buffers in front of each rising Gray stage, while the
+falling stage captures half a scan period later and gets none, and it hangs
+on the inverter that drives the pointer logic. The router's script now gives
+each falling stage an inverter of its own and buffers while they help. That
+brings rck0 to 10.1 ps, but hwck (21.0 ps) and rck1 (22.3 ps) still miss 15
+ps at SS on their early arrivals, so the 168 ps bound does not hold yet.
 
 A strobe that stays within jitter of a rising decision point, the case the
 falling edge is for, makes the rising Gray synchronizer see a transition

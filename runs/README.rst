@@ -38,6 +38,7 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 `top-ir`_                      top route, IR      +9.2       0       +9.5       72          33     --
 `signoff-151`_ lane            lane sign-off      +54.5      0       +8.5       0           0      3,470
 `signoff-151`_ top             top sign-off       +10.1      0       +12.6      16          0      1,652
+`first-stage-skew`_            checks, final      --         --      --         --          --     --
 =============================  =================  =========  ======  =========  ==========  =====  ===========
 
 .. _lane-first-synthesis: lane-first-synthesis.rst
@@ -58,3 +59,4 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 .. _core-mux-duty: core-mux-duty.rst
 .. _top-ir: top-ir.rst
 .. _signoff-151: signoff-151.rst
+.. _first-stage-skew: first-stage-skew.rst
