@@ -53,10 +53,11 @@ set clock_cluster_size 20
 set clock_max_skew 25
 
 # Repair margins, ps
-# Hold inside the lane reads 4 to 6 ps worse when the top is timed flat, so
-# the lane keeps 8 ps at both corners.
+# Hold inside the lane reads up to 14 ps worse when the top is timed flat
+# (lane 0's scan paths in shift mode at FF, whose core_clk pin has its own
+# slew from the top's leaf), so the lane keeps 16 ps at both corners.
 set setup_margin 10
-set hold_margin 8
+set hold_margin 16
 
 # Fill
 # Each threshold flavour has its own implant, so each gets its own spacers.
