@@ -8,7 +8,9 @@ module cell_clock_or2_balanced (
 
   // Each branch passes two NAND2x2 stages, so the rise and fall of one
   // stage are undone by the next. The enable only gives the first stage a
-  // second input of the same cell.
+  // second input of the same cell. clk1 enters the join on pin B, whose
+  // rise and fall differ from pin A's, so it takes pin B of its branch
+  // stage as well, where the opposite edge sees the same difference.
   logic clk0_n;
   logic clk1_n;
 
@@ -20,8 +22,8 @@ module cell_clock_or2_balanced (
 
   NAND2x2_ASAP7_75t_R u_branch1 (
     .Y(clk1_n),
-    .A(clk1),
-    .B(enable)
+    .A(enable),
+    .B(clk1)
   );
 
   NAND2x2_ASAP7_75t_R u_join (
