@@ -37,8 +37,20 @@ buffer_ports -inputs -outputs
 foreach name {scan_en scan_mode} {
   insert_buffer -net $name -buffer_cell $port_buffer -buffer_name ${name}_port -net_name ${name}_port
 }
-foreach name [concat {apb_clk scan_clk core_clk_mr core_clk_1n} [lmap lane {0 1 2 3 4 5 6 7} { string cat hwck_$lane }]] {
+foreach name [concat {apb_clk scan_clk} [lmap lane {0 1 2 3 4 5 6 7} { string cat hwck_$lane }]] {
   insert_buffer -net $name -buffer_cell $clock_port_buffer -buffer_name ${name}_port -net_name ${name}_port
+}
+
+# PLL port buffers
+# They stand at the head of the core mux's matched path, so repair must
+# not resize them either.
+foreach name {core_clk_mr core_clk_1n} {
+  insert_buffer -net $name -buffer_cell $pll_port_buffer -buffer_name ${name}_port -net_name ${name}_port
+  set buffer [[lindex [[[ord::get_db_block] findNet $name] getITerms] 0] getInst]
+  if {[[$buffer getMaster] getName] ne $pll_port_buffer} {
+    error "$name meets [$buffer getName], not its port buffer"
+  }
+  $buffer setDoNotTouch 1
 }
 
 # Electrical repair

@@ -16,6 +16,11 @@ set tap_distance 25
 set port_buffer BUFx4_ASAP7_75t_R
 set clock_port_buffer BUFx8_ASAP7_75t_L
 
+# The PLL pins feed the core mux, whose phase margin is 4.5 ps. BUFx8_L
+# drives its fall 4.3 ps behind its rise into the clock gate at SS, and
+# BUFx6f_L about 2 ps, which the mux's stages then undo.
+set pll_port_buffer BUFx6f_ASAP7_75t_L
+
 # Scan
 set chain_limit 300
 set lockup_latch DLLx1_ASAP7_75t_R
