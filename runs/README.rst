@@ -39,6 +39,7 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 `signoff-151`_ lane            lane sign-off      +54.5      0       +8.5       0           0      3,470
 `signoff-151`_ top             top sign-off       +10.1      0       +12.6      16          0      1,652
 `first-stage-skew`_            checks, final      --         --      --         --          --     --
+`core-mux-duty-routed`_        top final, checks  +39.9      0       +11.4      --          --     --
 =============================  =================  =========  ======  =========  ==========  =====  ===========
 
 .. _lane-first-synthesis: lane-first-synthesis.rst
@@ -60,3 +61,4 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 .. _top-ir: top-ir.rst
 .. _signoff-151: signoff-151.rst
 .. _first-stage-skew: first-stage-skew.rst
+.. _core-mux-duty-routed: core-mux-duty-routed.rst
