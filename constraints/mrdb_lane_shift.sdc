@@ -32,5 +32,10 @@ set scan [at_mean_arrival scan_clk]
 set inputs [get_ports {host_wdata[*] pc0_rdata[*] pc1_rdata[*] core_rst_n mode_mr recentre rank_* rd_slice[*] rd_valid pc0_wr_slice[*] pc1_wr_slice[*] pc0_wr_valid pc1_wr_valid cfg_sel cfg_write cfg_addr[*] cfg_wdata[*] scan_in[*]}]
 set_input_delay {*}$scan -max $port_delay $inputs
 set_input_delay {*}$scan -min 0 $inputs
+# The chain inputs come from the top's west ports over a short wire, and the
+# top's core tree reaches a lane's flops up to 50 ps after its own mean
+# (lane 0 in flat timing, 2.7 ps short at FF), so the lane holds them
+# against 40 ps early.
+set_input_delay {*}$scan -min -40 [get_ports {scan_in[*]}]
 set_output_delay {*}$scan -max $port_delay [all_outputs]
 set_output_delay {*}$scan -min 0 [all_outputs]

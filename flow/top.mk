@@ -88,16 +88,33 @@ $(TOP_BUILD)/route/inputs.sha: $(TOP_BUILD)/cts/$(TOP).odb FORCE
 $(TOP_BUILD)/route/$(TOP).odb: $(TOP_BUILD)/route/inputs.sha
 	$(call top_stage,route)
 
-# ECO on the routed database, in two rounds
-# The first reads the flow's extraction of the route, the second sign-off's
-# extraction of the first round, and only the second writes the final views.
-# $(call top_eco,stage,from,spef with CORNER,final)
+# ECO on the routed database, in three rounds
+# The first reads the flow's extraction of the route, each later one
+# sign-off's extraction of the round before, and only the last writes the
+# final views. The third round is there because the second one's reroutes
+# can detour: a net of pc0_wdata[56] read 3.3 fF in the flow and 23.3 fF in
+# sign-off's extraction, and missed output setup by 26.7 ps.
+# $(call top_eco,stage,from,spef with CORNER,settings)
 define top_eco
 	rm -f $(TOP_BUILD)/$(1)/$(TOP).odb
 	mkdir -p $(TOP_BUILD)/$(1)
 	$(top_env) FLOW_ECO_STAGE=$(1) FLOW_ECO_FROM=$(2) FLOW_ECO_SPEF=$(3) $(4) $(PNR_RUN) flow/mrdb/eco.tcl \
 	  > $(TOP_BUILD)/$(1)/$(1).log 2>&1 || { tail -20 $(TOP_BUILD)/$(1)/$(1).log; exit 1; }
 	$(call scan_log,$(TOP_BUILD)/$(1)/$(1).log,$(PNR_LOG_FAIL),$(TOP_BUILD)/$(1)/$(TOP).odb)
+endef
+
+# Sign-off's extraction of one round, from a copy of the top's sign-off
+# configuration that names that round's DEF
+# $(call top_eco_parasitics,stage)
+define top_eco_parasitics
+	rm -rf $(TOP_BUILD)/$(1)_parasitics
+	mkdir -p $(TOP_BUILD)/$(1)_parasitics
+	sed -e 's|^def = .*|def = "$(TOP_BUILD)/$(1)/$(TOP).def"|' -e '/^gds = /d' signoff/$(TOP).toml \
+	  > $(TOP_BUILD)/$(1)_parasitics/$(TOP).toml
+	signoff run $(TOP_BUILD)/$(1)_parasitics/$(TOP).toml --only parasitics --out $(TOP_BUILD)/$(1)_parasitics/run \
+	  > $(TOP_BUILD)/$(1)_parasitics/run.log 2>&1; tail -3 $(TOP_BUILD)/$(1)_parasitics/run.log
+	cp $(TOP_BUILD)/$(1)_parasitics/run/parasitics/SS.spef $(TOP_BUILD)/$(1)_parasitics/run/parasitics/FF.spef \
+	  $(TOP_BUILD)/$(1)_parasitics/
 endef
 
 TOP_FINAL := $(TOP_BUILD)/final
@@ -107,21 +124,19 @@ $(TOP_BUILD)/eco/inputs.sha: $(TOP_BUILD)/route/$(TOP).odb FORCE
 $(TOP_BUILD)/eco/$(TOP).odb: $(TOP_BUILD)/eco/inputs.sha
 	$(call top_eco,eco,route,$(abspath $(TOP_BUILD))/route/$(TOP).spef,)
 
-# Sign-off's extraction of the first round, from a copy of the top's
-# sign-off configuration that names that round's DEF
-TOP_ECO_PARASITICS := $(TOP_BUILD)/eco_parasitics
-$(TOP_ECO_PARASITICS)/SS.spef $(TOP_ECO_PARASITICS)/FF.spef &: $(TOP_BUILD)/eco/$(TOP).odb signoff/$(TOP).toml $(SRAM_POWER_LIB)
-	rm -rf $(TOP_ECO_PARASITICS)
-	mkdir -p $(TOP_ECO_PARASITICS)
-	sed -e 's|^def = .*|def = "$(TOP_BUILD)/eco/$(TOP).def"|' -e '/^gds = /d' signoff/$(TOP).toml > $(TOP_ECO_PARASITICS)/$(TOP).toml
-	signoff run $(TOP_ECO_PARASITICS)/$(TOP).toml --only parasitics --out $(TOP_ECO_PARASITICS)/run \
-	  > $(TOP_ECO_PARASITICS)/run.log 2>&1; tail -3 $(TOP_ECO_PARASITICS)/run.log
-	cp $(TOP_ECO_PARASITICS)/run/parasitics/SS.spef $(TOP_ECO_PARASITICS)/run/parasitics/FF.spef $(TOP_ECO_PARASITICS)/
+$(TOP_BUILD)/eco_parasitics/SS.spef $(TOP_BUILD)/eco_parasitics/FF.spef &: $(TOP_BUILD)/eco/$(TOP).odb signoff/$(TOP).toml $(SRAM_POWER_LIB)
+	$(call top_eco_parasitics,eco)
 
-$(TOP_BUILD)/eco_signoff/$(TOP).odb: $(TOP_ECO_PARASITICS)/SS.spef flow/mrdb/eco.tcl
-	$(call top_eco,eco_signoff,eco,$(abspath $(TOP_ECO_PARASITICS))/CORNER.spef,FLOW_ECO_FINAL=1)
+$(TOP_BUILD)/eco_signoff/$(TOP).odb: $(TOP_BUILD)/eco_parasitics/SS.spef flow/mrdb/eco.tcl
+	$(call top_eco,eco_signoff,eco,$(abspath $(TOP_BUILD))/eco_parasitics/CORNER.spef,FLOW_ECO_WIDE=1)
 
-$(TOP_FINAL)/$(TOP).def $(TOP_FINAL)/$(TOP).v: $(TOP_BUILD)/eco_signoff/$(TOP).odb
+$(TOP_BUILD)/eco_signoff_parasitics/SS.spef $(TOP_BUILD)/eco_signoff_parasitics/FF.spef &: $(TOP_BUILD)/eco_signoff/$(TOP).odb signoff/$(TOP).toml $(SRAM_POWER_LIB)
+	$(call top_eco_parasitics,eco_signoff)
+
+$(TOP_BUILD)/eco_last/$(TOP).odb: $(TOP_BUILD)/eco_signoff_parasitics/SS.spef flow/mrdb/eco.tcl
+	$(call top_eco,eco_last,eco_signoff,$(abspath $(TOP_BUILD))/eco_signoff_parasitics/CORNER.spef,FLOW_ECO_WIDE=1 FLOW_ECO_FINAL=1)
+
+$(TOP_FINAL)/$(TOP).def $(TOP_FINAL)/$(TOP).v: $(TOP_BUILD)/eco_last/$(TOP).odb
 
 # GDS: the final DEF with the kit's cells and the lane's own layout. The
 # SRAM has no layout and stays a black box.
@@ -158,7 +173,7 @@ route-top: $(TOP_BUILD)/route/$(TOP).odb
 eco-top: $(TOP_BUILD)/eco/$(TOP).odb
 gds-top: $(TOP_FINAL)/$(TOP).gds
 picture-top-final: $(TOP_FINAL)/$(TOP).png
-top-final: eco-top $(TOP_BUILD)/eco_signoff/$(TOP).odb gds-top picture-top-final
+top-final: eco-top $(TOP_BUILD)/eco_last/$(TOP).odb gds-top picture-top-final
 lane-abstract: $(LANE_ABSTRACT)/$(LANE).lef
 floorplan-top: $(TOP_BUILD)/floorplan/$(TOP).odb
 scan-top: $(TOP_BUILD)/scan/$(TOP).odb

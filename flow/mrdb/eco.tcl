@@ -1,10 +1,10 @@
 # Top ECO on the routed database: the last setup and hold misses, rerouted in place
 #
-# It runs twice. The first round starts from the route with the flow's own
-# extraction. The second starts from the first, with sign-off's extraction
-# of it, because the flow's extraction reads the long band wires far lighter:
-# pc1_rdata[15] into lane 1 arrives at 438 ps in the flow's view and at 660 ps
-# in sign-off's, which missed setup by 28 ps.
+# It runs three times. The first round starts from the route with the
+# flow's own extraction. Each later one starts from the round before, with
+# sign-off's extraction of it, because the flow's extraction reads the long
+# band wires far lighter: pc1_rdata[15] into lane 1 arrives at 438 ps in the
+# flow's view and at 660 ps in sign-off's, which missed setup by 28 ps.
 source $::env(FLOW_REPO)/flow/mrdb/setup.tcl
 
 set from $::env(FLOW_ECO_FROM)
@@ -40,7 +40,7 @@ repair_design
 # The second round keeps a wider margin, because rerouting the nets that it
 # touches moves their neighbours' delays too: the round that mended
 # pc1_rdata[15] (-28 ps) left an SRAM read into lane 0 at -22 ps.
-set margin [expr {[info exists ::env(FLOW_ECO_FINAL)] ? $signoff_eco_setup_margin : $setup_margin}]
+set margin [expr {[info exists ::env(FLOW_ECO_WIDE)] ? $signoff_eco_setup_margin : $setup_margin}]
 repair_timing -setup -setup_margin $margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
