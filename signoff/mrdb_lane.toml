@@ -135,6 +135,12 @@ modes = ["shift"]
 input_ns = [0.0, 3.5]
 output_ns = [0.0, 3.5]
 
+# Chain inputs held against 40 ps early, for the top's tree skew
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [-0.040, 3.5]
+
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
