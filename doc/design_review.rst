@@ -319,8 +319,12 @@ version with the changes S1-12 to S1-21, which the design now carries.
      - The bound on the first-stage paths was ill-posed, and the duty error
        was not constrained.
      - minor
-     - Fixed in the design as a 30 ps wire bound plus a 15 ps skew check. The
-       duty error at the lane clock pins is still to be measured.
+     - Partly fixed. The 15 ps skew check is written (check-first-stage)
+       and passes at FF and for two of the three FIFOs at SS, while hwck
+       reads 22.3 ps at SS (run s1-integration, listed open). The 30 ps wire
+       bound is not in the constraints, because the timer cannot bound a
+       path from a flop's output pin. The duty error at the mux output is
+       0.7 ps at SS on the routed top (run core-mux-duty-routed).
    * - S1-6
      - A parked strobe raises the metastable event rate about 23 times, and
        no MTBF was given.

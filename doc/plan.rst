@@ -234,7 +234,7 @@ lane that selects ``scan_clk`` when ``scan_mode`` is high. The top connects each
 in scan mode, so that both sides of every capture FIFO shift on the core
 tree. Fed from the port instead, the strobe side ran about 350 ps ahead of
 the core side, and flat timing found hold misses of up to 350 ps at SS across
-every FIFO in shift mode (run ``flat-shift-lane-clock``). ``apb_clk`` has the
+every FIFO in shift mode (run ``s1-integration``). ``apb_clk`` has the
 same kind of mux at the top, so all APB flops shift on ``scan_clk``. These
 muxes see a select that is static in each mode (held by case analysis), and
 ``scan_mode`` is only changed while the core is in reset, so they need no
@@ -567,9 +567,9 @@ file (module)                     change
                                   before the request never ends it.
 ``rtl/mrdb.sv``                   the request between the registers and the
                                   switch control
-lane constraints                  the wire bound of 30 ps and the timing script's
-                                  skew check of 15 ps, each seen to fail once on a
-                                  bad input
+project checks                    the skew check of 15 ps (check-first-stage), seen
+                                  to fail on bad inputs; the wire bound of 30 ps is
+                                  not written (see the pending list)
 ================================  ==================================================
 
 Register map changes, all in *MRDB core interface*, section APB: CLK_CTRL

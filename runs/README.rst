@@ -40,6 +40,7 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 `signoff-151`_ top             top sign-off       +10.1      0       +12.6      16          0      1,652
 `first-stage-skew`_            checks, final      --         --      --         --          --     --
 `core-mux-duty-routed`_        top final, checks  +39.9      0       +11.4      --          --     --
+`s1-integration`_              checks, final      +12.7      0       +8.2       --          --     --
 =============================  =================  =========  ======  =========  ==========  =====  ===========
 
 .. _lane-first-synthesis: lane-first-synthesis.rst
@@ -62,3 +63,4 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 .. _signoff-151: signoff-151.rst
 .. _first-stage-skew: first-stage-skew.rst
 .. _core-mux-duty-routed: core-mux-duty-routed.rst
+.. _s1-integration: s1-integration.rst

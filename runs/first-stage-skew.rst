@@ -59,3 +59,19 @@ lane with this change was not signed off, and the top was not rebuilt. The
 core clock skew between the rising stages and the falling stage's inverter is
 in neither term of the bound (the inverter itself read 12.5 to 12.9 ps at SS,
 against the 10 ps estimate).
+
+On the integrated lane
+----------------------
+
+With the falling stage's reset tied off and the lane's hold margin at 16 ps
+(run ``s1-integration``), the same check on the routed lane gives:
+
+.. code-block:: text
+
+   FAIL  first-stage-skew-u_fifo_hwck-SS: skew 22.3 ps (bit 0 fall against Gray bit 1 rise, late), limit 15 ps
+   PASS  first-stage-skew-u_fifo_rck0-SS: skew -10.8 ps (bit 0 fall against Gray bit 1 fall, late), limit 15 ps
+   PASS  first-stage-skew-u_fifo_rck1-SS: skew 13.2 ps (bit 0 fall against Gray bit 1 rise, late), limit 15 ps
+   PASS  first-stage-skew-u_fifo_hwck-FF: skew 9.5 ps (bit 0 fall against Gray bit 1 rise, late), limit 15 ps
+
+hwck stays 7.3 ps over at SS and is listed in ``signoff/pending``. At TT it
+reads 14.1 ps.
