@@ -7,6 +7,8 @@
 # fails at the end if any of them did.
 
 SIGNOFF_LOCK := /tmp/mrdb-signoff.lock
+# For the release: SIGNOFF_FLAGS="--release --record"
+SIGNOFF_FLAGS ?=
 LANE_FINAL_VIEWS = LANE_VIEW_LEF=$(LANE_BUILD)/final/$(LANE).lef \
   LANE_VIEW_LIB=$(LANE_BUILD)/final/$(LANE)_ss.lib \
   LANE_VIEW_LIB_FF=$(LANE_BUILD)/final/$(LANE)_ff.lib \
@@ -38,10 +40,10 @@ signoff-build-top: $(SRAM_POWER_LIB)
 	$(MAKE) --no-print-directory $(LANE_FINAL_VIEWS) top-final
 
 signoff-lane:
-	flock $(SIGNOFF_LOCK) signoff run signoff/$(LANE).toml
+	flock $(SIGNOFF_LOCK) signoff run signoff/$(LANE).toml $(SIGNOFF_FLAGS)
 
 signoff-top: $(SRAM_POWER_LIB)
-	flock $(SIGNOFF_LOCK) signoff run signoff/$(TOP).toml
+	flock $(SIGNOFF_LOCK) signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
 
 signoff-checks:
 	$(MAKE) --no-print-directory CHECK_FROM=final checks
