@@ -1962,6 +1962,26 @@ module mrdb_tb;
     switch_mode(1'b1);
     mixed_traffic(20, 3);
     wait_drained();
+
+    // scan mode inside a core reset, then both resets: the core clock and
+    // the lanes' strobe muxes run on scan_clk meanwhile, and the core comes
+    // back as at power-up
+    fork
+      core_reset_pulse(400);
+      begin
+        #50 scan_mode = 1'b1;
+        #200 scan_mode = 1'b0;
+        #20 apb_rst_n = 1'b0;
+        #100 apb_rst_n = 1'b1;
+      end
+    join
+    wait_ready(32'h4);
+    wait_core_settled();
+    reg_expect(STATUS, 32'h4);
+    reg_expect(LAT_1N, 32'h1008);
+    set_latency(1, 11, 21);
+    mixed_traffic(20, 3);
+    wait_drained();
   endtask
 
   // Resets at their minimum lengths and in each cycle of an APB transfer
