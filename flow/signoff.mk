@@ -7,7 +7,8 @@
 # fails at the end if any of them did.
 
 SIGNOFF_LOCK := /tmp/mrdb-signoff.lock
-# For the release: SIGNOFF_FLAGS="--release --record"
+# A whole run with SIGNOFF_FLAGS=--record writes the record; the release run
+# (SIGNOFF_FLAGS=--release) then compares against it, and cannot write it.
 SIGNOFF_FLAGS ?=
 LANE_FINAL_VIEWS = LANE_VIEW_LEF=$(LANE_BUILD)/final/$(LANE).lef \
   LANE_VIEW_LIB=$(LANE_BUILD)/final/$(LANE)_ss.lib \
