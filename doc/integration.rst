@@ -4,9 +4,10 @@ Chip integration notes
 The MRDB core (``mrdb``) is a hard block of 356.4 x 142.56 um that sits
 between three PHYs: the host PHY on its north edge and the two
 pseudo-channel PHYs, PC0 and PC1, side by side on its south edge. Inside, eight
-copies of the hardened lane (``mrdb_lane``, 42.768 x 108.54 um) fill the
-north row, split by a centre channel, and the SRAM band with the top's own
-logic runs along the south edge. The ports, registers and timing in cycles are
+copies of the hardened lane (``mrdb_lane``, 42.768 x 100.17 um) fill the
+row under a north strip of six cell rows (the host port and strobe buffers),
+split by a centre channel, and the SRAM band of 151 rows (40.77 um) with the
+top's own logic runs along the south edge. The ports, registers and timing in cycles are
 given in MRDB core interface. These notes give what the chip needs beyond
 that: views, clocks, resets, the clock switch, power, scan and the hand-off
 files.
@@ -24,7 +25,7 @@ south     PC0, PC1    16 lanes of 18 (``pcN_wdata``, ``rckN_i``, ``pcN_rdata``,
                       ``pcN_wdata_en``), PC0 on the west half and PC1 on the
                       east half, on M5
 west      --          APB, ``apb_clk``, both resets and the test ports
-                      (423 pins on M4 and M6, along the band's 34 um)
+                      (423 pins on M4 and M6, along the band's 40.77 um)
 east      --          none
 ========  ==========  ========================================================
 
@@ -32,9 +33,8 @@ We have no layout of the PHYs. ``views/`` holds a black-box LEF and Liberty
 for each (``phy_host``, ``phy_pc0``, ``phy_pc1``). Their pins fixed the
 core's pin order, and their Liberty gives the 5 fF load that the port
 budgets assume on every PHY input. PHY views and pin order gives the geometry,
-and its section Pins as built gives the pins as the layout has them. Note
-that the built north edge does not keep the host PHY's order within a lane
-(see Open misses).
+and its section Pins as built gives the pins as the layout has them.
+``make check-pins`` holds the built abstract to that order.
 
 Clocks
 ------
@@ -89,7 +89,12 @@ The SDCs in ``constraints/`` state all of this per level and mode. They
 source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, which
 turns each budget into a delay with ``-reference_pin`` at the register
 nearest the mean arrival once the tree is built. A chip-level run without
-that helper must set the same reference pins itself.
+that helper must set the same reference pins itself. The helper finds no
+register behind a lane's strobe pin in the top's view, so for ``host_wdata``
+and ``pcN_rdata`` it counts from the port. The top's flow, and the flat
+timing check, count those inputs from the strobe at the lane pin plus the
+lane's own insertion (100 ps), which is where the capture flops are, and a
+chip-level run should do the same.
 
 Resets
 ------
@@ -277,15 +282,10 @@ not exempt pin shapes from obstructions will read as blocked.
 Open misses
 -----------
 
-The sign-off items that are still open, with their figures, are listed in
-``signoff/pending``, which is kept up to date with every run. For chip
-integration the ones that matter most are the top's unclosed route in the
-band (with its DRC, LVS and parasitics items), the hold of ``host_wdata`` at
-the top, the early APB tree in shift mode, and the top's IR drop. Until the
-top's whole sign-off passes, the top's views and GDS in the hand-off are
-those of a layout that is not signed off.
-
-``make check-pins`` fails on the built abstract: the host drive enable of
-every lane is out of the host PHY's order (PHY views and pin order, Pins as
-built). The fix belongs to the lane's pin plan and needs the lane hardened
-again.
+The open items, with their figures, are listed in ``signoff/pending``. One
+is open at release 1.0: the first-stage skew of the host write strobe's
+capture FIFO is 22.3 ps at SS against the 15 ps that the live switch's error
+bound counts (run s1-integration). The bound on the estimate's error is
+therefore about 7 ps smaller for that FIFO at SS than the specification
+states, and software should allow for it when it checks the host FIFOs
+after a switch. The core is not signed off while that item is open.
