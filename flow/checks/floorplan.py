@@ -308,7 +308,7 @@ def check_top(arguments, checks):
                 f"die {width:.3f} x {height:.3f} um, width {width / height:.4f} times the height")
     flat = 8 * netlist_area(arguments.lane_netlist, sizes) + netlist_area(arguments.netlist, sizes)
     utilization = flat / (width * height)
-    checks.item("top-utilization", START_UTILIZATION - 0.015 <= utilization <= START_UTILIZATION + 0.001,
+    checks.item("top-utilization", abs(utilization - START_UTILIZATION) <= 0.005,
                 f"synthesized cells with scan flops and SRAMs {flat:.0f} um2, {100 * utilization:.1f}% of the die "
                 f"(target {100 * START_UTILIZATION:.0f}%)")
     placed = sum((box(c, sizes)[2] - box(c, sizes)[0]) * (box(c, sizes)[3] - box(c, sizes)[1])

@@ -63,9 +63,15 @@ lassign [netlist_area $::env(FLOW_NETLIST) $areas] top_area top_cells
 set flat_area [expr {8 * $lane_area + $top_area}]
 
 # Die
-# An even row count keeps the width at exactly 2.5 times the height on the
-# site grid (2.5 x 0.27 = 12.5 sites).
-set die_rows [expr {2 * int(ceil(sqrt($flat_area / $utilization / $aspect_ratio) / $row_height / 2))}]
+# The die is the outline of RTL freeze, 528 rows (356.4 x 142.56 um), which
+# the specification's goal holds. The areas of freeze gave it at 54%, and
+# later RTL is measured against it: recomputed from the live-switch RTL,
+# the rounding took it to 530 rows, over the goal. An even row count keeps
+# the width at exactly 2.5 times the height on the site grid.
+set die_rows 528
+if {abs($flat_area / ($die_rows * $row_height * $aspect_ratio * $die_rows * $row_height) - $utilization) > 0.005} {
+  error "flat area $flat_area um2 is not within half a point of [expr {100 * $utilization}]% of the die"
+}
 set die_height [expr {$die_rows * $row_height}]
 set die_width [expr {$aspect_ratio * $die_height}]
 
