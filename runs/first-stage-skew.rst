@@ -8,7 +8,8 @@ the routed lane at SS and FF (TT reported only) with sign-off's extraction,
 propagated clocks and the MR constraints, and judges the six pairs of
 transitions that one strobe edge makes, late against late and early against
 early. ``check-first-stage-cases`` runs it on a SPEF copy with hwck's Gray
-bit 1 wire 30 times as long, a netlist with rck1's falling stage renamed and
+bit 1 wire scaled 200 times in resistance and capacitance (30 times left the
+release layout's hwck within 15 ps), a netlist with rck1's falling stage renamed and
 a missing SPEF, and each fails for its own reason.
 
 Cause

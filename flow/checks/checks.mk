@@ -168,7 +168,7 @@ checks: check-first-stage-cases
 check-first-stage-cases: check-spef
 	mkdir -p $(CHECK_FIRST_STAGE_CASES)
 	python3 flow/checks/long_wire.py $(call check_spef,mrdb_lane,SS) 'u_fifo_hwck.g_sync[1].u_sync.g_clear.u_first/D' \
-	  -o $(CHECK_FIRST_STAGE_CASES)/long_gray.spef
+	  --factor 200 -o $(CHECK_FIRST_STAGE_CASES)/long_gray.spef
 	$(call first_stage_env,SS,$(CHECK_FIRST_STAGE_CASES)/long_gray.spef) $(CHECK_TIMER) flow/checks/first_stage_skew.tcl \
 	  > $(CHECK_FIRST_STAGE_CASES)/long_gray.txt 2>&1 || true
 	@grep '^FAIL  first-stage-skew-u_fifo_hwck-SS: skew' $(CHECK_FIRST_STAGE_CASES)/long_gray.txt \
