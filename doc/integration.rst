@@ -187,17 +187,21 @@ Power at TT comes from sign-off's workload run in MR mode.
 ==============  =========  =======  ==============================================
 level           power      current  source
 ==============  =========  =======  ==============================================
-top, MR         89.8 mW    128 mA   top sign-off, run top-first-signoff: 7.3 mW
-                                    for each lane and 3 mW for each of the 8 SRAMs
-lane, MR        7.29 mW    10.4 mA  lane sign-off, run lane-signoff
+top, MR         31.9 mW    46 mA    top sign-off, run release-1.0; 25.1 mW of it
+                                    is the lanes and SRAMs as their Liberty
+                                    views state
+lane, MR        8.33 mW    11.9 mA  lane sign-off, run signoff-151 (the release
+                                    run refuses the workload, see Open misses)
 top, 1N         about      about    estimate: MR scaled by 800 / 1100 MHz, since
-                65 mW      93 mA    sign-off measures MR only
+                23 mW      33 mA    sign-off measures MR only
 shift           --         --       not measured
 ==============  =========  =======  ==============================================
 
 The static drop limit is 2.5% of the supply, of which 1.5% goes to the top's
 grid and 1.0% to each lane, because the two drops add. The lane meets its
-share (0.65%, run lane-signoff). The top does not yet (see Open misses).
+share in run signoff-151 (0.65%), and the top meets its own in run
+release-1.0 (1.07%). The lane's drop is not judged on the release layout (see
+Open misses).
 
 Scan
 ----
@@ -282,10 +286,16 @@ not exempt pin shapes from obstructions will read as blocked.
 Open misses
 -----------
 
-The open items, with their figures, are listed in ``signoff/pending``. One
-is open at release 1.0: the first-stage skew of the host write strobe's
-capture FIFO is 22.3 ps at SS against the 15 ps that the live switch's error
-bound counts (run s1-integration). The bound on the estimate's error is
-therefore about 7 ps smaller for that FIFO at SS than the specification
-states, and software should allow for it when it checks the host FIFOs
-after a switch. The core is not signed off while that item is open.
+The open items, with their figures, are listed in ``signoff/pending``, and
+the core is not signed off while they stand. Two matter for integration.
+
+- The first-stage skew of one capture FIFO is over the 15 ps that the live
+  switch's error bound counts: rck0 reads 24.5 ps at SS in run release-1.0.
+  The bound on the estimate's error is then about 10 ps smaller for that
+  FIFO at SS than the specification states, and software should allow for
+  it when it checks the FIFOs after a switch.
+- Sign-off refuses the lane's MR workload for power, so the lane's IR drop is
+  not judged on this layout (0.65% in run signoff-151). The lane's
+  ``scan_clk`` pin now follows the core clock in every mode, which the
+  locked limits do not allow for. The top's IR drop (1.07%) counts the lanes
+  only by their Liberty views.
