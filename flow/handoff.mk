@@ -20,8 +20,14 @@ handoff_level_files = $(HANDOFF)/gds/$(1).gds $(HANDOFF)/lef/$(1).lef $(HANDOFF)
 HANDOFF_FILES := $(call handoff_level_files,$(LANE)) $(call handoff_level_files,$(TOP)) \
   $(addprefix $(HANDOFF)/sdc/,$(notdir $(HANDOFF_SDCS)))
 
-.PHONY: handoff handoff-cases
-handoff: $(HANDOFF)/MANIFEST
+.PHONY: handoff handoff-files handoff-cases
+# The top was built and signed off on the lane's final views, which make
+# signoff passes on its command line. Without them the top's rules would
+# see the lane's early abstract and start the top again.
+handoff:
+	$(MAKE) --no-print-directory $(LANE_FINAL_VIEWS) handoff-files
+
+handoff-files: $(HANDOFF)/MANIFEST
 
 # GDS
 # The flow's own merges are handed off as they are: the lane with the kit's
@@ -119,5 +125,6 @@ handoff-cases:
 
 # Pin tables of the documents, from the abstracts handed off
 .PHONY: pin-tables
-pin-tables: $(HANDOFF)/lef/$(LANE).lef $(HANDOFF)/lef/$(TOP).lef flow/handoff/pin_tables.py
-	python3 flow/handoff/pin_tables.py $(filter %.lef,$^) > doc/pin_order.rst
+pin-tables: flow/handoff/pin_tables.py
+	test -f $(HANDOFF)/lef/$(LANE).lef -a -f $(HANDOFF)/lef/$(TOP).lef
+	python3 flow/handoff/pin_tables.py $(HANDOFF)/lef/$(LANE).lef $(HANDOFF)/lef/$(TOP).lef > doc/pin_order.rst

@@ -208,11 +208,12 @@ CHECK_PINS_LEF ?= $(BUILD)/handoff/lef/mrdb.lef
 CHECK_PINS_OUT := $(BUILD)/checks/pins
 
 .PHONY: check-pins
-check-pins: $(CHECK_PINS_LEF)
+check-pins:
+	@test -f $(CHECK_PINS_LEF) || { echo "FAIL  pins: no $(CHECK_PINS_LEF) (make handoff builds it)"; exit 1; }
 	mkdir -p $(CHECK_PINS_OUT)
-	python3 flow/checks/pins.py swap $< $(CHECK_PINS_OUT)/swapped.lef 'pc1_wdata[3]' 'pc1_wdata[4]'
+	python3 flow/checks/pins.py swap $(CHECK_PINS_LEF) $(CHECK_PINS_OUT)/swapped.lef 'pc1_wdata[3]' 'pc1_wdata[4]'
 	python3 flow/checks/pins.py check $(CHECK_PINS_OUT)/swapped.lef > $(CHECK_PINS_OUT)/swapped.txt || true
 	@grep '^FAIL  order/south' $(CHECK_PINS_OUT)/swapped.txt \
 	  || { echo "FAIL  pins: a LEF with two pins swapped passes"; exit 1; }
-	python3 flow/checks/pins.py check $< > $(CHECK_PINS_OUT)/pins.txt || true
+	python3 flow/checks/pins.py check $(CHECK_PINS_LEF) > $(CHECK_PINS_OUT)/pins.txt || true
 	$(call check_total,$(CHECK_PINS_OUT)/pins.txt)
