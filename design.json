@@ -10,6 +10,7 @@
     "rtl/cell_clock_mux2_balanced.sv",
     "rtl/cell_clock_or2_balanced.sv",
     "rtl/cell_clock_buffer.sv",
+    "rtl/cell_clock_and2.sv",
     "rtl/lane_*.sv",
     "rtl/mrdb_lane.sv",
     "rtl/top_*.sv",

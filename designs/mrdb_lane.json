@@ -47,6 +47,7 @@
     "top": "mrdb_tb",
     "files": [
       "rtl/cell_clock_buffer.sv",
+      "rtl/cell_clock_and2.sv",
       "rtl/cell_clock_or2_balanced.sv",
       "rtl/cell_clock_mux2_balanced.sv",
       "tb/cells/top_clock_cells.sv",

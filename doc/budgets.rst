@@ -206,7 +206,10 @@ at 1, because the timer passes no rising edge through a clock gate whose
 enable is held at 1. The PLL clock
 that is not selected still clocks its own branch synchronizer, so it is
 defined in every mode. In shift mode the lane's ``core_clk`` and ``scan_clk``
-ports carry one clock, ``scan_clk``, since the top's core mux passes it. At the
+ports carry one clock, ``scan_clk``, since the top's core mux passes it. The
+``scan_clk`` port may arrive up to 40 ps after ``core_clk``, for the top's
+gate on that pin (an AND2 cell and its wire, 30 to 38 ps at SS and 14 to
+18 ps at FF on the routed top). At the
 top the strobes keep a clock in shift mode too, because the lanes' strobe muxes
 sit inside the lane views, which know only the strobe pins. The top's shift
 timing therefore covers the top's own chains, and each lane's chains are timed

@@ -764,7 +764,7 @@ port                   dir    use
 core_clk               in     the muxed core clock
 hwck, rck0, rck1       in     strobes of this lane
 scan_clk               in     test clock for the three strobe muxes; the top
-                              drives it from the core clock
+                              drives it from the core clock, gated by scan_mode
 core_rst_n             in     core reset, already synchronized to core_clk
 scan_mode, scan_en     in     test
 scan_in[19:0]          in     chain inputs (20 chains)

@@ -232,7 +232,12 @@ frequency, each with a phase unrelated to the core clock. Each passes through a 
 lane that selects ``scan_clk`` when ``scan_mode`` is high. The top connects each lane's
 ``scan_clk`` pin to the core clock, which is ``scan_clk`` behind the core mux
 in scan mode, so that both sides of every capture FIFO shift on the core
-tree. Fed from the port instead, the strobe side ran about 350 ps ahead of
+tree. An AND gate per lane, opened by ``scan_mode``, holds the pin low in the
+functional modes, where it would otherwise toggle at the core rate as a clock
+that the lane's constraints do not name. The gate hangs on the lane's own
+core leaf net, and the lane's shift constraints let its ``scan_clk`` arrive
+up to 40 ps after its ``core_clk`` for the gate's delay (30 to
+38 ps at SS, 14 to 18 ps at FF). Fed from the port instead, the strobe side ran about 350 ps ahead of
 the core side, and flat timing found hold misses of up to 350 ps at SS across
 every FIFO in shift mode (run ``s1-integration``). ``apb_clk`` has the
 same kind of mux at the top, so all APB flops shift on ``scan_clk``. These

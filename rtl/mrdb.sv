@@ -504,17 +504,70 @@ module mrdb (
     .rank_pc1_rd(rank_pc1_rd[7])
   );
 
-  // Lane instances
+  // Lane shift clocks
   // Each lane's strobe muxes take their shift clock from the core tree, which
   // carries scan_clk in scan mode, so the FIFOs' strobe and core sides shift
   // on one tree. Straight from the port, the strobe side ran some 350 ps
-  // ahead of the core side and missed hold across every FIFO.
+  // ahead of the core side and missed hold across every FIFO. The gate holds
+  // the pin low in the functional modes, where it would otherwise toggle
+  // with the core clock and count as a clock of its own.
+  logic [7:0] lane_scan_clk;
+
+  cell_clock_and2 u_lane0_scan_clock (
+    .clk(core_clk),
+    .enable(scan_mode),
+    .clk_out(lane_scan_clk[0])
+  );
+
+  cell_clock_and2 u_lane1_scan_clock (
+    .clk(core_clk),
+    .enable(scan_mode),
+    .clk_out(lane_scan_clk[1])
+  );
+
+  cell_clock_and2 u_lane2_scan_clock (
+    .clk(core_clk),
+    .enable(scan_mode),
+    .clk_out(lane_scan_clk[2])
+  );
+
+  cell_clock_and2 u_lane3_scan_clock (
+    .clk(core_clk),
+    .enable(scan_mode),
+    .clk_out(lane_scan_clk[3])
+  );
+
+  cell_clock_and2 u_lane4_scan_clock (
+    .clk(core_clk),
+    .enable(scan_mode),
+    .clk_out(lane_scan_clk[4])
+  );
+
+  cell_clock_and2 u_lane5_scan_clock (
+    .clk(core_clk),
+    .enable(scan_mode),
+    .clk_out(lane_scan_clk[5])
+  );
+
+  cell_clock_and2 u_lane6_scan_clock (
+    .clk(core_clk),
+    .enable(scan_mode),
+    .clk_out(lane_scan_clk[6])
+  );
+
+  cell_clock_and2 u_lane7_scan_clock (
+    .clk(core_clk),
+    .enable(scan_mode),
+    .clk_out(lane_scan_clk[7])
+  );
+
+  // Lane instances
   mrdb_lane u_lane0 (
     .core_clk(core_clk),
     .hwck(hwck_0),
     .rck0(rck0_0),
     .rck1(rck1_0),
-    .scan_clk(core_clk),
+    .scan_clk(lane_scan_clk[0]),
     .core_rst_n(lane_rst_n[0]),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
@@ -559,7 +612,7 @@ module mrdb (
     .hwck(hwck_1),
     .rck0(rck0_1),
     .rck1(rck1_1),
-    .scan_clk(core_clk),
+    .scan_clk(lane_scan_clk[1]),
     .core_rst_n(lane_rst_n[1]),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
@@ -604,7 +657,7 @@ module mrdb (
     .hwck(hwck_2),
     .rck0(rck0_2),
     .rck1(rck1_2),
-    .scan_clk(core_clk),
+    .scan_clk(lane_scan_clk[2]),
     .core_rst_n(lane_rst_n[2]),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
@@ -649,7 +702,7 @@ module mrdb (
     .hwck(hwck_3),
     .rck0(rck0_3),
     .rck1(rck1_3),
-    .scan_clk(core_clk),
+    .scan_clk(lane_scan_clk[3]),
     .core_rst_n(lane_rst_n[3]),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
@@ -694,7 +747,7 @@ module mrdb (
     .hwck(hwck_4),
     .rck0(rck0_4),
     .rck1(rck1_4),
-    .scan_clk(core_clk),
+    .scan_clk(lane_scan_clk[4]),
     .core_rst_n(lane_rst_n[4]),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
@@ -739,7 +792,7 @@ module mrdb (
     .hwck(hwck_5),
     .rck0(rck0_5),
     .rck1(rck1_5),
-    .scan_clk(core_clk),
+    .scan_clk(lane_scan_clk[5]),
     .core_rst_n(lane_rst_n[5]),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
@@ -784,7 +837,7 @@ module mrdb (
     .hwck(hwck_6),
     .rck0(rck0_6),
     .rck1(rck1_6),
-    .scan_clk(core_clk),
+    .scan_clk(lane_scan_clk[6]),
     .core_rst_n(lane_rst_n[6]),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
@@ -829,7 +882,7 @@ module mrdb (
     .hwck(hwck_7),
     .rck0(rck0_7),
     .rck1(rck1_7),
-    .scan_clk(core_clk),
+    .scan_clk(lane_scan_clk[7]),
     .core_rst_n(lane_rst_n[7]),
     .scan_mode(scan_mode),
     .scan_en(scan_en),

@@ -44,19 +44,20 @@ puts "SRAM clock pins taken off the tree: [llength $sram_pins]"
 
 # Lane scan clocks off the tree
 # A lane's scan_clk pin feeds its strobe muxes, which pass it only in shift
-# mode. The tree builder would balance it as a sink with no insertion of its
-# own, some 200 ps after the lane's core_clk pin, whose view carries the
-# lane's tree. The pin joins its core_clk pin's leaf net once the tree
-# stands, so that both arrive together, as the lane's shift constraints
-# assume.
+# mode, through a gate that scan_mode opens. The tree builder would balance
+# the gate as a sink with no insertion of its own, some 200 ps after the
+# lane's core_clk pin, whose view carries the lane's tree. The gate joins its
+# lane's core_clk leaf net once the tree stands, so that both pins arrive
+# together but for the gate's delay, which the lane's shift constraints
+# allow for.
 set lane_scan_pins {}
 foreach lane {0 1 2 3 4 5 6 7} {
-  set iterm [[$db_block findInst u_lane$lane] findITerm scan_clk]
+  set iterm [[$db_block findInst [format $lane_scan_gate_format $lane]] findITerm A]
   if {[$iterm getNet] ne $core_root} {
-    error "u_lane$lane/scan_clk is not on the core clock root net"
+    error "[format $lane_scan_gate_format $lane]/A is not on the core clock root net"
   }
   $iterm disconnect
-  lappend lane_scan_pins $iterm
+  lappend lane_scan_pins $lane $iterm
 }
 
 # Trees
@@ -128,11 +129,11 @@ foreach sram [lsort -unique [lmap iterm $sram_pins { $iterm getInst }]] {
 }
 global_connect
 
-# Lane scan clocks onto the core_clk leaf nets
-foreach iterm $lane_scan_pins {
-  set core_net [[[$iterm getInst] findITerm core_clk] getNet]
+# Lane scan clock gates onto the core_clk leaf nets
+foreach {lane iterm} $lane_scan_pins {
+  set core_net [[[$db_block findInst u_lane$lane] findITerm core_clk] getNet]
   $iterm connect $core_net
-  puts "[[$iterm getInst] getName]/scan_clk on [$core_net getName]"
+  puts "[[$iterm getInst] getName]/A on [$core_net getName]"
 }
 
 # APB tree in shift mode

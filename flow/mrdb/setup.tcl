@@ -32,6 +32,7 @@ set lockup_latch DLLx1_ASAP7_75t_R
 set core_mux_output u_core_mux.u_scan_mux.u_mux
 set apb_mux_output u_apb_clock_mux.u_mux
 set apb_mux_scan_pin B1
+set lane_scan_gate_format u_lane%d_scan_clock.u_and
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_sram_buffer BUFx8_ASAP7_75t_L

@@ -63,11 +63,3 @@ module OR3x1_ASAP7_75t_R (
 );
   assign Y = A | B | C;
 endmodule
-
-module AND2x2_ASAP7_75t_R (
-  output logic Y,
-  input  logic A,
-  input  logic B
-);
-  assign Y = A & B;
-endmodule
