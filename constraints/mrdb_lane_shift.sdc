@@ -3,19 +3,22 @@
 set period 10000
 set port_delay 3500
 
-# Scan clock
+# Scan clocks
 # In shift the top's core mux passes scan_clk to core_clk, so both ports carry
 # the same clock. The strobe ports are switched off at the strobe muxes.
-create_clock -name scan_clk -period $period [get_ports {scan_clk core_clk}]
+create_clock -name scan_clk -period $period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
 # The top gates the scan_clk pin with scan_mode, so it arrives after
-# core_clk by the gate's delay (30 to 38 ps at SS, 14 to 18 ps at FF). Held
-# from 0 to 40 ps late, the strobe side gets its hold margin against the
-# core side in both directions.
-set_clock_latency -source -early 0 [get_ports scan_clk]
-set_clock_latency -source -late 40 [get_ports scan_clk]
+# core_clk by the gate's delay (30 to 38 ps at SS, 14 to 18 ps at FF). As a
+# clock of its own, held from 0 to 40 ps late, the strobe side gets its hold
+# margin against the core side in both directions.
+create_clock -name scan_clk_gated -period $period [get_ports scan_clk]
+set_clock_latency -source -early 0 [get_clocks scan_clk_gated]
+set_clock_latency -source -late 40 [get_clocks scan_clk_gated]
+set_clock_uncertainty -setup 30 [get_clocks scan_clk_gated]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk_gated]
 
 # Derates
 set_timing_derate -early 0.95
