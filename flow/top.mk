@@ -88,12 +88,14 @@ $(TOP_BUILD)/route/inputs.sha: $(TOP_BUILD)/cts/$(TOP).odb FORCE
 $(TOP_BUILD)/route/$(TOP).odb: $(TOP_BUILD)/route/inputs.sha
 	$(call top_stage,route)
 
-# ECO on the routed database, in three rounds
+# ECO on the routed database, in four rounds
 # The first reads the flow's extraction of the route, each later one
 # sign-off's extraction of the round before, and only the last writes the
-# final views. The third round is there because the second one's reroutes
+# final views. The later rounds are there because each round's reroutes
 # can detour: a net of pc0_wdata[56] read 3.3 fF in the flow and 23.3 fF in
-# sign-off's extraction, and missed output setup by 26.7 ps.
+# sign-off's extraction, and missed output setup by 26.7 ps. The rounds
+# touched 524, 211 and 106 cells, and the third still left pc0_wdata[42]
+# 3.1 ps short in sign-off's extraction (run after commit a862045).
 # $(call top_eco,stage,from,spef with CORNER,settings)
 define top_eco
 	rm -f $(TOP_BUILD)/$(1)/$(TOP).odb
@@ -133,8 +135,14 @@ $(TOP_BUILD)/eco_signoff/$(TOP).odb: $(TOP_BUILD)/eco_parasitics/SS.spef flow/mr
 $(TOP_BUILD)/eco_signoff_parasitics/SS.spef $(TOP_BUILD)/eco_signoff_parasitics/FF.spef &: $(TOP_BUILD)/eco_signoff/$(TOP).odb signoff/$(TOP).toml $(SRAM_POWER_LIB)
 	$(call top_eco_parasitics,eco_signoff)
 
-$(TOP_BUILD)/eco_last/$(TOP).odb: $(TOP_BUILD)/eco_signoff_parasitics/SS.spef flow/mrdb/eco.tcl
-	$(call top_eco,eco_last,eco_signoff,$(abspath $(TOP_BUILD))/eco_signoff_parasitics/CORNER.spef,FLOW_ECO_WIDE=1 FLOW_ECO_FINAL=1)
+$(TOP_BUILD)/eco_third/$(TOP).odb: $(TOP_BUILD)/eco_signoff_parasitics/SS.spef flow/mrdb/eco.tcl
+	$(call top_eco,eco_third,eco_signoff,$(abspath $(TOP_BUILD))/eco_signoff_parasitics/CORNER.spef,FLOW_ECO_WIDE=1)
+
+$(TOP_BUILD)/eco_third_parasitics/SS.spef $(TOP_BUILD)/eco_third_parasitics/FF.spef &: $(TOP_BUILD)/eco_third/$(TOP).odb signoff/$(TOP).toml $(SRAM_POWER_LIB)
+	$(call top_eco_parasitics,eco_third)
+
+$(TOP_BUILD)/eco_last/$(TOP).odb: $(TOP_BUILD)/eco_third_parasitics/SS.spef flow/mrdb/eco.tcl
+	$(call top_eco,eco_last,eco_third,$(abspath $(TOP_BUILD))/eco_third_parasitics/CORNER.spef,FLOW_ECO_WIDE=1 FLOW_ECO_FINAL=1)
 
 $(TOP_FINAL)/$(TOP).def $(TOP_FINAL)/$(TOP).v: $(TOP_BUILD)/eco_last/$(TOP).odb
 

@@ -1,6 +1,6 @@
 # Top ECO on the routed database: the last setup and hold misses, rerouted in place
 #
-# It runs three times. The first round starts from the route with the
+# It runs four times. The first round starts from the route with the
 # flow's own extraction. Each later one starts from the round before, with
 # sign-off's extraction of it, because the flow's extraction reads the long
 # band wires far lighter: pc1_rdata[15] into lane 1 arrives at 438 ps in the
