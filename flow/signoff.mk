@@ -47,4 +47,4 @@ signoff-top: $(SRAM_POWER_LIB)
 	flock $(SIGNOFF_LOCK) signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
 
 signoff-checks:
-	$(MAKE) --no-print-directory CHECK_FROM=final checks
+	$(MAKE) -k --no-print-directory CHECK_FROM=final checks
