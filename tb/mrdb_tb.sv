@@ -887,6 +887,7 @@ module mrdb_tb;
   localparam logic [11:0] LAT_1N = 12'h010;
   localparam logic [11:0] LAT_MR = 12'h014;
   localparam logic [11:0] DISCARDS = 12'h018;
+  localparam logic [7:0] LANE_PHASE = 8'h18;
 
   function automatic logic [11:0] lane_address(int lane, int offset);
     return 12'(12'h400 + lane * 12'h100 + offset);
@@ -1372,17 +1373,36 @@ module mrdb_tb;
       phase_permille[1][lane] = PAIRED_PHASES[(lane * 3 + 2) % 8];
       phase_permille[2][lane] = PAIRED_PHASES[(lane * 5 + 1) % 8];
     end
+
+    // MR crossing edges as software picks them: the falling edge within a
+    // quarter period of the rising decision point. Half of the falling FIFOs
+    // see their strobe in the high phase and half in the low phase.
+    for (int lane = 0; lane < 8; lane++) begin
+      bit [2:0] falling;
+      for (int kind = 0; kind < 3; kind++) falling[kind] = edge_for(phase_permille[kind][lane]);
+      set_edges(1, lane, falling);
+    end
     switch_mode(1'b1);
 
-    // writes to both channels on every other edge
-    for (int g = 0; g < 32; g++) begin
-      issue(cycle + 4, 1'b1, g % 2, 0);
-      wait_cycles(2);
-    end
-    wait_drained();
-    spacing_reset();
-    mixed_traffic(40, 0);
-    wait_drained();
+    // writes to both channels on every other edge, then mixed traffic, while
+    // the half bit of every FIFO is read back
+    fork
+      begin
+        for (int g = 0; g < 32; g++) begin
+          issue(cycle + 4, 1'b1, g % 2, 0);
+          wait_cycles(2);
+        end
+        wait_drained();
+        spacing_reset();
+        mixed_traffic(40, 0);
+        wait_drained();
+      end
+      for (int lane = 0; lane < 8; lane++) begin
+        logic [2:0] half;
+        for (int kind = 0; kind < 3; kind++) half[kind] = phase_permille[kind][lane] >= 500;
+        reg_expect(lane_address(lane, LANE_PHASE), {29'd0, half}, 32'h7);
+      end
+    join
   endtask
 
   // One channel only: a strictly alternating return would hold these
@@ -2232,7 +2252,6 @@ module mrdb_tb;
   endtask
 
   // PHASE and the check after a switch
-  localparam logic [7:0] LANE_PHASE = 8'h18;
   localparam int TRAINING_ERROR_PS = 78;
   localparam int CHECK_JITTER_PS = 20;
   localparam int CHECK_FALLING_PS = 59;
