@@ -1983,14 +1983,27 @@ module mrdb_tb;
     mixed_traffic(20, 3);
     wait_drained();
 
-    // scan mode inside a core reset, then both resets: the core clock and
-    // the lanes' strobe muxes run on scan_clk meanwhile, and the core comes
-    // back as at power-up
+    // Scan mode set inside a core reset, and the core released in scan mode.
+    // The reset synchronizers are bypassed and every clock root runs on
+    // scan_clk, so each FIFO's strobe runs at the core rate and ready must
+    // follow as after any reset. The APB side needs its own reset after the
+    // clock change.
     fork
       core_reset_pulse(400);
       begin
         #50 scan_mode = 1'b1;
-        #200 scan_mode = 1'b0;
+        #20 apb_rst_n = 1'b0;
+        #100 apb_rst_n = 1'b1;
+      end
+    join
+    wait_ready(32'h4);
+
+    // scan mode cleared inside a core reset, then both resets: the core
+    // comes back as at power-up
+    fork
+      core_reset_pulse(400);
+      begin
+        #50 scan_mode = 1'b0;
         #20 apb_rst_n = 1'b0;
         #100 apb_rst_n = 1'b1;
       end
