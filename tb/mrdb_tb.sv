@@ -1672,6 +1672,9 @@ module mrdb_tb;
         // ports or count noise; the inject pulses read as 0
         lane_register_check(0, 8'h08, 1'b1, 32'h0000_0310, 32'h0, 32'h0010);
         lane_register_check(0, 8'h0C, 1'b1, 32'hFFFF_FFFF, 32'h7, 32'h7);
+        // 1N crossing edges, which only a centring in 1N mode takes, and
+        // this run makes none
+        lane_register_check(0, 8'h10, 1'b1, 32'hFFFF_FFFF, 32'h0, 32'h7);
         expect_unmapped(lane_address(0, 8'h1C), 1'b1);
         expect_unmapped(lane_address(0, 8'h3C), 1'b1);
         lane_register_check(0, 8'h40, 1'b1, 32'hFFFF_FFFF, 32'h0, 32'h0, 1'b0);
@@ -1704,9 +1707,13 @@ module mrdb_tb;
     expect_unmapped(12'hC00, 1'b1);
     expect_unmapped(12'hFFC, 1'b0);
 
-    // lane 0 loses 16 cycles of each strobe: every FIFO there slips, and
-    // its data stays wrong until the next centring
-    for (int kind = 0; kind < 3; kind++) strobe_skip[kind][0] = 16;
+    // Lane 0 loses 17 cycles of hwck, 16 of rck0 and 18 of rck1. Every FIFO
+    // there slips on the way, and its data stays wrong until the next
+    // centring. rck0 then sits at its centred distance again, while hwck
+    // stays one entry off (near) and rck1 two entries off (slip).
+    strobe_skip[0][0] = 17;
+    strobe_skip[1][0] = 16;
+    strobe_skip[2][0] = 18;
     check_pc_lane[0][0] = 1'b0;
     check_pc_lane[1][0] = 1'b0;
     check_host_lane[0] = 1'b0;
@@ -1715,12 +1722,28 @@ module mrdb_tb;
     reg_expect(lane_address(0, 8'h0C), 32'h70, 32'h70);
     reg_expect(lane_address(2, 8'h0C), 32'h07, 32'h77);
 
-    // slip flags: a written 0 keeps them, a written 1 clears them
+    // A written 0 keeps the flags and a written 1 clears them, but the event
+    // wins over the clear: a FIFO still off sets its flag again at once, and
+    // STATUS.slip stays while a lane's slip flag is set.
     reg_write(lane_address(0, 8'h0C), 32'h0);
     reg_write(lane_address(0, 8'h0C), 32'h50);
-    reg_expect(lane_address(0, 8'h0C), 32'h20, 32'h70);
+    reg_expect(lane_address(0, 8'h0C), 32'h60, 32'h70);
     reg_write(lane_address(0, 8'h0C), 32'h20);
+    reg_expect(lane_address(0, 8'h0C), 32'h40, 32'h70);
+    reg_write(lane_address(0, LANE_PHASE), 32'h0770);
+    reg_expect(lane_address(0, LANE_PHASE), 32'h10, 32'h70);
+    reg_write(STATUS, 32'h8);
+    reg_expect(STATUS, 32'h8, 32'h8);
+
+    // seven more hwck cycles and six more rck1 cycles lost bring both back
+    // to their centred distance, and the flags clear
+    strobe_skip[0][0] = 7;
+    strobe_skip[2][0] = 6;
+    wait_cycles(20);
+    reg_write(lane_address(0, 8'h0C), 32'h70);
     reg_expect(lane_address(0, 8'h0C), 32'h00, 32'h70);
+    reg_write(lane_address(0, LANE_PHASE), 32'h0770);
+    reg_expect(lane_address(0, LANE_PHASE), 32'h00, 32'h70);
     reg_write(STATUS, 32'h0);
     reg_expect(STATUS, 32'h8, 32'h8);
     reg_write(STATUS, 32'h8);
