@@ -156,7 +156,9 @@ scripts described in *MRDB core plan*, section Verification.
        sign-off list, which takes twelve runs at most. ``retrain_miss``
        failed on the design before the change (lane 5 one strobe cycle off)
        and passes on it. Its stimulus and checks are unchanged, and its
-       software steps now follow the live switch of the specification.
+       software steps now follow the live switch of the specification. In
+       the sign-off list, ``lane_skew`` runs twelve FIFOs on the falling
+       edge under traffic and reads every half bit.
    * - S-2
      - The core clock insertion was said to leave too little time for output
        ports at 1.1 GHz.

@@ -1007,18 +1007,20 @@ workload                           sustained traffic on both channels, throughpu
 latency                            write and read latency in MR and 1N mode at the worst phase
                                    and UI offset
 lane phases and offsets            a different strobe phase and burst start UI on every lane,
-                                   writes to both channels back to back
+                                   writes to both channels back to back, MR crossing edges
+                                   chosen by phase, half bits read back
 one-channel streams                PC0-only and PC1-only reads in both modes
 rank switching                     a new rank on every burst with different tables per rank,
                                    on both channels at once
 live switch                        tables loaded under 1N traffic, switch under traffic, strobe
                                    rate changes 0, 20 and 100 ns after the mux, one lane with
                                    jittered strobe edges
-APB and cfg                        all registers, lane accesses during traffic
+APB and cfg                        all registers, lane accesses during traffic, sticky flags
+                                   against their events
 PRBS                               generators and checkers on both sides, error injection
 resets                             each reset alone and both together, mid-traffic, at the
                                    minimum length, from a random state, with an access in the
-                                   first cycle after each reset
+                                   first cycle after each reset, a release in scan mode
 =================================  ==========================================================
 
 Short scripts of the project cover what the sign-off command does not measure:
