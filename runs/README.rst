@@ -43,6 +43,7 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 `s1-integration`_              checks, final      +12.7      0       +8.2       --          --     --
 `release-1.0`_ lane            lane sign-off      +44.0      0       +7.3       0           0      3,512
 `release-1.0`_ top             top sign-off       +28.9      0       +11.7      0           0      1,646
+`falling-edge-mutants`_        testbench          --         --      --         --          --     --
 =============================  =================  =========  ======  =========  ==========  =====  ===========
 
 .. _lane-first-synthesis: lane-first-synthesis.rst
@@ -67,3 +68,4 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 .. _core-mux-duty-routed: core-mux-duty-routed.rst
 .. _s1-integration: s1-integration.rst
 .. _release-1.0: release-1.0.rst
+.. _falling-edge-mutants: falling-edge-mutants.rst
