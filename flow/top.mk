@@ -90,8 +90,8 @@ $(TOP_BUILD)/route/$(TOP).odb: $(TOP_BUILD)/route/inputs.sha
 
 # ECO on the routed database, in four rounds
 # The first reads the flow's extraction of the route, each later one
-# sign-off's extraction of the round before, and only the last writes the
-# final views. The later rounds are there because each round's reroutes
+# sign-off's extraction of the round before, and the stage after them writes
+# the final views. The later rounds are there because each round's reroutes
 # can detour: a net of pc0_wdata[56] read 3.3 fF in the flow and 23.3 fF in
 # sign-off's extraction, and missed output setup by 26.7 ps. The rounds
 # touched 524, 211 and 106 cells, and the third still left pc0_wdata[42]
@@ -142,9 +142,22 @@ $(TOP_BUILD)/eco_third_parasitics/SS.spef $(TOP_BUILD)/eco_third_parasitics/FF.s
 	$(call top_eco_parasitics,eco_third)
 
 $(TOP_BUILD)/eco_last/$(TOP).odb: $(TOP_BUILD)/eco_third_parasitics/SS.spef flow/mrdb/eco.tcl
-	$(call top_eco,eco_last,eco_third,$(abspath $(TOP_BUILD))/eco_third_parasitics/CORNER.spef,FLOW_ECO_WIDE=1 FLOW_ECO_FINAL=1)
+	$(call top_eco,eco_last,eco_third,$(abspath $(TOP_BUILD))/eco_third_parasitics/CORNER.spef,FLOW_ECO_WIDE=1)
 
-$(TOP_FINAL)/$(TOP).def $(TOP_FINAL)/$(TOP).v: $(TOP_BUILD)/eco_last/$(TOP).odb
+$(TOP_BUILD)/eco_last_parasitics/SS.spef $(TOP_BUILD)/eco_last_parasitics/FF.spef &: $(TOP_BUILD)/eco_last/$(TOP).odb signoff/$(TOP).toml $(SRAM_POWER_LIB)
+	$(call top_eco_parasitics,eco_last)
+
+# Last misses without rerouting, on sign-off's extraction of the last round,
+# by swapping cells to the faster flavour of the same layout. This stage
+# writes the final views.
+$(TOP_BUILD)/eco_vt/$(TOP).odb: $(TOP_BUILD)/eco_last_parasitics/SS.spef flow/mrdb/eco_vt.tcl
+	rm -f $@
+	mkdir -p $(@D)
+	$(top_env) FLOW_ECO_SPEF=$(abspath $(TOP_BUILD))/eco_last_parasitics/CORNER.spef $(PNR_RUN) flow/mrdb/eco_vt.tcl \
+	  > $(@D)/eco_vt.log 2>&1 || { tail -20 $(@D)/eco_vt.log; exit 1; }
+	$(call scan_log,$(@D)/eco_vt.log,$(PNR_LOG_FAIL),$@)
+
+$(TOP_FINAL)/$(TOP).def $(TOP_FINAL)/$(TOP).v: $(TOP_BUILD)/eco_vt/$(TOP).odb
 
 # GDS: the final DEF with the kit's cells and the lane's own layout. The
 # SRAM has no layout and stays a black box.
@@ -181,7 +194,7 @@ route-top: $(TOP_BUILD)/route/$(TOP).odb
 eco-top: $(TOP_BUILD)/eco/$(TOP).odb
 gds-top: $(TOP_FINAL)/$(TOP).gds
 picture-top-final: $(TOP_FINAL)/$(TOP).png
-top-final: eco-top $(TOP_BUILD)/eco_last/$(TOP).odb gds-top picture-top-final
+top-final: eco-top $(TOP_BUILD)/eco_vt/$(TOP).odb gds-top picture-top-final
 lane-abstract: $(LANE_ABSTRACT)/$(LANE).lef
 floorplan-top: $(TOP_BUILD)/floorplan/$(TOP).odb
 scan-top: $(TOP_BUILD)/scan/$(TOP).odb

@@ -82,9 +82,6 @@ check_placement -verbose
 # The database and DEF are written before the extraction, which would drop
 # the router's patches.
 save_stage $stage
-if {[info exists ::env(FLOW_ECO_FINAL)]} {
-  save_stage final
-}
 
 # Timing after the ECO
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$::env(FLOW_TOP_EXTRACT_FAULTS)
