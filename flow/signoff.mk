@@ -43,7 +43,7 @@ signoff-build-top: $(SRAM_POWER_LIB)
 signoff-lane:
 	flock $(SIGNOFF_LOCK) signoff run signoff/$(LANE).toml $(SIGNOFF_FLAGS)
 
-signoff-top: $(SRAM_POWER_LIB)
+signoff-top: $(SRAM_POWER_LIB) phy-views
 	flock $(SIGNOFF_LOCK) signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
 
 signoff-checks:

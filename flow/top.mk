@@ -12,6 +12,16 @@ SRAM_LIB := $(FLOW_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib
 PHY_VIEWS ?= views
 PHY_LEFS = $(addprefix $(PHY_VIEWS)/,phy_host.lef phy_pc0.lef phy_pc1.lef)
 
+# The PHYs' views are committed with their generator. Sign-off compares the
+# committed ones with a copy built here.
+PHY_VIEWS_BUILT := $(BUILD)/views
+PHY_VIEW_FILES := $(foreach phy,host pc0 pc1,$(foreach ext,lef lib,$(PHY_VIEWS_BUILT)/phy_$(phy).$(ext)))
+$(PHY_VIEW_FILES) &: views/phy_views.tcl
+	tclsh views/phy_views.tcl $(PHY_VIEWS_BUILT)
+
+.PHONY: phy-views
+phy-views: $(PHY_VIEW_FILES)
+
 # Lane views
 # The planned abstract stands in until the lane is hardened. Point these at
 # the lane flow's own LEF and Liberty to place the top around the real lane.

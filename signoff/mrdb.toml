@@ -185,3 +185,13 @@ reason = "flops are swapped to scan flops and stitched after the floorplan"
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "cmd_word[0]", "cmd_word[1]", "cmd_word[2]", "cmd_word[3]", "cmd_word[4]", "cmd_word[5]", "cmd_word[6]", "cmd_word[7]", "cmd_word[8]", "cmd_word[9]", "cmd_word[10]"]
 reason = "APB addresses are word aligned, no register holds write data above bit 15, and cmd_word bits 10 to 0 are reserved"
+
+# The PHYs' black-box views, committed with their generator, against a copy
+# that make phy-views builds
+[[rebuilt]]
+committed = "views/phy_*.lef"
+built = "build/views/phy_*.lef"
+
+[[rebuilt]]
+committed = "views/phy_*.lib"
+built = "build/views/phy_*.lib"

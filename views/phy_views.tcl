@@ -1,12 +1,14 @@
 # Black-box LEF and Liberty of the host PHY and the two pseudo-channel PHYs
 #
-# Usage: tclsh views/phy_views.tcl (writes views/phy_host.*, phy_pc0.*, phy_pc1.*)
+# Usage: tclsh views/phy_views.tcl [folder] (writes phy_host.*, phy_pc0.* and
+# phy_pc1.* into views/, or into the folder given)
 #
 # The PHYs abut the core, so their facing pins fix the core's pins. Each lane
 # has 18 pins in this order, west to east: write data bits 0 to 7, the
 # strobe, read data bits 0 to 7, then the drive enable.
 
-set out_dir [file dirname [info script]]
+set out_dir [expr {$argc > 0 ? [lindex $argv 0] : [file dirname [info script]]}]
+file mkdir $out_dir
 
 # Geometry in um
 set die_width 340.200
