@@ -322,11 +322,12 @@ version with the changes S1-12 to S1-21, which the design now carries.
        was not constrained.
      - minor
      - Partly fixed. The 15 ps skew check is written (check-first-stage)
-       and passes at FF and for two of the three FIFOs at SS, while hwck
-       reads 22.3 ps at SS (run s1-integration, listed open). The 30 ps wire
-       bound is not in the constraints, because the timer cannot bound a
-       path from a flop's output pin. The duty error at the mux output is
-       0.7 ps at SS on the routed top (run core-mux-duty-routed).
+       and passes for every FIFO at SS and FF on the release layout (at
+       most 14.4 ps, run release-1.0-2). The 30 ps wire bound is not in the
+       constraints, because the timer cannot bound a path from a flop's
+       output pin, and the balancing chain on bit 0 is long on purpose.
+       The duty error at the mux output is 0.7 ps at SS on the routed top
+       (run core-mux-duty-routed).
    * - S1-6
      - A parked strobe raises the metastable event rate about 23 times, and
        no MTBF was given.

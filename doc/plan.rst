@@ -481,17 +481,24 @@ The timing tool has no constraint for the second, so a project check
 extraction and compares the arrivals. One strobe edge moves bit 0 and exactly
 one Gray bit, Gray bit 0 while bit 0 rises and bits 1 or 2 while it falls, so
 the check judges those six pairs of transitions, late against late and early
-against early, for every FIFO at SS and FF, and reports TT. The 30 ps bound
-is not in the constraints (see the pending list).
+against early, for every FIFO at SS and FF, and reports TT. The 30 ps wire
+bound is not written. The timer takes a flop's output pin only as an internal
+start point, and the balancing chain on bit 0 is long on purpose (an
+inverter and four buffers), so the skew check is what holds the error
+bound.
 
 On the routed lane (run *First-stage skew*) the skew at SS was 12.9 ps for
 hwck, 52.3 ps for rck0 and 37.9 ps for rck1, with bit 0 early. Shift-mode hold
 repair puts two or three buffers in front of each rising Gray stage, while the
 falling stage captures half a scan period later and gets none, and it hangs
 on the inverter that drives the pointer logic. The router's script now gives
-each falling stage an inverter of its own and buffers while they help. That
-brings rck0 to 10.1 ps, but hwck (21.0 ps) and rck1 (22.3 ps) still miss 15
-ps at SS on their early arrivals, so the 168 ps bound does not hold yet.
+each falling stage an inverter of its own and a chain of buffers, chosen by a
+search over the inverter's size and flavour, the number of buffers and the
+last one's size, and where needed a buffer on one Gray bit. Each candidate
+is scored as the check scores it, over the six pairs, late and early, at SS
+and FF. On the release layout (run ``release-1.0-2``) the skew at SS is
+14.4 ps for hwck, 8.1 ps for rck0 and -10.2 ps for rck1, and at most 5.8 ps
+at FF, so the 168 ps bound holds. hwck keeps only 0.6 ps in hand at SS.
 
 A strobe that stays within jitter of a rising decision point, the case the
 falling edge is for, makes the rising Gray synchronizer see a transition
@@ -574,7 +581,7 @@ file (module)                     change
                                   switch control
 project checks                    the skew check of 15 ps (check-first-stage), seen
                                   to fail on bad inputs; the wire bound of 30 ps is
-                                  not written (see the pending list)
+                                  not written
 ================================  ==================================================
 
 Register map changes, all in *MRDB core interface*, section APB: CLK_CTRL
