@@ -187,21 +187,18 @@ Power at TT comes from sign-off's workload run in MR mode.
 ==============  =========  =======  ==============================================
 level           power      current  source
 ==============  =========  =======  ==============================================
-top, MR         31.9 mW    46 mA    top sign-off, run release-1.0; 25.1 mW of it
-                                    is the lanes and SRAMs as their Liberty
-                                    views state
-lane, MR        8.33 mW    11.9 mA  lane sign-off, run signoff-151 (the release
-                                    run refuses the workload, see Open misses)
+top, MR         99.1 mW    142 mA   top sign-off, run release-1.0-2; 92.2 mW of it
+                                    is the eight lanes and the SRAMs, the lanes
+                                    as their own sign-off measured them
+lane, MR        8.39 mW    12.0 mA  lane sign-off, run release-1.0-2
 top, 1N         about      about    estimate: MR scaled by 800 / 1100 MHz, since
-                23 mW      33 mA    sign-off measures MR only
+                72 mW      103 mA   sign-off measures MR only
 shift           --         --       not measured
 ==============  =========  =======  ==============================================
 
 The static drop limit is 2.5% of the supply, of which 1.5% goes to the top's
-grid and 1.0% to each lane, because the two drops add. The lane meets its
-share in run signoff-151 (0.65%), and the top meets its own in run
-release-1.0 (1.07%). The lane's drop is not judged on the release layout (see
-Open misses).
+grid and 1.0% to each lane, because the two drops add. In run
+release-1.0-2 the lane drops 0.49% and the top 1.13%.
 
 Scan
 ----
@@ -224,7 +221,8 @@ chains (16 flops at the top and 24 in each lane). In test, the tester holds:
 
 - ``scan_mode`` high, which selects ``scan_clk`` at the core mux, the APB
   clock mux and the three strobe muxes of every lane, without a handshake,
-  and bypasses the reset synchronizers. It changes only while ``core_rst_n``
+  and bypasses the reset synchronizers. The lanes' strobe muxes take it from
+  the core tree through a gate per lane, which ``scan_mode`` opens. It changes only while ``core_rst_n``
   is low.
 - ``scan_en`` high to shift and low to capture. It reaches every scan flop
   through a buffer tree.
@@ -286,16 +284,14 @@ not exempt pin shapes from obstructions will read as blocked.
 Open misses
 -----------
 
-The open items, with their figures, are listed in ``signoff/pending``, and
-the core is not signed off while they stand. Two matter for integration.
+Both levels pass sign-off in run release-1.0-2, and ``signoff/pending``
+lists nothing. Two margins are thin enough that an integrator should know
+them.
 
-- The first-stage skew of one capture FIFO is over the 15 ps that the live
-  switch's error bound counts: rck0 reads 24.5 ps at SS in run release-1.0.
-  The bound on the estimate's error is then about 10 ps smaller for that
-  FIFO at SS than the specification states, and software should allow for
-  it when it checks the FIFOs after a switch.
-- Sign-off refuses the lane's MR workload for power, so the lane's IR drop is
-  not judged on this layout (0.65% in run signoff-151). The lane's
-  ``scan_clk`` pin now follows the core clock in every mode, which the
-  locked limits do not allow for. The top's IR drop (1.07%) counts the lanes
-  only by their Liberty views.
+- hwck's first-stage skew reads 14.4 ps at SS against the 15 ps that the
+  live switch's error bound counts. A rebuilt lane can land on either side
+  of the limit, so ``make checks`` must be run on any new lane layout.
+- Flat MR setup keeps 18.0 ps at SS, on the PC write data from the lanes to
+  the south pins. Flat timing reads those lane outputs up to 25 ps slower
+  than the lane's Liberty view does, so a chip-level timing run on the views
+  alone should keep that much margin on ``pc0_wdata`` and ``pc1_wdata``.

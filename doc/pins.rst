@@ -80,15 +80,9 @@ to the order above: every pin on its edge, host lanes 0 to 7 and the channel
 on the north edge in the host PHY's order, PC0 and then PC1 on the south edge
 in their PHYs' order, each on its own half, and the rest on the west edge.
 
-The built pins keep every edge and the whole south order, but not the north
-order within a lane. The lane's pin plan names its host read pins with a
-pattern that also matches ``host_rdata_en``, so the pin placer put the drive
-enable second among the read pins, between ``host_rdata[8i]`` and
-``host_rdata[8i+1]``, where the host PHY has it last. The top's host pins sit
-over the lane pins and inherit that order, so 64 north pins are out of the
-PHY's order, and the enable of each lane sits seven pin pitches (about
-15 um) west of its place in the PHY's order. The lane's PC side has the same
-pattern (``pcN_wdata_en`` beside ``pcN_wdata[0]``), which the top's band
-absorbs, because the top places its south pins in the PHYs' order.
+On the release layout (run release-1.0-2) the built pins keep every edge and
+the PHYs' order within each lane as well, with the drive enable last, on the
+lane and on the top. An earlier layout had the enable second among the read
+pins, because the lane's pin plan matched it with the read data's pattern.
 
 .. include:: pin_order.rst

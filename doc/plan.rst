@@ -265,7 +265,10 @@ core         600 ps      100    250 ps trunk from the mux down the centre channe
 ===========  ==========  =====  ========================================================
 
 The SRAM clock pins and the top flops are balanced with the lanes on the same
-tree, with no separate macro tree. Buffered wire at the slow corner costs
+tree, with no separate macro tree. On the release layout (run
+``release-1.0-2``) the core tree reaches its pins in 309.9 to 372.2 ps at SS
+(62.3 ps of skew), and every strobe in at most 177.6 ps with at most 1.7 ps
+of skew. Buffered wire at the slow corner costs
 about 80 ps per 100 um (estimate from the kit's buffer tables and wire RC),
 which is what the trunk figure assumes for its roughly 270 um path.
 
@@ -908,9 +911,10 @@ The static drop limit is 2.5% of the supply. We give 1.5% to the top grid and
 corner's 0.7 V, where the IR analysis runs). For IR analysis each SRAM counts
 3 mW at 1.1 GHz. The SRAM view used for power and IR is a run-time copy
 without internal power, since the kit's view alone would give 5.9 mW from its
-clock pins and the sign-off adds the 3 mW on top. The workload draws 89.8 mW,
-of which the eight lanes take 7.3 mW each (the lane's own sign-off) and the
-SRAMs 24 mW.
+clock pins and the sign-off adds the 3 mW on top. The workload draws 99.1 mW
+in run ``release-1.0-2``, of which the eight lanes take 8.39 mW each (the
+lane's own sign-off) and the SRAMs about 25 mW. The drop is 0.49% in the
+lane and 1.13% in the top grid.
 
 Bumps
 ~~~~~
@@ -1054,8 +1058,5 @@ The crossing edges remove the step from every strobe whose arrival time
 software knows to within 168 ps in MR mode (see Crossing edge of a capture
 FIFO), once the alignment after the switch has re-centred the FIFOs. A strobe
 outside that bound can still centre one cycle early or late, and the PHASE
-check catches only part of those cases. The RTL does not carry the crossing
-edges or the re-centring request yet, so until it does every strobe near a
-core rising edge is exposed, and the directed testbench run is kept as an open
-miss (see *Design review*, item S-1). The resolution time constant of the
+check catches only part of those cases. The resolution time constant of the
 kit's flop at SS is not known, so the MTBF of a parked strobe is an estimate.

@@ -44,6 +44,10 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 `release-1.0`_ lane            lane sign-off      +44.0      0       +7.3       0           0      3,512
 `release-1.0`_ top             top sign-off       +28.9      0       +11.7      0           0      1,646
 `falling-edge-mutants`_        testbench          --         --      --         --          --     --
+`scan-gate-eco-vt`_ lane       lane sign-off      +42.5      0       +8.2       0           0      3,515
+`scan-gate-eco-vt`_ top        top ECO, checks    +9.9       0       +12.5      --          --     --
+`release-1.0-2`_ lane          lane sign-off      +42.5      0       +8.2       0           0      3,515
+`release-1.0-2`_ top           top sign-off       +29.6      0       +13.7      0           0      1,663
 =============================  =================  =========  ======  =========  ==========  =====  ===========
 
 .. _lane-first-synthesis: lane-first-synthesis.rst
@@ -69,3 +73,5 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 .. _s1-integration: s1-integration.rst
 .. _release-1.0: release-1.0.rst
 .. _falling-edge-mutants: falling-edge-mutants.rst
+.. _scan-gate-eco-vt: scan-gate-eco-vt.rst
+.. _release-1.0-2: release-1.0-2.rst
