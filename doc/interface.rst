@@ -651,8 +651,8 @@ PRBS
 
 Each lane has a PRBS31 generator and checker on each side. The sequence is
 x[n] = x[n-31] xor x[n-28], and a generator starts with 31 ones when it is
-switched on, so its first output UI is x[31] = 0. Consecutive UIs go to
-consecutive bits, UI 0 first.
+switched on, so its first output UI is x[31] = 0 and its first 28 UIs are all
+0. Consecutive UIs go to consecutive bits, UI 0 first.
 
 - Host generator: while on, the lane drives the sequence on ``host_rdata`` at 8
   UIs per cycle with ``host_rdata_en`` high, in place of read data.
@@ -665,12 +665,70 @@ consecutive bits, UI 0 first.
   capture FIFO, W UIs per cycle.
 
 A checker is self-synchronizing. For each received UI y[n] it forms
-e[n] = y[n] xor y[n-28] xor y[n-31], and counts e[n] = 1 in the counter of the
-UI position that y[n] has in its cycle. The first 31 UIs after the checker is
-switched on only fill its history and are not judged. One flipped UI therefore
-counts three errors, in the positions of n, n+28 and n+31. The inject bit
-inverts the generator's output in UI 0 of one cycle, without changing its
-state, so that the far checker sees three errors.
+e[n] = y[n] xor y[n-28] xor y[n-31]. Because the sequence never holds more
+than 30 zeros in a row, it also forms z[n], which is 1 when y[n-30] to y[n] are
+all 0, that is in every UI of a run of zeros from its 31st zero on. A judged
+UI with e[n] or z[n] set counts one error, never two, in the counter of the UI
+position that y[n] has in its cycle. The first 31 UIs after the checker is
+switched on only fill its history and are not judged. The first judged UI is
+therefore the 32nd, at position 7 of the fourth cycle when W = 8 and at
+position 3 of the eighth cycle when W = 4, and every UI that a judged UI reads
+was received after switch-on. Switching a checker off keeps its counters, and
+switching it on again starts a new fill.
+
+Release 1.0 counts e[n] alone. There a stream held at 0 counts nothing once
+the history is full, and a UI flipped from 1 to 0 always counts three.
+
+With n the flipped UI, a checker counts as follows.
+
+=======================================  =========================================
+stream at the checker                    errors counted
+=======================================  =========================================
+the sequence at any phase, from the      none
+first UI after switch-on or later
+held at 0                                one in every judged UI, so W per cycle,
+                                         one in each position's counter (8 on the
+                                         host checker, 8 in 1N mode and 4 in MR
+                                         mode on the DRAM checker)
+held at 1                                the same, through e[n]
+one UI flipped from 0 to 1               three, in UIs n, n+28 and n+31
+one UI flipped from 1 to 0               three, in UIs n, n+28 and n+31, except
+                                         at the two UIs given below
+=======================================  =========================================
+
+A UI flipped from 1 to 0 adds run errors only where it joins the zeros on its
+two sides into a run of 31 or more. Every 31-UI window other than all zeros
+occurs exactly once in a period of the sequence, so such a UI lies in one of
+the 31 windows that hold a single 1, and following those windows out finds
+only two such UIs. They are the ones on either side of the only run of 30
+zeros, in the pattern 1 0^2 1 0^30 1 0^27 1. Counted from a generator's first
+output UI (UI 0), they are UIs 262,111 and 262,142 of each period of
+2^31 - 1 UIs.
+
+- The one at UI 262,142 leaves 58 zeros in a row when flipped and counts 30
+  errors, in UIs n to n+28 and n+31. No flipped UI counts more.
+- The one at UI 262,111 leaves 33 zeros in a row and counts five, in UIs n and
+  n+28 to n+31.
+
+An error in UI n+m is counted in position (p + m) mod W, where p is the
+position of n. For example, the flip at UI 262,142 with n at position 0 counts
+4, 4, 4, 4, 4, 3, 3 and 4 in positions 0 to 7 when W = 8, and 8, 7, 7 and 8 in
+positions 0 to 3 when W = 4.
+
+The inject bit inverts the generator's output in UI 0 of one cycle, without
+changing its state, so the far checker sees three errors, or five or 30 where
+the inverted UI is one of the two above.
+
+A checker that is switched on while its line is at 0, before the first UI of
+the far generator reaches it, counts one error in every judged UI up to the
+generator's UI 30. The line's zeros run into the generator's 28 zeros, and
+the three ones after them fail e[n], because zeros stand where the
+generator's 31 starting ones belong. The count equals the number of line
+UIs received after switch-on (for example 5 when the checker starts 5 UIs
+early). A checker switched on at the generator's first UI or later counts
+none. Software therefore switches the far generator on first and the checker
+once the stream has arrived, or clears the counters after the checker has
+received the generator's first 31 UIs.
 
 The DRAM generator and checker take W from the mode in use. In a switch they
 change to the new W when the lanes take the new mode, a few core edges after
@@ -687,16 +745,20 @@ generator on across a switch               the sequence continues without a brea
 DRAM channel changed with the generator    the sequence moves to the other channel
 on                                         without restarting, and the first
                                            channel carries write data again
-checker on across a re-centring or a       the stream jumps; each jump counts up to
+checker on across a re-centring or a       the stream jumps. Each jump counts up to
 switch, or with its channel changed        31 errors, about half of them on average,
-                                           in the 31 UIs after it, and a FIFO that
-                                           is not centred gives no sequence at all;
+                                           in the 31 UIs after it. Zeros before and
+                                           after a jump can join into a run of 31
+                                           or more, but its run errors fall in the
+                                           same 31 UIs and a UI counts once, so the
+                                           bound holds (two runs of 30 zeros joined
+                                           count all 31). A FIFO that is not
+                                           centred gives no sequence at all, and
                                            software clears the counters after ready
-checker on while its stream carries no     errors are counted by the rule above; a
-sequence                                   stream held at 0 counts none once the
-                                           history is full, so software shows that
-                                           a stream is live by one flipped UI at the
-                                           far end, which counts three
+checker on while its stream carries no     errors are counted by the rule above, so
+sequence                                   a line held at 0 or at 1 counts in every
+                                           judged UI and a stuck DQ bit shows in
+                                           every eye scan
 =========================================  =========================================
 
 Where requests meet
