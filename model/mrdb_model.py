@@ -44,26 +44,45 @@ class Prbs31Generator:
 
 
 class Prbs31Checker:
-    """Self-synchronizing checker with one saturating counter per UI position."""
+    """Self-synchronizing checker with one saturating counter per UI position.
+
+    A judged UI counts one error when it breaks the recurrence or when it ends
+    a run of 31 zeros, which PRBS31 never holds. The first 31 UIs after the
+    checker is switched on only fill its history.
+    """
 
     def __init__(self, width):
         self.width = width
+        self.enabled = True
         self.history = []
         self.counts = [0] * 8
 
     def check_cycle(self, bits):
         assert len(bits) == self.width
+        if not self.enabled:
+            return
         for position, bit in enumerate(bits):
             if len(self.history) >= 31:
-                error = bit ^ self.history[-28] ^ self.history[-31]
-                if error:
+                mismatch = bit ^ self.history[-28] ^ self.history[-31]
+                zero_run = bit == 0 and not any(self.history[-30:])
+                if mismatch or zero_run:
                     self.counts[position] = min(self.counts[position] + 1, ERROR_COUNT_MAX)
             self.history.append(bit)
             if len(self.history) > 31:
                 del self.history[0]
 
-    def clear(self):
-        self.counts = [0] * 8
+    # Switching on starts a new fill, and the counters keep their values
+    def enable(self):
+        self.enabled = True
+        self.history = []
+
+    def disable(self):
+        self.enabled = False
+        self.history = []
+
+    def clear(self, positions=range(8)):
+        for position in positions:
+            self.counts[position] = 0
 
 
 def prbs_word(bits):

@@ -1,3 +1,5 @@
+from functools import lru_cache
+
 import pytest
 
 from mrdb_model import (
@@ -52,6 +54,257 @@ def test_checker_ignores_first_31_uis():
     checker.check_cycle([0, 1] * 4)
     checker.check_cycle([1, 0] * 4)
     assert checker.counts == [0] * 8
+
+
+# PRBS error rule
+#
+# Generator output UI j counts from its first UI after switch-on. The period
+# holds its only run of 30 zeros at UIs 262,112 to 262,141, between the ones at
+# 262,111 and 262,142.
+
+ONE_BEFORE_LONG_RUN = 262111
+ONE_AFTER_LONG_RUN = 262142
+
+
+WIDTH_POSITIONS = [(width, position) for width in (4, 8) for position in range(width)]
+
+
+@lru_cache(maxsize=None)
+def prbs_uis(count):
+    generator = Prbs31Generator()
+    return tuple(generator.next_ui() for _ in range(count))
+
+
+def run_checker(stream, width):
+    """Counts of a checker switched on at stream UI 0, fed whole cycles."""
+    checker = Prbs31Checker(width)
+    stream = list(stream)
+    for start in range(0, len(stream) - width + 1, width):
+        checker.check_cycle(stream[start:start + width])
+    return checker.counts
+
+
+def judged_per_position(cycles, width):
+    return [sum(1 for cycle in range(cycles) if cycle * width + position >= 31)
+            if position < width else 0 for position in range(8)]
+
+
+def expected_counts(offsets, first_position, width):
+    counts = [0] * 8
+    for offset in offsets:
+        counts[(first_position + offset) % width] += 1
+    return counts
+
+
+@pytest.mark.parametrize("width", [4, 8])
+@pytest.mark.parametrize("level", [0, 1])
+def test_held_stream_counts_every_judged_ui(width, level):
+    checker = Prbs31Checker(width)
+    previous = 0
+    for cycle in range(40):
+        checker.check_cycle([level] * width)
+        assert checker.counts == judged_per_position(cycle + 1, width)
+        total = sum(checker.counts)
+        # first judged UI is the 32nd: position 7 of cycle 3 or position 3 of cycle 7
+        if cycle < 31 // width:
+            assert total == 0
+        elif cycle == 31 // width:
+            assert total == 1
+            assert checker.counts[width - 1] == 1
+        else:
+            assert total - previous == width
+        previous = total
+    assert checker.counts[width:] == [0] * (8 - width)
+
+
+@pytest.mark.parametrize("width", [4, 8])
+def test_held_at_zero_before_switch_on_is_not_read(width):
+    checker = Prbs31Checker(width)
+    checker.disable()
+    for _ in range(20):
+        checker.check_cycle([0] * width)
+    assert checker.counts == [0] * 8
+    checker.enable()
+    for cycle in range(20):
+        checker.check_cycle([0] * width)
+    assert checker.counts == judged_per_position(20, width)
+
+
+@pytest.mark.parametrize("width", [4, 8])
+@pytest.mark.parametrize("phase", range(31))
+def test_valid_stream_at_every_phase_counts_none(width, phase):
+    stream = prbs_uis(400)[phase:]
+    assert run_checker(stream, width) == [0] * 8
+
+
+@pytest.mark.parametrize("width", [4, 8])
+@pytest.mark.parametrize("phase", range(31))
+def test_valid_stream_through_the_run_of_30_zeros_counts_none(width, phase):
+    start = ONE_BEFORE_LONG_RUN - 40 + phase
+    stream = prbs_uis(ONE_AFTER_LONG_RUN + 100)[start:]
+    assert run_checker(stream, width) == [0] * 8
+
+
+def test_only_two_flips_join_31_zeros():
+    # Every 31-UI window other than all zeros occurs once per period, so a one
+    # whose flip leaves 31 zeros or more lies in one of the windows
+    # 0^k 1 0^(30-k). Extending each window both ways finds them all.
+    flips = set()
+    for ones_at in range(31):
+        window = [0] * 31
+        window[ones_at] = 1
+        before = list(window)
+        while len(before) < 31 + 64:
+            before.insert(0, before[30] ^ before[2])
+        after = list(window)
+        while len(after) < 31 + 64:
+            after.append(after[-31] ^ after[-28])
+        zeros_before = 0
+        while before[-31 + ones_at - 1 - zeros_before] == 0:
+            zeros_before += 1
+        zeros_after = 0
+        while after[ones_at + 1 + zeros_after] == 0:
+            zeros_after += 1
+        flips.add((zeros_before, zeros_after))
+    assert flips == {(2, 30), (30, 27)}
+    stream = prbs_uis(ONE_AFTER_LONG_RUN + 40)
+    assert stream[ONE_BEFORE_LONG_RUN - 3:ONE_BEFORE_LONG_RUN + 1] == (1, 0, 0, 1)
+    assert stream[ONE_BEFORE_LONG_RUN + 1:ONE_AFTER_LONG_RUN] == (0,) * 30
+    assert stream[ONE_AFTER_LONG_RUN:ONE_AFTER_LONG_RUN + 29] == (1,) + (0,) * 27 + (1,)
+
+
+def flipped_counts(flip_at, position, width):
+    """Counts with stream UI flip_at inverted at the given position of its cycle."""
+    start = flip_at - position - 12 * width
+    stream = list(prbs_uis(flip_at + 100)[start:])
+    stream[flip_at - start] ^= 1
+    return run_checker(stream, width)
+
+
+@pytest.mark.parametrize("width", [4, 8])
+def test_flip_zero_to_one_counts_three(width):
+    stream = prbs_uis(1000)
+    zeros = [index for index in range(200, 1000 - 100) if stream[index] == 0]
+    for position in range(width):
+        for flip_at in zeros[:40]:
+            assert flipped_counts(flip_at, position, width) == \
+                expected_counts((0, 28, 31), position, width)
+
+
+@pytest.mark.parametrize("width", [4, 8])
+def test_flip_one_to_zero_counts_three_elsewhere(width):
+    stream = prbs_uis(1000)
+    ones = [index for index in range(200, 1000 - 100) if stream[index] == 1]
+    for position in range(width):
+        for flip_at in ones[:40]:
+            assert flipped_counts(flip_at, position, width) == \
+                expected_counts((0, 28, 31), position, width)
+
+
+@pytest.mark.parametrize("width, position", WIDTH_POSITIONS)
+def test_flip_after_the_run_of_30_zeros_counts_thirty(width, position):
+    # 58 zeros in a row: run errors at UIs n to n+27, mismatches at n, n+28, n+31
+    counts = flipped_counts(ONE_AFTER_LONG_RUN, position, width)
+    assert sum(counts) == 30
+    assert counts == expected_counts(list(range(29)) + [31], position, width)
+    if position == 0:
+        assert counts[:width] == ([4, 4, 4, 4, 4, 3, 3, 4] if width == 8 else [8, 7, 7, 8])
+
+
+@pytest.mark.parametrize("width, position", WIDTH_POSITIONS)
+def test_flip_before_the_run_of_30_zeros_counts_five(width, position):
+    # 33 zeros in a row: run errors at UIs n+28 to n+30
+    counts = flipped_counts(ONE_BEFORE_LONG_RUN, position, width)
+    assert counts == expected_counts((0, 28, 29, 30, 31), position, width)
+
+
+@pytest.mark.parametrize("width", [4, 8])
+@pytest.mark.parametrize("zeros", range(41))
+def test_checker_on_before_generator_counts_each_line_ui(width, zeros):
+    # The line's zeros stand where the generator's 31 seed ones belong, so every
+    # judged UI up to the generator's UI 30 counts one error.
+    stream = [0] * zeros + list(prbs_uis(600))
+    counts = run_checker(stream, width)
+    assert sum(counts) == zeros
+    expected = [0] * 8
+    for index in range(31, zeros + 31):
+        expected[index % width] += 1
+    assert counts == expected
+
+
+def jump_errors(before, after, width):
+    """Totals before the jump's cycle, after the 31 UIs that follow it, and at the end."""
+    stream = list(before) + list(after)
+    jump = len(before)
+    checker = Prbs31Checker(width)
+    totals = []
+    for start in range(0, len(stream) - len(stream) % width, width):
+        checker.check_cycle(stream[start:start + width])
+        totals.append((start + width, sum(checker.counts)))
+    ahead = max(total for end, total in totals if end <= jump)
+    settled = min(total for end, total in totals if end >= jump + 31)
+    return ahead, settled, totals[-1][1]
+
+
+@pytest.mark.parametrize("width", [4, 8])
+def test_jump_joining_two_runs_of_30_zeros(width):
+    # the worst join: 60 zeros, run errors in the 30 UIs after the jump
+    stream = prbs_uis(ONE_AFTER_LONG_RUN + 200)
+    before = stream[ONE_BEFORE_LONG_RUN - 200:ONE_AFTER_LONG_RUN]
+    after = stream[ONE_BEFORE_LONG_RUN + 1:]
+    ahead, settled, final = jump_errors(before, after, width)
+    assert ahead == 0
+    assert settled == final
+    assert final == 31
+
+
+@pytest.mark.parametrize("width", [4, 8])
+def test_jumps_count_at_most_31_just_after(width):
+    stream = prbs_uis(20000)
+    for trial in range(200):
+        cut = 200 + (trial * 7919) % 9000
+        resume = 200 + (trial * 104729 + 31) % 9000
+        ahead, settled, final = jump_errors(stream[cut - 200:cut], stream[resume:resume + 200], width)
+        assert ahead == 0
+        assert settled == final <= 31
+
+
+@pytest.mark.parametrize("width", [4, 8])
+def test_enable_again_starts_a_new_fill_and_keeps_counts(width):
+    checker = Prbs31Checker(width)
+    for _ in range(20):
+        checker.check_cycle([0] * width)
+    kept = list(checker.counts)
+    checker.disable()
+    checker.check_cycle([0] * width)
+    assert checker.counts == kept
+    checker.enable()
+    for cycle in range(20):
+        checker.check_cycle([0] * width)
+        added = [now - old for now, old in zip(checker.counts, kept)]
+        assert added == judged_per_position(cycle + 1, width)
+
+
+@pytest.mark.parametrize("width", [4, 8])
+@pytest.mark.parametrize("position", range(8))
+def test_clear_one_position(width, position):
+    checker = Prbs31Checker(width)
+    for _ in range(20):
+        checker.check_cycle([1] * width)
+    before = list(checker.counts)
+    checker.clear([position])
+    assert checker.counts[position] == 0
+    assert all(checker.counts[other] == before[other] for other in range(8) if other != position)
+    checker.check_cycle([1] * width)
+    assert checker.counts[position] == int(position < width)
+
+
+def test_counts_saturate():
+    checker = Prbs31Checker(8)
+    checker.counts = [0xFFFE] * 8
+    for _ in range(10):
+        checker.check_cycle([0] * 8)
+    assert checker.counts == [0xFFFF] * 8
 
 
 # Write and read timing
