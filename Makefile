@@ -67,6 +67,7 @@ include flow/lane.mk
 -include flow/signoff.mk
 -include flow/checks/checks.mk
 -include flow/handoff.mk
+-include flow/eco.mk
 
 # Top synthesis
 # The lane is a hardened partition and stays a box, declared by its RTL. The

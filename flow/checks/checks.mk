@@ -21,6 +21,16 @@ CHECK_CLOCKS := propagated
 # The list keeps its order (ls would sort the flow's file first).
 check_spef = $$(for file in $(BUILD)/signoff/$(1)/parasitics/$(2).spef $(BUILD)/$(1)/final/$(1).spef; do \
   test -f $$file && { echo $$file; break; }; done | grep . || echo $(BUILD)/signoff/$(1)/parasitics/$(2).spef)
+else ifeq ($(CHECK_FROM),eco)
+# Release 1.1: the ECO lane in the release 1.0 top, from their own
+# sign-off runs, else the stages' own views
+CHECK_LANE_NETLIST ?= $(firstword $(wildcard $(BUILD)/signoff/mrdb_lane_eco/layout/final.v) $(BUILD)/mrdb_lane_eco/final/mrdb_lane.v)
+CHECK_TOP_NETLIST ?= $(firstword $(wildcard $(BUILD)/signoff/mrdb_eco/layout/final.v) $(BUILD)/mrdb_eco/final/mrdb.v)
+CHECK_LANE_DEF ?= $(BUILD)/mrdb_lane_eco/final/mrdb_lane.def
+CHECK_TOP_DEF ?= $(BUILD)/mrdb_eco/final/mrdb.def
+CHECK_CLOCKS := propagated
+check_spef = $$(for file in $(BUILD)/signoff/$(1)_eco/parasitics/$(2).spef $(BUILD)/$(1)_eco/final/$(1).spef; do \
+  test -f $$file && { echo $$file; break; }; done | grep . || echo $(BUILD)/signoff/$(1)_eco/parasitics/$(2).spef)
 else ifeq ($(CHECK_FROM),synth)
 # The synthesized top, for the clock switch alone. Its core mux output drives
 # the root buffer's input. The wire loads are the largest that the routed top
