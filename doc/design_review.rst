@@ -4,10 +4,12 @@ Design review
 The plan was reviewed against the requirements by working concrete cases
 through it. The first review gave DR-1 to DR-13, a second review of the
 specification gave S-1 to S-6, and a review of the revised floorplan after the
-first full pass gave F-1 to F-6 (see Revised floorplan below). A serious finding gives wrong data, a hang or a
-missed limit, and a minor one leaves a figure or margin wrong without wrong
-behaviour. The runs named in the last column are testbench runs and project
-scripts described in *MRDB core plan*, section Verification.
+first full pass gave F-1 to F-6 (see Revised floorplan below). The release 1.1
+PRBS checker got a review of its own, P-1 to P-3 (see below). A serious finding
+gives wrong data, a hang or a missed limit, and a minor one leaves a figure or
+margin wrong without wrong behaviour. The runs named in the last column are
+testbench runs and project scripts described in *MRDB core plan*, section
+Verification.
 
 .. list-table::
    :header-rows: 1
@@ -426,3 +428,64 @@ version with the changes S1-12 to S1-21, which the design now carries.
      - minor
      - Fixed. The check after each switch is mandatory, a set near flag fails
        it, and E is the real error rather than the bound.
+
+PRBS checker of release 1.1
+---------------------------
+
+Release 1.1 makes a checker count a UI that ends a run of 31 zeros. The PRBS
+section of *MRDB core interface* was checked against the patched checker and
+the reference model with both widths on both sides: streams held at 0 and at
+1, the sequence at every phase and from switch-on, every UI position flipped
+either way (the two flips beside the run of 30 zeros among them), enable and
+clear at every position and cycle, a width change during the fill and with
+the stream running, jumps as in a re-centring, a switch or a channel change
+(two runs of 30 zeros joined among them), saturation, and a checker started
+before its generator. Every count that the section states held in these cases,
+with the three exceptions below. The cases ran on the checker and generator
+alone and on one lane in the simulator, and through the model, outside the
+repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 32 15
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P-1
+     - A checker is switched on with its line at 0, and the far generator's
+       UI 0 reaches it 5 UIs later. The table gave none for the sequence "from
+       the first UI after switch-on or later", while the paragraph on a
+       checker started early, the RTL and the model count 5.
+     - minor
+     - Fixed in the text. The row now reads "in every UI received since
+       switch-on".
+     - model test ``test_checker_on_before_generator_counts_each_line_ui``
+   * - P-2
+     - The far generator is switched on with its inject bit set in one write
+       while the checker has been on for k line UIs at 0. The section gave
+       three errors for the inverted UI and k for the early start, but the
+       inverted first UI breaks the run of zeros and cancels the error at the
+       generator's UI 28. The RTL counts 1 for k = 0, 3 for k = 8, 5 for k =
+       32 and 13 for k = 40.
+     - minor
+     - Fixed in the text. Three errors are stated for a checker that is
+       already judging the sequence, and the counts after an inverted first
+       UI are given (k + 1 up to k = 2, three up to k = 30, then k - 27).
+     - none yet. The model has no test of an inverted first UI, and the
+       bench run ``prbs`` inverts UIs only once its checkers judge
+   * - P-3
+     - A lane testbench holds the host stream at 0, clears HOST_ERR_3 and
+       reads it four edges later. Each counter then counts on every edge, and
+       the section gave neither the edge from which a checker is on nor the
+       edges from a word to its counter and from a counter to ``cfg_rdata``,
+       so the value read (3) could not be predicted.
+     - minor
+     - Fixed in the text. The section gives the first word after a PRBS_CTRL
+       write (``wr_slice`` of edge E, rckN cycle E - 3), an error's count
+       two edges after its word is taken, and a read of the counter after
+       edge c + 1.
+     - none yet. No lane-level testbench exists, and the bench run ``prbs``
+       cannot place an APB write on a core edge

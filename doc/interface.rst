@@ -676,6 +676,18 @@ position 3 of the eighth cycle when W = 4, and every UI that a judged UI reads
 was received after switch-on. Switching a checker off keeps its counters, and
 switching it on again starts a new fill.
 
+Counted in core edges at the lane's ports (see Lane partition), a PRBS_CTRL
+write that takes effect on edge E switches a checker on or off from the word
+that it takes after E. The host checker takes the word that edge e launches
+on ``wr_slice`` after edge e, and the DRAM checker takes rckN cycle n after
+edge n + 3, counted in the labels of the FIFO's crossing edge. An error in the
+word taken after edge t reaches its counter on edge t + 2, and a clear that
+takes effect on that edge drops it. A read of HOST_ERR_k or DRAM_ERR_k whose
+``cfg_sel`` is sampled at edge c returns the counter as it stood after edge
+c + 1. For example, with the host stream held at 0, a checker switched on by
+a write sampled at edge 82 first counts on edge 89, in position 7. A clear of
+HOST_ERR_3 sampled at edge 123 and a read sampled at edge 127 then return 3.
+
 Release 1.0 counts e[n] alone. There a stream held at 0 counts nothing once
 the history is full, and a UI flipped from 1 to 0 always counts three.
 
@@ -684,8 +696,8 @@ With n the flipped UI, a checker counts as follows.
 =======================================  =========================================
 stream at the checker                    errors counted
 =======================================  =========================================
-the sequence at any phase, from the      none
-first UI after switch-on or later
+the sequence at any phase, in every UI   none
+received since switch-on
 held at 0                                one in every judged UI, so W per cycle,
                                          one in each position's counter (8 on the
                                          host checker, 8 in 1N mode and 4 in MR
@@ -716,17 +728,20 @@ position of n. For example, the flip at UI 262,142 with n at position 0 counts
 positions 0 to 3 when W = 4.
 
 The inject bit inverts the generator's output in UI 0 of one cycle, without
-changing its state, so the far checker sees three errors, or five or 30 where
-the inverted UI is one of the two above.
+changing its state. A far checker that is already judging the sequence sees
+three errors, or five or 30 where the inverted UI is one of the two above.
 
 A checker that is switched on while its line is at 0, before the first UI of
 the far generator reaches it, counts one error in every judged UI up to the
-generator's UI 30. The line's zeros run into the generator's 28 zeros, and
-the three ones after them fail e[n], because zeros stand where the
-generator's 31 starting ones belong. The count equals the number of line
-UIs received after switch-on (for example 5 when the checker starts 5 UIs
-early). A checker switched on at the generator's first UI or later counts
-none. Software therefore switches the far generator on first and the checker
+generator's UI 30. The line's zeros run into the generator's 28 zeros, and the
+three ones after them fail e[n], because zeros stand where the generator's 31
+starting ones belong. The count equals the number k of line UIs received after
+switch-on (for example 5 when the checker starts 5 UIs early). A checker
+switched on at the generator's first UI or later counts none. Where the
+generator is switched on with its inject bit set, its inverted first UI breaks
+the run of zeros and cancels the error at its UI 28, so the same checker counts
+k + 1 for k up to 2, three for k from 2 to 30 and k - 27 from there on (13 for
+k = 40). Software therefore switches the far generator on first and the checker
 once the stream has arrived, or clears the counters after the checker has
 received the generator's first 31 UIs.
 
