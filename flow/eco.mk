@@ -141,6 +141,21 @@ $(TOP_ECO_FINAL)/$(TOP).odb: $(TOP_ECO_FINAL)/inputs.sha
 
 $(TOP_ECO_FINAL)/$(TOP).def $(TOP_ECO_FINAL)/$(TOP).v: $(TOP_ECO_FINAL)/$(TOP).odb
 
+# The top's layout is release 1.0's byte for byte. Sign-off's frozen check
+# compares the netlists alone, since it refuses a start layout equal to the
+# final one, so this comparison holds the cells, places and wires.
+.PHONY: check-eco-top check-eco-top-cases
+check-eco-top: $(TOP_ECO_FINAL)/$(TOP).def
+	cmp $(TOP_BUILD)/final/$(TOP).def $(TOP_ECO_FINAL)/$(TOP).def
+	@echo "PASS  top layout of release 1.1 equals release 1.0's"
+
+# The same comparison on a copy with one cell moved: it must fail.
+check-eco-top-cases: $(TOP_ECO_FINAL)/$(TOP).def
+	mkdir -p $(TOP_ECO_BUILD)/check_moved
+	awk '!done && / PLACED \( [0-9]+ [0-9]+ \)/ {sub(/PLACED \( [0-9]+/, "&54"); done=1} {print}' $< \
+	  > $(TOP_ECO_BUILD)/check_moved/$(TOP).def
+	! cmp -s $(TOP_BUILD)/final/$(TOP).def $(TOP_ECO_BUILD)/check_moved/$(TOP).def
+
 TOP_ECO_GDS_CELLS = $(foreach tag,$(FLOW_VT_TAGS),$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds) $(LANE_ECO_FINAL)/$(LANE).gds
 TOP_ECO_LEFS = $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach tag,$(FLOW_VT_TAGS),$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \

@@ -4,13 +4,20 @@
 # HANDOFF_FROM is the build folder whose sign-off results are handed off. It
 # is only read, so it can be another checkout's build folder; the rules of the
 # flow then run only where it is this checkout's own.
+# HANDOFF_RELEASE picks the databases: 1.1 (the default) is the ECO lane in
+# the release 1.0 top, 1.0 the release before the ECO. Each release has its
+# own folder and sign-off runs.
 HANDOFF_FROM ?= $(BUILD)
-HANDOFF := $(BUILD)/handoff
+HANDOFF_RELEASE ?= 1.1
+HANDOFF_SUFFIX := $(if $(filter 1.0,$(HANDOFF_RELEASE)),,_eco)
+HANDOFF_LANE_DIR := $(LANE)$(HANDOFF_SUFFIX)
+HANDOFF_TOP_DIR := $(TOP)$(HANDOFF_SUFFIX)
+HANDOFF := $(BUILD)/handoff$(if $(filter 1.0,$(HANDOFF_RELEASE)),-1.0)
 HANDOFF_CORNERS := ss tt ff
-HANDOFF_LANE_FINAL := $(HANDOFF_FROM)/$(LANE)/final
-HANDOFF_TOP_STAGE := $(if $(wildcard $(HANDOFF_FROM)/$(TOP)/final/$(TOP).odb),final,eco)
-HANDOFF_TOP_DB := $(HANDOFF_FROM)/$(TOP)/$(HANDOFF_TOP_STAGE)/$(TOP).odb
-HANDOFF_TOP_NETLIST := $(HANDOFF_FROM)/$(TOP)/$(HANDOFF_TOP_STAGE)/$(TOP).v
+HANDOFF_LANE_FINAL := $(HANDOFF_FROM)/$(HANDOFF_LANE_DIR)/final
+HANDOFF_TOP_STAGE := $(if $(wildcard $(HANDOFF_FROM)/$(HANDOFF_TOP_DIR)/final/$(TOP).odb),final,eco)
+HANDOFF_TOP_DB := $(HANDOFF_FROM)/$(HANDOFF_TOP_DIR)/$(HANDOFF_TOP_STAGE)/$(TOP).odb
+HANDOFF_TOP_NETLIST := $(HANDOFF_FROM)/$(HANDOFF_TOP_DIR)/$(HANDOFF_TOP_STAGE)/$(TOP).v
 HANDOFF_SIGNOFF := $(HANDOFF_FROM)/signoff
 HANDOFF_SDCS := $(foreach level,$(TOP) $(LANE),$(foreach mode,mr 1n shift,constraints/$(level)_$(mode).sdc))
 PYTHON_EXE ?= python3
@@ -20,12 +27,15 @@ handoff_level_files = $(HANDOFF)/gds/$(1).gds $(HANDOFF)/lef/$(1).lef $(HANDOFF)
 HANDOFF_FILES := $(call handoff_level_files,$(LANE)) $(call handoff_level_files,$(TOP)) \
   $(addprefix $(HANDOFF)/sdc/,$(notdir $(HANDOFF_SDCS)))
 
-.PHONY: handoff handoff-files handoff-cases
+.PHONY: handoff handoff-1.0 handoff-files handoff-cases
 # The top was built and signed off on the lane's final views, which make
 # signoff passes on its command line. Without them the top's rules would
 # see the lane's early abstract and start the top again.
 handoff:
 	$(MAKE) --no-print-directory $(LANE_FINAL_VIEWS) handoff-files
+
+handoff-1.0:
+	$(MAKE) --no-print-directory $(LANE_FINAL_VIEWS) HANDOFF_RELEASE=1.0 handoff-files
 
 handoff-files: $(HANDOFF)/MANIFEST
 
@@ -39,7 +49,7 @@ $(HANDOFF)/gds/$(LANE).gds: $(HANDOFF_LANE_FINAL)/$(LANE).gds flow/handoff/gds_c
 	$(PYTHON_EXE) flow/handoff/gds_contents.py $< $(LANE) > $(@D)/$(LANE).txt
 	cp $< $@
 
-$(HANDOFF)/gds/$(TOP).gds: $(HANDOFF_FROM)/$(TOP)/final/$(TOP).gds flow/handoff/gds_contents.py
+$(HANDOFF)/gds/$(TOP).gds: $(HANDOFF_FROM)/$(HANDOFF_TOP_DIR)/final/$(TOP).gds flow/handoff/gds_contents.py
 	mkdir -p $(@D)
 	$(PYTHON_EXE) flow/handoff/gds_contents.py $< $(TOP) > $(@D)/$(TOP).txt
 	cp $< $@
@@ -57,15 +67,15 @@ $(HANDOFF)/netlist/$(TOP).v: $(HANDOFF_TOP_NETLIST)
 # These are sign-off's own extractions, which its timing read. The kit has
 # one set of RC rules, so the three corners hold the same extraction. Each
 # is taken only while its level's layout is the one that sign-off read.
-$(HANDOFF)/spef/$(LANE)_%.spef: $(HANDOFF_SIGNOFF)/$(LANE)/report.json $(HANDOFF_LANE_FINAL)/$(LANE).def
+$(HANDOFF)/spef/$(LANE)_%.spef: $(HANDOFF_SIGNOFF)/$(HANDOFF_LANE_DIR)/report.json $(HANDOFF_LANE_FINAL)/$(LANE).def
 	mkdir -p $(@D)
-	python3 flow/handoff/signoff_inputs.py $< $(HANDOFF_FROM) $(LANE)/final/$(LANE).def
-	cp $(HANDOFF_SIGNOFF)/$(LANE)/parasitics/$(call upper,$*).spef $@
+	python3 flow/handoff/signoff_inputs.py $< $(HANDOFF_FROM) $(HANDOFF_LANE_DIR)/final/$(LANE).def
+	cp $(HANDOFF_SIGNOFF)/$(HANDOFF_LANE_DIR)/parasitics/$(call upper,$*).spef $@
 
-$(HANDOFF)/spef/$(TOP)_%.spef: $(HANDOFF_SIGNOFF)/$(TOP)/report.json $(HANDOFF_FROM)/$(TOP)/final/$(TOP).def
+$(HANDOFF)/spef/$(TOP)_%.spef: $(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_DIR)/report.json $(HANDOFF_FROM)/$(HANDOFF_TOP_DIR)/final/$(TOP).def
 	mkdir -p $(@D)
-	python3 flow/handoff/signoff_inputs.py $< $(HANDOFF_FROM) $(TOP)/final/$(TOP).def
-	cp $(HANDOFF_SIGNOFF)/$(TOP)/parasitics/$(call upper,$*).spef $@
+	python3 flow/handoff/signoff_inputs.py $< $(HANDOFF_FROM) $(HANDOFF_TOP_DIR)/final/$(TOP).def
+	cp $(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_DIR)/parasitics/$(call upper,$*).spef $@
 
 # Lane views
 # The lane flow writes them one corner a session, from its MR constraints
@@ -109,7 +119,7 @@ $(HANDOFF)/sdc/%.sdc: constraints/%.sdc
 # Manifest: where each file came from, and its hash
 $(HANDOFF)/MANIFEST: $(HANDOFF_FILES)
 	{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- flow constraints || echo ' with local changes')"; \
-	  echo "databases $(abspath $(HANDOFF_FROM)), top stage $(HANDOFF_TOP_STAGE)"; \
+	  echo "release $(HANDOFF_RELEASE), databases $(abspath $(HANDOFF_FROM)) $(HANDOFF_LANE_DIR) and $(HANDOFF_TOP_DIR), top stage $(HANDOFF_TOP_STAGE)"; \
 	  echo "parasitics $(abspath $(HANDOFF_SIGNOFF))/*/parasitics"; \
 	  cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)); } > $@.new
 	mv $@.new $@

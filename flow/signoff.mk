@@ -15,9 +15,11 @@ LANE_FINAL_VIEWS = LANE_VIEW_LEF=$(LANE_BUILD)/final/$(LANE).lef \
   LANE_VIEW_LIB_FF=$(LANE_BUILD)/final/$(LANE)_ff.lib \
   LANE_VIEW_GDS=$(LANE_BUILD)/final/$(LANE).gds
 
-SIGNOFF_STEPS := signoff-build-lane signoff-build-top signoff-lane signoff-top
+# Release 1.0 first, then the ECO of release 1.1 on its databases
+SIGNOFF_STEPS := signoff-build-lane signoff-build-top signoff-build-eco signoff-lane signoff-top \
+  signoff-lane-eco signoff-top-eco
 ifneq ($(wildcard flow/checks/checks.mk),)
-SIGNOFF_STEPS += signoff-checks
+SIGNOFF_STEPS += signoff-checks signoff-checks-eco
 endif
 
 .PHONY: signoff $(SIGNOFF_STEPS)
@@ -40,11 +42,24 @@ signoff-build-lane:
 signoff-build-top: $(SRAM_POWER_LIB)
 	$(MAKE) --no-print-directory $(LANE_FINAL_VIEWS) top-final
 
+# The ECO reads the release's databases by content and never rebuilds them.
+signoff-build-eco: $(SRAM_POWER_LIB)
+	$(MAKE) --no-print-directory lane-eco-final top-eco-final
+
 signoff-lane:
 	flock $(SIGNOFF_LOCK) signoff run signoff/$(LANE).toml $(SIGNOFF_FLAGS)
 
 signoff-top: $(SRAM_POWER_LIB) phy-views
 	flock $(SIGNOFF_LOCK) signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
 
+signoff-lane-eco: eco-sources
+	flock $(SIGNOFF_LOCK) signoff run signoff/$(LANE)_eco.toml $(SIGNOFF_FLAGS)
+
+signoff-top-eco: $(SRAM_POWER_LIB) phy-views eco-sources
+	flock $(SIGNOFF_LOCK) signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS)
+
 signoff-checks:
 	$(MAKE) -k --no-print-directory CHECK_FROM=final checks
+
+signoff-checks-eco:
+	$(MAKE) -k --no-print-directory CHECK_FROM=eco checks check-eco-top check-eco-top-cases check-eco-wires-cases

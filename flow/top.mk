@@ -243,8 +243,8 @@ check-lane: $(LANE_BUILD)/place/$(LANE).odb $(TOP_NETLIST)
 # CI
 # Each step runs whatever the others gave, and the last line counts them.
 CI_OUT := $(BUILD)/ci
-CI_STEPS := bench-model ci-lane-bench ci-top-bench ci-bench-directed ci-lane-place eq-lane ci-lane-early \
-  ci-top-place ci-top-early check-lane check-top check-top-cases
+CI_STEPS := bench-model ci-lane-bench ci-top-bench ci-lane-eco-bench ci-top-eco-bench ci-bench-directed \
+  ci-lane-place eq-lane ci-lane-early ci-top-place ci-top-early check-lane check-top check-top-cases
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
 ci:
@@ -269,6 +269,13 @@ ci-bench-directed:
 
 ci-top-bench: $(SRAM_POWER_LIB)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/top-bench
+
+# Release 1.1: the same checks on the patched RTL and testbench
+ci-lane-eco-bench: eco-sources
+	signoff run signoff/$(LANE)_eco.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/lane-eco-bench
+
+ci-top-eco-bench: $(SRAM_POWER_LIB) eco-sources
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/top-eco-bench
 
 # The placed top with no unconstrained endpoint, illegal cell or loose supply
 ci-top-place: $(TOP_BUILD)/place/$(TOP).odb
