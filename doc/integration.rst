@@ -281,6 +281,29 @@ the whole die, so the chip routes nothing over the core. The edge pins and
 the M9 supply straps lie inside that obstruction, which a router that does
 not exempt pin shapes from obstructions will read as blocked.
 
+Release 1.1
+-----------
+
+Release 1.1 is an ECO of the lane on release 1.0's databases. Each PRBS
+checker now also counts an error in every UI that ends a run of 31 zeros,
+so a DQ bit held low at the PHY, in the package or on the module shows as
+errors in an eye scan (see the section PRBS of MRDB core interface). The
+register map, the lane's pins and every other function are unchanged.
+
+For software, a line held at 0 now counts one error in every UI, as a line
+held at 1 already did. A checker switched on before its far generator
+starts therefore counts one error for each UI that it receives before the
+sequence, so software switches the generator on first and the checker once
+the sequence has arrived, or clears the counters after the first 31 UIs of
+the sequence.
+
+For integration, the lane's abstract is byte for byte release 1.0's and its
+timing models differ in the last digits only. The top keeps every cell and
+wire of release 1.0, so its DEF and netlist are unchanged and its GDS
+differs only inside the eight lane instances. ``make handoff`` builds the
+views of release 1.1 in ``build/handoff``, and ``make handoff-1.0`` builds
+release 1.0's in ``build/handoff-1.0``. The MANIFEST names the release.
+
 Open misses
 -----------
 
