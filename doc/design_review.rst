@@ -414,8 +414,8 @@ version with the changes S1-12 to S1-21, which the design now carries.
      - Latency 13, 15 and 16 also occurs with the rising edge, and an equal
        count in both modes was not confirmed.
      - minor
-     - Fixed in the text. The latency run with the falling edge and a held
-       read is still to be added.
+     - Fixed in the text. Since release 1.1, the run ``latency_mr`` checks
+       held reads with the falling edge (16 on a late label).
    * - S1-20
      - The table of requests that meet lacked five cases.
      - minor
@@ -474,8 +474,9 @@ repository.
      - Fixed in the text. Three errors are stated for a checker that is
        already judging the sequence, and the counts after an inverted first
        UI are given (k + 1 up to k = 2, three up to k = 30, then k - 27).
-     - none yet. The model has no test of an inverted first UI, and the
-       bench run ``prbs`` inverts UIs only once its checkers judge
+     - model test ``test_generator_started_with_inverted_first_ui`` (fails
+       without the run test); the bench run ``prbs`` inverts UIs only once
+       its checkers judge
    * - P-3
      - A lane testbench holds the host stream at 0, clears HOST_ERR_3 and
        reads it four edges later. Each counter then counts on every edge, and

@@ -172,8 +172,7 @@ since a burst takes two host cycles. A read one cycle after another is held
 one cycle (latency 15). For a strobe labelled one edge late, as in Write
 timing, every read latency is one more (15, and 16 for a held read). The
 count is the same in both modes only if the strobe is in the same case in
-both. No testbench run checks that case with the falling edge and a held
-read yet.
+both.
 
 The PRBS generators, when enabled, replace this data (see PRBS).
 

@@ -1016,7 +1016,9 @@ testbench run                      what it shows
 workload                           sustained traffic on both channels, throughput of one word
                                    per cycle each way, activity for power
 latency                            write and read latency in MR and 1N mode at the worst phase
-                                   and UI offset
+                                   and UI offset; from release 1.1 also the falling crossing
+                                   edge in both modes, held reads on it, and commands at the
+                                   edge that raises ready
 lane phases and offsets            a different strobe phase and burst start UI on every lane,
                                    writes to both channels back to back, MR crossing edges
                                    chosen by phase, half bits read back
@@ -1028,11 +1030,18 @@ live switch                        tables loaded under 1N traffic, switch under 
                                    jittered strobe edges
 APB and cfg                        all registers, lane accesses during traffic, sticky flags
                                    against their events
-PRBS                               generators and checkers on both sides, error injection
+PRBS                               generators and checkers on both sides, error injection;
+                                   from release 1.1 also lines held at 0 and 1, flips beside
+                                   the run of 30 zeros, every position counter against the
+                                   bench's own count, and a clear meeting an error
 resets                             each reset alone and both together, mid-traffic, at the
                                    minimum length, from a random state, with an access in the
                                    first cycle after each reset, a release in scan mode
 =================================  ==========================================================
+
+Release 1.1 is an ECO, so its testbench changes are a patch on the release
+1.0 bench (``eco/tb.patch``), which make applies to a copy with the RTL
+patch. The release 1.0 bench stays as it was signed off.
 
 Short scripts of the project cover what the sign-off command does not measure:
 

@@ -232,6 +232,24 @@ def test_checker_on_before_generator_counts_each_line_ui(width, zeros):
     assert counts == expected
 
 
+@pytest.mark.parametrize("width", [4, 8])
+@pytest.mark.parametrize("zeros", [0, 1, 2, 8, 16, 30, 32, 40])
+def test_generator_started_with_inverted_first_ui(width, zeros):
+    # The inverted first UI breaks the generator's first 28 zeros, so it
+    # cancels the error at the generator's UI 28: k + 1 up to k = 2, three up
+    # to k = 30, then k - 27.
+    sequence = list(prbs_uis(600))
+    sequence[0] ^= 1
+    counts = run_checker([0] * zeros + sequence, width)
+    if zeros <= 2:
+        expected = zeros + 1
+    elif zeros <= 30:
+        expected = 3
+    else:
+        expected = zeros - 27
+    assert sum(counts) == expected
+
+
 def jump_errors(before, after, width):
     """Totals before the jump's cycle, after the 31 UIs that follow it, and at the end."""
     stream = list(before) + list(after)
