@@ -1,5 +1,5 @@
 diff --git a/tb/mrdb_tb.sv b/tb/mrdb_tb.sv
-index ba1c688..7dd55e9 100644
+index ba1c688..b95a404 100644
 --- a/tb/mrdb_tb.sv
 +++ b/tb/mrdb_tb.sv
 @@ -575,6 +575,29 @@ module mrdb_tb;
@@ -341,7 +341,7 @@ index ba1c688..7dd55e9 100644
    endtask
  
    // Every lane with its own strobe phases, burst start UI and deskew
-@@ -1910,6 +2221,245 @@ module mrdb_tb;
+@@ -1910,6 +2221,268 @@ module mrdb_tb;
      check_pc_lane[1] = 8'hFF;
    endtask
  
@@ -498,16 +498,19 @@ index ba1c688..7dd55e9 100644
 +  // reference from the time the checker has surely filled. Lane 0 takes what
 +  // release 1.0 already counts: the run of 30 zeros at every alignment, each
 +  // restart of the sequence counting its jump, a line held at 1, and single
-+  // flips of either kind. Lane 5 takes the zero-run rule: a line held at 0
-+  // and the two 1-to-0 flips that leave 58 and 33 zeros in a row. In 1N mode
-+  // lane 7 meets clears with errors. Counters are read with the checkers off,
-+  // which keeps them. The host counters of both modes are read once, after
-+  // the MR cases, since an access costs more than all of a case.
++  // flips of either kind. Lanes 2 and 6 take the run of 30 zeros at every
++  // alignment too, so that the run test is seen on more lanes than one, at a
++  // cost of one APB read a counter. Lane 5 takes the zero-run rule: a line
++  // held at 0 and the two 1-to-0 flips that leave 58 and 33 zeros in a row.
++  // In 1N mode lane 7 meets clears with errors. Counters are read with the
++  // checkers off, which keeps them. The host counters of both modes are read
++  // once, after the MR cases, since an access costs more than all of a case.
 +  task automatic prbs_cases(bit mode_mr);
 +    int width;
 +    int channel;
 +    int cleared;
 +    logic [30:0] run_start;
++    int run_lanes [2] = '{2, 6};
 +    width = mode_mr ? 4 : 8;
 +    channel = mode_mr ? 0 : 1;
 +    run_start = prbs_before_run();
@@ -523,19 +526,31 @@ index ba1c688..7dd55e9 100644
 +      shaped_level[side][7] = 1'b1;
 +      shaped_on[side][7] = !mode_mr;
 +    end
++    foreach (run_lanes[i]) begin
++      for (int side = 0; side < 2; side++) begin
++        shaped_state[side][run_lanes[i]] = 31'($urandom) | 31'd1;
++        shaped_on[side][run_lanes[i]] = 1'b1;
++      end
++    end
 +    prbs_control(0, 32'h0A | channel << 4);
 +    prbs_control(5, 32'h0A | channel << 4);
 +    if (!mode_mr) prbs_control(7, 32'h0A | channel << 4);
++    foreach (run_lanes[i]) prbs_control(run_lanes[i], 32'h0A | channel << 4);
 +    wait_cycles(12);
 +    for (int side = 0; side < 2; side++) begin
 +      reference_armed[side][0] = 1'b1;
 +      reference_armed[side][5] = 1'b1;
++      foreach (run_lanes[i]) reference_armed[side][run_lanes[i]] = 1'b1;
 +    end
 +
 +    // run of 30 zeros at each alignment, held at 1, held at 0
 +    for (int side = 0; side < 2; side++) begin
 +      for (int j = 0; j < (side ? width : 8); j++) queue_sequence(side, 0, run_start, 65);
 +      queue_sequence(side, 0, shaped_tail(side, 0), 40);
++      foreach (run_lanes[i]) begin
++        for (int j = 0; j < (side ? width : 8); j++) queue_sequence(side, run_lanes[i], run_start, 65);
++        queue_sequence(side, run_lanes[i], shaped_tail(side, run_lanes[i]), 40);
++      end
 +      queue_level(side, 0, 1'b1, 48);
 +      queue_level(side, 5, 1'b0, side ? 70 : 64);
 +    end
@@ -549,6 +564,13 @@ index ba1c688..7dd55e9 100644
 +    join
 +    shaped_on[0][7] = 1'b0;
 +    shaped_on[1][7] = 1'b0;
++    foreach (run_lanes[i]) begin
++      prbs_control(run_lanes[i], channel << 4);
++      for (int side = 0; side < 2; side++) begin
++        shaped_on[side][run_lanes[i]] = 1'b0;
++        reference_armed[side][run_lanes[i]] = 1'b0;
++      end
++    end
 +
 +    // clears while the lines are quiet
 +    cleared = mode_mr ? 1 : 6;
@@ -582,12 +604,13 @@ index ba1c688..7dd55e9 100644
 +    end
 +    expect_shaped_counts(0, width, mode_mr, "run of 30 zeros, held at 1, flips");
 +    expect_shaped_counts(5, width, mode_mr, "held at 0, 1-to-0 flips beside the run of 30 zeros");
++    foreach (run_lanes[i]) expect_shaped_counts(run_lanes[i], width, mode_mr, "run of 30 zeros at each alignment");
 +  endtask
 +
    task automatic run_prbs();
      for (int lane = 0; lane < 8; lane++)
        for (int k = 0; k < 8; k++) begin
-@@ -1919,6 +2469,7 @@ module mrdb_tb;
+@@ -1919,6 +2492,7 @@ module mrdb_tb;
      set_host(0, 0, 5, 1, 0);
      set_host(0, 3, 2, 2, 0);
      prbs_round(1'b0);
@@ -595,7 +618,7 @@ index ba1c688..7dd55e9 100644
  
      // any write clears a counter, whatever its data
      for (int k = 0; k < 8; k++) begin
-@@ -1935,12 +2486,23 @@ module mrdb_tb;
+@@ -1935,12 +2509,23 @@ module mrdb_tb;
      set_host(1, 3, 7, 1, 0);
      switch_finish(1'b1);
      prbs_round(1'b1);
@@ -619,7 +642,7 @@ index ba1c688..7dd55e9 100644
    // Each reset alone in mid-traffic, then an access and a command right after
    task automatic run_resets();
      logic [31:0] value;
-@@ -2020,6 +2582,8 @@ module mrdb_tb;
+@@ -2020,6 +2605,8 @@ module mrdb_tb;
        end
      join
      wait_ready(32'h4);
@@ -628,7 +651,7 @@ index ba1c688..7dd55e9 100644
  
      // scan mode cleared inside a core reset, then both resets: the core
      // comes back as at power-up
-@@ -2127,6 +2691,78 @@ module mrdb_tb;
+@@ -2127,6 +2714,78 @@ module mrdb_tb;
      mixed_traffic(30, 3);
      wait_drained();
      reg_expect(DISCARDS, 32'h0);
