@@ -243,7 +243,7 @@ check-lane: $(LANE_BUILD)/place/$(LANE).odb $(TOP_NETLIST)
 # CI
 # Each step runs whatever the others gave, and the last line counts them.
 CI_OUT := $(BUILD)/ci
-CI_STEPS := bench-model ci-lane-bench ci-top-bench ci-lane-eco-bench ci-top-eco-bench ci-bench-directed \
+CI_STEPS := bench-model ci-benches ci-bench-directed \
   ci-lane-place eq-lane ci-lane-early ci-top-place ci-top-early check-lane check-top check-top-cases
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
@@ -259,6 +259,12 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Bench, mutant and coverage checks of both releases at both levels, side by
+# side, each printed whole when it ends
+.PHONY: ci-benches ci-lane-bench ci-top-bench ci-lane-eco-bench ci-top-eco-bench
+ci-benches:
+	$(MAKE) --no-print-directory -j4 --output-sync=target ci-lane-bench ci-top-bench ci-lane-eco-bench ci-top-eco-bench
 
 ci-lane-bench:
 	signoff run signoff/$(LANE).toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/lane-bench
