@@ -48,6 +48,12 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 `scan-gate-eco-vt`_ top        top ECO, checks    +9.9       0       +12.5      --          --     --
 `release-1.0-2`_ lane          lane sign-off      +42.5      0       +8.2       0           0      3,515
 `release-1.0-2`_ top           top sign-off       +29.6      0       +13.7      0           0      1,663
+`eco-lane-patch`_              lane ECO stage     +37.3      0       +8.5       --          0      --
+`eco-tests`_                   testbench          --         --      --         --          --     --
+`release-1.1`_ lane 1.0        lane sign-off      +42.5      0       +8.2       0           0      3,515
+`release-1.1`_ top 1.0         top sign-off       +29.6      0       +13.7      0           0      1,663
+`release-1.1`_ lane 1.1        lane ECO sign-off  +40.2      0       +8.2       0           0      3,524
+`release-1.1`_ top 1.1         top ECO sign-off   +29.7      0       +13.7      0           0      1,663
 =============================  =================  =========  ======  =========  ==========  =====  ===========
 
 .. _lane-first-synthesis: lane-first-synthesis.rst
@@ -75,3 +81,6 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 .. _falling-edge-mutants: falling-edge-mutants.rst
 .. _scan-gate-eco-vt: scan-gate-eco-vt.rst
 .. _release-1.0-2: release-1.0-2.rst
+.. _eco-lane-patch: eco-lane-patch.rst
+.. _eco-tests: eco-tests.rst
+.. _release-1.1: release-1.1.rst

@@ -115,6 +115,11 @@ mode (W = 4, PC0), and every position counter is read over APB and compared.
 - Lane 0, rules that release 1.0 already had: the run of 30 zeros at every
   alignment (by restarting the sequence, whose jumps the reference counts
   too), a line held at 1, a 0 flipped to 1 and a 1 flipped to 0.
+- Lanes 2 and 6, the run of 30 zeros at every alignment as on lane 0. This
+  came after the top's whole ECO run of release 1.1, where the zero-run test
+  of lane 6's host checker with its received bits held as zero survived as
+  a mutant, since the run of 30 zeros was driven on lane 0 alone (see run
+  record *Release 1.1*).
 - Lane 5, the new rule: a line held at 0, and the two 1-to-0 flips beside the
   run of 30 zeros, which leave 58 zeros (30 errors) and 33 zeros (5 errors).
 - Checkers switched on mid-stream at random phases, and again after the
@@ -127,15 +132,17 @@ mode (W = 4, PC0), and every position counter is read over APB and compared.
   80 ... expected 79``).
 
 On the frozen RTL the ``prbs`` run fails on lane 5 alone, 19 errors, with
-the other eleven runs passing (Verilator; the simulator gives the same 19):
+the other eleven runs passing (Verilator; the simulator gave the same 19 on
+the first version of the patch). The patch as committed, with lanes 2 and 6
+added, gave:
 
 .. code-block:: text
 
-   ERROR 6507.300 ns: lane 5 DRAM_ERR_0 reads 8, expected 14 (held at 0, 1-to-0 flips beside the run of 30 zeros)
-   ERROR 7067.300 ns: lane 5 DRAM_ERR_7 reads 10, expected 15 (...)
-   ERROR 12847.300 ns: lane 5 DRAM_ERR_0 reads 20, expected 43 (...)
-   ERROR 13487.300 ns: lane 5 HOST_ERR_5 reads 5, expected 19 (...)
-   checks 273148, APB accesses 166, core edges 12640, errors 19
+   ERROR 6817.300 ns: lane 5 DRAM_ERR_0 reads 10, expected 16 (held at 0, 1-to-0 flips beside the run of 30 zeros)
+   ERROR 7377.300 ns: lane 5 DRAM_ERR_7 reads 6, expected 11 (held at 0, 1-to-0 flips beside the run of 30 zeros)
+   ERROR 14677.300 ns: lane 5 HOST_ERR_0 reads 8, expected 17 (held at 0, 1-to-0 flips beside the run of 30 zeros)
+   ERROR 15557.300 ns: lane 5 HOST_ERR_7 reads 7, expected 20 (held at 0, 1-to-0 flips beside the run of 30 zeros)
+   checks 362832, APB accesses 214, core edges 16375, errors 19
 
 With the RTL patch applied, all twelve runs pass, and the lane's mutant
 check gave 28 of 30 and 20 of 20. The mutant that holds the run test at 1

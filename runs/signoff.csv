@@ -18,6 +18,25 @@ mrdb,synth_cells,4514
 mrdb,timed_endpoints,14583
 mrdb,wire_length_um,263954
 mrdb,write_latency_mode_spread,0
+mrdb_eco,bench_read_latency_cycles,14
+mrdb_eco,bench_read_words_per_kcycle,1000
+mrdb_eco,bench_write_latency_cycles,12
+mrdb_eco,bench_write_words_per_kcycle,1000
+mrdb_eco,cell_area_um2,1663.23
+mrdb_eco,core_area_um2,50808.4
+mrdb_eco,die_area_um2,50808.4
+mrdb_eco,excepted_endpoints,1688
+mrdb_eco,exceptions,43
+mrdb_eco,hold_slack_ns,0.013735
+mrdb_eco,max_delays_ns,12.159
+mrdb_eco,period_ns,0.909
+mrdb_eco,power_mw,99.3182
+mrdb_eco,read_latency_mode_spread,0
+mrdb_eco,setup_slack_ns,0.029706
+mrdb_eco,synth_cells,4514
+mrdb_eco,timed_endpoints,14583
+mrdb_eco,wire_length_um,263954
+mrdb_eco,write_latency_mode_spread,0
 mrdb_lane,bench_read_latency_cycles,14
 mrdb_lane,bench_read_words_per_kcycle,1000
 mrdb_lane,bench_write_latency_cycles,12
@@ -35,3 +54,20 @@ mrdb_lane,setup_slack_ns,0.042458
 mrdb_lane,synth_cells,14862
 mrdb_lane,timed_endpoints,35802
 mrdb_lane,wire_length_um,105774
+mrdb_lane_eco,bench_read_latency_cycles,14
+mrdb_lane_eco,bench_read_words_per_kcycle,1000
+mrdb_lane_eco,bench_write_latency_cycles,12
+mrdb_lane_eco,bench_write_words_per_kcycle,1000
+mrdb_lane_eco,cell_area_um2,3523.77
+mrdb_lane_eco,core_area_um2,4130.86
+mrdb_lane_eco,die_area_um2,4284.07
+mrdb_lane_eco,excepted_endpoints,352
+mrdb_lane_eco,exceptions,22
+mrdb_lane_eco,hold_slack_ns,0.008164
+mrdb_lane_eco,max_delays_ns,12.159
+mrdb_lane_eco,period_ns,0.909
+mrdb_lane_eco,power_mw,8.41802
+mrdb_lane_eco,setup_slack_ns,0.040208
+mrdb_lane_eco,synth_cells,14876
+mrdb_lane_eco,timed_endpoints,35802
+mrdb_lane_eco,wire_length_um,106845
