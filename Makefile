@@ -56,6 +56,7 @@ define synthesize
 	  || { tail -20 $(2)/units.log; rm -f $(2)/$(1).v; exit 1; }
 endef
 
+include flow/grade.mk
 include flow/lane.mk
 -include flow/top.mk
 -include tools/sim.mk
@@ -73,13 +74,13 @@ include flow/lane.mk
 # The lane is a hardened partition and stays a box, declared by its RTL. The
 # SRAM is a cell of its own Liberty, which is read last.
 TOP := mrdb
-TOP_BUILD := $(BUILD)/$(TOP)
-TOP_RTL ?= rtl/mrdb_pkg.sv $(wildcard rtl/cell_*.sv) $(sort $(wildcard rtl/top_*.sv)) $(LANE_RTL_FILES) rtl/mrdb.sv
+TOP_BUILD := $(BUILD)/$(TOP)$(GRADE_SUFFIX)
+TOP_RTL ?= $(call grade_rtl,rtl/mrdb_pkg.sv $(wildcard rtl/cell_*.sv) $(sort $(wildcard rtl/top_*.sv)) $(LANE_RTL_FILES) rtl/mrdb.sv)
 TOP_SDC ?= constraints/mrdb_mr.sdc
 TOP_MACRO_LIBS := $(FLOW_PLATFORM)/lib/NLDM/fakeregfile_64x64.lib
 TOP_BOXES := mrdb_lane
 
-$(TOP_BUILD)/synth/inputs.sha: FORCE
+$(TOP_BUILD)/synth/inputs.sha: $(GRADE_SOURCES) FORCE
 	$(call content_stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl,$(FLOW_VT) $(FLOW_DONT_USE) $(FLOW_EFFORT) $(TOP_BOXES))
 
 $(TOP_BUILD)/synth/$(TOP).v: $(TOP_BUILD)/synth/inputs.sha

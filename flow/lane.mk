@@ -1,13 +1,13 @@
 # Lane partition: synthesis, floorplan, scan and placement
 
 LANE := mrdb_lane
-LANE_BUILD := $(BUILD)/$(LANE)
+LANE_BUILD := $(BUILD)/$(LANE)$(GRADE_SUFFIX)
 # The top instantiates the lane without an override, so the depth is the RTL's
 ALIGN_DEPTH := $(shell sed -n 's/.*parameter int ALIGN_DEPTH = \([0-9]*\).*/\1/p' rtl/mrdb_lane.sv)
 LANE_RTL_FILES = $(sort $(wildcard rtl/lane_*.sv)) rtl/mrdb_lane.sv
-LANE_RTL ?= rtl/mrdb_pkg.sv $(wildcard rtl/cell_*.sv) $(LANE_RTL_FILES)
+LANE_RTL ?= $(call grade_rtl,rtl/mrdb_pkg.sv $(wildcard rtl/cell_*.sv) $(LANE_RTL_FILES))
 LANE_SDC ?= constraints/mrdb_lane_mr.sdc
-LANE_SHIFT_SDC := constraints/mrdb_lane_shift.sdc
+LANE_SHIFT_SDC ?= constraints/mrdb_lane_shift.sdc
 LANE_SCRIPTS := flow/common/flow.tcl flow/mrdb_lane/setup.tcl
 
 lane_env = FLOW_BLOCK=$(LANE) FLOW_ROOT=$(abspath $(LANE_BUILD)) FLOW_SDC=$(abspath $(LANE_SDC)) FLOW_SHIFT_SDC=$(abspath $(LANE_SHIFT_SDC)) \
@@ -24,7 +24,7 @@ define lane_stage
 endef
 
 # Synthesis
-$(LANE_BUILD)/synth/inputs.sha: FORCE
+$(LANE_BUILD)/synth/inputs.sha: $(GRADE_SOURCES) FORCE
 	$(call content_stamp,$(LANE_RTL) $(LANE_SDC) tools/synth.tcl,$(ALIGN_DEPTH) $(FLOW_VT) $(FLOW_DONT_USE) $(FLOW_EFFORT))
 
 $(LANE_BUILD)/synth/$(LANE).v: $(LANE_BUILD)/synth/inputs.sha

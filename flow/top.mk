@@ -2,7 +2,7 @@
 
 # The root Makefile sets these again after the include, to the same values.
 TOP ?= mrdb
-TOP_BUILD ?= $(BUILD)/$(TOP)
+TOP_BUILD ?= $(BUILD)/$(TOP)$(GRADE_SUFFIX)
 
 TOP_NETLIST = $(TOP_BUILD)/synth/$(TOP).v
 LANE_NETLIST = $(LANE_BUILD)/synth/$(LANE).v
@@ -32,7 +32,7 @@ LANE_VIEW_LIB_FF ?= $(LANE_VIEW_LIB)
 LANE_VIEW_GDS ?= $(LANE_BUILD)/final/$(LANE).gds
 
 TOP_SHIFT_SDC := constraints/mrdb_shift.sdc
-TOP_1N_SDC := constraints/mrdb_1n.sdc
+TOP_1N_SDC ?= constraints/mrdb_1n.sdc
 top_env = FLOW_BLOCK=$(TOP) FLOW_ROOT=$(abspath $(TOP_BUILD)) FLOW_SDC=$(abspath $(TOP_SDC)) \
   FLOW_SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC)) FLOW_1N_SDC=$(abspath $(TOP_1N_SDC)) \
   FLOW_NETLIST=$(abspath $(TOP_NETLIST)) LANE_NETLIST=$(abspath $(LANE_NETLIST)) \
@@ -121,7 +121,7 @@ endef
 define top_eco_parasitics
 	rm -rf $(TOP_BUILD)/$(1)_parasitics
 	mkdir -p $(TOP_BUILD)/$(1)_parasitics
-	sed -e 's|^def = .*|def = "$(TOP_BUILD)/$(1)/$(TOP).def"|' -e '/^gds = /d' signoff/$(TOP).toml \
+	sed -e 's|^def = .*|def = "$(TOP_BUILD)/$(1)/$(TOP).def"|' -e '/^gds = /d' $(TOP_SIGNOFF) \
 	  > $(TOP_BUILD)/$(1)_parasitics/$(TOP).toml
 	signoff run $(TOP_BUILD)/$(1)_parasitics/$(TOP).toml --only parasitics --out $(TOP_BUILD)/$(1)_parasitics/run \
 	  > $(TOP_BUILD)/$(1)_parasitics/run.log 2>&1; tail -3 $(TOP_BUILD)/$(1)_parasitics/run.log
@@ -130,31 +130,32 @@ define top_eco_parasitics
 endef
 
 TOP_FINAL := $(TOP_BUILD)/final
+TOP_SIGNOFF := signoff/$(TOP)$(GRADE_SUFFIX).toml
 $(TOP_BUILD)/eco/inputs.sha: $(TOP_BUILD)/route/$(TOP).odb FORCE
 	$(call content_stamp,$< $(TOP_SDC) $(TOP_SHIFT_SDC) $(TOP_1N_SDC) $(TOP_SCRIPTS) flow/mrdb/eco.tcl,$(FLOW_DONT_USE))
 
 $(TOP_BUILD)/eco/$(TOP).odb: $(TOP_BUILD)/eco/inputs.sha
 	$(call top_eco,eco,route,$(abspath $(TOP_BUILD))/route/$(TOP).spef,)
 
-$(TOP_BUILD)/eco_parasitics/SS.spef $(TOP_BUILD)/eco_parasitics/FF.spef &: $(TOP_BUILD)/eco/$(TOP).odb signoff/$(TOP).toml $(SRAM_POWER_LIB)
+$(TOP_BUILD)/eco_parasitics/SS.spef $(TOP_BUILD)/eco_parasitics/FF.spef &: $(TOP_BUILD)/eco/$(TOP).odb $(TOP_SIGNOFF) $(SRAM_POWER_LIB)
 	$(call top_eco_parasitics,eco)
 
 $(TOP_BUILD)/eco_signoff/$(TOP).odb: $(TOP_BUILD)/eco_parasitics/SS.spef flow/mrdb/eco.tcl
 	$(call top_eco,eco_signoff,eco,$(abspath $(TOP_BUILD))/eco_parasitics/CORNER.spef,FLOW_ECO_WIDE=1)
 
-$(TOP_BUILD)/eco_signoff_parasitics/SS.spef $(TOP_BUILD)/eco_signoff_parasitics/FF.spef &: $(TOP_BUILD)/eco_signoff/$(TOP).odb signoff/$(TOP).toml $(SRAM_POWER_LIB)
+$(TOP_BUILD)/eco_signoff_parasitics/SS.spef $(TOP_BUILD)/eco_signoff_parasitics/FF.spef &: $(TOP_BUILD)/eco_signoff/$(TOP).odb $(TOP_SIGNOFF) $(SRAM_POWER_LIB)
 	$(call top_eco_parasitics,eco_signoff)
 
 $(TOP_BUILD)/eco_third/$(TOP).odb: $(TOP_BUILD)/eco_signoff_parasitics/SS.spef flow/mrdb/eco.tcl
 	$(call top_eco,eco_third,eco_signoff,$(abspath $(TOP_BUILD))/eco_signoff_parasitics/CORNER.spef,FLOW_ECO_WIDE=1)
 
-$(TOP_BUILD)/eco_third_parasitics/SS.spef $(TOP_BUILD)/eco_third_parasitics/FF.spef &: $(TOP_BUILD)/eco_third/$(TOP).odb signoff/$(TOP).toml $(SRAM_POWER_LIB)
+$(TOP_BUILD)/eco_third_parasitics/SS.spef $(TOP_BUILD)/eco_third_parasitics/FF.spef &: $(TOP_BUILD)/eco_third/$(TOP).odb $(TOP_SIGNOFF) $(SRAM_POWER_LIB)
 	$(call top_eco_parasitics,eco_third)
 
 $(TOP_BUILD)/eco_last/$(TOP).odb: $(TOP_BUILD)/eco_third_parasitics/SS.spef flow/mrdb/eco.tcl
 	$(call top_eco,eco_last,eco_third,$(abspath $(TOP_BUILD))/eco_third_parasitics/CORNER.spef,FLOW_ECO_WIDE=1)
 
-$(TOP_BUILD)/eco_last_parasitics/SS.spef $(TOP_BUILD)/eco_last_parasitics/FF.spef &: $(TOP_BUILD)/eco_last/$(TOP).odb signoff/$(TOP).toml $(SRAM_POWER_LIB)
+$(TOP_BUILD)/eco_last_parasitics/SS.spef $(TOP_BUILD)/eco_last_parasitics/FF.spef &: $(TOP_BUILD)/eco_last/$(TOP).odb $(TOP_SIGNOFF) $(SRAM_POWER_LIB)
 	$(call top_eco_parasitics,eco_last)
 
 # Last misses without rerouting, on sign-off's extraction of the last round,
