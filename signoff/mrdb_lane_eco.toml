@@ -1,11 +1,23 @@
 # Lane partition, release 1.1: the PRBS checkers' ECO on the routed release 1.0 lane
-include = ["signoff/mrdb_lane.limits.toml", "signoff/mrdb_lane.common.toml"]
+include = ["signoff/mrdb_lane.limits.toml", "signoff/mrdb_lane.ports_8800.toml", "signoff/mrdb_lane.common.toml"]
 design = "designs/mrdb_lane_eco.json"
 
 [files]
 synth = "build/mrdb_lane_eco/synth/mrdb_lane.v"
 def = "build/mrdb_lane_eco/final/mrdb_lane.def"
 gds = "build/mrdb_lane_eco/final/mrdb_lane.gds"
+
+[[mode]]
+name = "mr"
+sdc = ["constraints/mrdb_lane_mr.sdc"]
+
+[[mode]]
+name = "1n"
+sdc = ["constraints/mrdb_lane_1n.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mrdb_lane_shift.sdc"]
 
 [frozen]
 start = "build/mrdb_lane/final/mrdb_lane.def"
