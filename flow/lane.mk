@@ -10,7 +10,7 @@ LANE_SDC ?= constraints/mrdb_lane_mr.sdc
 LANE_SHIFT_SDC ?= constraints/mrdb_lane_shift.sdc
 LANE_SCRIPTS := flow/common/flow.tcl flow/mrdb_lane/setup.tcl
 
-lane_env = FLOW_BLOCK=$(LANE) FLOW_ROOT=$(abspath $(LANE_BUILD)) FLOW_SDC=$(abspath $(LANE_SDC)) FLOW_SHIFT_SDC=$(abspath $(LANE_SHIFT_SDC)) \
+lane_env = FLOW_BLOCK=$(LANE) FLOW_GRADE=$(GRADE) FLOW_ROOT=$(abspath $(LANE_BUILD)) FLOW_SDC=$(abspath $(LANE_SDC)) FLOW_SHIFT_SDC=$(abspath $(LANE_SHIFT_SDC)) \
   FLOW_NETLIST=$(abspath $(LANE_BUILD))/synth/$(LANE).v FLOW_TOP_NETLIST=$(abspath $(BUILD))/mrdb/synth/mrdb.v \
   FLOW_MACRO_LEFS= FLOW_MACRO_LIBS=
 

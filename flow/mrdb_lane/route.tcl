@@ -50,6 +50,20 @@ set skew_buffer BUFx2_ASAP7_75t_R
 set skew_max_buffers 5
 set skew_finalists 6
 
+# Every buffer's fall lags its rise, by 3 to 6 ps at SS, and the Gray bits
+# carry two or three hold buffers for shift mode, up to 12 ps in all, while
+# bit 0's chain is shorter. At speed grade 9600 that left rck0 and rck1 at
+# 14.0 and 13.0 ps against the limit of 15 with the best chains. There the
+# Gray bits' hold buffers become the kit's hold cell, whose rise and fall
+# differ by under 1 ps, and bit 0's chain may be built of it too.
+set gray_hold_cell ""
+set skew_body_buffers [list $skew_buffer]
+if {$::env(FLOW_GRADE) eq "9600"} {
+  set gray_hold_cell HB1xp67_ASAP7_75t_R
+  lappend skew_body_buffers $gray_hold_cell
+  set skew_finalists 16
+}
+
 # The Gray bits of one FIFO differ among themselves by up to 20 ps at SS,
 # which alone uses most of the limit. Where no chain comes within the target,
 # one Gray bit also gets a buffer before its stage to narrow that spread. The
@@ -84,6 +98,27 @@ proc strobe_arrivals {strobe pin} {
 
 proc gray_arrivals {fifo strobe} {
   return [lmap bit {0 1 2} { strobe_arrivals $strobe [gray_stage $fifo $bit] }]
+}
+
+# Buffers that drive a Gray bit's first stage alone, back to the first cell
+# that is not such a buffer
+proc gray_hold_buffers {fifo bit} {
+  set buffers {}
+  set pin [gray_stage $fifo $bit]
+  while {1} {
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1 || [llength [get_pins -of_objects $net -filter "direction == input"]] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if {![string match BUF* [get_property $cell ref_name]]} {
+      break
+    }
+    lappend buffers [get_full_name $cell]
+    set pin [get_pins [get_full_name $cell]/A]
+  }
+  return $buffers
 }
 
 # Worst skew, bit 0 less the Gray bit, for each scene and delay, and the
@@ -137,8 +172,12 @@ proc add_stage_buffer {pin cell name} {
 }
 
 proc describe_chain {chain gray_option} {
-  lassign $chain inverter_cell buffers last_buffer
+  global skew_buffer
+  lassign $chain inverter_cell buffers last_buffer body
   set text "[regsub {_ASAP7_75t} $inverter_cell {}] and $buffers buffers"
+  if {$buffers > 1 && $body ne $skew_buffer} {
+    append text " of [regsub {_ASAP7_75t} $body {}]"
+  }
   if {$buffers > 0} {
     append text " (last [regsub {_ASAP7_75t} $last_buffer {}])"
   }
@@ -151,12 +190,11 @@ proc describe_chain {chain gray_option} {
 
 # A chain on the FIFO's own inverter, legalized and routed
 proc apply_first_stage_chain {fifo chain gray_option} {
-  global skew_buffer
-  lassign $chain inverter_cell count last_buffer
+  lassign $chain inverter_cell count last_buffer body
   global_route -start_incremental
   replace_cell ${fifo}_skew_inverter $inverter_cell
   for {set index 1} {$index <= $count} {incr index} {
-    add_stage_buffer [falling_stage $fifo] [expr {$index == $count ? $last_buffer : $skew_buffer}] ${fifo}_skew
+    add_stage_buffer [falling_stage $fifo] [expr {$index == $count ? $last_buffer : $body}] ${fifo}_skew
   }
   if {$gray_option ne ""} {
     lassign $gray_option bit cell
@@ -168,6 +206,22 @@ proc apply_first_stage_chain {fifo chain gray_option} {
 }
 
 foreach {fifo strobe} {u_fifo_hwck hwck u_fifo_rck0 rck0 u_fifo_rck1 rck1} {
+  # Gray bits' hold buffers as hold cells
+  if {$gray_hold_cell ne ""} {
+    set swapped 0
+    global_route -start_incremental
+    foreach bit {0 1 2} {
+      foreach buffer [gray_hold_buffers $fifo $bit] {
+        replace_cell $buffer $gray_hold_cell
+        incr swapped
+      }
+    }
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    puts "$fifo: $swapped hold buffers of the Gray bits made $gray_hold_cell"
+  }
+
   set gray [gray_arrivals $fifo $strobe]
   set before [first_stage_skew [strobe_arrivals $strobe [falling_stage $fifo]] $gray]
 
@@ -180,27 +234,34 @@ foreach {fifo strobe} {u_fifo_hwck hwck u_fifo_rck0 rck0 u_fifo_rck1 rck1} {
   # Arrivals at the falling stage for every chain
   # Buffers are only added and resized here, which keeps the timing
   # incremental, and the trial takes them all back.
+  # Each body cell has chains of its own, from two buffers on where it is
+  # not the plain buffer.
   set chains {}
-  begin_trial
-  set buffers {}
-  for {set count 0} {$count <= $skew_max_buffers} {incr count} {
-    if {$count > 0} {
-      if {[llength $buffers] > 0} {
-        replace_cell [lindex $buffers end] $skew_buffer
-      }
-      lappend buffers [add_stage_buffer [falling_stage $fifo] $skew_buffer ${fifo}_skew]
-    }
-    foreach inverter_cell $skew_inverters {
-      replace_cell ${fifo}_skew_inverter $inverter_cell
-      foreach last_buffer [expr {$count == 0 ? {{}} : $skew_last_buffers}] {
-        if {$count > 0} {
-          replace_cell [lindex $buffers end] $last_buffer
+  foreach body $skew_body_buffers {
+    begin_trial
+    set buffers {}
+    for {set count [expr {$body eq $skew_buffer ? 0 : 2}]} {$count <= $skew_max_buffers} {incr count} {
+      if {$count > 0} {
+        if {[llength $buffers] > 0} {
+          replace_cell [lindex $buffers end] $body
         }
-        lappend chains [list $inverter_cell $count $last_buffer] [strobe_arrivals $strobe [falling_stage $fifo]]
+        lappend buffers [add_stage_buffer [falling_stage $fifo] $body ${fifo}_skew]
+        if {[llength $buffers] < $count} {
+          lappend buffers [add_stage_buffer [falling_stage $fifo] $body ${fifo}_skew]
+        }
+      }
+      foreach inverter_cell $skew_inverters {
+        replace_cell ${fifo}_skew_inverter $inverter_cell
+        foreach last_buffer [expr {$count == 0 ? {{}} : $skew_last_buffers}] {
+          if {$count > 0} {
+            replace_cell [lindex $buffers end] $last_buffer
+          }
+          lappend chains [list $inverter_cell $count $last_buffer $body] [strobe_arrivals $strobe [falling_stage $fifo]]
+        }
       }
     }
+    end_trial -undo
   }
-  end_trial -undo
 
   # Arrivals at the Gray stages with a buffer before each
   # Each Gray bit has a path of its own, so all three are buffered at once.
@@ -242,6 +303,8 @@ foreach {fifo strobe} {u_fifo_hwck hwck u_fifo_rck0 rck0 u_fifo_rck1 rck1} {
     apply_first_stage_chain $fifo $chain $gray_option
     set skew [first_stage_skew [strobe_arrivals $strobe [falling_stage $fifo]] [gray_arrivals $fifo $strobe]]
     end_trial -undo
+    puts [format "%s: finalist %s, %.1f ps in the search, %.1f ps routed" $fifo [describe_chain $chain $gray_option] \
+      $search_skew [dict get $skew worst]]
     if {$best eq "" || abs([dict get $skew worst]) < abs([dict get $best_skew worst])} {
       set best [list $chain $gray_option]
       set best_skew $skew
