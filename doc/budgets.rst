@@ -245,3 +245,99 @@ Drivers and loads at both levels are the specification's. Every input,
 clocks included, is driven by a BUFx4 and every output drives 5 fF. Cells and
 nets take a 5% derate each way, and the SRAM 10% because its only view is
 typical.
+
+Speed grade 9600
+----------------
+
+In the 9600 grade MR mode runs at 833 ps with 32 ps of setup uncertainty.
+1N mode, shift mode, drivers, loads and derates do not change, so only the MR
+budgets move. The tables above stay those of the 8800 grade at 1.1 GHz, which
+the same layout must also meet.
+
+The top's budgets are locked with the grade's limits. Each keeps the
+specification's share of the period and is rounded up to 5 ps, for example
+833 x 330 / 909 = 302.4 ps for a host port, so 305 ps.
+
+=================================  ======  ======  ======
+top ports, MR                      8800    share   9600
+=================================  ======  ======  ======
+host (``host_*``), in and out      330     36.3%   305
+DRAM side (``pc*``), in and out    320     35.2%   295
+command bus (``cmd_word``)         400     44.0%   370
+setup uncertainty                  30      --      32
+=================================  ======  ======  ======
+
+A host output now has 833 - 32 - 305 = 496 ps for clock-to-output, the output
+buffer and the wire, counted from the clock pin of its register. Sign-off
+holds the port registers within 42 ps of the mean arrival (5% of the period,
+more than 30 ps). The lane's host budget of 335 ps gives the lane 466 of
+the 496 ps up to its pin and leaves 30 ps for the top's port buffer and the
+1.6 um across the strip. No host output of release 1.1's
+layout missed this budget in run ``probe-1.1-at-9600``.
+
+The lane's PHY-side budgets are worked out as before, the top's budget plus
+what the top adds:
+
+==========  ========  ============  ==============================================
+top budget  top adds  lane budget   lane ports
+MR                    MR (8800)
+==========  ========  ============  ==============================================
+305         30        335 (360)     ``host_wdata``, ``host_rdata``,
+                                    ``host_rdata_en``
+295         170       465 (490)     ``pc0_rdata``, ``pc1_rdata``, ``pc0_wdata``,
+                                    ``pc1_wdata``, ``pc0_wdata_en``,
+                                    ``pc1_wdata_en``
+==========  ========  ============  ==============================================
+
+On the top side the groups are those above:
+
+=====================  =========  ==========  ==========  =========  =========
+group                  top path   budget MR   lane keeps  lane path  budget 1N
+                                  (8800)
+=====================  =========  ==========  ==========  =========  =========
+SRAM data (in)         514        700 (650)   101         90         996
+registered (in)        290        460 (500)   341         90         846
+broadcast (in)         255        365 (400)   436         300        746
+outputs                320        460 (500)   341         100        846
+=====================  =========  ==========  ==========  =========  =========
+
+The registered inputs, the broadcast inputs and the outputs keep their share
+of the period, the 8800 budget times 833 / 909 to the nearest 5 ps (500 ps
+gives 458 ps, so 460 ps). Both sides then give up time in proportion, and
+both keep room, 110 to 170 ps on the top's side and 136 to 251 ps on the
+lane's (estimates). The SRAM data cannot shrink that way, because the macro's
+240 ps do not scale with the period. Without hold buffers the lane's part of
+that path is a pin buffer, 30 um of wire, setup and clock skew, about 90 ps,
+so the lane keeps 101 ps and the top gets 700 ps, 50 ps more than at 1.1 GHz.
+The top's 514 ps still rests on a band wire of 0.7 ps/um. On release 1.1's
+layout the wire took about 1.5 ps/um, and the worst SRAM path reached lane
+0's pin about 718 ps after its capturing register's clock (run
+``probe-1.1-at-9600``, derived), so the band wire must be sized for the grade.
+The 1N budgets stay those of the 8800 grade, since 1N mode does not change,
+and the lane keeps at least as much time in 1N mode as in MR mode.
+
+At 1.1 GHz the lane took the SRAM data (``rd_slice``, ``pc0_wr_slice`` and
+``pc1_wr_slice``) as early as 0 ps after the mean clock arrival, and its hold
+repair put two or three buffers on each of those inputs (67.6 ps on lane 0's
+``pc1_wr_slice[5]`` in run ``probe-1.1-at-9600``). At 833 ps they are the whole
+miss of the worst path. The data cannot come that early, because it leaves the
+macro no sooner than its clock to output, 218 ps in the typical-only view less
+its 10% derate, or 196 ps. The grade's lane constraints take half of that,
+100 ps, as the earliest arrival in both modes. The other half covers an SRAM
+clock pin that fires ahead of the lane's registers and the macro at FF, which
+its view does not give, and the select and the band wire come on top. A lane
+flop's hold time, its clock's distance from the mean (42 ps at most) and the
+10 ps of hold uncertainty stay under 100 ps, so the lane's hold repair adds
+nothing on these inputs. The real hold of these paths is still timed by the
+top's sign-off against the lane's views and by check-flat at FF.
+
+``constraints/grade.tcl`` writes the grade's constraints from the 8800 files.
+``mrdb_mr_9600.sdc`` and ``mrdb_lane_mr_9600.sdc`` take the period, the
+uncertainty and the budgets above, both lane files take the SRAM data from
+100 ps, and ``mrdb_1n_9600.sdc`` gives ``core_clk_mr`` its 833 ps. Each change
+must match exactly one line of its source, or the script stops. The written
+files are committed, and sign-off's rebuilt check holds them equal to a fresh
+copy, so a change is made in the 8800 files or the script, never in the
+written ones. ``mrdb_lane_mr_9600_at_8800.sdc`` holds the grade's lane to the
+8800 grade in MR mode with the same earliest SRAM arrival. The lane's port
+budgets of the grade also stand in ``signoff/mrdb_lane.ports_9600.toml``.

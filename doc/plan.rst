@@ -9,6 +9,8 @@ north edge. The top (``mrdb``) holds the command decoder and burst sequencer,
 eight ``fakeregfile_64x64`` SRAMs for retiming, the read-return interleaver,
 the APB register file and the clock muxes. It is built in ASAP7 for 1.1 GHz in
 MR mode and 800 MHz in 1N mode, with scan shift at 100 MHz, all on one layout.
+Release 2.0 adds the 9600 grade, with MR mode at 1.2 GHz on the same die and
+pins (see Speed grade 9600).
 
 This document is the design half of the specification. Ports, registers and
 cycle timing are given in *MRDB core interface*, and a section named here
@@ -996,6 +998,234 @@ scan version, so they stay off the chains and no chain ends on a synchronizer's
 first stage. The falling-edge stage of each capture FIFO is one of them (see
 Crossing edge of a capture FIFO). ``scan_en`` is driven through a buffer tree.
 
+Speed grade 9600
+----------------
+
+The 9600 grade runs the host at 9600 MT/s and each pseudo-channel at 4800
+MT/s, so MR mode runs the core at 1.2 GHz (833 ps). 1N mode at 800 MHz, scan
+shift at 100 MHz and the cycle counts of the data flow do not change. Release
+2.0 is a new layout of both levels with release 1.1's function, built by the
+same scripts with the grade as a setting. The die (356.4 x 142.56 um), the
+lane outline, the pins and the pin order are release 1.1's and are fixed for
+the grade, so chip integration swaps the views and keeps its floorplan. Macro
+places, the grid and the placement inside the outline may change where a
+report shows that they limit the grade. One GDS serves both grades: the 2.0
+databases are signed off at 1.2 GHz and again against the specification's
+1.1 GHz limits.
+
+==========================  ============  ============  ============  ==========
+clock                       MR, 9600      MR, 8800      1N            shift
+==========================  ============  ============  ============  ==========
+core clock (selected port)  core_clk_mr   core_clk_mr   core_clk_1n   scan_clk
+period                      833 ps        909 ps        1,250 ps      10 ns
+half period                 416.7 ps      454.5 ps      625 ps        5 ns
+shortest phase at the mux   412.5 ps      450 ps        450 ps        --
+setup uncertainty           32 ps         30 ps         25 ps         30 ps
+strobes                     833 ps        909 ps        1,250 ps      scan_clk
+==========================  ============  ============  ============  ==========
+
+Hold uncertainty stays 10 ps and ``apb_clk`` 10 ns. The 32 ps carries the
+specification's 25 ps at 800 MHz and 30 ps at 1.1 GHz on to 1.2 GHz (31.7 ps)
+and rounds it up. The grade's 1N constraints differ from release 1.1's only
+in ``core_clk_mr`` and the bound into it, because that clock still runs its
+branch synchronizer of the core mux in 1N mode, now at 833 ps. Port budgets and the way the grade's constraints
+are written are given in *Port budgets and constraints*, section Speed grade
+9600.
+
+Paths at 833 ps
+~~~~~~~~~~~~~~~
+
+Run ``probe-1.1-at-9600`` timed release 1.1's routed layout flat at SS in MR
+mode with the grade's top constraints, sign-off's SS extraction of both
+levels, propagated clocks and the lane crossings bounded as in the flat
+check. Setup WNS is -50.5 ps and TNS -3,589 ps over 237 endpoints, where
+release 1.1 had +18.2 ps at 909 ps (run ``release-1.1``).
+
+=================================  ===========  =======  ======  ==================================
+class of path                      budget (ps)  failing  worst   what limits it
+=================================  ===========  =======  ======  ==================================
+SRAM read to a lane register       700 (lane    14       -50.5   band wire (364 ps), lane hold
+(``rd_slice``, ``pcN_wr_slice``)   keeps 101)                    buffers (68 ps)
+lane rank-table address adders     801 (whole   168      -35.1   five FAx1 carry stages in RVT
+                                   cycle)
+PC outputs                         295          13       -34.8   six band buffers (278 ps) to the
+(``pcN_wdata``, ``pcN_wdata_en``)                                PC1 pins
+PC inputs into capture FIFOs       295          34       -20.2   hold delay inside the lane
+host inputs into capture FIFOs     305          8        -4.2    the same
+host outputs                       305          0        --
+command bus                        370          0        --
+decoder's rank fields, valids,     460          0        --
+``cfg_``
+``core_rst_n``, ``mode_mr``        365          0        --
+lane outputs to top registers      460          0        --
+strobe to core crossings           833 bound    0        --
+=================================  ===========  =======  ======  ==================================
+
+The worst SRAM path runs from ``u_sram_pc1_wr_b`` to ``pc1_wr_slice_q[5]`` of
+lane 0. The SRAM clock pin fires 78.5 ps after the capturing register's
+(507.0 ps less 384.4 ps and 44.1 ps of common path), the macro takes
+239.8 ps (its 218 ps plus the 10% derate), the AO32 select 36.1 ps, nine band
+buffers from the east SRAM column to lane 0 364.0 ps, the lane's input
+buffer 42.3 ps and two hold buffers 67.6 ps, against 23.0 ps of setup and
+32 ps of uncertainty. The hold buffers are there because release 1.1's lane
+constraints take the SRAM data as early as 0 ps. The grade's take it from
+100 ps, which removes them and leaves this path about +17 ps (derived). The
+band wire costs about 1.5 ps/um over its 250 um, because release 1.1's repair
+built it from small buffers for slew and length. At the 0.7 ps/um of a BUFx8
+every 100 um it would take about 180 ps (estimate). The path reaches lane 0's
+pin about 718 ps after the capturing register's clock (derived), so the top
+must win about 20 ps to meet its 700 ps share.
+
+The rank-table adders sit inside the lane at the end of the per-rank select.
+From ``mode_mr_q`` (SDFHx2, LVT) the path takes 97.2 ps to its output,
+98.6 ps in two buffers that fan out to 42 table selects, 102.0 ps in an AO32
+and an inverter, 354.5 ps in five FAx1 carry stages (RVT) and 120.7 ps in an
+AO332 and a NOR2, 773 ps from clock to D with 37.3 ps of setup. Release 1.1's
+lane was built for 909 ps, where the path passed. In the run's paths a FAx1
+stage takes 41 to 47 ps in LVT and 44 to 60 ps in RVT, so LVT on the carry
+chain and a stronger fan-out should give back about 40 ps (estimate). The
+decoder's own fan-out, through the register set at each lane's pins, has no
+failing endpoint.
+
+On ``pc1_wdata[0]`` the lane spends 218.2 ps (its flop 94.8 ps, an INVx2 in
+RVT 55.4 ps at 96 ps slew into 11.4 fF, and its output buffer 68.0 ps), within
+the 336 ps that its 465 ps budget leaves it. The top's six band buffers then
+take 278 ps to the PC1 pin half a die away, where the budgets give the top
+170 ps, so the miss is the top's wire.
+
+The capture FIFO inputs carry the lane's hold delay, 261.7 ps in seven
+buffers at SS on lane 7's ``pc0_rdata[60]`` and up to nine buffers on the host
+inputs. Hold counts from the strobe at the lane pin and setup from the mean
+strobe arrival at the flops, so the strobe's insertion inside the lane sets
+the hold delay without entering setup itself. That delay is bought at FF,
+where a lightly loaded BUFx2 takes about 13 ps against 24 ps at SS (kit
+tables), so each picosecond taken off the strobe's insertion inside the lane
+at FF saves about two at SS (estimate).
+
+Falling stage at 1.2 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The falling stage of each capture FIFO drives its first rising retiming stage
+through the low phase of the core clock (see Cost and timing), which at the
+grade may be as short as 412.5 ps. Less 32 ps of uncertainty, 13 ps for the
+inverter in the falling stage's clock (12.9 ps measured at SS in run
+``first-stage-skew``), 95 ps clock to output, 30 ps setup and 5 ps of local
+skew (kit tables), 237.5 ps remain, where Cost and timing found 270.6 ps. The
+two stages stand side by side, so almost all of it is settling time.
+
+The same terms leave a rising Gray stage 671 ps instead of 750 ps and the
+falling chain about 910 ps instead of 1,020 ps. With the event rate raised by
+the clock, the MTBF estimates of Cost and timing fall to 10^12 years, 1,300
+years and 6 days for the Gray bits at a tau of 10, 15 and 20 ps, and to
+10^23 years, 5 x 10^9 years and 2,800 years for the falling chain. At 20 ps
+the Gray bits would need a third stage, one more cycle of crossing and an
+RTL change, so the kit's tau at SS must be known before the grade is signed
+off.
+
+Strobe placement and first-stage skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Software chooses the crossing edge by the same rule in fractions of the
+period (*MRDB core interface*, section Choosing the crossing edge), and the
+bound on its estimate shrinks with the quarter period.
+
+===========================================  =======  =======
+bound on the estimate's error (ps, SS)       8800     9600
+===========================================  =======  =======
+quarter period                               227      208
+less jitter                                  20       20
+less duty error of the falling point         14       14
+less skew between the samplers' inputs       15       15
+less inverter in the falling stage's clock   10       13
+bound                                        168      146
+left for drift after training (78 ps)        90       68
+bound for the 10% rule                       97       83
+left for drift under the 10% rule            19       5
+===========================================  =======  =======
+
+The grade's column takes the inverter at its measured 12.9 ps, where the
+8800 column keeps the interface's estimate. The duty error keeps its 14 ps,
+which covers the 4.2 ps that the grade's bound allows at the mux. The bound
+for the 10% rule is the bound less 10% of the period, plus the jitter
+already counted. At the grade it leaves 5 ps of drift after training,
+so in MR mode the rule holds after the alignment only for a strobe that has
+not moved since training.
+
+The 15 ps skew bound still holds. The skew between bit 0 at its falling
+stage and each Gray bit at its rising stage is a property of the layout, not
+of the period, and the 146 ps bound is built on it as the 168 ps bound is.
+The 30 ps wire bound holds as well. It keeps the stages beside the FIFO, and
+the strobe-to-core bound of one period (833 ps) is far above the 155 ps or so
+that clock to output, wire and setup take.
+
+The layout must not rest on the last picosecond, as release 1.0 did with
+0.6 ps on hwck. The chain search's global routes foretold the flow's figure
+within 0.7 ps and sign-off's within 2 ps, but hwck moved from 9.9 ps after the
+search (run ``first-stage-skew``) to 14.4 ps on the release lane (run
+``release-1.0-2``) through later steps of the flow. The 2.0 lane therefore
+keeps every FIFO within 10 ps at SS and FF on sign-off's extraction, 5 ps in
+hand, and the search aims at 10 ps. check-first-stage still judges 15 ps, and
+the grade's run record gives the margin of each FIFO.
+
+Clock switch and pulse width
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 1.1 GHz the switch must show no high or low phase under 450 ps, as the
+specification says, in both directions, under traffic, in RTL and netlist
+simulation, and the 2.0 netlist is held to it. At 1.2 GHz the half period is
+416.7 ps, so 450 ps cannot hold there. The bound at 1.2 GHz is 412.5 ps, the
+same 99% of the half period. It is the grade's own figure and not the
+specification's. check-switch is run at both rates and adds the mux's rise
+and fall difference from timing as before. The mux of releases 1.0 and 1.1
+gave -0.77 and +0.61 ps at SS (run ``core-mux-duty-routed``), which would
+leave 415.9 ps at 1.2 GHz (derived), so the 2.0 top keeps that mux and its
+port buffers.
+
+The minimum pulse width at the SRAM and clock-gate clock pins is checked at
+833 ps with the mux's measured distortion, in two ways. Sign-off's slack
+check judges it in its pulse-width items in the grade's configurations, at
+every pin whose Liberty gives a minimum (the kit's ICGx1 and ICGx2 ask for
+13 to 58 ps at SS for input slews up to 40 ps). The project's flat check,
+check-pulse, times the top with its eight lanes at 833 ps, adds the mux's
+rise and fall difference to the phase at every SRAM and clock-gate clock pin
+and judges the result at SS, TT and FF. The SRAM's typical-only view gives no
+minimum pulse width, so at its pins check-pulse is the only judge and states
+the figure it holds them to.
+
+Levers
+~~~~~~
+
+Each class is closed at its cause, at placement and global route first.
+Gains are estimates from the kit's tables at SS.
+
+- LVT is unrestricted and takes about 20% off a cell's delay, at ten times
+  RVT's leakage (a BUFx2 at TT leaks 1.36 against 0.14 nW). The cell is
+  faster at FF too, so hold is timed again after every swap.
+- SLVT takes about 33% off at a hundred times RVT's leakage, on at most 25%
+  of the cells (check-cells). Release 1.1 has none, and we keep it for
+  endpoints that nothing else closes.
+- Sizing brings the band wire to about 0.7 ps/um and strengthens the lane's
+  output drivers, for band area and load on each driver's input.
+- Placement brings the lane's output logic to its pins and the capture FIFOs
+  to their strobe pins. It can move the first-stage chains, so the chain
+  search and its margin run again.
+- Useful skew gives the SRAM read path every picosecond by which the SRAM
+  clock pin fires earlier (78.5 ps late in the worst path). The SRAM's
+  address and write inputs lose the same, within the tree's 100 ps of skew.
+- A floorplan change (macro places, the grid) needs a report that shows the
+  limit and a review entry. It costs a new route of the band (about 1,000
+  tracks for 850 nets at the inner SRAM columns) and a new IR run.
+- An RTL change is taken only for a path that no layout lever closes, with a
+  report as its reason (path, slack, and why no layout measure closes it). It
+  keeps every port's behaviour cycle for cycle, stands as a patch of its own
+  on release 1.1's sources and is proved equivalent to the patched RTL. The
+  SRAM read path has no spare stage for one.
+
+Power grows with the rate by about 9%, and each SRAM counts 3.3 mW, so
+release 1.1's static drops of 0.49% in the lane and 1.13% in the top grid
+(run ``release-1.1``) should come to about 0.53% and 1.24%, within 1.0% and
+1.5%, before the leakage of any added LVT cells (estimate).
+
 Verification
 ------------
 
@@ -1048,9 +1278,12 @@ Short scripts of the project cover what the sign-off command does not measure:
 =================================  ==========================================================
 script                             what it checks
 =================================  ==========================================================
-clock switch                       no core clock phase under 450 ps in RTL and netlist
-                                   simulation, both directions, under traffic, with the STA
-                                   rise and fall difference added
+clock switch                       no core clock phase under 450 ps at 1.1 GHz, and for the
+                                   9600 grade none under 412.5 ps at 1.2 GHz, in RTL and
+                                   netlist simulation, both directions, under traffic, with
+                                   the STA rise and fall difference added
+minimum pulse width (9600 grade)   the phase at every SRAM and clock-gate clock pin at
+                                   833 ps, flat, with the mux's rise and fall difference
 insertion and skew                 core tree from the mux output, flat, both modes, and the
                                    strobe trees
 floorplan check                    utilization, keep-outs, pin sides, macro orientation,
@@ -1064,8 +1297,8 @@ Known limits
 ------------
 
 The crossing edges remove the step from every strobe whose arrival time
-software knows to within 168 ps in MR mode (see Crossing edge of a capture
-FIFO), once the alignment after the switch has re-centred the FIFOs. A strobe
+software knows to within 168 ps in MR mode, 146 ps at the 9600 grade (see
+Crossing edge of a capture FIFO and Speed grade 9600), once the alignment after the switch has re-centred the FIFOs. A strobe
 outside that bound can still centre one cycle early or late, and the PHASE
 check catches only part of those cases. The resolution time constant of the
 kit's flop at SS is not known, so the MTBF of a parked strobe is an estimate.
