@@ -471,7 +471,7 @@ def main():
     parser.add_argument("--netlist")
     parser.add_argument("--lane-netlist")
     parser.add_argument("--slot", type=float, nargs=2, help="width and height of the lane's slot in the top")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     arguments = parser.parse_args()
 
     checks = Checks(read_pending(arguments.pending))
