@@ -4,15 +4,15 @@
 # HANDOFF_FROM is the build folder whose sign-off results are handed off. It
 # is only read, so it can be another checkout's build folder; the rules of the
 # flow then run only where it is this checkout's own.
-# HANDOFF_RELEASE picks the databases: 1.1 (the default) is the ECO lane in
-# the release 1.0 top, 1.0 the release before the ECO. Each release has its
-# own folder and sign-off runs.
+# HANDOFF_RELEASE picks the databases: 2.0 (the default) is the layout of
+# speed grade 9600, 1.1 the ECO lane in the release 1.0 top, 1.0 the release
+# before the ECO. Each release has its own folder and sign-off runs.
 HANDOFF_FROM ?= $(BUILD)
-HANDOFF_RELEASE ?= 1.1
-HANDOFF_SUFFIX := $(if $(filter 1.0,$(HANDOFF_RELEASE)),,_eco)
+HANDOFF_RELEASE ?= 2.0
+HANDOFF_SUFFIX := $(if $(filter 2.0,$(HANDOFF_RELEASE)),_9600,$(if $(filter 1.0,$(HANDOFF_RELEASE)),,_eco))
 HANDOFF_LANE_DIR := $(LANE)$(HANDOFF_SUFFIX)
 HANDOFF_TOP_DIR := $(TOP)$(HANDOFF_SUFFIX)
-HANDOFF := $(BUILD)/handoff$(if $(filter 1.0,$(HANDOFF_RELEASE)),-1.0)
+HANDOFF := $(BUILD)/handoff$(if $(filter 2.0,$(HANDOFF_RELEASE)),,-$(HANDOFF_RELEASE))
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_LANE_FINAL := $(HANDOFF_FROM)/$(HANDOFF_LANE_DIR)/final
 HANDOFF_TOP_STAGE := $(if $(wildcard $(HANDOFF_FROM)/$(HANDOFF_TOP_DIR)/final/$(TOP).odb),final,eco)
@@ -20,6 +20,13 @@ HANDOFF_TOP_DB := $(HANDOFF_FROM)/$(HANDOFF_TOP_DIR)/$(HANDOFF_TOP_STAGE)/$(TOP)
 HANDOFF_TOP_NETLIST := $(HANDOFF_FROM)/$(HANDOFF_TOP_DIR)/$(HANDOFF_TOP_STAGE)/$(TOP).v
 HANDOFF_SIGNOFF := $(HANDOFF_FROM)/signoff
 HANDOFF_SDCS := $(foreach level,$(TOP) $(LANE),$(foreach mode,mr 1n shift,constraints/$(level)_$(mode).sdc))
+# Release 2.0 serves both grades: MR mode at 1.2 and 1.1 GHz, and 1N mode
+# with the MR PLL at either rate. Its lane takes the SRAM data from 100 ps
+# at the earliest in every mode, so its files are the grade's own.
+ifeq ($(HANDOFF_RELEASE),2.0)
+HANDOFF_SDCS := $(addprefix constraints/,mrdb_mr_9600.sdc mrdb_mr.sdc mrdb_1n_9600.sdc mrdb_1n.sdc mrdb_shift.sdc \
+  mrdb_lane_mr_9600.sdc mrdb_lane_mr_9600_at_8800.sdc mrdb_lane_1n_9600.sdc mrdb_lane_shift_9600.sdc)
+endif
 PYTHON_EXE ?= python3
 
 handoff_level_files = $(HANDOFF)/gds/$(1).gds $(HANDOFF)/lef/$(1).lef $(HANDOFF)/netlist/$(1).v \
@@ -27,15 +34,22 @@ handoff_level_files = $(HANDOFF)/gds/$(1).gds $(HANDOFF)/lef/$(1).lef $(HANDOFF)
 HANDOFF_FILES := $(call handoff_level_files,$(LANE)) $(call handoff_level_files,$(TOP)) \
   $(addprefix $(HANDOFF)/sdc/,$(notdir $(HANDOFF_SDCS)))
 
-.PHONY: handoff handoff-1.0 handoff-files handoff-cases
+.PHONY: handoff handoff-1.1 handoff-1.0 handoff-release handoff-files handoff-cases
 # The top was built and signed off on the lane's final views, which make
 # signoff passes on its command line. Without them the top's rules would
-# see the lane's early abstract and start the top again.
+# see the lane's early abstract and start the top again. Release 2.0's
+# rules are those of its grade.
 handoff:
-	$(MAKE) --no-print-directory $(LANE_FINAL_VIEWS) handoff-files
+	$(MAKE) --no-print-directory GRADE=9600 HANDOFF_RELEASE=2.0 handoff-release
+
+handoff-1.1:
+	$(MAKE) --no-print-directory HANDOFF_RELEASE=1.1 handoff-release
 
 handoff-1.0:
-	$(MAKE) --no-print-directory $(LANE_FINAL_VIEWS) HANDOFF_RELEASE=1.0 handoff-files
+	$(MAKE) --no-print-directory HANDOFF_RELEASE=1.0 handoff-release
+
+handoff-release:
+	$(MAKE) --no-print-directory $(LANE_FINAL_VIEWS) handoff-files
 
 handoff-files: $(HANDOFF)/MANIFEST
 
@@ -93,7 +107,7 @@ $(HANDOFF)/lef/$(LANE).lef: $(HANDOFF_LANE_FINAL)/$(LANE).lef
 # the MR constraints without driving cells and sign-off's parasitics. The
 # abstract comes from the SS session.
 HANDOFF_VIEW_SDC := $(HANDOFF)/views/$(TOP)_mr.sdc
-$(HANDOFF_VIEW_SDC): constraints/$(TOP)_mr.sdc
+$(HANDOFF_VIEW_SDC): $(TOP_SDC)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 

@@ -15,11 +15,15 @@ LANE_FINAL_VIEWS = LANE_VIEW_LEF=$(LANE_BUILD)/final/$(LANE).lef \
   LANE_VIEW_LIB_FF=$(LANE_BUILD)/final/$(LANE)_ff.lib \
   LANE_VIEW_GDS=$(LANE_BUILD)/final/$(LANE).gds
 
-# Release 1.0 first, then the ECO of release 1.1 on its databases
+# Release 1.0 first, then the ECO of release 1.1 on its databases, then
+# release 2.0, a new layout at speed grade 9600 that is also held to the
+# 1.1 GHz limits
 SIGNOFF_STEPS := signoff-build-lane signoff-build-top signoff-build-eco signoff-lane signoff-top \
-  signoff-lane-eco signoff-top-eco
+  signoff-lane-eco signoff-top-eco \
+  signoff-build-lane-9600 signoff-build-top-9600 signoff-lane-9600 signoff-top-9600 \
+  signoff-lane-release2 signoff-top-release2
 ifneq ($(wildcard flow/checks/checks.mk),)
-SIGNOFF_STEPS += signoff-checks signoff-checks-eco
+SIGNOFF_STEPS += signoff-checks signoff-checks-eco signoff-checks-release2
 endif
 
 .PHONY: signoff $(SIGNOFF_STEPS)
@@ -57,6 +61,32 @@ signoff-lane-eco: eco-sources
 
 signoff-top-eco: $(SRAM_POWER_LIB) phy-views eco-sources
 	flock $(SIGNOFF_LOCK) signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS)
+
+# Release 2.0
+# The top's build re-enters make at the grade, so that the lane's final
+# views are the grade's own.
+.PHONY: signoff-build-lane-9600 signoff-build-top-9600 signoff-lane-9600 signoff-top-9600
+.PHONY: signoff-lane-release2 signoff-top-release2 signoff-checks-release2
+signoff-build-lane-9600:
+	$(MAKE) --no-print-directory GRADE=9600 lane-final
+
+signoff-build-top-9600:
+	$(MAKE) --no-print-directory GRADE=9600 signoff-build-top
+
+signoff-lane-9600: eco-sources grade-sdc
+	flock $(SIGNOFF_LOCK) signoff run signoff/$(LANE)_9600.toml $(SIGNOFF_FLAGS)
+
+signoff-top-9600: $(SRAM_POWER_LIB) phy-views eco-sources grade-sdc
+	flock $(SIGNOFF_LOCK) signoff run signoff/$(TOP)_9600.toml $(SIGNOFF_FLAGS)
+
+signoff-lane-release2: eco-sources
+	flock $(SIGNOFF_LOCK) signoff run signoff/$(LANE)_release2.toml $(SIGNOFF_FLAGS)
+
+signoff-top-release2: $(SRAM_POWER_LIB) phy-views eco-sources
+	flock $(SIGNOFF_LOCK) signoff run signoff/$(TOP)_release2.toml $(SIGNOFF_FLAGS)
+
+signoff-checks-release2:
+	$(MAKE) -k --no-print-directory CHECK_FROM=release2 checks-release2
 
 signoff-checks:
 	$(MAKE) -k --no-print-directory CHECK_FROM=final checks

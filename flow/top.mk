@@ -245,7 +245,8 @@ check-lane: $(LANE_BUILD)/place/$(LANE).odb $(TOP_NETLIST)
 # Each step runs whatever the others gave, and the last line counts them.
 CI_OUT := $(BUILD)/ci
 CI_STEPS := bench-model ci-benches ci-bench-directed \
-  ci-lane-place eq-lane ci-lane-early ci-top-place ci-top-early check-lane check-top check-top-cases
+  ci-lane-place eq-lane ci-lane-early ci-top-place ci-top-early check-lane check-top check-top-cases \
+  ci-lane-place-9600 eq-lane-9600 ci-lane-early-9600 ci-top-place-9600 ci-top-early-9600
 
 .PHONY: ci $(filter ci-%,$(CI_STEPS))
 ci:
@@ -261,11 +262,13 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Bench, mutant and coverage checks of both releases at both levels, side by
-# side, each printed whole when it ends
-.PHONY: ci-benches ci-lane-bench ci-top-bench ci-lane-eco-bench ci-top-eco-bench
+# Bench, mutant and coverage checks of both releases at both levels, and
+# the bench of speed grade 9600, side by side, each printed whole when it
+# ends
+.PHONY: ci-benches ci-lane-bench ci-top-bench ci-lane-eco-bench ci-top-eco-bench ci-lane-9600-bench ci-top-9600-bench
 ci-benches:
-	$(MAKE) --no-print-directory -j4 --output-sync=target ci-lane-bench ci-top-bench ci-lane-eco-bench ci-top-eco-bench
+	$(MAKE) --no-print-directory -j6 --output-sync=target ci-lane-bench ci-top-bench ci-lane-eco-bench ci-top-eco-bench \
+	  ci-lane-9600-bench ci-top-9600-bench
 
 ci-lane-bench:
 	signoff run signoff/$(LANE).toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/lane-bench
@@ -284,13 +287,25 @@ ci-lane-eco-bench: eco-sources
 ci-top-eco-bench: $(SRAM_POWER_LIB) eco-sources
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/top-eco-bench
 
+# Release 2.0: release 1.1's sources at the grade's MR period
+ci-lane-9600-bench: eco-sources
+	signoff run signoff/$(LANE)_9600.toml --only lock,design,bench --out $(CI_OUT)/lane-9600-bench
+
+ci-top-9600-bench: $(SRAM_POWER_LIB) eco-sources
+	signoff run signoff/$(TOP)_9600.toml --only lock,design,bench --out $(CI_OUT)/top-9600-bench
+
 # The placed top with no unconstrained endpoint, illegal cell or loose supply
 ci-top-place: $(TOP_BUILD)/place/$(TOP).odb
 	@cat $(TOP_BUILD)/place/reports/checks.txt
 	@grep -qx PASS $(TOP_BUILD)/place/reports/checks.txt
 
 ci-lane-early: $(LANE_BUILD)/place/$(LANE).odb
-	signoff run signoff/$(LANE).toml --early $(LANE_BUILD)/place/$(LANE).def --out $(CI_OUT)/lane-early
+	signoff run signoff/$(LANE)$(GRADE_SUFFIX).toml --early $(LANE_BUILD)/place/$(LANE).def --out $(CI_OUT)/lane-early$(GRADE_SUFFIX)
 
 ci-top-early: $(TOP_BUILD)/place/$(TOP).odb $(SRAM_POWER_LIB)
-	signoff run signoff/$(TOP).toml --early $(TOP_BUILD)/place/$(TOP).def --out $(CI_OUT)/top-early
+	signoff run signoff/$(TOP)$(GRADE_SUFFIX).toml --early $(TOP_BUILD)/place/$(TOP).def --out $(CI_OUT)/top-early$(GRADE_SUFFIX)
+
+# The same steps for speed grade 9600, on release 2.0's sources
+.PHONY: ci-lane-place-9600 eq-lane-9600 ci-lane-early-9600 ci-top-place-9600 ci-top-early-9600
+ci-lane-place-9600 eq-lane-9600 ci-lane-early-9600 ci-top-place-9600 ci-top-early-9600:
+	$(MAKE) --no-print-directory GRADE=9600 $(@:-9600=)
