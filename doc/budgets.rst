@@ -269,9 +269,9 @@ setup uncertainty                  30      --      32
 
 A host output now has 833 - 32 - 305 = 496 ps for clock-to-output, the output
 buffer and the wire, counted from the clock pin of its register. Sign-off
-holds the port registers within 42 ps of the mean arrival (5% of the period,
-more than 30 ps). The lane's host budget of 335 ps gives the lane 466 of
-the 496 ps up to its pin and leaves 30 ps for the top's port buffer and the
+holds the port registers within 41.65 ps of the mean arrival (5% of the
+period, more than 30 ps). The lane's host budget of 335 ps gives the lane 466
+of the 496 ps up to its pin and leaves 30 ps for the top's port buffer and the
 1.6 um across the strip. No host output of release 1.1's
 layout missed this budget in run ``probe-1.1-at-9600``.
 
@@ -297,13 +297,18 @@ group                  top path   budget MR   lane keeps  lane path  budget 1N
 =====================  =========  ==========  ==========  =========  =========
 SRAM data (in)         514        700 (650)   101         90         996
 registered (in)        290        460 (500)   341         90         846
-broadcast (in)         255        365 (400)   436         300        746
+broadcast (in)         255        300 (400)   501         300        746
 outputs                320        460 (500)   341         100        846
 =====================  =========  ==========  ==========  =========  =========
 
-The registered inputs, the broadcast inputs and the outputs keep their share
-of the period, the 8800 budget times 833 / 909 to the nearest 5 ps (500 ps
-gives 458 ps, so 460 ps). Both sides then give up time in proportion, and
+The registered inputs and the outputs keep their share of the period, the
+8800 budget times 833 / 909 to the nearest 5 ps (500 ps gives 458 ps, so
+460 ps). The broadcast inputs get less than their share, 300 ps, because
+``core_rst_n`` also reaches the reset synchronizers of the strobe domains,
+whose removal check in shift mode wants hold delay on the same wire that
+carries the synchronous resets in MR mode. At 365 ps the first 2.0 lane left
+rck1's synchronizer 14.0 ps short of removal at FF, and the top's own part of
+the path is about 255 ps. Both sides then give up time in proportion, and
 both keep room, 110 to 170 ps on the top's side and 136 to 251 ps on the
 lane's (estimates). The SRAM data cannot shrink that way, because the macro's
 240 ps do not scale with the period. Without hold buffers the lane's part of
@@ -323,21 +328,27 @@ repair put two or three buffers on each of those inputs (67.6 ps on lane 0's
 miss of the worst path. The data cannot come that early, because it leaves the
 macro no sooner than its clock to output, 218 ps in the typical-only view less
 its 10% derate, or 196 ps. The grade's lane constraints take half of that,
-100 ps, as the earliest arrival in both modes. The other half covers an SRAM
+100 ps, as the earliest arrival in every mode. The other half covers an SRAM
 clock pin that fires ahead of the lane's registers and the macro at FF, which
-its view does not give, and the select and the band wire come on top. A lane
-flop's hold time, its clock's distance from the mean (42 ps at most) and the
-10 ps of hold uncertainty stay under 100 ps, so the lane's hold repair adds
-nothing on these inputs. The real hold of these paths is still timed by the
-top's sign-off against the lane's views and by check-flat at FF.
+its view does not give, and the select and the band wire come on top. The
+macro may take only 0.7 x 218 = 153 ps at FF and the select about 20 ps
+(estimates), so the SRAM clock pin may lead the lane registers' mean arrival
+by at most 70 ps at FF, and useful skew on the SRAM clock stays within that.
+A lane flop's hold time, its clock's distance from the mean (41.65 ps at
+most) and the 10 ps of hold uncertainty stay under 100 ps, so the lane's hold
+repair adds nothing on these inputs. The real hold of these paths is still
+timed by the top's sign-off against the lane's views and by check-flat at FF.
 
 ``constraints/grade.tcl`` writes the grade's constraints from the 8800 files.
 ``mrdb_mr_9600.sdc`` and ``mrdb_lane_mr_9600.sdc`` take the period, the
-uncertainty and the budgets above, both lane files take the SRAM data from
-100 ps, and ``mrdb_1n_9600.sdc`` gives ``core_clk_mr`` its 833 ps. Each change
-must match exactly one line of its source, or the script stops. The written
-files are committed, and sign-off's rebuilt check holds them equal to a fresh
-copy, so a change is made in the 8800 files or the script, never in the
-written ones. ``mrdb_lane_mr_9600_at_8800.sdc`` holds the grade's lane to the
-8800 grade in MR mode with the same earliest SRAM arrival. The lane's port
+uncertainty and the budgets above, and ``mrdb_1n_9600.sdc`` gives
+``core_clk_mr`` its 833 ps. ``mrdb_lane_1n_9600.sdc`` and
+``mrdb_lane_shift_9600.sdc`` are the lane's 1N and shift files with the SRAM
+data taken from 100 ps, and ``mrdb_lane_mr_9600_at_8800.sdc`` holds the
+grade's lane to the 8800 grade in MR mode with the same earliest arrival. The
+lane's configurations of both grades read these files in every mode, and the
+top's shift file is release 1.1's. Each change must match exactly one line of
+its source, or the script stops. The written files are committed, and
+sign-off's rebuilt check holds them equal to a fresh copy, so a change is made
+in the 8800 files or the script, never in the written ones. The lane's port
 budgets of the grade also stand in ``signoff/mrdb_lane.ports_9600.toml``.

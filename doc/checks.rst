@@ -16,6 +16,11 @@ closing count, and its make target fails on any FAIL, on a run that ends
 without its count, or on an input it could not read. Results go to
 ``build/checks/place`` or ``build/checks/final``.
 
+Release 2.0 (speed grade 9600) is a new layout of both levels, and ``make -k
+checks-release2 CHECK_FROM=release2`` runs every check on it at both MR
+rates, with the bad inputs of each, into ``build/checks/release2`` (see
+Release 2.0 below).
+
 The simulations use zero-delay cell models that ``flow/checks/cell_models.py``
 writes from the kit's Liberty functions (the clock gate's model is written by
 hand, since its state table is not a function), and the project's own SRAM
@@ -44,8 +49,9 @@ check-reset     both netlists                          none of the 138 control s
 check-switch    RTL, both netlists, and the mux's      every high and low phase of the     glitches that only cell delays
                 rise and fall difference from          core clock at the mux output,       make, since the simulations
                 timing at SS, TT and FF                corrected by that difference, is    have none
-                                                       at least 450 ps, and both
-                                                       switches reach STATUS.ready
+                                                       at least 450 ps (412.5 ps at 1.2
+                                                       GHz), and both switches reach
+                                                       STATUS.ready
 check-flat      both netlists and their parasitics     WNS of setup and of hold is at      crosstalk and SI, and the
                 in mr, 1n and shift at SS and FF       least 0 in every mode and corner    sign-off checks (slew, load,
                                                                                            port budgets)
@@ -66,8 +72,16 @@ check-first-    the lane netlist and its extraction,   bit 0 at its falling firs
 stage           SS, FF and TT                          and each Gray bit at its rising     core clock at the stages
                                                        one differ by at most 15 ps, late
                                                        and early, at SS and FF
+check-pulse     both netlists and their parasitics     every high and low phase at an      phases next to a clock switch,
+                in MR mode at SS, TT and FF            SRAM or clock-gate clock pin is at  which check-switch judges at
+                                                       least its bound (see Pulse width)   the mux output
+check-          the placed DEFs of release 2.0,        the rules of check-lane and         (see the script)
+floorplan       read without their make rules          check-top
 check-cases     bad inputs in tests/cases              the judges fail on them
 ==============  =====================================  ==================================  ==============================
+
+Each check that release 2.0 added or changed has a target of bad inputs
+(see Bad inputs below).
 
 The controls in the reset check are the top's ``host_rdata_en``,
 ``pc0_wdata_en``, ``pc1_wdata_en``, ``apb_pready`` and ``apb_pslverr``, and at
@@ -114,3 +128,115 @@ of its kind (PLL pin, inside the mux, output), set in ``CHECK_MUX_WIRES``. On
 the former mux of OR2 and AO22 cells this gave the differences of the top
 after its clock tree within 0.4 ps, as the run record "Core mux duty cycle"
 shows.
+
+The bench runs the MR PLL at 909 ps unless ``+mr_period_ps`` gives another
+period, and the strobes follow it in MR mode. The bench prints the period it
+ran at, and ``switch.py --mr-period`` fails a simulation that ran at another,
+because a bench left at 909 ps would pass the 1.2 GHz limit by 42 ps.
+``switch.py --limit`` and ``CHECK_PHASE_LIMIT`` of ``mux_duty.tcl`` set the
+limit, which is 450 ps unless given.
+
+Pulse width
+-----------
+
+The clock switch is judged at the mux output. ``check-pulse`` follows the
+clock to the pins where a short phase does harm: the ``rclk`` and ``wclk``
+pins of the eight SRAMs, and the clock pin of every clock gate (the two in
+the core mux and 384 in each lane of release 1.1). It times the flat top in
+MR mode with its trees at SS, TT and FF. The clock is defined at the PLL
+pin, so the rise and fall arrivals at a pin carry the distortion of both the
+mux and the tree. The high phase is the fall arrival less the rise arrival,
+late against late and early against early as at the mux output, and the low
+phase is the period less the longer high phase.
+
+A clock gate is held to the min_pulse_width of its Liberty, which the timer
+reads from the cell's table at the pin's slew (9 to 123 ps on release 1.1,
+the most for the low phase of the large gates at SS). The timer's own
+pulse-width check pairs a late opening edge with an early closing one. On
+release 1.1 this reads up to 39 ps less at SS, since the 5% derate of some
+300 ps of tree is only partly credited back, and the check prints it for
+information only.
+
+The SRAM's view gives no pulse width, only a minimum period of 157 ps, which
+says nothing about a distorted tree. We hold its clock pins to 48% of the
+period (399.8 ps at 0.833 ns, 436.3 ps at 0.909 ns). That is the 99% of the
+half period that bounds the phase at the mux output (412.5 ps at 1.2 GHz,
+and the specification's 450 ps at 1.1 GHz) less 3% of the half period
+(12.5 ps at 1.2 GHz) for the top's tree from the mux to the SRAMs. On the
+databases of run ``release-1.1`` the mux and the tree together take 5.3 ps
+off the low phase at SS and 7.3 ps at FF, so a new tree may add some 9 ps
+more before the check fails. ``CHECK_SRAM_SHARE`` sets the share.
+
+=====================================  ===========  ===========
+``check-pulse`` on run release-1.1     0.833 ns     0.909 ns
+=====================================  ===========  ===========
+SRAM pins, shortest phase (low)        409.2 ps     447.2 ps
+SRAM bound                             399.8 ps     436.3 ps
+lane clock gates, shortest phase       406.5 ps     444.5 ps
+least margin to the Liberty width      290.2 ps     328.2 ps
+=====================================  ===========  ===========
+
+Release 2.0
+-----------
+
+Release 2.0 is timed at 1.2 GHz with the grade's constraints and at 1.1 GHz
+with the release 1.1 ones, on the same databases. ``CHECK_FROM=release2``
+reads the levels of ``build/mrdb_lane_9600`` and ``build/mrdb_9600``, with
+sign-off's netlist and extraction of a level where its run is at least as
+new as the level's final DEF. Otherwise it reads the flow's final netlist
+and SPEF, and for the top, which has no final SPEF of its own, the
+extraction of its last repair round. That round extracts SS and FF only, and
+its SS file stands in at TT, since the kit has one RC corner and sign-off's
+extraction is the same file at every corner. The RTL of the clock switch is the patched copy
+that ``make eco-sources`` writes. Items carry the run's name, so that the
+two MR rates stay apart (``flat-setup-mr9600-SS``, ``flat-setup-mr8800-SS``).
+
+==================  ========================================================  ========================
+target              runs and their constraints                                limit
+==================  ========================================================  ========================
+check-flat          ``mr9600`` (``mrdb_mr_9600.sdc``), ``mr8800``             WNS at least 0
+                    (``mrdb_mr.sdc``), ``1n9600`` (``mrdb_1n_9600.sdc``),
+                    ``1n8800`` (``mrdb_1n.sdc``), ``shift``, at SS and FF
+check-clocks        ``mr9600`` and ``1n9600``, at SS and FF                   as before
+check-switch        simulations at 833 ps (``rtl9600``, ``netlist9600``)      412.5 ps
+                    with the mux's difference from the grade's files
+check-switch        simulations at 909 ps (``rtl8800``, ``netlist8800``)      450 ps
+                    with the difference from the 1.1 GHz files
+check-pulse         ``mr9600`` and ``mr8800``, at SS, TT and FF               see Pulse width
+check-first-stage   the lane with ``mrdb_lane_mr_9600.sdc``                   15 ps
+check-floorplan     the placed DEFs of both levels, the 2.0 lane's LEF        as check-lane, check-top
+==================  ========================================================  ========================
+
+The grade's 412.5 ps is 99% of the 416.7 ps half period at 1.2 GHz, the
+same share of the half period as the specification's 450 ps at 1.1 GHz. It
+is the grade's own figure, not the specification's. The bench runs at the
+constraints' 833 ps, so its phases are 416.5 ps before the mux's difference
+is added. The scan, reset and cell checks read the 2.0 files and judge as
+before.
+
+Bad inputs
+----------
+
+Each target below builds or reads its bad inputs and fails unless every
+one of them fails for its own reason.
+
+=========================  ==================================================  ==============================
+target                     bad input                                           must fail on
+=========================  ==================================================  ==============================
+check-cases                an SLVT-heavy lane and top, a mux with a skewed     the SLVT share, the phases
+                           duty
+check-first-stage-cases    a long Gray wire, a renamed falling stage, missing  the skew, the missing pin, the
+                           parasitics                                          parasitics
+check-switch-cases         phases of 415.7 ps from the grade's case logs,      450 ps, 412.5 ps, the period
+                           judged at 450 ps; the same with a mux of -6.3 ps;
+                           a bench that ran at 909 ps asked for 833 ps
+check-flat-cases           the first run's constraints with a 600 ps period    setup
+check-pulse-cases          the core clock high for 380 ps of its period, then  the SRAM bound alone, then the
+                           for 20 ps                                           gates' Liberty widths
+check-floorplan-cases      a lane over the north strip, a cell in an SRAM's    the rule broken
+                           halo, a host pin off its lane pin
+=========================  ==================================================  ==============================
+
+The grade's case logs pass at 412.5 ps, and ``check-switch-cases`` fails
+if they do not, so a phase between 412.5 and 416.7 ps is seen to pass at
+1.2 GHz and to fail at 1.1 GHz.

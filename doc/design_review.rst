@@ -5,7 +5,8 @@ The plan was reviewed against the requirements by working concrete cases
 through it. The first review gave DR-1 to DR-13, a second review of the
 specification gave S-1 to S-6, and a review of the revised floorplan after the
 first full pass gave F-1 to F-6 (see Revised floorplan below). The release 1.1
-PRBS checker got a review of its own, P-1 to P-3 (see below). A serious finding
+PRBS checker got a review of its own, P-1 to P-3, and the 9600 grade of
+release 2.0 got two, SG-1 to SG-5 and G-1 to G-11 (see below). A serious finding
 gives wrong data, a hang or a missed limit, and a minor one leaves a figure or
 margin wrong without wrong behaviour. The runs named in the last column are
 testbench runs and project scripts described in *MRDB core plan*, section
@@ -490,3 +491,199 @@ repository.
        edge c + 1.
      - none yet. No lane-level testbench exists, and the bench run ``prbs``
        cannot place an APB write on a core edge
+
+Speed grade 9600
+----------------
+
+The grade's limits were reviewed before they were locked, against the
+requirements, the plan and the four limits files (SG-1 to SG-5). The plan's
+section Speed grade 9600 and the grade's port budgets were then reviewed by
+working concrete cases through them (G-1 to G-11): each class of path at
+833 ps with OCV and uncertainty, the live step-up from 1N to MR mode at the
+faster clock, hold at FF with the added LVT, and IR at the higher current.
+The port budgets, the SRAM path's sum, the falling stage's sum, the MTBF
+scaling, the quarter-period bounds, the count of failing endpoints and the
+IR estimate were recomputed and held. ``release-2.0`` is the clean-checkout
+release run of the grade, and the 2.0 sign-off runs are its whole runs of the
+lane and the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 32 15
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - SG-1
+     - The specification's setup uncertainty grows with the rate, 25 ps at
+       800 MHz and 30 ps at 1.1 GHz. Carried on to 1.2 GHz it is 31.7 ps, so
+       30 ps would pass a path with up to 1.7 ps less slack than the trend
+       asks for.
+     - serious
+     - The MR clocks of both limits files of the grade carry 32 ps of setup
+       uncertainty. Hold stays 10 ps.
+     - the locked limits, every timing check of the 2.0 lane and top
+       sign-off runs
+   * - SG-2
+     - At 1.2 GHz the half period is 416.7 ps (416.5 ps at the locked
+       833 ps), so the specification's 450 ps fails on every MR cycle. A
+       412.5 ps bound at the mux alone could hide a short phase at an SRAM or
+       clock-gate clock pin.
+     - serious
+     - 450 ps stands at 1.1 GHz on the same netlist. The grade's bound of
+       412.5 ps (99% of 416.7 ps) is named as the grade's own figure, and the
+       minimum pulse width at the SRAM and clock-gate clock pins is checked
+       at 833 ps.
+     - check-switch at both rates and check-pulse, in ``release-2.0``
+   * - SG-3
+     - A grade setting in the shared layout scripts can change release 1.0's
+       SDC or views while its DEF stays equal, which a compare of the DEF
+       alone does not show.
+     - minor
+     - Releases 1.0 and 1.1 rebuild with DEF, netlists and SDC equal to
+       those of their release runs, and the scripts of the 1.1 ECO stay as
+       they are.
+     - ``release-2.0`` (compare with the release runs of 1.0 and 1.1)
+   * - SG-4
+     - Pins or the die changed by report would break the frozen table and
+       the unchanged floorplan promised to chip integration, for example a
+       pin reorder for the long PC1 routes.
+     - minor
+     - The die, the lane outline, the pins and the pin order are fixed for
+       the grade. Only macro places, the grid and the placement inside the
+       outline may change, each with a report.
+     - ``[frozen]`` table of each 2.0 configuration against release 1.1
+   * - SG-5
+     - Spare cells serve no function, and 900 of them in an 18,000-cell lane
+       would let SLVT reach 26.3% of the functional cells.
+     - minor
+     - The grade has no spare cells.
+     - nothing to run; check-cells and the SLVT share as before
+   * - G-1
+     - The plan gave two duty errors at the mux: 13.9 ps (a 440.6 ps low
+       phase) in Cost and timing and -0.77 and +0.61 ps in the grade's
+       section. With 13.9 ps the grade's low phase is 402.6 ps, under
+       412.5 ps, and the falling stage has 9.7 ps less.
+     - serious
+     - The 13.9 ps belongs to the OR and AO mux that the balanced NAND mux
+       replaced (runs ``core-mux-duty`` and ``core-mux-duty-routed``). The
+       plan now quotes the routed NAND mux alone, -0.77 and +0.61 ps at SS,
+       which leaves 453.7 ps at 909 ps and 415.7 ps at 833 ps, and times the
+       falling stage against the bound. check-switch measures the 2.0 mux
+       again.
+     - check-switch at both rates (RTL and netlist) on the 2.0 top,
+       check-pulse, ``release-2.0``
+   * - G-2
+     - The grade's lane constraints in 1N mode took the SRAM data from 0 ps.
+       Hold repair in 1N mode would put back the 67.6 ps of buffers whose
+       removal gives the SRAM path its +17 ps, and the class stays at
+       -50.3 ps.
+     - serious
+     - ``constraints/grade.tcl`` also writes the lane's 1N and shift files of
+       the grade with the SRAM data's earliest arrival at 100 ps, and both
+       lane configurations of release 2.0 use them. The budgets list every
+       written file.
+     - the 2.0 lane sign-off runs, hold in every mode
+   * - G-3
+     - In release 1.0 hwck moved 4.5 ps between the chain search and the
+       release lane. A search aimed at 10 ps would end near 14.5 ps, 0.5 ps
+       under the 15 ps check, and nothing judged the 10 ps.
+     - serious
+     - The 2.0 lane's route builds the Gray bits' hold buffers from the
+       kit's hold cell HB1xp67 (rise and fall within 1 ps), and bit 0's chain
+       may use it. On the flow's extraction of the routed 2.0 lane every FIFO
+       keeps at least 5.4 ps in hand at SS and FF, where the first 2.0 lane
+       had 14.5 ps. Open: check-first-stage still judges 15 ps, not 10 ps.
+     - check-first-stage on the 2.0 lane at SS and FF on sign-off's
+       extraction, in ``release-2.0``, with each FIFO's margin in its record
+   * - G-4
+     - At a tau of 20 ps the Gray bits of a parked strobe fail about every
+       6 days per FIFO at 1.2 GHz, about once in 40 minutes over the 24
+       FIFOs of ten chips on a module. The plan's remedy, a third stage,
+       takes a held read to 17 of 16 cycles, and the ports no longer match
+       release 1.1 cycle for cycle.
+     - serious
+     - Measure tau. A third stage is not taken, since it adds a cycle. Open
+       until the measured tau restates the MTBF.
+     - the tau characterisation (``tests/cases/tau/``) and the restated MTBF
+       table
+   * - G-5
+     - The cells of the rank-table adder path add up to 773 ps, -9.3 ps
+       against 833 - 32 - 37.3 ps, not the -35.1 ps reported, so 25.8 ps of
+       clock terms were not listed. The FAx1 stages average 70.9 ps, so load
+       and wire that LVT does not remove take at least 54 ps, and LVT's
+       40 ps would leave only +4.9 ps.
+     - minor
+     - The plan gives the sum and the missing clock terms, and adds useful
+       skew on ``mode_mr_q`` and a two-cycle path from it (``mode_mr`` changes
+       only after the drain, at least 16 cycles before ready) to the levers.
+       Open: the path with its full clock terms.
+     - the probe rerun with the full clock path, 2.0 lane sign-off at SS,
+       bench run ``clock_switch`` (first burst after ready)
+   * - G-6
+     - On ``pc1_wdata[0]`` the lane's 218.2 ps and the top's 278 ps leave
+       +9.8 ps of 506 ps, not -34.8 ps. The missing 44.6 ps is there at
+       909 ps too. If it is the port register's clock against the reference,
+       it fitted release 1.1's 45.45 ps bound and exceeds the grade's
+       41.65 ps, a sign-off miss the plan's table did not have.
+     - minor
+     - The plan gives the gap as the path's clock terms and no longer calls
+       the miss the top's wire alone. Open: the clock terms of the path.
+     - the probe rerun with the full clock path, port-register items of the
+       2.0 top sign-off run at 833 ps
+   * - G-7
+     - The 100 ps earliest SRAM arrival covers both an SRAM clock that fires
+       early and the faster macro at FF. Useful skew may lead the SRAM clock
+       by the tree's 100 ps, and with the macro at 153 ps and the select at
+       about 20 ps at FF a lead over 72 ps brings the data in before 100 ps.
+       Every FF check uses 196 ps for the macro.
+     - minor
+     - The plan and the budgets cap the SRAM clock's lead over the lane
+       registers' mean arrival at 70 ps at FF. Open: no check judges the cap,
+       and a check-flat stress run at FF with the macro at 0.7 is not
+       written.
+     - check-flat at FF on the 2.0 top, with the SRAM clock lead read from
+       its clock arrivals
+   * - G-8
+     - The grade's bound takes the measured 12.9 ps inverter, but the 8800
+       column and the check after a switch keep 10 ps. A correctly aligned
+       FIFO with its changed flag set can lie E + 61.9 ps from the nominal
+       falling point, fails the E + 59 ps tolerance and is retrained without
+       end.
+     - minor
+     - The plan's table takes 13 ps in both columns (165 and 146 ps, 94 and
+       82 ps for the 10% rule). Open: the tolerance lives in the reference
+       model (``INVERTER_PS``) and the locked testbench
+       (``CHECK_FALLING_PS``), so the interface keeps E + 59 ps and 168 ps at
+       1.1 GHz. E + 62 ps needs the model, its tests, the testbench and the
+       interface changed together, once the testbench may change.
+     - model tests of ``phase_consistent`` with the offset at 61.9 ps, bench
+       run ``retrain_miss``, after that change
+   * - G-9
+     - The locked period is 833 ps, so the half period is 416.5 ps: 4.0 ps
+       above 412.5 ps (not 4.2) and 415.7 ps after the mux (not 415.9). The
+       10% rule gives 82.7 ps, so 82 ps and 4 ps of drift (not 83 and 5), and
+       the port-register bound is 41.65 ps, not 42.
+     - minor
+     - Figures corrected. The plan and the interface give both half periods,
+       416.7 ps at 1.2 GHz, of which the grade's 412.5 ps is 99%, and
+       416.5 ps at 833 ps, and the bound stays 412.5 ps.
+     - document review, check-switch at 833 ps
+   * - G-10
+     - check-pulse is the only judge at the SRAM clock pins, whose view
+       gives no minimum pulse width, and the plan gave no figure for it.
+     - minor
+     - The plan quotes check-pulse's bound, 48% of the period (399.8 ps at
+       833 ps), and its reason.
+     - check-pulse, seen to fail on a bad input (check-pulse-cases)
+   * - G-11
+     - The interface gave MR mode at 0.909 ns only, with the switch's
+       450 ps, the 168 ps and 97 ps bounds and the tolerances. Software at
+       1.2 GHz would use 168 ps instead of 146 ps.
+     - minor
+     - The interface gives the grade beside 1.1 GHz: 0.833 ns, 412.5 ps as
+       the grade's own phase bound, 146 ps and 82 ps, and the step 7
+       tolerances, unchanged in ps.
+     - document review, check-switch at 1.2 GHz

@@ -56,8 +56,15 @@ mode              core clock      strobes       use
 ================  ==============  ============  =====================================
 1N (after reset)  core_clk_1n     1.25 ns       one channel busy at a time, 8 UI/cycle
 MR                core_clk_mr     0.909 ns      both channels, 4 UI/cycle on each PC
+MR, 9600 grade    core_clk_mr     0.833 ns      as MR, at 1.2 GHz
 shift             scan_clk        scan_clk      scan shift at 100 MHz
 ================  ==============  ============  =====================================
+
+The 9600 grade runs the host at 9600 MT/s and each pseudo-channel at 4800
+MT/s, so MR mode runs at 1.2 GHz. Ports, registers, cycle counts and the
+software sequences are the same in both grades. The few figures in ps that
+differ are given beside the 1.1 GHz ones in the sections Choosing the crossing
+edge and Clock switch.
 
 ``scan_mode`` high switches every clock root (the core mux, the three strobe
 muxes of each lane and the APB clock mux) to ``scan_clk`` at once, without a
@@ -328,31 +335,37 @@ owner must confirm: the PHY's strobe delay of each lane and strobe is the same
 in both modes, and so is the phase between the two PLL outputs that the core
 clocks come from. Nothing inside the core measures either.
 
-===========================================  =======  =======
-bound on the estimate's error                MR       1N
-===========================================  =======  =======
-quarter period                               227 ps   312 ps
-less jitter                                  20 ps    20 ps
-less duty error of the falling point         14 ps    14 ps
-less skew between the samplers' inputs       15 ps    15 ps
-less inverter in the falling stage's clock   10 ps    10 ps
-bound                                        168 ps   253 ps
-===========================================  =======  =======
+===========================================  =======  =======  ==============
+bound on the estimate's error                MR       1N       MR, 9600 grade
+===========================================  =======  =======  ==============
+quarter period                               227 ps   312 ps   208 ps
+less jitter                                  20 ps    20 ps    20 ps
+less duty error of the falling point         14 ps    14 ps    14 ps
+less skew between the samplers' inputs       15 ps    15 ps    15 ps
+less inverter in the falling stage's clock   10 ps    10 ps    13 ps
+bound                                        168 ps   253 ps   146 ps
+===========================================  =======  =======  ==============
 
-The duty error is the 13.9 ps of the run record *Project checks on the routed
-levels* at SS in MR mode, and is assumed for 1N mode, where no run has measured
-it. The samplers' offset of 50 to 120 ps is common to the estimate and to the
+The duty error of 14 ps is an allowance. It was the 13.9 ps that the run
+record *Project checks on the routed levels* measured at SS in MR mode on the
+first core mux, built of OR and AO cells. The balanced mux that replaced it
+measures under 1 ps (run record *Core mux duty cycle on the routed top*), so
+the allowance is kept for the falling point's own distortion in the lane and
+assumed for 1N mode, where no run has measured it. The samplers' offset of 50 to 120 ps is common to the estimate and to the
 crossing, because both count from the rising samplers, so it does not enter
 the bound. The inverter's 10 ps is an estimate from the kit tables until the
 lane's timing views give it. An estimate counted from the core edges instead
 would lose up to 120 ps of it at SS, leaving 48 ps in MR mode, which is less
-than training's own 78 ps.
+than training's own 78 ps. In the 9600 grade the inverter is taken at the
+12.9 ps that the run record *First-stage skew* measured at SS, rounded up.
 
 The bound keeps every label right when the FIFOs centre again, but it can
 leave a strobe only its jitter away from its decision point. For the 10% rule
 to hold as well, which is the room left for drift after the alignment, the
 error must stay within 97 ps in MR mode and 148 ps in 1N mode (the bound less
-10% of the period, plus the jitter already counted).
+10% of the period, plus the jitter already counted). In MR mode of the 9600
+grade it is 82 ps (146 - 83.3 + 20, rounded down), which leaves 4 ps of drift
+after training's 78 ps.
 
 For example, take lane 5's hwck FIFO in MR mode with an estimate of a = -1,820
 ps, good to 78 ps of training plus 45 ps of drift (123 ps, within the bound).
@@ -380,6 +393,11 @@ The core starts in 1N mode. Software switches the mode as follows.
    started. When all 24 FIFOs
    are centred, STATUS.ready is set, STATUS.switching is cleared and commands
    are accepted again.
+
+In the 9600 grade the MR half period is 416.5 ps (416.7 ps at exactly 1.2
+GHz), so the 450 ps of step 4 cannot hold in MR mode. There every high and
+low phase of the core clock is at least 412.5 ps, which is 99% of 416.7 ps.
+That is the grade's own figure. At 1.1 GHz the 450 ps stands as specified.
 
 A burst has left when its last UI has left ``host_rdata`` or ``pcN_wdata``.
 A discarded command moves no data: a discarded write drives nothing on the PC
@@ -466,7 +484,8 @@ sequence below is the one the core is verified with. Times are minimums.
 The check of step 7 uses the estimated MR phase p of the FIFO and its E.
 Tolerances include 20 ps of jitter. The falling point also carries 29 ps of
 its own offset (duty error and skew), and 10 ps more for the inverter until
-the lane's timing views give it.
+the lane's timing views give it. The tolerances in ps are the same in the
+9600 grade.
 
 =====================  =============================================================
 reading                passes when

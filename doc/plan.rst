@@ -405,7 +405,8 @@ The estimate must put the strobe on the right side of the midpoint between
 the two decision points whenever the strobe is within jitter of one of them.
 That midpoint is a quarter period from the rising point and a quarter period
 less the falling point's own error from the falling one. The falling point
-differs from the rising point by the duty error (13.9 ps at SS in MR mode), by
+differs from the rising point by the duty error of the core clock at the lane
+(14 ps allowed at SS in MR mode, of which the mux takes under 1 ps), by
 the skew between the pointer's lowest bit and its Gray bits at their first
 stages (15 ps at most, see Cost and timing) and by the inverter in the falling
 stage's clock (about 10 ps), so the bound on the estimate's error at SS is
@@ -460,15 +461,17 @@ flops (estimate), or 0.75%. The chains grow to 286 flops of the 300 allowed.
 
 The falling stage drives the second stage through the low phase of the core
 clock, a half-cycle path that is timed as usual and needs no exception. The
-project checks on the routed levels (run record *Project checks on the routed
-levels*) found a low phase of 440.6 ps at SS in MR mode at the mux, which
-already misses the 450 ps that the specification promises. The half-cycle
-path is timed against the 440.6 ps. Less 30 ps of uncertainty, about 10 ps for
-the inverter in the falling stage's clock, about 95 ps clock to output and 30
-ps setup (kit tables at SS) and 5 ps of local skew, 270.6 ps remain for wire
-and settling. The two stages are placed side by side, so almost all of it is
-settling time, and the third stage adds a full cycle. In 1N mode the low
-phase is 625 ps.
+core mux of matched NAND stages differs by -0.77 and +0.61 ps between rise
+and fall at SS on the routed top (run ``core-mux-duty-routed``), which leaves
+a shortest phase of 453.7 ps in MR mode. The 13.9 ps and 440.6 ps of run
+``checks-final`` belong to the OR and AO mux that it replaced. We budget the
+half-cycle path against the 450 ps that the clock switch guarantees. Less 30
+ps of uncertainty, 13 ps for the inverter in the falling stage's clock (12.9
+ps measured at SS in run ``first-stage-skew``), about 95 ps clock to output
+and 30 ps setup (kit tables at SS) and 5 ps of local skew, 277 ps remain for
+wire and settling. The two stages are placed side by side, so almost all of
+it is settling time, and the third stage adds a full cycle. In 1N mode the
+low phase is 625 ps.
 
 The strobe bit and the Gray bits reach their first stages under the existing
 strobe-to-core bound of one core period. Clock to output alone is about 95 ps
@@ -525,8 +528,8 @@ tau at SS  MTBF, Gray bits      MTBF, falling chain
 
 The same exposure exists today for a strobe parked at the rising edge. The
 figure falls steeply between 15 and 20 ps, so tau of the kit's flop at SS must
-be characterized before sign-off. If it is near 20 ps, a third stage on the
-Gray bits is the remedy, at one more cycle of crossing.
+be characterized before sign-off. A third stage on the Gray bits is no
+remedy, because its cycle would take a held read to 17 of 16.
 
 Scan
 ^^^^
@@ -1018,7 +1021,7 @@ clock                       MR, 9600      MR, 8800      1N            shift
 ==========================  ============  ============  ============  ==========
 core clock (selected port)  core_clk_mr   core_clk_mr   core_clk_1n   scan_clk
 period                      833 ps        909 ps        1,250 ps      10 ns
-half period                 416.7 ps      454.5 ps      625 ps        5 ns
+half period                 416.5 ps      454.5 ps      625 ps        5 ns
 shortest phase at the mux   412.5 ps      450 ps        450 ps        --
 setup uncertainty           32 ps         30 ps         25 ps         30 ps
 strobes                     833 ps        909 ps        1,250 ps      scan_clk
@@ -1026,9 +1029,11 @@ strobes                     833 ps        909 ps        1,250 ps      scan_clk
 
 Hold uncertainty stays 10 ps and ``apb_clk`` 10 ns. The 32 ps carries the
 specification's 25 ps at 800 MHz and 30 ps at 1.1 GHz on to 1.2 GHz (31.7 ps)
-and rounds it up. The grade's 1N constraints differ from release 1.1's only
-in ``core_clk_mr`` and the bound into it, because that clock still runs its
-branch synchronizer of the core mux in 1N mode, now at 833 ps. Port budgets and the way the grade's constraints
+and rounds it up. The top's 1N constraints of the grade differ from release
+1.1's only in ``core_clk_mr`` and the bound into it, because that clock still
+runs its branch synchronizer of the core mux in 1N mode, now at 833 ps. The
+lane's 1N and shift constraints differ only in the earliest arrival of the
+SRAM data, as in MR mode. Port budgets and the way the grade's constraints
 are written are given in *Port budgets and constraints*, section Speed grade
 9600.
 
@@ -1056,7 +1061,7 @@ host outputs                       305          0        --
 command bus                        370          0        --
 decoder's rank fields, valids,     460          0        --
 ``cfg_``
-``core_rst_n``, ``mode_mr``        365          0        --
+``core_rst_n``, ``mode_mr``        300          0        --
 lane outputs to top registers      460          0        --
 strobe to core crossings           833 bound    0        --
 =================================  ===========  =======  ======  ==================================
@@ -1080,18 +1085,30 @@ The rank-table adders sit inside the lane at the end of the per-rank select.
 From ``mode_mr_q`` (SDFHx2, LVT) the path takes 97.2 ps to its output,
 98.6 ps in two buffers that fan out to 42 table selects, 102.0 ps in an AO32
 and an inverter, 354.5 ps in five FAx1 carry stages (RVT) and 120.7 ps in an
-AO332 and a NOR2, 773 ps from clock to D with 37.3 ps of setup. Release 1.1's
-lane was built for 909 ps, where the path passed. In the run's paths a FAx1
-stage takes 41 to 47 ps in LVT and 44 to 60 ps in RVT, so LVT on the carry
-chain and a stronger fan-out should give back about 40 ps (estimate). The
-decoder's own fan-out, through the register set at each lane's pins, has no
-failing endpoint.
+AO332 and a NOR2, 773 ps from clock to D with 37.3 ps of setup. Against 833 -
+32 - 37.3 = 763.7 ps these cells alone give -9.3 ps, so 25.8 ps of the miss
+lie in the clock terms of the path (the launching flop's clock against the
+capturing flops' and the derate on both), which the run's report does not
+split. Release 1.1's lane was built for 909 ps, where the path passed. In the
+run's paths a FAx1 stage takes 41 to 47 ps in LVT and 44 to 60 ps in RVT, but
+the five on this path average 70.9 ps, so load and wire take at least 54 ps
+that LVT does not remove. LVT on the carry chain and a stronger fan-out should
+give back about 40 ps (estimate), only 4.9 ps more than the miss, so the
+single ``mode_mr_q`` flop is a lever of its own (see Levers). The decoder's
+own fan-out, through the register set at each lane's pins, has no failing
+endpoint.
 
 On ``pc1_wdata[0]`` the lane spends 218.2 ps (its flop 94.8 ps, an INVx2 in
 RVT 55.4 ps at 96 ps slew into 11.4 fF, and its output buffer 68.0 ps), within
 the 336 ps that its 465 ps budget leaves it. The top's six band buffers then
 take 278 ps to the PC1 pin half a die away, where the budgets give the top
-170 ps, so the miss is the top's wire.
+170 ps. The two parts take 496.2 ps of the 833 - 32 - 295 = 506 ps, which
+would leave +9.8 ps, so 44.6 ps of the -34.8 ps lie in the clock terms of the
+path. The same gap is there at 909 ps. If it is the launching register's
+clock against the register that the budget counts from, it fitted release
+1.1's bound on port registers (45.45 ps) and exceeds the grade's (41.65 ps).
+The top's wire is then only part of the miss, and sign-off's port-register
+item must be judged at 833 ps.
 
 The capture FIFO inputs carry the lane's hold delay, 261.7 ps in seven
 buffers at SS on lane 7's ``pc0_rdata[60]`` and up to nine buffers on the host
@@ -1110,17 +1127,17 @@ through the low phase of the core clock (see Cost and timing), which at the
 grade may be as short as 412.5 ps. Less 32 ps of uncertainty, 13 ps for the
 inverter in the falling stage's clock (12.9 ps measured at SS in run
 ``first-stage-skew``), 95 ps clock to output, 30 ps setup and 5 ps of local
-skew (kit tables), 237.5 ps remain, where Cost and timing found 270.6 ps. The
+skew (kit tables), 237.5 ps remain, where Cost and timing found 277 ps. The
 two stages stand side by side, so almost all of it is settling time.
 
 The same terms leave a rising Gray stage 671 ps instead of 750 ps and the
 falling chain about 910 ps instead of 1,020 ps. With the event rate raised by
 the clock, the MTBF estimates of Cost and timing fall to 10^12 years, 1,300
 years and 6 days for the Gray bits at a tau of 10, 15 and 20 ps, and to
-10^23 years, 5 x 10^9 years and 2,800 years for the falling chain. At 20 ps
-the Gray bits would need a third stage, one more cycle of crossing and an
-RTL change, so the kit's tau at SS must be known before the grade is signed
-off.
+10^23 years, 5 x 10^9 years and 2,800 years for the falling chain. A third
+stage is not taken, since it adds a cycle. The tau of the synchronizer flop
+at SS is characterized by simulation (``tests/cases/tau/``), and the table
+is restated from it before the grade is signed off.
 
 Strobe placement and first-stage skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1136,20 +1153,25 @@ quarter period                               227      208
 less jitter                                  20       20
 less duty error of the falling point         14       14
 less skew between the samplers' inputs       15       15
-less inverter in the falling stage's clock   10       13
-bound                                        168      146
-left for drift after training (78 ps)        90       68
-bound for the 10% rule                       97       83
-left for drift under the 10% rule            19       5
+less inverter in the falling stage's clock   13       13
+bound                                        165      146
+left for drift after training (78 ps)        87       68
+bound for the 10% rule                       94       82
+left for drift under the 10% rule            16       4
 ===========================================  =======  =======
 
-The grade's column takes the inverter at its measured 12.9 ps, where the
-8800 column keeps the interface's estimate. The duty error keeps its 14 ps,
-which covers the 4.2 ps that the grade's bound allows at the mux. The bound
-for the 10% rule is the bound less 10% of the period, plus the jitter
-already counted. At the grade it leaves 5 ps of drift after training,
-so in MR mode the rule holds after the alignment only for a strobe that has
-not moved since training.
+Both columns take the inverter at its measured 12.9 ps, since one GDS serves
+both grades. The interface still gives 168 ps and 97 ps at 1.1 GHz from its
+10 ps estimate, and the check after a switch keeps E + 59 ps at the falling
+point, because the reference model and the testbench carry that tolerance.
+With the measured inverter it is E + 62 ps, so a correctly aligned FIFO whose
+changed flag is set can lie up to E + 62 ps from the falling point, fail the
+check and be sent back to training (see *Design review*, G-8). The duty
+error keeps its 14 ps, which covers the 4.0 ps that the grade's bound allows
+at the mux. The bound for the 10% rule is the bound less 10% of the period,
+plus the jitter already counted, rounded down. At the grade it leaves 4 ps
+of drift after training, so in MR mode the rule holds after the alignment
+only for a strobe that has not moved since training.
 
 The 15 ps skew bound still holds. The skew between bit 0 at its falling
 stage and each Gray bit at its rising stage is a property of the layout, not
@@ -1162,35 +1184,55 @@ The layout must not rest on the last picosecond, as release 1.0 did with
 0.6 ps on hwck. The chain search's global routes foretold the flow's figure
 within 0.7 ps and sign-off's within 2 ps, but hwck moved from 9.9 ps after the
 search (run ``first-stage-skew``) to 14.4 ps on the release lane (run
-``release-1.0-2``) through later steps of the flow. The 2.0 lane therefore
-keeps every FIFO within 10 ps at SS and FF on sign-off's extraction, 5 ps in
-hand, and the search aims at 10 ps. check-first-stage still judges 15 ps, and
-the grade's run record gives the margin of each FIFO.
+``release-1.0-2``) through later steps of the flow, and the first 2.0 lane
+came to 14.5 ps. The 2.0 lane's route therefore builds the Gray bits'
+shift-mode hold buffers from the kit's hold cell HB1xp67, whose rise and fall
+differ by under 1 ps, and bit 0's balancing chain may use it too. On the
+flow's extraction of the routed 2.0 lane the skew is as below (limit 15 ps).
+
+=====  ========  ========
+FIFO   SS (ps)   FF (ps)
+=====  ========  ========
+hwck   -9.6      8.3
+rck0   8.1       4.2
+rck1   -4.7      4.3
+=====  ========  ========
+
+Every FIFO keeps at least 5.4 ps in hand on the routed lane, after the steps
+that moved hwck in release 1.0. check-first-stage still judges 15 ps. It
+gives sign-off's figures when it runs on the release run of the grade, and
+that run's record gives the margin of each FIFO.
 
 Clock switch and pulse width
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 At 1.1 GHz the switch must show no high or low phase under 450 ps, as the
 specification says, in both directions, under traffic, in RTL and netlist
-simulation, and the 2.0 netlist is held to it. At 1.2 GHz the half period is
-416.7 ps, so 450 ps cannot hold there. The bound at 1.2 GHz is 412.5 ps, the
-same 99% of the half period. It is the grade's own figure and not the
-specification's. check-switch is run at both rates and adds the mux's rise
-and fall difference from timing as before. The mux of releases 1.0 and 1.1
-gave -0.77 and +0.61 ps at SS (run ``core-mux-duty-routed``), which would
-leave 415.9 ps at 1.2 GHz (derived), so the 2.0 top keeps that mux and its
-port buffers.
+simulation, and the 2.0 netlist is held to it. At exactly 1.2 GHz the half
+period is 416.7 ps, and at the locked period of 833 ps it is 416.5 ps, so 450
+ps cannot hold there. The bound of the grade is 412.5 ps, 99% of 416.7 ps. It
+is the grade's own figure and not the specification's, and it stays 412.5 ps
+although 99% of 416.5 ps would be 412.3 ps. That leaves 4.0 ps for the mux at
+833 ps. check-switch is run at both rates and adds the mux's rise and fall
+difference from timing as before. The balanced NAND mux of releases 1.0 and
+1.1 gave -0.77 and +0.61 ps at SS on the routed top (run
+``core-mux-duty-routed``), which leaves 415.7 ps at 833 ps and 453.7 ps at
+909 ps (derived). The 2.0 top keeps that mux and its port buffers, and
+check-switch measures the 2.0 mux again.
 
 The minimum pulse width at the SRAM and clock-gate clock pins is checked at
 833 ps with the mux's measured distortion, in two ways. Sign-off's slack
 check judges it in its pulse-width items in the grade's configurations, at
 every pin whose Liberty gives a minimum (the kit's ICGx1 and ICGx2 ask for
 13 to 58 ps at SS for input slews up to 40 ps). The project's flat check,
-check-pulse, times the top with its eight lanes at 833 ps, adds the mux's
-rise and fall difference to the phase at every SRAM and clock-gate clock pin
-and judges the result at SS, TT and FF. The SRAM's typical-only view gives no
-minimum pulse width, so at its pins check-pulse is the only judge and states
-the figure it holds them to.
+check-pulse, times the top with its eight lanes from the PLL pins, so the
+phase at every SRAM and clock-gate clock pin carries the distortion of the
+mux and the tree, and judges it at SS, TT and FF. The SRAM's typical-only view
+gives no minimum pulse width, so check-pulse is the only judge at its pins. It
+holds them to 48% of the period, 399.8 ps at 833 ps. That is the 99% of the
+half period that bounds the mux output, less 3% of the half period (12.5 ps)
+for the top's tree from the mux to the SRAMs (*Project checks*, section Pulse
+width).
 
 Levers
 ~~~~~~
@@ -1212,6 +1254,17 @@ Gains are estimates from the kit's tables at SS.
 - Useful skew gives the SRAM read path every picosecond by which the SRAM
   clock pin fires earlier (78.5 ps late in the worst path). The SRAM's
   address and write inputs lose the same, within the tree's 100 ps of skew.
+  At FF the SRAM clock may lead the lane registers' mean arrival by 70 ps at
+  most, because the 100 ps earliest arrival of the SRAM data rests on it.
+  The macro may take only 0.7 x 218 = 153 ps at FF, which its typical-only
+  view does not give, and the select about 20 ps, so a lead over 73 ps
+  brings the data in before 100 ps (estimates). Clocking the single
+  ``mode_mr_q`` flop earlier gives the rank-table adders the same kind of
+  time, at the cost of the path into that flop.
+- A two-cycle path from ``mode_mr_q`` to the rank-table adders is the other
+  lever there. ``mode_mr`` changes only at a switch after the drain, with no
+  burst in flight and at least 16 cycles before ready, and that is the
+  exception's written reason.
 - A floorplan change (macro places, the grid) needs a report that shows the
   limit and a review entry. It costs a new route of the band (about 1,000
   tracks for 850 nets at the inner SRAM columns) and a new IR run.
@@ -1271,7 +1324,12 @@ resets                             each reset alone and both together, mid-traff
 
 Release 1.1 is an ECO, so its testbench changes are a patch on the release
 1.0 bench (``eco/tb.patch``), which make applies to a copy with the RTL
-patch. The release 1.0 bench stays as it was signed off.
+patch. The release 1.0 bench stays as it was signed off. Release 2.0 runs
+release 1.1's bench unchanged at 0.833 ns, where ``latency_mr`` and
+``lane_skew`` fail on the bench's own APB timing. Where its APB grid falls in
+the core clock's high phase, it places commands one edge inside the Spacing
+rule of *MRDB core interface*, and its DISCARDS guard needs a period above
+0.90 ns. Both runs stand in ``tb/pending`` with their figures.
 
 Short scripts of the project cover what the sign-off command does not measure:
 
