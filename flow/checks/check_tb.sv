@@ -2,7 +2,6 @@
 `timescale 1ns/100fs
 module check_tb;
 
-  localparam real HALF_MR = 0.4545;
   localparam real HALF_1N = 0.625;
   localparam real HALF_APB = 5.0;
   localparam logic [11:0] CLK_CTRL = 12'h004;
@@ -62,7 +61,15 @@ module check_tb;
 `endif
 
   // Clocks
-  always #(HALF_MR) core_clk_mr = ~core_clk_mr;
+  // The MR PLL runs at 1.1 GHz unless +mr_period_ps gives another period
+  // (833 for speed grade 9600). The strobes follow it in MR mode.
+  real half_mr = 0.4545;
+  initial begin
+    real period;
+    if ($value$plusargs("mr_period_ps=%f", period)) half_mr = period / 2000.0;
+    $display("CLOCK core_clk_mr period %0.1f ps", 2000.0 * half_mr);
+    forever #(half_mr) core_clk_mr = ~core_clk_mr;
+  end
   always #(HALF_1N) core_clk_1n = ~core_clk_1n;
   always #(HALF_APB) apb_clk = ~apb_clk;
 
@@ -75,14 +82,14 @@ module check_tb;
         hwck[lane] = 1'b1;
         rck0[lane] = 1'b1;
         rck1[lane] = 1'b1;
-        #(strobe_mr ? HALF_MR : HALF_1N);
+        #(strobe_mr ? half_mr : HALF_1N);
         hwck[lane] = 1'b0;
         rck0[lane] = 1'b0;
         rck1[lane] = 1'b0;
         host_wdata[8 * lane +: 8] = 8'($urandom);
         pc0_rdata[8 * lane +: 8] = 8'($urandom);
         pc1_rdata[8 * lane +: 8] = 8'($urandom);
-        #(strobe_mr ? HALF_MR : HALF_1N);
+        #(strobe_mr ? half_mr : HALF_1N);
       end
     end
   end

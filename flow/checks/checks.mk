@@ -6,6 +6,22 @@ CHECK_PLATFORM := $(FLOW_PLATFORM)
 CHECK_SRAM_MODEL := views/fakeregfile_64x64.sv
 CHECK_CORNERS := SS FF
 CHECK_DUTY_CORNERS := SS TT FF
+CHECK_PULSE_CORNERS := SS TT FF
+CHECK_RTL_DIR := rtl
+CHECK_LANE_SDC = $(LANE_SDC)
+
+# Timing runs, each as name:mode:constraints. Items and files take the
+# run's name.
+CHECK_FLAT_RUNS := mr:mr:constraints/mrdb_mr.sdc 1n:1n:constraints/mrdb_1n.sdc shift:shift:constraints/mrdb_shift.sdc
+CHECK_CLOCK_RUNS := mr:mr:constraints/mrdb_mr.sdc 1n:1n:constraints/mrdb_1n.sdc
+CHECK_PULSE_RUNS := mr:mr:constraints/mrdb_mr.sdc
+
+# Placed levels for the floorplan check, release 1.0's unless set
+CHECK_LANE_PLACED := $(BUILD)/mrdb_lane/place/mrdb_lane.def
+CHECK_TOP_PLACED := $(BUILD)/mrdb/place/mrdb.def
+CHECK_LANE_SYNTH := $(BUILD)/mrdb_lane/synth/mrdb_lane.v
+CHECK_TOP_SYNTH := $(BUILD)/mrdb/synth/mrdb.v
+CHECK_LANE_VIEW := $(BUILD)/mrdb/lane_abstract/mrdb_lane.lef
 
 # Inputs by stage
 # A placed run can read any stage through CHECK_LANE_DB and CHECK_TOP_DB.
@@ -31,6 +47,42 @@ CHECK_TOP_DEF ?= $(BUILD)/mrdb_eco/final/mrdb.def
 CHECK_CLOCKS := propagated
 check_spef = $$(for file in $(BUILD)/signoff/$(1)_eco/parasitics/$(2).spef $(BUILD)/$(1)_eco/final/$(1).spef; do \
   test -f $$file && { echo $$file; break; }; done | grep . || echo $(BUILD)/signoff/$(1)_eco/parasitics/$(2).spef)
+else ifeq ($(CHECK_FROM),release2)
+# Release 2.0, speed grade 9600, judged at 1.2 and 1.1 GHz. Sign-off's run
+# of a level counts only when it is not older than the flow's final DEF, so
+# that a level routed again after its run is never timed with the old
+# extraction. Without it the top has no final SPEF of its own, and takes the
+# extraction of its last repair round. That round extracts SS and FF alone,
+# and its SS file stands in at TT: the kit has one RC corner, so sign-off's
+# extraction is the same file at every corner.
+check_signoff_run = $(shell test -f $(BUILD)/signoff/$(1)/layout/final.v \
+  && ! test $(BUILD)/$(1)/final/$(2).def -nt $(BUILD)/signoff/$(1)/layout/final.v && echo $(BUILD)/signoff/$(1))
+CHECK_LANE_RUN := $(call check_signoff_run,mrdb_lane_9600,mrdb_lane)
+CHECK_TOP_RUN := $(call check_signoff_run,mrdb_9600,mrdb)
+CHECK_LANE_NETLIST ?= $(if $(CHECK_LANE_RUN),$(CHECK_LANE_RUN)/layout/final.v,$(BUILD)/mrdb_lane_9600/final/mrdb_lane.v)
+CHECK_TOP_NETLIST ?= $(if $(CHECK_TOP_RUN),$(CHECK_TOP_RUN)/layout/final.v,$(BUILD)/mrdb_9600/final/mrdb.v)
+CHECK_LANE_DEF ?= $(BUILD)/mrdb_lane_9600/final/mrdb_lane.def
+CHECK_TOP_DEF ?= $(BUILD)/mrdb_9600/final/mrdb.def
+CHECK_CLOCKS := propagated
+check_run_of = $(if $(filter mrdb,$(1)),$(CHECK_TOP_RUN),$(CHECK_LANE_RUN))
+check_spef = $$(for file in $(if $(call check_run_of,$(1)),$(call check_run_of,$(1))/parasitics/$(2).spef) \
+  $(BUILD)/$(1)_9600/final/$(1).spef $(BUILD)/$(1)_9600/eco_last_parasitics/$(2).spef \
+  $(BUILD)/$(1)_9600/eco_last_parasitics/SS.spef; do \
+  test -f $$file && { echo $$file; break; }; done | grep . || echo $(BUILD)/signoff/$(1)_9600/parasitics/$(2).spef)
+
+# The patched RTL of release 1.1, and the grade's constraints beside the
+# 1.1 GHz ones
+CHECK_RTL_DIR := $(BUILD)/eco/src/rtl
+CHECK_LANE_SDC := constraints/mrdb_lane_mr_9600.sdc
+CHECK_FLAT_RUNS := mr9600:mr:constraints/mrdb_mr_9600.sdc mr8800:mr:constraints/mrdb_mr.sdc \
+  1n9600:1n:constraints/mrdb_1n_9600.sdc 1n8800:1n:constraints/mrdb_1n.sdc shift:shift:constraints/mrdb_shift.sdc
+CHECK_CLOCK_RUNS := mr9600:mr:constraints/mrdb_mr_9600.sdc 1n9600:1n:constraints/mrdb_1n_9600.sdc
+CHECK_PULSE_RUNS := mr9600:mr:constraints/mrdb_mr_9600.sdc mr8800:mr:constraints/mrdb_mr.sdc
+CHECK_LANE_PLACED := $(BUILD)/mrdb_lane_9600/place/mrdb_lane.def
+CHECK_TOP_PLACED := $(BUILD)/mrdb_9600/place/mrdb.def
+CHECK_LANE_SYNTH := $(BUILD)/mrdb_lane_9600/synth/mrdb_lane.v
+CHECK_TOP_SYNTH := $(BUILD)/mrdb_9600/synth/mrdb.v
+CHECK_LANE_VIEW := $(BUILD)/mrdb_lane_9600/final/mrdb_lane.lef
 else ifeq ($(CHECK_FROM),synth)
 # The synthesized top, for the clock switch alone. Its core mux output drives
 # the root buffer's input. The wire loads are the largest that the routed top
@@ -94,8 +146,38 @@ check-reset: $(BUILD)/checks/cells.v
 
 # Clock switch in RTL and netlist simulation, with the mux's rise and fall
 # difference from timing at every corner
-CHECK_RTL := rtl/mrdb_pkg.sv $(filter-out rtl/mrdb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# The list is read when the recipe runs, after a patched copy is made.
+CHECK_RTL = $(CHECK_RTL_DIR)/mrdb_pkg.sv $(filter-out $(CHECK_RTL_DIR)/mrdb_pkg.sv,$(sort $(wildcard $(CHECK_RTL_DIR)/*.sv)))
 
+# Release 2.0 is judged at each MR rate with its own limit: the grade's 412.5
+# ps at 1.2 GHz, and the specification's 450 ps at 1.1 GHz.
+# $(call check_switch_grade,grade,MR period in ps,limit in ps,MR constraints,1N constraints)
+define check_switch_grade
+	$(CHECK_SIM) -f $(CHECK_OUT)/switch/rtl.f $(CHECK_SIM_TOP) check_tb +check=switch +mr_period_ps=$(2) \
+	  > $(CHECK_OUT)/switch/rtl_$(1).log 2>&1 || true
+	$(CHECK_SIM) $(CHECK_SIM_NETLIST) $(CHECK_SIM_DEFINE) NETLIST -f $(CHECK_OUT)/switch/netlist.f \
+	  $(CHECK_SIM_TOP) check_tb +check=switch +mr_period_ps=$(2) > $(CHECK_OUT)/switch/netlist_$(1).log 2>&1 || true
+	for corner in $(CHECK_DUTY_CORNERS); do \
+	  $(call check_env,mr,$$corner,$(4),mr$(1)) CHECK_PHASE_LIMIT=$(3) $(CHECK_TIMER) flow/checks/mux_duty.tcl \
+	    > $(CHECK_OUT)/switch/duty_mr$(1)_$$corner.log 2>&1 || true; \
+	  $(call check_env,1n,$$corner,$(5),1n$(1)) CHECK_PHASE_LIMIT=$(3) $(CHECK_TIMER) flow/checks/mux_duty.tcl \
+	    > $(CHECK_OUT)/switch/duty_1n$(1)_$$corner.log 2>&1 || true; \
+	done
+	python3 flow/checks/switch.py --simulation rtl$(1)=$(CHECK_OUT)/switch/rtl_$(1).log \
+	  --simulation netlist$(1)=$(CHECK_OUT)/switch/netlist_$(1).log \
+	  $(foreach corner,$(CHECK_DUTY_CORNERS),$(foreach mode,mr 1n,--duty $(CHECK_OUT)/switch/duty_$(mode)$(1)_$(corner).log)) \
+	  --corners "$(CHECK_DUTY_CORNERS)" --limit $(3) --mr-period $(2) > $(CHECK_OUT)/switch_$(1).txt || true
+endef
+
+ifeq ($(CHECK_FROM),release2)
+check-switch: $(BUILD)/checks/cells.v check-spef eco-sources
+	mkdir -p $(CHECK_OUT)/switch
+	printf '%s\n' $< $(CHECK_SRAM_MODEL) $(CHECK_RTL) flow/checks/check_tb.sv > $(CHECK_OUT)/switch/rtl.f
+	printf '%s\n' $< $(CHECK_SRAM_MODEL) $(CHECK_NETLISTS) flow/checks/check_tb.sv > $(CHECK_OUT)/switch/netlist.f
+	$(call check_switch_grade,9600,833,412.5,constraints/mrdb_mr_9600.sdc,constraints/mrdb_1n_9600.sdc)
+	$(call check_switch_grade,8800,909,450,constraints/mrdb_mr.sdc,constraints/mrdb_1n.sdc)
+	$(call check_total,$(CHECK_OUT)/switch_9600.txt $(CHECK_OUT)/switch_8800.txt)
+else
 check-switch: $(BUILD)/checks/cells.v check-spef
 	mkdir -p $(CHECK_OUT)/switch
 	printf '%s\n' $< $(CHECK_SRAM_MODEL) $(CHECK_RTL) flow/checks/check_tb.sv > $(CHECK_OUT)/switch/rtl.f
@@ -113,14 +195,35 @@ check-switch: $(BUILD)/checks/cells.v check-spef
 	  $(foreach corner,$(CHECK_DUTY_CORNERS),$(foreach mode,mr 1n,--duty $(CHECK_OUT)/switch/duty_$(mode)_$(corner).log)) \
 	  --corners "$(CHECK_DUTY_CORNERS)" > $(CHECK_OUT)/switch.txt || true
 	$(call check_total,$(CHECK_OUT)/switch.txt)
+endif
 
-# Timing sessions of the flat top: settings of one mode and corner. The lane's
-# parasitics are read once for each lane instance.
+# The grade's limit on phases of the case logs: a phase of 415.7 ps passes
+# at 1.2 GHz and fails the specification's 450 ps, a mux that takes it under
+# 412.5 ps fails, and a bench that ran at 1.1 GHz fails the period asked.
+.PHONY: check-switch-cases
+check-switch-cases:
+	python3 flow/checks/switch.py --simulation rtl=tests/cases/switch_run_9600.log \
+	  --duty tests/cases/mux_duty_9600.log --limit 412.5 --mr-period 833
+	! python3 flow/checks/switch.py --simulation rtl=tests/cases/switch_run_9600.log \
+	  --duty tests/cases/mux_duty_9600.log --mr-period 833
+	! python3 flow/checks/switch.py --simulation rtl=tests/cases/switch_run_9600.log \
+	  --duty tests/cases/mux_duty_skewed.log --limit 412.5 --mr-period 833
+	! python3 flow/checks/switch.py --simulation rtl=tests/cases/switch_rtl_run.log \
+	  --duty tests/cases/mux_duty_9600.log --limit 412.5 --mr-period 833
+	@echo "PASS  switch cases: the grade's phase passes at 412.5 ps and each bad input fails"
+
+# Timing sessions of the flat top: settings of one mode and corner, with the
+# mode's constraints unless others are given, and the run's name for items
+# and files. The lane's parasitics are read once for each lane instance.
 check_env = CHECK_PLATFORM=$(CHECK_PLATFORM) CHECK_MODE=$(1) CHECK_CORNER=$(2) \
-  CHECK_SDC=constraints/mrdb_$(1).sdc CHECK_CLOCKS=$(CHECK_CLOCKS) \
+  CHECK_SDC=$(or $(3),constraints/mrdb_$(1).sdc) $(if $(4),CHECK_RUN=$(4) )CHECK_CLOCKS=$(CHECK_CLOCKS) \
   CHECK_LANE_NETLIST=$(CHECK_LANE_NETLIST) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
   CHECK_TOP_SPEF=$(call check_spef,mrdb,$(2)) CHECK_LANE_SPEF=$(call check_spef,mrdb_lane,$(2)) \
   CHECK_MUX_LOAD=$(or $(CHECK_MUX_LOAD),netlist) CHECK_MUX_WIRES="$(CHECK_MUX_WIRES)"
+
+# A run name:mode:constraints taken apart in the shell, and the names of a list
+check_run = name=$${run%%:*}; mode=$${run\#*:}; sdc=$${mode\#*:}; mode=$${mode%%:*}
+check_names = $(foreach run,$(1),$(firstword $(subst :, ,$(run))))
 
 # Parasitics estimated from each placed level, for runs before routing. They
 # are estimated afresh each time, without a rule on the databases, so that a
@@ -140,24 +243,73 @@ check_files = $(foreach corner,$(2),$(foreach mode,$(3),$(CHECK_OUT)/$(1)/$(mode
 # Flat timing in every mode at the slow and fast corners
 check-flat: check-spef
 	mkdir -p $(CHECK_OUT)/flat
-	for corner in $(CHECK_CORNERS); do for mode in mr 1n shift; do \
-	  $(call check_env,$$mode,$$corner) $(CHECK_TIMER) flow/checks/flat_timing.tcl \
-	    > $(CHECK_OUT)/flat/$${mode}_$$corner.txt 2>&1 || true; \
+	for corner in $(CHECK_CORNERS); do for run in $(CHECK_FLAT_RUNS); do $(check_run); \
+	  $(call check_env,$$mode,$$corner,$$sdc,$$name) $(CHECK_TIMER) flow/checks/flat_timing.tcl \
+	    > $(CHECK_OUT)/flat/$${name}_$$corner.txt 2>&1 || true; \
 	done; done
-	$(call check_total,$(call check_files,flat,$(CHECK_CORNERS),mr 1n shift))
+	$(call check_total,$(call check_files,flat,$(CHECK_CORNERS),$(call check_names,$(CHECK_FLAT_RUNS))))
+
+# The first run's constraints with the core period cut to 600 ps, at SS: its
+# setup must fail.
+CHECK_FLAT_CASES := $(CHECK_OUT)/flat/cases
+CHECK_FLAT_CASE_SDC = $(word 3,$(subst :, ,$(firstword $(CHECK_FLAT_RUNS))))
+.PHONY: check-flat-cases
+check-flat-cases: check-spef
+	mkdir -p $(CHECK_FLAT_CASES)
+	sed 's/^set period .*/set period 600/' $(CHECK_FLAT_CASE_SDC) > $(CHECK_FLAT_CASES)/short_period.sdc
+	grep -q '^set period 600$$' $(CHECK_FLAT_CASES)/short_period.sdc
+	$(call check_env,mr,SS,$(CHECK_FLAT_CASES)/short_period.sdc,short-period) $(CHECK_TIMER) flow/checks/flat_timing.tcl \
+	  > $(CHECK_FLAT_CASES)/short_period.txt 2>&1 || true
+	@grep '^FAIL  flat-setup-short-period-SS: ' $(CHECK_FLAT_CASES)/short_period.txt \
+	  || { echo "FAIL  flat: a core clock of 600 ps passes"; exit 1; }
+	@echo "PASS  flat cases: a period of 600 ps fails setup"
 
 # Core clock from the mux output and the strobes from their ports, both modes
 check-clocks: check-spef
 	mkdir -p $(CHECK_OUT)/clocks
-	for corner in $(CHECK_CORNERS); do for mode in mr 1n; do \
-	  $(call check_env,$$mode,$$corner) $(CHECK_TIMER) flow/checks/clock_tree.tcl \
-	    > $(CHECK_OUT)/clocks/$${mode}_$$corner.txt 2>&1 || true; \
+	for corner in $(CHECK_CORNERS); do for run in $(CHECK_CLOCK_RUNS); do $(check_run); \
+	  $(call check_env,$$mode,$$corner,$$sdc,$$name) $(CHECK_TIMER) flow/checks/clock_tree.tcl \
+	    > $(CHECK_OUT)/clocks/$${name}_$$corner.txt 2>&1 || true; \
 	done; done
-	$(call check_total,$(call check_files,clocks,$(CHECK_CORNERS),mr 1n))
+	$(call check_total,$(call check_files,clocks,$(CHECK_CORNERS),$(call check_names,$(CHECK_CLOCK_RUNS))))
+
+# Pulse width at the SRAM and clock-gate clock pins in MR mode, at the slow,
+# typical and fast corners
+.PHONY: check-pulse check-pulse-cases
+check-pulse: check-spef
+	mkdir -p $(CHECK_OUT)/pulse
+	for corner in $(CHECK_PULSE_CORNERS); do for run in $(CHECK_PULSE_RUNS); do $(check_run); \
+	  $(call check_env,$$mode,$$corner,$$sdc,$$name) CHECK_PULSE_REPORT=$(CHECK_OUT)/pulse/widths_$${name}_$$corner.txt \
+	    $(CHECK_TIMER) flow/checks/pulse_width.tcl > $(CHECK_OUT)/pulse/$${name}_$$corner.txt 2>&1 || true; \
+	done; done
+	$(call check_total,$(call check_files,pulse,$(CHECK_PULSE_CORNERS),$(call check_names,$(CHECK_PULSE_RUNS))))
+
+# Bad inputs made from the first run's constraints at SS: the core clock high
+# for 380 ps of its period, which must fail at the SRAMs alone, and high for
+# 20 ps, which must fail at the clock gates on their Liberty widths.
+CHECK_PULSE_CASES := $(CHECK_OUT)/pulse/cases
+CHECK_PULSE_CASE_SDC = $(word 3,$(subst :, ,$(firstword $(CHECK_PULSE_RUNS))))
+check-pulse-cases: check-spef
+	mkdir -p $(CHECK_PULSE_CASES)
+	for case in short:380 narrow:20; do \
+	  sed "s/^create_clock -name core_clk_mr -period [^ ]*/& -waveform {0 $${case#*:}}/" $(CHECK_PULSE_CASE_SDC) \
+	    > $(CHECK_PULSE_CASES)/$${case%%:*}.sdc; \
+	  grep -q "waveform {0 $${case#*:}}" $(CHECK_PULSE_CASES)/$${case%%:*}.sdc || exit 1; \
+	  $(call check_env,mr,SS,$(CHECK_PULSE_CASES)/$${case%%:*}.sdc,$${case%%:*}) \
+	    CHECK_PULSE_REPORT=$(CHECK_PULSE_CASES)/widths_$${case%%:*}.txt $(CHECK_TIMER) flow/checks/pulse_width.tcl \
+	    > $(CHECK_PULSE_CASES)/$${case%%:*}.txt 2>&1 || true; \
+	done
+	@grep '^FAIL  pulse-sram-short-SS: ' $(CHECK_PULSE_CASES)/short.txt \
+	  || { echo "FAIL  pulse: a high phase of 380 ps passes at the SRAMs"; exit 1; }
+	@grep -q '^PASS  pulse-gates-u_lane0-short-SS: ' $(CHECK_PULSE_CASES)/short.txt \
+	  || { echo "FAIL  pulse: a high phase of 380 ps fails at the clock gates"; exit 1; }
+	@grep '^FAIL  pulse-gates-u_lane0-narrow-SS: .*(high ' $(CHECK_PULSE_CASES)/narrow.txt \
+	  || { echo "FAIL  pulse: a high phase of 20 ps passes at the clock gates"; exit 1; }
+	@echo "PASS  pulse cases: each bad input fails"
 
 # Skew at the first synchronizer stages of the lane's capture FIFOs, judged
 # at SS and FF and reported at TT
-first_stage_env = CHECK_PLATFORM=$(CHECK_PLATFORM) CHECK_CORNER=$(1) CHECK_SDC=$(LANE_SDC) \
+first_stage_env = CHECK_PLATFORM=$(CHECK_PLATFORM) CHECK_CORNER=$(1) CHECK_SDC=$(CHECK_LANE_SDC) \
   CHECK_CLOCKS=$(CHECK_CLOCKS) CHECK_LANE_NETLIST=$(CHECK_LANE_NETLIST) CHECK_LANE_SPEF=$(2)
 CHECK_FIRST_STAGE_OUT := $(CHECK_OUT)/first_stage
 
@@ -227,3 +379,45 @@ check-pins:
 	  || { echo "FAIL  pins: a LEF with two pins swapped passes"; exit 1; }
 	python3 flow/checks/pins.py check $(CHECK_PINS_LEF) > $(CHECK_PINS_OUT)/pins.txt || true
 	$(call check_total,$(CHECK_PINS_OUT)/pins.txt)
+
+# Floorplan and scan targets of the placed levels, read without their rules
+# so that a check never starts the layout flow. The lane's slot comes from
+# the same outline as the top's die.
+CHECK_FLOORPLAN_OUT := $(CHECK_OUT)/floorplan
+check_floorplan_top = python3 flow/checks/floorplan.py top --def $(1) --lef $(SRAM_LEF) --lef $(CHECK_LANE_VIEW) \
+  --lane-netlist $(CHECK_LANE_SYNTH) --netlist $(CHECK_TOP_SYNTH) --platform $(CHECK_PLATFORM) --scripts flow/mrdb
+
+.PHONY: check-floorplan check-floorplan-cases
+check-floorplan:
+	mkdir -p $(CHECK_FLOORPLAN_OUT)
+	slot=$$(FLOW_PLATFORM=$(CHECK_PLATFORM) LANE_NETLIST=$(CHECK_LANE_SYNTH) FLOW_NETLIST=$(CHECK_TOP_SYNTH) \
+	  tclsh flow/mrdb/outline.tcl | sed -n 's/.* lane \([0-9.]*\) x \([0-9.]*\) um.*/\1 \2/p'); \
+	python3 flow/checks/floorplan.py lane --def $(CHECK_LANE_PLACED) --platform $(CHECK_PLATFORM) \
+	  --scripts flow/mrdb_lane --slot $$slot > $(CHECK_FLOORPLAN_OUT)/lane.txt 2>&1 || true
+	$(call check_floorplan_top,$(CHECK_TOP_PLACED)) > $(CHECK_FLOORPLAN_OUT)/top.txt 2>&1 || true
+	$(call check_total,$(CHECK_FLOORPLAN_OUT)/lane.txt $(CHECK_FLOORPLAN_OUT)/top.txt)
+
+# Copies of the placed top that each break one rule: a lane over the north
+# strip, a cell in an SRAM's halo, a host pin off its lane pin. Each copy
+# must fail on its own rule.
+check-floorplan-cases:
+	mkdir -p $(CHECK_FLOORPLAN_OUT)/cases
+	for case in lane:top-lane-north cell:top-halo pin:top-pin-host-over-lane; do \
+	  rule=$${case%%:*}; item=$${case#*:}; \
+	  python3 flow/checks/bad_floorplan.py $$rule $(CHECK_TOP_PLACED) $(CHECK_FLOORPLAN_OUT)/cases/$$rule.def || exit 1; \
+	  ! $(call check_floorplan_top,$(CHECK_FLOORPLAN_OUT)/cases/$$rule.def) > $(CHECK_FLOORPLAN_OUT)/cases/$$rule.txt || exit 1; \
+	  grep "^FAIL  $$item:" $(CHECK_FLOORPLAN_OUT)/cases/$$rule.txt || exit 1; \
+	done
+
+# Release 2.0 at both grades: every check with its bad inputs, for make
+# signoff as make -k CHECK_FROM=release2 checks-release2
+ifneq ($(filter checks-release2,$(MAKECMDGOALS)),)
+ifneq ($(CHECK_FROM),release2)
+$(error checks-release2 reads the release 2.0 layout and needs CHECK_FROM=release2)
+endif
+endif
+
+.PHONY: checks-release2
+checks-release2: check-scan check-reset check-switch check-switch-cases check-flat check-flat-cases check-clocks \
+  check-pulse check-pulse-cases check-cells check-cases check-first-stage check-first-stage-cases \
+  check-floorplan check-floorplan-cases

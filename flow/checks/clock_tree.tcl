@@ -63,6 +63,7 @@ proc judge {name pins origin limits} {
 # Insertion counts from the mux output pin. The branch synchronizers inside
 # the mux sit ahead of it on the PLL clocks and are left out.
 set mode $::env(CHECK_MODE)
+set run [expr {[info exists ::env(CHECK_RUN)] ? $::env(CHECK_RUN) : $mode}]
 set core_clock [dict get {mr core_clk_mr 1n core_clk_1n} $mode]
 set mux_output [get_pins u_core_mux.u_scan_mux.u_mux/Y]
 set origin [get_property $mux_output arrival_max_rise]
@@ -75,14 +76,14 @@ foreach pin [clocked_by $core_clock [all_registers -clock $core_clock -edge_trig
 foreach sram [get_cells -hierarchical -filter "ref_name == fakeregfile_64x64" *] {
   lappend sinks {*}[get_pins -of_objects $sram -filter "name == rclk || name == wclk"]
 }
-judge core-clock-$mode-$corner $sinks $origin $core_limit
+judge core-clock-$run-$corner $sinks $origin $core_limit
 
 # Strobes
 foreach lane {0 1 2 3 4 5 6 7} {
   foreach strobe {hwck rck0 rck1} {
     set clock ${strobe}_$lane
     set origin [get_property [get_ports $clock] arrival_max_rise]
-    judge $clock-$mode-$corner [clocked_by $clock [all_registers -clock $clock -edge_triggered -clock_pins]] $origin \
+    judge $clock-$run-$corner [clocked_by $clock [all_registers -clock $clock -edge_triggered -clock_pins]] $origin \
       $strobe_limit
   }
 }

@@ -49,4 +49,4 @@ if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
   read_parasitics
 }
-puts "INFO  mode $::env(CHECK_MODE), corner $corner, $clocks clocks, parasitics of the top [lindex $parasitics 0], of each lane [lindex $parasitics 1]"
+puts "INFO  mode $::env(CHECK_MODE) ($::env(CHECK_SDC)), corner $corner, $clocks clocks, parasitics of the top [lindex $parasitics 0], of each lane [lindex $parasitics 1]"

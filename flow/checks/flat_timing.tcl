@@ -23,6 +23,9 @@ if {$core_clock ne ""} {
   }
 }
 
+# Items are named by the run, which tells the two MR rates of speed grade
+# 9600 apart, else by the mode
+set run [expr {[info exists ::env(CHECK_RUN)] ? $::env(CHECK_RUN) : $::env(CHECK_MODE)}]
 set passed 0
 set failed 0
 foreach {side delay} {setup max hold min} {
@@ -30,7 +33,7 @@ foreach {side delay} {setup max hold min} {
   set total [sta::total_negative_slack -$delay]
   set ok [expr {$worst >= 0}]
   puts [format "%s  flat-%s-%s-%s: WNS %.1f ps, TNS %.1f ps" [expr {$ok ? "PASS" : "FAIL"}] \
-    $side $::env(CHECK_MODE) $corner $worst $total]
+    $side $run $corner $worst $total]
   if {!$ok} {
     report_checks -path_delay $delay -group_path_count 5 -slack_max 0 -format end -digits 1
   }

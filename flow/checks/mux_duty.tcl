@@ -4,8 +4,10 @@
 set ::env(CHECK_CLOCKS) propagated
 source [file join [file dirname [info script]] flat_design.tcl]
 
-set phase_limit 450.0
+# The specification's 450 ps, or the limit of another speed grade
+set phase_limit [expr {[info exists ::env(CHECK_PHASE_LIMIT)] ? $::env(CHECK_PHASE_LIMIT) : 450.0}]
 set mode $::env(CHECK_MODE)
+set run [expr {[info exists ::env(CHECK_RUN)] ? $::env(CHECK_RUN) : $mode}]
 set pll [dict get {mr core_clk_mr 1n core_clk_1n} $mode]
 set half_period [expr {[get_property [get_clocks $pll] period] / 2.0}]
 set mux_output [get_pins u_core_mux.u_scan_mux.u_mux/Y]
@@ -47,8 +49,8 @@ set worst [tcl::mathfunc::max {*}[lmap difference $differences { expr {abs($diff
 set shortest [expr {$half_period - $worst}]
 set ok [expr {$shortest >= $phase_limit}]
 puts [format "DUTY %s %s %s %.2f %.2f" $mode $corner $pll {*}$differences]
-puts [format "%s  mux-duty-%s-%s: %s to mux output, fall minus rise %.2f ps early, %.2f ps late, shortest phase %.2f ps (limit %.0f)" \
-  [expr {$ok ? "PASS" : "FAIL"}] $mode $corner $pll {*}$differences $shortest $phase_limit]
+puts [format "%s  mux-duty-%s-%s: %s to mux output, fall minus rise %.2f ps early, %.2f ps late, shortest phase %.2f ps (limit %g)" \
+  [expr {$ok ? "PASS" : "FAIL"}] $run $corner $pll {*}$differences $shortest $phase_limit]
 puts "[expr {$ok ? 1 : 0}] passed, [expr {$ok ? 0 : 1}] failed"
 if {!$ok} {
   exit 1
