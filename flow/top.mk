@@ -33,7 +33,9 @@ LANE_VIEW_GDS ?= $(LANE_BUILD)/final/$(LANE).gds
 
 TOP_SHIFT_SDC := constraints/mrdb_shift.sdc
 TOP_1N_SDC ?= constraints/mrdb_1n.sdc
-top_env = FLOW_BLOCK=$(TOP) FLOW_ROOT=$(abspath $(TOP_BUILD)) FLOW_SDC=$(abspath $(TOP_SDC)) \
+# At the grade the west pins come from release 1.1's, as a committed table
+TOP_PIN_TABLE := $(if $(GRADE_SUFFIX),flow/mrdb/west_pins.tsv)
+top_env = FLOW_BLOCK=$(TOP) FLOW_GRADE=$(GRADE) FLOW_ROOT=$(abspath $(TOP_BUILD)) FLOW_SDC=$(abspath $(TOP_SDC)) \
   FLOW_SHIFT_SDC=$(abspath $(TOP_SHIFT_SDC)) FLOW_1N_SDC=$(abspath $(TOP_1N_SDC)) \
   FLOW_NETLIST=$(abspath $(TOP_NETLIST)) LANE_NETLIST=$(abspath $(LANE_NETLIST)) \
   LANE_PIN_DEF=$(abspath $(LANE_PIN_DEF)) \
@@ -65,7 +67,7 @@ $(LANE_ABSTRACT)/$(LANE).lef $(LANE_ABSTRACT)/$(LANE).lib &: $(LANE_NETLIST) $(T
 
 # Floorplan
 $(TOP_BUILD)/floorplan/inputs.sha: $(TOP_NETLIST) $(LANE_NETLIST) $(LANE_VIEW_LEF) $(LANE_VIEW_LIB) FORCE
-	$(call content_stamp,$(filter-out FORCE,$^) $(TOP_SDC) $(TOP_SCRIPTS) $(PHY_LEFS) flow/mrdb/floorplan.tcl flow/mrdb/pins.tcl flow/mrdb/pdn.tcl,$(FLOW_VT))
+	$(call content_stamp,$(filter-out FORCE,$^) $(TOP_SDC) $(TOP_SCRIPTS) $(PHY_LEFS) flow/mrdb/floorplan.tcl flow/mrdb/pins.tcl flow/mrdb/pdn.tcl $(TOP_PIN_TABLE),$(FLOW_VT))
 
 $(TOP_BUILD)/floorplan/$(TOP).odb: $(TOP_BUILD)/floorplan/inputs.sha
 	$(call top_stage,floorplan)

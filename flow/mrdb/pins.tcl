@@ -123,12 +123,52 @@ proc place_top_pins {die_width die_height band_height centre_x} {
       lappend west [$bterm getName]
     }
   }
+  # At speed grade 9600 they keep release 1.1's shapes, which the placer
+  # would otherwise choose afresh for the new netlist, because chip
+  # integration keeps its floorplan.
+  if {$::env(FLOW_GRADE) eq "9600"} {
+    place_table_pins $::env(FLOW_REPO)/flow/mrdb/west_pins.tsv $west
+    return
+  }
   set top [expr {$band_height - 1.0}]
   set_io_pin_constraint -pin_names $west -region left:1.0-$top
   place_pins -hor_layers {M4 M6} -ver_layers {M5} \
     -min_distance 2 -min_distance_in_tracks \
     -exclude top:* -exclude bottom:* -exclude right:* \
     -exclude left:$top-$die_height {*}[strap_exclusions M6 0.1]
+}
+
+# Pins from a table of shapes (flow/mrdb/west_pins.py), which must name
+# each of the given pins once
+proc place_table_pins {path names} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set file [open $path]
+  set placed {}
+  while {[gets $file line] >= 0} {
+    if {[string match "#*" $line]} {
+      continue
+    }
+    lassign [split $line \t] name layer x0 y0 x1 y1
+    if {$name ni $names} {
+      error "$path: $name is not a pin to place here"
+    }
+    set bpin [odb::dbBPin_create [$block findBTerm $name]]
+    odb::dbBox_create $bpin [$tech findLayer $layer] {*}[lmap value [list $x0 $y0 $x1 $y1] { ord::microns_to_dbu $value }]
+    $bpin setPlacementStatus PLACED
+    lappend placed $name
+  }
+  close $file
+  set missing {}
+  foreach name $names {
+    if {$name ni $placed} {
+      lappend missing $name
+    }
+  }
+  if {[llength $missing] > 0 || [llength $placed] != [llength [lsort -unique $placed]]} {
+    error "$path: pins missing or named twice: $missing"
+  }
+  puts "placed [llength $placed] pins from [file tail $path]"
 }
 
 # The grid's straps on a pin layer run out to the west edge, and a pin on
