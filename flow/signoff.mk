@@ -1,12 +1,17 @@
 # Sign-off of every level, from a clean checkout
 #
 # The lane is built to GDS and its views first, then the top around those
-# views, ECO stages included. A whole sign-off run needs most of the
-# machine's memory, so each one waits for the lock that every whole run
-# takes. Each step runs whatever the earlier ones gave, and the target
-# fails at the end if any of them did.
+# views, ECO stages included. Release 2.0 builds beside release 1.0, since
+# neither reads the other's layout. A whole sign-off run of the top needs
+# most of the machine's memory, so each one waits for the lock that every
+# top run takes; the lane's runs take a lock of their own and may run beside
+# one of the top. Each step runs once the steps it reads have ended,
+# whatever they gave, and the target fails at the end if any step did.
 
 SIGNOFF_LOCK := /tmp/mrdb-signoff.lock
+SIGNOFF_LANE_LOCK := /tmp/mrdb-signoff-lane.lock
+SIGNOFF_JOBS ?= 3
+SIGNOFF_STATUS := $(BUILD)/signoff_steps
 # A whole run with SIGNOFF_FLAGS=--record writes the record; the release run
 # (SIGNOFF_FLAGS=--release) then compares against it, and cannot write it.
 SIGNOFF_FLAGS ?=
@@ -15,10 +20,10 @@ LANE_FINAL_VIEWS = LANE_VIEW_LEF=$(LANE_BUILD)/final/$(LANE).lef \
   LANE_VIEW_LIB_FF=$(LANE_BUILD)/final/$(LANE)_ff.lib \
   LANE_VIEW_GDS=$(LANE_BUILD)/final/$(LANE).gds
 
-# Release 1.0 first, then the ECO of release 1.1 on its databases, then
-# release 2.0, a new layout at speed grade 9600 that is also held to the
-# 1.1 GHz limits
-SIGNOFF_STEPS := signoff-build-lane signoff-build-top signoff-build-eco signoff-lane signoff-top \
+# Release 1.0, then the ECO of release 1.1 on its databases, and release
+# 2.0, a new layout at speed grade 9600 that is also held to the 1.1 GHz
+# limits
+SIGNOFF_STEPS := signoff-prepare signoff-build-lane signoff-build-top signoff-build-eco signoff-lane signoff-top \
   signoff-lane-eco signoff-top-eco \
   signoff-build-lane-9600 signoff-build-top-9600 signoff-lane-9600 signoff-top-9600 \
   signoff-lane-release2 signoff-top-release2
@@ -26,19 +31,42 @@ ifneq ($(wildcard flow/checks/checks.mk),)
 SIGNOFF_STEPS += signoff-checks signoff-checks-eco signoff-checks-release2
 endif
 
-.PHONY: signoff $(SIGNOFF_STEPS)
+# What each step reads
+step = $(SIGNOFF_STATUS)/$(1)
+$(call step,signoff-build-lane) $(call step,signoff-build-lane-9600): $(call step,signoff-prepare)
+$(call step,signoff-build-top): $(call step,signoff-build-lane)
+$(call step,signoff-build-eco): $(call step,signoff-build-top)
+$(call step,signoff-build-top-9600): $(call step,signoff-build-lane-9600)
+$(call step,signoff-lane): $(call step,signoff-build-lane)
+$(call step,signoff-top): $(call step,signoff-build-top) $(call step,signoff-lane)
+$(call step,signoff-lane-eco): $(call step,signoff-build-eco)
+$(call step,signoff-top-eco): $(call step,signoff-build-eco) $(call step,signoff-lane-eco)
+$(call step,signoff-lane-9600): $(call step,signoff-build-lane-9600)
+$(call step,signoff-top-9600): $(call step,signoff-build-top-9600) $(call step,signoff-lane-9600)
+$(call step,signoff-lane-release2): $(call step,signoff-build-lane-9600) $(call step,signoff-build-eco)
+$(call step,signoff-top-release2): $(call step,signoff-build-top-9600) $(call step,signoff-build-eco) \
+  $(call step,signoff-lane-release2)
+$(call step,signoff-checks): $(call step,signoff-lane) $(call step,signoff-top)
+$(call step,signoff-checks-eco): $(call step,signoff-lane-eco) $(call step,signoff-top-eco)
+$(call step,signoff-checks-release2): $(call step,signoff-lane-9600) $(call step,signoff-top-9600)
+
+# A step's status file holds its verdict, and its log is printed whole when
+# it ends.
+$(SIGNOFF_STATUS)/%:
+	@if $(MAKE) --no-print-directory $* > $@.log 2>&1; then echo passed > $@; else echo FAILED > $@; fi
+	@echo "=== $*"; cat $@.log; echo "--- $* $$(cat $@)"
+
+.PHONY: signoff signoff-prepare $(SIGNOFF_STEPS)
 signoff:
-	@failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    echo "--- $$step passed"; \
-	  else \
-	    failed=$$((failed + 1)); echo "--- $$step FAILED"; \
-	  fi; \
-	done; \
+	@rm -rf $(SIGNOFF_STATUS)
+	@mkdir -p $(SIGNOFF_STATUS)
+	@$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) $(addprefix $(SIGNOFF_STATUS)/,$(SIGNOFF_STEPS))
+	@failed=$$(cat $(addprefix $(SIGNOFF_STATUS)/,$(SIGNOFF_STEPS)) | grep -cv '^passed$$'); \
 	echo "sign-off: $$failed of $(words $(SIGNOFF_STEPS)) steps failed"; \
 	test $$failed -eq 0
+
+# Inputs that several steps share, made once before they start
+signoff-prepare: $(SRAM_POWER_LIB) phy-views eco-sources grade-sdc synth-top $(BUILD)/checks/cells.v
 
 signoff-build-lane:
 	$(MAKE) --no-print-directory lane-final
@@ -51,13 +79,13 @@ signoff-build-eco: $(SRAM_POWER_LIB)
 	$(MAKE) --no-print-directory lane-eco-final top-eco-final
 
 signoff-lane:
-	flock $(SIGNOFF_LOCK) signoff run signoff/$(LANE).toml $(SIGNOFF_FLAGS)
+	flock $(SIGNOFF_LANE_LOCK) signoff run signoff/$(LANE).toml $(SIGNOFF_FLAGS)
 
 signoff-top: $(SRAM_POWER_LIB) phy-views
 	flock $(SIGNOFF_LOCK) signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS)
 
 signoff-lane-eco: eco-sources
-	flock $(SIGNOFF_LOCK) signoff run signoff/$(LANE)_eco.toml $(SIGNOFF_FLAGS)
+	flock $(SIGNOFF_LANE_LOCK) signoff run signoff/$(LANE)_eco.toml $(SIGNOFF_FLAGS)
 
 signoff-top-eco: $(SRAM_POWER_LIB) phy-views eco-sources
 	flock $(SIGNOFF_LOCK) signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS)
@@ -74,13 +102,13 @@ signoff-build-top-9600:
 	$(MAKE) --no-print-directory GRADE=9600 signoff-build-top
 
 signoff-lane-9600: eco-sources grade-sdc
-	flock $(SIGNOFF_LOCK) signoff run signoff/$(LANE)_9600.toml $(SIGNOFF_FLAGS)
+	flock $(SIGNOFF_LANE_LOCK) signoff run signoff/$(LANE)_9600.toml $(SIGNOFF_FLAGS)
 
 signoff-top-9600: $(SRAM_POWER_LIB) phy-views eco-sources grade-sdc
 	flock $(SIGNOFF_LOCK) signoff run signoff/$(TOP)_9600.toml $(SIGNOFF_FLAGS)
 
 signoff-lane-release2: eco-sources
-	flock $(SIGNOFF_LOCK) signoff run signoff/$(LANE)_release2.toml $(SIGNOFF_FLAGS)
+	flock $(SIGNOFF_LANE_LOCK) signoff run signoff/$(LANE)_release2.toml $(SIGNOFF_FLAGS)
 
 signoff-top-release2: $(SRAM_POWER_LIB) phy-views eco-sources
 	flock $(SIGNOFF_LOCK) signoff run signoff/$(TOP)_release2.toml $(SIGNOFF_FLAGS)
