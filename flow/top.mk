@@ -160,13 +160,34 @@ $(TOP_BUILD)/eco_last/$(TOP).odb: $(TOP_BUILD)/eco_third_parasitics/SS.spef flow
 $(TOP_BUILD)/eco_last_parasitics/SS.spef $(TOP_BUILD)/eco_last_parasitics/FF.spef &: $(TOP_BUILD)/eco_last/$(TOP).odb $(TOP_SIGNOFF) $(SRAM_POWER_LIB)
 	$(call top_eco_parasitics,eco_last)
 
+# Rounds that speed grade 9600 adds
+# At the grade the fourth round's reroutes left an SRAM read into lane 0
+# 52.8 ps short in sign-off's extraction, on a net detoured to 20 fF, which
+# the swap stage cannot mend. Each further round is a closing one: on
+# sign-off's extraction of the round before it mends only what misses, so
+# once a round starts with every path at its margin it changes nothing, and
+# the rounds after it are the same layout again.
+TOP_ECO_ROUNDS := eco_last $(if $(GRADE_SUFFIX),eco_round5 eco_round6 eco_round7 eco_round8)
+TOP_ECO_LAST := $(lastword $(TOP_ECO_ROUNDS))
+
+define top_eco_round
+$(TOP_BUILD)/$(2)/$(TOP).odb: $(TOP_BUILD)/$(1)_parasitics/SS.spef flow/mrdb/eco.tcl
+	$$(call top_eco,$(2),$(1),$(abspath $(TOP_BUILD))/$(1)_parasitics/CORNER.spef,FLOW_ECO_CLOSING=1)
+
+$(TOP_BUILD)/$(2)_parasitics/SS.spef $(TOP_BUILD)/$(2)_parasitics/FF.spef &: $(TOP_BUILD)/$(2)/$(TOP).odb $(TOP_SIGNOFF) $(SRAM_POWER_LIB)
+	$$(call top_eco_parasitics,$(2))
+endef
+$(foreach index,$(wordlist 2,$(words $(TOP_ECO_ROUNDS)),1 2 3 4 5 6 7 8 9),\
+  $(eval $(call top_eco_round,$(word $(index),x $(TOP_ECO_ROUNDS)),$(word $(index),$(TOP_ECO_ROUNDS)))))
+
 # Last misses without rerouting, on sign-off's extraction of the last round,
 # by swapping cells to the faster flavour of the same layout. This stage
 # writes the final views.
-$(TOP_BUILD)/eco_vt/$(TOP).odb: $(TOP_BUILD)/eco_last_parasitics/SS.spef flow/mrdb/eco_vt.tcl
+$(TOP_BUILD)/eco_vt/$(TOP).odb: $(TOP_BUILD)/$(TOP_ECO_LAST)_parasitics/SS.spef flow/mrdb/eco_vt.tcl
 	rm -f $@
 	mkdir -p $(@D)
-	$(top_env) FLOW_ECO_SPEF=$(abspath $(TOP_BUILD))/eco_last_parasitics/CORNER.spef $(PNR_RUN) flow/mrdb/eco_vt.tcl \
+	$(top_env) FLOW_ECO_FROM=$(TOP_ECO_LAST) FLOW_ECO_SPEF=$(abspath $(TOP_BUILD))/$(TOP_ECO_LAST)_parasitics/CORNER.spef \
+	  $(PNR_RUN) flow/mrdb/eco_vt.tcl \
 	  > $(@D)/eco_vt.log 2>&1 || { tail -20 $(@D)/eco_vt.log; exit 1; }
 	$(call scan_log,$(@D)/eco_vt.log,$(PNR_LOG_FAIL),$@)
 

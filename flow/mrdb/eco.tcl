@@ -34,15 +34,23 @@ foreach inst [$db_block getInsts] {
 }
 
 # Repair
+# A closing round (FLOW_ECO_CLOSING) mends only what misses: setup short of
+# the plain margin and hold below zero, with no design repair. Rounds that
+# also sharpened edges into the lanes and padded hold to the flow's margin
+# changed 12 to 21 cells each time, even when every path met its margin, so
+# they never came to rest.
+set closing [info exists ::env(FLOW_ECO_CLOSING)]
 remove_fillers
 global_route -start_incremental
-repair_design
+if {!$closing} {
+  repair_design
+}
 # The second round keeps a wider margin, because rerouting the nets that it
 # touches moves their neighbours' delays too: the round that mended
 # pc1_rdata[15] (-28 ps) left an SRAM read into lane 0 at -22 ps.
 set margin [expr {[info exists ::env(FLOW_ECO_WIDE)] ? $signoff_eco_setup_margin : $setup_margin}]
 repair_timing -setup -setup_margin $margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin [expr {$closing ? 0 : $hold_margin}]
 detailed_placement
 
 # Touched nets

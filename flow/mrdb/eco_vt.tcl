@@ -8,7 +8,7 @@
 # up to 25 ps slower than the lane's view does, so the margin covers that.
 source $::env(FLOW_REPO)/flow/mrdb/setup.tcl
 
-set from eco_last
+set from $::env(FLOW_ECO_FROM)
 set stage eco_vt
 set ::clock_tree_built 1
 load_top_stage $from
