@@ -4,6 +4,23 @@ source $::env(FLOW_REPO)/flow/mrdb_lane/setup.tcl
 load_stage_corners place {SS FF}
 set_dont_use $::env(FLOW_DONT_USE)
 set_thread_count $::env(FLOW_THREADS)
+
+# Synchronizer flops in LVT at speed grade 9600
+# The RVT flop resolves with a time constant of about 24 ps at SS (17 ps for
+# rising data), which leaves a Gray synchronizer of a parked strobe an MTBF
+# of hours at 1.2 GHz; the LVT flop's 14 ps gives thousands of years. Both
+# flavours have the same layout and pins (tests/cases/tau measures them).
+if {$::env(FLOW_GRADE) eq "9600"} {
+  set synchronizer_flop [lindex [get_lib_cells */DFFASRHQNx1_ASAP7_75t_L] 0]
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "DFFASRHQNx1_ASAP7_75t_R"} {
+      replace_cell [$inst getName] $synchronizer_flop
+      incr swapped
+    }
+  }
+  puts "cts: $swapped synchronizer flops made LVT"
+}
 estimate_parasitics -placement
 
 # Trees
