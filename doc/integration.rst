@@ -300,9 +300,50 @@ the sequence.
 For integration, the lane's abstract is byte for byte release 1.0's and its
 timing models differ in the last digits only. The top keeps every cell and
 wire of release 1.0, so its DEF and netlist are unchanged and its GDS
-differs only inside the eight lane instances. ``make handoff`` builds the
-views of release 1.1 in ``build/handoff``, and ``make handoff-1.0`` builds
-release 1.0's in ``build/handoff-1.0``. The MANIFEST names the release.
+differs only inside the eight lane instances. ``make handoff-1.1`` builds
+the views of release 1.1 in ``build/handoff-1.1``, and ``make handoff-1.0``
+builds release 1.0's in ``build/handoff-1.0``. The MANIFEST names the
+release.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 9600 speed grade: the host at 9600 MT/s, each
+pseudo-channel at 4800 MT/s and the core at 1.2 GHz in MR mode. It is a new
+layout of both levels with release 1.1's function, and one GDS serves both
+grades, signed off at 1.2 GHz and again against the specification's 1.1 GHz
+limits. ``make handoff`` builds its views in ``build/handoff``.
+
+These stay as they were, so the chip's floorplan takes the new views as
+they are:
+
+- the die (356.4 x 142.56 um) and the lane outline;
+- every pin of both levels, with its layer, shape and place, and so the pin
+  order of both levels (the pin tables of this document hold);
+- the register map, the cycle counts and every port's behaviour;
+- 1N mode at 800 MHz and scan shift at 100 MHz.
+
+These change:
+
+- GDS, netlists, SPEF and the timing models of both levels are new. The
+  timing models are written from the MR constraints of the 9600 grade, and
+  their arcs serve both grades, since they do not depend on the period.
+- The constraints come for both grades. The top has ``mrdb_mr_9600.sdc``
+  (1.2 GHz, 32 ps of setup uncertainty, host 305 ps, DRAM side 295 ps,
+  command bus 370 ps) beside ``mrdb_mr.sdc`` (1.1 GHz), and
+  ``mrdb_1n_9600.sdc`` beside ``mrdb_1n.sdc``, which differ only in the MR
+  PLL's period, since that PLL still clocks its branch of the core mux in
+  1N mode. ``mrdb_shift.sdc`` serves both. The lane has
+  ``mrdb_lane_mr_9600.sdc`` and ``mrdb_lane_mr_9600_at_8800.sdc`` for the two
+  MR rates, and ``mrdb_lane_1n_9600.sdc`` and ``mrdb_lane_shift_9600.sdc``.
+  Every lane file of the grade takes the SRAM read data from 100 ps at the
+  earliest, because the 2.0 lane has no hold buffers on those inputs, so
+  release 1.x's lane constraints must not be used with the 2.0 lane.
+- The clock switch keeps its 450 ps phase bound at 1.1 GHz. At 1.2 GHz the
+  half period is 416.5 ps, and the grade's own bound is 412.5 ps.
+
+A chip that runs the 9600 grade takes the grade's files, and one that runs
+at 1.1 GHz takes the others, on the same GDS.
 
 Open misses
 -----------

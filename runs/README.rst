@@ -54,6 +54,11 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 `release-1.1`_ top 1.0         top sign-off       +29.6      0       +13.7      0           0      1,663
 `release-1.1`_ lane 1.1        lane ECO sign-off  +40.2      0       +8.2       0           0      3,524
 `release-1.1`_ top 1.1         top ECO sign-off   +29.7      0       +13.7      0           0      1,663
+`probe-1.1-at-9600`_           flat timing, 1.1   -50.5      -3,589  --         --          --     --
+`lane-9600`_ pass 1            lane route         +11.8      0       -28.1      --          --     --
+`lane-9600`_ pass 2            lane route         +7.5       0       +8.7       --          --     --
+`bench-9600`_                  testbench          --         --      --         --          --     --
+`lane-9600`_ sign-off          lane sign-off      +13.3      0       +8.2       0           0      3,338
 =============================  =================  =========  ======  =========  ==========  =====  ===========
 
 .. _lane-first-synthesis: lane-first-synthesis.rst
@@ -84,3 +89,6 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 .. _eco-lane-patch: eco-lane-patch.rst
 .. _eco-tests: eco-tests.rst
 .. _release-1.1: release-1.1.rst
+.. _probe-1.1-at-9600: probe-1.1-at-9600.rst
+.. _lane-9600: lane-9600.rst
+.. _bench-9600: bench-9600.rst
