@@ -27,10 +27,12 @@ include tools/tools.mk
 # Stage inputs
 # A stage is redone when the content of its inputs changes, not their dates:
 # its stamp is rewritten only when the hash of the files and settings differs.
+# The new hash goes to a file of the shell's own, since steps of make
+# signoff that run side by side can stamp a shared stage at once.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # Log scan
