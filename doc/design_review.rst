@@ -335,8 +335,9 @@ version with the changes S1-12 to S1-21, which the design now carries.
      - A parked strobe raises the metastable event rate about 23 times, and
        no MTBF was given.
      - minor
-     - Open. The MTBF is given for assumed tau, because the kit gives none
-       for its flop at SS.
+     - The MTBF is given for the tau measured at SS (run
+       ``tau-synchronizer``), and the 2.0 lane has LVT synchronizers (see
+       G-4).
    * - S1-7
      - Scan chains grow to 286 flops.
      - none
@@ -605,10 +606,19 @@ lane and the top.
        takes a held read to 17 of 16 cycles, and the ports no longer match
        release 1.1 cycle for cycle.
      - serious
-     - Measure tau. A third stage is not taken, since it adds a cycle. Open
-       until the measured tau restates the MTBF.
-     - the tau characterisation (``tests/cases/tau/``) and the restated MTBF
-       table
+     - Fixed in the 2.0 lane. The measured tau at SS is 17.2 ps for rising
+       and 23.8 ps for falling data on the RVT flop, which gives 3.5 hours
+       per FIFO at 1.2 GHz, and 14.4 ps for falling data on LVT. The 33
+       synchronizer flops of the 2.0 lane are LVT, swapped in its clock-tree
+       stage, which gives 10^4 to 2.2 x 10^4 years per FIFO and 42 to 94
+       years a module. No third stage is taken. The top's own synchronizers
+       stay RVT (APB request at 10^4 accesses a second: 23 to 50 years a
+       module). Open: rising data on LVT gave no fit, so its falling figure
+       stands as the bound. Releases 1.0 and 1.1 keep RVT, 4.4 days per FIFO
+       at 1.1 GHz, listed in the plan and not fixed.
+     - ``tests/cases/tau/`` (run ``tau-synchronizer``), the 2.0 lane's
+       first-stage skew and flow timing after the swap (run ``lane-9600``,
+       pass 4) and its sign-off in ``release-2.0``
    * - G-5
      - The cells of the rank-table adder path add up to 773 ps, -9.3 ps
        against 833 - 32 - 37.3 ps, not the -35.1 ps reported, so 25.8 ps of

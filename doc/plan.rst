@@ -514,22 +514,34 @@ inside its window on about half of all samples. At 20 ps of jitter and a
 window of 20 ps that is 5.5 x 10^8 events a second per FIFO, 23 times the rate
 of a strobe at a random phase. The synchronizer has about 750 ps to resolve
 (909 ps less 95 ps clock to output, 30 ps setup, 30 ps uncertainty and 5 ps
-of skew). The kit gives no resolution time constant, so the figures below are
-an estimate for assumed values of tau at SS.
+of skew), and the falling chain about 1,020 ps. The MTBF is e^(S/tau)/R, with
+S the time to resolve and R the event rate. The kit gives no resolution time
+constant, so we measured tau and the window T0 of the synchronizer flop
+(DFFASRHQNx1) at SS by simulating the kit's netlist (run
+``tau-synchronizer``).
 
-=========  ===================  ==========================
-tau at SS  MTBF, Gray bits      MTBF, falling chain
-           (750 ps)             (1,020 ps)
-=========  ===================  ==========================
-10 ps      10^16 years          10^28 years
-15 ps      280,000 years        10^13 years
-20 ps      1 year               800,000 years
-=========  ===================  ==========================
+============  =======  =======  =============================  ===============================
+flop, data    tau      T0       MTBF, Gray bits (750 ps)       MTBF, falling chain (1,020 ps)
+============  =======  =======  =============================  ===============================
+RVT, rising   17.2 ps  17.1 ps  470 / 550 years                3.0 x 10^9 / 3.6 x 10^9 years
+RVT, falling  23.8 ps  9.3 ps   25 hours / 2.2 days            240 / 515 years
+RVT, both     --       --       2.1 / 4.4 days                 480 / 1,030 years
+LVT, falling  14.4 ps  9.1 ps   2.7 x 10^6 / 6.0 x 10^6 years  4.0 x 10^14 / 8.8 x 10^14 years
+============  =======  =======  =============================  ===============================
 
-The same exposure exists today for a strobe parked at the rising edge. The
-figure falls steeply between 15 and 20 ps, so tau of the kit's flop at SS must
-be characterized before sign-off. A third stage on the Gray bits is no
-remedy, because its cycle would take a held read to 17 of 16.
+The first figure takes the window of 20 ps above and the second the measured
+T0. The data of a parked strobe rises as often as it falls, so the row "both"
+weighs the two edges equally. Rising data on LVT gave no fit at the
+simulator's precision. On RVT rising data resolves faster than falling, so we
+take the falling figure for both edges on LVT as the bound.
+
+Releases 1.0 and 1.1 have RVT synchronizers, so at 1.1 GHz their Gray
+synchronizer of a parked strobe has an MTBF of 2.1 to 4.4 days per FIFO, and
+12 to 27 minutes over the 240 FIFOs of a module (three in a lane, eight lanes,
+ten chips) if every strobe were parked. This is a weakness of the released
+layouts. They are frozen, so it is listed and not fixed. The lane of release
+2.0 has LVT synchronizer flops (see Speed grade 9600). A third stage on the
+Gray bits is no remedy, because its cycle would take a held read to 17 of 16.
 
 Scan
 ^^^^
@@ -1131,13 +1143,40 @@ skew (kit tables), 237.5 ps remain, where Cost and timing found 277 ps. The
 two stages stand side by side, so almost all of it is settling time.
 
 The same terms leave a rising Gray stage 671 ps instead of 750 ps and the
-falling chain about 910 ps instead of 1,020 ps. With the event rate raised by
-the clock, the MTBF estimates of Cost and timing fall to 10^12 years, 1,300
-years and 6 days for the Gray bits at a tau of 10, 15 and 20 ps, and to
-10^23 years, 5 x 10^9 years and 2,800 years for the falling chain. A third
-stage is not taken, since it adds a cycle. The tau of the synchronizer flop
-at SS is characterized by simulation (``tests/cases/tau/``), and the table
-is restated from it before the grade is signed off.
+falling chain about 910 ps instead of 1,020 ps, and the event rate rises with
+the clock to 6.0 x 10^8 a second. With the measured tau of Cost and timing
+the RVT flop no longer holds:
+
+============  =============================  ===============================
+flop, data    MTBF, Gray bits (671 ps)       MTBF, falling chain (910 ps)
+============  =============================  ===============================
+RVT, rising   4.4 / 5.2 years                4.7 x 10^6 / 5.5 x 10^6 years
+RVT, falling  0.8 / 1.8 hours                2.2 / 4.6 years
+RVT, both     1.6 / 3.5 hours                4.3 / 9.3 years
+LVT, both     1.0 x 10^4 / 2.2 x 10^4 years  1.7 x 10^11 / 3.8 x 10^11 years
+============  =============================  ===============================
+
+Figures are per FIFO at 1.2 GHz, for the window of 20 ps and for the
+measured T0, and LVT takes its falling figure for both edges. At 671 ps an
+MTBF of one year needs a tau of 17.9 ps at most, and 10^4 years needs
+14.4 ps. The grade's lane therefore has all 33 synchronizer flops in LVT,
+which are every DFFASRHQNx1 of the lane: each FIFO's three Gray synchronizers,
+its falling chain and its reset synchronizer. The lane's clock-tree stage
+swaps them at the grade's setting, and the LVT cell has the same layout and
+pins. Over the 240 FIFOs of a module with every strobe parked this gives 42 to
+94 years, where the RVT flop would fail every 25 to 53 seconds. At 1.1 GHz the
+same GDS gives 2.7 x 10^6 to 6.0 x 10^6 years per FIFO. S still counts the RVT
+flop's 95 ps clock to output. The LVT flop is about 20 ps faster, which adds
+to S and to the falling stage's 237.5 ps. A third stage is not taken, since
+it adds a cycle.
+
+The top's own synchronizers stay RVT, because their data changes seldom. The
+APB request enters the core domain twice an access. At a sustained 10^4
+accesses a second the event rate is 1.2 GHz x 2 x 10^4 x 20 ps = 480 a
+second, and the MTBF is 230 to 500 years a chip and 23 to 50 years a module.
+The acknowledge enters the 100 MHz APB domain with about 10 ns to resolve, and
+the core mux selects and the reset synchronizers change only at a clock
+switch or a reset.
 
 Strobe placement and first-stage skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1188,17 +1227,18 @@ search (run ``first-stage-skew``) to 14.4 ps on the release lane (run
 came to 14.5 ps. The 2.0 lane's route therefore builds the Gray bits'
 shift-mode hold buffers from the kit's hold cell HB1xp67, whose rise and fall
 differ by under 1 ps, and bit 0's balancing chain may use it too. On the
-flow's extraction of the routed 2.0 lane the skew is as below (limit 15 ps).
+flow's extraction of the routed 2.0 lane with its LVT synchronizer flops the
+skew is as below (limit 15 ps, run ``lane-9600``, pass 4).
 
 =====  ========  ========
 FIFO   SS (ps)   FF (ps)
 =====  ========  ========
-hwck   -9.6      8.3
-rck0   8.1       4.2
-rck1   -4.7      4.3
+hwck   -7.4      7.2
+rck0   7.0       3.1
+rck1   -5.5      4.3
 =====  ========  ========
 
-Every FIFO keeps at least 5.4 ps in hand on the routed lane, after the steps
+Every FIFO keeps at least 7.6 ps in hand on the routed lane, after the steps
 that moved hwck in release 1.0. check-first-stage still judges 15 ps. It
 gives sign-off's figures when it runs on the release run of the grade, and
 that run's record gives the margin of each FIFO.
@@ -1359,4 +1399,8 @@ software knows to within 168 ps in MR mode, 146 ps at the 9600 grade (see
 Crossing edge of a capture FIFO and Speed grade 9600), once the alignment after the switch has re-centred the FIFOs. A strobe
 outside that bound can still centre one cycle early or late, and the PHASE
 check catches only part of those cases. The resolution time constant of the
-kit's flop at SS is not known, so the MTBF of a parked strobe is an estimate.
+synchronizer flop at SS is measured for both data edges on RVT and for falling
+data on LVT. Rising data on LVT gave no fit, so the 2.0 lane's MTBF takes the
+falling figure as its bound. Releases 1.0 and 1.1 keep RVT synchronizers, and
+a parked strobe gives their Gray synchronizer an MTBF of about 4.4 days per
+FIFO at 1.1 GHz (see Crossing edge of a capture FIFO).

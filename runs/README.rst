@@ -59,6 +59,8 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 `lane-9600`_ pass 2            lane route         +7.5       0       +8.7       --          --     --
 `bench-9600`_                  testbench          --         --      --         --          --     --
 `lane-9600`_ sign-off          lane sign-off      +13.3      0       +8.2       0           0      3,338
+`tau-synchronizer`_            flop simulation    --         --      --         --          --     --
+`lane-9600`_ pass 4            lane final         +8.6       0       +9.0       --          --     --
 =============================  =================  =========  ======  =========  ==========  =====  ===========
 
 .. _lane-first-synthesis: lane-first-synthesis.rst
@@ -92,3 +94,4 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 .. _probe-1.1-at-9600: probe-1.1-at-9600.rst
 .. _lane-9600: lane-9600.rst
 .. _bench-9600: bench-9600.rst
+.. _tau-synchronizer: tau-synchronizer.rst

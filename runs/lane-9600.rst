@@ -76,3 +76,37 @@ the lane yet.
 
 Not yet checked: first-stage skew on sign-off's extraction, which the release
 run of the grade gives, and why the lane's power fell at the faster clock.
+LVT synchronizers
+-----------------
+
+Run ``tau-synchronizer`` measured the synchronizer flop's resolution time
+constant at SS. With the RVT flop a Gray synchronizer of a parked strobe has
+an MTBF of about 3.5 hours at 1.2 GHz, so the fourth pass makes the 33
+synchronizer flops of the lane, every ``DFFASRHQNx1_ASAP7_75t_R``, the LVT
+cell of the same layout and pins. The lane's clock-tree stage swaps them at
+the grade's setting (``flow/mrdb_lane/cts.tcl``), before the trees are built,
+so the first-stage chains are searched again with the faster flops. The
+Gray bits keep their HB1xp67 hold cells.
+
+.. code-block:: text
+
+   cts: 33 synchronizer flops made LVT
+   u_fifo_hwck: first-stage skew -17.1 ps, 7.2 ps with INVx3_L and 1 buffers (last BUFx3_R) (SS late 6.6, early -6.9, FF late 7.2, early 3.2; 546 chains, 12 Gray options, 16 routed)
+   cts: setup WNS 6.7 ps, TNS 0.0 ps, hold WNS 7.0 ps
+   route: setup WNS 7.8 ps, TNS 0.0 ps, hold WNS 10.0 ps
+   final: setup WNS 8.6 ps, TNS 0.0 ps, hold WNS 9.0 ps
+
+=====  ==========  ==========  ==========  ===========  ===========
+FIFO   pass 3, SS  pass 4, SS  pass 4, FF  in hand, SS  in hand, FF
+=====  ==========  ==========  ==========  ===========  ===========
+hwck   -9.6        -7.4        +7.2        7.6          7.8
+rck0   +8.1        +7.0        +3.1        8.0          11.9
+rck1   -4.7        -5.5        +4.3        9.5          10.7
+=====  ==========  ==========  ==========  ===========  ===========
+
+Skew in ps on the flow's extraction, as in the table above. The flow's
+timing after the swap is setup +8.6 ps and hold +9.0 ps, against +6.4 and
++9.0 ps on pass 3, and the route ended with no violation.
+
+Not yet checked on pass 4: the whole sign-off run and first-stage skew on
+sign-off's extraction.
