@@ -18,6 +18,25 @@ mrdb,synth_cells,4514
 mrdb,timed_endpoints,14583
 mrdb,wire_length_um,263954
 mrdb,write_latency_mode_spread,0
+mrdb_9600,bench_read_latency_cycles,14
+mrdb_9600,bench_read_words_per_kcycle,1000
+mrdb_9600,bench_write_latency_cycles,12
+mrdb_9600,bench_write_words_per_kcycle,1000
+mrdb_9600,cell_area_um2,1679.18
+mrdb_9600,core_area_um2,50808.4
+mrdb_9600,die_area_um2,50808.4
+mrdb_9600,excepted_endpoints,1688
+mrdb_9600,exceptions,43
+mrdb_9600,hold_slack_ns,0.013812
+mrdb_9600,max_delays_ns,12.083
+mrdb_9600,period_ns,0.833
+mrdb_9600,power_mw,97.5932
+mrdb_9600,read_latency_mode_spread,0
+mrdb_9600,setup_slack_ns,0.026616
+mrdb_9600,synth_cells,4505
+mrdb_9600,timed_endpoints,14583
+mrdb_9600,wire_length_um,266743
+mrdb_9600,write_latency_mode_spread,0
 mrdb_eco,bench_read_latency_cycles,14
 mrdb_eco,bench_read_words_per_kcycle,1000
 mrdb_eco,bench_write_latency_cycles,12
@@ -54,6 +73,23 @@ mrdb_lane,setup_slack_ns,0.042458
 mrdb_lane,synth_cells,14862
 mrdb_lane,timed_endpoints,35802
 mrdb_lane,wire_length_um,105774
+mrdb_lane_9600,bench_read_latency_cycles,14
+mrdb_lane_9600,bench_read_words_per_kcycle,1000
+mrdb_lane_9600,bench_write_latency_cycles,12
+mrdb_lane_9600,bench_write_words_per_kcycle,1000
+mrdb_lane_9600,cell_area_um2,3376.47
+mrdb_lane_9600,core_area_um2,4130.86
+mrdb_lane_9600,die_area_um2,4284.07
+mrdb_lane_9600,excepted_endpoints,352
+mrdb_lane_9600,exceptions,22
+mrdb_lane_9600,hold_slack_ns,0.008276
+mrdb_lane_9600,max_delays_ns,12.083
+mrdb_lane_9600,period_ns,0.833
+mrdb_lane_9600,power_mw,7.81743
+mrdb_lane_9600,setup_slack_ns,0.007168
+mrdb_lane_9600,synth_cells,15017
+mrdb_lane_9600,timed_endpoints,35802
+mrdb_lane_9600,wire_length_um,102428
 mrdb_lane_eco,bench_read_latency_cycles,14
 mrdb_lane_eco,bench_read_words_per_kcycle,1000
 mrdb_lane_eco,bench_write_latency_cycles,12
@@ -71,3 +107,39 @@ mrdb_lane_eco,setup_slack_ns,0.040208
 mrdb_lane_eco,synth_cells,14876
 mrdb_lane_eco,timed_endpoints,35802
 mrdb_lane_eco,wire_length_um,106845
+mrdb_lane_release2,bench_read_latency_cycles,14
+mrdb_lane_release2,bench_read_words_per_kcycle,1000
+mrdb_lane_release2,bench_write_latency_cycles,12
+mrdb_lane_release2,bench_write_words_per_kcycle,1000
+mrdb_lane_release2,cell_area_um2,3376.47
+mrdb_lane_release2,core_area_um2,4130.86
+mrdb_lane_release2,die_area_um2,4284.07
+mrdb_lane_release2,excepted_endpoints,352
+mrdb_lane_release2,exceptions,22
+mrdb_lane_release2,hold_slack_ns,0.008276
+mrdb_lane_release2,max_delays_ns,12.159
+mrdb_lane_release2,period_ns,0.909
+mrdb_lane_release2,power_mw,7.31638
+mrdb_lane_release2,setup_slack_ns,0.031848
+mrdb_lane_release2,synth_cells,15017
+mrdb_lane_release2,timed_endpoints,35802
+mrdb_lane_release2,wire_length_um,102428
+mrdb_release2,bench_read_latency_cycles,14
+mrdb_release2,bench_read_words_per_kcycle,1000
+mrdb_release2,bench_write_latency_cycles,12
+mrdb_release2,bench_write_words_per_kcycle,1000
+mrdb_release2,cell_area_um2,1679.18
+mrdb_release2,core_area_um2,50808.4
+mrdb_release2,die_area_um2,50808.4
+mrdb_release2,excepted_endpoints,1688
+mrdb_release2,exceptions,43
+mrdb_release2,hold_slack_ns,0.013812
+mrdb_release2,max_delays_ns,12.159
+mrdb_release2,period_ns,0.909
+mrdb_release2,power_mw,90.7233
+mrdb_release2,read_latency_mode_spread,0
+mrdb_release2,setup_slack_ns,0.104616
+mrdb_release2,synth_cells,4505
+mrdb_release2,timed_endpoints,14583
+mrdb_release2,wire_length_um,266743
+mrdb_release2,write_latency_mode_spread,0
