@@ -6,7 +6,7 @@ through it. The first review gave DR-1 to DR-13, a second review of the
 specification gave S-1 to S-6, and a review of the revised floorplan after the
 first full pass gave F-1 to F-6 (see Revised floorplan below). The release 1.1
 PRBS checker got a review of its own, P-1 to P-3, and the 9600 grade of
-release 2.0 got two, SG-1 to SG-5 and G-1 to G-11 (see below). A serious finding
+release 2.0 got two, SG-1 to SG-5 and G-1 to G-11 (see below), and G-12 came from a project check. A serious finding
 gives wrong data, a hang or a missed limit, and a minor one leaves a figure or
 margin wrong without wrong behaviour. The runs named in the last column are
 testbench runs and project scripts described in *MRDB core plan*, section
@@ -697,3 +697,14 @@ lane and the top.
        the grade's own phase bound, 146 ps and 82 ps, and the step 7
        tolerances, unchanged in ps.
      - document review, check-switch at 1.2 GHz
+   * - G-12
+     - Found by check-floorplan on the first 2.0 layout, not by the
+       review: its item ``top-lane-ports`` found lane 2's reset register
+       (``u_port2.core_rst_n``) 11.6 um under the lane's pins, where the plan
+       allows 6. The fence of each lane's rank and reset registers spanned
+       the whole 10.6 um between the SRAMs and the lanes, and at the grade
+       the timing-driven placer drew that register to its foot.
+     - minor
+     - At the grade the fence keeps to the 22 rows (5.94 um) under each
+       lane's pins. Releases 1.0 and 1.1 keep their fence.
+     - check-floorplan on the 2.0 layout, in ``release-2.0``

@@ -1290,7 +1290,12 @@ Gains are estimates from the kit's tables at SS.
   output drivers, for band area and load on each driver's input.
 - Placement brings the lane's output logic to its pins and the capture FIFOs
   to their strobe pins. It can move the first-stage chains, so the chain
-  search and its margin run again.
+  search and its margin run again. At the grade, the fence of each lane's
+  rank and reset registers in the top keeps to the 22 rows (5.94 um) under
+  the lane's pins instead of the whole height between the SRAMs and the
+  lanes, since the timing-driven placer drew lane 2's reset register to
+  the fence's foot, 11.6 um from its pins where the floorplan allows 6
+  (review item G-12).
 - Useful skew gives the SRAM read path every picosecond by which the SRAM
   clock pin fires earlier (78.5 ps late in the worst path). The SRAM's
   address and write inputs lose the same, within the tree's 100 ps of skew.

@@ -134,6 +134,12 @@ fence core_mux $mux_box {u_core_mux.*} EXCLUSIVE
 
 set port_y0 [expr {$sram_y + $sram_height + $block_halo}]
 set port_y1 [expr {$band_height - $block_halo}]
+# At speed grade 9600 the timing-driven placer drew lane 2's reset register
+# to the foot of that band, 11.6 um under the lane's pins, where the plan
+# allows 6. There the band keeps to the 22 rows under the pins.
+if {$::env(FLOW_GRADE) eq "9600"} {
+  set port_y0 [expr {max($port_y0, $band_height - 22 * $row_height)}]
+}
 for {set i 0} {$i < 8} {incr i} {
   set lane_box [[$db_block findInst u_lane$i] getBBox]
   set port_box [list [expr {[ord::dbu_to_microns [$lane_box xMin]] + 1.08}] $port_y0 \
