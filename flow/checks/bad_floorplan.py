@@ -2,7 +2,8 @@
 """Writes a copy of a placed top's DEF that breaks one floorplan rule, for the
 floorplan check to fail on: 'lane' moves lane 0 up to the north edge (over
 the north strip), 'cell' puts one band cell 0.5 um west of an SRAM (inside its
-halo), and 'pin' moves host_wdata[0] 0.5 um off its lane pin."""
+halo), 'pin' moves host_wdata[0] 0.5 um off its lane pin, and 'chain' cuts
+scan_in[0] from the cells that it drives."""
 
 import re
 import sys
@@ -37,6 +38,12 @@ def main():
     if rule == "pin":
         text = re.sub(r"(- host_wdata\[0\] \+ NET[^;]*?\+ (?:FIXED|PLACED) \( )(-?\d+)( -?\d+ \))", pin, text, count=1,
                   flags=re.S)
+    def chain(match):
+        changed.append("chain")
+        return f"{match.group(1)}{match.group(3)}"
+    if rule == "chain":
+        text = re.sub(r"^(\s*- \S+ \( PIN scan_in\[0\] \))((?: \( \S+ \S+ \))+)( \+ USE SIGNAL ;)", chain, text,
+                      count=1, flags=re.M)
     if changed != [rule]:
         sys.exit(f"bad_floorplan.py: changed only {changed}")
     open(target, "w").write(text)

@@ -398,11 +398,11 @@ check-floorplan:
 	$(call check_total,$(CHECK_FLOORPLAN_OUT)/lane.txt $(CHECK_FLOORPLAN_OUT)/top.txt)
 
 # Copies of the placed top that each break one rule: a lane over the north
-# strip, a cell in an SRAM's halo, a host pin off its lane pin. Each copy
-# must fail on its own rule.
+# strip, a cell in an SRAM's halo, a host pin off its lane pin, chain 0 cut
+# from its scan input. Each copy must fail on its own rule.
 check-floorplan-cases:
 	mkdir -p $(CHECK_FLOORPLAN_OUT)/cases
-	for case in lane:top-lane-north cell:top-halo pin:top-pin-host-over-lane; do \
+	for case in lane:top-lane-north cell:top-halo pin:top-pin-host-over-lane chain:top-chain-0; do \
 	  rule=$${case%%:*}; item=$${case#*:}; \
 	  python3 flow/checks/bad_floorplan.py $$rule $(CHECK_TOP_PLACED) $(CHECK_FLOORPLAN_OUT)/cases/$$rule.def || exit 1; \
 	  ! $(call check_floorplan_top,$(CHECK_FLOORPLAN_OUT)/cases/$$rule.def) > $(CHECK_FLOORPLAN_OUT)/cases/$$rule.txt || exit 1; \

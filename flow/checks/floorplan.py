@@ -13,6 +13,10 @@ ASPECT_RATIO = 2.5
 START_UTILIZATION = 0.54
 CHANNEL_MAX = 12.0
 CHAIN_MAX = 300
+# Buffers, inverters and lockup latches followed between two scan flops. A
+# chain's last flop at the east end drives the west scan output through
+# eight repair buffers in the grade's top.
+CHAIN_STAGES = 24
 TOP_LAYER = {"top": 7, "lane": 6}
 SUPPLY_TOP_LAYER = 9
 
@@ -228,7 +232,7 @@ def trace_chains(design, count, checks, prefix):
         """The next scan flop or the chain's end, seen through buffers, inverters and lockup latches."""
         frontier = [start]
         visited = set()
-        for _ in range(8):
+        for _ in range(CHAIN_STAGES):
             reached = []
             for net in frontier:
                 if net == end:
