@@ -22,20 +22,20 @@ mrdb_9600,bench_read_latency_cycles,14
 mrdb_9600,bench_read_words_per_kcycle,1000
 mrdb_9600,bench_write_latency_cycles,12
 mrdb_9600,bench_write_words_per_kcycle,1000
-mrdb_9600,cell_area_um2,1679.18
+mrdb_9600,cell_area_um2,1649.06
 mrdb_9600,core_area_um2,50808.4
 mrdb_9600,die_area_um2,50808.4
 mrdb_9600,excepted_endpoints,1688
 mrdb_9600,exceptions,43
-mrdb_9600,hold_slack_ns,0.013812
+mrdb_9600,hold_slack_ns,0.013859
 mrdb_9600,max_delays_ns,12.083
 mrdb_9600,period_ns,0.833
-mrdb_9600,power_mw,97.5932
+mrdb_9600,power_mw,97.3583
 mrdb_9600,read_latency_mode_spread,0
-mrdb_9600,setup_slack_ns,0.026616
+mrdb_9600,setup_slack_ns,0.037075
 mrdb_9600,synth_cells,4505
 mrdb_9600,timed_endpoints,14583
-mrdb_9600,wire_length_um,266743
+mrdb_9600,wire_length_um,259528
 mrdb_9600,write_latency_mode_spread,0
 mrdb_eco,bench_read_latency_cycles,14
 mrdb_eco,bench_read_words_per_kcycle,1000
@@ -128,18 +128,18 @@ mrdb_release2,bench_read_latency_cycles,14
 mrdb_release2,bench_read_words_per_kcycle,1000
 mrdb_release2,bench_write_latency_cycles,12
 mrdb_release2,bench_write_words_per_kcycle,1000
-mrdb_release2,cell_area_um2,1679.18
+mrdb_release2,cell_area_um2,1649.06
 mrdb_release2,core_area_um2,50808.4
 mrdb_release2,die_area_um2,50808.4
 mrdb_release2,excepted_endpoints,1688
 mrdb_release2,exceptions,43
-mrdb_release2,hold_slack_ns,0.013812
+mrdb_release2,hold_slack_ns,0.013859
 mrdb_release2,max_delays_ns,12.159
 mrdb_release2,period_ns,0.909
-mrdb_release2,power_mw,90.7233
+mrdb_release2,power_mw,90.502
 mrdb_release2,read_latency_mode_spread,0
-mrdb_release2,setup_slack_ns,0.104616
+mrdb_release2,setup_slack_ns,0.109556
 mrdb_release2,synth_cells,4505
 mrdb_release2,timed_endpoints,14583
-mrdb_release2,wire_length_um,266743
+mrdb_release2,wire_length_um,259528
 mrdb_release2,write_latency_mode_spread,0
