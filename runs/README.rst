@@ -61,6 +61,9 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 `lane-9600`_ sign-off          lane sign-off      +13.3      0       +8.2       0           0      3,338
 `tau-synchronizer`_            flop simulation    --         --      --         --          --     --
 `lane-9600`_ pass 4            lane final         +8.6       0       +9.0       --          --     --
+`lane-9600`_ pass 4            lane sign-off      +7.2       0       +8.3       0           0      3,376
+`top-9600`_ pass 1             top sign-off       +26.6      0       +13.8      0           0      1,679
+`top-9600`_ pass 2             top sign-off       +37.1      0       +13.9      0           0      1,649
 =============================  =================  =========  ======  =========  ==========  =====  ===========
 
 .. _lane-first-synthesis: lane-first-synthesis.rst
@@ -95,3 +98,4 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 .. _lane-9600: lane-9600.rst
 .. _bench-9600: bench-9600.rst
 .. _tau-synchronizer: tau-synchronizer.rst
+.. _top-9600: top-9600.rst

@@ -108,5 +108,11 @@ Skew in ps on the flow's extraction, as in the table above. The flow's
 timing after the swap is setup +8.6 ps and hold +9.0 ps, against +6.4 and
 +9.0 ps on pass 3, and the route ended with no violation.
 
-Not yet checked on pass 4: the whole sign-off run and first-stage skew on
-sign-off's extraction.
+Pass 4 is the lane of release 2.0. Its whole runs with ``--record`` at
+commit 3d2dfb7 gave ``mrdb_lane_9600`` OPEN (setup +7.2 ps, hold +8.3 ps at
+0.833 ns, 7.82 mW; open only through the locked bench's two runs) and
+``mrdb_lane_release2`` SIGNOFF PASS (27 checks, setup +31.8 ps at 0.909 ns).
+On sign-off's extraction, in the flat top, check-first-stage gives at most
+7.2 ps at SS and 7.3 ps at FF (hwck), 7.7 ps in hand against 15 ps (run
+record *Top at speed grade 9600*). The release run of the grade is
+``release-2.0``.
