@@ -41,8 +41,10 @@ $(call step,signoff-lane): $(call step,signoff-build-lane)
 $(call step,signoff-top): $(call step,signoff-build-top) $(call step,signoff-lane)
 $(call step,signoff-lane-eco): $(call step,signoff-build-eco)
 $(call step,signoff-top-eco): $(call step,signoff-build-eco) $(call step,signoff-lane-eco)
-$(call step,signoff-lane-9600): $(call step,signoff-build-lane-9600)
-$(call step,signoff-top-9600): $(call step,signoff-build-top-9600) $(call step,signoff-lane-9600)
+# The grade's frozen tables start from release 1.1's layouts.
+$(call step,signoff-lane-9600): $(call step,signoff-build-lane-9600) $(call step,signoff-build-eco)
+$(call step,signoff-top-9600): $(call step,signoff-build-top-9600) $(call step,signoff-build-eco) \
+  $(call step,signoff-lane-9600)
 $(call step,signoff-lane-release2): $(call step,signoff-build-lane-9600) $(call step,signoff-build-eco)
 $(call step,signoff-top-release2): $(call step,signoff-build-top-9600) $(call step,signoff-build-eco) \
   $(call step,signoff-lane-release2)
