@@ -123,5 +123,10 @@ Weakness found: the SRAM clock pins' low phase at SS is 404.6 ps, 4.8 ps
 above the bound of 48% of the period (399.8 ps). Their high phase is
 428.1 ps, so the tree to the SRAMs stretches the high phase by about 12 ps,
 where the lanes' clock gates see at least 407.5 ps low. On the first pass
-the same check gave at least 413.4 ps (README at commit 41a777f). What in
-the SRAMs' tree changed between the passes has not been traced.
+the same check gave at least 413.4 ps (README at commit 41a777f). Flat
+timing at SS on the same extraction traces the tree to
+``u_sram_pc0_rd_a``: the mux's output has a high phase of 416.8 ps, and the
+eight buffers below it (BUFx16f to BUFx4 and BUFx8, LVT) lengthen it by 0.0,
+1.8, 0.8, 1.3, 3.3, 4.5, 2.8 and -2.9 ps, to 428.5 ps at the pin, the two
+BUFx4 stages most. The first pass's tree was not kept, so what changed
+between the passes is not known.
