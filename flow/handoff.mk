@@ -106,8 +106,11 @@ $(HANDOFF)/lef/$(LANE).lef: $(HANDOFF_LANE_FINAL)/$(LANE).lef
 # One corner a session, each with the lane's view of the same corner, from
 # the MR constraints without driving cells and sign-off's parasitics. The
 # abstract comes from the SS session.
+# The Makefile sets the top's constraints of release 1.0 after including this
+# file, so the rule names them itself.
 HANDOFF_VIEW_SDC := $(HANDOFF)/views/$(TOP)_mr.sdc
-$(HANDOFF_VIEW_SDC): $(TOP_SDC)
+HANDOFF_TOP_SDC := constraints/$(TOP)_mr$(GRADE_SUFFIX).sdc
+$(HANDOFF_VIEW_SDC): $(HANDOFF_TOP_SDC)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
