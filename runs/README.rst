@@ -64,6 +64,8 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 `lane-9600`_ pass 4            lane sign-off      +7.2       0       +8.3       0           0      3,376
 `top-9600`_ pass 1             top sign-off       +26.6      0       +13.8      0           0      1,679
 `top-9600`_ pass 2             top sign-off       +37.1      0       +13.9      0           0      1,649
+`release-2.0`_ lane 2.0        lane sign-off      +7.2       0       +8.3       0           0      3,376
+`release-2.0`_ top 2.0         top sign-off       +37.1      0       +13.9      0           0      1,649
 =============================  =================  =========  ======  =========  ==========  =====  ===========
 
 .. _lane-first-synthesis: lane-first-synthesis.rst
@@ -99,3 +101,4 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 .. _bench-9600: bench-9600.rst
 .. _tau-synchronizer: tau-synchronizer.rst
 .. _top-9600: top-9600.rst
+.. _release-2.0: release-2.0.rst
