@@ -15,6 +15,8 @@ CHECK_LANE_SDC = $(LANE_SDC)
 CHECK_FLAT_RUNS := mr:mr:constraints/mrdb_mr.sdc 1n:1n:constraints/mrdb_1n.sdc shift:shift:constraints/mrdb_shift.sdc
 CHECK_CLOCK_RUNS := mr:mr:constraints/mrdb_mr.sdc 1n:1n:constraints/mrdb_1n.sdc
 CHECK_PULSE_RUNS := mr:mr:constraints/mrdb_mr.sdc
+# The SRAM clock's lead is capped for the grade's lane constraints alone.
+CHECK_LEAD_RUNS :=
 
 # Placed levels for the floorplan check, release 1.0's unless set
 CHECK_LANE_PLACED := $(BUILD)/mrdb_lane/place/mrdb_lane.def
@@ -78,6 +80,7 @@ CHECK_FLAT_RUNS := mr9600:mr:constraints/mrdb_mr_9600.sdc mr8800:mr:constraints/
   1n9600:1n:constraints/mrdb_1n_9600.sdc 1n8800:1n:constraints/mrdb_1n.sdc shift:shift:constraints/mrdb_shift.sdc
 CHECK_CLOCK_RUNS := mr9600:mr:constraints/mrdb_mr_9600.sdc 1n9600:1n:constraints/mrdb_1n_9600.sdc
 CHECK_PULSE_RUNS := mr9600:mr:constraints/mrdb_mr_9600.sdc mr8800:mr:constraints/mrdb_mr.sdc
+CHECK_LEAD_RUNS := mr9600:mr:constraints/mrdb_mr_9600.sdc
 CHECK_LANE_PLACED := $(BUILD)/mrdb_lane_9600/place/mrdb_lane.def
 CHECK_TOP_PLACED := $(BUILD)/mrdb_9600/place/mrdb.def
 CHECK_LANE_SYNTH := $(BUILD)/mrdb_lane_9600/synth/mrdb_lane.v
@@ -347,6 +350,44 @@ check-first-stage-cases: check-spef
 	  || { echo "FAIL  first-stage: a lane without parasitics passes"; exit 1; }
 	@echo "PASS  first-stage cases: each bad input fails"
 
+# Lead of each SRAM clock pin over the lanes' mean core clock arrival at FF,
+# on release 2.0
+CHECK_LEAD_OUT := $(CHECK_OUT)/sram_lead
+CHECK_LEAD_CORNER := FF
+check_lead_runs = @test -n "$(CHECK_LEAD_RUNS)" \
+  || { echo "FAIL  sram-lead: no run, the cap holds for release 2.0 (CHECK_FROM=release2)"; exit 1; }
+
+.PHONY: check-sram-lead check-sram-lead-cases
+check-sram-lead: check-spef
+	$(check_lead_runs)
+	mkdir -p $(CHECK_LEAD_OUT)
+	for run in $(CHECK_LEAD_RUNS); do $(check_run); \
+	  $(call check_env,$$mode,$(CHECK_LEAD_CORNER),$$sdc,$$name) $(CHECK_TIMER) flow/checks/sram_clock_lead.tcl \
+	    > $(CHECK_LEAD_OUT)/$${name}_$(CHECK_LEAD_CORNER).txt 2>&1 || true; \
+	done
+	$(call check_total,$(call check_files,sram_lead,$(CHECK_LEAD_CORNER),$(call check_names,$(CHECK_LEAD_RUNS))))
+
+# Bad inputs on the first run: the lane's clock input wire six times as long
+# in the lane's parasitics, which puts every lane's registers about 120 ps
+# later, and lane parasitics that do not exist. Each must fail for its own
+# reason.
+CHECK_LEAD_CASES := $(CHECK_LEAD_OUT)/cases
+check-sram-lead-cases: check-spef
+	$(check_lead_runs)
+	mkdir -p $(CHECK_LEAD_CASES)
+	python3 flow/checks/long_wire.py $(call check_spef,mrdb_lane,$(CHECK_LEAD_CORNER)) clkbuf_0_core_clk/A \
+	  --factor 6 -o $(CHECK_LEAD_CASES)/long_clock.spef
+	run=$(firstword $(CHECK_LEAD_RUNS)); $(check_run); \
+	for case in long-clock:$(CHECK_LEAD_CASES)/long_clock.spef missing:$(CHECK_LEAD_CASES)/missing.spef; do \
+	  $(call check_env,$$mode,$(CHECK_LEAD_CORNER),$$sdc,$${case%%:*}) CHECK_LANE_SPEF=$${case#*:} \
+	    $(CHECK_TIMER) flow/checks/sram_clock_lead.tcl > $(CHECK_LEAD_CASES)/$${case%%:*}.txt 2>&1 || true; \
+	done
+	@grep '^FAIL  sram-lead-long-clock-$(CHECK_LEAD_CORNER): 8 SRAMs, worst lead' $(CHECK_LEAD_CASES)/long-clock.txt \
+	  || { echo "FAIL  sram-lead: lanes clocked over 100 ps late pass"; exit 1; }
+	@grep '^FAIL  sram-lead-missing-$(CHECK_LEAD_CORNER): parasitics of the lane' $(CHECK_LEAD_CASES)/missing.txt \
+	  || { echo "FAIL  sram-lead: a lane without parasitics passes"; exit 1; }
+	@echo "PASS  sram-lead cases: each bad input fails"
+
 # SLVT share and utilization of each level
 check-cells:
 	mkdir -p $(CHECK_OUT)
@@ -420,4 +461,4 @@ endif
 .PHONY: checks-release2
 checks-release2: check-scan check-reset check-switch check-switch-cases check-flat check-flat-cases check-clocks \
   check-pulse check-pulse-cases check-cells check-cases check-first-stage check-first-stage-cases \
-  check-floorplan check-floorplan-cases
+  check-floorplan check-floorplan-cases check-sram-lead check-sram-lead-cases
