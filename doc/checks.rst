@@ -205,6 +205,7 @@ check-switch        simulations at 909 ps (``rtl8800``, ``netlist8800``)      45
 check-pulse         ``mr9600`` and ``mr8800``, at SS, TT and FF               see Pulse width
 check-first-stage   the lane with ``mrdb_lane_mr_9600.sdc``                   15 ps
 check-floorplan     the placed DEFs of both levels, the 2.0 lane's LEF        as check-lane, check-top
+check-sram-lead     ``mr9600``, at FF                                         70 ps (see SRAM clock lead)
 ==================  ========================================================  ========================
 
 The grade's 412.5 ps is 99% of the 416.7 ps half period at 1.2 GHz, the
@@ -213,6 +214,33 @@ is the grade's own figure, not the specification's. The bench runs at the
 constraints' 833 ps, so its phases are 416.5 ps before the mux's difference
 is added. The scan, reset and cell checks read the 2.0 files and judge as
 before.
+
+SRAM clock lead
+---------------
+
+The grade's lane constraints take the SRAM data (``rd_slice``,
+``pc0_wr_slice`` and ``pc1_wr_slice``) as arriving no earlier than 100 ps
+after the lane's mean core clock arrival, so the lane puts no hold buffers on
+them. That holds only while an SRAM clock pin fires at most 70 ps ahead of
+that mean at FF, as *Port budgets and constraints*, section Speed grade 9600,
+derives. ``check-sram-lead`` times the flat 2.0 top in MR mode at FF with its
+trees and sign-off's extraction, and reads the rising arrival at each clock
+pin midway between early and late, as sign-off's mean arrival does.
+
+A lane's mean is taken over every edge-triggered register that the rising
+edge of the core clock triggers in that lane instance, clock gates left out,
+as the SDC helper takes it in the layout flow (5,511 in the 2.0 lane).
+Sign-off's timer also counts the three stages clocked through an inverter
+and the three scan lockup latches of the core clock, which move a lane's
+mean by about 0.01 ps. Every SRAM drives its byte into all eight lanes, so
+its lead counts from the latest of the eight means. Its ``rclk`` and
+``wclk`` share one net, and the earlier of the two is taken. For example, an
+SRAM pin at 180.0 ps under a lane whose registers average 251.4 ps leads by
+71.4 ps and fails.
+
+The item also fails when a parasitics file is missing, a clock net has no
+parasitics, a lane has no register of the clock or an SRAM pin has no
+arrival. 1N mode times the same tree behind the mux and is not run.
 
 Bad inputs
 ----------
@@ -235,6 +263,8 @@ check-pulse-cases          the core clock high for 380 ps of its period, then  t
                            for 20 ps                                           gates' Liberty widths
 check-floorplan-cases      a lane over the north strip, a cell in an SRAM's    the rule broken
                            halo, a host pin off its lane pin
+check-sram-lead-cases      the lane's clock input wire six times as long in    the lead, the parasitics
+                           its parasitics, missing parasitics
 =========================  ==================================================  ==============================
 
 The grade's case logs pass at 412.5 ps, and ``check-switch-cases`` fails

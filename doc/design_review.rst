@@ -651,11 +651,12 @@ lane and the top.
        Every FF check uses 196 ps for the macro.
      - minor
      - The plan and the budgets cap the SRAM clock's lead over the lane
-       registers' mean arrival at 70 ps at FF. Open: no check judges the cap,
-       and a check-flat stress run at FF with the macro at 0.7 is not
-       written.
-     - check-flat at FF on the 2.0 top, with the SRAM clock lead read from
-       its clock arrivals
+       registers' mean arrival at 70 ps at FF, and check-sram-lead judges
+       the cap on the 2.0 top, where the worst lead is 3.1 ps
+       (``u_sram_pc1_rd_a`` over lane 0's mean). Open: a check-flat stress
+       run at FF with the macro at 0.7 is not written.
+     - check-sram-lead on the 2.0 top at FF, seen to fail on a bad input
+       (check-sram-lead-cases), run ``sram-clock-lead``
    * - G-8
      - The grade's bound takes the measured 12.9 ps inverter, but the 8800
        column and the check after a switch keep 10 ps. A correctly aligned
