@@ -1,0 +1,130 @@
+MRDB core release notes
+=======================
+
+Each release of the MRDB core is one layout and one testbench, built by
+``make signoff`` from a clean checkout and signed off by the machine's
+``signoff`` command. The figures here come from the release runs named in
+each section, whose records stand in ``runs/``.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's layout, unchanged, signed off at MR 1.2 GHz
+with a mended testbench. Its DEF, netlists and GDS are those of run
+``release-2.0``, and its hand-off views equal release 2.0's apart from time
+stamps.
+
+The testbench now places every command by core edge, wherever the APB
+clock's edges fall. The old bench counted core edges on the rising edge and
+drove commands on the falling one, and a task that came back from an APB
+access in the core clock's high phase issued its next command one edge
+early. At 0.833 ns that put command pairs inside the Spacing rule of *MRDB
+core interface*, and the runs ``latency_mr`` and ``lane_skew`` failed on
+data that the interface leaves undefined (run record *Locked testbench at
+833 ps*). The same race made ``lane_skew`` fail at 0.900 ns, so releases 1.0
+and 1.1 had passed at 0.909 ns only because of where the APB grid fell. With
+the mended bench:
+
+- every wait on an APB access, a delay or another clock ends on a core edge
+  before the bench counts edges again;
+- the DISCARDS write of a re-centring is placed in core edges from the
+  re-centring's start;
+- an assertion fails whenever the bench itself issues two commands inside
+  the Spacing rule, except in runs that break it on purpose;
+- the phase of ``apb_clk`` against the core clocks is drawn for each seed.
+
+Release 2.1 also closes review items that waited for the bench: the PHASE
+tolerance of E + 62 ps (item G-8) is in the interface, the reference model,
+its tests and the bench; the PRBS edge timing (item P-3) has a bench run;
+and the SRAM clock's lead over the lane registers at FF (item G-7) has a
+check of its own. Releases 1.0, 1.1 and 2.0 are signed off again on the new
+bench, with layouts that rebuild exactly.
+
+Release 2.0
+-----------
+
+Release 2.0, speed grade 9600, carries release 1.1's function (the frozen
+RTL with ``eco/rtl.patch``) at MR 1.2 GHz on the same die, lane outline,
+pins and pin order. Releases 1.0 and 1.1 keep their scripts' behaviour, and
+each change below is a setting of the grade, which ``make GRADE=9600``
+builds into folders of its own.
+
+- The grade's constraints are written by ``constraints/grade.tcl`` from the
+  1.1 GHz files: the specification's budgets at the top, the lane's budgets
+  at 1.2 GHz (*Port budgets and constraints*, section Speed grade 9600), and
+  the SRAM read data at the lane taken from 100 ps at the earliest. The last
+  took the lane's hold buffers off those inputs, the worst class of path at
+  the grade (run record *Release 1.1 timed at the 9600 grade*).
+- The lane's Gray bits carry the kit's hold cell, whose rise and fall match,
+  so the first-stage skew keeps at least 7.6 ps in hand against 15 ps, where
+  release 1.0 kept 0.6 ps.
+- The lane's 33 synchronizer flops are LVT. Their resolution time constant,
+  measured at SS (run record *Resolution time constant of the synchronizer
+  flop*), is about 14 ps against 24 ps for RVT, which takes a Gray
+  synchronizer's MTBF at 1.2 GHz from hours to decades a module.
+- The top's west pins are placed from a table of release 1.1's shapes, and
+  closing ECO rounds on sign-off's extraction mend only what misses (run
+  record *Top at speed grade 9600*).
+- Each lane's rank and reset registers in the top are fenced into the 22
+  rows under the lane's pins (review item G-12).
+
+Run ``release-2.0`` (commit 27f1f3a, run record *Release 2.0*) signed the
+layout off at the specification's 1.1 GHz limits. At 1.2 GHz it failed only
+on the locked testbench's two runs and on coverage, mutants and gate-level
+simulation, which need every run to pass.
+
+The price of the grade, from run ``release-2.0`` against release 1.1:
+
+==================================  ===================  =================================
+figure                              release 1.1          release 2.0
+==================================  ===================  =================================
+lane cells placed, LVT share        17,613, 6.6%         17,418, 11.0%
+top cells placed, LVT share         14,018, 24.7%        13,620, 26.0%
+SLVT share                          0%                   0%
+lane cell area                      3,523.8 um2          3,376.5 um2
+top cell area (own cells)           1,663.2 um2          1,649.1 um2
+lane power, MR workload, TT         8.42 mW at 1.1 GHz   7.82 mW at 1.2 GHz, 7.32 at 1.1
+top power with its lanes            99.3 mW at 1.1 GHz   97.4 mW at 1.2 GHz, 90.5 at 1.1
+lane leakage (TT)                   7.1 uW               6.5 uW
+static IR drop, lane and top        0.49%, 1.13%         0.40%, 1.17%
+==================================  ===================  =================================
+
+The lane is smaller and draws less than release 1.1's because the hold
+buffers on its 24 SRAM inputs, which toggled with the data every cycle, are
+gone. Utilization is 79.4% in the lane and 60.8% over the die.
+
+Release 1.1
+-----------
+
+Release 1.1 is an ECO of release 1.0's lane: a PRBS checker also counts a UI
+that ends a run of 31 zeros. The RTL and testbench changes are patches in
+``eco/``, and a scripted stage copies the changed cones into the routed
+release 1.0 lane. The top keeps release 1.0's layout. Both releases were
+signed off in run ``release-1.1`` and again in run ``release-2.0``, and
+their figures stand in ``runs/signoff.csv``.
+
+Release 1.0
+-----------
+
+Release 1.0 is the first layout at MR 1.1 GHz and 1N 800 MHz, signed off
+in run ``release-1.0-2``.
+
+Weaknesses
+----------
+
+These are known and not fixed.
+
+- The SRAM clock pins' low phase at SS is 404.6 ps at 1.2 GHz, 4.8 ps above
+  check-pulse's bound of 399.8 ps. The eight buffers between the core mux
+  and the SRAMs lengthen the high phase by 12 ps (run record *Top at speed
+  grade 9600*). The layout does not change in release 2.1, so this stays.
+- The lane's setup slack at 1.2 GHz is +7.2 ps, set by the SRAM inputs'
+  budget of 700 ps, whose real path the top times.
+- Releases 1.0 and 1.1 use RVT synchronizers, whose measured resolution
+  time constant gives a Gray synchronizer of a parked strobe an MTBF of days
+  at 1.1 GHz. They are frozen, so this is listed, not mended.
+- The top's own synchronizers (APB bridge, core mux selects, resets) stay
+  RVT at the grade. Their events are rare, but a sustained APB load of 10^6
+  accesses a second would bring the APB request's MTBF to years.
+- Rising data on LVT flops has no measured time constant (*Design review*,
+  section Speed grade 9600).
