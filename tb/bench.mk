@@ -82,3 +82,25 @@ bench-random-start: $(BENCH_DIR)/files.f
 
 bench-model:
 	cd model && python3 -m pytest -q
+
+# Sweep over the MR period and apb_clk's phase, outside CI
+# Both benches run: release 1.0's on its RTL, and the patched one of
+# releases 1.1 to 2.1. The periods are those of the record *Locked testbench
+# at 833 ps* and 1N's period.
+SWEEP_PERIODS ?= 0.833 0.835 0.840 0.845 0.850 0.860 0.870 0.880 0.890 0.900 0.909 1.250
+SWEEP_PHASES ?= 1 1250 2500 3750 5000 6250 7500 8750 1317 9999
+SWEEP_JOBS ?= 8
+SWEEP_DIR := $(BENCH_DIR)/sweep
+BENCH_ECO_SRC := $(BUILD)/eco/src
+BENCH_ECO_SOURCES := $(patsubst %,$(BENCH_ECO_SRC)/%,$(filter rtl/% tb/%,$(BENCH_SOURCES))) views/fakeregfile_64x64.sv
+
+$(BENCH_DIR)/verilator-eco/mrdb_tb: $(BENCH_ECO_SRC)/applied
+	mkdir -p $(@D)
+	$(VERILATOR) $(VERILATOR_FLAGS) -j $(BENCH_THREADS) -Mdir $(@D) \
+	  -o mrdb_tb $(BENCH_ECO_SOURCES) > $(@D)/build.log 2>&1
+
+.PHONY: bench-sweep
+bench-sweep: $(BENCH_DIR)/verilator/mrdb_tb $(BENCH_DIR)/verilator-eco/mrdb_tb
+	python3 tb/sweep.py --bench 1.0=$(BENCH_DIR)/verilator/mrdb_tb --bench 1.1=$(BENCH_DIR)/verilator-eco/mrdb_tb \
+	  --runs "$(BENCH_RUNS) $(BENCH_DIRECTED)" --periods "$(SWEEP_PERIODS)" --phases "$(SWEEP_PHASES)" \
+	  --jobs $(SWEEP_JOBS) --out $(SWEEP_DIR)
