@@ -152,7 +152,7 @@ Verification.
        writes EDGE_MR before the switch, so the first MR centring is final.
        PHASE checks every FIFO after each switch, and a slip in MR mode sends
        the lane back to 1N training (see *MRDB core interface*, section Live
-       switch). The estimate must be within 168 ps at SS in MR mode, and its
+       switch). The estimate must be within 165 ps at SS in MR mode, and its
        transfer from 1N to MR mode is an assumption on the PHY. The review of
        the design is below (S1-1 to S1-21).
      - directed bench runs ``retrain_miss`` and ``recentre``, outside the
@@ -382,8 +382,8 @@ version with the changes S1-12 to S1-21, which the design now carries.
      - The check's tolerances left out jitter and the 29 ps offset of the
        falling point, so good lanes failed.
      - serious
-     - Fixed. The tolerances are E + 20 ps at the rising point, E + 59 ps at
-       the falling one and E + 29 ps for the half bit.
+     - Fixed. The tolerances are E + 20 ps at the rising point, E + 62 ps at
+       the falling one (E + 59 ps until G-8) and E + 29 ps for the half bit.
    * - S1-15
      - Raising WL or RL after the switch moves host reads or DRAM writes by a
        cycle.
@@ -403,7 +403,8 @@ version with the changes S1-12 to S1-21, which the design now carries.
    * - S1-17
      - The bound left out the 10 ps inverter and the tree's duty distortion.
      - minor
-     - Fixed in the text. The bound is 168 ps in MR mode. The duty error at
+     - Fixed in the text. The bound is 165 ps in MR mode with the measured
+       inverter (168 ps with the first estimate, see G-8). The duty error at
        the lane clock pins is still to be measured.
    * - S1-18
      - An EDGE write was not atomic with the centring, and neither the held
@@ -663,14 +664,17 @@ lane and the top.
        falling point, fails the E + 59 ps tolerance and is retrained without
        end.
      - minor
-     - The plan's table takes 13 ps in both columns (165 and 146 ps, 94 and
-       82 ps for the 10% rule). Open: the tolerance lives in the reference
-       model (``INVERTER_PS``) and the locked testbench
-       (``CHECK_FALLING_PS``), so the interface keeps E + 59 ps and 168 ps at
-       1.1 GHz. E + 62 ps needs the model, its tests, the testbench and the
-       interface changed together, once the testbench may change.
-     - model tests of ``phase_consistent`` with the offset at 61.9 ps, bench
-       run ``retrain_miss``, after that change
+     - Fixed. The plan and the interface take 13 ps in every column (165, 250
+       and 146 ps, and 94, 145 and 82 ps for the 10% rule), and the falling
+       tolerance of the check is E + 62 ps in the interface, the reference
+       model (``INVERTER_PS``, ``estimate_bound_ps``) and the testbench
+       (``CHECK_FALLING_PS``).
+     - model tests ``test_check_changed_at_the_measured_falling_offset``
+       (61.9 ps must pass and 62.1 ps fail) and ``test_estimate_bounds``,
+       which failed on the model with 10 ps; directed bench run
+       ``retrain_miss``, whose lane 3 hwck estimate lies E + 61.9 ps from the
+       falling point, which failed with E + 59 ps and passes with E + 62 ps
+       (run record ``phase-tolerance``)
    * - G-9
      - The locked period is 833 ps, so the half period is 416.5 ps: 4.0 ps
        above 412.5 ps (not 4.2) and 415.7 ps after the mux (not 415.9). The

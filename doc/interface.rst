@@ -342,8 +342,8 @@ quarter period                               227 ps   312 ps   208 ps
 less jitter                                  20 ps    20 ps    20 ps
 less duty error of the falling point         14 ps    14 ps    14 ps
 less skew between the samplers' inputs       15 ps    15 ps    15 ps
-less inverter in the falling stage's clock   10 ps    10 ps    13 ps
-bound                                        168 ps   253 ps   146 ps
+less inverter in the falling stage's clock   13 ps    13 ps    13 ps
+bound                                        165 ps   250 ps   146 ps
 ===========================================  =======  =======  ==============
 
 The duty error of 14 ps is an allowance. It was the 13.9 ps that the run
@@ -353,16 +353,16 @@ measures under 1 ps (run record *Core mux duty cycle on the routed top*), so
 the allowance is kept for the falling point's own distortion in the lane and
 assumed for 1N mode, where no run has measured it. The samplers' offset of 50 to 120 ps is common to the estimate and to the
 crossing, because both count from the rising samplers, so it does not enter
-the bound. The inverter's 10 ps is an estimate from the kit tables until the
-lane's timing views give it. An estimate counted from the core edges instead
-would lose up to 120 ps of it at SS, leaving 48 ps in MR mode, which is less
-than training's own 78 ps. In the 9600 grade the inverter is taken at the
-12.9 ps that the run record *First-stage skew* measured at SS, rounded up.
+the bound. An estimate counted from the core edges instead would lose up to
+120 ps of it at SS, leaving 45 ps in MR mode, which is less than training's
+own 78 ps. The inverter is the 12.9 ps that the run record *First-stage skew*
+measured at SS on the routed lane, rounded up. One layout serves both grades,
+so every column takes it.
 
 The bound keeps every label right when the FIFOs centre again, but it can
 leave a strobe only its jitter away from its decision point. For the 10% rule
 to hold as well, which is the room left for drift after the alignment, the
-error must stay within 97 ps in MR mode and 148 ps in 1N mode (the bound less
+error must stay within 94 ps in MR mode and 145 ps in 1N mode (the bound less
 10% of the period, plus the jitter already counted). In MR mode of the 9600
 grade it is 82 ps (146 - 83.3 + 20, rounded down), which leaves 4 ps of drift
 after training's 78 ps.
@@ -483,9 +483,10 @@ sequence below is the one the core is verified with. Times are minimums.
 
 The check of step 7 uses the estimated MR phase p of the FIFO and its E.
 Tolerances include 20 ps of jitter. The falling point also carries 29 ps of
-its own offset (duty error and skew), and 10 ps more for the inverter until
-the lane's timing views give it. The tolerances in ps are the same in the
-9600 grade.
+its own offset (duty error and skew) and 13 ps for the inverter in its clock,
+as in the bound above. A correctly aligned FIFO whose strobe crosses the
+falling point can therefore lie up to E + 61.9 ps from it. The tolerances in
+ps are the same in the 9600 grade.
 
 =====================  =============================================================
 reading                passes when
@@ -493,7 +494,7 @@ reading                passes when
 near set               never: the FIFO fails
 slip set               never: the FIFO fails (LANE_STATUS)
 changed set            p lies within E + 20 ps of the rising decision point, or
-                       within E + 59 ps of the falling one
+                       within E + 62 ps of the falling one
 changed clear          the half bit names the half of the period in which p lies,
                        unless p lies within E + 29 ps of either decision point
 =====================  =============================================================

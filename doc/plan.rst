@@ -409,17 +409,18 @@ differs from the rising point by the duty error of the core clock at the lane
 (14 ps allowed at SS in MR mode, of which the mux takes under 1 ps), by
 the skew between the pointer's lowest bit and its Gray bits at their first
 stages (15 ps at most, see Cost and timing) and by the inverter in the falling
-stage's clock (about 10 ps), so the bound on the estimate's error at SS is
-227 - 20 - 14 - 15 - 10 = 168 ps in MR mode. The duty error at the lane clock
+stage's clock (12.9 ps at SS in run ``first-stage-skew``, taken as 13 ps), so
+the bound on the estimate's error at SS is 227 - 20 - 14 - 15 - 13 = 165 ps in
+MR mode. The duty error at the lane clock
 pins is to be measured on the routed top, and the bound restated from it. The
 50 to 120 ps offset of the samplers does not enter, because training counted
-from the same samplers. Training is good to 78 ps, which leaves 90 ps for
+from the same samplers. Training is good to 78 ps, which leaves 87 ps for
 drift between training and the switch.
 
 The check after every switch is mandatory, and a set near flag fails it. E is
 the estimate's real error (78 ps plus the measured drift), never the bound,
 because a large stated E widens every tolerance and lets a wrong estimate
-pass. The tolerances are E + 20 ps at the rising point, E + 59 ps at the
+pass. The tolerances are E + 20 ps at the rising point, E + 62 ps at the
 falling one (jitter, its 29 ps offset and the inverter) and E + 29 ps for the
 half bit. PHASE catches an estimate that is wrong by more than E
 whenever that error puts the estimated phase more than E into the wrong half
@@ -506,7 +507,7 @@ last one's size, and where needed a buffer on one Gray bit. Each candidate
 is scored as the check scores it, over the six pairs, late and early, at SS
 and FF. On the release layout (run ``release-1.0-2``) the skew at SS is
 14.4 ps for hwck, 8.1 ps for rck0 and -10.2 ps for rck1, and at most 5.8 ps
-at FF, so the 168 ps bound holds. hwck keeps only 0.6 ps in hand at SS.
+at FF, so the 165 ps bound holds. hwck keeps only 0.6 ps in hand at SS.
 
 A strobe that stays within jitter of a rising decision point, the case the
 falling edge is for, makes the rising Gray synchronizer see a transition
@@ -637,6 +638,11 @@ follows the sequence of *MRDB core interface*, section Live switch:
 3. Take the falling edge where the estimated phase is below 250 or above 750
    per mille. That is every FIFO of ``RETRAIN_LANE`` (hwck and rck1 at 974,
    rck0 at 24). Every other FIFO runs at 500 and keeps the rising edge.
+   Lane 3's hwck strobe rises on the falling core edge with 10 ps of jitter,
+   so it crosses that edge and sets its changed flag. RTL has no offset at the falling
+   point, so its estimate takes the one that silicon can have: it is put
+   E + 61.9 ps after the falling point (``falling_offset_ps``, 703 per mille),
+   which still gives the rising edge and the same tables.
 4. Compute the MR tables for those edges. A falling-edge FIFO whose estimated
    phase is 500 per mille or more has k one higher. The HOST_MR write cycle
    delay d of ``RETRAIN_LANE`` drops from 2 to 1, and its channel 1 read cycle
@@ -650,8 +656,9 @@ follows the sequence of *MRDB core interface*, section Live switch:
 6. Check LANE_STATUS [10:8] of ``RETRAIN_LANE`` reads 0x7, write 0x0770 to
    PHASE of every lane, wait 1 us, read PHASE and apply the check of the
    interface's step 7 with E from step 2. A failing FIFO fails the run, as
-   software would return to 1N mode there. Then reset the spacing state and
-   clear the DRAM checker counters.
+   software would return to 1N mode there, and so does a clear changed flag
+   on lane 3's hwck FIFO. Then reset the spacing state and clear the DRAM
+   checker counters.
 
 A second directed run, ``recentre``, is still to be written. It writes 0x3 in
 MR mode under traffic and
@@ -662,9 +669,9 @@ Limits
 ^^^^^^
 
 Software must know each strobe's arrival time in each mode, counted from the
-decision points of its 1N edge, to within 168 ps in MR mode and 253 ps in 1N
-mode at SS, and to within 97 ps and 148 ps for the 10% rule to hold after the
-alignment as well. Training's 78 ps leaves 19 ps of drift for the second
+decision points of its 1N edge, to within 165 ps in MR mode and 250 ps in 1N
+mode at SS, and to within 94 ps and 145 ps for the 10% rule to hold after the
+alignment as well. Training's 78 ps leaves 16 ps of drift for the second
 figure in MR mode. An estimate outside the first bound can centre the strobe
 on the wrong side of its crossing edge, as any strobe could before, and only
 some such estimates are caught by the PHASE check (see Alignment in MR mode).
@@ -1200,12 +1207,11 @@ left for drift under the 10% rule            16       4
 ===========================================  =======  =======
 
 Both columns take the inverter at its measured 12.9 ps, since one GDS serves
-both grades. The interface still gives 168 ps and 97 ps at 1.1 GHz from its
-10 ps estimate, and the check after a switch keeps E + 59 ps at the falling
-point, because the reference model and the testbench carry that tolerance.
-With the measured inverter it is E + 62 ps, so a correctly aligned FIFO whose
-changed flag is set can lie up to E + 62 ps from the falling point, fail the
-check and be sent back to training (see *Design review*, G-8). The duty
+both grades, and the interface gives the same figures. The check after a
+switch allows E + 62 ps at the falling point, since a correctly aligned FIFO
+whose changed flag is set can lie E + 61.9 ps from it. With the first 10 ps
+estimate the check allowed E + 59 ps, so such a FIFO failed and was sent
+back to training (see *Design review*, G-8). The duty
 error keeps its 14 ps, which covers the 4.0 ps that the grade's bound allows
 at the mux. The bound for the 10% rule is the bound less 10% of the period,
 plus the jitter already counted, rounded down. At the grade it leaves 4 ps
@@ -1214,7 +1220,7 @@ only for a strobe that has not moved since training.
 
 The 15 ps skew bound still holds. The skew between bit 0 at its falling
 stage and each Gray bit at its rising stage is a property of the layout, not
-of the period, and the 146 ps bound is built on it as the 168 ps bound is.
+of the period, and the 146 ps bound is built on it as the 165 ps bound is.
 The 30 ps wire bound holds as well. It keeps the stages beside the FIFO, and
 the strobe-to-core bound of one period (833 ps) is far above the 155 ps or so
 that clock to output, wire and setup take.
@@ -1400,7 +1406,7 @@ Known limits
 ------------
 
 The crossing edges remove the step from every strobe whose arrival time
-software knows to within 168 ps in MR mode, 146 ps at the 9600 grade (see
+software knows to within 165 ps in MR mode, 146 ps at the 9600 grade (see
 Crossing edge of a capture FIFO and Speed grade 9600), once the alignment after the switch has re-centred the FIFOs. A strobe
 outside that bound can still centre one cycle early or late, and the PHASE
 check catches only part of those cases. The resolution time constant of the

@@ -1,5 +1,6 @@
 """Reference model of the MRDB core as seen at its ports and registers."""
 
+import math
 from dataclasses import dataclass, field
 
 # Port latencies in core edges, equal in both modes
@@ -416,9 +417,12 @@ class ReadReturn:
 # Times are in picoseconds and count from a rising decision point. In RTL
 # simulation the decision points are the core edges themselves.
 
+# The falling point's offset is the duty error (14 ps) and the samplers'
+# skew (15 ps). The inverter in the falling stage's clock measured 12.9 ps at
+# SS on the routed lane.
 JITTER_PS = 20
 FALLING_OFFSET_PS = 29
-INVERTER_PS = 10
+INVERTER_PS = 13
 HALF_MARGIN_PS = 29
 
 
@@ -445,6 +449,16 @@ def decision_distances(phase_ps, period_ps):
     rising = min(phase, period_ps - phase)
     falling = abs(phase - period_ps / 2)
     return rising, falling
+
+
+def estimate_bound_ps(period_ps):
+    """Largest error of an arrival estimate that keeps every label right."""
+    return math.floor(period_ps / 4 - JITTER_PS - FALLING_OFFSET_PS - INVERTER_PS)
+
+
+def rule_bound_ps(period_ps):
+    """Largest error that also keeps the 10% rule after the alignment."""
+    return math.floor(period_ps / 4 - FALLING_OFFSET_PS - INVERTER_PS - period_ps / 10)
 
 
 def phase_consistent(half, changed, phase_ps, period_ps, error_ps, near=False, slip=False):

@@ -7,7 +7,8 @@ from mrdb_model import (
     Prbs31Generator, ReadReturn, LANE_REGISTER_MAP, TOP_REGISTER_MAP, ID_VALUE,
     min_command_spacing, prbs_word, read_host_positions, read_pc_positions,
     spacing_ok, table_offset, write_host_positions, write_pc_positions,
-    write_pc_start, choose_edge, phase_consistent, strobe_label, strobe_phase)
+    write_pc_start, choose_edge, estimate_bound_ps, phase_consistent, rule_bound_ps, strobe_label,
+    strobe_phase)
 
 
 # PRBS
@@ -551,9 +552,26 @@ def test_check_changed_at_rising_point():
 
 
 def test_check_changed_at_falling_point():
-    assert phase_consistent(1, True, 454 + 137, 909, 78)
-    assert not phase_consistent(1, True, 454 + 138, 909, 78)
+    assert phase_consistent(1, True, 454 + 140, 909, 78)
+    assert not phase_consistent(1, True, 454 + 141, 909, 78)
     assert not phase_consistent(1, True, 300, 909, 78)
+
+
+@pytest.mark.parametrize("period", [909, 833, 1250])
+@pytest.mark.parametrize("error", [78, 123])
+@pytest.mark.parametrize("side", [1, -1])
+def test_check_changed_at_the_measured_falling_offset(period, error, side):
+    # Jitter (20 ps), the falling point's own offset (29 ps) and the measured
+    # inverter (12.9 ps) let a correctly aligned FIFO whose changed flag is
+    # set lie E + 61.9 ps from the nominal falling point.
+    assert phase_consistent(0, True, period / 2 + side * (error + 61.9), period, error)
+    assert not phase_consistent(0, True, period / 2 + side * (error + 62.1), period, error)
+
+
+@pytest.mark.parametrize("period, bound, rule", [(909, 165, 94), (1250, 250, 145), (833, 146, 82)])
+def test_estimate_bounds(period, bound, rule):
+    assert estimate_bound_ps(period) == bound
+    assert rule_bound_ps(period) == rule
 
 
 def test_check_half_bit():

@@ -2185,9 +2185,9 @@ module mrdb_tb;
   // phases. On RETRAIN_LANE the MR delay of each strobe moves by
   // retrain_drift_ps (later for hwck and rck1, earlier for rck0), which takes
   // its edge from one side of a core edge to the other, with jitter on that
-  // lane. Every other strobe lies clear of the core edges in both modes.
-  // They share one delay, which keeps the number of distinct edge times and
-  // so the run time low.
+  // lane. Every other strobe lies clear of the core edges in both modes, but
+  // for OFFSET_LANE's hwck (below). They share one delay, which keeps the
+  // number of distinct edge times and so the run time low.
   localparam int RETRAIN_LANE = 5;
   localparam int RETRAIN_DELAY_PS [3] = '{886, 931, 886};
   localparam int RETRAIN_DRIFT_SIGN [3] = '{1, -1, 1};
@@ -2197,9 +2197,26 @@ module mrdb_tb;
 
   initial if (!$value$plusargs("retrain_drift_ps=%d", retrain_drift_ps)) retrain_drift_ps = 45;
 
-  // 500 permille in MR mode and 364 in 1N mode
+  // Falling point offset in the check after the switch
+  //
+  // In RTL the falling decision point is the falling core edge itself. In
+  // silicon it also carries the duty error, the samplers' skew and the
+  // inverter in the falling stage's clock, so a correctly aligned strobe that
+  // crosses it can lie E + 61.9 ps from the nominal point. OFFSET_LANE's hwck
+  // strobe crosses the falling edge with jitter, so its changed flag sets, and
+  // its estimate is placed falling_offset_ps beyond E from that edge.
+  localparam int OFFSET_LANE = 3;
+
+  real falling_offset_ps;
+
+  initial if (!$value$plusargs("falling_offset_ps=%f", falling_offset_ps)) falling_offset_ps = 61.9;
+
+  // 500 permille in MR mode at 0.909 ns and 364 in 1N mode. OFFSET_LANE's
+  // hwck rises on the falling core edge at any MR period.
   function automatic int strobe_delay_ps(int kind, int lane);
-    return lane == RETRAIN_LANE ? RETRAIN_DELAY_PS[kind] : 455;
+    if (lane == RETRAIN_LANE) return RETRAIN_DELAY_PS[kind];
+    if (lane == OFFSET_LANE && kind == 0) return period_mr_ps / 2;
+    return 455;
   endfunction
 
   function automatic int phase_of(int delay_ps, int period_ps);
@@ -2214,6 +2231,7 @@ module mrdb_tb;
         int delay_ps;
         delay_ps = strobe_delay_ps(kind, lane);
         phase_permille[kind][lane] = phase_of(delay_ps, period_ps);
+        if (lane == OFFSET_LANE && kind == 0) jitter_ps[kind][lane] = RETRAIN_JITTER_PS;
         if (lane == RETRAIN_LANE) begin
           jitter_ps[kind][lane] = RETRAIN_JITTER_PS;
           if (mode_mr) begin
@@ -2290,7 +2308,7 @@ module mrdb_tb;
   // PHASE and the check after a switch
   localparam int TRAINING_ERROR_PS = 78;
   localparam int CHECK_JITTER_PS = 20;
-  localparam int CHECK_FALLING_PS = 59;
+  localparam int CHECK_FALLING_PS = 62;
   localparam int CHECK_HALF_PS = 29;
 
   task automatic phase_flags_settle();
@@ -2302,16 +2320,16 @@ module mrdb_tb;
     return phase_permille < 250 || phase_permille > 750;
   endfunction
 
-  function automatic bit phase_check_passes(bit half, bit changed, bit near, bit slip, int phase_ps, int period_ps,
+  function automatic bit phase_check_passes(bit half, bit changed, bit near, bit slip, real phase_ps, int period_ps,
                                             int error_ps);
-    int rising;
-    int falling;
+    real rising;
+    real falling;
     if (near || slip) return 1'b0;
     rising = phase_ps < period_ps - phase_ps ? phase_ps : period_ps - phase_ps;
-    falling = 2 * phase_ps > period_ps ? 2 * phase_ps - period_ps : period_ps - 2 * phase_ps;
-    if (changed) return rising <= error_ps + CHECK_JITTER_PS || falling <= 2 * (error_ps + CHECK_FALLING_PS);
-    if (rising <= error_ps + CHECK_HALF_PS || falling <= 2 * (error_ps + CHECK_HALF_PS)) return 1'b1;
-    return half == (2 * phase_ps >= period_ps);
+    falling = 2.0 * phase_ps > period_ps ? phase_ps - period_ps / 2.0 : period_ps / 2.0 - phase_ps;
+    if (changed) return rising <= error_ps + CHECK_JITTER_PS || falling <= error_ps + CHECK_FALLING_PS;
+    if (rising <= error_ps + CHECK_HALF_PS || falling <= error_ps + CHECK_HALF_PS) return 1'b1;
+    return half == (2.0 * phase_ps >= period_ps);
   endfunction
 
   task automatic run_retrain_miss();
@@ -2319,6 +2337,7 @@ module mrdb_tb;
     logic [31:0] phase_reading;
     string strobe_names [3];
     int estimate_permille [3][8];
+    real estimate_ps [3][8];
     int error_ps;
     int label_step [3][8];
     int mr_host_d [8];
@@ -2393,6 +2412,11 @@ module mrdb_tb;
         bit falling;
         estimate_permille[kind][lane] = trained_permille[kind][lane] >= 0 ? trained_permille[kind][lane]
                                                                          : phase_permille[kind][lane];
+        estimate_ps[kind][lane] = estimate_permille[kind][lane] * period_mr_ps / 1000;
+        if (lane == OFFSET_LANE && kind == 0) begin
+          estimate_ps[kind][lane] = period_mr_ps / 2.0 + error_ps + falling_offset_ps;
+          estimate_permille[kind][lane] = int'(estimate_ps[kind][lane] * 1000.0 / period_mr_ps);
+        end
         falling = edge_for(estimate_permille[kind][lane]);
         edge_falling[1][lane][kind] = falling;
         label_step[kind][lane] = falling && estimate_permille[kind][lane] >= 500;
@@ -2429,6 +2453,9 @@ module mrdb_tb;
       $display("lane %0d %s: estimate %0d permille, E %0d ps, MR edge %s", RETRAIN_LANE, strobe_names[kind],
                estimate_permille[kind][RETRAIN_LANE], error_ps,
                edge_falling[1][RETRAIN_LANE][kind] ? string'("falling") : string'("rising"));
+    $display("lane %0d hwck: estimate %0.1f ps, E %0d ps plus %0.1f ps from the falling point, MR edge %s",
+             OFFSET_LANE, estimate_ps[0][OFFSET_LANE], error_ps, falling_offset_ps,
+             edge_falling[1][OFFSET_LANE][0] ? string'("falling") : string'("rising"));
     $display("MR WL %0d RL %0d, lane %0d HOST_MR d %0d", mr_wl, mr_rl, RETRAIN_LANE, mr_host_d[RETRAIN_LANE]);
 
     // EDGE_MR first, then the tables and LAT_MR, under 1N traffic
@@ -2477,16 +2504,21 @@ module mrdb_tb;
     for (int lane = 0; lane < 8; lane++) begin
       reg_read(lane_address(lane, LANE_PHASE), phase_reading);
       reg_read(lane_address(lane, 8'h0C), status);
-      if (lane == RETRAIN_LANE) $display("lane %0d PHASE %h LANE_STATUS %h in MR mode", lane, phase_reading[15:0],
-                                         status[15:0]);
+      if (lane == RETRAIN_LANE || lane == OFFSET_LANE)
+        $display("lane %0d PHASE %h LANE_STATUS %h in MR mode", lane, phase_reading[15:0], status[15:0]);
       for (int kind = 0; kind < 3; kind++) begin
-        int phase_ps;
-        phase_ps = estimate_permille[kind][lane] * period_mr_ps / 1000;
         checks_done++;
         if (!phase_check_passes(phase_reading[kind], phase_reading[8 + kind], phase_reading[4 + kind],
-                                status[4 + kind], phase_ps, period_mr_ps, error_ps))
-          fail($sformatf("lane %0d %s fails the check after the switch: PHASE %h, LANE_STATUS %h, estimate %0d ps, E %0d ps",
-                         lane, strobe_names[kind], phase_reading[15:0], status[15:0], phase_ps, error_ps));
+                                status[4 + kind], estimate_ps[kind][lane], period_mr_ps, error_ps))
+          fail($sformatf("lane %0d %s fails the check after the switch: PHASE %h, LANE_STATUS %h, estimate %0.1f ps, E %0d ps",
+                         lane, strobe_names[kind], phase_reading[15:0], status[15:0], estimate_ps[kind][lane],
+                         error_ps));
+      end
+      if (lane == OFFSET_LANE) begin
+        checks_done++;
+        if (phase_reading[8] !== 1'b1)
+          fail($sformatf("lane %0d hwck crosses the falling edge, but its changed flag is clear: PHASE %h",
+                         lane, phase_reading[15:0]));
       end
     end
     spacing_reset();
