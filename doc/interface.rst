@@ -246,6 +246,12 @@ EDGE_MR never moves a FIFO between centrings. A reset gives no recentre
 pulse. The first window starts at the release, and the held edge resets to the
 rising one whatever EDGE_1N holds.
 
+Beyond the resets and recentre pulses that they share, a FIFO's centring
+depends on its own strobe and crossing edge alone. Two FIFOs whose strobes
+run alike on the same crossing edge therefore centre on the same core edge,
+and swapping the strobes of two such FIFOs never moves the edge that sets
+STATUS.ready.
+
 A FIFO whose distance between write and read pointers later differs from its
 centred value by two entries or more has slipped, and sets the lane's slip
 flag. A difference of exactly one entry sets the FIFO's near flag in PHASE

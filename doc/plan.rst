@@ -1370,12 +1370,17 @@ PRBS                               generators and checkers on both sides, error 
                                    bench's own count, and a clear meeting an error
 resets                             each reset alone and both together, mid-traffic, at the
                                    minimum length, from a random state, with an access in the
-                                   first cycle after each reset, a release in scan mode
+                                   first cycle after each reset, a release in scan mode, and
+                                   two resets with the strobes at the MR rate whose read
+                                   strobes return to the 1N rate at swapped times, which
+                                   must set ready on the same edge
 =================================  ==========================================================
 
 Release 1.1 is an ECO, so its testbench changes are a patch on the release
 1.0 bench (``eco/tb.patch``), which make applies to a copy with the RTL
-patch. The release 1.0 bench stays as it was signed off. Release 2.0 runs
+patch. After release 2.0 the bench itself changed in ``retrain_miss`` (run
+record *PHASE tolerance at E + 62 ps*) and in ``resets`` (run record *Strobe
+reset test*), and the patch applies over both changes. Release 2.0 runs
 release 1.1's bench unchanged at 0.833 ns, where ``latency_mr`` and
 ``lane_skew`` fail on the bench's own APB timing. Where its APB grid falls in
 the core clock's high phase, it places commands one edge inside the Spacing

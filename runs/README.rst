@@ -67,6 +67,7 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 `release-2.0`_ lane 2.0        lane sign-off      +7.2       0       +8.3       0           0      3,376
 `release-2.0`_ top 2.0         top sign-off       +37.1      0       +13.9      0           0      1,649
 `phase-tolerance`_             testbench          --         --      --         --          --     --
+`strobe-reset-test`_           testbench          --         --      --         --          --     --
 =============================  =================  =========  ======  =========  ==========  =====  ===========
 
 .. _lane-first-synthesis: lane-first-synthesis.rst
@@ -104,3 +105,4 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 .. _top-9600: top-9600.rst
 .. _release-2.0: release-2.0.rst
 .. _phase-tolerance: phase-tolerance.rst
+.. _strobe-reset-test: strobe-reset-test.rst

@@ -1945,6 +1945,12 @@ module mrdb_tb;
   task automatic run_resets();
     logic [31:0] value;
     logic error;
+    int early_ps;
+    int late_ps;
+    longint first_release;
+    longint second_release;
+    logic [31:0] swap_discards [2];
+    int stream_counted;
     set_latency(0, 10, 20);
     set_latency(1, 11, 21);
 
@@ -2002,6 +2008,31 @@ module mrdb_tb;
     issue(cycle + 3, 1'b0, 1, 2);
     mixed_traffic(20, 3);
     wait_drained();
+
+    // Strobes at the MR rate through a core reset, with rck0 and rck1 back at
+    // the 1N rate at different times after the release. The two read FIFOs
+    // of a lane are alike, so swapping their times must leave ready on the
+    // same edge and DISCARDS at the same count. The second release comes a
+    // whole number of common periods of the PLL clocks after the first, so
+    // both resets see the same strobe edges. The times put the first
+    // centring window of the early strobe's FIFO just short of 15 entries
+    // and that of a late one within 15 to 17, where a strobe domain that
+    // left reset two strobe edges early or late would move the edge of ready.
+    early_ps = 15 * period_mr_ps;
+    late_ps = 43 * period_mr_ps / 2;
+    reset_with_mr_strobes('{late_ps, early_ps, late_ps}, 0, first_release, swap_discards[0], stream_counted);
+    second_release = first_release;
+    while (second_release < pll_edges[0] + 210000 / period_1n_ps) second_release += common_period_edges();
+    reset_with_mr_strobes('{late_ps, late_ps, early_ps}, second_release, second_release, swap_discards[1],
+                          stream_counted);
+    $display("reset with rck0 back early: DISCARDS %0d, with rck1 back early: %0d, of %0d commands",
+             swap_discards[0], swap_discards[1], stream_counted);
+    checks_done++;
+    if (swap_discards[0] >= stream_counted || swap_discards[1] >= stream_counted)
+      fail("ready came after the command stream, so the two resets with the strobes at the MR rate cannot be compared");
+    else if (swap_discards[0] !== swap_discards[1])
+      fail($sformatf("DISCARDS %0d with rck0 back at the 1N rate early and %0d with rck1 early: ready moved",
+                     swap_discards[0], swap_discards[1]));
     switch_mode(1'b1);
     mixed_traffic(20, 3);
     wait_drained();
@@ -2039,6 +2070,88 @@ module mrdb_tb;
     mixed_traffic(20, 3);
     wait_drained();
   endtask
+
+  // Core reset with the strobes at the MR rate
+  //
+  // The strobes run at the MR rate through the reset, and the PHYs bring each
+  // kind back to the 1N rate return_ps after the release. The release follows
+  // the 1N clock edge numbered release_after, or the first one after 200 ns
+  // when that is 0. A valid command on every edge from the release until well
+  // after ready makes DISCARDS count the edges up to the one that sets ready.
+  // These commands are not booked, so the ports go unchecked until their
+  // bursts have left.
+  task automatic reset_with_mr_strobes(int return_ps [3], longint release_after, output longint released_at,
+                                       output logic [31:0] discards, output int stream_counted);
+    longint released;
+    check_pc_lane[0] = 8'h00;
+    check_pc_lane[1] = 8'h00;
+    check_host_lane = 8'h00;
+    core_rst_n = 1'b0;
+    pll_parked = '{1'b0, 1'b0};
+    scoreboard_clear();
+    shadow_reset();
+    spacing_reset();
+    track_mr = 1'b0;
+    set_strobes(1'b1);
+    #200;
+    do begin
+      @(posedge core_clk_1n);
+      #0.213;
+    end while (pll_edges[0] < release_after);
+    core_rst_n = 1'b1;
+    core_release_time = $realtime;
+    released_at = pll_edges[0];
+    released = cycle;
+    for (int kind = 0; kind < 3; kind++) begin
+      fork
+        automatic int strobe_kind = kind;
+        begin
+          #(return_ps[strobe_kind] / 1000.0);
+          strobe_mr[strobe_kind] = 1'b0;
+        end
+      join_none
+    end
+
+    // write PC0, read PC0, write PC1, read PC1, on every edge
+    stream_counted = 0;
+    @(tick);
+    while (cycle < released + 60) begin
+      longint c;
+      c = cycle + 2;
+      issue(c, !c[0], c[1], 0, 1'b0);
+      if (c > released + 4) stream_counted++;
+      @(tick);
+    end
+    wait_cycles(80);
+    check_pc_lane[0] = 8'hFF;
+    check_pc_lane[1] = 8'hFF;
+    check_host_lane = 8'hFF;
+    wait_ready(32'h4);
+    wait_core_settled();
+    pll_parked[1] = 1'b1;
+    reg_read(DISCARDS, discards);
+    reg_write(DISCARDS, 32'h0);
+    expected_discards = 0;
+
+    // every FIFO centred on its 1N strobe
+    mixed_traffic(8, 3);
+    wait_drained();
+  endtask
+
+  // 1N clock edges in one common period of the two PLL clocks
+  function automatic longint common_period_edges();
+    int a;
+    int b;
+    a = period_mr_ps;
+    b = period_1n_ps;
+    while (b != 0) begin
+      int r;
+      r = a % b;
+      a = b;
+      b = r;
+    end
+    return period_mr_ps / a;
+  endfunction
 
   // Resets at their minimum lengths and in each cycle of an APB transfer
   task automatic run_reset_handshake();
