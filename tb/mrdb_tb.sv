@@ -51,9 +51,14 @@ module mrdb_tb;
     end
   end
 
+  // apb_clk is asynchronous, so the time of its first rising edge (1 to
+  // 10,000 ps) comes from the seed. +apb_phase_ps repeats a run.
+  int apb_phase_ps;
+
   initial begin
+    if (!$value$plusargs("apb_phase_ps=%d", apb_phase_ps)) apb_phase_ps = int'($urandom_range(10000, 1));
     apb_clk = 1'b0;
-    #1.3;
+    #(apb_phase_ps / 1000.0);
     forever #5 apb_clk = ~apb_clk;
   end
 
@@ -219,6 +224,11 @@ module mrdb_tb;
   // The bench counts the rising edges of the PLL clock that the core uses
   // (track_mr). Outputs launched by edge e are sampled at the falling edge
   // after it, and the command for edge e+1 is driven at the same time.
+  //
+  // Commands are placed by counting from a tick. In the high phase the count
+  // is already one ahead of the command driven, so a task that waited for
+  // anything but a tick (an APB access, another clock, a delay) takes the
+  // next tick before it counts again.
 
   bit track_mr;
   realtime core_release_time;
@@ -238,6 +248,8 @@ module mrdb_tb;
   logic [7:0] host_expect_data [longint];
   logic [7:0] host_expect_mask [longint];
   logic [16:0] command_at [longint];
+  logic [2:0] issued_kind [longint];
+  longint issued_position [longint];
   longint last_expected_edge;
   longint previous_read_start;
   bit have_previous_read;
@@ -257,6 +269,8 @@ module mrdb_tb;
     host_expect_data.delete();
     host_expect_mask.delete();
     command_at.delete();
+    issued_kind.delete();
+    issued_position.delete();
     have_previous_read = 1'b0;
     last_expected_edge = 0;
   endfunction
@@ -399,10 +413,65 @@ module mrdb_tb;
     if (watch_first && track_mr) first_booked[2 + channel] = 1'b1;
   endfunction
 
+  // The bench's own commands keep the Spacing rule of the interface, which
+  // it checks against every command issued since the last reset: writes two
+  // edges apart, and commands of one channel and direction 16 / W edges
+  // apart with their first PC port UIs (edge x W + bit, from the tables at
+  // issue) 16 apart on every lane. A read one edge after another is allowed
+  // and held. Commands meant to be refused are held to the rule as well.
+  // A cycle delay moves a burst by up to 92 edges, so commands up to 128
+  // edges apart are compared.
+  localparam int SPACING_REACH = 128;
+
+  function automatic void check_spacing(longint c, bit write, int channel, int rank);
+    int mode;
+    int width;
+    int dir;
+    int sign;
+    longint position [8];
+    string name;
+    mode = track_mr;
+    width = track_mr ? 4 : 8;
+    dir = write ? 0 : 1;
+    sign = write ? 1 : -1;
+    name = $sformatf("PC%0d %s", channel, write ? string'("writes") : string'("reads"));
+    for (int lane = 0; lane < 8; lane++)
+      position[lane] = (c + sign * align_delay[mode][rank][channel][dir][lane]) * width
+                       + align_shift[mode][rank][channel][dir][lane] % width;
+    for (longint e = c - SPACING_REACH; e <= c + SPACING_REACH; e++) begin
+      logic [2:0] kind;
+      longint first;
+      longint second;
+      if (e == c || !issued_kind.exists(e)) continue;
+      kind = issued_kind[e];
+      first = e < c ? e : c;
+      second = e < c ? c : e;
+      if (second - first == 1 && write && kind[1])
+        fail($sformatf("bench: writes at edges %0d and %0d, one edge apart", first, second));
+      if (kind != {mode[0], write, channel[0]}) continue;
+      if (second - first < 16 / width)
+        fail($sformatf("bench: %s at edges %0d and %0d, %0d edges apart", name, first, second, second - first));
+      for (int lane = 0; lane < 8; lane++) begin
+        longint first_position;
+        longint second_position;
+        first_position = e < c ? issued_position[e * 8 + lane] : position[lane];
+        second_position = e < c ? position[lane] : issued_position[e * 8 + lane];
+        if (second_position < first_position + 16) begin
+          fail($sformatf("bench: %s at edges %0d and %0d overlap at the PC port on lane %0d (UI 0 at %0d and %0d)",
+                         name, first, second, lane, first_position, second_position));
+          break;
+        end
+      end
+    end
+    issued_kind[c] = {mode[0], write, channel[0]};
+    for (int lane = 0; lane < 8; lane++) issued_position[c * 8 + lane] = position[lane];
+  endfunction
+
   // Issue a command for edge c, at least two edges ahead. With accept clear
   // the core must discard it and count it.
   function automatic void issue(longint c, bit write, int channel, int rank, bit accept = 1'b1);
     if (command_at.exists(c) || c < cycle + 2) fail($sformatf("bench issued a command for edge %0d too late", c));
+    check_spacing(c, write, channel, rank);
     command_at[c] = {accept, command_word(write, channel, rank)};
     if (!accept) expected_discards++;
   endfunction
@@ -856,6 +925,7 @@ module mrdb_tb;
     wait (apb_served == ticket);
     rdata = response_data;
     error = response_error;
+    @(tick);
   endtask
 
   task automatic reg_write(logic [11:0] address, logic [31:0] value);
@@ -1055,7 +1125,10 @@ module mrdb_tb;
   endtask
 
   task automatic switch_finish(bit to_mr, int strobe_delay_ns = 150, int early_commands = 0);
-    if ($realtime < switch_written + strobe_delay_ns) #(switch_written + strobe_delay_ns - $realtime);
+    if ($realtime < switch_written + strobe_delay_ns) begin
+      #(switch_written + strobe_delay_ns - $realtime);
+      @(tick);
+    end
     track_mr = to_mr;
     for (int k = 0; k < early_commands; k++) issue(cycle + 3 + k, k[0], k[1], 0, 1'b0);
     set_strobes(to_mr);
@@ -1177,6 +1250,7 @@ module mrdb_tb;
     watch_pause = 1'b0;
     $display("switch to %s: strobes change %0d ns after the new clock was seen at %0.3f ns",
              to_mr ? "MR" : "1N", strobe_delay_ns, $realtime - strobe_delay_ns);
+    @(tick);
   endtask
 
   // Traffic
@@ -2163,6 +2237,7 @@ module mrdb_tb;
     reg_write(CLK_CTRL, 32'h0);
     reg_write(CLK_CTRL, 32'h1);
     #150;
+    @(tick);
     track_mr = 1'b0;
     issue(cycle + 3, 1'b1, 1, 0, 1'b0);
     set_strobes(1'b0);
@@ -2583,6 +2658,7 @@ module mrdb_tb;
     end
     pll_parked = '{1'b0, 1'b0};
     #0.001;
+    $display("apb_clk rises first at %0d ps", apb_phase_ps);
     configure_phases();
     power_up();
     case (test_name)
