@@ -1,8 +1,8 @@
 diff --git a/tb/mrdb_tb.sv b/tb/mrdb_tb.sv
-index ba1c688..b95a404 100644
+index 4926664..e34315e 100644
 --- a/tb/mrdb_tb.sv
 +++ b/tb/mrdb_tb.sv
-@@ -575,6 +575,29 @@ module mrdb_tb;
+@@ -644,6 +644,29 @@ module mrdb_tb;
    bit [7:0] dram_inject [2];
    int inject_bit;
  
@@ -32,7 +32,7 @@ index ba1c688..b95a404 100644
    // x[n] = x[n-31] ^ x[n-28]; history[0] is the newest UI
    function automatic logic [30:0] prbs_advance(logic [30:0] history);
      return {history[29:0], history[30] ^ history[27]};
-@@ -585,6 +608,7 @@ module mrdb_tb;
+@@ -654,6 +677,7 @@ module mrdb_tb;
      longint key;
      key = n * 8 + lane;
      value = 8'($urandom);
@@ -40,7 +40,7 @@ index ba1c688..b95a404 100644
      if (host_drive_prbs[lane]) begin
        for (int k = 0; k < 8; k++) begin
          host_source[lane] = prbs_advance(host_source[lane]);
-@@ -610,6 +634,7 @@ module mrdb_tb;
+@@ -679,6 +703,7 @@ module mrdb_tb;
      key = n * 16 + channel * 8 + lane;
      width = strobe_mr[channel + 1] ? 4 : 8;
      value = 8'($urandom);
@@ -48,7 +48,7 @@ index ba1c688..b95a404 100644
      if (dram_drive_prbs[channel][lane]) begin
        for (int k = 0; k < width; k++) begin
          dram_source[channel][lane] = prbs_advance(dram_source[channel][lane]);
-@@ -1361,6 +1386,292 @@ module mrdb_tb;
+@@ -1435,6 +1460,340 @@ module mrdb_tb;
      if (min_write_latency != max_write_latency || min_read_latency != max_read_latency)
        fail($sformatf("latency varies over lanes: write %0d to %0d, read %0d to %0d",
                       min_write_latency, max_write_latency, min_read_latency, max_read_latency));
@@ -71,6 +71,8 @@ index ba1c688..b95a404 100644
 +  // MR mode, all on rank 0. Nothing is booked, so callers turn the lane
 +  // checks off while it runs. The first enable on a port gives the first
 +  // command carried out, and every later one must show its enables in full.
++  // Enables up to edge quiet_until belong to a burst booked before the
++  // stream, which the lane checks judge instead.
 +  longint stream_first;
 +  longint stream_last;
 +  longint stream_accepted;
@@ -88,7 +90,7 @@ index ba1c688..b95a404 100644
 +    return write_latency[mode] > read_latency[mode] ? write_latency[mode] : read_latency[mode];
 +  endfunction
 +
-+  task automatic command_stream(longint first, int limit);
++  task automatic command_stream(longint first, int limit, longint quiet_until = 0);
 +    longint next;
 +    bit seen;
 +    int mode;
@@ -107,7 +109,7 @@ index ba1c688..b95a404 100644
 +      stream_enable[0][cycle] = pc0_wdata_en;
 +      stream_enable[1][cycle] = pc1_wdata_en;
 +      stream_enable[2][cycle] = host_rdata_en;
-+      if (!seen && (pc0_wdata_en | pc1_wdata_en | host_rdata_en) != 8'h00) begin
++      if (!seen && cycle > quiet_until && (pc0_wdata_en | pc1_wdata_en | host_rdata_en) != 8'h00) begin
 +        seen = 1'b1;
 +        stream_last = next + 3;
 +      end
@@ -119,7 +121,7 @@ index ba1c688..b95a404 100644
 +      longint offset;
 +      offset = port < 2 ? write_latency[mode] + 12 : read_latency[mode] + 14;
 +      for (longint e = stream_first; e <= cycle; e++)
-+        if (stream_enable[port].exists(e) && stream_enable[port][e] != 8'h00) begin
++        if (e > quiet_until && stream_enable[port].exists(e) && stream_enable[port][e] != 8'h00) begin
 +          if (stream_accepted < 0 || e - offset < stream_accepted) stream_accepted = e - offset;
 +          break;
 +        end
@@ -158,6 +160,15 @@ index ba1c688..b95a404 100644
 +    end
 +  endfunction
 +
++  // Core edge counts when the latest APB access started (psel rose) and
++  // when it completed (the apb_clk edge that takes pready)
++  longint apb_start_edge;
++  longint apb_end_edge;
++
++  always @(posedge apb_psel) apb_start_edge = cycle;
++
++  always @(posedge apb_clk) if (apb_psel && apb_penable && apb_pready) apb_end_edge = cycle;
++
 +  // EDGE_1N or EDGE_MR of lanes 0 to 3 as software picks it from the strobe
 +  // phases, which there give each FIFO kind a falling edge that labels its
 +  // strobe one edge late and one that does not. Lanes 4 to 7 stay on the
@@ -166,10 +177,21 @@ index ba1c688..b95a404 100644
 +  // the one carried out first. With clear_inside, DISCARDS is written while
 +  // the commands are refused. The edge at which that write lands is not seen
 +  // at the ports, so the count is only bounded by the access: it must hold
-+  // every discard sampled after the access ended and none sampled before it
-+  // started. A clear that lost against a discard would keep the earlier ones.
-+  // The run must not have re-centred before, so that STATUS.recentred is
-+  // clear.
++  // every discard sampled after the access completed and none sampled before
++  // psel rose. A clear that lost against a discard would keep the earlier
++  // ones. The run must not have re-centred before, so that STATUS.recentred
++  // is clear.
++  //
++  // The clear waits behind CLK_CTRL, whose handshake holds the bridge for
++  // three more APB cycles, so it completes about 80 ns after CLK_CTRL. At
++  // 0.833 ns an idle core refuses commands for only about 75 ns after
++  // CLK_CTRL. So with a clear we raise RL to DRAIN_READ_LATENCY and send one
++  // read just before CLK_CTRL, while the bridge is idle. The core drains
++  // that read before it centres, which keeps commands refused about 40 edges
++  // longer at any period. The strobes lock again once the read has passed
++  // its FIFOs.
++  localparam int DRAIN_READ_LATENCY = 40;
++
 +  bit [2:0] picked_edges [8];
 +  bit recentre_cleared;
 +  longint clear_start;
@@ -178,10 +200,13 @@ index ba1c688..b95a404 100644
 +
 +  task automatic recentre_on_picked_edges(bit clear_inside);
 +    int mode;
++    longint read_edge;
++    longint quiet_until;
 +    mode = track_mr;
 +    discards_before = expected_discards;
 +    recentre_cleared = clear_inside;
 +    wait_drained();
++    if (clear_inside) set_latency(mode, write_latency[mode], DRAIN_READ_LATENCY);
 +    for (int lane = 0; lane < 8; lane++) begin
 +      picked_edges[lane] = 3'b000;
 +      if (lane < 4) begin
@@ -189,20 +214,43 @@ index ba1c688..b95a404 100644
 +        set_edges(mode, lane, picked_edges[lane]);
 +      end
 +    end
-+    relock_strobes();
-+    reg_write(CLK_CTRL, 32'(mode) | 32'h2);
-+    check_pc_lane[0] = 8'h00;
-+    check_pc_lane[1] = 8'h00;
-+    check_host_lane = 8'h00;
++    read_edge = 0;
++    quiet_until = 0;
++    if (clear_inside) begin
++      // the bridge is idle five APB cycles after an access
++      repeat (5) @(posedge apb_clk);
++      @(tick);
++      read_edge = cycle + 3;
++      issue(read_edge, 1'b0, 0, 0);
++      while (cycle < read_edge) @(tick);
++      quiet_until = last_expected_edge;
++      fork
++        reg_write(CLK_CTRL, 32'(mode) | 32'h2);
++        begin
++          // the read's last UI leaves its FIFO at edge read_edge + RL + 7
++          while (cycle < read_edge + read_latency[mode] + 8) @(tick);
++          relock_strobes();
++        end
++      join
++    end else begin
++      relock_strobes();
++      reg_write(CLK_CTRL, 32'(mode) | 32'h2);
++    end
 +    clear_start = 0;
 +    clear_end = 0;
 +    fork
-+      command_stream(cycle + 3, 600);
++      command_stream(cycle + 3, 600, quiet_until);
++      begin
++        while (cycle < quiet_until) @(tick);
++        check_pc_lane[0] = 8'h00;
++        check_pc_lane[1] = 8'h00;
++        check_host_lane = 8'h00;
++      end
 +      if (clear_inside) begin
 +        wait_cycles(12);
-+        clear_start = cycle;
 +        reg_write(DISCARDS, 32'h5A5A);
-+        clear_end = cycle;
++        clear_start = apb_start_edge;
++        clear_end = apb_end_edge;
 +      end
 +    join
 +    check_pc_lane[0] = 8'hFF;
@@ -228,10 +276,10 @@ index ba1c688..b95a404 100644
 +    end else if (clear_end + 2 >= stream_accepted) begin
 +      fail($sformatf("bench: the DISCARDS write ended at edge %0d, too close to the first command carried out at %0d",
 +                     clear_end, stream_accepted));
-+    end else if (value > stream_accepted - clear_start || value < stream_accepted - 1 - clear_end) begin
++    end else if (value > stream_accepted - 1 - clear_start || value < stream_accepted - 1 - clear_end) begin
 +      fail($sformatf("DISCARDS %0d after a clear written between edges %0d and %0d, with commands refused from %0d to %0d; expected %0d to %0d",
 +                     value, clear_start, clear_end, stream_first, stream_accepted - 1,
-+                     stream_accepted - 1 - clear_end, stream_accepted - clear_start));
++                     stream_accepted - 1 - clear_end, stream_accepted - 1 - clear_start));
 +    end
 +    $display("re-centring: DISCARDS %0d, commands refused from edge %0d to %0d, clear written between edges %0d and %0d",
 +             value, stream_first, stream_accepted - 1, clear_start, clear_end);
@@ -341,7 +389,7 @@ index ba1c688..b95a404 100644
    endtask
  
    // Every lane with its own strobe phases, burst start UI and deskew
-@@ -1910,6 +2221,268 @@ module mrdb_tb;
+@@ -1984,6 +2343,264 @@ module mrdb_tb;
      check_pc_lane[1] = 8'hFF;
    endtask
  
@@ -471,10 +519,6 @@ index ba1c688..b95a404 100644
 +  // edges between the two starts. The bridge stays busy for about three APB
 +  // cycles after an access and holds back a request that comes sooner, so
 +  // each timed access waits five.
-+  longint apb_start_edge;
-+
-+  always @(posedge apb_psel) apb_start_edge = cycle;
-+
 +  task automatic prbs_clear_meets_error(int lane, bit dram, int position);
 +    logic [11:0] address;
 +    logic [31:0] value;
@@ -610,7 +654,7 @@ index ba1c688..b95a404 100644
    task automatic run_prbs();
      for (int lane = 0; lane < 8; lane++)
        for (int k = 0; k < 8; k++) begin
-@@ -1919,6 +2492,7 @@ module mrdb_tb;
+@@ -1993,6 +2610,7 @@ module mrdb_tb;
      set_host(0, 0, 5, 1, 0);
      set_host(0, 3, 2, 2, 0);
      prbs_round(1'b0);
@@ -618,7 +662,7 @@ index ba1c688..b95a404 100644
  
      // any write clears a counter, whatever its data
      for (int k = 0; k < 8; k++) begin
-@@ -1935,12 +2509,23 @@ module mrdb_tb;
+@@ -2009,12 +2627,23 @@ module mrdb_tb;
      set_host(1, 3, 7, 1, 0);
      switch_finish(1'b1);
      prbs_round(1'b1);
@@ -642,7 +686,7 @@ index ba1c688..b95a404 100644
    // Each reset alone in mid-traffic, then an access and a command right after
    task automatic run_resets();
      logic [31:0] value;
-@@ -2020,6 +2605,8 @@ module mrdb_tb;
+@@ -2094,6 +2723,8 @@ module mrdb_tb;
        end
      join
      wait_ready(32'h4);
@@ -651,7 +695,7 @@ index ba1c688..b95a404 100644
  
      // scan mode cleared inside a core reset, then both resets: the core
      // comes back as at power-up
-@@ -2127,6 +2714,78 @@ module mrdb_tb;
+@@ -2201,6 +2832,78 @@ module mrdb_tb;
      mixed_traffic(30, 3);
      wait_drained();
      reg_expect(DISCARDS, 32'h0);
