@@ -341,6 +341,17 @@ index ba1c688..b95a404 100644
    endtask
  
    // Every lane with its own strobe phases, burst start UI and deskew
+@@ -1799,8 +2110,8 @@ module mrdb_tb;
+   localparam int EDGE_LANE = 1;
+   localparam longint EDGE_NEVER = 64'd1 << 40;
+ 
+-  // Release 1.0's checker judges e[n] alone.
+-  localparam bit CHECKER_ZERO_RUN = 1'b0;
++  // The checker also counts a UI that ends a run of 31 zeros.
++  localparam bit CHECKER_ZERO_RUN = 1'b1;
+ 
+   // APB requests as the bridge raises them
+   //
 @@ -1910,6 +2221,268 @@ module mrdb_tb;
      check_pc_lane[1] = 8'hFF;
    endtask

@@ -1785,6 +1785,251 @@ module mrdb_tb;
                32'(dram ? dram_err_expected[lane][ui] : host_err_expected[lane][ui]));
   endtask
 
+  // Checker timing at known core edges
+  //
+  // Lane 1 switches both checkers on, reads and clears their counters, and
+  // switches them off, each access at a core edge that the bench works out
+  // from the apb_clk edge that raised its request. The bench books both lines
+  // UI by UI and judges every UI itself, so every count read is exact. A count
+  // only shows the edges if the line changes between counting and quiet at a
+  // known place. So one line holds a level from before switch-on and runs the
+  // sequence from soon after it, which fixes the first counting edge. The
+  // other runs the sequence first and holds a level from then on, through the
+  // reads, the clear and the switch-off.
+  localparam int EDGE_LANE = 1;
+  localparam longint EDGE_NEVER = 64'd1 << 40;
+
+  // Release 1.0's checker judges e[n] alone.
+  localparam bit CHECKER_ZERO_RUN = 1'b0;
+
+  // APB requests as the bridge raises them
+  //
+  // The bridge raises its request on the first apb_clk edge that samples
+  // psel high, but no earlier than the fourth edge after the one that
+  // completed the previous access. The bench looks 1 ns after each falling
+  // edge, where the requester has set up what the next rising edge samples.
+  longint apb_edge_number;
+  longint apb_completed_edge;
+  bit apb_request_up;
+  realtime apb_request_time;
+  event apb_request_raised;
+
+  initial begin
+    apb_edge_number = 0;
+    apb_completed_edge = -4;
+    apb_request_up = 1'b0;
+    forever begin
+      bit selected;
+      bit completes;
+      @(negedge apb_clk);
+      #1;
+      selected = apb_psel === 1'b1;
+      completes = selected && apb_penable === 1'b1 && apb_pready === 1'b1;
+      @(posedge apb_clk);
+      apb_edge_number++;
+      if (completes) begin
+        apb_completed_edge = apb_edge_number;
+        apb_request_up = 1'b0;
+      end else if (!selected) begin
+        apb_request_up = 1'b0;
+      end else if (!apb_request_up && apb_edge_number >= apb_completed_edge + 4) begin
+        apb_request_up = 1'b1;
+        apb_request_time = $realtime;
+        -> apb_request_raised;
+      end
+    end
+  end
+
+  // First core edge after a moment. An edge at the same time falls within
+  // the setup time of the synchronizer's first flop, which is 0 in RTL.
+  task automatic core_edge_after(realtime moment, output longint first);
+    do begin
+      if (track_mr) @(posedge core_clk_mr);
+      else @(posedge core_clk_1n);
+    end while ($realtime <= moment);
+    #0.001;
+    first = cycle;
+  endtask
+
+  // A lane register access, and the core edge at which the lane samples its
+  // cfg_sel: four edges after the first core edge that sees the request.
+  task automatic lane_access_at(bit write, logic [7:0] offset, logic [31:0] wdata, output logic [31:0] rdata,
+                                output longint sampled);
+    logic error;
+    fork
+      begin
+        @(apb_request_raised);
+        core_edge_after(apb_request_time, sampled);
+        sampled += 4;
+      end
+      apb_access(write, lane_address(EDGE_LANE, offset), wdata, rdata, error);
+    join
+    if (error !== 1'b0) fail($sformatf("APB access to lane %0d offset %h ended with pslverr", EDGE_LANE, offset));
+  endtask
+
+  // Both lines, booked four cycles ahead of the strobes. Each holds its
+  // level, or runs the sequence while its edge_sequence bit is set.
+  bit edge_streaming;
+  bit edge_sequence [2];
+  bit edge_level [2];
+  logic [30:0] edge_state [2];
+  bit edge_ui [2][longint];
+
+  task automatic edge_streams(int channel, int width);
+    while (edge_streaming) begin
+      longint n;
+      n = cycle + 4;
+      for (int side = 0; side < 2; side++) begin
+        int uis;
+        uis = side ? width : 8;
+        for (int b = 0; b < uis; b++) begin
+          logic value;
+          value = edge_level[side];
+          if (edge_sequence[side]) begin
+            edge_state[side] = prbs_advance(edge_state[side]);
+            value = edge_state[side][0];
+          end
+          edge_ui[side][n * uis + b] = value;
+          if (side) book_dram(n * 16 + channel * 8 + EDGE_LANE, b, value);
+          else book_host(n * 8 + EDGE_LANE, b, value);
+        end
+      end
+      wait_cycles(1);
+    end
+  endtask
+
+  // Reference checker. UI i after switch-on is in checker word i / W, which
+  // is taken after edge on + i / W and counts on edge on + 2 + i / W. On the
+  // host side it is stream position 8(on - 5 - d) + u + i, on the DRAM side
+  // UI i from the start of rck cycle on - 3.
+  longint edge_on;
+  longint edge_off;
+  longint edge_clear [2][8];
+  int edge_base [2][8];
+
+  function automatic logic edge_stream_ui(int side, longint i, int width);
+    longint position;
+    if (side) position = (edge_on - 3) * width + i;
+    else position = 8 * (edge_on - 5 - host_d[track_mr][EDGE_LANE]) + host_u[track_mr][EDGE_LANE] + i;
+    if (!edge_ui[side].exists(position)) begin
+      fail($sformatf("bench: %s UI %0d after switch-on was not booked", side ? "DRAM" : "host", i));
+      return 1'b0;
+    end
+    return edge_ui[side][position];
+  endfunction
+
+  // A counter as it stands after edge last
+  function automatic int edge_expected(int side, int position, longint last, int width);
+    int uis;
+    int count;
+    uis = side ? width : 8;
+    count = edge_clear[side][position] < 0 ? edge_base[side][position] : 0;
+    if (last > edge_off + 1) last = edge_off + 1;
+    for (longint j = 0; edge_on + 2 + j <= last; j++) begin
+      longint i;
+      logic error;
+      logic zeros;
+      i = j * uis + position;
+      if (i < 31 || edge_on + 2 + j <= edge_clear[side][position]) continue;
+      error = edge_stream_ui(side, i, width) ^ edge_stream_ui(side, i - 28, width) ^ edge_stream_ui(side, i - 31, width);
+      zeros = CHECKER_ZERO_RUN;
+      for (int m = 0; m < 31 && zeros; m++) zeros = !edge_stream_ui(side, i - m, width);
+      if (error || zeros) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic logic [7:0] error_offset(int side, int position);
+    return (side ? 8'h60 : 8'h40) + 8'(4 * position);
+  endfunction
+
+  task automatic edge_read(int side, int position, int width);
+    logic [31:0] value;
+    longint sampled;
+    int expected;
+    lane_access_at(1'b0, error_offset(side, position), 32'h0, value, sampled);
+    expected = edge_expected(side, position, sampled + 1, width);
+    checks_done++;
+    $display("lane %0d %s_ERR_%0d sampled at edge %0d reads %0d, expected %0d", EDGE_LANE, side ? "DRAM" : "HOST",
+             position, sampled, value, expected);
+    if (value !== 32'(expected))
+      fail($sformatf("lane %0d %s_ERR_%0d sampled at edge %0d reads %0d, expected %0d (checkers on at edge %0d)",
+                     EDGE_LANE, side ? "DRAM" : "HOST", position, sampled, value, expected, edge_on));
+  endtask
+
+  task automatic edge_clear_counter(int side, int position);
+    logic [31:0] value;
+    longint sampled;
+    lane_access_at(1'b1, error_offset(side, position), 32'h0, value, sampled);
+    edge_clear[side][position] = sampled + 2;
+  endtask
+
+  // In 1N mode the host line counts from switch-on, held at 0 as in the
+  // interface's example, and the DRAM line counts later at 1. In MR mode the
+  // DRAM line counts from switch-on and the host line later, both at 1.
+  task automatic prbs_edges(bit mode_mr);
+    int width;
+    int channel;
+    int early;
+    int late;
+    logic [31:0] value;
+    longint sampled;
+    width = mode_mr ? 4 : 8;
+    channel = mode_mr ? 0 : 1;
+    early = mode_mr;
+    late = 1 - early;
+
+    // a host deskew of the lane's own, so that framing moves the host line
+    set_host(mode_mr, EDGE_LANE, mode_mr ? 6 : 3, mode_mr ? 1 : 2, 0);
+
+    // lines as switch-on finds them, and counters as earlier rounds left them
+    for (int side = 0; side < 2; side++) begin
+      edge_ui[side].delete();
+      edge_level[side] = mode_mr || side == 1;
+      edge_sequence[side] = side == late;
+      edge_state[side] = 31'($urandom) | 31'd1;
+      for (int k = 0; k < 8; k++) begin
+        edge_base[side][k] = side ? dram_err_expected[EDGE_LANE][k] : host_err_expected[EDGE_LANE][k];
+        edge_clear[side][k] = -1;
+      end
+    end
+    edge_off = EDGE_NEVER;
+    edge_streaming = 1'b1;
+    fork
+      edge_streams(channel, width);
+    join_none
+
+    // both checkers on in one write, on an idle bridge
+    repeat (5) @(posedge apb_clk);
+    lane_access_at(1'b1, 8'h08, 32'h0A | channel << 4, value, sampled);
+    edge_on = sampled + 2;
+    edge_sequence[early] = 1'b1;
+    edge_sequence[late] = 1'b0;
+
+    // The early line's first judged position, right behind the write. The
+    // late line is read on an idle bridge, then cleared with a read right
+    // behind, and the checkers go off while it still counts.
+    edge_read(early, early ? width - 1 : 7, width);
+    repeat (5) @(posedge apb_clk);
+    edge_read(late, 2, width);
+    edge_clear_counter(late, 3);
+    edge_read(late, 3, width);
+    lane_access_at(1'b1, 8'h08, channel << 4, value, sampled);
+    edge_off = sampled + 2;
+    wait_cycles(8);
+    edge_streaming = 1'b0;
+    $display("lane %0d checkers on at edge %0d and off at edge %0d in %s mode", EDGE_LANE, edge_on, edge_off,
+             mode_mr ? "MR" : "1N");
+
+    // final counts, two of them read back
+    for (int k = 0; k < 8; k++) begin
+      host_err_expected[EDGE_LANE][k] = edge_expected(0, k, EDGE_NEVER, width);
+      if (k < width) dram_err_expected[EDGE_LANE][k] = edge_expected(1, k, EDGE_NEVER, width);
+    end
+    expect_error_count(EDGE_LANE, 1'b0, 5);
+    expect_error_count(EDGE_LANE, 1'b1, 0);
+  endtask
+
   // One round per mode. Lane 0 runs all four units. Its DRAM side and
   // lane 4 generate on the round's channel, and lane 6 generates on the host
   // side. Lanes 0 and 3 check the host stream. DRAM checkers run on every
@@ -1805,6 +2050,9 @@ module mrdb_tb;
     control[3] |= 32'h02;
     control[4] |= 32'h04;
     control[6] |= 32'h01;
+
+    // checker timing on lane 1 before the round proper
+    prbs_edges(mode_mr);
 
     // bench sources for the checkers, already running
     for (int lane = 0; lane < 8; lane++) begin
