@@ -571,6 +571,21 @@ error returns 0, and a write with an error has no effect.
 An access that starts less than 100 ns after ``core_rst_n`` rises may end with
 an error or complete normally. Later ones complete normally.
 
+The bridge raises its request to the core on the first rising edge of
+``apb_clk`` that samples ``apb_psel`` high once the bridge is idle. After an
+access that the core has answered, the earliest such edge is the fourth after
+the one that completed that access, as long as the core clock runs, because
+the acknowledge must first fall back through its synchronizer. Let c be the
+first core edge after the ``apb_clk`` edge that raises the request, or the
+next one where that ``apb_clk`` edge falls within the setup time of the
+request synchronizer's first flop. In simulation without delays the setup time
+is 0, and a core edge at the same time as the ``apb_clk`` edge counts as
+within it. The lane samples ``cfg_sel`` of a lane register access at edge
+c + 4, and the lane timing in Lane partition and PRBS counts from there. For
+example, in 1N mode an access on an idle bridge whose setup phase is sampled
+0.358 ns after core edge 80 has c = 81. The lane samples it at edge 85, so a
+PRBS_CTRL write takes effect on edge 87.
+
 Top registers
 
 ======  ==========  ====  ===========  ============================================
@@ -705,9 +720,11 @@ takes effect on that edge drops it. A read of HOST_ERR_k or DRAM_ERR_k whose
 c + 1. For example, with the host stream held at 0, a checker switched on by
 a write sampled at edge 82 first counts on edge 89, in position 7. A clear of
 HOST_ERR_3 sampled at edge 123 and a read sampled at edge 127 then return 3.
+Section APB gives the edge at which the lane samples an APB access.
 
 Release 1.0 counts e[n] alone. There a stream held at 0 counts nothing once
-the history is full, and a UI flipped from 1 to 0 always counts three.
+the history is full, so both reads of the example return 0, and a UI flipped
+from 1 to 0 always counts three.
 
 With n the flipped UI, a checker counts as follows.
 
