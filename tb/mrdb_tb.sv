@@ -1808,17 +1808,20 @@ module mrdb_tb;
   // psel high, but no earlier than the fourth edge after the one that
   // completed the previous access. The bench looks 1 ns after each falling
   // edge, where the requester has set up what the next rising edge samples.
+  // That adds a time step to every APB cycle, so it runs only while
+  // apb_watching is set, and is started with no access in flight.
+  bit apb_watching;
   longint apb_edge_number;
   longint apb_completed_edge;
   bit apb_request_up;
   realtime apb_request_time;
   event apb_request_raised;
 
-  initial begin
+  task automatic watch_apb_requests();
     apb_edge_number = 0;
     apb_completed_edge = -4;
     apb_request_up = 1'b0;
-    forever begin
+    while (apb_watching) begin
       bit selected;
       bit completes;
       @(negedge apb_clk);
@@ -1838,16 +1841,15 @@ module mrdb_tb;
         -> apb_request_raised;
       end
     end
-  end
+  endtask
 
   // First core edge after a moment. An edge at the same time falls within
-  // the setup time of the synchronizer's first flop, which is 0 in RTL.
+  // the setup time of the synchronizer's first flop, which is 0 in RTL. The
+  // edges come from the bench's edge count and the PLL rise times, since a
+  // wait on the PLL clocks here would cost every run about 2%.
   task automatic core_edge_after(realtime moment, output longint first);
-    do begin
-      if (track_mr) @(posedge core_clk_mr);
-      else @(posedge core_clk_1n);
-    end while ($realtime <= moment);
-    #0.001;
+    do wait_cycles(1);
+    while (pll_rise[track_mr] <= moment);
     first = cycle;
   endtask
 
@@ -1979,6 +1981,11 @@ module mrdb_tb;
     early = mode_mr;
     late = 1 - early;
 
+    apb_watching = 1'b1;
+    fork
+      watch_apb_requests();
+    join_none
+
     // a host deskew of the lane's own, so that framing moves the host line
     set_host(mode_mr, EDGE_LANE, mode_mr ? 6 : 3, mode_mr ? 1 : 2, 0);
 
@@ -2018,6 +2025,7 @@ module mrdb_tb;
     edge_off = sampled + 2;
     wait_cycles(8);
     edge_streaming = 1'b0;
+    apb_watching = 1'b0;
     $display("lane %0d checkers on at edge %0d and off at edge %0d in %s mode", EDGE_LANE, edge_on, edge_off,
              mode_mr ? "MR" : "1N");
 
