@@ -489,9 +489,13 @@ repository.
      - Fixed in the text. The section gives the first word after a PRBS_CTRL
        write (``wr_slice`` of edge E, rckN cycle E - 3), an error's count
        two edges after its word is taken, and a read of the counter after
-       edge c + 1.
-     - none yet. No lane-level testbench exists, and the bench run ``prbs``
-       cannot place an APB write on a core edge
+       edge c + 1. Section APB gives the core edge at which the lane samples
+       an access, counted from the ``apb_clk`` edge that raises the bridge's
+       request.
+     - bench run ``prbs``: lane 1 switches its checkers on, reads and clears
+       their counters and switches them off at known core edges in both
+       modes, against the bench's own checker (run record *PRBS checker
+       timing at known core edges*)
 
 Speed grade 9600
 ----------------
