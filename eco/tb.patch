@@ -1,5 +1,5 @@
 diff --git a/tb/mrdb_tb.sv b/tb/mrdb_tb.sv
-index 4926664..e34315e 100644
+index 6858709..dd792d7 100644
 --- a/tb/mrdb_tb.sv
 +++ b/tb/mrdb_tb.sv
 @@ -644,6 +644,29 @@ module mrdb_tb;
@@ -389,7 +389,18 @@ index 4926664..e34315e 100644
    endtask
  
    // Every lane with its own strobe phases, burst start UI and deskew
-@@ -1984,6 +2343,264 @@ module mrdb_tb;
+@@ -1873,8 +2232,8 @@ module mrdb_tb;
+   localparam int EDGE_LANE = 1;
+   localparam longint EDGE_NEVER = 64'd1 << 40;
+ 
+-  // Release 1.0's checker judges e[n] alone.
+-  localparam bit CHECKER_ZERO_RUN = 1'b0;
++  // The checker also counts a UI that ends a run of 31 zeros.
++  localparam bit CHECKER_ZERO_RUN = 1'b1;
+ 
+   // APB requests as the bridge raises them
+   //
+@@ -2240,6 +2599,264 @@ module mrdb_tb;
      check_pc_lane[1] = 8'hFF;
    endtask
  
@@ -654,7 +665,7 @@ index 4926664..e34315e 100644
    task automatic run_prbs();
      for (int lane = 0; lane < 8; lane++)
        for (int k = 0; k < 8; k++) begin
-@@ -1993,6 +2610,7 @@ module mrdb_tb;
+@@ -2249,6 +2866,7 @@ module mrdb_tb;
      set_host(0, 0, 5, 1, 0);
      set_host(0, 3, 2, 2, 0);
      prbs_round(1'b0);
@@ -662,7 +673,7 @@ index 4926664..e34315e 100644
  
      // any write clears a counter, whatever its data
      for (int k = 0; k < 8; k++) begin
-@@ -2009,12 +2627,23 @@ module mrdb_tb;
+@@ -2265,12 +2883,23 @@ module mrdb_tb;
      set_host(1, 3, 7, 1, 0);
      switch_finish(1'b1);
      prbs_round(1'b1);
@@ -686,7 +697,7 @@ index 4926664..e34315e 100644
    // Each reset alone in mid-traffic, then an access and a command right after
    task automatic run_resets();
      logic [31:0] value;
-@@ -2094,6 +2723,8 @@ module mrdb_tb;
+@@ -2381,6 +3010,8 @@ module mrdb_tb;
        end
      join
      wait_ready(32'h4);
@@ -695,7 +706,7 @@ index 4926664..e34315e 100644
  
      // scan mode cleared inside a core reset, then both resets: the core
      // comes back as at power-up
-@@ -2201,6 +2832,78 @@ module mrdb_tb;
+@@ -2570,6 +3201,78 @@ module mrdb_tb;
      mixed_traffic(30, 3);
      wait_drained();
      reg_expect(DISCARDS, 32'h0);

@@ -69,6 +69,7 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 `sram-clock-lead`_             check, 2.0 top FF  --         --      --         --          --     --
 `phase-tolerance`_             testbench          --         --      --         --          --     --
 `strobe-reset-test`_           testbench          --         --      --         --          --     --
+`prbs-edges`_                  testbench          --         --      --         --          --     --
 =============================  =================  =========  ======  =========  ==========  =====  ===========
 
 .. _lane-first-synthesis: lane-first-synthesis.rst
@@ -108,3 +109,4 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 .. _sram-clock-lead: sram-clock-lead.rst
 .. _phase-tolerance: phase-tolerance.rst
 .. _strobe-reset-test: strobe-reset-test.rst
+.. _prbs-edges: prbs-edges.rst
