@@ -66,6 +66,7 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 `top-9600`_ pass 2             top sign-off       +37.1      0       +13.9      0           0      1,649
 `release-2.0`_ lane 2.0        lane sign-off      +7.2       0       +8.3       0           0      3,376
 `release-2.0`_ top 2.0         top sign-off       +37.1      0       +13.9      0           0      1,649
+`bench-schedule`_              testbench          --         --      --         --          --     --
 =============================  =================  =========  ======  =========  ==========  =====  ===========
 
 .. _lane-first-synthesis: lane-first-synthesis.rst
@@ -102,3 +103,4 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 .. _tau-synchronizer: tau-synchronizer.rst
 .. _top-9600: top-9600.rst
 .. _release-2.0: release-2.0.rst
+.. _bench-schedule: bench-schedule.rst
