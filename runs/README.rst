@@ -70,6 +70,7 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 `phase-tolerance`_             testbench          --         --      --         --          --     --
 `strobe-reset-test`_           testbench          --         --      --         --          --     --
 `prbs-edges`_                  testbench          --         --      --         --          --     --
+`bench-schedule`_              testbench          --         --      --         --          --     --
 =============================  =================  =========  ======  =========  ==========  =====  ===========
 
 .. _lane-first-synthesis: lane-first-synthesis.rst
@@ -110,3 +111,4 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 .. _phase-tolerance: phase-tolerance.rst
 .. _strobe-reset-test: strobe-reset-test.rst
 .. _prbs-edges: prbs-edges.rst
+.. _bench-schedule: bench-schedule.rst
