@@ -85,9 +85,11 @@ bench-model:
 
 # Sweep over the MR period and apb_clk's phase, outside CI
 # Both benches run: release 1.0's on its RTL, and the patched one of
-# releases 1.1 to 2.1. The periods are those of the record *Locked testbench
-# at 833 ps* and 1N's period.
-SWEEP_PERIODS ?= 0.833 0.835 0.840 0.845 0.850 0.860 0.870 0.880 0.890 0.900 0.909 1.250
+# releases 1.1 to 2.1. The MR periods are those of the record *Locked
+# testbench at 833 ps*. Every run clocks core_clk_1n at 1N's 1.25 ns, and
+# latency_1n and reset_handshake stay in 1N mode throughout. MR mode at
+# 1.25 ns is not defined, since the switch then changes no strobe rate.
+SWEEP_PERIODS ?= 0.833 0.835 0.840 0.845 0.850 0.860 0.870 0.880 0.890 0.900 0.909
 SWEEP_PHASES ?= 1 1250 2500 3750 5000 6250 7500 8750 1317 9999
 SWEEP_JOBS ?= 8
 SWEEP_DIR := $(BENCH_DIR)/sweep
