@@ -593,6 +593,14 @@ example, in 1N mode an access on an idle bridge whose setup phase is sampled
 0.358 ns after core edge 80 has c = 81. The lane samples it at edge 85, so a
 PRBS_CTRL write takes effect on edge 87.
 
+A write to a top register takes effect at edge c + 3, and the register holds
+the new value from that edge on. A discarded command counts in DISCARDS two
+edges after the edge at which it was sampled. Because the clear wins where the
+two meet, a DISCARDS clear that takes effect at edge E leaves exactly the
+discarded commands sampled at edge E - 1 or later. For example, a clear with
+c = 81 takes effect at edge 84. If commands sampled at edges 70 to 99 are
+refused and the one at edge 100 is accepted, DISCARDS then reads 17.
+
 Top registers
 
 ======  ==========  ====  ===========  ============================================
