@@ -1,5 +1,5 @@
 diff --git a/tb/mrdb_tb.sv b/tb/mrdb_tb.sv
-index 6858709..dd792d7 100644
+index 6858709..d05acf3 100644
 --- a/tb/mrdb_tb.sv
 +++ b/tb/mrdb_tb.sv
 @@ -644,6 +644,29 @@ module mrdb_tb;
@@ -48,7 +48,7 @@ index 6858709..dd792d7 100644
      if (dram_drive_prbs[channel][lane]) begin
        for (int k = 0; k < width; k++) begin
          dram_source[channel][lane] = prbs_advance(dram_source[channel][lane]);
-@@ -1435,6 +1460,340 @@ module mrdb_tb;
+@@ -1435,6 +1460,356 @@ module mrdb_tb;
      if (min_write_latency != max_write_latency || min_read_latency != max_read_latency)
        fail($sformatf("latency varies over lanes: write %0d to %0d, read %0d to %0d",
                       min_write_latency, max_write_latency, min_read_latency, max_read_latency));
@@ -175,12 +175,13 @@ index 6858709..dd792d7 100644
 +  // rising edge. Then a re-centring in the mode in use with a command on every
 +  // edge. Without a clear, DISCARDS then gains exactly the commands before
 +  // the one carried out first. With clear_inside, DISCARDS is written while
-+  // the commands are refused. The edge at which that write lands is not seen
-+  // at the ports, so the count is only bounded by the access: it must hold
-+  // every discard sampled after the access completed and none sampled before
-+  // psel rose. A clear that lost against a discard would keep the earlier
-+  // ones. The run must not have re-centred before, so that STATUS.recentred
-+  // is clear.
++  // the commands are refused. The bench follows the bridge's request from
++  // the APB pins, so it knows the edge at which the clear takes effect, and
++  // the count must be exactly the discards sampled from the edge before it
++  // on. The count must also hold every discard sampled after the access
++  // completed and none sampled before psel rose. A clear that lost against a
++  // discard would keep the earlier ones. The run must not have re-centred
++  // before, so that STATUS.recentred is clear.
 +  //
 +  // The clear waits behind CLK_CTRL, whose handshake holds the bridge for
 +  // three more APB cycles, so it completes about 80 ns after CLK_CTRL. At
@@ -196,6 +197,7 @@ index 6858709..dd792d7 100644
 +  bit recentre_cleared;
 +  longint clear_start;
 +  longint clear_end;
++  longint clear_taken;
 +  int discards_before;
 +
 +  task automatic recentre_on_picked_edges(bit clear_inside);
@@ -219,6 +221,7 @@ index 6858709..dd792d7 100644
 +    if (clear_inside) begin
 +      // the bridge is idle five APB cycles after an access
 +      repeat (5) @(posedge apb_clk);
++      apb_watch(1'b1);
 +      @(tick);
 +      read_edge = cycle + 3;
 +      issue(read_edge, 1'b0, 0, 0);
@@ -238,6 +241,7 @@ index 6858709..dd792d7 100644
 +    end
 +    clear_start = 0;
 +    clear_end = 0;
++    clear_taken = 0;
 +    fork
 +      command_stream(cycle + 3, 600, quiet_until);
 +      begin
@@ -248,7 +252,8 @@ index 6858709..dd792d7 100644
 +      end
 +      if (clear_inside) begin
 +        wait_cycles(12);
-+        reg_write(DISCARDS, 32'h5A5A);
++        top_write_at(DISCARDS, 32'h5A5A, clear_taken);
++        apb_watch(1'b0);
 +        clear_start = apb_start_edge;
 +        clear_end = apb_end_edge;
 +      end
@@ -263,6 +268,7 @@ index 6858709..dd792d7 100644
 +  // Registers after that re-centring, read while the next traffic runs
 +  task automatic recentre_register_checks();
 +    logic [31:0] value;
++    longint counted_from;
 +    reg_expect(STATUS, 32'(track_mr) | 32'h14, 32'h1F);
 +    for (int lane = 0; lane < 4; lane += 3)
 +      reg_expect(lane_address(lane, 8'h0C), {21'd0, picked_edges[lane], 8'h07}, 32'h777);
@@ -280,9 +286,19 @@ index 6858709..dd792d7 100644
 +      fail($sformatf("DISCARDS %0d after a clear written between edges %0d and %0d, with commands refused from %0d to %0d; expected %0d to %0d",
 +                     value, clear_start, clear_end, stream_first, stream_accepted - 1,
 +                     stream_accepted - 1 - clear_end, stream_accepted - 1 - clear_start));
++    end else begin
++      // a discard counts two edges after its command is sampled
++      counted_from = clear_taken - 1 > stream_first ? clear_taken - 1 : stream_first;
++      if (value !== 32'(stream_accepted - counted_from))
++        fail($sformatf("DISCARDS %0d after a clear that took effect at edge %0d, with commands refused from %0d to %0d; expected %0d",
++                       value, clear_taken, stream_first, stream_accepted - 1, stream_accepted - counted_from));
 +    end
-+    $display("re-centring: DISCARDS %0d, commands refused from edge %0d to %0d, clear written between edges %0d and %0d",
-+             value, stream_first, stream_accepted - 1, clear_start, clear_end);
++    if (recentre_cleared)
++      $display("re-centring: DISCARDS %0d, commands refused from edge %0d to %0d, clear written between edges %0d and %0d, taking effect at %0d",
++               value, stream_first, stream_accepted - 1, clear_start, clear_end, clear_taken);
++    else
++      $display("re-centring: DISCARDS %0d, commands refused from edge %0d to %0d",
++               value, stream_first, stream_accepted - 1);
 +    expected_discards = int'(value);
 +  endtask
 +
@@ -389,7 +405,7 @@ index 6858709..dd792d7 100644
    endtask
  
    // Every lane with its own strobe phases, burst start UI and deskew
-@@ -1873,8 +2232,8 @@ module mrdb_tb;
+@@ -1873,8 +2248,8 @@ module mrdb_tb;
    localparam int EDGE_LANE = 1;
    localparam longint EDGE_NEVER = 64'd1 << 40;
  
@@ -400,7 +416,40 @@ index 6858709..dd792d7 100644
  
    // APB requests as the bridge raises them
    //
-@@ -2240,6 +2599,264 @@ module mrdb_tb;
+@@ -1943,6 +2318,32 @@ module mrdb_tb;
+     if (error !== 1'b0) fail($sformatf("APB access to lane %0d offset %h ended with pslverr", EDGE_LANE, offset));
+   endtask
+ 
++  // Request watcher on or off
++  task automatic apb_watch(bit on);
++    apb_watching = on;
++    if (on)
++      fork
++        watch_apb_requests();
++      join_none
++  endtask
++
++  // A top register write, and the core edge at which it takes effect: three
++  // edges after the first core edge that sees the request. The request
++  // watcher must be running, and must have seen the bridge idle.
++  task automatic top_write_at(logic [11:0] address, logic [31:0] value, output longint taken);
++    logic [31:0] rdata;
++    logic error;
++    fork
++      begin
++        @(apb_request_raised);
++        core_edge_after(apb_request_time, taken);
++        taken += 3;
++      end
++      apb_access(1'b1, address, value, rdata, error);
++    join
++    if (error !== 1'b0) fail($sformatf("APB write to %h ended with pslverr", address));
++  endtask
++
+   // Both lines, booked four cycles ahead of the strobes. Each holds its
+   // level, or runs the sequence while its edge_sequence bit is set.
+   bit edge_streaming;
+@@ -2240,6 +2641,264 @@ module mrdb_tb;
      check_pc_lane[1] = 8'hFF;
    endtask
  
@@ -665,7 +714,7 @@ index 6858709..dd792d7 100644
    task automatic run_prbs();
      for (int lane = 0; lane < 8; lane++)
        for (int k = 0; k < 8; k++) begin
-@@ -2249,6 +2866,7 @@ module mrdb_tb;
+@@ -2249,6 +2908,7 @@ module mrdb_tb;
      set_host(0, 0, 5, 1, 0);
      set_host(0, 3, 2, 2, 0);
      prbs_round(1'b0);
@@ -673,7 +722,7 @@ index 6858709..dd792d7 100644
  
      // any write clears a counter, whatever its data
      for (int k = 0; k < 8; k++) begin
-@@ -2265,12 +2883,23 @@ module mrdb_tb;
+@@ -2265,12 +2925,23 @@ module mrdb_tb;
      set_host(1, 3, 7, 1, 0);
      switch_finish(1'b1);
      prbs_round(1'b1);
@@ -697,7 +746,7 @@ index 6858709..dd792d7 100644
    // Each reset alone in mid-traffic, then an access and a command right after
    task automatic run_resets();
      logic [31:0] value;
-@@ -2381,6 +3010,8 @@ module mrdb_tb;
+@@ -2381,6 +3052,8 @@ module mrdb_tb;
        end
      join
      wait_ready(32'h4);
@@ -706,7 +755,7 @@ index 6858709..dd792d7 100644
  
      // scan mode cleared inside a core reset, then both resets: the core
      // comes back as at power-up
-@@ -2570,6 +3201,78 @@ module mrdb_tb;
+@@ -2570,6 +3243,78 @@ module mrdb_tb;
      mixed_traffic(30, 3);
      wait_drained();
      reg_expect(DISCARDS, 32'h0);
