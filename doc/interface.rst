@@ -248,9 +248,12 @@ rising one whatever EDGE_1N holds.
 
 Beyond the resets and recentre pulses that they share, a FIFO's centring
 depends on its own strobe and crossing edge alone. Two FIFOs whose strobes
-run alike on the same crossing edge therefore centre on the same core edge,
-and swapping the strobes of two such FIFOs never moves the edge that sets
-STATUS.ready.
+run alike on the same crossing edge, with every strobe edge clear of the
+decision points, therefore centre on the same core edge, and swapping the
+strobes of two such FIFOs never moves the edge that sets STATUS.ready. A
+strobe edge within the jitter of a decision point passes separate
+synchronizers in each FIFO, which can resolve one entry apart, so in silicon
+such FIFOs can centre one window apart.
 
 A FIFO whose distance between write and read pointers later differs from its
 centred value by two entries or more has slipped, and sets the lane's slip
@@ -587,7 +590,8 @@ first core edge after the ``apb_clk`` edge that raises the request, or the
 next one where that ``apb_clk`` edge falls within the setup time of the
 request synchronizer's first flop. In simulation without delays the setup time
 is 0, and a core edge at the same time as the ``apb_clk`` edge counts as
-within it. The lane samples ``cfg_sel`` of a lane register access at edge
+within it. In silicon an ``apb_clk`` edge inside the flop's setup and hold
+window gives either of the two edges as c. The lane samples ``cfg_sel`` of a lane register access at edge
 c + 4, and the lane timing in Lane partition and PRBS counts from there. For
 example, in 1N mode an access on an idle bridge whose setup phase is sampled
 0.358 ns after core edge 80 has c = 81. The lane samples it at edge 85, so a
@@ -738,7 +742,7 @@ HOST_ERR_3 sampled at edge 123 and a read sampled at edge 127 then return 3.
 Section APB gives the edge at which the lane samples an APB access.
 
 Release 1.0 counts e[n] alone. There a stream held at 0 counts nothing once
-the history is full, so both reads of the example return 0, and a UI flipped
+the history is full, so the read of the example returns 0, and a UI flipped
 from 1 to 0 always counts three.
 
 With n the flipped UI, a checker counts as follows.
