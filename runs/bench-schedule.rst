@@ -155,3 +155,121 @@ does not give the edge at which a DISCARDS write takes effect, nor the edge
 that sets STATUS.ready after a switch or re-centring, so the clear stays a
 bound and the ready edge is still found from the first command carried out.
 The count of ignored commands after a core reset was already exact.
+
+Exact DISCARDS clear
+--------------------
+
+The clear of DISCARDS inside ``latency_mr``'s re-centring is now checked to
+the count. The RTL fixes the path from APB to a top register in the same way
+as to a lane. The request passes two synchronizer flops, the register file
+decodes it on the next edge and writes the register on the one after, so with
+c as in the APB section of *MRDB core interface* a top register write takes
+effect at edge c + 3. A refused command is registered, decoded and counted two
+edges after the edge at which it was sampled, and the clear wins where the two
+meet. A clear that takes effect at edge E therefore leaves exactly the
+discards of commands sampled at E - 1 or later. The interface now says both,
+next to the lane's rule.
+
+In the patched bench the re-centring with a clear starts the APB request
+watcher of the ``prbs`` run on an idle bridge, before the drain read and the
+CLK_CTRL write, because the clear's request waits for the fourth ``apb_clk``
+edge after CLK_CTRL completed. The clear's edge E is found from the watcher,
+and DISCARDS must equal the commands refused from E - 1 up to the first one
+carried out. The earlier bound from psel and the completing edge, and the
+guard that the clear ends two edges before the first command carried out, are
+kept as they were. Release 1.0's bench has no such clear, so only
+``eco/tb.patch`` changed. A typical line at 0.833 ns:
+
+.. code-block:: text
+
+   re-centring: DISCARDS 78, commands refused from edge 2032 to 2155, clear written between edges 2045 and 2123, taking effect at 2079
+
+The bound here allowed 32 to 110, and the exact check takes 2156 - 2078 = 78.
+
+A wrong edge fails
+~~~~~~~~~~~~~~~~~~
+
+On a copy of the patched bench with the clear's edge taken as c + 4,
+``latency_mr`` fails at each of the three points tried (0.833 ns at APB
+phases 1 and 5,000 ps, 0.909 ns at 2,500 ps). With c + 2 it fails the other
+way at both points tried:
+
+.. code-block:: text
+
+   c + 4, 0.833 ns, APB phase 1 ps
+   ERROR 2736.406 ns: DISCARDS 78 after a clear that took effect at edge 2080, with commands refused from 2032 to 2155; expected 77
+   c + 4, 0.909 ns, APB phase 2500 ps
+   ERROR 2768.815 ns: DISCARDS 87 after a clear that took effect at edge 2018, with commands refused from 1974 to 2102; expected 86
+   c + 2, 0.833 ns, APB phase 1 ps
+   ERROR 2736.406 ns: DISCARDS 78 after a clear that took effect at edge 2078, with commands refused from 2032 to 2155; expected 79
+   c + 2, 0.909 ns, APB phase 2500 ps
+   ERROR 2768.815 ns: DISCARDS 87 after a clear that took effect at edge 2016, with commands refused from 1974 to 2102; expected 88
+
+Both counts lie inside the old bound, which passed them.
+
+The ready edge stays as it was
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface does not give the edge at which STATUS.ready is set after a
+core reset, a switch or a re-centring, and we left that check as it was.
+The bench already checks the ready edge exactly as seen at the ports. Every
+command of the stream before the first one carried out must be refused and
+counted, every later one must be carried out, and without a clear DISCARDS
+must gain exactly the refused ones. What is missing is a prediction of that
+edge, and the RTL does not allow a short and true one:
+
+- The FIFOs judge their strobes over fixed 16-edge windows that start at the
+  last recentre pulse (at the release after a core reset). A FIFO centres
+  after the first window in which its pointer advanced 15 to 17 times. After
+  a switch or a reset that depends on when the PHY changes the strobe rate,
+  or when each strobe domain leaves reset, against that window grid, and a
+  window that overlaps the change may or may not pass. Ready then moves in
+  steps of 16 edges with the PHY's timing, not with the strobe phases alone.
+- After a switch, the edges across the mux depend on the phase between the
+  two PLL clocks, since the mux takes two or three edges of the old clock.
+- The recentre pulses follow a fixed drain of 100 edges after the top's
+  sequencer goes idle, sized for the largest write alignment. The interface
+  gives the drain as a condition (every accepted burst has left its port),
+  which a burst held in a lane's alignment meets earlier. Only for a
+  re-centring of an idle core with steady strobes is the ready edge a fixed
+  count after the CLK_CTRL write, and stating it would tie the interface to
+  the drain count, the window grid and the lane's pipeline.
+- The bench cannot see the edge at which a FIFO centres, since LANE_STATUS is
+  read over APB only.
+
+Results
+~~~~~~~
+
+``make bench-sweep SWEEP_PERIODS="0.833 0.870 0.909" SWEEP_PHASES="1 2500
+5000 7777" SWEEP_JOBS=4`` runs both benches, the twelve runs and
+``retrain_miss`` and ``recentre``, in Verilator. All 336 runs passed.
+
+==========  ==========  ====================  ==================  ==================
+bench       period, ns  runs passed           DISCARDS after the  clear's edge to
+                        (14 runs, 4 phases)   clear               the first command
+                                                                  carried out
+==========  ==========  ====================  ==================  ==================
+1.0         0.833       56 of 56              --                  --
+1.0         0.870       56 of 56              --                  --
+1.0         0.909       56 of 56              --                  --
+1.1         0.833       56 of 56              78 at every phase   77 edges
+1.1         0.870       56 of 56              82 at every phase   81 edges
+1.1         0.909       56 of 56              86 or 87            85 or 86 edges
+==========  ==========  ====================  ==================  ==================
+
+In every run the count read is one more than the edges from the clear's edge
+to the first command carried out, as the interface's rule gives.
+
+Poppy passes the patched ``latency_mr`` with seed 1 at 0.833 ns (APB phase
+2,162 ps, DISCARDS 77) and seed 2 at 0.909 ns (8,025 ps, DISCARDS 86).
+
+Only ``latency_mr`` of the patched bench changed. In the make build at
+0.909 ns it took 3.47, 3.76 and 3.95 s of CPU against 3.37, 3.57 and 3.71 s
+for the previous patch, run alternately on a loaded machine, so the watcher
+costs no more than the spread. The twelve patched runs took 65.1 s together in
+that build one after another, which is not sign-off's build, and sign-off's
+``rtl_simulation_s`` was not measured here, so the 40 s aim is unchecked for
+this change.
+
+Not run: the simulator (Poppy), sign-off's bench group, gate-level runs,
+coverage and mutants, and the 9600 configurations.
