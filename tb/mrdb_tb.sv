@@ -2275,11 +2275,12 @@ module mrdb_tb;
   task automatic run_resets();
     logic [31:0] value;
     logic error;
-    int early_ps;
-    int late_ps;
+    int low_ps;
+    int high_ps;
     longint first_release;
     longint second_release;
     logic [31:0] swap_discards [2];
+    logic [31:0] early_discards;
     int stream_counted;
     set_latency(0, 10, 20);
     set_latency(1, 11, 21);
@@ -2344,25 +2345,38 @@ module mrdb_tb;
     // of a lane are alike, so swapping their times must leave ready on the
     // same edge and DISCARDS at the same count. The second release comes a
     // whole number of common periods of the PLL clocks after the first, so
-    // both resets see the same strobe edges. The times put the first
-    // centring window of the early strobe's FIFO just short of 15 entries
-    // and that of a late one within 15 to 17, where a strobe domain that
-    // left reset two strobe edges early or late would move the edge of ready.
-    early_ps = 15 * period_mr_ps;
-    late_ps = 43 * period_mr_ps / 2;
-    reset_with_mr_strobes('{late_ps, early_ps, late_ps}, 0, first_release, swap_discards[0], stream_counted);
+    // both resets see the same strobe edges.
+    //
+    // The return times are in MR periods, where the first window's count
+    // moves least with the period. At 21 periods a FIFO counts 15 or 16
+    // entries and at 23 periods 16 or 17, from 0.833 to 0.909 ns, so every
+    // FIFO centres in the first window. A strobe domain that leaves reset two
+    // strobe edges early then counts 18 or more at 23 periods, and one that
+    // leaves two edges late 14 or fewer at 21, and either moves ready a window
+    // later. A third reset with every strobe back after 10 periods (12 or
+    // fewer entries) centres in the second window and must read exactly 16
+    // more, which shows that the first two did centre in the first window.
+    low_ps = 21 * period_mr_ps;
+    high_ps = 23 * period_mr_ps;
+    reset_with_mr_strobes('{22 * period_mr_ps, high_ps, low_ps}, 0, first_release, swap_discards[0],
+                          stream_counted);
     second_release = first_release;
     while (second_release < pll_edges[0] + 210000 / period_1n_ps) second_release += common_period_edges();
-    reset_with_mr_strobes('{late_ps, late_ps, early_ps}, second_release, second_release, swap_discards[1],
+    reset_with_mr_strobes('{22 * period_mr_ps, low_ps, high_ps}, second_release, second_release, swap_discards[1],
                           stream_counted);
-    $display("reset with rck0 back early: DISCARDS %0d, with rck1 back early: %0d, of %0d commands",
-             swap_discards[0], swap_discards[1], stream_counted);
+    reset_with_mr_strobes('{10 * period_mr_ps, 10 * period_mr_ps, 10 * period_mr_ps}, 0, second_release,
+                          early_discards, stream_counted);
+    $display("reset with rck0 back later: DISCARDS %0d, with rck1 back later: %0d, all back early: %0d, of %0d commands",
+             swap_discards[0], swap_discards[1], early_discards, stream_counted);
     checks_done++;
-    if (swap_discards[0] >= stream_counted || swap_discards[1] >= stream_counted)
-      fail("ready came after the command stream, so the two resets with the strobes at the MR rate cannot be compared");
+    if (swap_discards[0] >= stream_counted || swap_discards[1] >= stream_counted || early_discards >= stream_counted)
+      fail("ready came after the command stream, so the resets with the strobes at the MR rate cannot be compared");
     else if (swap_discards[0] !== swap_discards[1])
-      fail($sformatf("DISCARDS %0d with rck0 back at the 1N rate early and %0d with rck1 early: ready moved",
+      fail($sformatf("DISCARDS %0d with rck0 back at the 1N rate later and %0d with rck1 later: ready moved",
                      swap_discards[0], swap_discards[1]));
+    else if (early_discards !== swap_discards[0] + 16)
+      fail($sformatf("DISCARDS %0d with the strobes back after 21 to 23 MR periods and %0d after 10: expected one window of 16 apart",
+                     swap_discards[0], early_discards));
     switch_mode(1'b1);
     mixed_traffic(20, 3);
     wait_drained();
