@@ -1,5 +1,5 @@
 diff --git a/tb/mrdb_tb.sv b/tb/mrdb_tb.sv
-index 6858709..d05acf3 100644
+index 37a91ac..425bedd 100644
 --- a/tb/mrdb_tb.sv
 +++ b/tb/mrdb_tb.sv
 @@ -644,6 +644,29 @@ module mrdb_tb;
@@ -48,7 +48,7 @@ index 6858709..d05acf3 100644
      if (dram_drive_prbs[channel][lane]) begin
        for (int k = 0; k < width; k++) begin
          dram_source[channel][lane] = prbs_advance(dram_source[channel][lane]);
-@@ -1435,6 +1460,356 @@ module mrdb_tb;
+@@ -1435,6 +1460,363 @@ module mrdb_tb;
      if (min_write_latency != max_write_latency || min_read_latency != max_read_latency)
        fail($sformatf("latency varies over lanes: write %0d to %0d, read %0d to %0d",
                       min_write_latency, max_write_latency, min_read_latency, max_read_latency));
@@ -376,7 +376,14 @@ index 6858709..d05acf3 100644
 +  // of one channel stay four edges apart.
 +  task automatic held_read_latency();
 +    int largest;
++    int run_read_latency;
++    run_read_latency = read_latency[1];
 +    recentre_on_picked_edges(1'b1);
++
++    // the re-centring left RL at DRAIN_READ_LATENCY
++    wait_drained();
++    set_latency(1, write_latency[1], run_read_latency);
++    reg_expect(LAT_MR, 32'(write_latency[1] | (run_read_latency << 8)));
 +    largest = 0;
 +    fork
 +      recentre_register_checks();
@@ -398,14 +405,14 @@ index 6858709..d05acf3 100644
 +      end
 +    join
 +    wait_drained();
-+    $display("MR held reads with the falling edge on lanes 0 to 3 at 110 and 890 permille: latency at the ports up to %0d",
-+             largest);
++    $display("MR held reads at RL %0d with the falling edge on lanes 0 to 3 at 110 and 890 permille: latency at the ports up to %0d",
++             read_latency[1], largest);
 +    checks_done++;
 +    if (largest != 16) fail($sformatf("largest held read latency %0d, expected 16", largest));
    endtask
  
    // Every lane with its own strobe phases, burst start UI and deskew
-@@ -1873,8 +2248,8 @@ module mrdb_tb;
+@@ -1873,8 +2255,8 @@ module mrdb_tb;
    localparam int EDGE_LANE = 1;
    localparam longint EDGE_NEVER = 64'd1 << 40;
  
@@ -416,7 +423,7 @@ index 6858709..d05acf3 100644
  
    // APB requests as the bridge raises them
    //
-@@ -1943,6 +2318,32 @@ module mrdb_tb;
+@@ -1943,6 +2325,32 @@ module mrdb_tb;
      if (error !== 1'b0) fail($sformatf("APB access to lane %0d offset %h ended with pslverr", EDGE_LANE, offset));
    endtask
  
@@ -449,7 +456,7 @@ index 6858709..d05acf3 100644
    // Both lines, booked four cycles ahead of the strobes. Each holds its
    // level, or runs the sequence while its edge_sequence bit is set.
    bit edge_streaming;
-@@ -2240,6 +2641,264 @@ module mrdb_tb;
+@@ -2240,6 +2648,264 @@ module mrdb_tb;
      check_pc_lane[1] = 8'hFF;
    endtask
  
@@ -714,7 +721,7 @@ index 6858709..d05acf3 100644
    task automatic run_prbs();
      for (int lane = 0; lane < 8; lane++)
        for (int k = 0; k < 8; k++) begin
-@@ -2249,6 +2908,7 @@ module mrdb_tb;
+@@ -2249,6 +2915,7 @@ module mrdb_tb;
      set_host(0, 0, 5, 1, 0);
      set_host(0, 3, 2, 2, 0);
      prbs_round(1'b0);
@@ -722,7 +729,7 @@ index 6858709..d05acf3 100644
  
      // any write clears a counter, whatever its data
      for (int k = 0; k < 8; k++) begin
-@@ -2265,12 +2925,23 @@ module mrdb_tb;
+@@ -2265,12 +2932,23 @@ module mrdb_tb;
      set_host(1, 3, 7, 1, 0);
      switch_finish(1'b1);
      prbs_round(1'b1);
@@ -746,7 +753,7 @@ index 6858709..d05acf3 100644
    // Each reset alone in mid-traffic, then an access and a command right after
    task automatic run_resets();
      logic [31:0] value;
-@@ -2381,6 +3052,8 @@ module mrdb_tb;
+@@ -2395,6 +3073,8 @@ module mrdb_tb;
        end
      join
      wait_ready(32'h4);
@@ -755,7 +762,7 @@ index 6858709..d05acf3 100644
  
      // scan mode cleared inside a core reset, then both resets: the core
      // comes back as at power-up
-@@ -2570,6 +3243,78 @@ module mrdb_tb;
+@@ -2584,6 +3264,78 @@ module mrdb_tb;
      mixed_traffic(30, 3);
      wait_drained();
      reg_expect(DISCARDS, 32'h0);
