@@ -6,7 +6,7 @@ through it. The first review gave DR-1 to DR-13, a second review of the
 specification gave S-1 to S-6, and a review of the revised floorplan after the
 first full pass gave F-1 to F-6 (see Revised floorplan below). The release 1.1
 PRBS checker got a review of its own, P-1 to P-3, and the 9600 grade of
-release 2.0 got two, SG-1 to SG-5 and G-1 to G-11 (see below), and G-12 came from a project check. A serious finding
+release 2.0 got two, SG-1 to SG-5 and G-1 to G-11 (see below), and G-12 came from a project check. The testbench of release 2.1 got a review of its own, TB-1 to TB-4. A serious finding
 gives wrong data, a hang or a missed limit, and a minor one leaves a figure or
 margin wrong without wrong behaviour. The runs named in the last column are
 testbench runs and project scripts described in *MRDB core plan*, section
@@ -717,3 +717,74 @@ lane and the top.
      - At the grade the fence keeps to the 22 rows (5.94 um) under each
        lane's pins. Releases 1.0 and 1.1 keep their fence.
      - check-floorplan on the 2.0 layout, in ``release-2.0``
+
+Testbench of release 2.1
+------------------------
+
+Release 2.1 mends the testbench, which had been locked through release 2.0.
+A fresh review read the requirements, the interface and the bench's diff
+against release 2.0, and nothing else, looking for any check that held
+before and no longer does or now holds more loosely. It found no check
+removed, loosened or moved, beyond the E + 62 ps tolerance that G-8 asks
+for, and the four findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 32 15
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - TB-1
+     - The strobe-swap test of the run ``resets`` compares the ready edges of
+       two resets whose read strobes return to the 1N rate at swapped
+       times. With the times chosen, every FIFO of the correct design
+       centres in the second window in both resets, so DISCARDS reads 35
+       even with all three strobes back early. A FIFO whose strobe domain
+       leaves reset two edges late (two more stages on rck1's reset
+       synchronizer) also reads 35 and 35 and passes. Only the early
+       release of lane survivor 5 was caught.
+     - serious
+     - Fixed in the bench. The swapped strobes now return at 21 and 23 MR
+       periods, where every FIFO of the correct design centres in the first
+       window, and a third reset with every strobe back after 10 periods
+       must read exactly 16 more discards, which shows that the return time
+       moves ready. A strobe domain released two edges early or late now
+       moves ready and fails the run.
+     - ``resets`` with both mutants, run record *Strobe reset test*
+   * - TB-2
+     - The half bit is taken by the falling sampler, so its boundary lies up
+       to 29 ps plus the 13 ps inverter past the falling point, but the
+       changed-clear row of the step 7 check and the bench's
+       ``CHECK_HALF_PS`` exempt only E + 29 ps. A correctly aligned FIFO
+       with its changed flag clear and its estimate between E + 29 and
+       E + 42 ps of the falling point can report the other half in silicon.
+       It predates release 2.1 (E + 39 ps with the old 10 ps inverter) and
+       cannot show in simulation without delays.
+     - minor
+     - Open. The fix widens a tolerance, which this release does not allow
+       for anything but G-8, so it goes with the next change of the
+       procedure.
+     - none yet
+   * - TB-3
+     - The interface said that two alike FIFOs centre on the same core edge,
+       and gave the core edge c of an APB access exactly. A strobe or
+       ``apb_clk`` edge within the setup and hold window of its synchronizer
+       can resolve either way in silicon.
+     - minor
+     - Fixed in the text, which limits both statements to edges clear of
+       their sampling points and gives either neighbour in silicon.
+     - document review
+   * - TB-4
+     - An access in the first cycle after a core reset ends: the bench's
+       LAT_MR write there ends with ``apb_pslverr`` at every APB phase tried,
+       in the old bench and the new, so a design that drops such a write
+       passes both.
+     - minor
+     - Open. The interface lets an access that starts within 100 ns of the
+       release end with ``apb_pslverr``, so the bench cannot demand that it
+       completes. No check was lost, and what the first completing access
+       after a reset does is checked only later in each run.
+     - none yet
