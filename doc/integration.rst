@@ -345,14 +345,12 @@ These change:
 A chip that runs the 9600 grade takes the grade's files, and one that runs
 at 1.1 GHz takes the others, on the same GDS.
 
-The views of run ``release-2.0`` are signed off against the 1.1 GHz limits
-at both levels. At 1.2 GHz every layout and timing check passes (flat MR
-setup +25.3 ps at SS, hold +8.2 ps at FF), but sign-off's release bar is not
-met while two runs of the locked testbench fail at 0.833 ns through the
-bench's own command spacing (see the README). Two margins of the grade are
-worth knowing: the lane's own setup slack at 1.2 GHz is +7.2 ps, against
-its SRAM input budget, and the SRAM clock pins' low phase at SS is 404.6 ps,
-4.8 ps above the 48% of the period that the project holds them to.
+Release 2.1 hands off release 2.0's layout unchanged, signed off at both MR
+rates with the mended testbench (see the README for the run). Two margins of
+the grade are worth knowing: the lane's own setup slack at 1.2 GHz is
++7.2 ps, against its SRAM input budget, and the SRAM clock pins' low phase
+at SS is 404.6 ps, 4.8 ps above the 48% of the period that the project
+holds them to.
 
 Open misses
 -----------

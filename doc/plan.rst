@@ -1378,14 +1378,16 @@ resets                             each reset alone and both together, mid-traff
 
 Release 1.1 is an ECO, so its testbench changes are a patch on the release
 1.0 bench (``eco/tb.patch``), which make applies to a copy with the RTL
-patch. After release 2.0 the bench itself changed in ``retrain_miss`` (run
-record *PHASE tolerance at E + 62 ps*) and in ``resets`` (run record *Strobe
-reset test*), and the patch applies over both changes. Release 2.0 runs
-release 1.1's bench unchanged at 0.833 ns, where ``latency_mr`` and
-``lane_skew`` fail on the bench's own APB timing. Where its APB grid falls in
-the core clock's high phase, it places commands one edge inside the Spacing
-rule of *MRDB core interface*, and its DISCARDS guard needs a period above
-0.90 ns. Both runs stand in ``tb/pending`` with their figures.
+patch. Release 2.1 mends the bench under both variants. It places every
+command by core edge: after any wait on an APB access, a delay or another
+clock it takes the next core edge before it counts. It checks its own
+commands against the Spacing rule of *MRDB core interface*, draws the phase
+of ``apb_clk`` from the seed, and times the PRBS checkers and a DISCARDS
+clear to the edge from the APB section's rule (run records *Testbench
+scheduling by core edge* and *PRBS checker timing at known core edges*). Release 2.0 had run the
+bench unchanged at 0.833 ns, where ``latency_mr`` and ``lane_skew`` failed
+on the bench's own APB timing. ``make bench-sweep`` runs both variants over
+the MR periods from 0.833 to 0.909 ns and over ``apb_clk`` phases.
 
 Short scripts of the project cover what the sign-off command does not measure:
 

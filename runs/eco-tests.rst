@@ -207,7 +207,8 @@ absorbs that, as it absorbs the mutant's release two cycles early, and the
 specification gives the time of ready after a reset no bound. The same model
 on the pointer synchronizers would break the correct design, whose strobes
 are kept 10% of a period from the decision points so that those flops never
-see a late change. The survivor stays as a weakness that no run covers. The
+see a late change. The survivor stays as a weakness that no run covers. (Release 2.1 kills it
+in the run ``resets``, run record *Strobe reset test*.) The
 reset crossing check of sign-off (scheme reset into ``u_fifo_*.u_reset_sync``)
 is what stands against it.
 
