@@ -1371,9 +1371,10 @@ PRBS                               generators and checkers on both sides, error 
 resets                             each reset alone and both together, mid-traffic, at the
                                    minimum length, from a random state, with an access in the
                                    first cycle after each reset, a release in scan mode, and
-                                   two resets with the strobes at the MR rate whose read
-                                   strobes return to the 1N rate at swapped times, which
-                                   must set ready on the same edge
+                                   three resets with the strobes at the MR rate: two whose
+                                   read strobes return to the 1N rate at swapped times and
+                                   must set ready on the same edge, and one whose strobes
+                                   return early and must set it one window later
 =================================  ==========================================================
 
 Release 1.1 is an ECO, so its testbench changes are a patch on the release
