@@ -50,6 +50,8 @@ def main():
 
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
+    for old_log in out.glob("*.log"):
+        old_log.unlink()
     benches = [entry.split("=", 1) for entry in args.bench]
     runs = args.runs.split()
     periods = args.periods.split()
