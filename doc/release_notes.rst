@@ -33,12 +33,27 @@ the mended bench:
   the Spacing rule, except in runs that break it on purpose;
 - the phase of ``apb_clk`` against the core clocks is drawn for each seed.
 
-Release 2.1 also closes review items that waited for the bench: the PHASE
-tolerance of E + 62 ps (item G-8) is in the interface, the reference model,
-its tests and the bench; the PRBS edge timing (item P-3) has a bench run;
-and the SRAM clock's lead over the lane registers at FF (item G-7) has a
-check of its own. Releases 1.0, 1.1 and 2.0 are signed off again on the new
-bench, with layouts that rebuild exactly.
+The bench also times the PRBS checkers (review item P-3) and the DISCARDS
+clear of a re-centring to the core edge, from the edge at which an APB
+access acts, which the interface's APB section now states. The ready edge
+after a reset, switch or re-centring is still not predicted. The design sets
+it by 16-edge centring windows, the mux and a fixed drain, which the
+interface does not state, so the bench checks it at the ports only: every
+command before the first one carried out is refused and counted.
+
+Other review items closed in release 2.1:
+
+- G-8: the PHASE tolerance of E + 62 ps is in the interface, the reference
+  model, its tests and the bench, and ``retrain_miss`` runs a FIFO at
+  E + 61.9 ps (run record *PHASE tolerance at E + 62 ps*).
+- G-7: ``check-sram-lead`` judges the SRAM clock's lead over the lane
+  registers at FF against 70 ps (run record *SRAM clock lead at FF*).
+- Lane mutant survivor 5, a strobe domain released without its reset
+  synchronizer, is killed by ``resets`` (run record *Strobe reset test*).
+
+A review of the bench's diff against release 2.0 found no check removed or
+loosened beyond G-8's tolerance, and four findings, TB-1 to TB-4 of *Design
+review*. TB-1 (the strobe test could not fail on a late release) is fixed.
 
 Release 2.0
 -----------
@@ -128,3 +143,20 @@ These are known and not fixed.
   accesses a second would bring the APB request's MTBF to years.
 - Rising data on LVT flops has no measured time constant (*Design review*,
   section Speed grade 9600).
+- Strobes that still run at the MR rate when the first centring window
+  after a core reset ends (about 22 ns or more after the release at
+  0.909 ns) can leave FIFOs centred on the MR rate, one entry off with near
+  set once the strobes return. The interface says that ready follows once
+  the strobes run at the 1N rate. This was seen in a probe copy of the bench
+  and no run covers it (run record *Strobe reset test*).
+- The step 7 check exempts E + 29 ps around the falling point for a FIFO
+  with its changed flag clear, where the falling sampler's boundary can lie
+  E + 42 ps away (review item TB-2). The fix widens a tolerance and waits
+  for the next change of the procedure.
+- The check-flat stress run at FF with the SRAM macro at 0.7 of its delay
+  (review item G-7) is not written.
+- The twelve sign-off runs of the bench take 35 to 39 s of the 40 s that
+  sign-off allows on a loaded machine.
+- No run shows an APB access that completes in the first cycle after a
+  core reset, since the interface lets such an access end with an error
+  (review item TB-4).

@@ -71,6 +71,9 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 `strobe-reset-test`_           testbench          --         --      --         --          --     --
 `prbs-edges`_                  testbench          --         --      --         --          --     --
 `bench-schedule`_              testbench          --         --      --         --          --     --
+`release-2.1`_ lane 2.0        lane sign-off      +7.2       0       +8.3       0           0      3,376
+`release-2.1`_ top 2.0         top sign-off       +37.1      0       +13.9      0           0      1,649
+`bench-sweep`_                 testbench          --         --      --         --          --     --
 =============================  =================  =========  ======  =========  ==========  =====  ===========
 
 .. _lane-first-synthesis: lane-first-synthesis.rst
@@ -112,3 +115,5 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 .. _strobe-reset-test: strobe-reset-test.rst
 .. _prbs-edges: prbs-edges.rst
 .. _bench-schedule: bench-schedule.rst
+.. _release-2.1: release-2.1.rst
+.. _bench-sweep: bench-sweep.rst
