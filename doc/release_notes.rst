@@ -10,9 +10,10 @@ Release 2.1
 -----------
 
 Release 2.1 is release 2.0's layout, unchanged, signed off at MR 1.2 GHz
-with a mended testbench. Its DEF, netlists and GDS are those of run
-``release-2.0``, and its hand-off views equal release 2.0's apart from time
-stamps.
+with a mended testbench. Run ``release-2.1`` (commit e39b006, run record
+*Release 2.1*) gave SIGNOFF PASS for all eight configurations under
+``--release``. Its DEF, netlists and GDS are those of run ``release-2.0``,
+and its hand-off views equal release 2.0's apart from time stamps.
 
 The testbench now places every command by core edge, wherever the APB
 clock's edges fall. The old bench counted core edges on the rising edge and
