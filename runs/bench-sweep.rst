@@ -31,10 +31,21 @@ six, in both benches, and passed at the other nine periods:
    1828 passed, 20 failed
    FAIL 1.0 retrain_miss period 0.880 apb_phase_ps 1: ERROR 14623.841 ns: lane 5: 5 of 16 UIs wrong in the first MR read from PC0 at host_rdata (command at edge 14644, UI 0 at edge 14676): no single offset fits
 
-``retrain_miss`` of release 2.0's bench passes at 0.880 ns with its fixed
-``apb_clk`` start of 1.3 ns. The failure stands in ``tb/pending`` as
-``retrain-miss-0880``. ``retrain_miss`` is a directed run outside the
-twelve that sign-off takes, and CI runs it at 0.909 ns only.
+The cause is the bench's model of the DRAM-side PHY, not the design. The
+model numbers each strobe pulse by the core edge count at the pulse's
+jittered rise. In ``retrain_miss`` lane 5's rck0 rises 5 ps after a core
+edge at 0.880 ns and 5 ps before one at 0.890 ns, within its 10 ps of jitter,
+so some pulses take a number one cycle off and drive another cycle's data.
+At the other periods that strobe keeps 14 ps or more from the edge. The
+design's FIFO centres correctly (PHASE 0202, LANE_STATUS 0707, the estimate
+error 45 ps against the 165 ps bound). Numbering each pulse at its nominal
+rise, as a PHY counts its own pulses, passes both periods at every phase
+tried, but it touches every run and has not been swept, so it is not in the
+bench. ``retrain_miss`` of release 2.0's bench passes at 0.880 ns with its
+fixed ``apb_clk`` start of 1.3 ns, where its first read meets different
+pulses. The failure stands in ``tb/pending`` as ``retrain-miss-0880``.
+``retrain_miss`` is a directed run outside the twelve that sign-off takes,
+and CI runs it at 0.909 ns only.
 
 1N mode
 -------
