@@ -32,9 +32,12 @@ module mrdb_tb;
   // switches (pll_parked), which roughly halves the run time of the bench.
   bit pll_parked [2];
 
+  localparam int MR_START_PS = 1;
+  localparam int ONE_N_START_PS = 317;
+
   initial begin
     core_clk_mr = 1'b0;
-    #0.001;
+    #(MR_START_PS / 1000.0);
     forever begin
       #((period_mr_ps - period_mr_ps / 2) / 1000.0) core_clk_mr = !pll_parked[1];
       #((period_mr_ps / 2) / 1000.0) core_clk_mr = 1'b0;
@@ -44,7 +47,7 @@ module mrdb_tb;
   // The two PLL clocks are unrelated, so the 1N clock starts at an odd offset.
   initial begin
     core_clk_1n = 1'b0;
-    #0.317;
+    #(ONE_N_START_PS / 1000.0);
     forever begin
       #((period_1n_ps / 2) / 1000.0) core_clk_1n = !pll_parked[0];
       #((period_1n_ps / 2) / 1000.0) core_clk_1n = 1'b0;
@@ -52,14 +55,23 @@ module mrdb_tb;
   end
 
   // apb_clk is asynchronous, so the time of its first rising edge (1 to
-  // 10,000 ps) comes from the seed. +apb_phase_ps repeats a run.
+  // 10,000 ps) comes from the seed. +apb_phase_ps repeats a run. A run may
+  // set apb_stretch_ps while apb_clk is high to lengthen the next low phase
+  // once, which moves every later edge.
   int apb_phase_ps;
+  int apb_stretch_ps;
 
   initial begin
     if (!$value$plusargs("apb_phase_ps=%d", apb_phase_ps)) apb_phase_ps = int'($urandom_range(10000, 1));
     apb_clk = 1'b0;
     #(apb_phase_ps / 1000.0);
-    forever #5 apb_clk = ~apb_clk;
+    forever begin
+      #5 apb_clk = ~apb_clk;
+      if (!apb_clk && apb_stretch_ps > 0) begin
+        #(apb_stretch_ps / 1000.0);
+        apb_stretch_ps = 0;
+      end
+    end
   end
 
   initial begin
@@ -1205,6 +1217,67 @@ module mrdb_tb;
     end
   end
 
+  // Place apb_clk against the PLL clocks before a switch to 1N. The APB
+  // period is exactly eight 1N periods, so without this every CLK_CTRL write
+  // of a run meets core_clk_1n at the same phase. The MR enable falls a fixed
+  // number of MR edges after the first MR edge that follows the request's
+  // apb_clk edge. We stretch apb_clk once so that its rising edges come a
+  // quarter MR period before one of the next sixteen MR edges, the one whose
+  // 1N phase (time after a rising edge of core_clk_1n) lies farthest from
+  // those of the run's earlier placements. Call it with the bus idle.
+  int placed_1n_phases [$];
+
+  function automatic int phase_distance(longint a_ps, longint b_ps);
+    int distance;
+    distance = int'((a_ps - b_ps) % period_1n_ps);
+    if (distance < 0) distance += period_1n_ps;
+    return distance > period_1n_ps / 2 ? period_1n_ps - distance : distance;
+  endfunction
+
+  task automatic place_apb_for_1n();
+    longint rise_ps;
+    longint lead_ps;
+    longint mr_edge_ps;
+    longint best_edge_ps;
+    int best_distance;
+    int best_phase;
+    int stretch_ps;
+    realtime now;
+    @(posedge apb_clk);
+    now = $realtime;
+    rise_ps = longint'(now * 1000.0) + 10000;
+    lead_ps = period_mr_ps / 4;
+    mr_edge_ps = MR_START_PS + (period_mr_ps - period_mr_ps / 2);
+    if (mr_edge_ps < rise_ps + lead_ps)
+      mr_edge_ps += (rise_ps + lead_ps - mr_edge_ps + period_mr_ps - 1) / period_mr_ps * period_mr_ps;
+    best_distance = -1;
+    best_edge_ps = mr_edge_ps;
+    for (int k = 0; k < 16; k++) begin
+      int distance;
+      distance = period_1n_ps;
+      foreach (placed_1n_phases[i]) begin
+        int to_placed;
+        to_placed = phase_distance(mr_edge_ps - ONE_N_START_PS - period_1n_ps / 2, placed_1n_phases[i]);
+        if (to_placed < distance) distance = to_placed;
+      end
+      if (distance > best_distance) begin
+        best_distance = distance;
+        best_edge_ps = mr_edge_ps;
+      end
+      mr_edge_ps += period_mr_ps;
+    end
+    best_phase = int'((best_edge_ps - ONE_N_START_PS - period_1n_ps / 2) % period_1n_ps);
+    placed_1n_phases.push_back(best_phase);
+    stretch_ps = int'(best_edge_ps - lead_ps - rise_ps);
+    apb_stretch_ps = stretch_ps;
+    @(posedge apb_clk);
+    now = $realtime;
+    if (longint'(now * 1000.0) != best_edge_ps - lead_ps)
+      fail($sformatf("apb_clk rose at %0.3f ns, not %0d ps before the chosen MR edge", now, lead_ps));
+    $display("apb_clk stretched %0d ps: its edges lead an MR edge at 1N phase %0d ps by %0d ps", stretch_ps,
+             best_phase, lead_ps);
+  endtask
+
   task automatic switch_located(bit to_mr, int strobe_delay_ns);
     int new_clock;
     int old_clock;
@@ -1615,12 +1688,28 @@ module mrdb_tb;
       phase_permille[kind][7] = 500;
       jitter_ps[kind][7] = 0;
     end
+    placed_1n_phases.delete();
+    place_apb_for_1n();
     switch_located(1'b0, 100);
     wait_ready(32'h4);
     pll_parked[1] = 1'b1;
     spacing_reset();
     mixed_traffic(20, 3);
     wait_drained();
+
+    // three more round trips, the writes to 1N spread over the 1N period
+    // A 1N synchronizer on the wrong edge opens the gate early only where the
+    // MR enable falls in the 1N high phase. At 0.909 ns four writes leave
+    // gaps of at most about 400 ps between their 1N phases.
+    for (int trip = 0; trip < 3; trip++) begin
+      switch_located(1'b1, 0);
+      wait_ready(32'h5);
+      pll_parked[0] = 1'b1;
+      place_apb_for_1n();
+      switch_located(1'b0, 100);
+      wait_ready(32'h4);
+      pll_parked[1] = 1'b1;
+    end
 
     // and to MR again with the strobes on the same edge as the core clock
     switch_located(1'b1, 0);
