@@ -71,6 +71,7 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 `strobe-reset-test`_           testbench          --         --      --         --          --     --
 `prbs-edges`_                  testbench          --         --      --         --          --     --
 `bench-schedule`_              testbench          --         --      --         --          --     --
+`core-mux-mutant`_             testbench          --         --      --         --          --     --
 =============================  =================  =========  ======  =========  ==========  =====  ===========
 
 .. _lane-first-synthesis: lane-first-synthesis.rst
@@ -112,3 +113,4 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 .. _strobe-reset-test: strobe-reset-test.rst
 .. _prbs-edges: prbs-edges.rst
 .. _bench-schedule: bench-schedule.rst
+.. _core-mux-mutant: core-mux-mutant.rst
