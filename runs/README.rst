@@ -74,6 +74,7 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 `release-2.1`_ lane 2.0        lane sign-off      +7.2       0       +8.3       0           0      3,376
 `release-2.1`_ top 2.0         top sign-off       +37.1      0       +13.9      0           0      1,649
 `bench-sweep`_                 testbench          --         --      --         --          --     --
+`core-mux-mutant`_             testbench          --         --      --         --          --     --
 =============================  =================  =========  ======  =========  ==========  =====  ===========
 
 .. _lane-first-synthesis: lane-first-synthesis.rst
@@ -117,3 +118,4 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 .. _bench-schedule: bench-schedule.rst
 .. _release-2.1: release-2.1.rst
 .. _bench-sweep: bench-sweep.rst
+.. _core-mux-mutant: core-mux-mutant.rst
