@@ -92,10 +92,17 @@ the wall times (51.8 s together) say little.
 Not run or not judged
 ---------------------
 
-- Sign-off's mutant check on the new bench had not finished when this
-  record was written. The catch of mutant 26 by ``clock_switch`` and the
-  score (29 of 30 or better is needed) are therefore not shown here, and
-  neither are the mutant's failing lines.
+- Sign-off's mutant check of ``mrdb_eco`` on the new bench (commit 9b9e6a8)
+  shows mutant 26 caught by ``clock_switch``:
+
+  .. code-block:: text
+
+     ERROR 4929.692 ns: core clock paused 2.456 ns at the switch, less than two new periods (1.250 ns)
+     BENCH FAIL
+
+  The check had not ended when this record was last written, so its score
+  is not given here. No whole sign-off run of the other configurations has
+  used this bench.
 - The catch at 0.833 ns is not shown. Sign-off judges mutants at 0.909 ns
   only, and at 0.833 ns the four writes can leave a gap close to the 1N high
   phase.

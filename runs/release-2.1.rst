@@ -95,8 +95,9 @@ when the MR enable falls in the 1N clock's high phase, and ``apb_clk``'s
 the random traffic before the write put it in the low phase. The mutant fails
 ``clock_switch`` at ``apb_clk`` phases of 1.3, 5.0 and 7.777 ns and passes
 at 1 ps and 2.5 ns. The bars (26 of 30) are met, and the miss against
-release 1.1 stands in ``tb/pending``. Run record *Core mux mutant* has the
-test that spreads the switch over the 1N phase.
+release 1.1 stands in ``tb/pending``. After this run, ``clock_switch``
+spreads its switches to 1N over the 1N period and catches the mutant (run
+record *Core mux mutant at every APB phase*).
 
 Project checks
 --------------
