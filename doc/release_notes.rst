@@ -156,8 +156,10 @@ These are known and not fixed.
   for the next change of the procedure.
 - The check-flat stress run at FF with the SRAM macro at 0.7 of its delay
   (review item G-7) is not written.
-- The twelve sign-off runs of the bench take 35 to 39 s of the 40 s that
-  sign-off allows on a loaded machine.
+- The twelve sign-off runs of the bench took 25 to 38 s in run
+  ``release-2.1``. With the longer ``clock_switch`` of commit 287ebdc the
+  grade's top took 43 s on a loaded machine, over the 40 s that sign-off
+  aims at, which slows its gate-level and mutant checks.
 - No run shows an APB access that completes in the first cycle after a
   core reset, since the interface lets such an access end with an error
   (review item TB-4).
