@@ -236,15 +236,54 @@ labels of the FIFO's crossing edge, in both modes and with either edge. The
 lane timing below counts from there.
 
 After reset, after each clock switch and after a re-centring request
-(CLK_CTRL.recentre), a FIFO centres itself once its write pointer, as seen at
-its crossing edge, has advanced by 15, 16 or 17 entries over 16 core cycles.
-The one-entry tolerance keeps a strobe that has come within jitter of its
-crossing edge from holding centring off. A FIFO takes the crossing edge from the set of the mode in use
-when its centring window starts, at each recentre pulse of a switch or
-re-centring, and holds it until the next window, so a write to EDGE_1N or
-EDGE_MR never moves a FIFO between centrings. A reset gives no recentre
-pulse. The first window starts at the release, and the held edge resets to the
-rising one whatever EDGE_1N holds.
+(CLK_CTRL.recentre), a FIFO centres itself by the centring rule below. A FIFO
+takes the crossing edge from the set of the mode in use when its centring
+window starts, at each recentre pulse of a switch or re-centring, and holds it
+until the next window, so a write to EDGE_1N or EDGE_MR never moves a FIFO
+between centrings. A reset gives no recentre pulse, and the held edge resets
+to the rising one whatever EDGE_1N holds.
+
+Centring rule
+~~~~~~~~~~~~~
+
+*Windows.* A centring window is 16 core cycles over which the FIFO's write
+pointer runs. At a recentre pulse of a switch or re-centring a window starts
+at the pulse. After a release of ``core_rst_n`` the strobe domain leaves reset
+two strobe edges after the lane does, and the write pointer stands at 0 until
+then, so the first window starts at the first core edge at which the FIFO
+sees its write pointer move, as seen at its crossing edge, and not at the
+release. Each further window starts where the one before ended.
+
+*What a window must see.* A FIFO centres at the end of a window over which its
+write pointer, as seen at its crossing edge, has advanced by 15, 16 or 17
+entries, and then reads one entry behind the pointer it sees at that edge. The
+one-entry tolerance keeps a strobe that has come within jitter of its crossing
+edge from holding centring off. A window that advances by any other count
+ends without centring, and the next one starts. A centred FIFO stays centred
+until the next recentre pulse or reset.
+
+*A strobe that changes rate during a window.* The window counts the entries of
+both rates. A whole window at the other mode's rate counts 10.7 entries (1N
+strobe, MR core at 1.2 GHz) or 11.6 (at 1.1 GHz), or 21.8 (MR strobe at
+1.1 GHz, 1N core) or 24.0 (at 1.2 GHz), each within one entry, and never
+centres. A window that starts at the old rate and ends at the new one centres
+if its count still lies in 15 to 17, and it then centres on the new rate,
+since the strobe runs at the new rate from before the window's last edge on.
+A window that ends at the old rate ran at it throughout, because after a
+release or a switch a strobe changes rate once, to the rate of the mode in
+use, so no FIFO centres on the old rate. A strobe that is still at the old
+rate, or stopped, keeps its FIFO from centring and STATUS.ready low.
+
+*Ready.* The lanes report their FIFOs, and STATUS.ready is set when all 24 are
+centred (see Clock switch). After a reset, ready rises within 48 core edges
+(three windows) of the first edge at the 1N rate of the last strobe to return
+to it: the window in which the synchronizers first see the new rate may count
+a remnant of the old one, and the next window counts the new rate alone. With
+every strobe at the 1N rate through the reset the FIFOs centre at the end of
+their first window, about 22 core edges after the release (estimate). The release 2.1
+core started the first window at the release, counted a pointer that stood
+still for part of it, and could centre a FIFO whose strobe ran at the MR rate
+throughout that window on 16 entries. Release 2.2 keeps this rule.
 
 Beyond the resets and recentre pulses that they share, a FIFO's centring
 depends on its own strobe and crossing edge alone. Two FIFOs whose strobes
@@ -540,7 +579,7 @@ edges after it rises (four, where the release falls within the setup time of
 the synchronizer's first flop). Valid commands from then until ready are
 discarded and counted. After the release the FIFOs centre on the rising edge
 whatever EDGE_1N holds (see Capture FIFOs), and STATUS.ready follows once the
-strobes run at the 1N rate. To use the falling edge in 1N mode, software then
+strobes run at the 1N rate, within the bound of the Centring rule. To use the falling edge in 1N mode, software then
 writes EDGE_1N and the 1N tables for it and re-centres (see Live switch).
 
 ``apb_rst_n`` resets the APB side of the bridge only. Its minimum length is
