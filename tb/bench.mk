@@ -106,3 +106,46 @@ bench-sweep: $(BENCH_DIR)/verilator/mrdb_tb $(BENCH_DIR)/verilator-eco/mrdb_tb
 	python3 tb/sweep.py --bench 1.0=$(BENCH_DIR)/verilator/mrdb_tb --bench 1.1=$(BENCH_DIR)/verilator-eco/mrdb_tb \
 	  --runs "$(BENCH_RUNS) $(BENCH_DIRECTED)" --periods "$(SWEEP_PERIODS)" --phases "$(SWEEP_PHASES)" \
 	  --jobs $(SWEEP_JOBS) --out $(SWEEP_DIR)
+
+# Release 2.2's bench, in the copy with the patches of eco/release-2.2, and
+# its directed run on strobes that return to the 1N rate after a core reset.
+# That run takes about 8 s in the simulator and over two minutes in
+# Verilator, so each has its own target.
+BENCH_ECO22_SRC := $(BUILD)/eco22/src
+BENCH_ECO22_SOURCES := $(patsubst %,$(BENCH_ECO22_SRC)/%,$(filter rtl/% tb/%,$(BENCH_SOURCES))) views/fakeregfile_64x64.sv
+BENCH_ECO22_DIR := $(BENCH_DIR)/eco22
+BENCH_ECO22_DIRECTED := reset_strobes
+BENCH_ECO22_PERIODS := 0.833 0.909
+
+$(BENCH_ECO22_DIR)/files.f: $(BENCH_ECO22_SRC)/applied
+	mkdir -p $(@D)
+	printf '%s\n' $(BENCH_ECO22_SOURCES) > $@
+
+$(BENCH_ECO22_DIR)/verilator/mrdb_tb: $(BENCH_ECO22_SRC)/applied
+	mkdir -p $(@D)
+	$(VERILATOR) $(VERILATOR_FLAGS) -j $(BENCH_THREADS) -Mdir $(@D) \
+	  -o mrdb_tb $(BENCH_ECO22_SOURCES) > $(@D)/build.log 2>&1
+
+.PHONY: bench-reset-strobes bench-reset-strobes-verilator
+bench-reset-strobes: $(BENCH_ECO22_DIR)/files.f
+	status=0; \
+	for period in $(BENCH_ECO22_PERIODS); do \
+	  for run in $(BENCH_ECO22_DIRECTED); do \
+	    log=$(BENCH_ECO22_DIR)/sim_$${run}_$$period.log; \
+	    $(SIM_RUN) -f $(BENCH_ECO22_DIR)/files.f $(SIM_TOP) mrdb_tb $(SIM_SEED) $(BENCH_SEED) \
+	      +test=$$run +period_ns=$$period > $$log 2>&1; \
+	    $(call bench_verdict,$$log,$$run at $$period ns); \
+	  done; \
+	done; \
+	exit $$status
+
+bench-reset-strobes-verilator: $(BENCH_ECO22_DIR)/verilator/mrdb_tb
+	status=0; \
+	for period in $(BENCH_ECO22_PERIODS); do \
+	  for run in $(BENCH_ECO22_DIRECTED); do \
+	    log=$(BENCH_ECO22_DIR)/vl_$${run}_$$period.log; \
+	    $(BENCH_ECO22_DIR)/verilator/mrdb_tb +test=$$run +period_ns=$$period > $$log 2>&1; \
+	    $(call bench_verdict,$$log,$$run at $$period ns verilator); \
+	  done; \
+	done; \
+	exit $$status
