@@ -260,7 +260,7 @@ bench       period, ns  runs passed           DISCARDS after the  clear's edge t
 In every run the count read is one more than the edges from the clear's edge
 to the first command carried out, as the interface's rule gives.
 
-Poppy passes the patched ``latency_mr`` with seed 1 at 0.833 ns (APB phase
+The simulator passes the patched ``latency_mr`` with seed 1 at 0.833 ns (APB phase
 2,162 ps, DISCARDS 77) and seed 2 at 0.909 ns (8,025 ps, DISCARDS 86).
 
 Only ``latency_mr`` of the patched bench changed. In the make build at
@@ -271,5 +271,5 @@ that build one after another, which is not sign-off's build, and sign-off's
 ``rtl_simulation_s`` was not measured here, so the 40 s aim is unchecked for
 this change.
 
-Not run: the simulator (Poppy), sign-off's bench group, gate-level runs,
+Not run: the simulator, sign-off's bench group, gate-level runs,
 coverage and mutants, and the 9600 configurations.

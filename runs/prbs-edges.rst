@@ -80,7 +80,7 @@ every timed access. They agreed in all 12 timed accesses of each run, at
 0.909 and 0.833 ns, with ``apb_clk`` starting at 0, 0.5, 0.942, 2.192, 3.7,
 5.0, 7.777 and 9.999 ns, 1 ps either side of a coincidence, and at eight
 offsets per period chosen so that one MR request rises exactly on a core
-edge. Offsets 0.942 and 2.192 ns put every 1N request on a core edge. Poppy
+edge. Offsets 0.942 and 2.192 ns put every 1N request on a core edge. The simulator
 gave the same at 0.942, 2.055 and 1.3 ns (0.909 ns), with the bench's first
 way of finding the core edge (below).
 
@@ -105,7 +105,7 @@ The rest passed as follows:
 
 - ``make bench-verilator``: all twelve runs pass at 0.909 ns, and ``prbs``
   passes at 0.833 ns. Release 1.1's ``prbs`` passes at both periods.
-- ``make bench BENCH_RUNS=prbs`` in Poppy passes.
+- ``make bench BENCH_RUNS=prbs`` in the simulator passes.
 - ``signoff run --only design,bench`` passes on all four configurations
   that run this bench at 0.909 ns (``rtl_simulation_s`` in brackets):
   ``mrdb`` 42 of 42 (26.0), ``mrdb_lane`` 19 of 19 (26.4), ``mrdb_eco`` 42
