@@ -1,5 +1,6 @@
 """Reference model of the MRDB core as seen at its ports and registers."""
 
+import bisect
 import math
 from dataclasses import dataclass, field
 
@@ -423,7 +424,12 @@ class ReadReturn:
 JITTER_PS = 20
 FALLING_OFFSET_PS = 29
 INVERTER_PS = 13
+
+# Half-bit exemptions around the rising and the falling decision point. The
+# falling sampler carries the half bit's boundary with it, so its side takes
+# the offset and the inverter as well.
 HALF_MARGIN_PS = 29
+HALF_FALLING_MARGIN_PS = FALLING_OFFSET_PS + INVERTER_PS
 
 
 def strobe_label(arrival_ps, period_ps, falling):
@@ -469,7 +475,185 @@ def phase_consistent(half, changed, phase_ps, period_ps, error_ps, near=False, s
     if changed:
         return (rising <= error_ps + JITTER_PS
                 or falling <= error_ps + JITTER_PS + FALLING_OFFSET_PS + INVERTER_PS)
-    if min(rising, falling) <= error_ps + HALF_MARGIN_PS:
+    if rising <= error_ps + HALF_MARGIN_PS or falling <= error_ps + HALF_FALLING_MARGIN_PS:
         return True
     expected_half = 1 if 2 * (phase_ps % period_ps) >= period_ps else 0
     return half == expected_half
+
+
+# Centring of a capture FIFO
+#
+# Core edges count from the release of core_rst_n: edge 1 is the first at
+# which the core's reset synchronizer takes the port high, and the lane's own
+# reset register lets the FIFO's registers run from edge 4. Times are in ps
+# from core edge 0, and a core edge n lies at n periods.
+
+CENTRING_WINDOW = 16
+CENTRING_COUNTS = range(15, 18)
+LANE_RESET_EDGES = 3
+SETTLE_EDGES = 8
+READY_PIPELINE_EDGES = 3
+READY_BOUND_EDGES = 48
+
+# Release 2.2 starts the first window after a reset at the first advance that
+# the FIFO sees. "2.1" starts it at the release, as every earlier release
+# does. Its edge numbers follow the release 2.0 lane, which 2.1 keeps.
+CENTRING_RELEASES = ("2.1", "2.2")
+
+
+def window_centres(count):
+    return count in CENTRING_COUNTS
+
+
+@dataclass
+class CentringRecord:
+    first_edge: int
+    last_edge: int
+    count: int
+
+    @property
+    def centres(self):
+        return window_centres(self.count)
+
+
+class CentringWindow:
+    """Window counter and centring of one capture FIFO, register for register.
+
+    Each call of edge() is one core edge, given the synchronized write pointer
+    that the FIFO's registers see at it, as a count that never wraps.
+    """
+
+    def __init__(self, release="2.2"):
+        if release not in CENTRING_RELEASES:
+            raise ValueError(f"no centring rule for release {release}")
+        self.release = release
+        self.reset()
+
+    def reset(self):
+        self.last_pointer = 0
+        self.advance = 0
+        self.started = False
+        self.window_count = 0
+        self.window_sum = 0
+        self.window_good = False
+        self.window_first = None
+        self.centred = False
+        self.centred_edge = None
+        self.centred_pointer = None
+        self.windows = []
+
+    def edge(self, number, pointer, recentre=False):
+        total = self.window_sum + self.advance
+        waiting = self.release == "2.2" and not self.started and self.advance == 0
+
+        # Window
+        good = False
+        if recentre:
+            self.window_count = 0
+            self.window_sum = 0
+        elif not waiting:
+            if self.window_count == 0:
+                self.window_first = number
+            if self.window_count == CENTRING_WINDOW - 1:
+                self.windows.append(CentringRecord(self.window_first, number, total))
+                good = window_centres(total)
+                self.window_count = 0
+                self.window_sum = 0
+            else:
+                self.window_count += 1
+                self.window_sum = total
+
+        # Centring on the window that ended at the edge before
+        if recentre:
+            self.centred = False
+        elif self.window_good and not self.centred:
+            self.centred = True
+            self.centred_edge = number
+            self.centred_pointer = pointer
+
+        self.window_good = good
+        self.started = self.started or self.advance != 0
+        self.advance = pointer - self.last_pointer
+        self.last_pointer = pointer
+
+
+def strobe_edges(first_ps, period_ps, end_ps, change_ps=None, new_period_ps=None):
+    """Rising strobe edges from first_ps, at new_period_ps after the last edge before change_ps."""
+    edges = []
+    time = first_ps
+    period = period_ps
+    while time < end_ps:
+        edges.append(time)
+        if change_ps is not None and time <= change_ps < time + period:
+            period = new_period_ps
+        time += period
+    return edges
+
+
+def first_edge_at_rate(edges, period_ps, tolerance_ps=1e-6):
+    """The first edge that ends a gap of period_ps, with every later gap equal to it."""
+    first = None
+    for before, after in zip(edges, edges[1:]):
+        if abs(after - before - period_ps) <= tolerance_ps:
+            if first is None:
+                first = after
+        else:
+            first = None
+    return first
+
+
+def strobe_writes(edges, lane_release_ps, reset_delay_ps=0):
+    """Strobe edges that move the write pointer after the lane leaves reset.
+
+    The strobe domain's reset synchronizer takes the release at the first
+    strobe edge after it and lets go at the second, so the third one writes.
+    reset_delay_ps is the lane reset's delay and recovery at the strobe side.
+    """
+    after = [time for time in sorted(edges) if time > lane_release_ps + reset_delay_ps]
+    return after[2:]
+
+
+def pointer_seen(writes, sample_ps, setup_ps=0):
+    """Writes taken by the first synchronizer stage at a core edge at sample_ps."""
+    return bisect.bisect_left(writes, sample_ps - setup_ps)
+
+
+@dataclass
+class ResetCentring:
+    centred_edges: list
+    ready_edge: object
+    windows: list
+
+
+def centre_after_reset(strobes, core_period_ps=1250, release="2.2", edges=200,
+                       reset_delay_ps=0, setup_ps=0):
+    """Core edges at which each FIFO centres after a release, and STATUS.ready rises.
+
+    strobes holds each FIFO's rising strobe edges. The pointer that the
+    registers see at edge n was taken by the first synchronizer stage at edge
+    n - 2.
+    """
+    lane_release_ps = LANE_RESET_EDGES * core_period_ps
+    fifos = []
+    for edges_ps in strobes:
+        writes = strobe_writes(edges_ps, lane_release_ps, reset_delay_ps)
+        fifo = CentringWindow(release)
+        for number in range(LANE_RESET_EDGES + 1, edges + 1):
+            fifo.edge(number, pointer_seen(writes, (number - 2) * core_period_ps, setup_ps))
+        fifos.append(fifo)
+    centred = [fifo.centred_edge for fifo in fifos]
+    ready = None
+    if all(edge is not None for edge in centred):
+        ready = max(max(centred) + READY_PIPELINE_EDGES, LANE_RESET_EDGES + SETTLE_EDGES + 1)
+    return ResetCentring(centred, ready, [fifo.windows for fifo in fifos])
+
+
+def centre_after_pulse(edges_ps, core_period_ps, pulse_edge, release="2.2", edges=None, setup_ps=0):
+    """The FIFO after a recentre pulse at core edge pulse_edge, with its pointer running from 0."""
+    fifo = CentringWindow(release)
+    last = edges if edges is not None else pulse_edge + 3 * CENTRING_WINDOW
+    writes = sorted(edges_ps)
+    for number in range(2, last + 1):
+        fifo.edge(number, pointer_seen(writes, (number - 2) * core_period_ps, setup_ps),
+                  recentre=number == pulse_edge)
+    return fifo

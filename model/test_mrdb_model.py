@@ -1,4 +1,5 @@
 from functools import lru_cache
+import math
 
 import pytest
 
@@ -8,7 +9,9 @@ from mrdb_model import (
     min_command_spacing, prbs_word, read_host_positions, read_pc_positions,
     spacing_ok, table_offset, write_host_positions, write_pc_positions,
     write_pc_start, choose_edge, estimate_bound_ps, phase_consistent, rule_bound_ps, strobe_label,
-    strobe_phase)
+    strobe_phase, CentringWindow, CENTRING_WINDOW, HALF_FALLING_MARGIN_PS, HALF_MARGIN_PS,
+    READY_BOUND_EDGES, centre_after_pulse, centre_after_reset, first_edge_at_rate, strobe_edges,
+    window_centres)
 
 
 # PRBS
@@ -593,3 +596,290 @@ def test_check_half_bit_near_a_decision_point_passes_either_way():
 def test_check_wrong_estimate_caught():
     # trained for 974 permille but the strobe really sits mid low phase
     assert not phase_consistent(1, False, 200, 909, 78)
+
+
+@pytest.mark.parametrize("period", [909, 833, 1250])
+@pytest.mark.parametrize("error", [78, 123])
+@pytest.mark.parametrize("side", [1, -1])
+def test_check_half_bit_exempt_to_the_falling_sampler_offset(period, error, side):
+    # The half bit's boundary follows the falling sampler, up to its 29 ps
+    # offset and the 13 ps inverter past the nominal falling point.
+    assert HALF_FALLING_MARGIN_PS == 42
+    wrong_half = 0 if side > 0 else 1
+    assert phase_consistent(wrong_half, False, period / 2 + side * (error + 41.9), period, error)
+    assert not phase_consistent(wrong_half, False, period / 2 + side * (error + 42.1), period, error)
+    assert phase_consistent(1 - wrong_half, False, period / 2 + side * (error + 42.1), period, error)
+
+
+@pytest.mark.parametrize("period", [909, 833, 1250])
+def test_check_half_bit_exempt_at_the_rising_point_unchanged(period):
+    assert HALF_MARGIN_PS == 29
+    assert phase_consistent(0, False, period - (78 + 28.9), period, 78)
+    assert not phase_consistent(0, False, period - (78 + 29.1), period, 78)
+    assert phase_consistent(1, False, 78 + 28.9, period, 78)
+    assert not phase_consistent(1, False, 78 + 29.1, period, 78)
+
+
+# Centring window
+#
+# Core edge n lies at n x 1250 ps, edge 1 being the first to take the release
+# of core_rst_n. Strobe edges are kept off the core edges, where RTL
+# simulation has a race.
+
+CORE_1N = 1250
+MR_PERIODS = [833, 909]
+
+
+def feed(window, advances, first_edge=4, idle=3):
+    """Feeds idle edges at pointer 0, then the given advances, one per edge."""
+    pointer = 0
+    number = first_edge
+    for _ in range(idle):
+        window.edge(number, pointer)
+        number += 1
+    for advance in advances:
+        pointer += advance
+        window.edge(number, pointer)
+        number += 1
+    return window
+
+
+def first_window_advances(count):
+    advances = [1] * CENTRING_WINDOW
+    step = 1 if count > CENTRING_WINDOW else -1
+    for index in range(abs(count - CENTRING_WINDOW)):
+        advances[2 + 4 * index] += step
+    return advances
+
+
+BOUNDARY_COUNTS = [(14, False), (15, True), (16, True), (17, True), (18, False)]
+
+
+@pytest.mark.parametrize("count, centres", BOUNDARY_COUNTS)
+def test_first_window_counts_at_the_boundaries(count, centres):
+    assert window_centres(count) == centres
+    advances = first_window_advances(count)
+    assert sum(advances) == count
+    window = feed(CentringWindow("2.2"), advances + [1] * 40, idle=0)
+    first = window.windows[0]
+    assert (first.first_edge, first.last_edge, first.count) == (5, 20, count)
+    # centred at the edge after the window, else one window later on 16
+    assert window.centred_edge == (21 if centres else 37)
+    assert window.windows[1].count == CENTRING_WINDOW
+
+
+@pytest.mark.parametrize("count, centres", BOUNDARY_COUNTS)
+@pytest.mark.parametrize("release", ["2.1", "2.2"])
+def test_window_after_a_pulse_counts_at_the_boundaries(count, centres, release):
+    # pulse at edge 30; the window counts the advances of edges 30 to 45
+    window = CentringWindow(release)
+    pointer = 0
+    advances = [1] * 26 + first_window_advances(count) + [1] * 40
+    for number, advance in zip(range(4, 100), advances):
+        pointer += advance
+        window.edge(number, pointer, recentre=number == 30)
+    record = [record for record in window.windows if record.first_edge == 31][0]
+    assert (record.last_edge, record.count) == (46, count)
+    assert window.centred_edge == (47 if centres else 63)
+
+
+def test_first_window_waits_for_the_first_advance():
+    window = feed(CentringWindow("2.2"), [0, 0, 0] + [1] * 40, idle=2)
+    # the pointer moves at edge 9, and its advance is registered there and counted from 10
+    first = window.windows[0]
+    assert (first.first_edge, first.last_edge, first.count) == (10, 25, 16)
+    assert window.centred_edge == 26
+
+
+def test_release_2_1_window_starts_at_the_release():
+    window = feed(CentringWindow("2.1"), [0, 0, 0] + [1] * 40, idle=2)
+    first = window.windows[0]
+    assert (first.first_edge, first.last_edge, first.count) == (4, 19, 10)
+    assert window.centred_edge == 36
+
+
+def test_unknown_release_refused():
+    with pytest.raises(ValueError):
+        CentringWindow("2.0")
+
+
+def test_recentre_pulse_restarts_the_window_and_keeps_started():
+    window = CentringWindow("2.2")
+    pointer = 0
+    for number in range(4, 60):
+        pointer += 1 if number > 6 else 0
+        window.edge(number, pointer, recentre=number == 30)
+    assert window.windows[0].first_edge == 8
+    restarted = [record for record in window.windows if record.first_edge == 31]
+    assert restarted and restarted[0].last_edge == 46 and restarted[0].count == 16
+    assert window.centred_edge == 47
+
+
+# Strobes through a reset
+
+def steady_strobe(phase_ps, period_ps):
+    return strobe_edges(phase_ps - 200 * period_ps, period_ps, 400_000)
+
+
+@pytest.mark.parametrize("phase", [3, 100, 625, 1000, 1247])
+def test_ready_after_reset_with_1n_strobes(phase):
+    result = centre_after_reset([steady_strobe(phase, CORE_1N)])
+    windows = result.windows[0]
+    assert (windows[0].first_edge, windows[0].last_edge, windows[0].count) == (9, 24, 16)
+    assert result.centred_edges == [25]
+    assert result.ready_edge == 28
+
+
+@pytest.mark.parametrize("phase", [3, 100, 625, 1000, 1247])
+def test_release_2_1_ready_after_reset_with_1n_strobes(phase):
+    result = centre_after_reset([steady_strobe(phase, CORE_1N)], release="2.1")
+    assert [record.count for record in result.windows[0][:2]] == [11, 16]
+    assert result.centred_edges == [36]
+    assert result.ready_edge == 39
+
+
+def test_ready_one_edge_later_for_a_strobe_at_a_core_edge():
+    # 60 ps of lane reset delay and recovery at the strobe side, 30 ps of setup
+    edges = {}
+    for phase in range(1, CORE_1N, 3):
+        result = centre_after_reset([steady_strobe(phase, CORE_1N)], reset_delay_ps=60, setup_ps=30)
+        edges.setdefault(result.ready_edge, []).append(phase)
+    assert set(edges) == {28, 29}
+    assert all(phase <= 60 or phase >= CORE_1N - 30 for phase in edges[29])
+    release_2_1 = {centre_after_reset([steady_strobe(phase, CORE_1N)], release="2.1",
+                                      reset_delay_ps=60, setup_ps=30).ready_edge
+                   for phase in range(1, CORE_1N, 3)}
+    assert release_2_1 == {39}
+
+
+def test_mr_strobe_through_the_reset_no_longer_centres_on_16():
+    # 909 ps strobe 124 ps after the core edges, still at the MR rate
+    strobe = steady_strobe(124, 909)
+    old = centre_after_reset([strobe], release="2.1")
+    assert old.windows[0][0].count == 16
+    assert old.centred_edges == [20]
+    new = centre_after_reset([strobe], release="2.2")
+    assert new.centred_edges == [None] and new.ready_edge is None
+    assert {record.count for record in new.windows[0]} <= {21, 22, 23}
+
+
+@pytest.mark.parametrize("period", MR_PERIODS)
+def test_release_2_1_centres_on_an_mr_strobe_at_some_phases(period):
+    centred = [phase for phase in range(3, period, 11)
+               if centre_after_reset([steady_strobe(phase, period)], release="2.1",
+                                     edges=60).centred_edges[0] is not None]
+    assert centred
+    assert not [phase for phase in range(3, period, 11)
+                if centre_after_reset([steady_strobe(phase, period)], edges=100).centred_edges[0]
+                is not None]
+
+
+# A whole window at the other mode's rate
+
+@pytest.mark.parametrize("period, counts", [(833, {24, 25}), (909, {22, 23})])
+def test_whole_window_of_mr_strobe_in_1n_core(period, counts):
+    for phase in range(3, period, 17):
+        result = centre_after_reset([steady_strobe(phase, period)], edges=120)
+        assert result.centred_edges == [None]
+        windows = result.windows[0]
+        # the first window starts up to a core cycle before the first write
+        assert windows[0].count in counts | {min(counts) - 1}
+        assert {record.count for record in windows[1:]} <= counts
+
+
+@pytest.mark.parametrize("period, counts", [(833, {10, 11}), (909, {11, 12})])
+def test_whole_window_of_1n_strobe_in_mr_core(period, counts):
+    for phase in range(3, CORE_1N, 23):
+        fifo = centre_after_pulse(strobe_edges(phase, CORE_1N, 200_000), period, 20, edges=120)
+        assert fifo.centred_edge is None
+        assert {record.count for record in fifo.windows} <= counts
+
+
+# A rate change inside a window opened by a recentre pulse at edge 20. That
+# window counts the writes that the first synchronizer stage takes from edge
+# 17 to edge 32, and m is the time from edge 17 to the last edge at the old
+# rate, in core cycles.
+
+PULSE = 20
+
+
+def changed_strobe(core_ps, old_ps, new_ps, cycles):
+    junction = (PULSE - 3 + cycles) * core_ps
+    before = [junction - count * old_ps for count in range(60, 0, -1)]
+    return before + [junction + count * new_ps for count in range(100)]
+
+
+def window_after_pulse(core_ps, old_ps, new_ps, cycles):
+    strobe = changed_strobe(core_ps, old_ps, new_ps, cycles)
+    fifo = centre_after_pulse(strobe, core_ps, PULSE)
+    record = [record for record in fifo.windows if record.first_edge == PULSE + 1][0]
+    start, end = (PULSE - 3) * core_ps, (PULSE + 13) * core_ps
+    assert record.count == len([time for time in strobe if start <= time < end])
+    nominal = cycles * core_ps / old_ps + (CENTRING_WINDOW - cycles) * core_ps / new_ps
+    assert math.floor(nominal) <= record.count <= math.ceil(nominal)
+    centred = fifo.centred_edge == record.last_edge + 1
+    assert centred == window_centres(record.count)
+    return record.count, centred
+
+
+CHANGE_CASES = [
+    # core, old rate, new rate, m that always centres, m that never does
+    (CORE_1N, 833, CORE_1N, 1, 4),
+    (CORE_1N, 909, CORE_1N, 1, 6),
+    (833, CORE_1N, 833, 2, 7),
+    (909, CORE_1N, 909, 2, 8),
+]
+
+
+@pytest.mark.parametrize("core, old, new, passing, failing", CHANGE_CASES)
+def test_rate_change_inside_a_window(core, old, new, passing, failing):
+    for fraction in [0.03, 0.25, 0.5, 0.75, 0.97]:
+        assert window_after_pulse(core, old, new, passing + fraction)[1]
+        assert not window_after_pulse(core, old, new, failing + fraction)[1]
+
+
+@pytest.mark.parametrize("core, old, new, passing, failing", CHANGE_CASES)
+def test_rate_change_between_the_bounds_depends_on_phase(core, old, new, passing, failing):
+    outcomes = {window_after_pulse(core, old, new, cycles / 20)[1]
+                for cycles in range(20 * passing, 20 * failing)}
+    assert outcomes == {True, False}
+
+
+def test_rate_change_examples():
+    # 833 ps to 1N, 3.5 cycles in: 3.5 x 1.5 + 12.5 = 17.75 entries
+    assert window_after_pulse(CORE_1N, 833, CORE_1N, 3.5) == (18, False)
+    # 1.5 cycles in: 16.75 entries
+    assert window_after_pulse(CORE_1N, 833, CORE_1N, 1.5) == (17, True)
+    # 1N to 909 ps, 3.5 cycles in: 3.5 x 0.727 + 12.5 = 15.05 entries
+    assert window_after_pulse(909, CORE_1N, 909, 3.5) == (15, True)
+
+
+# Ready after the last strobe returns to the 1N rate
+
+def returning_strobe(phase, period, change_ps):
+    return strobe_edges(phase - 200 * period, period, 500_000, change_ps, CORE_1N)
+
+
+@pytest.mark.parametrize("period", MR_PERIODS)
+def test_ready_within_the_bound_of_the_last_strobe_at_1n(period):
+    worst = 0
+    for phase in range(5, period, 61):
+        for change in range(-9000, 110_000, 997):
+            strobe = returning_strobe(phase, period, change)
+            first = first_edge_at_rate(strobe, CORE_1N)
+            result = centre_after_reset([strobe], edges=300)
+            # counted from the release for a strobe back before it
+            lag = result.ready_edge - max(first / CORE_1N, 0)
+            assert 0 < lag <= READY_BOUND_EDGES
+            worst = max(worst, lag)
+    assert worst > 2 * CENTRING_WINDOW
+
+
+def test_ready_follows_the_last_of_several_strobes():
+    strobes = [returning_strobe(40, 833, 5_000), steady_strobe(700, CORE_1N),
+               returning_strobe(300, 909, 60_000)]
+    result = centre_after_reset(strobes, edges=300)
+    last = first_edge_at_rate(strobes[2], CORE_1N) / CORE_1N
+    assert result.ready_edge == max(result.centred_edges) + 3
+    assert result.centred_edges.index(max(result.centred_edges)) == 2
+    assert result.ready_edge - last <= READY_BOUND_EDGES
