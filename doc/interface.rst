@@ -264,7 +264,7 @@ until the next recentre pulse or reset.
 
 *A strobe that changes rate during a window.* The window counts the entries of
 both rates. A whole window at the other mode's rate counts 10.7 entries (1N
-strobe, MR core at 1.2 GHz) or 11.6 (at 1.1 GHz), or 21.8 (MR strobe at
+strobe, MR core at 1.2 GHz) or 11.6 (at 1.1 GHz), or 22.0 (MR strobe at
 1.1 GHz, 1N core) or 24.0 (at 1.2 GHz), each within one entry, and never
 centres. A window that starts at the old rate and ends at the new one centres
 if its count still lies in 15 to 17, and it then centres on the new rate,
@@ -277,13 +277,24 @@ rate, or stopped, keeps its FIFO from centring and STATUS.ready low.
 *Ready.* The lanes report their FIFOs, and STATUS.ready is set when all 24 are
 centred (see Clock switch). After a reset, ready rises within 48 core edges
 (three windows) of the first edge at the 1N rate of the last strobe to return
-to it: the window in which the synchronizers first see the new rate may count
-a remnant of the old one, and the next window counts the new rate alone. With
-every strobe at the 1N rate through the reset the FIFOs centre at the end of
-their first window, about 22 core edges after the release (estimate). The release 2.1
-core started the first window at the release, counted a pointer that stood
-still for part of it, and could centre a FIFO whose strobe ran at the MR rate
-throughout that window on 16 entries. Release 2.2 keeps this rule.
+to it, or of the release if that strobe returned before it: the window in
+which the synchronizers first see the new rate may count a remnant of the old
+one, and the next window counts the new rate alone.
+
+With every strobe at the 1N rate through the reset, and counting as edge 1
+the first core edge whose reset synchronizer takes the release, the lanes
+leave reset after edge 3 and each write pointer first moves at the third
+strobe edge after that. The FIFOs see the move at edge 8, count their first
+window over edges 9 to 24, centre at edge 25, and STATUS.ready is set at edge
+28. A strobe edge that lies within the lane reset's delay and recovery after
+a core edge, or within the synchronizer's setup time before one, moves its
+FIFO and ready one edge later, to 29. The release 2.1 core started the first
+window at the release, where it counted 10 or 11 entries of a pointer that
+stood still for part of it, and set ready at edge 39 after its second window,
+so release 2.2 is 11 edges earlier (10 at those strobe phases). Release 2.1
+could also centre a FIFO whose strobe ran at the MR rate throughout that
+first window, on 15 or 16 entries at 1.1 GHz and 17 at 1.2 GHz. Release 2.2
+keeps this rule.
 
 Beyond the resets and recentre pulses that they share, a FIFO's centring
 depends on its own strobe and crossing edge alone. Two FIFOs whose strobes
@@ -544,7 +555,8 @@ slip set               never: the FIFO fails (LANE_STATUS)
 changed set            p lies within E + 20 ps of the rising decision point, or
                        within E + 62 ps of the falling one
 changed clear          the half bit names the half of the period in which p lies,
-                       unless p lies within E + 29 ps of either decision point
+                       unless p lies within E + 29 ps of the rising decision
+                       point or within E + 42 ps of the falling one
 =====================  =============================================================
 
 The switch back to 1N mode is the same from step 6 on, with EDGE_1N kept from
