@@ -237,9 +237,10 @@ lane timing below counts from there.
 
 After reset, after each clock switch and after a re-centring request
 (CLK_CTRL.recentre), a FIFO centres itself by the centring rule below. A FIFO
-takes the crossing edge from the set of the mode in use when its centring
-window starts, at each recentre pulse of a switch or re-centring, and holds it
-until the next window, so a write to EDGE_1N or EDGE_MR never moves a FIFO
+takes the crossing edge from the set of the mode in use at each recentre
+pulse of a switch or re-centring, and holds it until the next recentre pulse
+or reset. Windows that follow one another without a pulse
+never take a new edge, so a write to EDGE_1N or EDGE_MR never moves a FIFO
 between centrings. A reset gives no recentre pulse, and the held edge resets
 to the rising one whatever EDGE_1N holds.
 
@@ -254,32 +255,41 @@ then, so the first window starts at the first core edge at which the FIFO
 sees its write pointer move, as seen at its crossing edge, and not at the
 release. Each further window starts where the one before ended.
 
-*What a window must see.* A FIFO centres at the end of a window over which its
-write pointer, as seen at its crossing edge, has advanced by 15, 16 or 17
-entries, and then reads one entry behind the pointer it sees at that edge. The
+*What a window must see.* A strobe at the core rate advances the pointer one
+entry a core edge. A FIFO centres at the end of a window in which, at every
+edge, the pointer it sees has advanced by the number of the window's edges so
+far within one entry either way, and then reads one entry behind the pointer
+it sees at that edge. Over the whole window that is 15, 16 or 17 entries. The
 one-entry tolerance keeps a strobe that has come within jitter of its crossing
-edge from holding centring off. A window that advances by any other count
-ends without centring, and the next one starts. A centred FIFO stays centred
-until the next recentre pulse or reset.
+edge from holding centring off, since a missed entry there is always made up
+at the next edge. A window that strays further at any edge ends without
+centring, and the next one starts where it would have ended. A centred FIFO
+stays centred until the next recentre pulse or reset.
 
-*A strobe that changes rate during a window.* The window counts the entries of
-both rates. A whole window at the other mode's rate counts 10.7 entries (1N
-strobe, MR core at 1.2 GHz) or 11.6 (at 1.1 GHz), or 22.0 (MR strobe at
-1.1 GHz, 1N core) or 24.0 (at 1.2 GHz), each within one entry, and never
-centres. A window that starts at the old rate and ends at the new one centres
-if its count still lies in 15 to 17, and it then centres on the new rate,
-since the strobe runs at the new rate from before the window's last edge on.
-A window that ends at the old rate ran at it throughout, because after a
-release or a switch a strobe changes rate once, to the rate of the mode in
-use, so no FIFO centres on the old rate. A strobe that is still at the old
-rate, or stopped, keeps its FIFO from centring and STATUS.ready low.
+*A strobe that changes rate, pauses or stops.* A strobe at the other mode's
+rate strays by a third to a half of an entry every edge: a whole window counts
+10.7 entries (1N strobe, MR core at 1.2 GHz) or 11.6 (at 1.1 GHz), or 22.0
+(MR strobe at 1.1 GHz, 1N core) or 24.0 (at 1.2 GHz), and it leaves the
+one-entry band within nine edges of the window's start. A strobe that pauses
+for two core cycles or more, and a pointer that jumps by two entries or more
+(as after the clock pause of a switch), also leave the band. So a window that
+centres saw the pointer run at the core rate through all of it, and a strobe
+that changes rate inside a window centres its FIFO only in a later window, or
+in this one if the change lies within its first few edges. No FIFO centres on
+the old rate or on a stopped strobe, whenever and however often the strobe
+changes, and a strobe that is still at the old rate, or stopped, keeps its
+FIFO from centring and STATUS.ready low. The synchronizers show the pointer
+three core edges late, so a strobe that stops in the last three edges of a
+window, or one edge before them, can still centre its FIFO. Its slip flag then
+shows the stop once it runs again. A strobe that changes rate after its FIFO
+has centred is drift, and sets slip as above.
 
 *Ready.* The lanes report their FIFOs, and STATUS.ready is set when all 24 are
 centred (see Clock switch). After a reset, ready rises within 48 core edges
 (three windows) of the first edge at the 1N rate of the last strobe to return
 to it, or of the release if that strobe returned before it: the window in
-which the synchronizers first see the new rate may count a remnant of the old
-one, and the next window counts the new rate alone.
+which the synchronizers first see the new rate may hold a remnant of the old
+one, and the next window sees the new rate alone.
 
 With every strobe at the 1N rate through the reset, and counting as edge 1
 the first core edge whose reset synchronizer takes the release, the lanes

@@ -314,29 +314,38 @@ Centring window
 ~~~~~~~~~~~~~~~
 
 Each FIFO counts the advance of its selected pointer over windows of 16 core
-cycles and centres at the end of a window that advanced 15 to 17 entries (see
-the interface's Centring rule). A recentre pulse starts a window. After a
-core reset the strobe domain leaves reset two strobe edges after the lane, the
-Gray pointer then needs its two synchronizer stages and the advance register
-one more edge, so for about five core edges the FIFO sees a pointer that
-stands still. Release 2.1 started its first window at the release anyway. That
-window counted 11 to 13 entries at the 1N rate and 16 with the strobe at the
-MR rate throughout, so a FIFO could centre on the MR rate, set ready, and be
-one entry off with near set once its strobe returned.
+cycles and centres at the end of a window that ran at the core rate (see the
+interface's Centring rule). A recentre pulse starts a window. After a core
+reset the strobe domain leaves reset two strobe edges after the lane, the Gray
+pointer then needs its two synchronizer stages and the advance register one
+more edge, so for about five core edges the FIFO sees a pointer that stands
+still. Release 2.1 started its first window at the release anyway. That
+window counted 10 or 11 entries at the 1N rate, and 15 or 16 (1.1 GHz) or 17
+(1.2 GHz) with the strobe at the MR rate throughout, so a FIFO could centre on
+the MR rate, set ready, and be one entry off with near set once its strobe
+returned. The same count can come from an MR strobe that pauses inside a
+window, after a reset or after a switch to 1N mode, which the total alone
+cannot tell from a strobe at the core rate.
 
-Release 2.2 adds one flop to each FIFO, ``started``. Core reset clears it, and
-it is set at the first core edge whose advance is not zero. While it is clear
-the window counter and sum stay at zero, so the first window after a reset
-starts with the first advance the FIFO sees and covers 16 cycles of a running
-pointer. A whole window at the other mode's rate then counts 10.7 to 11.6 or
-21.8 to 24.0 entries and never centres, and a window that passes 15 to 17
-ends at the new rate. A recentre pulse restarts the window as before and
-leaves ``started`` set, so switches and re-centrings centre exactly as in
+Release 2.2 adds two things to each FIFO. The ``started`` flop is cleared by
+core reset and set at the first core edge whose advance is not zero. While it
+is clear the window counter and sum stay at zero, so the first window after a
+reset starts with the first advance the FIFO sees. The drift check keeps the
+running sum of the advance less one from the window's start in a two-bit
+register (-1, 0 or +1) and a ``steady`` flop, which clears when that sum
+leaves the band and is set again at the start of each window. A window
+centres only if its total lies in 15 to 17 and ``steady`` held to its last
+edge. A strobe at the core rate stays in the band, because a missed entry in
+the jitter of a decision point is made up at the next edge, while another
+rate, a pause of two cycles or a jump of two entries leaves it. A recentre
+pulse restarts the window as before and leaves ``started`` set, so switches
+and re-centrings whose strobes run at the core rate centre exactly as in
 release 2.1. With the strobes at the 1N rate through a reset the FIFOs now
-centre in the first window instead of the second, about 11 core edges earlier
-(estimate), which moves the ready edge and the DISCARDS count after a reset.
-The change is 3 flops and a few gates a lane, made as a functional ECO of
-release 2.0's routed lane. No integration requirement on the PHYs is added.
+centre in the first window instead of the second, and ready comes 11 core
+edges earlier (10 for a strobe at a core edge), which moves the ready edge and
+the DISCARDS count after a reset. The change is 4 flops and a few gates a
+FIFO, made as a functional ECO of release 2.0's routed lane. No integration
+requirement on the PHYs is added.
 
 Crossing edge of a capture FIFO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
