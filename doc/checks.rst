@@ -206,6 +206,8 @@ check-pulse         ``mr9600`` and ``mr8800``, at SS, TT and FF               se
 check-first-stage   the lane with ``mrdb_lane_mr_9600.sdc``                   15 ps
 check-floorplan     the placed DEFs of both levels, the 2.0 lane's LEF        as check-lane, check-top
 check-sram-lead     ``mr9600``, at FF                                         70 ps (see SRAM clock lead)
+check-sram-stress   check-flat's five runs at FF, the SRAM macro at 0.7       100 ps and hold (see
+                                                                              SRAM stress run)
 ==================  ========================================================  ========================
 
 The grade's 412.5 ps is 99% of the 416.7 ps half period at 1.2 GHz, the
@@ -242,6 +244,43 @@ The item also fails when a parasitics file is missing, a clock net has no
 parasitics, a lane has no register of the clock or an SRAM pin has no
 arrival. 1N mode times the same tree behind the mux and is not run.
 
+SRAM stress run
+---------------
+
+The lead cap rests on the macro taking at least 0.7 x 218 = 153 ps from
+clock to data at FF, which its typical-only view cannot show.
+``check-sram-stress`` therefore runs check-flat's timing of the 2.0 top at FF
+in every run of check-flat (``stress-mr9600`` and so on) with the eight macro
+instances derated to 0.7 each way. An instance's derate takes the place of
+its library cell's, so the constraints' 10% on the macro gives way on these
+instances and nothing else moves. We use a derate rather than a scaled copy
+of the view because it touches only the eight instances and needs no second
+Liberty file to keep in step with the kit's. Each run first times the macro
+with a derate of 1 and then at 0.7, and fails unless the scaled delay is 0.7
+of the view's to 0.05 ps, so that a derate the timer passed over cannot make
+a pass. The macro's own setup and hold checks keep the view's values.
+
+Besides check-flat's setup and hold of the whole top, each run judges these
+items:
+
+===============  ===========================================================  ==============
+item             what is judged                                               limit
+===============  ===========================================================  ==============
+sram-scale       clock to data of every macro against 0.7 of the view's       0.05 ps
+sram-hold-from   hold slack of every early path that starts at a macro        0 ps
+sram-hold-into   hold slack at every input of the macros                      0 ps
+sram-arrival     earliest macro data at a lane, after that lane's mean        100 ps
+                 arrival
+===============  ===========================================================  ==============
+
+Every early path from a macro is listed, up to 16 per endpoint, and the run
+fails if an endpoint reaches that cap. A path's arrival at a lane is read at
+the last pin before the lane, the top's driver, so the top's wire to the lane
+pin is left out and the figure errs early. The lane mean is taken as
+check-sram-lead takes it, for the mode's core clock (``scan_clk`` in shift
+mode). For example, data leaving a select at 400.0 ps into a lane whose
+registers average 247.2 ps arrives 152.8 ps after the mean and passes.
+
 Bad inputs
 ----------
 
@@ -265,6 +304,9 @@ check-floorplan-cases      a lane over the north strip, a cell in an SRAM's    t
                            halo, a host pin off its lane pin
 check-sram-lead-cases      the lane's clock input wire six times as long in    the lead, the parasitics
                            its parasitics, missing parasitics
+check-sram-stress-cases    the macro at 0.3, the lane's clock input wire ten   the earliest arrival, hold
+                           times as long, missing parasitics                   from the macro, the
+                                                                               parasitics
 =========================  ==================================================  ==============================
 
 The grade's case logs pass at 412.5 ps, and ``check-switch-cases`` fails

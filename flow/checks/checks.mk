@@ -17,6 +17,7 @@ CHECK_CLOCK_RUNS := mr:mr:constraints/mrdb_mr.sdc 1n:1n:constraints/mrdb_1n.sdc
 CHECK_PULSE_RUNS := mr:mr:constraints/mrdb_mr.sdc
 # The SRAM clock's lead is capped for the grade's lane constraints alone.
 CHECK_LEAD_RUNS :=
+CHECK_STRESS_RUNS :=
 
 # Placed levels for the floorplan check, release 1.0's unless set
 CHECK_LANE_PLACED := $(BUILD)/mrdb_lane/place/mrdb_lane.def
@@ -81,6 +82,7 @@ CHECK_FLAT_RUNS := mr9600:mr:constraints/mrdb_mr_9600.sdc mr8800:mr:constraints/
 CHECK_CLOCK_RUNS := mr9600:mr:constraints/mrdb_mr_9600.sdc 1n9600:1n:constraints/mrdb_1n_9600.sdc
 CHECK_PULSE_RUNS := mr9600:mr:constraints/mrdb_mr_9600.sdc mr8800:mr:constraints/mrdb_mr.sdc
 CHECK_LEAD_RUNS := mr9600:mr:constraints/mrdb_mr_9600.sdc
+CHECK_STRESS_RUNS := $(CHECK_FLAT_RUNS)
 CHECK_LANE_PLACED := $(BUILD)/mrdb_lane_9600/place/mrdb_lane.def
 CHECK_TOP_PLACED := $(BUILD)/mrdb_9600/place/mrdb.def
 CHECK_LANE_SYNTH := $(BUILD)/mrdb_lane_9600/synth/mrdb_lane.v
@@ -388,6 +390,51 @@ check-sram-lead-cases: check-spef
 	  || { echo "FAIL  sram-lead: a lane without parasitics passes"; exit 1; }
 	@echo "PASS  sram-lead cases: each bad input fails"
 
+# Flat timing at FF with the SRAM macro at 0.7 of its view's delay, the
+# fastest it is taken to be, in check-flat's runs on release 2.0
+CHECK_STRESS_OUT := $(CHECK_OUT)/sram_stress
+CHECK_STRESS_CORNER := FF
+CHECK_STRESS_SCALE := 0.7
+check_stress_runs = @test -n "$(CHECK_STRESS_RUNS)" \
+  || { echo "FAIL  sram-stress: no run, the stress run holds for release 2.0 (CHECK_FROM=release2)"; exit 1; }
+check_stress_names = $(addprefix stress-,$(call check_names,$(CHECK_STRESS_RUNS)))
+
+.PHONY: check-sram-stress check-sram-stress-cases
+check-sram-stress: check-spef
+	$(check_stress_runs)
+	mkdir -p $(CHECK_STRESS_OUT)
+	for run in $(CHECK_STRESS_RUNS); do $(check_run); \
+	  $(call check_env,$$mode,$(CHECK_STRESS_CORNER),$$sdc,stress-$$name) CHECK_SRAM_SCALE=$(CHECK_STRESS_SCALE) \
+	    $(CHECK_TIMER) flow/checks/flat_timing.tcl > $(CHECK_STRESS_OUT)/stress-$${name}_$(CHECK_STRESS_CORNER).txt 2>&1 || true; \
+	done
+	$(call check_total,$(call check_files,sram_stress,$(CHECK_STRESS_CORNER),$(check_stress_names)))
+
+# Bad inputs on the first run: the macro at 0.3, whose data reaches the
+# lanes under 100 ps after their mean, the lane's clock input wire ten times
+# as long, which clocks every lane about 290 ps later and breaks hold from
+# the macro, and lane parasitics that do not exist.
+CHECK_STRESS_CASES := $(CHECK_STRESS_OUT)/cases
+check-sram-stress-cases: check-spef
+	$(check_stress_runs)
+	mkdir -p $(CHECK_STRESS_CASES)
+	python3 flow/checks/long_wire.py $(call check_spef,mrdb_lane,$(CHECK_STRESS_CORNER)) clkbuf_0_core_clk/A \
+	  --factor 10 -o $(CHECK_STRESS_CASES)/long_clock.spef
+	run=$(firstword $(CHECK_STRESS_RUNS)); $(check_run); \
+	for case in fast-macro:0.3: long-clock:$(CHECK_STRESS_SCALE):$(CHECK_STRESS_CASES)/long_clock.spef \
+	  missing:$(CHECK_STRESS_SCALE):$(CHECK_STRESS_CASES)/missing.spef; do \
+	  label=$${case%%:*}; scale=$${case#*:}; spef=$${scale#*:}; scale=$${scale%%:*}; \
+	  $(call check_env,$$mode,$(CHECK_STRESS_CORNER),$$sdc,$$label) CHECK_SRAM_SCALE=$$scale \
+	    CHECK_LANE_SPEF=$${spef:-$(call check_spef,mrdb_lane,$(CHECK_STRESS_CORNER))} $(CHECK_TIMER) flow/checks/flat_timing.tcl \
+	    > $(CHECK_STRESS_CASES)/$$label.txt 2>&1 || true; \
+	done
+	@grep '^FAIL  sram-arrival-fast-macro-$(CHECK_STRESS_CORNER): ' $(CHECK_STRESS_CASES)/fast-macro.txt \
+	  || { echo "FAIL  sram-stress: a macro at 0.3 passes the earliest arrival"; exit 1; }
+	@grep '^FAIL  sram-hold-from-long-clock-$(CHECK_STRESS_CORNER): ' $(CHECK_STRESS_CASES)/long-clock.txt \
+	  || { echo "FAIL  sram-stress: lanes clocked 290 ps late pass hold from the macro"; exit 1; }
+	@grep '^FAIL  sram-parasitics-missing-$(CHECK_STRESS_CORNER): parasitics of the lane' $(CHECK_STRESS_CASES)/missing.txt \
+	  || { echo "FAIL  sram-stress: a lane without parasitics passes"; exit 1; }
+	@echo "PASS  sram-stress cases: each bad input fails"
+
 # SLVT share and utilization of each level
 check-cells:
 	mkdir -p $(CHECK_OUT)
@@ -461,4 +508,5 @@ endif
 .PHONY: checks-release2
 checks-release2: check-scan check-reset check-switch check-switch-cases check-flat check-flat-cases check-clocks \
   check-pulse check-pulse-cases check-cells check-cases check-first-stage check-first-stage-cases \
-  check-floorplan check-floorplan-cases check-sram-lead check-sram-lead-cases
+  check-floorplan check-floorplan-cases check-sram-lead check-sram-lead-cases check-sram-stress \
+  check-sram-stress-cases

@@ -1,6 +1,10 @@
 # Setup and hold of the top with its lanes linked in, one mode and one corner
 
 set port_budgets 1
+set sram_stress [info exists ::env(CHECK_SRAM_SCALE)]
+if {$sram_stress} {
+  source [file join [file dirname [info script]] sram_stress.tcl]
+}
 source [file join [file dirname [info script]] flat_design.tcl]
 
 # Lane crossings
@@ -28,6 +32,9 @@ if {$core_clock ne ""} {
 set run [expr {[info exists ::env(CHECK_RUN)] ? $::env(CHECK_RUN) : $::env(CHECK_MODE)}]
 set passed 0
 set failed 0
+if {$sram_stress} {
+  sram_derate
+}
 foreach {side delay} {setup max hold min} {
   set worst [sta::worst_slack -$delay]
   set total [sta::total_negative_slack -$delay]
@@ -38,6 +45,9 @@ foreach {side delay} {setup max hold min} {
     report_checks -path_delay $delay -group_path_count 5 -slack_max 0 -format end -digits 1
   }
   incr [expr {$ok ? "passed" : "failed"}]
+}
+if {$sram_stress} {
+  sram_paths
 }
 puts "$passed passed, $failed failed"
 if {$failed} {
