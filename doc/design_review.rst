@@ -658,10 +658,14 @@ lane and the top.
      - The plan and the budgets cap the SRAM clock's lead over the lane
        registers' mean arrival at 70 ps at FF, and check-sram-lead judges
        the cap on the 2.0 top, where the worst lead is 3.1 ps
-       (``u_sram_pc1_rd_a`` over lane 0's mean). Open: a check-flat stress
-       run at FF with the macro at 0.7 is not written.
+       (``u_sram_pc1_rd_a`` over lane 0's mean). check-sram-stress times
+       the 2.0 top at FF in every mode with the macro derated to 0.7. The
+       earliest SRAM data reaches a lane 154.0 ps after its mean and hold
+       from the macro keeps 155.7 ps, so the bound would fail with the
+       macro under 0.45 of its view.
      - check-sram-lead on the 2.0 top at FF, seen to fail on a bad input
-       (check-sram-lead-cases), run ``sram-clock-lead``
+       (check-sram-lead-cases), run ``sram-clock-lead``; check-sram-stress
+       and check-sram-stress-cases, run ``sram-lead-stress``
    * - G-8
      - The grade's bound takes the measured 12.9 ps inverter, but the 8800
        column and the check after a switch keep 10 ps. A correctly aligned

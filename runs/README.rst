@@ -67,6 +67,7 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 `release-2.0`_ lane 2.0        lane sign-off      +7.2       0       +8.3       0           0      3,376
 `release-2.0`_ top 2.0         top sign-off       +37.1      0       +13.9      0           0      1,649
 `sram-clock-lead`_             check, 2.0 top FF  --         --      --         --          --     --
+`sram-lead-stress`_            check, 2.0 top FF  --         --      --         --          --     --
 `phase-tolerance`_             testbench          --         --      --         --          --     --
 `strobe-reset-test`_           testbench          --         --      --         --          --     --
 `prbs-edges`_                  testbench          --         --      --         --          --     --
@@ -112,6 +113,7 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 .. _top-9600: top-9600.rst
 .. _release-2.0: release-2.0.rst
 .. _sram-clock-lead: sram-clock-lead.rst
+.. _sram-lead-stress: sram-lead-stress.rst
 .. _phase-tolerance: phase-tolerance.rst
 .. _strobe-reset-test: strobe-reset-test.rst
 .. _prbs-edges: prbs-edges.rst
