@@ -496,13 +496,22 @@ READY_PIPELINE_EDGES = 3
 READY_BOUND_EDGES = 48
 
 # Release 2.2 starts the first window after a reset at the first advance that
-# the FIFO sees. "2.1" starts it at the release, as every earlier release
+# the FIFO sees, and centres only on a window whose pointer kept within one
+# entry of one entry an edge throughout (the drift check). "2.1" starts the
+# window at the release and checks the total alone, as every earlier release
 # does. Its edge numbers follow the release 2.0 lane, which 2.1 keeps.
 CENTRING_RELEASES = ("2.1", "2.2")
+POINTER_ENTRIES = 8
+DRIFT_BAND = range(-1, 2)
 
 
-def window_centres(count):
-    return count in CENTRING_COUNTS
+def window_centres(count, steady=True):
+    return count in CENTRING_COUNTS and steady
+
+
+def wrap_drift(value):
+    """The two-bit signed drift register."""
+    return (value + 2) % 4 - 2
 
 
 @dataclass
@@ -510,14 +519,15 @@ class CentringRecord:
     first_edge: int
     last_edge: int
     count: int
+    steady: bool = True
 
     @property
     def centres(self):
-        return window_centres(self.count)
+        return window_centres(self.count, self.steady)
 
 
 class CentringWindow:
-    """Window counter and centring of one capture FIFO, register for register.
+    """Window counter, drift check and centring of one capture FIFO, register for register.
 
     Each call of edge() is one core edge, given the synchronized write pointer
     that the FIFO's registers see at it, as a count that never wraps.
@@ -533,6 +543,8 @@ class CentringWindow:
         self.last_pointer = 0
         self.advance = 0
         self.started = False
+        self.drift = 0
+        self.steady = True
         self.window_count = 0
         self.window_sum = 0
         self.window_good = False
@@ -545,23 +557,31 @@ class CentringWindow:
     def edge(self, number, pointer, recentre=False):
         total = self.window_sum + self.advance
         waiting = self.release == "2.2" and not self.started and self.advance == 0
+        drift_next = self.drift + self.advance - 1
+        steady_next = self.release == "2.1" or (self.steady and drift_next in DRIFT_BAND)
 
-        # Window
+        # Window and drift
         good = False
         if recentre:
             self.window_count = 0
             self.window_sum = 0
+            self.drift = 0
+            self.steady = True
         elif not waiting:
             if self.window_count == 0:
                 self.window_first = number
             if self.window_count == CENTRING_WINDOW - 1:
-                self.windows.append(CentringRecord(self.window_first, number, total))
-                good = window_centres(total)
+                self.windows.append(CentringRecord(self.window_first, number, total, steady_next))
+                good = window_centres(total, steady_next)
                 self.window_count = 0
                 self.window_sum = 0
+                self.drift = 0
+                self.steady = True
             else:
                 self.window_count += 1
                 self.window_sum = total
+                self.drift = wrap_drift(drift_next)
+                self.steady = steady_next
 
         # Centring on the window that ended at the edge before
         if recentre:
@@ -573,7 +593,7 @@ class CentringWindow:
 
         self.window_good = good
         self.started = self.started or self.advance != 0
-        self.advance = pointer - self.last_pointer
+        self.advance = (pointer - self.last_pointer) % POINTER_ENTRIES
         self.last_pointer = pointer
 
 
@@ -626,12 +646,12 @@ class ResetCentring:
 
 
 def centre_after_reset(strobes, core_period_ps=1250, release="2.2", edges=200,
-                       reset_delay_ps=0, setup_ps=0):
+                       reset_delay_ps=0, setup_ps=0, pulse_edges=()):
     """Core edges at which each FIFO centres after a release, and STATUS.ready rises.
 
     strobes holds each FIFO's rising strobe edges. The pointer that the
     registers see at edge n was taken by the first synchronizer stage at edge
-    n - 2.
+    n - 2. pulse_edges are the edges that see a recentre pulse.
     """
     lane_release_ps = LANE_RESET_EDGES * core_period_ps
     fifos = []
@@ -639,7 +659,8 @@ def centre_after_reset(strobes, core_period_ps=1250, release="2.2", edges=200,
         writes = strobe_writes(edges_ps, lane_release_ps, reset_delay_ps)
         fifo = CentringWindow(release)
         for number in range(LANE_RESET_EDGES + 1, edges + 1):
-            fifo.edge(number, pointer_seen(writes, (number - 2) * core_period_ps, setup_ps))
+            fifo.edge(number, pointer_seen(writes, (number - 2) * core_period_ps, setup_ps),
+                      recentre=number in pulse_edges)
         fifos.append(fifo)
     centred = [fifo.centred_edge for fifo in fifos]
     ready = None

@@ -1,3 +1,4 @@
+import bisect
 from functools import lru_cache
 import math
 
@@ -10,7 +11,8 @@ from mrdb_model import (
     spacing_ok, table_offset, write_host_positions, write_pc_positions,
     write_pc_start, choose_edge, estimate_bound_ps, phase_consistent, rule_bound_ps, strobe_label,
     strobe_phase, CentringWindow, CENTRING_WINDOW, HALF_FALLING_MARGIN_PS, HALF_MARGIN_PS,
-    READY_BOUND_EDGES, centre_after_pulse, centre_after_reset, first_edge_at_rate, strobe_edges,
+    READY_BOUND_EDGES, CENTRING_COUNTS, LANE_RESET_EDGES, centre_after_pulse, centre_after_reset,
+    first_edge_at_rate, pointer_seen, strobe_edges, strobe_writes,
     window_centres)
 
 
@@ -818,16 +820,16 @@ def window_after_pulse(core_ps, old_ps, new_ps, cycles):
     nominal = cycles * core_ps / old_ps + (CENTRING_WINDOW - cycles) * core_ps / new_ps
     assert math.floor(nominal) <= record.count <= math.ceil(nominal)
     centred = fifo.centred_edge == record.last_edge + 1
-    assert centred == window_centres(record.count)
+    assert centred == record.centres
     return record.count, centred
 
 
 CHANGE_CASES = [
-    # core, old rate, new rate, m that always centres, m that never does
+    # core, old rate, new rate, last whole m that always centres, first that never does
     (CORE_1N, 833, CORE_1N, 1, 4),
     (CORE_1N, 909, CORE_1N, 1, 6),
-    (833, CORE_1N, 833, 2, 7),
-    (909, CORE_1N, 909, 2, 8),
+    (833, CORE_1N, 833, 2, 5),
+    (909, CORE_1N, 909, 3, 7),
 ]
 
 
@@ -840,9 +842,9 @@ def test_rate_change_inside_a_window(core, old, new, passing, failing):
 
 @pytest.mark.parametrize("core, old, new, passing, failing", CHANGE_CASES)
 def test_rate_change_between_the_bounds_depends_on_phase(core, old, new, passing, failing):
-    outcomes = {window_after_pulse(core, old, new, cycles / 20)[1]
-                for cycles in range(20 * passing, 20 * failing)}
-    assert outcomes == {True, False}
+    for whole in range(passing + 1, failing):
+        outcomes = {window_after_pulse(core, old, new, whole + step / 20)[1] for step in range(20)}
+        assert outcomes == {True, False}
 
 
 def test_rate_change_examples():
@@ -883,3 +885,216 @@ def test_ready_follows_the_last_of_several_strobes():
     assert result.ready_edge == max(result.centred_edges) + 3
     assert result.centred_edges.index(max(result.centred_edges)) == 2
     assert result.ready_edge - last <= READY_BOUND_EDGES
+
+
+# Drift check of release 2.2
+
+def writes_after_reset(strobe):
+    return strobe_writes(strobe, LANE_RESET_EDGES * CORE_1N)
+
+
+def running_edges(strobe, record):
+    """Edges of a window up to the last at which the FIFO's advance is not zero."""
+    writes = writes_after_reset(strobe)
+    moving = [number for number in range(record.first_edge, record.last_edge + 1)
+              if pointer_seen(writes, (number - 3) * CORE_1N) != pointer_seen(writes, (number - 4) * CORE_1N)]
+    return max(moving) - record.first_edge + 1 if moving else 0
+
+
+def stopping_strobe(phase, period, stop_ps):
+    return [time for time in steady_strobe(phase, period) if time < stop_ps]
+
+
+@pytest.mark.parametrize("period, running", [(909, range(11, 14)), (833, range(10, 13))])
+def test_mr_strobe_that_stops_in_a_1n_window_never_centres(period, running):
+    # some windows total 15 to 17, which the total alone would centre on
+    running_seen = set()
+    for phase in range(3, period, 29):
+        for stop in range(5_000, 40_000, 113):
+            strobe = stopping_strobe(phase, period, stop)
+            result = centre_after_reset([strobe], edges=100)
+            assert result.centred_edges == [None]
+            for record in result.windows[0]:
+                if record.count in CENTRING_COUNTS:
+                    assert not record.steady and not record.centres
+                    running_seen.add(running_edges(strobe, record))
+    assert running_seen == set(running)
+
+
+@pytest.mark.parametrize("period", MR_PERIODS)
+def test_mr_strobe_that_stops_after_a_switch_to_1n_never_centres(period):
+    for phase in range(3, period, 37):
+        totals = set()
+        for stop in range(50_000, 75_000, 131):
+            strobe = stopping_strobe(phase, period, stop)
+            result = centre_after_reset([strobe], edges=100, pulse_edges=(40,))
+            assert result.windows[0][-1].count == 0
+            after = [record for record in result.windows[0] if record.first_edge > 40]
+            assert not any(record.centres for record in after)
+            totals |= {record.count for record in after}
+        assert totals & set(CENTRING_COUNTS)
+
+
+def pausing_strobe(phase, period, start_ps, length_ps):
+    return [time for time in steady_strobe(phase, period)
+            if not start_ps <= time < start_ps + length_ps]
+
+
+OPEN_PAUSE = pytest.mark.xfail(strict=True, reason=(
+    "open at 1.1 GHz: a 909 ps strobe that pauses for 2.5 to 3.5 core "
+    "cycles in the middle of a 1N window keeps within the drift band and centres on 17"))
+
+
+@pytest.mark.parametrize("period", [833, pytest.param(909, marks=OPEN_PAUSE)])
+def test_mr_strobe_that_pauses_in_a_1n_window_never_centres(period):
+    # a pause of whole core cycles, then the MR rate again
+    pauses = set()
+    for phase in range(3, period, 41):
+        for start in range(12_000, 30_000, 509):
+            for cycles in range(1, 9):
+                strobe = pausing_strobe(phase, period, start, cycles * CORE_1N)
+                result = centre_after_reset([strobe], edges=80)
+                assert result.centred_edges == [None]
+                if any(record.count in CENTRING_COUNTS for record in result.windows[0]):
+                    pauses.add(cycles)
+    assert pauses >= {5, 6}
+
+
+def missing_strobe(phase, missed_edges, first_missed_ps):
+    strobe = steady_strobe(phase, CORE_1N)
+    index = bisect.bisect_left(strobe, first_missed_ps)
+    return strobe[:index] + strobe[index + missed_edges:]
+
+
+@pytest.mark.parametrize("phase", [40, 625, 1210])
+def test_core_rate_strobe_missing_one_edge_still_centres(phase):
+    # the first window counts writes taken at edges 6 to 21
+    for missed_at in range(7, 22):
+        strobe = missing_strobe(phase, 1, (missed_at - 1) * CORE_1N + phase)
+        result = centre_after_reset([strobe])
+        first = result.windows[0][0]
+        assert (first.count, first.steady) == (15, True)
+        assert result.centred_edges == [25]
+
+
+@pytest.mark.parametrize("phase", [40, 625, 1210])
+def test_core_rate_strobe_missing_two_edges_centres_a_window_later(phase):
+    for missed_at in range(7, 21):
+        strobe = missing_strobe(phase, 2, (missed_at - 1) * CORE_1N + phase)
+        result = centre_after_reset([strobe])
+        first = result.windows[0][0]
+        assert not first.steady and not first.centres
+        assert result.centred_edges == [41]
+
+
+def test_two_edge_pause_fails_the_drift_check_with_a_passing_total():
+    # two missed entries made up at once keep the total at 16
+    window = CentringWindow("2.2")
+    pointer = 0
+    advances = [1] * 26 + [1, 1, 0, 0, 3] + [1] * 11 + [1] * 40
+    for number, advance in zip(range(4, 120), advances):
+        pointer += advance
+        window.edge(number, pointer, recentre=number == 30)
+    record = [record for record in window.windows if record.first_edge == 31][0]
+    assert (record.count, record.steady) == (16, False)
+    assert window.centred_edge == 63
+
+
+@pytest.mark.parametrize("advances, centres", [
+    ([1, 0, 2], True),          # one entry late, made up
+    ([1, 0, 1, 2], True),       # late for two edges
+    ([2, 0, 1], True),          # one entry early
+    ([0, 0, 2, 2], False),      # two edges late
+    ([2, 2, 0, 0], False),      # two entries ahead
+    ([1, 0, 3, 0, 1], True),    # one behind to one ahead
+])
+def test_drift_band_edge_by_edge(advances, centres):
+    window = CentringWindow("2.2")
+    pointer = 0
+    fill = [1] * (CENTRING_WINDOW - len(advances))
+    for number, advance in zip(range(4, 80), [1] * 26 + advances + fill + [1] * 40):
+        pointer += advance
+        window.edge(number, pointer, recentre=number == 30)
+    record = [record for record in window.windows if record.first_edge == 31][0]
+    assert record.count == sum(advances) + len(fill)
+    assert record.steady == centres
+    assert (window.centred_edge == 47) == centres
+
+
+@pytest.mark.parametrize("jump, centres", [(1, True), (2, False), (3, False)])
+def test_jump_at_the_start_of_a_window(jump, centres):
+    # the pointer jumps at the first edge after the pulse, as after the clock pause
+    window = CentringWindow("2.2")
+    pointer = 0
+    for number in range(4, 80):
+        pointer += 1 if number > 6 else 0
+        if number == 31:
+            pointer += jump
+        window.edge(number, pointer, recentre=number == 30)
+    record = [record for record in window.windows if record.first_edge == 31][0]
+    assert record.count == CENTRING_WINDOW + jump
+    assert record.steady == centres
+    assert (window.centred_edge == 47) == centres
+
+
+def test_jump_of_two_inside_the_total_band_still_fails():
+    # a two-entry jump with one edge missed later keeps the total at 17
+    window = CentringWindow("2.2")
+    pointer = 0
+    for number, advance in zip(range(4, 80), [1] * 26 + [3, 1, 0] + [1] * 13 + [1] * 40):
+        pointer += advance
+        window.edge(number, pointer, recentre=number == 30)
+    record = [record for record in window.windows if record.first_edge == 31][0]
+    assert (record.count, record.steady) == (17, False)
+
+
+@OPEN_PAUSE
+def test_mr_strobe_with_a_three_cycle_pause_at_1_1_ghz():
+    # writes at 11,403 ps and then 15,948 ps; the first window runs from edge 8 to 23
+    strobe = pausing_strobe(495, 909, 12_000, 3 * CORE_1N)
+    result = centre_after_reset([strobe], edges=80)
+    first = result.windows[0][0]
+    assert (first.first_edge, first.last_edge, first.count) == (8, 23, 17)
+    assert result.centred_edges == [None]
+
+
+# A 1N strobe whose first missing edge lies just before core edge n, with the
+# first window over edges 9 to 24. The synchronizers show the pointer three
+# edges late, so one missed entry is the most that window can see.
+
+@pytest.mark.parametrize("phase", [3, 100, 625, 1000, 1247])
+@pytest.mark.parametrize("stop_edge, count, centres", [
+    (20, 14, False), (21, 15, True), (22, 16, True), (23, 16, True), (24, 16, True)])
+def test_strobe_that_stops_in_the_last_edges_of_a_window(phase, stop_edge, count, centres):
+    strobe = [time for time in steady_strobe(phase, CORE_1N) if time < (stop_edge - 1) * CORE_1N + phase]
+    result = centre_after_reset([strobe], edges=80)
+    first = result.windows[0][0]
+    assert (first.first_edge, first.last_edge, first.count) == (9, 24, count)
+    assert result.centred_edges == [25 if centres else None]
+
+
+def test_drift_check_keeps_ready_at_edge_28():
+    for phase in range(1, CORE_1N, 7):
+        result = centre_after_reset([steady_strobe(phase, CORE_1N)])
+        first = result.windows[0][0]
+        assert (first.first_edge, first.count, first.steady) == (9, 16, True)
+        assert result.ready_edge == 28
+
+
+@pytest.mark.parametrize("period, failing", [(833, 4), (909, 6)])
+def test_centring_window_holds_at_most_a_remnant_of_the_mr_rate(period, failing):
+    # the window that centres counts fewer than failing + 1 cycles of the MR rate
+    earliest = None
+    for phase in range(5, period, 37):
+        for change in range(-9000, 110_000, 701):
+            strobe = returning_strobe(phase, period, change)
+            first = first_edge_at_rate(strobe, CORE_1N)
+            result = centre_after_reset([strobe], edges=300)
+            record = [record for record in result.windows[0]
+                      if record.last_edge + 1 == result.centred_edges[0]][0]
+            lag = result.ready_edge - max(first / CORE_1N, 0)
+            assert 0 < lag <= READY_BOUND_EDGES
+            if first > 0:
+                lead = record.first_edge - 3 - first / CORE_1N
+                earliest = lead if earliest is None else min(earliest, lead)
+    assert -(failing + 1) < earliest < -1
