@@ -267,22 +267,32 @@ centring, and the next one starts where it would have ended. A centred FIFO
 stays centred until the next recentre pulse or reset.
 
 *A strobe that changes rate, pauses or stops.* A strobe at the other mode's
-rate strays by a third to a half of an entry every edge: a whole window counts
-10.7 entries (1N strobe, MR core at 1.2 GHz) or 11.6 (at 1.1 GHz), or 22.0
-(MR strobe at 1.1 GHz, 1N core) or 24.0 (at 1.2 GHz), and it leaves the
-one-entry band within nine edges of the window's start. A strobe that pauses
-for two core cycles or more, and a pointer that jumps by two entries or more
-(as after the clock pause of a switch), also leave the band. So a window that
-centres saw the pointer run at the core rate through all of it, and a strobe
-that changes rate inside a window centres its FIFO only in a later window, or
-in this one if the change lies within its first few edges. No FIFO centres on
-the old rate or on a stopped strobe, whenever and however often the strobe
-changes, and a strobe that is still at the old rate, or stopped, keeps its
-FIFO from centring and STATUS.ready low. The synchronizers show the pointer
-three core edges late, so a strobe that stops in the last three edges of a
-window, or one edge before them, can still centre its FIFO. Its slip flag then
-shows the stop once it runs again. A strobe that changes rate after its FIFO
-has centred is drift, and sets slip as above.
+rate strays by a quarter to a half of an entry every edge: a whole window
+counts 10.7 entries (1N strobe, MR core at 1.2 GHz) or 11.6 (at 1.1 GHz), or
+22.0 (MR strobe at 1.1 GHz, 1N core) or 24.0 (at 1.2 GHz), and it leaves the
+one-entry band within nine edges of the window's start. A strobe at the core
+rate that pauses for two core cycles or more also leaves the band, and so does
+a pointer that moves three entries or more at the first edge of a window (as
+after the clock pause of a switch). A move of two entries there stays in the
+band, and the window can centre on 17. So a window that centres saw the
+pointer run at the core rate through nearly all of it, and a strobe that
+changes rate inside a window centres its FIFO only in a later window, or in
+this one if the change lies within its first few edges. Apart from the case
+below, no FIFO centres on the old rate or on a stopped strobe, whenever and
+however often the strobe changes, and a strobe that is still at the old rate,
+or stopped, keeps its FIFO from centring and STATUS.ready low. The
+synchronizers show the pointer three core edges late, so a strobe that stops
+in the last three edges of a window, or one edge before them, can still centre
+its FIFO. Its slip flag then shows the stop once it runs again. A strobe that
+changes rate after its FIFO has centred is drift, and sets slip as above.
+
+One case is known to pass the band at the wrong rate. An MR strobe at 1.1 GHz
+(909 ps) that runs for a few edges of the first window after a reset, pauses
+for 2.5 to 3.5 core cycles and runs on at the MR rate can keep within one
+entry and centre its FIFO on 17 entries. For example, a strobe whose writes
+stop at 11.40 ns after edge 0 and resume at 15.95 ns gives a first window over
+edges 8 to 23 that centres at edge 24 (make bench-model, and an RTL simulation
+of release 2.2 outside CI).
 
 *Ready.* The lanes report their FIFOs, and STATUS.ready is set when all 24 are
 centred (see Clock switch). After a reset, ready rises within 48 core edges

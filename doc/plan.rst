@@ -337,11 +337,14 @@ leaves the band and is set again at the start of each window. A window
 centres only if its total lies in 15 to 17 and ``steady`` held to its last
 edge. A strobe at the core rate stays in the band, because a missed entry in
 the jitter of a decision point is made up at the next edge, while another
-rate, a pause of two cycles or a jump of two entries leaves it. A recentre
-pulse restarts the window as before and leaves ``started`` set, so switches
-and re-centrings whose strobes run at the core rate centre exactly as in
-release 2.1. With the strobes at the 1N rate through a reset the FIFOs now
-centre in the first window instead of the second, and ready comes 11 core
+rate, a pause of two cycles of a strobe at the core rate or a jump of three
+entries at a window's first edge leaves it. An MR strobe at 1.1 GHz that
+pauses for about three cycles inside the first window after a reset can still
+keep within the band and centre (see the interface's Centring rule). A
+recentre pulse restarts the window as before and leaves ``started`` set, so
+switches and re-centrings whose strobes run at the core rate centre exactly
+as in release 2.1. With the strobes at the 1N rate through a reset the FIFOs
+now centre in the first window instead of the second, and ready comes 11 core
 edges earlier (10 for a strobe at a core edge), which moves the ready edge and
 the DISCARDS count after a reset. The change is 4 flops and a few gates a
 FIFO, made as a functional ECO of release 2.0's routed lane. No integration
