@@ -1007,6 +1007,7 @@ def test_two_edge_pause_fails_the_drift_check_with_a_passing_total():
     ([0, 0, 2, 2], False),      # two edges late
     ([2, 2, 0, 0], False),      # two entries ahead
     ([1, 0, 3, 0, 1], True),    # one behind to one ahead
+    ([2, 0, 0], True),          # one entry early, then a two-cycle pause
 ])
 def test_drift_band_edge_by_edge(advances, centres):
     window = CentringWindow("2.2")
