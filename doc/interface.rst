@@ -273,18 +273,20 @@ counts 10.7 entries (1N strobe, MR core at 1.2 GHz) or 11.6 (at 1.1 GHz), or
 one-entry band within nine edges of the window's start. A strobe at the core
 rate that pauses for two core cycles or more also leaves the band, and so does
 a pointer that moves three entries or more at the first edge of a window (as
-after the clock pause of a switch). A move of two entries there stays in the
-band, and the window can centre on 17. So a window that centres saw the
-pointer run at the core rate through nearly all of it, and a strobe that
-changes rate inside a window centres its FIFO only in a later window, or in
-this one if the change lies within its first few edges. Apart from the case
-below, no FIFO centres on the old rate or on a stopped strobe, whenever and
-however often the strobe changes, and a strobe that is still at the old rate,
-or stopped, keeps its FIFO from centring and STATUS.ready low. The
-synchronizers show the pointer three core edges late, so a strobe that stops
-in the last three edges of a window, or one edge before them, can still centre
-its FIFO. Its slip flag then shows the stop once it runs again. A strobe that
-changes rate after its FIFO has centred is drift, and sets slip as above.
+after the clock pause of a switch). Two such cases stay in the band: a move of
+two entries at that edge, after which the window can centre on 17, and a
+two-cycle pause just after an entry that came one edge early, after which it
+can centre on 15. So a window that centres saw the pointer run at the core
+rate through nearly all of it, and a strobe that changes rate inside a window
+centres its FIFO only in a later window, or in this one if the change lies
+within its first few edges. Apart from the case below, no FIFO centres on the
+old rate or on a stopped strobe, whenever and however often the strobe
+changes, and a strobe that is still at the old rate, or stopped, keeps its
+FIFO from centring and STATUS.ready low. The synchronizers show the pointer
+three core edges late, so a strobe that stops in the last three edges of a
+window, or one edge before them, can still centre its FIFO. Its slip flag then
+shows the stop once it runs again. A strobe that changes rate after its FIFO
+has centred is drift, and sets slip as above.
 
 One case is known to pass the band at the wrong rate. An MR strobe at 1.1 GHz
 (909 ps) that runs for a few edges of the first window after a reset, pauses
