@@ -258,43 +258,34 @@ release. Each further window starts where the one before ended.
 *What a window must see.* A strobe at the core rate advances the pointer one
 entry a core edge. A FIFO centres at the end of a window in which, at every
 edge, the pointer it sees has advanced by the number of the window's edges so
-far within one entry either way, and then reads one entry behind the pointer
-it sees at that edge. Over the whole window that is 15, 16 or 17 entries. The
-one-entry tolerance keeps a strobe that has come within jitter of its crossing
-edge from holding centring off, since a missed entry there is always made up
-at the next edge. A window that strays further at any edge ends without
-centring, and the next one starts where it would have ended. A centred FIFO
-stays centred until the next recentre pulse or reset.
+far within one entry either way, and has not stood still at two edges in a
+row. It then reads one entry behind the pointer it sees at that edge. Over
+the whole window that is 15, 16 or 17 entries. The one-entry tolerance keeps
+a strobe that has come within jitter of its crossing edge from holding
+centring off, since an entry missed there is made up at the next edge. A
+window that fails at any edge ends without centring, and the next one starts
+where it would have ended. A centred FIFO stays centred until the next
+recentre pulse or reset.
 
 *A strobe that changes rate, pauses or stops.* A strobe at the other mode's
 rate strays by a quarter to a half of an entry every edge: a whole window
 counts 10.7 entries (1N strobe, MR core at 1.2 GHz) or 11.6 (at 1.1 GHz), or
 22.0 (MR strobe at 1.1 GHz, 1N core) or 24.0 (at 1.2 GHz), and it leaves the
-one-entry band within nine edges of the window's start. A strobe at the core
-rate that pauses for two core cycles or more also leaves the band, and so does
-a pointer that moves three entries or more at the first edge of a window (as
-after the clock pause of a switch). Two such cases stay in the band: a move of
-two entries at that edge, after which the window can centre on 17, and a
-two-cycle pause just after an entry that came one edge early, after which it
-can centre on 15. So a window that centres saw the pointer run at the core
-rate through nearly all of it, and a strobe that changes rate inside a window
-centres its FIFO only in a later window, or in this one if the change lies
-within its first few edges. Apart from the case below, no FIFO centres on the
-old rate or on a stopped strobe, whenever and however often the strobe
-changes, and a strobe that is still at the old rate, or stopped, keeps its
-FIFO from centring and STATUS.ready low. The synchronizers show the pointer
-three core edges late, so a strobe that stops in the last three edges of a
-window, or one edge before them, can still centre its FIFO. Its slip flag then
-shows the stop once it runs again. A strobe that changes rate after its FIFO
-has centred is drift, and sets slip as above.
-
-One case is known to pass the band at the wrong rate. An MR strobe at 1.1 GHz
-(909 ps) that runs for a few edges of the first window after a reset, pauses
-for 2.5 to 3.5 core cycles and runs on at the MR rate can keep within one
-entry and centre its FIFO on 17 entries. For example, a strobe whose writes
-stop at 11.40 ns after edge 0 and resume at 15.95 ns gives a first window over
-edges 8 to 23 that centres at edge 24 (make bench-model, and an RTL simulation
-of release 2.2 outside CI).
+one-entry band within nine edges of the window's start. A strobe that pauses
+for two core cycles or more stands still at two edges in a row, whatever its
+rate, and a pointer that moves three entries or more at the first edge of a
+window (as after the clock pause of a switch) leaves the band. A move of two
+entries at that edge stays in it, and the window can centre on 17. So a
+window that centres saw the pointer run at the core rate through nearly all
+of it, and a strobe that changes rate inside a window centres its FIFO only
+in a later window, or in this one if the change lies within its first few
+edges. No FIFO centres on the old rate or on a strobe that pauses or stops
+inside its window, and a strobe that is still at the old rate, or stopped,
+keeps its FIFO from centring and STATUS.ready low. The synchronizers show the
+pointer three core edges late, so a strobe that stops in the last three edges
+of a window, or one edge before them, can still centre its FIFO. Its slip
+flag then shows the stop once it runs again. A strobe that changes rate after
+its FIFO has centred is drift, and sets slip as above.
 
 *Ready.* The lanes report their FIFOs, and STATUS.ready is set when all 24 are
 centred (see Clock switch). After a reset, ready rises within 48 core edges

@@ -327,27 +327,28 @@ returned. The same count can come from an MR strobe that pauses inside a
 window, after a reset or after a switch to 1N mode, which the total alone
 cannot tell from a strobe at the core rate.
 
-Release 2.2 adds two things to each FIFO. The ``started`` flop is cleared by
-core reset and set at the first core edge whose advance is not zero. While it
-is clear the window counter and sum stay at zero, so the first window after a
-reset starts with the first advance the FIFO sees. The drift check keeps the
+Release 2.2 adds three things to each FIFO. The ``started`` flop is cleared
+by core reset and set at the first core edge whose advance is not zero. While
+it is clear the window counter and sum stay at zero, so the first window after
+a reset starts with the first advance the FIFO sees. The drift check keeps the
 running sum of the advance less one from the window's start in a two-bit
 register (-1, 0 or +1) and a ``steady`` flop, which clears when that sum
-leaves the band and is set again at the start of each window. A window
-centres only if its total lies in 15 to 17 and ``steady`` held to its last
-edge. A strobe at the core rate stays in the band, because a missed entry in
-the jitter of a decision point is made up at the next edge, while another
-rate, a pause of two cycles of a strobe at the core rate or a jump of three
-entries at a window's first edge leaves it. An MR strobe at 1.1 GHz that
-pauses for about three cycles inside the first window after a reset can still
-keep within the band and centre (see the interface's Centring rule). A
-recentre pulse restarts the window as before and leaves ``started`` set, so
-switches and re-centrings whose strobes run at the core rate centre exactly
-as in release 2.1. With the strobes at the 1N rate through a reset the FIFOs
-now centre in the first window instead of the second, and ready comes 11 core
-edges earlier (10 for a strobe at a core edge), which moves the ready edge and
-the DISCARDS count after a reset. The change is 4 flops and a few gates a
-FIFO, made as a functional ECO of release 2.0's routed lane. No integration
+leaves the band and is set again at the start of each window. The ``stood``
+flop holds whether the last advance was zero, and ``steady`` also clears on a
+second zero in a row. A window centres only if its total lies in 15 to 17 and
+``steady`` held to its last edge. A strobe at the core rate stays in the band
+and never stands still twice, because an entry missed in the jitter of a
+decision point is made up at the next edge. Another rate, a pause of two
+cycles or a jump of three entries at a window's first edge fails the window.
+The band alone let an MR strobe at 1.1 GHz that pauses for about three cycles
+keep within one entry, which the second zero catches. A recentre pulse
+restarts the window as before and leaves ``started`` set, so switches and
+re-centrings whose strobes run at the core rate centre exactly as in release
+2.1. With the strobes at the 1N rate through a reset the FIFOs now centre in
+the first window instead of the second, and ready comes 11 core edges earlier
+(10 for a strobe at a core edge), which moves the ready edge and the DISCARDS
+count after a reset. The change is 5 flops and a few gates a FIFO, made as a
+functional ECO of release 2.0's routed lane. No integration
 requirement on the PHYs is added.
 
 Crossing edge of a capture FIFO

@@ -497,7 +497,8 @@ READY_BOUND_EDGES = 48
 
 # Release 2.2 starts the first window after a reset at the first advance that
 # the FIFO sees, and centres only on a window whose pointer kept within one
-# entry of one entry an edge throughout (the drift check). "2.1" starts the
+# entry of one entry an edge throughout and never stood still at two edges
+# in a row (the drift check). "2.1" starts the
 # window at the release and checks the total alone, as every earlier release
 # does. Its edge numbers follow the release 2.0 lane, which 2.1 keeps.
 CENTRING_RELEASES = ("2.1", "2.2")
@@ -544,6 +545,7 @@ class CentringWindow:
         self.advance = 0
         self.started = False
         self.drift = 0
+        self.stood = False
         self.steady = True
         self.window_count = 0
         self.window_sum = 0
@@ -558,7 +560,9 @@ class CentringWindow:
         total = self.window_sum + self.advance
         waiting = self.release == "2.2" and not self.started and self.advance == 0
         drift_next = self.drift + self.advance - 1
-        steady_next = self.release == "2.1" or (self.steady and drift_next in DRIFT_BAND)
+        stands_twice = self.stood and self.advance == 0
+        steady_next = self.release == "2.1" or (
+            self.steady and drift_next in DRIFT_BAND and not stands_twice)
 
         # Window and drift
         good = False
@@ -593,6 +597,7 @@ class CentringWindow:
 
         self.window_good = good
         self.started = self.started or self.advance != 0
+        self.stood = self.advance == 0
         self.advance = (pointer - self.last_pointer) % POINTER_ENTRIES
         self.last_pointer = pointer
 

@@ -940,12 +940,7 @@ def pausing_strobe(phase, period, start_ps, length_ps):
             if not start_ps <= time < start_ps + length_ps]
 
 
-OPEN_PAUSE = pytest.mark.xfail(strict=True, reason=(
-    "open at 1.1 GHz: a 909 ps strobe that pauses for 2.5 to 3.5 core "
-    "cycles in the middle of a 1N window keeps within the drift band and centres on 17"))
-
-
-@pytest.mark.parametrize("period", [833, pytest.param(909, marks=OPEN_PAUSE)])
+@pytest.mark.parametrize("period", [833, 909])
 def test_mr_strobe_that_pauses_in_a_1n_window_never_centres(period):
     # a pause of whole core cycles, then the MR rate again
     pauses = set()
@@ -1007,7 +1002,7 @@ def test_two_edge_pause_fails_the_drift_check_with_a_passing_total():
     ([0, 0, 2, 2], False),      # two edges late
     ([2, 2, 0, 0], False),      # two entries ahead
     ([1, 0, 3, 0, 1], True),    # one behind to one ahead
-    ([2, 0, 0], True),          # one entry early, then a two-cycle pause
+    ([2, 0, 0], False),         # one entry early, then a two-cycle pause
 ])
 def test_drift_band_edge_by_edge(advances, centres):
     window = CentringWindow("2.2")
@@ -1049,7 +1044,6 @@ def test_jump_of_two_inside_the_total_band_still_fails():
     assert (record.count, record.steady) == (17, False)
 
 
-@OPEN_PAUSE
 def test_mr_strobe_with_a_three_cycle_pause_at_1_1_ghz():
     # writes at 11,403 ps and then 15,948 ps; the first window runs from edge 8 to 23
     strobe = pausing_strobe(495, 909, 12_000, 3 * CORE_1N)
