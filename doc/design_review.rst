@@ -6,7 +6,8 @@ through it. The first review gave DR-1 to DR-13, a second review of the
 specification gave S-1 to S-6, and a review of the revised floorplan after the
 first full pass gave F-1 to F-6 (see Revised floorplan below). The release 1.1
 PRBS checker got a review of its own, P-1 to P-3, and the 9600 grade of
-release 2.0 got two, SG-1 to SG-5 and G-1 to G-11 (see below), and G-12 came from a project check. The testbench of release 2.1 got a review of its own, TB-1 to TB-4. A serious finding
+release 2.0 got two, SG-1 to SG-5 and G-1 to G-11 (see below), and G-12 came from a project check. The testbench of release 2.1 got a review of its own, TB-1 to TB-4, and the
+centring rule of release 2.2 one of R22-1 to R22-8. A serious finding
 gives wrong data, a hang or a missed limit, and a minor one leaves a figure or
 margin wrong without wrong behaviour. The runs named in the last column are
 testbench runs and project scripts described in *MRDB core plan*, section
@@ -792,3 +793,106 @@ for, and the four findings below.
        completes. No check was lost, and what the first completing access
        after a reset does is checked only later in each run.
      - none yet
+
+Centring rule of release 2.2
+----------------------------
+
+Release 2.2 changes when a capture FIFO centres (*MRDB core interface*,
+section Capture FIFOs, Centring rule). A fresh review read the requirements,
+the interface and the plan's change, and nothing else, and tried to break the
+first version of the rule (the first window after a reset starts at the first
+pointer move) with concrete strobe timings. Its findings are R22-1 to R22-8.
+The rule was amended for R22-1 and R22-3 before the RTL was frozen, and the
+model found one more gap in the amended rule, which is closed as part of
+R22-1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 9 32 15
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R22-1
+     - An MR strobe that pauses inside a 1N window, after a reset or after a
+       switch to 1N mode, counts 15 to 17 and centres its FIFO on a stopped
+       strobe or on the MR rate. At 0.909 ns a strobe running 11 edges and
+       then stopping counts 15, and a pause of 3.6 to 5.1 edges before it runs
+       on at the MR rate counts 15 to 17. With the pause at the wrong edge the
+       FIFO ends one entry off or slips, with ready set.
+     - serious
+     - Fixed in the rule and the RTL. A window centres only if, at every
+       edge, the pointer stays within one entry of one entry an edge from
+       the window's start, and never stands still at two edges in a row. The
+       band alone still let a 909 ps strobe pausing 2.5 to 3.5 cycles centre
+       on 17 (433 of 330,720 timings in the model's sweep), which the second
+       rule closes.
+     - model tests of pauses, stops and drift (``make bench-model``), the
+       model against the RTL edge for edge, ``reset_strobes``
+   * - R22-2
+     - The first rule relied on each strobe changing rate once after a
+       release or a switch, which no document asks of the PHYs. A reset
+       during a switch, with a PHY that finishes its move to MR after the
+       FIFOs centred on 1N, leaves ready set with the FIFOs off.
+     - serious
+     - With R22-1's check the core needs no such rule: a window at any rate
+       but the core's, or with a pause, fails, whenever and however often
+       the rate changes. A strobe that changes rate after its FIFO has
+       centred is drift and sets slip, as for any drift, and the rule now
+       says so. No integration requirement on the PHYs is added.
+     - model tests of rate changes and pauses, ``reset_strobes``
+   * - R22-3
+     - The first window of a switch can count the pointer jump from the
+       clock pause. With the strobe still at 1N after a switch to MR mode,
+       a jump of 4 to 6 entries at the window's first edge brings the count
+       into 15 to 17.
+     - serious
+     - Fixed by R22-1's band: a move of three entries or more at one edge
+       fails the window. A move of two entries stays within the band and can
+       centre on 17, which the rule states.
+     - model test of a jump at a window's first edge, ``clock_switch``
+   * - R22-4
+     - A strobe that stops in the last edges of a window is seen three core
+       edges late, so the window can still centre on 15 or 16.
+     - minor
+     - Accepted and stated in the rule: a stop in the last three edges of a
+       window, or one edge before them, can centre the FIFO, and its slip
+       flag shows the stop once the strobe runs again. The synchronizers'
+       latency cannot be removed.
+     - model test of a stop at each of the last five edges
+   * - R22-5
+     - After a reset, step 1 of the live switch acts on the changed flag
+       alone. A FIFO that centred one entry off after a reset keeps near set
+       with changed clear and goes into 1N training, which can come out one
+       1N cycle wrong for some phases.
+     - minor
+     - Open. With R22-1's check a FIFO can centre one entry off only through
+       R22-4, which also sets slip. Re-centring any FIFO with near or slip
+       set in step 1 changes the software sequence and its bench run, and
+       waits for the next change of the procedure.
+     - none yet
+   * - R22-6
+     - A whole window of an MR strobe at 1.1 GHz in a 1N core counts 22.0
+       entries, not 21.8.
+     - minor
+     - Fixed in the interface and the plan.
+     - model test of whole windows at the other rate
+   * - R22-7
+     - The ready edge after a reset was given only as about 22 core edges,
+       which cannot verify DISCARDS, and the interface and plan disagreed on
+       whether the first advance counts.
+     - minor
+     - Fixed in the interface from the model, which matches the RTL edge for
+       edge: first window over edges 9 to 24, centred at 25, ready at 28
+       (29 for a strobe at a core edge), counted from the first core edge
+       whose reset synchronizer takes the release.
+     - model tests of ready after a reset, ``resets``
+   * - R22-8
+     - The interface said a FIFO holds its crossing edge until the next
+       window, while windows also follow one another without a pulse.
+     - minor
+     - Fixed in the text: the edge is taken at a recentre pulse and held
+       until the next pulse or reset.
+     - document review
