@@ -237,9 +237,10 @@ lane timing below counts from there.
 
 After reset, after each clock switch and after a re-centring request
 (CLK_CTRL.recentre), a FIFO centres itself by the centring rule below. A FIFO
-takes the crossing edge from the set of the mode in use when its centring
-window starts, at each recentre pulse of a switch or re-centring, and holds it
-until the next window, so a write to EDGE_1N or EDGE_MR never moves a FIFO
+takes the crossing edge from the set of the mode in use at each recentre
+pulse of a switch or re-centring, and holds it until the next recentre pulse
+or reset. Windows that follow one another without a pulse
+never take a new edge, so a write to EDGE_1N or EDGE_MR never moves a FIFO
 between centrings. A reset gives no recentre pulse, and the held edge resets
 to the rising one whatever EDGE_1N holds.
 
@@ -254,36 +255,59 @@ then, so the first window starts at the first core edge at which the FIFO
 sees its write pointer move, as seen at its crossing edge, and not at the
 release. Each further window starts where the one before ended.
 
-*What a window must see.* A FIFO centres at the end of a window over which its
-write pointer, as seen at its crossing edge, has advanced by 15, 16 or 17
-entries, and then reads one entry behind the pointer it sees at that edge. The
-one-entry tolerance keeps a strobe that has come within jitter of its crossing
-edge from holding centring off. A window that advances by any other count
-ends without centring, and the next one starts. A centred FIFO stays centred
-until the next recentre pulse or reset.
+*What a window must see.* A strobe at the core rate advances the pointer one
+entry a core edge. A FIFO centres at the end of a window in which, at every
+edge, the pointer it sees has advanced by the number of the window's edges so
+far within one entry either way, and has not stood still at two edges in a
+row. It then reads one entry behind the pointer it sees at that edge. Over
+the whole window that is 15, 16 or 17 entries. The one-entry tolerance keeps
+a strobe that has come within jitter of its crossing edge from holding
+centring off, since an entry missed there is made up at the next edge. A
+window that fails at any edge ends without centring, and the next one starts
+where it would have ended. A centred FIFO stays centred until the next
+recentre pulse or reset.
 
-*A strobe that changes rate during a window.* The window counts the entries of
-both rates. A whole window at the other mode's rate counts 10.7 entries (1N
-strobe, MR core at 1.2 GHz) or 11.6 (at 1.1 GHz), or 21.8 (MR strobe at
-1.1 GHz, 1N core) or 24.0 (at 1.2 GHz), each within one entry, and never
-centres. A window that starts at the old rate and ends at the new one centres
-if its count still lies in 15 to 17, and it then centres on the new rate,
-since the strobe runs at the new rate from before the window's last edge on.
-A window that ends at the old rate ran at it throughout, because after a
-release or a switch a strobe changes rate once, to the rate of the mode in
-use, so no FIFO centres on the old rate. A strobe that is still at the old
-rate, or stopped, keeps its FIFO from centring and STATUS.ready low.
+*A strobe that changes rate, pauses or stops.* A strobe at the other mode's
+rate strays by a quarter to a half of an entry every edge: a whole window
+counts 10.7 entries (1N strobe, MR core at 1.2 GHz) or 11.6 (at 1.1 GHz), or
+22.0 (MR strobe at 1.1 GHz, 1N core) or 24.0 (at 1.2 GHz), and it leaves the
+one-entry band within nine edges of the window's start. A strobe that pauses
+for two core cycles or more stands still at two edges in a row, whatever its
+rate, and a pointer that moves three entries or more at the first edge of a
+window (as after the clock pause of a switch) leaves the band. A move of two
+entries at that edge stays in it, and the window can centre on 17. So a
+window that centres saw the pointer run at the core rate through nearly all
+of it, and a strobe that changes rate inside a window centres its FIFO only
+in a later window, or in this one if the change lies within its first few
+edges. No FIFO centres on the old rate or on a strobe that pauses or stops
+inside its window, and a strobe that is still at the old rate, or stopped,
+keeps its FIFO from centring and STATUS.ready low. The synchronizers show the
+pointer three core edges late, so a strobe that stops in the last three edges
+of a window, or one edge before them, can still centre its FIFO. Its slip
+flag then shows the stop once it runs again. A strobe that changes rate after
+its FIFO has centred is drift, and sets slip as above.
 
 *Ready.* The lanes report their FIFOs, and STATUS.ready is set when all 24 are
 centred (see Clock switch). After a reset, ready rises within 48 core edges
 (three windows) of the first edge at the 1N rate of the last strobe to return
-to it: the window in which the synchronizers first see the new rate may count
-a remnant of the old one, and the next window counts the new rate alone. With
-every strobe at the 1N rate through the reset the FIFOs centre at the end of
-their first window, about 22 core edges after the release (estimate). The release 2.1
-core started the first window at the release, counted a pointer that stood
-still for part of it, and could centre a FIFO whose strobe ran at the MR rate
-throughout that window on 16 entries. Release 2.2 keeps this rule.
+to it, or of the release if that strobe returned before it: the window in
+which the synchronizers first see the new rate may hold a remnant of the old
+one, and the next window sees the new rate alone.
+
+With every strobe at the 1N rate through the reset, and counting as edge 1
+the first core edge whose reset synchronizer takes the release, the lanes
+leave reset after edge 3 and each write pointer first moves at the third
+strobe edge after that. The FIFOs see the move at edge 8, count their first
+window over edges 9 to 24, centre at edge 25, and STATUS.ready is set at edge
+28. A strobe edge that lies within the lane reset's delay and recovery after
+a core edge, or within the synchronizer's setup time before one, moves its
+FIFO and ready one edge later, to 29. The release 2.1 core started the first
+window at the release, where it counted 10 or 11 entries of a pointer that
+stood still for part of it, and set ready at edge 39 after its second window,
+so release 2.2 is 11 edges earlier (10 at those strobe phases). Release 2.1
+could also centre a FIFO whose strobe ran at the MR rate throughout that
+first window, on 15 or 16 entries at 1.1 GHz and 17 at 1.2 GHz. Release 2.2
+keeps this rule.
 
 Beyond the resets and recentre pulses that they share, a FIFO's centring
 depends on its own strobe and crossing edge alone. Two FIFOs whose strobes
@@ -544,7 +568,8 @@ slip set               never: the FIFO fails (LANE_STATUS)
 changed set            p lies within E + 20 ps of the rising decision point, or
                        within E + 62 ps of the falling one
 changed clear          the half bit names the half of the period in which p lies,
-                       unless p lies within E + 29 ps of either decision point
+                       unless p lies within E + 29 ps of the rising decision
+                       point or within E + 42 ps of the falling one
 =====================  =============================================================
 
 The switch back to 1N mode is the same from step 6 on, with EDGE_1N kept from
