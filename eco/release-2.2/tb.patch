@@ -280,7 +280,47 @@
    // 1N clock edges in one common period of the two PLL clocks
    function automatic longint common_period_edges();
      int a;
-@@ -3929,6 +4086,7 @@
+@@ -3366,6 +3523,8 @@
+   // state at the same clock phase, so it must accept from the same edge
+   // again. There the commands from that edge on are booked and their bursts
+   // checked word for word, and the command one edge before must be counted.
++  // With every strobe at the 1N rate the accepting edge is the 28th after the
++  // release, or the 29th when a strobe rises within its jitter of a core edge.
+   task automatic ready_edge_after_reset();
+     longint start [2];
+     longint released [2];
+@@ -3425,8 +3584,30 @@
+       $display("reset %0d: released after edge %0d, first command accepted at edge %0d, DISCARDS %0d",
+                pass + 1, released[pass], accepted[pass], value);
+     end
++    checks_done++;
++    if (accepted[0] - released[0] != 28 && !(accepted[0] - released[0] == 29 && strobe_at_core_edge())) begin
++      string expected;
++      if (strobe_at_core_edge()) expected = "28 or 29";
++      else expected = "28";
++      fail($sformatf("STATUS.ready set at edge %0d after the release with every strobe at the 1N rate, expected %s",
++                     accepted[0] - released[0], expected));
++    end
+   endtask
+ 
++  // A 1N strobe that rises within its jitter of a core edge
++  function automatic bit strobe_at_core_edge();
++    for (int kind = 0; kind < 3; kind++)
++      for (int lane = 0; lane < 8; lane++) begin
++        int offset_ps;
++        int phase;
++        phase = phase_permille[kind][lane];
++        if (phase < 500) offset_ps = period_1n_ps * phase / 1000;
++        else offset_ps = period_1n_ps * (phase - 500) / 1000 + period_1n_ps / 2;
++        if (offset_ps <= jitter_ps[kind][lane] || offset_ps >= period_1n_ps - jitter_ps[kind][lane]) return 1'b1;
++      end
++    return 1'b0;
++  endfunction
++
+   // Interleaver holds and switch requests that meet
+   task automatic run_holds();
+     switch_mode(1'b1);
+@@ -3929,6 +4110,7 @@
        "prbs": run_prbs();
        "resets": run_resets();
        "reset_handshake": run_reset_handshake();

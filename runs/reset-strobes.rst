@@ -1,0 +1,169 @@
+Strobe returns after a core reset
+=================================
+
+Release 2.1 starts a capture FIFO's first centring window at the release of
+``core_rst_n``. The strobe domain leaves reset two strobe edges after the
+lane, so the write pointer stands still for the first few edges of that
+window. A strobe that still runs at the MR rate can then count 15 to 17
+entries in it, and the FIFO centres on the MR rate. STATUS.ready rises, and
+once the strobe is back at the 1N rate the FIFO sits one entry off (near) or
+slips. Release 2.2 starts the first window at the first pointer move that the
+FIFO sees and rejects a window whose pointer strays from one entry a core
+edge (interface, Capture FIFOs, Centring rule). This record covers release
+2.2's testbench for that rule: a new directed run ``reset_strobes``, the
+changed ``resets`` and the ready edge of ``reset_handshake``.
+
+All runs below used Verilator, as sign-off does, with apb_clk's first rise at
+6379 ps, on release 2.1's sources after ``make eco-sources`` with the patches
+of eco/release-2.2 applied to a copy. "Release 2.1" means the same bench on
+release 2.1's RTL.
+
+Run reset_strobes
+-----------------
+
+Each case switches to MR mode, starts traffic and applies a core reset of its
+minimum length (200 ns) with every strobe at the MR rate. After the release
+the chosen strobes return to the 1N rate a number of MR periods later and the
+rest at once. A valid command on every edge makes DISCARDS give the edge that
+sets STATUS.ready. That edge must come after the first 1N pulse of the last
+strobe to return and no more than 48 core edges after it. Then the PHASE flags
+are cleared, checked traffic runs, and every lane must read its three FIFOs
+centred with no slip and no near flag.
+
+hwck, rck0 and rck1 return alone every 8 MR periods, from 2, 4 and 6 periods
+on, and all three together every 4 periods from 3, up to 84 periods (61 core
+edges at 0.909 ns). Every set also has a case that stays at the MR rate for
+200 ns after the release. That makes 57 cases, which cover the first three
+centring windows and run well past them.
+
+============  ================  ================  ====================
+RTL           0.833 ns          0.909 ns          failing checks
+============  ================  ================  ====================
+release 2.1   FAIL, 20 of 57    FAIL, 38 of 57    ready under MR, near,
+                                                  slip, data, STATUS
+release 2.2   PASS              PASS              none
+============  ================  ================  ====================
+
+Release 2.1 sets ready 39 edges after the release when a lone strobe returns
+late, and 23 edges after it when all three stay at the MR rate long enough.
+Some lines from release 2.1 (run with ``+error_limit=100000``):
+
+.. code-block:: text
+
+   ERROR 22382.817 ns: hwck back after 58 MR periods: STATUS.ready set at release + 39, while hwck ran at the MR rate up to release + 44
+   ERROR 20092.817 ns: hwck back after 50 MR periods: lane 0 PHASE 0017, a near flag is set after ready
+   ERROR 13955.317 ns: edge 11374 pc0_wdata lane 0 = 15, expected a7 (UIs in ff)
+   ERROR 134512.817 ns: all strobes back after 39 MR periods: STATUS.ready set at release + 23, while hwck ran at the MR rate up to release + 27
+   ERROR 135342.817 ns: all strobes back after 39 MR periods: lane 0 LANE_STATUS 0077, expected every FIFO centred and no slip
+   ERROR 71102.817 ns: rck0 back after 200 ns: STATUS.ready set at release + 39, while rck0 ran at the MR rate up to release + 162
+
+The first error of each run is ``STATUS reads c once ready, expected 4``
+(slip set while waiting for ready). The 0.909 ns run ends with 3,361 errors
+and the 0.833 ns run with 1,484.
+
+Release 2.2 passes all 57 cases at both periods. Ready comes 17 to 34 edges
+after the last strobe's first 1N pulse at 0.909 ns and 19 to 35 at 0.833 ns,
+well within the interface's 48. Some cases at 0.909 ns:
+
+==========================  ====================  ===============
+last strobe back after      first 1N pulse        ready
+==========================  ====================  ===============
+hwck, 2 MR periods          release + 3           release + 28
+hwck, 18 MR periods         release + 15          release + 44
+rck0, 36 MR periods         release + 28          release + 59
+all, 15 MR periods          release + 13          release + 44
+all, 83 MR periods          release + 62          release + 91
+rck1, 200 ns                release + 161         release + 187
+==========================  ====================  ===============
+
+With the bound set to 20 edges in a scratch copy of the bench, the run
+failed at 0.909 ns in the simulator on both checks that the bound drives:
+
+.. code-block:: text
+
+   ERROR 1219.067 ns: hwck back after 2 MR periods: STATUS.ready set at release + 28, more than 20 edges after the last strobe returned at release + 3
+   ERROR 4179.067 ns: hwck back after 10 MR periods: DISCARDS 35, so ready came after the 34 commands of the stream
+
+``make bench-reset-strobes`` runs it in the simulator at both periods (8 s
+each, 16.5 s together), and ``make bench-reset-strobes-verilator`` in
+Verilator (129 s at 0.909 ns and 135 s at 0.833 ns). It is outside the
+twelve sign-off runs.
+
+Run resets
+----------
+
+``resets`` applies three core resets with the strobes at the MR rate and
+compares their DISCARDS. The release 2.1 version returned rck0 and rck1
+after 21 and 23 MR periods so that every FIFO centred in the first window,
+which started at the release, and expected the third reset (every strobe back
+after 10 periods) to read exactly 16 more. On release 2.1 that gave 19, 19
+and 35. Under the new rule the first window starts at the first pointer move,
+seven or eight edges after the release, so the 21 and 23 period returns fall in
+the middle of it and both FIFOs centre a window later. Release 2.2 then reads
+39, 39 and 23, and the old check fails.
+
+The new version returns hwck and one read strobe after 10 MR periods, near
+the start of the first window, and the other read strobe after 22, in the
+middle of it. That late FIFO alone centres a window later and sets ready. The
+swapped reset must read the same count, and a third reset with every strobe
+back after 10 periods must read exactly 16 fewer. The checks stay as strict
+as before, only their direction changed.
+
+=======================  ===========  ===========  ===========  =======
+RTL                      period (ns)  rck0 late    rck1 late    all early
+=======================  ===========  ===========  ===========  =======
+release 2.2              0.909        39           39           23
+release 2.2              0.833        39           39           23
+release 2.1              both         35           35           35
+lane survivor 5          0.909        38           39           23
+lane survivor 5          0.833        38           39           38
+late rck1 synchronizer   0.909        39           41           25
+late rck1 synchronizer   0.833        39           40           24
+=======================  ===========  ===========  ===========  =======
+
+Release 2.2 passes and every other row fails. Lane survivor 5 ties pin B2 of
+``u_fifo_rck0.u_reset_sync.u_bypass.u_mux`` to 1, so the rck0 strobe domain
+leaves reset with the lane. The late mutant makes ``u_fifo_rck1``'s reset
+synchronizer two flops longer. Both were built in scratch copies of release
+2.2's RTL. Each fails on ``DISCARDS 38 with rck0 back at the 1N rate later and
+39 with rck1 later: ready moved`` or the like, at both periods.
+
+Ready edge with the strobes at the 1N rate
+------------------------------------------
+
+``reset_handshake`` now also checks the edge that accepts the first command
+after a core reset with every strobe at the 1N rate. Counting the first core
+edge that takes the release as edge 1, it must be edge 28, or 29 when a strobe
+rises within its jitter of a core edge.
+
+=============  ==================  ========
+RTL            ready (edge)        DISCARDS
+=============  ==================  ========
+release 2.1    39                  35
+release 2.2    28                  24
+=============  ==================  ========
+
+Both periods give the same edges, since the run stays in 1N mode. Release 2.1
+fails with ``STATUS.ready set at edge 39 after the release with every strobe
+at the 1N rate, expected 28``.
+
+Run times
+---------
+
+The twelve sign-off runs of release 2.2's bench took 0.9 to 15.3 s each in
+Verilator at both periods (``resets`` 6.0 and 6.4 s, ``prbs`` the longest),
+within the 40 s aim. ``retrain_miss`` took 38.5 s and ``recentre`` 2.1 s.
+
+Not covered
+-----------
+
+* The 29th edge of ``reset_handshake`` was not reached. No strobe rose at a
+  core edge in these runs.
+* Every run used one apb_clk phase. The sweep over periods and phases was not
+  run on release 2.2's bench.
+* Sign-off's own bench and mutant checks of release 2.2 were not run, since
+  its configurations and make rules are not on this branch yet. For the same
+  reason ``bench-reset-strobes`` is not yet a CI step or part of
+  ``make signoff``.
+* The bench changes to the PHY model and the half-bit tolerance on another
+  branch were not in these runs. The patch applies to them with offsets.
