@@ -732,6 +732,12 @@ module mrdb_tb;
     return reference >= 500 ? 1 : 0;
   endfunction
 
+  // A skipped pulse leaves the strobe low
+  function automatic void pulse_rise(int kind, int lane);
+    if (strobe_skip[kind][lane] > 0) strobe_skip[kind][lane]--;
+    else strobe[kind][lane] = 1'b1;
+  endfunction
+
   // Every delay here is relative and in whole picoseconds: Verilator reads
   // $realtime in expressions only to the nanosecond, so the generator never
   // looks at the time. It waits from one period to the next at the nominal
@@ -777,11 +783,23 @@ module mrdb_tb;
         // core edge count, so that all jittered strobes of a cycle rise
         // together and add one edge time, not six.
         jitter = margin_ps == 0 ? 0 : int'(((cycle * 64'd2654435761) >> 13) % (2 * margin_ps + 1)) - margin_ps;
-        if (margin_ps + jitter > 0) #((margin_ps + jitter) / 1000.0);
-        n = cycle;
-        if (strobe_skip[kind][lane] > 0) strobe_skip[kind][lane]--;
-        else strobe[kind][lane] = 1'b1;
-        #((high_ps - jitter) / 1000.0);
+
+        // The PHY numbers a pulse at its nominal rise, as it counts its own
+        // pulses. Taken at the jittered rise, a strobe within its jitter of a
+        // core edge would drive another cycle's data on some pulses.
+        if (jitter < 0) begin
+          if (margin_ps + jitter > 0) #((margin_ps + jitter) / 1000.0);
+          pulse_rise(kind, lane);
+          #(-jitter / 1000.0);
+          n = cycle;
+          #(high_ps / 1000.0);
+        end else begin
+          if (margin_ps > 0) #(margin_ps / 1000.0);
+          n = cycle;
+          if (jitter > 0) #(jitter / 1000.0);
+          pulse_rise(kind, lane);
+          #((high_ps - jitter) / 1000.0);
+        end
         strobe[kind][lane] = 1'b0;
         if (kind == 0) host_wdata[8 * lane +: 8] = host_value(lane, n + 1 + shift);
         else if (kind == 1) pc0_rdata[8 * lane +: 8] = dram_value(0, lane, n + 1 + shift);
