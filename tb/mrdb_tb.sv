@@ -2776,6 +2776,21 @@ module mrdb_tb;
 
   initial if (!$value$plusargs("falling_offset_ps=%f", falling_offset_ps)) falling_offset_ps = 61.9;
 
+  // Half bit beside the falling point
+  //
+  // The falling sampler's boundary can lie E + 42 ps past the falling point,
+  // so a FIFO with its changed flag clear may report either half that close
+  // to it. At 0.909 ns HALF_LANE's rck0 rises on the falling core edge
+  // without jitter. With +half_offset_ps=x its estimate is placed E + |x|
+  // from that edge, on the side that the sign of x gives, to probe the
+  // check's half-bit tolerance. Without it nothing changes.
+  localparam int HALF_LANE = 4;
+
+  real half_offset_ps;
+  bit half_probe;
+
+  initial half_probe = $value$plusargs("half_offset_ps=%f", half_offset_ps);
+
   // 500 permille in MR mode at 0.909 ns and 364 in 1N mode. OFFSET_LANE's
   // hwck rises on the falling core edge at any MR period.
   function automatic int strobe_delay_ps(int kind, int lane);
@@ -2874,7 +2889,7 @@ module mrdb_tb;
   localparam int TRAINING_ERROR_PS = 78;
   localparam int CHECK_JITTER_PS = 20;
   localparam int CHECK_FALLING_PS = 62;
-  localparam int CHECK_HALF_PS = 29;
+  localparam int CHECK_HALF_PS = 42;
 
   task automatic phase_flags_settle();
     for (int lane = 0; lane < 8; lane++) reg_write(lane_address(lane, LANE_PHASE), 32'h0770);
@@ -2982,6 +2997,11 @@ module mrdb_tb;
           estimate_ps[kind][lane] = period_mr_ps / 2.0 + error_ps + falling_offset_ps;
           estimate_permille[kind][lane] = int'(estimate_ps[kind][lane] * 1000.0 / period_mr_ps);
         end
+        if (half_probe && lane == HALF_LANE && kind == 1) begin
+          estimate_ps[kind][lane] = period_mr_ps / 2.0 + (half_offset_ps < 0 ? half_offset_ps - error_ps
+                                                                             : half_offset_ps + error_ps);
+          estimate_permille[kind][lane] = int'(estimate_ps[kind][lane] * 1000.0 / period_mr_ps);
+        end
         falling = edge_for(estimate_permille[kind][lane]);
         edge_falling[1][lane][kind] = falling;
         label_step[kind][lane] = falling && estimate_permille[kind][lane] >= 500;
@@ -3021,6 +3041,10 @@ module mrdb_tb;
     $display("lane %0d hwck: estimate %0.1f ps, E %0d ps plus %0.1f ps from the falling point, MR edge %s",
              OFFSET_LANE, estimate_ps[0][OFFSET_LANE], error_ps, falling_offset_ps,
              edge_falling[1][OFFSET_LANE][0] ? string'("falling") : string'("rising"));
+    if (half_probe)
+      $display("lane %0d rck0: estimate %0.1f ps, E %0d ps plus %0.1f ps from the falling point, MR edge %s",
+               HALF_LANE, estimate_ps[1][HALF_LANE], error_ps, half_offset_ps < 0 ? -half_offset_ps : half_offset_ps,
+               edge_falling[1][HALF_LANE][1] ? string'("falling") : string'("rising"));
     $display("MR WL %0d RL %0d, lane %0d HOST_MR d %0d", mr_wl, mr_rl, RETRAIN_LANE, mr_host_d[RETRAIN_LANE]);
 
     // EDGE_MR first, then the tables and LAT_MR, under 1N traffic
@@ -3069,7 +3093,7 @@ module mrdb_tb;
     for (int lane = 0; lane < 8; lane++) begin
       reg_read(lane_address(lane, LANE_PHASE), phase_reading);
       reg_read(lane_address(lane, 8'h0C), status);
-      if (lane == RETRAIN_LANE || lane == OFFSET_LANE)
+      if (lane == RETRAIN_LANE || lane == OFFSET_LANE || (half_probe && lane == HALF_LANE))
         $display("lane %0d PHASE %h LANE_STATUS %h in MR mode", lane, phase_reading[15:0], status[15:0]);
       for (int kind = 0; kind < 3; kind++) begin
         checks_done++;
