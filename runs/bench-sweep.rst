@@ -47,6 +47,9 @@ pulses. The failure stands in ``tb/pending`` as ``retrain-miss-0880``.
 ``retrain_miss`` is a directed run outside the twelve that sign-off takes,
 and CI runs it at 0.909 ns only.
 
+The record *Testbench sweep with the PHY model numbering fix* mends the
+model and repeats the sweep, in which every run passes.
+
 1N mode
 -------
 
