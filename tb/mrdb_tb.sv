@@ -732,6 +732,12 @@ module mrdb_tb;
     return reference >= 500 ? 1 : 0;
   endfunction
 
+  // A skipped pulse leaves the strobe low
+  function automatic void pulse_rise(int kind, int lane);
+    if (strobe_skip[kind][lane] > 0) strobe_skip[kind][lane]--;
+    else strobe[kind][lane] = 1'b1;
+  endfunction
+
   // Every delay here is relative and in whole picoseconds: Verilator reads
   // $realtime in expressions only to the nanosecond, so the generator never
   // looks at the time. It waits from one period to the next at the nominal
@@ -777,11 +783,23 @@ module mrdb_tb;
         // core edge count, so that all jittered strobes of a cycle rise
         // together and add one edge time, not six.
         jitter = margin_ps == 0 ? 0 : int'(((cycle * 64'd2654435761) >> 13) % (2 * margin_ps + 1)) - margin_ps;
-        if (margin_ps + jitter > 0) #((margin_ps + jitter) / 1000.0);
-        n = cycle;
-        if (strobe_skip[kind][lane] > 0) strobe_skip[kind][lane]--;
-        else strobe[kind][lane] = 1'b1;
-        #((high_ps - jitter) / 1000.0);
+
+        // The PHY numbers a pulse at its nominal rise, as it counts its own
+        // pulses. Taken at the jittered rise, a strobe within its jitter of a
+        // core edge would drive another cycle's data on some pulses.
+        if (jitter < 0) begin
+          if (margin_ps + jitter > 0) #((margin_ps + jitter) / 1000.0);
+          pulse_rise(kind, lane);
+          #(-jitter / 1000.0);
+          n = cycle;
+          #(high_ps / 1000.0);
+        end else begin
+          if (margin_ps > 0) #(margin_ps / 1000.0);
+          n = cycle;
+          if (jitter > 0) #(jitter / 1000.0);
+          pulse_rise(kind, lane);
+          #((high_ps - jitter) / 1000.0);
+        end
         strobe[kind][lane] = 1'b0;
         if (kind == 0) host_wdata[8 * lane +: 8] = host_value(lane, n + 1 + shift);
         else if (kind == 1) pc0_rdata[8 * lane +: 8] = dram_value(0, lane, n + 1 + shift);
@@ -2758,6 +2776,21 @@ module mrdb_tb;
 
   initial if (!$value$plusargs("falling_offset_ps=%f", falling_offset_ps)) falling_offset_ps = 61.9;
 
+  // Half bit beside the falling point
+  //
+  // The falling sampler's boundary can lie E + 42 ps past the falling point,
+  // so a FIFO with its changed flag clear may report either half that close
+  // to it. At 0.909 ns HALF_LANE's rck0 rises on the falling core edge
+  // without jitter. With +half_offset_ps=x its estimate is placed E + |x|
+  // from that edge, on the side that the sign of x gives, to probe the
+  // check's half-bit tolerance. Without it nothing changes.
+  localparam int HALF_LANE = 4;
+
+  real half_offset_ps;
+  bit half_probe;
+
+  initial half_probe = $value$plusargs("half_offset_ps=%f", half_offset_ps);
+
   // 500 permille in MR mode at 0.909 ns and 364 in 1N mode. OFFSET_LANE's
   // hwck rises on the falling core edge at any MR period.
   function automatic int strobe_delay_ps(int kind, int lane);
@@ -2856,7 +2889,8 @@ module mrdb_tb;
   localparam int TRAINING_ERROR_PS = 78;
   localparam int CHECK_JITTER_PS = 20;
   localparam int CHECK_FALLING_PS = 62;
-  localparam int CHECK_HALF_PS = 29;
+  localparam int CHECK_HALF_RISING_PS = 29;
+  localparam int CHECK_HALF_FALLING_PS = 42;
 
   task automatic phase_flags_settle();
     for (int lane = 0; lane < 8; lane++) reg_write(lane_address(lane, LANE_PHASE), 32'h0770);
@@ -2875,7 +2909,7 @@ module mrdb_tb;
     rising = phase_ps < period_ps - phase_ps ? phase_ps : period_ps - phase_ps;
     falling = 2.0 * phase_ps > period_ps ? phase_ps - period_ps / 2.0 : period_ps / 2.0 - phase_ps;
     if (changed) return rising <= error_ps + CHECK_JITTER_PS || falling <= error_ps + CHECK_FALLING_PS;
-    if (rising <= error_ps + CHECK_HALF_PS || falling <= error_ps + CHECK_HALF_PS) return 1'b1;
+    if (rising <= error_ps + CHECK_HALF_RISING_PS || falling <= error_ps + CHECK_HALF_FALLING_PS) return 1'b1;
     return half == (2.0 * phase_ps >= period_ps);
   endfunction
 
@@ -2964,6 +2998,11 @@ module mrdb_tb;
           estimate_ps[kind][lane] = period_mr_ps / 2.0 + error_ps + falling_offset_ps;
           estimate_permille[kind][lane] = int'(estimate_ps[kind][lane] * 1000.0 / period_mr_ps);
         end
+        if (half_probe && lane == HALF_LANE && kind == 1) begin
+          estimate_ps[kind][lane] = period_mr_ps / 2.0 + (half_offset_ps < 0 ? half_offset_ps - error_ps
+                                                                             : half_offset_ps + error_ps);
+          estimate_permille[kind][lane] = int'(estimate_ps[kind][lane] * 1000.0 / period_mr_ps);
+        end
         falling = edge_for(estimate_permille[kind][lane]);
         edge_falling[1][lane][kind] = falling;
         label_step[kind][lane] = falling && estimate_permille[kind][lane] >= 500;
@@ -3003,6 +3042,10 @@ module mrdb_tb;
     $display("lane %0d hwck: estimate %0.1f ps, E %0d ps plus %0.1f ps from the falling point, MR edge %s",
              OFFSET_LANE, estimate_ps[0][OFFSET_LANE], error_ps, falling_offset_ps,
              edge_falling[1][OFFSET_LANE][0] ? string'("falling") : string'("rising"));
+    if (half_probe)
+      $display("lane %0d rck0: estimate %0.1f ps, E %0d ps plus %0.1f ps from the falling point, MR edge %s",
+               HALF_LANE, estimate_ps[1][HALF_LANE], error_ps, half_offset_ps < 0 ? -half_offset_ps : half_offset_ps,
+               edge_falling[1][HALF_LANE][1] ? string'("falling") : string'("rising"));
     $display("MR WL %0d RL %0d, lane %0d HOST_MR d %0d", mr_wl, mr_rl, RETRAIN_LANE, mr_host_d[RETRAIN_LANE]);
 
     // EDGE_MR first, then the tables and LAT_MR, under 1N traffic
@@ -3051,7 +3094,7 @@ module mrdb_tb;
     for (int lane = 0; lane < 8; lane++) begin
       reg_read(lane_address(lane, LANE_PHASE), phase_reading);
       reg_read(lane_address(lane, 8'h0C), status);
-      if (lane == RETRAIN_LANE || lane == OFFSET_LANE)
+      if (lane == RETRAIN_LANE || lane == OFFSET_LANE || (half_probe && lane == HALF_LANE))
         $display("lane %0d PHASE %h LANE_STATUS %h in MR mode", lane, phase_reading[15:0], status[15:0]);
       for (int kind = 0; kind < 3; kind++) begin
         checks_done++;
