@@ -769,10 +769,13 @@ for, and the four findings below.
        It predates release 2.1 (E + 39 ps with the old 10 ps inverter) and
        cannot show in simulation without delays.
      - minor
-     - Open. The fix widens a tolerance, which this release does not allow
-       for anything but G-8, so it goes with the next change of the
-       procedure.
-     - none yet
+     - Fixed in release 2.2, whose centring rule changes the procedure. The
+       interface, the reference model and the bench exempt E + 42 ps at the
+       falling point and keep E + 29 ps at the rising one. Model tests at
+       41.9 and 42.1 ps, and a bench probe (``half_offset_ps``) that passes at
+       E + 41.9 ps and fails at E + 42.5 ps.
+     - model tests, run record *Testbench sweep with the PHY model numbering
+       fix*
    * - TB-3
      - The interface said that two alike FIFOs centre on the same core edge,
        and gave the core edge c of an APB access exactly. A strobe or

@@ -462,8 +462,9 @@ The check after every switch is mandatory, and a set near flag fails it. E is
 the estimate's real error (78 ps plus the measured drift), never the bound,
 because a large stated E widens every tolerance and lets a wrong estimate
 pass. The tolerances are E + 20 ps at the rising point, E + 62 ps at the
-falling one (jitter, its 29 ps offset and the inverter) and E + 29 ps for the
-half bit. PHASE catches an estimate that is wrong by more than E
+falling one (jitter, its 29 ps offset and the inverter), and for the half bit
+E + 29 ps at the rising point and E + 42 ps at the falling one (the falling
+sampler's 29 ps offset and the 13 ps inverter, review item TB-2). PHASE catches an estimate that is wrong by more than E
 whenever that error puts the estimated phase more than E into the wrong half
 of the period, or far from both decision points while the half bit changes.
 Nothing inside the core catches the rest. These cases stay undetected:

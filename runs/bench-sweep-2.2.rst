@@ -55,9 +55,13 @@ The half bit comes from the falling sampler, whose boundary can lie 29 ps of
 offset plus the 13 ps inverter past the falling point. The check after a
 switch exempted only E + 29 ps around either decision point for a FIFO with
 its changed flag clear, so a correctly aligned FIFO between E + 29 and
-E + 42 ps of the falling point could fail it in silicon. The bench's
-``CHECK_HALF_PS`` is now 42. Like the reference model, the bench uses one
-margin for both decision points.
+E + 42 ps of the falling point could fail it in silicon. The bench now
+exempts E + 42 ps at the falling point (``CHECK_HALF_FALLING_PS``) and keeps
+E + 29 ps at the rising one (``CHECK_HALF_RISING_PS``), as the interface and
+the reference model do, since the rising point's boundary carries no inverter.
+The branch that made this run had first set 42 ps at both points, which would
+have loosened the rising check; that was put right at its merge and the probe
+below was run again on the split tolerance.
 
 RTL has no offset at the falling point, so the case cannot arise on its own
 in simulation. The new plusarg ``half_offset_ps`` places the estimate of lane
