@@ -14,9 +14,9 @@ edge (interface, Capture FIFOs, Centring rule). This record covers release
 changed ``resets`` and the ready edge of ``reset_handshake``.
 
 All runs below used Verilator, as sign-off does, with apb_clk's first rise at
-6379 ps, on release 2.1's sources after ``make eco-sources`` with the patches
-of eco/release-2.2 applied to a copy. "Release 2.1" means the same bench on
-release 2.1's RTL.
+6379 ps, on release 2.1's sources from ``make eco-sources`` (with the PHY model
+that numbers pulses at their nominal rise) and the patches of eco/release-2.2
+applied to a copy. "Release 2.1" means the same bench on release 2.1's RTL.
 
 Run reset_strobes
 -----------------
@@ -84,10 +84,9 @@ failed at 0.909 ns in the simulator on both checks that the bound drives:
    ERROR 1219.067 ns: hwck back after 2 MR periods: STATUS.ready set at release + 28, more than 20 edges after the last strobe returned at release + 3
    ERROR 4179.067 ns: hwck back after 10 MR periods: DISCARDS 35, so ready came after the 34 commands of the stream
 
-``make bench-reset-strobes`` runs it in the simulator at both periods (8 s
-each, 16.5 s together), and ``make bench-reset-strobes-verilator`` in
-Verilator (129 s at 0.909 ns and 135 s at 0.833 ns). It is outside the
-twelve sign-off runs.
+``make bench-reset-strobes`` runs it in the simulator at both periods (15.4 s
+for both), and ``make bench-reset-strobes-verilator`` in Verilator (131 s at
+each period). It is outside the twelve sign-off runs.
 
 Run resets
 ----------
@@ -150,9 +149,11 @@ at the 1N rate, expected 28``.
 Run times
 ---------
 
-The twelve sign-off runs of release 2.2's bench took 0.9 to 15.3 s each in
-Verilator at both periods (``resets`` 6.0 and 6.4 s, ``prbs`` the longest),
-within the 40 s aim. ``retrain_miss`` took 38.5 s and ``recentre`` 2.1 s.
+The twelve sign-off runs of release 2.2's bench took 1.0 to 14.5 s each in
+Verilator at both periods, all passing (``resets`` 5.4 and 5.7 s, ``prbs``
+the longest), within the 40 s aim. Of the directed runs, ``recentre`` took
+1.7 s and ``retrain_miss`` 40.4 s at 0.909 ns and 37.0 s at 0.833 ns, both
+passing.
 
 Not covered
 -----------
@@ -165,5 +166,7 @@ Not covered
   its configurations and make rules are not on this branch yet. For the same
   reason ``bench-reset-strobes`` is not yet a CI step or part of
   ``make signoff``.
-* The bench changes to the PHY model and the half-bit tolerance on another
-  branch were not in these runs. The patch applies to them with offsets.
+* Every strobe rises on the falling core edge (phase 500) in
+  ``reset_strobes`` and ``resets``, so all lanes see the same edges, and the
+  bench takes the return edge from lane 0's strobe. Other strobe phases were
+  not tried after a reset.

@@ -1,6 +1,6 @@
 --- a/tb/mrdb_tb.sv
 +++ b/tb/mrdb_tb.sv
-@@ -3042,8 +3042,8 @@
+@@ -3060,8 +3060,8 @@
    task automatic run_resets();
      logic [31:0] value;
      logic error;
@@ -11,7 +11,7 @@
      longint first_release;
      longint second_release;
      logic [31:0] swap_discards [2];
-@@ -3107,32 +3107,32 @@
+@@ -3125,32 +3125,32 @@
      mixed_traffic(20, 3);
      wait_drained();
  
@@ -67,7 +67,7 @@
      $display("reset with rck0 back later: DISCARDS %0d, with rck1 back later: %0d, all back early: %0d, of %0d commands",
               swap_discards[0], swap_discards[1], early_discards, stream_counted);
      checks_done++;
-@@ -3141,8 +3141,8 @@
+@@ -3159,8 +3159,8 @@
      else if (swap_discards[0] !== swap_discards[1])
        fail($sformatf("DISCARDS %0d with rck0 back at the 1N rate later and %0d with rck1 later: ready moved",
                       swap_discards[0], swap_discards[1]));
@@ -78,7 +78,7 @@
                       swap_discards[0], early_discards));
      switch_mode(1'b1);
      mixed_traffic(20, 3);
-@@ -3184,18 +3184,11 @@
+@@ -3202,18 +3202,11 @@
      wait_drained();
    endtask
  
@@ -102,7 +102,7 @@
      check_pc_lane[0] = 8'h00;
      check_pc_lane[1] = 8'h00;
      check_host_lane = 8'h00;
-@@ -3215,6 +3208,19 @@
+@@ -3233,6 +3226,19 @@
      core_release_time = $realtime;
      released_at = pll_edges[0];
      released = cycle;
@@ -122,7 +122,7 @@
      for (int kind = 0; kind < 3; kind++) begin
        fork
          automatic int strobe_kind = kind;
-@@ -3251,6 +3257,157 @@
+@@ -3269,6 +3275,157 @@
      wait_drained();
    endtask
  
@@ -280,7 +280,7 @@
    // 1N clock edges in one common period of the two PLL clocks
    function automatic longint common_period_edges();
      int a;
-@@ -3366,6 +3523,8 @@
+@@ -3384,6 +3541,8 @@
    // state at the same clock phase, so it must accept from the same edge
    // again. There the commands from that edge on are booked and their bursts
    // checked word for word, and the command one edge before must be counted.
@@ -289,7 +289,7 @@
    task automatic ready_edge_after_reset();
      longint start [2];
      longint released [2];
-@@ -3425,8 +3584,30 @@
+@@ -3443,8 +3602,30 @@
        $display("reset %0d: released after edge %0d, first command accepted at edge %0d, DISCARDS %0d",
                 pass + 1, released[pass], accepted[pass], value);
      end
@@ -320,7 +320,7 @@
    // Interleaver holds and switch requests that meet
    task automatic run_holds();
      switch_mode(1'b1);
-@@ -3929,6 +4110,7 @@
+@@ -3972,6 +4153,7 @@
        "prbs": run_prbs();
        "resets": run_resets();
        "reset_handshake": run_reset_handshake();
