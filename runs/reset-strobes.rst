@@ -61,6 +61,13 @@ The first error of each run is ``STATUS reads c once ready, expected 4``
 (slip set while waiting for ready). The 0.909 ns run ends with 3,361 errors
 and the 0.833 ns run with 1,484.
 
+Which cases fail on release 2.1 depends on the phase of the MR clock at the
+release, and the apb_clk phase moves it. In the simulator at eight apb_clk
+phases (1 to 8750 ps), release 2.1 failed 39 to 42 of the 57 cases at
+0.909 ns and 18 to 20 at 0.833 ns. At 2162 ps, the phase of seed 1, it failed
+41 and only 6. Release 2.2 passed every case at all nine phases and both
+periods.
+
 Release 2.2 passes all 57 cases at both periods. Ready comes 17 to 34 edges
 after the last strobe's first 1N pulse at 0.909 ns and 19 to 35 at 0.833 ns,
 well within the interface's 48. Some cases at 0.909 ns:
@@ -120,7 +127,8 @@ late rck1 synchronizer   0.909        39           41           25
 late rck1 synchronizer   0.833        39           40           24
 =======================  ===========  ===========  ===========  =======
 
-Release 2.2 passes and every other row fails. Lane survivor 5 ties pin B2 of
+Release 2.2 passes and every other row fails. The simulator gave the same
+counts, except 39, 41 and 25 for the late mutant at 0.833 ns. Lane survivor 5 ties pin B2 of
 ``u_fifo_rck0.u_reset_sync.u_bypass.u_mux`` to 1, so the rck0 strobe domain
 leaves reset with the lane. The late mutant makes ``u_fifo_rck1``'s reset
 synchronizer two flops longer. Both were built in scratch copies of release
@@ -160,8 +168,11 @@ Not covered
 
 * The 29th edge of ``reset_handshake`` was not reached. No strobe rose at a
   core edge in these runs.
-* Every run used one apb_clk phase. The sweep over periods and phases was not
-  run on release 2.2's bench.
+* Apart from ``reset_strobes`` above, every run used one apb_clk phase. The
+  bench sweep over periods and phases was not run on release 2.2's bench.
+* ``reset_strobes`` does not set the MR clock's phase at the release, and on
+  release 2.1 at 0.833 ns as few as 6 of 57 cases failed. It failed at every
+  phase tried, but no phase was shown to be the worst.
 * Sign-off's own bench and mutant checks of release 2.2 were not run, since
   its configurations and make rules are not on this branch yet. For the same
   reason ``bench-reset-strobes`` is not yet a CI step or part of
