@@ -71,6 +71,7 @@ include flow/lane.mk
 -include flow/checks/checks.mk
 -include flow/handoff.mk
 -include flow/eco.mk
+-include flow/eco22.mk
 
 # Top synthesis
 # The lane is a hardened partition and stays a box, declared by its RTL. The

@@ -158,16 +158,21 @@ def main():
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--registers", action="append", required=True,
                         help="registers that the RTL patch changes (glob on the register's name)")
+    parser.add_argument("--new-registers", action="append", default=[],
+                        help="registers that only the patched RTL has (glob); they are added with their cones")
     args = parser.parse_args()
 
     outputs = read_lef_outputs(args.lef)
     old = Netlist(args.old, outputs)
     new = Netlist(args.new, outputs)
 
-    if set(old.registers) != set(new.registers):
-        added = sorted(set(new.registers) - set(old.registers))
-        removed = sorted(set(old.registers) - set(new.registers))
-        sys.exit(f"eco_cones: registers differ: added {added[:10]}, removed {removed[:10]}")
+    added = sorted(set(new.registers) - set(old.registers))
+    removed = sorted(set(old.registers) - set(new.registers))
+    unexpected = [key for key in added if not any(fnmatch.fnmatchcase(key, pattern) for pattern in args.new_registers)]
+    if unexpected or removed:
+        sys.exit(f"eco_cones: registers differ: added {unexpected[:10]}, removed {removed[:10]}")
+    if args.new_registers and not added:
+        sys.exit("eco_cones: no new register matches " + " ".join(args.new_registers))
     if set(old.ports) != set(new.ports):
         sys.exit("eco_cones: ports differ")
 
@@ -176,6 +181,8 @@ def main():
     selected = [key for key in sorted(new.registers)
                 if any(fnmatch.fnmatchcase(key, pattern) for pattern in args.registers)]
     for key in selected:
+        if key in added:
+            continue
         old_cell = old.cells[old.registers[key]]
         new_cell = new.cells[new.registers[key]]
         for pin in sorted(new_cell[1]):
@@ -185,9 +192,9 @@ def main():
             new_net = new_cell[1][pin]
             if old_net is None or old.signature(old_net) != new.signature(new_net):
                 changed.append((key, pin, new_net))
-    if not changed:
+    if not changed and not added:
         sys.exit("eco_cones: no cone differs")
-    unselected = [key for key in new.registers if key not in selected
+    unselected = [key for key in new.registers if key not in selected and key not in added
                   and new.signature(new.cells[new.registers[key]][1].get("D", "")) !=
                   old.signature(old.cells[old.registers[key]][1].get("D", ""))]
 
@@ -196,15 +203,42 @@ def main():
     leaves = {}
     for _, _, net in changed:
         new.cone(net, cells, leaves)
-    cell_names = {cell: f"{args.prefix}cell_{index}" for index, cell in enumerate(sorted(cells))}
+
+    # A new register takes its clock from an old register of the same unit
+    # on the same clock net, so that it joins that register's leaf of the
+    # routed tree.
+    clock_of = {}
+    for key in added:
+        name = new.registers[key]
+        master, pins = new.cells[name]
+        unit = key.split(".")[0]
+        neighbours = sorted(other for other in old.registers if other.split(".")[0] == unit
+                            and new.cells[new.registers[other]][1].get("CLK") == pins.get("CLK"))
+        if not neighbours:
+            sys.exit(f"eco_cones: no register of {unit} shares the clock of {key}")
+        clock_of[name] = old.registers[neighbours[0]]
+        cells.add(name)
+        for pin, net in pins.items():
+            if pin != "CLK" and pin not in outputs.get(master, ()):
+                new.cone(net, cells, leaves)
+    new_outputs = set()
+    for name in clock_of:
+        master, pins = new.cells[name]
+        new_outputs.update(net for pin, net in pins.items() if pin in outputs.get(master, ()))
+    cell_names = {cell: f"{args.prefix}cell_{index}" for index, cell in enumerate(sorted(set(cells) - set(clock_of)))}
+    cell_names.update({name: name for name in clock_of})
     net_names = {}
     for cell in sorted(cells):
         master, pins = new.cells[cell]
-        for net in pins.values():
-            if net not in leaves and net not in net_names:
+        for pin, net in pins.items():
+            if cell in clock_of and pin == "CLK":
+                continue
+            if (net not in leaves or net in new_outputs) and net not in net_names:
                 net_names[net] = f"{args.prefix}net_{len(net_names)}"
 
     def reference(net):
+        if net in new_outputs:
+            return ["net", net_names[net]]
         if net in leaves:
             kind, *rest = leaves[net].split()
             if kind == "register":
@@ -224,15 +258,19 @@ def main():
         out.write("set eco_cells {\n")
         for cell in sorted(cells):
             master, pins = new.cells[cell]
-            connections = " ".join(f"{{{pin} {{{' '.join(reference(net))}}}}}" for pin, net in sorted(pins.items()))
+            connections = " ".join(
+                f"{{{pin} {{clock {{{clock_of[cell]}}}}}}}" if cell in clock_of and pin == "CLK"
+                else f"{{{pin} {{{' '.join(reference(net))}}}}}" for pin, net in sorted(pins.items()))
             out.write(f"  {{{cell_names[cell]} {master} {{{connections}}}}}\n")
         out.write("}\n")
-    print(f"eco_cones: {len(changed)} register pins changed, {len(cells)} cells, {len(net_names)} new nets, "
-          f"{len(leaves)} leaves")
+    print(f"eco_cones: {len(changed)} register pins changed, {len(clock_of)} registers added, {len(cells)} cells, "
+          f"{len(net_names)} new nets, {len(leaves)} leaves")
     print(f"eco_cones: {len(unselected)} other registers whose cone synthesis mapped differently are kept; "
           "equivalence with the new netlist proves them")
     for key, pin, _ in changed:
         print(f"  {old.registers[key]} {pin}")
+    for name, neighbour in sorted(clock_of.items()):
+        print(f"  {name} added, clocked as {neighbour}")
 
 
 if __name__ == "__main__":
