@@ -20,15 +20,20 @@ LANE_FINAL_VIEWS = LANE_VIEW_LEF=$(LANE_BUILD)/final/$(LANE).lef \
   LANE_VIEW_LIB_FF=$(LANE_BUILD)/final/$(LANE)_ff.lib \
   LANE_VIEW_GDS=$(LANE_BUILD)/final/$(LANE).gds
 
-# Release 1.0, then the ECO of release 1.1 on its databases, and release
-# 2.0, a new layout at speed grade 9600 that is also held to the 1.1 GHz
-# limits
-SIGNOFF_STEPS := signoff-prepare signoff-build-lane signoff-build-top signoff-build-eco signoff-lane signoff-top \
-  signoff-lane-eco signoff-top-eco \
+# Release 2.1 (release 2.0's layout at speed grade 9600, held to both the
+# 1.2 and the 1.1 GHz limits) and release 2.2, the centring ECO on its
+# databases. Releases 1.0 and 1.1 are built too, because release 2.0's
+# frozen tables start from release 1.1's layouts, and make signoff-release1
+# signs them off.
+SIGNOFF_STEPS := signoff-prepare signoff-build-lane signoff-build-top signoff-build-eco \
   signoff-build-lane-9600 signoff-build-top-9600 signoff-lane-9600 signoff-top-9600 \
-  signoff-lane-release2 signoff-top-release2
+  signoff-lane-release2 signoff-top-release2 \
+  signoff-build-eco22 signoff-lane-eco22 signoff-top-eco22 signoff-lane-eco22-8800 signoff-top-eco22-8800
+SIGNOFF_RELEASE1_STEPS := signoff-prepare signoff-build-lane signoff-build-top signoff-build-eco \
+  signoff-lane signoff-top signoff-lane-eco signoff-top-eco
 ifneq ($(wildcard flow/checks/checks.mk),)
-SIGNOFF_STEPS += signoff-checks signoff-checks-eco signoff-checks-release2
+SIGNOFF_STEPS += signoff-checks-release2 signoff-checks-release22
+SIGNOFF_RELEASE1_STEPS += signoff-checks signoff-checks-eco
 endif
 
 # What each step reads
@@ -51,6 +56,11 @@ $(call step,signoff-top-release2): $(call step,signoff-build-top-9600) $(call st
 $(call step,signoff-checks): $(call step,signoff-lane) $(call step,signoff-top)
 $(call step,signoff-checks-eco): $(call step,signoff-lane-eco) $(call step,signoff-top-eco)
 $(call step,signoff-checks-release2): $(call step,signoff-lane-9600) $(call step,signoff-top-9600)
+$(call step,signoff-build-eco22): $(call step,signoff-build-lane-9600) $(call step,signoff-build-top-9600)
+$(call step,signoff-lane-eco22) $(call step,signoff-lane-eco22-8800): $(call step,signoff-build-eco22)
+$(call step,signoff-top-eco22): $(call step,signoff-build-eco22) $(call step,signoff-lane-eco22)
+$(call step,signoff-top-eco22-8800): $(call step,signoff-build-eco22) $(call step,signoff-lane-eco22-8800)
+$(call step,signoff-checks-release22): $(call step,signoff-lane-eco22) $(call step,signoff-top-eco22)
 
 # A step's status file holds its verdict, and its log is printed whole when
 # it ends.
@@ -58,7 +68,11 @@ $(SIGNOFF_STATUS)/%:
 	@if $(MAKE) --no-print-directory $* > $@.log 2>&1; then echo passed > $@; else echo FAILED > $@; fi
 	@echo "=== $*"; cat $@.log; echo "--- $* $$(cat $@)"
 
-.PHONY: signoff signoff-prepare $(SIGNOFF_STEPS)
+.PHONY: signoff signoff-release1 signoff-prepare $(SIGNOFF_STEPS) $(SIGNOFF_RELEASE1_STEPS)
+# Releases 1.0 and 1.1, with steps of their own
+signoff-release1:
+	@$(MAKE) --no-print-directory SIGNOFF_STATUS=$(SIGNOFF_STATUS)_release1 SIGNOFF_STEPS="$(SIGNOFF_RELEASE1_STEPS)" signoff
+
 signoff:
 	@rm -rf $(SIGNOFF_STATUS)
 	@mkdir -p $(SIGNOFF_STATUS)
@@ -123,3 +137,25 @@ signoff-checks:
 
 signoff-checks-eco:
 	$(MAKE) -k --no-print-directory CHECK_FROM=eco checks check-eco-top check-eco-top-cases check-eco-wires-cases
+
+# Release 2.2
+# The ECO reads release 2.0's databases by content and never rebuilds them.
+.PHONY: signoff-build-eco22 signoff-lane-eco22 signoff-top-eco22 signoff-lane-eco22-8800 signoff-top-eco22-8800
+.PHONY: signoff-checks-release22
+signoff-build-eco22: $(SRAM_POWER_LIB)
+	$(MAKE) --no-print-directory eco22-final
+
+signoff-lane-eco22: eco22-sources grade-sdc
+	flock $(SIGNOFF_LANE_LOCK) signoff run signoff/$(LANE)_eco22.toml $(SIGNOFF_FLAGS)
+
+signoff-top-eco22: $(SRAM_POWER_LIB) phy-views eco22-sources grade-sdc
+	flock $(SIGNOFF_LOCK) signoff run signoff/$(TOP)_eco22.toml $(SIGNOFF_FLAGS)
+
+signoff-lane-eco22-8800: eco22-sources
+	flock $(SIGNOFF_LANE_LOCK) signoff run signoff/$(LANE)_eco22_8800.toml $(SIGNOFF_FLAGS)
+
+signoff-top-eco22-8800: $(SRAM_POWER_LIB) phy-views eco22-sources
+	flock $(SIGNOFF_LOCK) signoff run signoff/$(TOP)_eco22_8800.toml $(SIGNOFF_FLAGS)
+
+signoff-checks-release22:
+	$(MAKE) -k --no-print-directory CHECK_FROM=release22 checks-release22

@@ -49,8 +49,9 @@ CHECK_TOP_DEF ?= $(BUILD)/mrdb_eco/final/mrdb.def
 CHECK_CLOCKS := propagated
 check_spef = $$(for file in $(BUILD)/signoff/$(1)_eco/parasitics/$(2).spef $(BUILD)/$(1)_eco/final/$(1).spef; do \
   test -f $$file && { echo $$file; break; }; done | grep . || echo $(BUILD)/signoff/$(1)_eco/parasitics/$(2).spef)
-else ifeq ($(CHECK_FROM),release2)
-# Release 2.0, speed grade 9600, judged at 1.2 and 1.1 GHz. Sign-off's run
+else ifneq ($(filter release2 release22,$(CHECK_FROM)),)
+# Release 2.0, speed grade 9600, judged at 1.2 and 1.1 GHz, and release 2.2,
+# its top with the centring ECO lane, judged the same way. Sign-off's run
 # of a level counts only when it is not older than the flow's final DEF, so
 # that a level routed again after its run is never timed with the old
 # extraction. Without it the top has no final SPEF of its own, and takes the
@@ -59,22 +60,29 @@ else ifeq ($(CHECK_FROM),release2)
 # extraction is the same file at every corner.
 check_signoff_run = $(shell test -f $(BUILD)/signoff/$(1)/layout/final.v \
   && ! test $(BUILD)/$(1)/final/$(2).def -nt $(BUILD)/signoff/$(1)/layout/final.v && echo $(BUILD)/signoff/$(1))
-CHECK_LANE_RUN := $(call check_signoff_run,mrdb_lane_9600,mrdb_lane)
-CHECK_TOP_RUN := $(call check_signoff_run,mrdb_9600,mrdb)
-CHECK_LANE_NETLIST ?= $(if $(CHECK_LANE_RUN),$(CHECK_LANE_RUN)/layout/final.v,$(BUILD)/mrdb_lane_9600/final/mrdb_lane.v)
-CHECK_TOP_NETLIST ?= $(if $(CHECK_TOP_RUN),$(CHECK_TOP_RUN)/layout/final.v,$(BUILD)/mrdb_9600/final/mrdb.v)
-CHECK_LANE_DEF ?= $(BUILD)/mrdb_lane_9600/final/mrdb_lane.def
-CHECK_TOP_DEF ?= $(BUILD)/mrdb_9600/final/mrdb.def
+# Each level's build folder is named as its sign-off configuration.
+CHECK_LANE_LEVEL := $(if $(filter release22,$(CHECK_FROM)),mrdb_lane_eco22,mrdb_lane_9600)
+CHECK_TOP_LEVEL := $(if $(filter release22,$(CHECK_FROM)),mrdb_eco22,mrdb_9600)
+CHECK_LANE_RUN := $(call check_signoff_run,$(CHECK_LANE_LEVEL),mrdb_lane)
+CHECK_TOP_RUN := $(call check_signoff_run,$(CHECK_TOP_LEVEL),mrdb)
+CHECK_LANE_NETLIST ?= $(if $(CHECK_LANE_RUN),$(CHECK_LANE_RUN)/layout/final.v,$(BUILD)/$(CHECK_LANE_LEVEL)/final/mrdb_lane.v)
+CHECK_TOP_NETLIST ?= $(if $(CHECK_TOP_RUN),$(CHECK_TOP_RUN)/layout/final.v,$(BUILD)/$(CHECK_TOP_LEVEL)/final/mrdb.v)
+CHECK_LANE_DEF ?= $(BUILD)/$(CHECK_LANE_LEVEL)/final/mrdb_lane.def
+CHECK_TOP_DEF ?= $(BUILD)/$(CHECK_TOP_LEVEL)/final/mrdb.def
 CHECK_CLOCKS := propagated
 check_run_of = $(if $(filter mrdb,$(1)),$(CHECK_TOP_RUN),$(CHECK_LANE_RUN))
+check_level_of = $(if $(filter mrdb,$(1)),$(CHECK_TOP_LEVEL),$(CHECK_LANE_LEVEL))
+# The top's repair rounds are release 2.0's in both releases.
 check_spef = $$(for file in $(if $(call check_run_of,$(1)),$(call check_run_of,$(1))/parasitics/$(2).spef) \
-  $(BUILD)/$(1)_9600/final/$(1).spef $(BUILD)/$(1)_9600/eco_last_parasitics/$(2).spef \
+  $(BUILD)/$(call check_level_of,$(1))/final/$(1).spef $(BUILD)/$(1)_9600/eco_last_parasitics/$(2).spef \
   $(BUILD)/$(1)_9600/eco_last_parasitics/SS.spef; do \
-  test -f $$file && { echo $$file; break; }; done | grep . || echo $(BUILD)/signoff/$(1)_9600/parasitics/$(2).spef)
+  test -f $$file && { echo $$file; break; }; done | grep . || echo $(BUILD)/signoff/$(call check_level_of,$(1))/parasitics/$(2).spef)
 
-# The patched RTL of release 1.1, and the grade's constraints beside the
-# 1.1 GHz ones
-CHECK_RTL_DIR := $(BUILD)/eco/src/rtl
+# The patched RTL of release 1.1 (2.2 for release 2.2), and the grade's
+# constraints beside the 1.1 GHz ones. The floorplan checks read release
+# 2.0's placed levels, which the ECO keeps.
+CHECK_RTL_DIR := $(if $(filter release22,$(CHECK_FROM)),$(BUILD)/eco22/src/rtl,$(BUILD)/eco/src/rtl)
+CHECK_SOURCES := $(if $(filter release22,$(CHECK_FROM)),eco22-sources,eco-sources)
 CHECK_LANE_SDC := constraints/mrdb_lane_mr_9600.sdc
 CHECK_FLAT_RUNS := mr9600:mr:constraints/mrdb_mr_9600.sdc mr8800:mr:constraints/mrdb_mr.sdc \
   1n9600:1n:constraints/mrdb_1n_9600.sdc 1n8800:1n:constraints/mrdb_1n.sdc shift:shift:constraints/mrdb_shift.sdc
@@ -172,8 +180,8 @@ define check_switch_grade
 	  --corners "$(CHECK_DUTY_CORNERS)" --limit $(3) --mr-period $(2) > $(CHECK_OUT)/switch_$(1).txt || true
 endef
 
-ifeq ($(CHECK_FROM),release2)
-check-switch: $(BUILD)/checks/cells.v check-spef eco-sources
+ifneq ($(filter release2 release22,$(CHECK_FROM)),)
+check-switch: $(BUILD)/checks/cells.v check-spef $(CHECK_SOURCES)
 	mkdir -p $(CHECK_OUT)/switch
 	printf '%s\n' $< $(CHECK_SRAM_MODEL) $(CHECK_RTL) flow/checks/check_tb.sv > $(CHECK_OUT)/switch/rtl.f
 	printf '%s\n' $< $(CHECK_SRAM_MODEL) $(CHECK_NETLISTS) flow/checks/check_tb.sv > $(CHECK_OUT)/switch/netlist.f
@@ -462,3 +470,17 @@ endif
 checks-release2: check-scan check-reset check-switch check-switch-cases check-flat check-flat-cases check-clocks \
   check-pulse check-pulse-cases check-cells check-cases check-first-stage check-first-stage-cases \
   check-floorplan check-floorplan-cases check-sram-lead check-sram-lead-cases
+
+# Release 2.2 in the same way, with the ECO's own checks on the lane's wires
+# and the top's layout
+ifneq ($(filter checks-release22,$(MAKECMDGOALS)),)
+ifneq ($(CHECK_FROM),release22)
+$(error checks-release22 reads the release 2.2 layout and needs CHECK_FROM=release22)
+endif
+endif
+
+.PHONY: checks-release22
+checks-release22: check-scan check-reset check-switch check-switch-cases check-flat check-flat-cases check-clocks \
+  check-pulse check-pulse-cases check-cells check-cases check-first-stage check-first-stage-cases \
+  check-floorplan check-floorplan-cases check-sram-lead check-sram-lead-cases \
+  check-eco22-top check-eco22-top-cases check-eco22-wires-cases
