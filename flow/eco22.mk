@@ -50,13 +50,14 @@ $(LANE_ECO22)/synth/$(LANE).v: $(LANE_ECO22)/synth/inputs.sha
 synth-lane-eco22: $(LANE_ECO22)/synth/$(LANE).v
 
 # Changed cones
-# The patch adds the started flag of each capture FIFO and changes the next
-# state of its window count, sum and flag. Comparing the two netlists finds
-# exactly these registers changed among the FIFOs' own (eco/cones.log lists
-# them), and synthesis mapped many other cones differently, which the ECO
-# leaves as they are.
+# The patch adds the started flag and the drift check (drift, steady, stood) to each
+# capture FIFO and changes the next state of its window count, sum and flag.
+# The cone comparison finds all 36 of these changed (eco/cones.log). It also
+# finds over 3,100 other registers whose cones synthesis mapped differently,
+# among them the FIFOs' pointers and centred flags, whose RTL is unchanged.
+# Those keep release 2.0's logic, and sign-off's equivalence proves them.
 ECO22_REGISTERS := u_fifo_*.window_count* u_fifo_*.window_sum* u_fifo_*.window_good*
-ECO22_NEW_REGISTERS := u_fifo_*.started
+ECO22_NEW_REGISTERS := u_fifo_*.started u_fifo_*.drift* u_fifo_*.steady u_fifo_*.stood
 
 $(LANE_ECO22)/eco/patch.tcl: $(LANE_ECO22)/synth/$(LANE).v flow/mrdb_lane/eco_cones.py
 	mkdir -p $(@D)

@@ -226,7 +226,10 @@ def main():
         master, pins = new.cells[name]
         new_outputs.update(net for pin, net in pins.items() if pin in outputs.get(master, ()))
     cell_names = {cell: f"{args.prefix}cell_{index}" for index, cell in enumerate(sorted(set(cells) - set(clock_of)))}
-    cell_names.update({name: name for name in clock_of})
+    # The layout keeps a register's bus brackets escaped, as the netlist
+    # reader stored them. A name given without the escapes is written to the
+    # DEF as a bus bit, and no longer matches its extracted nets.
+    cell_names.update({name: "{" + name.replace("[", "\\[").replace("]", "\\]") + "}" for name in clock_of})
     net_names = {}
     for cell in sorted(cells):
         master, pins = new.cells[cell]
