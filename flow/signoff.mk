@@ -28,7 +28,8 @@ LANE_FINAL_VIEWS = LANE_VIEW_LEF=$(LANE_BUILD)/final/$(LANE).lef \
 SIGNOFF_STEPS := signoff-prepare signoff-build-lane signoff-build-top signoff-build-eco \
   signoff-build-lane-9600 signoff-build-top-9600 signoff-lane-9600 signoff-top-9600 \
   signoff-lane-release2 signoff-top-release2 \
-  signoff-build-eco22 signoff-lane-eco22 signoff-top-eco22 signoff-lane-eco22-8800 signoff-top-eco22-8800
+  signoff-build-eco22 signoff-lane-eco22 signoff-top-eco22 signoff-lane-eco22-8800 signoff-top-eco22-8800 \
+  signoff-bench-reset-strobes
 SIGNOFF_RELEASE1_STEPS := signoff-prepare signoff-build-lane signoff-build-top signoff-build-eco \
   signoff-lane signoff-top signoff-lane-eco signoff-top-eco
 ifneq ($(wildcard flow/checks/checks.mk),)
@@ -61,6 +62,7 @@ $(call step,signoff-lane-eco22) $(call step,signoff-lane-eco22-8800): $(call ste
 $(call step,signoff-top-eco22): $(call step,signoff-build-eco22) $(call step,signoff-lane-eco22)
 $(call step,signoff-top-eco22-8800): $(call step,signoff-build-eco22) $(call step,signoff-lane-eco22-8800)
 $(call step,signoff-checks-release22): $(call step,signoff-lane-eco22) $(call step,signoff-top-eco22)
+$(call step,signoff-bench-reset-strobes): $(call step,signoff-prepare)
 
 # A step's status file holds its verdict, and its log is printed whole when
 # it ends.
@@ -159,3 +161,9 @@ signoff-top-eco22-8800: $(SRAM_POWER_LIB) phy-views eco22-sources
 
 signoff-checks-release22:
 	$(MAKE) -k --no-print-directory CHECK_FROM=release22 checks-release22
+
+# Release 2.2's directed run on strobes that return to the 1N rate after a
+# core reset, at both MR periods, beside sign-off's twelve runs
+.PHONY: signoff-bench-reset-strobes
+signoff-bench-reset-strobes: eco22-sources
+	$(MAKE) --no-print-directory bench-reset-strobes

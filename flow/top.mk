@@ -267,7 +267,7 @@ check-lane: $(LANE_BUILD)/place/$(LANE).odb $(TOP_NETLIST)
 # CI
 # Each step runs whatever the others gave, and the last line counts them.
 CI_OUT := $(BUILD)/ci
-CI_STEPS := bench-model ci-benches ci-bench-directed \
+CI_STEPS := bench-model ci-benches ci-bench-directed bench-reset-strobes \
   ci-lane-place eq-lane ci-lane-early ci-top-place ci-top-early check-lane check-top check-top-cases \
   ci-lane-place-9600 eq-lane-9600 ci-lane-early-9600 ci-top-place-9600 ci-top-early-9600
 
@@ -285,13 +285,14 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Bench, mutant and coverage checks of both releases at both levels, and
-# the bench of speed grade 9600, side by side, each printed whole when it
-# ends
+# Bench, mutant and coverage checks of releases 1.0 and 1.1 at both levels,
+# and the benches of releases 2.1 and 2.2 at the grade, side by side, each
+# printed whole when it ends
 .PHONY: ci-benches ci-lane-bench ci-top-bench ci-lane-eco-bench ci-top-eco-bench ci-lane-9600-bench ci-top-9600-bench
+.PHONY: ci-lane-eco22-bench ci-top-eco22-bench
 ci-benches:
-	$(MAKE) --no-print-directory -j6 --output-sync=target ci-lane-bench ci-top-bench ci-lane-eco-bench ci-top-eco-bench \
-	  ci-lane-9600-bench ci-top-9600-bench
+	$(MAKE) --no-print-directory -j8 --output-sync=target ci-lane-bench ci-top-bench ci-lane-eco-bench ci-top-eco-bench \
+	  ci-lane-9600-bench ci-top-9600-bench ci-lane-eco22-bench ci-top-eco22-bench
 
 ci-lane-bench:
 	signoff run signoff/$(LANE).toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/lane-bench
@@ -316,6 +317,13 @@ ci-lane-9600-bench: eco-sources
 
 ci-top-9600-bench: $(SRAM_POWER_LIB) eco-sources
 	signoff run signoff/$(TOP)_9600.toml --only lock,design,bench --out $(CI_OUT)/top-9600-bench
+
+# Release 2.2: the patched sources of eco/release-2.2 at the grade's MR period
+ci-lane-eco22-bench: eco22-sources
+	signoff run signoff/$(LANE)_eco22.toml --only lock,design,bench --out $(CI_OUT)/lane-eco22-bench
+
+ci-top-eco22-bench: $(SRAM_POWER_LIB) eco22-sources
+	signoff run signoff/$(TOP)_eco22.toml --only lock,design,bench --out $(CI_OUT)/top-eco22-bench
 
 # The placed top with no unconstrained endpoint, illegal cell or loose supply
 ci-top-place: $(TOP_BUILD)/place/$(TOP).odb
