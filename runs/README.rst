@@ -75,6 +75,7 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 `release-2.1`_ top 2.0         top sign-off       +37.1      0       +13.9      0           0      1,649
 `bench-sweep`_                 testbench          --         --      --         --          --     --
 `core-mux-mutant`_             testbench          --         --      --         --          --     --
+`eco-2.2-lane-patch`_          lane ECO stage     +8.8       0       +9.0       --          0      --
 =============================  =================  =========  ======  =========  ==========  =====  ===========
 
 .. _lane-first-synthesis: lane-first-synthesis.rst
@@ -119,3 +120,4 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 .. _release-2.1: release-2.1.rst
 .. _bench-sweep: bench-sweep.rst
 .. _core-mux-mutant: core-mux-mutant.rst
+.. _eco-2.2-lane-patch: eco-2.2-lane-patch.rst
