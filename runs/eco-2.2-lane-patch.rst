@@ -107,14 +107,16 @@ Sign-off on the new lane, one ``--only`` run for each grade:
 =====================  ===========  ===========  ===========  ===========
 figure                 2.0, 1.2GHz  2.2, 1.2GHz  2.0, 1.1GHz  2.2, 1.1GHz
 =====================  ===========  ===========  ===========  ===========
-setup slack, SS        +7.2 ps      @S12@        +31.8 ps     +24.6 ps
-hold slack, FF         +8.3 ps      @H12@        +8.3 ps      +8.3 ps
+setup slack, SS        +7.2 ps      +7.7 ps             +31.8 ps     +24.6 ps
+hold slack, FF         +8.3 ps      +8.3 ps             +8.3 ps      +8.3 ps
 power, MR, TT          7.80 mW      7.85 mW      7.32 mW      7.36 mW
 =====================  ===========  ===========  ===========  ===========
 
 Release 2.0's figures are those of run ``release-2.1``. Each lane run
 passed all the checks it ran, its goals included (``mrdb_lane_eco22_8800``:
-``SIGNOFF PARTIAL``, 24 passed).
+``SIGNOFF PARTIAL``, 24 passed). The 1.2 GHz run was stopped during its DRC
+with every other check passed, and DRC, frozen, timing, power and goals then
+passed in a run of their own (7 passed).
 
 Top
 ---
@@ -124,11 +126,15 @@ views. The flow timed it on the extraction of release 2.0's last repair
 round at +7.8 ps setup (SS) and +13.9 ps hold (FF) at 1.2 GHz, and +60.8
 and +13.9 ps at 1.1 GHz, so no top repair was needed. Sign-off at 1.2 GHz
 read +37.3 ps setup and +13.9 ps hold (release 2.0: +37.1 and +13.9), with
-no top cell added, removed or resized, and IR drop of 1.15%. @TOP11@
+no top cell added, removed or resized, and IR drop of 1.15%. At 1.1 GHz it
+read +109.5 ps setup and +13.9 ps hold (release 2.0: +109.6 and +13.9),
+again with no top cell changed, and IR drop of 1.05% (``mrdb_eco22_8800``:
+``SIGNOFF PARTIAL``, 25 passed, goals left out).
 
-The top's goals check fails at both grades in these runs, on the locked
-limits' bench figures (``bench_write_words_per_kcycle`` and five more),
-which only a run with the bench measures. The ECO's own top goals passed.
+The top's goals check failed in the 1.2 GHz run, on the locked limits'
+bench figures (``bench_write_words_per_kcycle`` and five more), which only a
+run with the bench measures, and was left out of the 1.1 GHz run. The ECO's
+own top goals passed at 1.2 GHz, and the 1.1 GHz figures meet them.
 The top's power here (34.8 mW at 1.2 GHz) counts the lanes by their
 Liberty alone, because the lane runs that it read were partial, so it is
 an estimate and not comparable with release 2.0's 97.2 mW.
