@@ -107,8 +107,8 @@ Sign-off on the new lane, one ``--only`` run for each grade:
 =====================  ===========  ===========  ===========  ===========
 figure                 2.0, 1.2GHz  2.2, 1.2GHz  2.0, 1.1GHz  2.2, 1.1GHz
 =====================  ===========  ===========  ===========  ===========
-setup slack, SS        +7.2 ps      +7.7 ps             +31.8 ps     +24.6 ps
-hold slack, FF         +8.3 ps      +8.3 ps             +8.3 ps      +8.3 ps
+setup slack, SS        +7.2 ps      +7.7 ps      +31.8 ps     +24.6 ps
+hold slack, FF         +8.3 ps      +8.3 ps      +8.3 ps      +8.3 ps
 power, MR, TT          7.80 mW      7.85 mW      7.32 mW      7.36 mW
 =====================  ===========  ===========  ===========  ===========
 
