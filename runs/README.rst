@@ -78,6 +78,7 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 `core-mux-mutant`_             testbench          --         --      --         --          --     --
 `bench-sweep-2.2`_             testbench          --         --      --         --          --     --
 `reset-strobes`_               testbench          --         --      --         --          --     --
+`eco-2.2-lane-patch`_          lane ECO stage     +8.8       0       +9.0       --          0      --
 =============================  =================  =========  ======  =========  ==========  =====  ===========
 
 .. _lane-first-synthesis: lane-first-synthesis.rst
@@ -125,3 +126,4 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 .. _core-mux-mutant: core-mux-mutant.rst
 .. _bench-sweep-2.2: bench-sweep-2.2.rst
 .. _reset-strobes: reset-strobes.rst
+.. _eco-2.2-lane-patch: eco-2.2-lane-patch.rst
