@@ -1,6 +1,52 @@
 --- a/tb/mrdb_tb.sv
 +++ b/tb/mrdb_tb.sv
-@@ -3060,8 +3060,8 @@
+@@ -635,12 +635,14 @@
+ 
+   // Strobes and the PHY models
+   //
+-  // Each strobe runs at the rate that strobe_mr selects, locked to the PLL
+-  // clock of that rate with its own phase (permille of a period after the
+-  // clock's rising edge) and optional jitter. Data for strobe cycle n+1 is
+-  // driven at the falling edge of cycle n, the centre of the eye.
++  // Each strobe runs at the rate that strobe_mr selects, or at the MR rate
++  // while mr_held holds its lane. It is locked to the PLL clock of that rate
++  // with its own phase (permille of a period after the clock's rising edge)
++  // and optional jitter. Data for strobe cycle n+1 is driven at the falling
++  // edge of cycle n, the centre of the eye.
+ 
+   bit strobe_mr [3];
++  bit [7:0] mr_held [3] = '{8'h00, 8'h00, 8'h00};
+   int phase_permille [3][8];
+   int trained_permille [3][8];
+   int jitter_ps [3][8];
+@@ -782,7 +784,7 @@
+     int shift;
+     bit rate;
+     forever begin
+-      rate = strobe_mr[kind];
++      rate = strobe_mr[kind] || mr_held[kind][lane];
+       relock[kind][lane] = 1'b0;
+       if (rate) @(posedge core_clk_mr);
+       else @(posedge core_clk_1n);
+@@ -801,7 +803,7 @@
+       offset_ps -= margin_ps;
+       if (offset_ps < 0) offset_ps += period_ps;
+       if (offset_ps > 0) #(offset_ps / 1000.0);
+-      while (strobe_mr[kind] == rate && !relock[kind][lane]) begin
++      while ((strobe_mr[kind] || mr_held[kind][lane]) == rate && !relock[kind][lane]) begin
+         int jitter;
+         longint n;
+         // Jitter moves the rising edges only, by an amount drawn from the
+@@ -3056,16 +3058,22 @@
+     reg_expect(lane_address(3, 8'h00), 32'h0000_0325);
+   endtask
+ 
++  // Lane and length of the strobe pause in resets
++  localparam int PAUSED_LANE = 2;
++  localparam int PAUSE_MR_PERIODS = 16;
++  localparam int PAUSE_CYCLES = 2;
++
+   // Each reset alone in mid-traffic, then an access and a command right after
    task automatic run_resets();
      logic [31:0] value;
      logic error;
@@ -11,7 +57,12 @@
      longint first_release;
      longint second_release;
      logic [31:0] swap_discards [2];
-@@ -3125,32 +3125,32 @@
+     logic [31:0] early_discards;
++    logic [31:0] pause_discards [2];
+     int stream_counted;
+     set_latency(0, 10, 20);
+     set_latency(1, 11, 21);
+@@ -3125,32 +3133,32 @@
      mixed_traffic(20, 3);
      wait_drained();
  
@@ -67,7 +118,7 @@
      $display("reset with rck0 back later: DISCARDS %0d, with rck1 back later: %0d, all back early: %0d, of %0d commands",
               swap_discards[0], swap_discards[1], early_discards, stream_counted);
      checks_done++;
-@@ -3159,8 +3159,8 @@
+@@ -3159,9 +3167,36 @@
      else if (swap_discards[0] !== swap_discards[1])
        fail($sformatf("DISCARDS %0d with rck0 back at the 1N rate later and %0d with rck1 later: ready moved",
                       swap_discards[0], swap_discards[1]));
@@ -76,9 +127,37 @@
 +    else if (swap_discards[0] !== early_discards + 16)
 +      fail($sformatf("DISCARDS %0d with one read strobe back after 22 MR periods and %0d with all back after 10: expected one window of 16 apart",
                       swap_discards[0], early_discards));
++
++    // A PHY that stops its strobe for a few cycles on its way back to the
++    // 1N rate. Lane 2's rck1 stays at the MR rate for 16 periods, stops for
++    // PAUSE_CYCLES core cycles and then runs at the 1N rate, while every other
++    // strobe is back after 10 periods. Its first window then gathers an extra
++    // entry or two at the MR rate and loses them again in the stop, so the
++    // total lands in 15 to 17, but the pointer strays from one entry a cycle
++    // and stands still twice in a row. That window must not centre, and the
++    // next one sets ready. The same pause on lane 2's hwck must read the
++    // same DISCARDS, and both must read 16 more than with every strobe back
++    // after 10 periods.
++    for (int kind = 0; kind < 2; kind++) begin
++      while (second_release < pll_edges[0] + 210000 / period_1n_ps) second_release += common_period_edges();
++      reset_with_mr_strobes('{early_ps, early_ps, early_ps}, second_release, second_release, pause_discards[kind],
++                            stream_counted, kind ? 0 : 2, PAUSE_MR_PERIODS * period_mr_ps, PAUSE_CYCLES);
++    end
++    $display("reset with lane 2's rck1 paused on its return: DISCARDS %0d, with its hwck paused: %0d",
++             pause_discards[0], pause_discards[1]);
++    checks_done++;
++    if (pause_discards[0] >= stream_counted || pause_discards[1] >= stream_counted)
++      fail("ready came after the command stream, so the resets with a paused strobe cannot be compared");
++    else if (pause_discards[0] !== pause_discards[1])
++      fail($sformatf("DISCARDS %0d with lane 2's rck1 paused on its return and %0d with its hwck paused: ready moved",
++                     pause_discards[0], pause_discards[1]));
++    else if (pause_discards[0] !== early_discards + 16)
++      fail($sformatf("DISCARDS %0d with lane 2's rck1 paused on its return and %0d with all back after 10 MR periods: expected one window of 16 apart",
++                     pause_discards[0], early_discards));
      switch_mode(1'b1);
      mixed_traffic(20, 3);
-@@ -3202,18 +3202,11 @@
+     wait_drained();
+@@ -3202,18 +3237,11 @@
      wait_drained();
    endtask
  
@@ -102,7 +181,7 @@
      check_pc_lane[0] = 8'h00;
      check_pc_lane[1] = 8'h00;
      check_host_lane = 8'h00;
-@@ -3233,6 +3226,19 @@
+@@ -3233,6 +3261,24 @@
      core_release_time = $realtime;
      released_at = pll_edges[0];
      released = cycle;
@@ -114,15 +193,47 @@
 +  // A valid command on every edge from the release until well after ready
 +  // makes DISCARDS count the edges up to the one that sets ready. These
 +  // commands are not booked, so the ports go unchecked until their bursts
-+  // have left.
++  // have left. Where paused_kind names a kind, lane PAUSED_LANE of it stays at
++  // the MR rate until pause_ps, stops for pause_cycles core cycles and then
++  // returns.
 +  task automatic reset_with_mr_strobes(int return_ps [3], longint release_after, output longint released_at,
-+                                       output logic [31:0] discards, output int stream_counted);
++                                       output logic [31:0] discards, output int stream_counted,
++                                       input int paused_kind = -1, input int pause_ps = 0,
++                                       input int pause_cycles = 0);
 +    longint released;
++    if (paused_kind >= 0) mr_held[paused_kind][PAUSED_LANE] = 1'b1;
 +    core_reset_mr_strobes(release_after, released_at, released);
      for (int kind = 0; kind < 3; kind++) begin
        fork
          automatic int strobe_kind = kind;
-@@ -3269,6 +3275,157 @@
+@@ -3242,6 +3288,26 @@
+         end
+       join_none
+     end
++    if (paused_kind >= 0) begin
++      fork
++        automatic int kind = paused_kind;
++        begin
++          #(pause_ps / 1000.0);
++          strobe_skip[kind][PAUSED_LANE] = 1000;
++          #(pause_cycles * period_1n_ps / 1000.0);
++
++          // The generator leaves the MR rate only at the end of its current
++          // period, so the skip is cleared once it has restarted at the 1N
++          // rate, which it marks by clearing relock. It is polled every
++          // picosecond, since a wait on it ends the Verilator run with a null
++          // pointer.
++          mr_held[kind][PAUSED_LANE] = 1'b0;
++          relock[kind][PAUSED_LANE] = 1'b1;
++          while (relock[kind][PAUSED_LANE]) #0.001;
++          strobe_skip[kind][PAUSED_LANE] = 0;
++        end
++      join_none
++    end
+ 
+     // write PC0, read PC0, write PC1, read PC1, on every edge
+     stream_counted = 0;
+@@ -3269,6 +3335,157 @@
      wait_drained();
    endtask
  
@@ -280,7 +391,7 @@
    // 1N clock edges in one common period of the two PLL clocks
    function automatic longint common_period_edges();
      int a;
-@@ -3384,6 +3541,8 @@
+@@ -3384,6 +3601,8 @@
    // state at the same clock phase, so it must accept from the same edge
    // again. There the commands from that edge on are booked and their bursts
    // checked word for word, and the command one edge before must be counted.
@@ -289,7 +400,7 @@
    task automatic ready_edge_after_reset();
      longint start [2];
      longint released [2];
-@@ -3443,8 +3602,30 @@
+@@ -3443,8 +3662,30 @@
        $display("reset %0d: released after edge %0d, first command accepted at edge %0d, DISCARDS %0d",
                 pass + 1, released[pass], accepted[pass], value);
      end
@@ -320,7 +431,7 @@
    // Interleaver holds and switch requests that meet
    task automatic run_holds();
      switch_mode(1'b1);
-@@ -3972,6 +4153,7 @@
+@@ -3972,6 +4213,7 @@
        "prbs": run_prbs();
        "resets": run_resets();
        "reset_handshake": run_reset_handshake();
