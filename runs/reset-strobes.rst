@@ -135,6 +135,80 @@ synchronizer two flops longer. Both were built in scratch copies of release
 2.2's RTL. Each fails on ``DISCARDS 38 with rck0 back at the 1N rate later and
 39 with rck1 later: ready moved`` or the like, at both periods.
 
+Paused return on one lane
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's mutant check of the top first caught 28 of 30 mutants. Survivor 3
+holds ``recentre`` at 1 in the logic of ``steady`` of lane 2's rck1 FIFO, so
+that flag is set again at every edge. The FIFO then judges a window only by
+its total and its last edge, and forgets a drift or a double stand-still
+earlier in it. None of the resets above makes a window like that.
+
+``resets`` now ends with two more core resets. In the first, lane 2's rck1
+stays at the MR rate for 16 MR periods after the release, stops for two core
+cycles and then runs at the 1N rate, while every other strobe is back after
+10 periods. This is a PHY that pauses its strobe while it changes rate. The
+first window of that FIFO picks up one or two extra entries at the MR rate
+and loses them again in the stop, so its total lands in 15 to 17. The
+pointer runs ahead of one entry a cycle and then stands still twice in a
+row, so the window must fail and the FIFO centres one window later. The
+second reset pauses lane 2's hwck in the same way. Both must read the same
+DISCARDS, and 16 more than the reset with every strobe back after 10 periods.
+The bench holds one lane at the MR rate with a new flag (``mr_held``) and
+stops its strobe with the existing pulse skip.
+
+The mutant was built in a scratch copy of release 2.2's RTL, with ``steady``
+set at every edge in ``u_lane2.u_fifo_rck1`` alone, and run with the new bench
+in Verilator (seed 1).
+
+==============  ===========  ==============  ===========  ===========  =======
+RTL             period (ns)  apb_clk (ps)    rck1 paused  hwck paused  verdict
+==============  ===========  ==============  ===========  ===========  =======
+release 2.2     0.833        1000 to 6379    39           39           PASS
+release 2.2     0.909        1000 to 6379    39           39           PASS
+release 2.2     0.909        9000            40           40           PASS
+release 2.2     0.833        9000            39           39           PASS
+survivor 3      0.833        all four        23           39           FAIL
+survivor 3      0.909        1000 to 6379    23           39           FAIL
+survivor 3      0.909        9000            24           40           FAIL
+==============  ===========  ==============  ===========  ===========  =======
+
+The apb_clk phases were 1000, 3000, 6379 and 9000 ps. At 9000 ps and
+0.909 ns every count, the reset with all strobes back early included, is one
+higher, so the checks still hold. The mutant fails with ``DISCARDS 23 with
+lane 2's rck1 paused on its return and 39 with its hwck paused: ready
+moved``.
+
+We picked the timing with the reference model first (a copy of the window
+class whose ``steady`` is set at every edge) and then checked its margin in
+Verilator at 6379 ps. The correct RTL passed with the MR run ended after 14
+to 18 periods and stops of one to three cycles, at both periods. The mutant
+was caught everywhere except with a stop of three cycles at 0.909 ns, where
+it reads 39 too. The bench uses 16 periods and two cycles, inside that
+range.
+
+Lane 2's first 1N pulse comes 16.4 to 19.8 ns after the release, at core
+edge 14 to 16, and ready is set at edge 43 (DISCARDS 39, against 24 at edge
+28 in ``reset_handshake``), 27 to 29 edges later and inside the interface's
+48. ``resets`` does not check the
+bound itself, and this figure is worked out from the counts, not measured.
+
+Survivor 6
+~~~~~~~~~~
+
+Survivor 6 never takes the CENTRE arm of ``top_switch`` in the logic of
+``asked_q``, so that flag is no longer cleared when CENTRE ends. We take it
+as equivalent and did not try to kill it. ``asked_q`` is read only at the
+edge that leaves CENTRE, where ``recentred`` takes its old value, and that
+read comes before the clear. CENTRE is entered only from reset, which clears
+``asked_q``, or from MOVE. MOVE is reached only through DRAIN, and DRAIN only
+from RUN at a start, which writes ``asked_q`` with the pending request. So
+every read sees the value of the reset or of the last start, whether or not
+the clear happened, and no output or other register reads ``asked_q``
+between. The state register has exactly the four states, so the default arm
+cannot be reached either. This is an argument and was not proved by
+equivalence.
+
 Ready edge with the strobes at the 1N rate
 ------------------------------------------
 
@@ -159,7 +233,8 @@ Run times
 
 The twelve sign-off runs of release 2.2's bench took 1.0 to 14.5 s each in
 Verilator at both periods, all passing (``resets`` 5.4 and 5.7 s, ``prbs``
-the longest), within the 40 s aim. Of the directed runs, ``recentre`` took
+the longest), within the 40 s aim. With the two paused resets ``resets``
+takes 8.6 s at 0.909 ns and 8.7 s at 0.833 ns, on a loaded machine. Of the directed runs, ``recentre`` took
 1.7 s and ``retrain_miss`` 40.4 s at 0.909 ns and 37.0 s at 0.833 ns, both
 passing.
 
