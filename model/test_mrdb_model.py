@@ -1093,3 +1093,46 @@ def test_centring_window_holds_at_most_a_remnant_of_the_mr_rate(period, failing)
                 lead = record.first_edge - 3 - first / CORE_1N
                 earliest = lead if earliest is None else min(earliest, lead)
     assert -(failing + 1) < earliest < -1
+
+
+# A strobe that stays at the MR rate for 16 periods after the release, stops
+# for two core cycles and comes back at the 1N rate, as lane 2's in the
+# resets run of the bench
+
+class ForgetfulWindow(CentringWindow):
+    """A window whose steady flag is set again at every edge."""
+
+    def edge(self, number, pointer, recentre=False):
+        self.steady = True
+        super().edge(number, pointer, recentre)
+
+
+def paused_return(phase, period):
+    stop = 16 * period
+    restart = stop + 2 * CORE_1N
+    edges = strobe_edges(phase - 200 * period, period, stop)
+    first_1n = CORE_1N // 2
+    while first_1n < restart:
+        first_1n += CORE_1N
+    return edges + strobe_edges(first_1n, CORE_1N, 400_000)
+
+
+def centred_edge(window, strobe):
+    writes = strobe_writes(strobe, LANE_RESET_EDGES * CORE_1N)
+    for number in range(LANE_RESET_EDGES + 1, 120):
+        window.edge(number, pointer_seen(writes, (number - 2) * CORE_1N))
+    return window.centred_edge
+
+
+@pytest.mark.parametrize("period", MR_PERIODS)
+def test_paused_return_fails_its_first_window_on_the_drift_check(period):
+    for phase in range(3, period, 7):
+        strobe = paused_return(phase, period)
+        window = CentringWindow("2.2")
+        centred = centred_edge(window, strobe)
+        first = window.windows[0]
+        assert first.count in CENTRING_COUNTS and not first.steady
+        assert centred == first.last_edge + 1 + CENTRING_WINDOW
+
+        # a window that forgot the drift would centre on the first window
+        assert centred_edge(ForgetfulWindow("2.2"), strobe) == first.last_edge + 1

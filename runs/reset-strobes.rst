@@ -179,9 +179,12 @@ higher, so the checks still hold. The mutant fails with ``DISCARDS 23 with
 lane 2's rck1 paused on its return and 39 with its hwck paused: ready
 moved``.
 
-We picked the timing with the reference model first (a copy of the window
-class whose ``steady`` is set at every edge) and then checked its margin in
-Verilator at 6379 ps. The correct RTL passed with the MR run ended after 14
+We picked the timing with the reference model first. Its new test of the
+paused return tries every strobe phase in 7 ps steps at both periods. The
+first window counts 15 to 17 and fails the drift check, the FIFO centres 16
+edges later, and a copy of the window whose ``steady`` is set at every edge
+centres on the first window. With the stop taken out, the window counts 18
+and the test fails. We then checked the margin in Verilator at 6379 ps. The correct RTL passed with the MR run ended after 14
 to 18 periods and stops of one to three cycles, at both periods. The mutant
 was caught everywhere except with a stop of three cycles at 0.909 ns, where
 it reads 39 too. The bench uses 16 periods and two cycles, inside that
