@@ -196,6 +196,20 @@ edge 14 to 16, and ready is set at edge 43 (DISCARDS 39, against 24 at edge
 48. ``resets`` does not check the
 bound itself, and this figure is worked out from the counts, not measured.
 
+Sign-off's bench, coverage and mutant checks of the top (``signoff run
+signoff/mrdb_eco22.toml --only lock,design,bench,mutants,coverage``) then
+passed with the new bench. The twelve runs took 42 s in all, against 53 s in
+the earlier run.
+
+.. code-block:: text
+
+   PASS  bench        42 of 42 items passed, 552 s
+   PASS  mutants      2 of 2 items passed, 905 s
+   all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
+   3,all,caught,test=resets,"lane_capture_fifo.sv:194: u_lane2.u_fifo_hwck.recentre stuck at 1 in 'if (recentre) begin', in the logic of u_lane2.u_fifo_rck1.steady"
+
+The same check of ``mrdb_eco22_8800`` was not run.
+
 Survivor 6
 ~~~~~~~~~~
 
@@ -251,10 +265,12 @@ Not covered
 * ``reset_strobes`` does not set the MR clock's phase at the release, and on
   release 2.1 at 0.833 ns as few as 6 of 57 cases failed. It failed at every
   phase tried, but no phase was shown to be the worst.
-* Sign-off's own bench and mutant checks of release 2.2 were not run, since
-  its configurations and make rules are not on this branch yet. For the same
-  reason ``bench-reset-strobes`` is not yet a CI step or part of
-  ``make signoff``.
+* Sign-off's mutant check of release 2.2 ran on ``mrdb_eco22`` only (29 of
+  30 caught, survivor 6 left as equivalent by argument). ``mrdb_eco22_8800``
+  was not run with the new bench.
+* The paused resets pause lane 2 alone and check the ready bound only by
+  arithmetic. A pause on other lanes, other pause lengths in sign-off's runs
+  and other strobe phases were not tried in the simulator.
 * Every strobe rises on the falling core edge (phase 500) in
   ``reset_strobes`` and ``resets``, so all lanes see the same edges, and the
   bench takes the return edge from lane 0's strobe. Other strobe phases were
