@@ -208,7 +208,9 @@ the earlier run.
    all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
    3,all,caught,test=resets,"lane_capture_fifo.sv:194: u_lane2.u_fifo_hwck.recentre stuck at 1 in 'if (recentre) begin', in the logic of u_lane2.u_fifo_rck1.steady"
 
-The same check of ``mrdb_eco22_8800`` was not run.
+The same check of ``mrdb_eco22_8800`` (bench and mutants, without
+coverage) also caught 29 of 30, survivor 3 by ``resets`` again and survivor
+6 the one left. Its twelve runs took 54 s in all.
 
 Survivor 6
 ~~~~~~~~~~
@@ -265,9 +267,8 @@ Not covered
 * ``reset_strobes`` does not set the MR clock's phase at the release, and on
   release 2.1 at 0.833 ns as few as 6 of 57 cases failed. It failed at every
   phase tried, but no phase was shown to be the worst.
-* Sign-off's mutant check of release 2.2 ran on ``mrdb_eco22`` only (29 of
-  30 caught, survivor 6 left as equivalent by argument). ``mrdb_eco22_8800``
-  was not run with the new bench.
+* Survivor 6 is left in both mutant checks as equivalent by argument, not
+  by a proof.
 * The paused resets pause lane 2 alone and check the ready bound only by
   arithmetic. A pause on other lanes, other pause lengths in sign-off's runs
   and other strobe phases were not tried in the simulator.
