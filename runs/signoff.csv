@@ -56,6 +56,44 @@ mrdb_eco,synth_cells,4514
 mrdb_eco,timed_endpoints,14583
 mrdb_eco,wire_length_um,263954
 mrdb_eco,write_latency_mode_spread,0
+mrdb_eco22,bench_read_latency_cycles,14
+mrdb_eco22,bench_read_words_per_kcycle,1000
+mrdb_eco22,bench_write_latency_cycles,12
+mrdb_eco22,bench_write_words_per_kcycle,1000
+mrdb_eco22,cell_area_um2,1649.06
+mrdb_eco22,core_area_um2,50808.4
+mrdb_eco22,die_area_um2,50808.4
+mrdb_eco22,excepted_endpoints,1688
+mrdb_eco22,exceptions,43
+mrdb_eco22,hold_slack_ns,0.013859
+mrdb_eco22,max_delays_ns,12.083
+mrdb_eco22,period_ns,0.833
+mrdb_eco22,power_mw,97.575
+mrdb_eco22,read_latency_mode_spread,0
+mrdb_eco22,setup_slack_ns,0.037283
+mrdb_eco22,synth_cells,4505
+mrdb_eco22,timed_endpoints,14583
+mrdb_eco22,wire_length_um,259528
+mrdb_eco22,write_latency_mode_spread,0
+mrdb_eco22_8800,bench_read_latency_cycles,14
+mrdb_eco22_8800,bench_read_words_per_kcycle,1000
+mrdb_eco22_8800,bench_write_latency_cycles,12
+mrdb_eco22_8800,bench_write_words_per_kcycle,1000
+mrdb_eco22_8800,cell_area_um2,1649.06
+mrdb_eco22_8800,core_area_um2,50808.4
+mrdb_eco22_8800,die_area_um2,50808.4
+mrdb_eco22_8800,excepted_endpoints,1688
+mrdb_eco22_8800,exceptions,43
+mrdb_eco22_8800,hold_slack_ns,0.013859
+mrdb_eco22_8800,max_delays_ns,12.159
+mrdb_eco22_8800,period_ns,0.909
+mrdb_eco22_8800,power_mw,90.8518
+mrdb_eco22_8800,read_latency_mode_spread,0
+mrdb_eco22_8800,setup_slack_ns,0.109525
+mrdb_eco22_8800,synth_cells,4505
+mrdb_eco22_8800,timed_endpoints,14583
+mrdb_eco22_8800,wire_length_um,259528
+mrdb_eco22_8800,write_latency_mode_spread,0
 mrdb_lane,bench_read_latency_cycles,14
 mrdb_lane,bench_read_words_per_kcycle,1000
 mrdb_lane,bench_write_latency_cycles,12
@@ -107,6 +145,40 @@ mrdb_lane_eco,setup_slack_ns,0.040208
 mrdb_lane_eco,synth_cells,14876
 mrdb_lane_eco,timed_endpoints,35802
 mrdb_lane_eco,wire_length_um,106845
+mrdb_lane_eco22,bench_read_latency_cycles,14
+mrdb_lane_eco22,bench_read_words_per_kcycle,1000
+mrdb_lane_eco22,bench_write_latency_cycles,12
+mrdb_lane_eco22,bench_write_words_per_kcycle,1000
+mrdb_lane_eco22,cell_area_um2,3391.18
+mrdb_lane_eco22,core_area_um2,4130.86
+mrdb_lane_eco22,die_area_um2,4284.07
+mrdb_lane_eco22,excepted_endpoints,352
+mrdb_lane_eco22,exceptions,22
+mrdb_lane_eco22,hold_slack_ns,0.008276
+mrdb_lane_eco22,max_delays_ns,12.083
+mrdb_lane_eco22,period_ns,0.833
+mrdb_lane_eco22,power_mw,7.84508
+mrdb_lane_eco22,setup_slack_ns,0.00772
+mrdb_lane_eco22,synth_cells,15167
+mrdb_lane_eco22,timed_endpoints,35847
+mrdb_lane_eco22,wire_length_um,104221
+mrdb_lane_eco22_8800,bench_read_latency_cycles,14
+mrdb_lane_eco22_8800,bench_read_words_per_kcycle,1000
+mrdb_lane_eco22_8800,bench_write_latency_cycles,12
+mrdb_lane_eco22_8800,bench_write_words_per_kcycle,1000
+mrdb_lane_eco22_8800,cell_area_um2,3391.18
+mrdb_lane_eco22_8800,core_area_um2,4130.86
+mrdb_lane_eco22_8800,die_area_um2,4284.07
+mrdb_lane_eco22_8800,excepted_endpoints,352
+mrdb_lane_eco22_8800,exceptions,22
+mrdb_lane_eco22_8800,hold_slack_ns,0.008276
+mrdb_lane_eco22_8800,max_delays_ns,12.159
+mrdb_lane_eco22_8800,period_ns,0.909
+mrdb_lane_eco22_8800,power_mw,7.36023
+mrdb_lane_eco22_8800,setup_slack_ns,0.02464
+mrdb_lane_eco22_8800,synth_cells,15167
+mrdb_lane_eco22_8800,timed_endpoints,35847
+mrdb_lane_eco22_8800,wire_length_um,104221
 mrdb_lane_release2,bench_read_latency_cycles,14
 mrdb_lane_release2,bench_read_words_per_kcycle,1000
 mrdb_lane_release2,bench_write_latency_cycles,12
