@@ -1416,7 +1416,17 @@ resets                             each reset alone and both together, mid-traff
                                    three resets with the strobes at the MR rate: two whose
                                    read strobes return to the 1N rate at swapped times and
                                    must set ready on the same edge, and one whose strobes
-                                   return early and must set it one window later
+                                   return early and must set it one window later; in
+                                   release 2.2 a late read strobe in the middle of the first
+                                   window, one window after the early reset, and a lane-2
+                                   strobe that stops for two cycles on its way back, on rck1
+                                   and then on hwck, which must read the same count
+strobe returns (release 2.2)       ``reset_strobes``, outside sign-off's twelve runs: core
+                                   resets in MR traffic with hwck, rck0, rck1 and all three
+                                   back at the 1N rate at steps across the first three
+                                   windows and after 200 ns, at 0.833 and 0.909 ns; ready
+                                   never under an MR strobe and within 48 edges of the last
+                                   return, then traffic with no slip or near
 =================================  ==========================================================
 
 Release 1.1 is an ECO, so its testbench changes are a patch on the release
@@ -1430,7 +1440,10 @@ clear to the edge from the APB section's rule (run records *Testbench
 scheduling by core edge* and *PRBS checker timing at known core edges*). Release 2.0 had run the
 bench unchanged at 0.833 ns, where ``latency_mr`` and ``lane_skew`` failed
 on the bench's own APB timing. ``make bench-sweep`` runs both variants over
-the MR periods from 0.833 to 0.909 ns and over ``apb_clk`` phases.
+the MR periods from 0.833 to 0.909 ns and over ``apb_clk`` phases. Release
+2.2's bench is a second patch, ``eco/release-2.2/tb.patch``, on release 2.1's
+bench, applied with the RTL patch of release 2.2 (run record *Strobe returns
+after a core reset*).
 
 Short scripts of the project cover what the sign-off command does not measure:
 
