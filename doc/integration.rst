@@ -352,6 +352,30 @@ the grade are worth knowing: the lane's own setup slack at 1.2 GHz is
 at SS is 404.6 ps, 4.8 ps above the 48% of the period that the project
 holds them to.
 
+Release 2.2
+-----------
+
+Release 2.2 is an ECO of release 2.0's lane that changes when a capture FIFO
+centres after a core reset (*MRDB core interface*, section Capture FIFOs,
+Centring rule). ``make handoff`` builds its views in ``build/handoff``, and
+``make handoff-2.1`` builds release 2.1's in ``build/handoff-2.1``.
+
+For integration nothing of the floorplan moves. The lane's abstract is byte
+for byte release 2.0's, the top's DEF and netlist are release 2.0's, and the
+top's GDS differs only inside the eight lane instances. The lane's netlist,
+GDS, SPEF and timing models are new, and the constraints are those of
+release 2.0 for both grades. The PHYs keep the strobe behaviour they had: the
+strobes run through ``core_rst_n`` at either rate and return to the 1N rate
+at any time after it, and a strobe may stop briefly while it changes rate.
+No requirement is added.
+
+For software, STATUS.ready after a core reset with every strobe at the 1N
+rate now rises 11 core edges earlier, at edge 28 after the release, so
+DISCARDS after such a reset counts 11 fewer commands. After a reset in MR
+traffic ready waits until every strobe has run at the 1N rate for a whole
+centring window, at most 48 core edges after the last one returns. Software
+that waits for ready, as the live switch does, needs no change.
+
 Open misses
 -----------
 

@@ -6,6 +6,69 @@ Each release of the MRDB core is one layout and one testbench, built by
 ``signoff`` command. The figures here come from the release runs named in
 each section, whose records stand in ``runs/``.
 
+Release 2.2
+-----------
+
+Release 2.2 is a functional ECO of release 2.0's routed lane that changes
+when a capture FIFO centres. In release 2.1 a FIFO's first window after a
+core reset started at the release, while the strobe domain was still leaving
+reset, so the window counted a pointer that stood still for about five core
+edges. A strobe still at the MR rate could fill that gap, count 15 to 17
+entries and centre its FIFO on the MR rate. STATUS.ready then rose, and once
+the strobe returned to the 1N rate the FIFO sat one entry off or slipped,
+against the interface's promise that ready follows once the strobes run at
+the 1N rate. A core reset in MR traffic takes exactly this path.
+
+The new centring rule (*MRDB core interface*, section Capture FIFOs,
+Centring rule) starts the first window after a reset at the first pointer
+move that the FIFO sees, and centres a FIFO only on a window in which the
+pointer stayed within one entry of one entry a core edge at every edge and
+never stood still at two edges in a row. A fresh review of the first rule
+(R22-1 to R22-8 of *Design review*) found that an MR strobe that pauses
+inside a window could still centre its FIFO, which the drift check closes,
+and the reference model found the last such case, which the two-zero rule
+closes. The model follows the RTL edge for edge. No integration requirement
+on the PHYs is added.
+
+- Each FIFO gains five flops (``started``, a two-bit drift, ``steady`` and
+  ``stood``), fifteen a lane. The ECO stage copies their cones and the new
+  next state of the 36 window registers into release 2.0's routed lane,
+  legalizes and routes them incrementally: 243 cells added, 120 removed,
+  none resized or moved (run record *Release 2.2 ECO stage on the routed
+  lane*). The lane's outline, pins and abstract and the top's layout are
+  release 2.0's byte for byte.
+- With every strobe at the 1N rate through a reset, ready now rises at edge
+  28 after the release instead of 39, so the DISCARDS count after a reset
+  falls by 11.
+- The testbench of release 2.2 is a patch on release 2.1's. Its new run
+  ``reset_strobes`` fails on release 2.1's RTL (38 of 57 cases at 0.909 ns,
+  20 at 0.833 ns) and passes on release 2.2's, and ``resets`` was rebuilt
+  for the new rule, with a case that stops a strobe for two cycles on its
+  way back (run record *Strobe returns after a core reset*).
+- The bench's PHY model numbers each strobe pulse at its nominal rise, and
+  the half-bit exemption of the check after a switch is E + 42 ps at the
+  falling point (review item TB-2), in the interface, the model and the
+  bench. ``make bench-sweep`` passes all 1,848 runs (run record *Testbench
+  sweep with the PHY model numbering fix*).
+- ``check-sram-stress`` times the top at FF with the SRAM macro at 0.7 of
+  its delay (review item G-7, run record *SRAM lead stress run at FF*).
+
+The ECO's price, from the sign-off runs against release 2.0:
+
+==================================  ===================  ===================
+figure                              release 2.0          release 2.2
+==================================  ===================  ===================
+lane setup slack, 1.2 / 1.1 GHz     +7.2 / +31.8 ps      +7.7 / +24.6 ps
+top setup slack, 1.2 / 1.1 GHz      +37.1 / +109.6 ps    +37.3 / +109.5 ps
+hold slack, lane and top            +8.3, +13.9 ps       +8.3, +13.9 ps
+lane power, MR workload, TT         7.82 mW at 1.2 GHz   7.85 mW
+top power with its lanes            97.4 mW at 1.2 GHz   97.6 mW
+==================================  ===================  ===================
+
+At 1.1 GHz the lane's worst path is ``core_rst_n`` into a PRBS checker's
+error flag, which the new cones' reset inverter loads on the port buffer's
+net, so the 1.1 GHz target of the ECO is 15 ps.
+
 Release 2.1
 -----------
 
@@ -133,9 +196,10 @@ These are known and not fixed.
 - The SRAM clock pins' low phase at SS is 404.6 ps at 1.2 GHz, 4.8 ps above
   check-pulse's bound of 399.8 ps. The eight buffers between the core mux
   and the SRAMs lengthen the high phase by 12 ps (run record *Top at speed
-  grade 9600*). The layout does not change in release 2.1, so this stays.
-- The lane's setup slack at 1.2 GHz is +7.2 ps, set by the SRAM inputs'
-  budget of 700 ps, whose real path the top times.
+  grade 9600*). The top's layout does not change in releases 2.1 and 2.2,
+  so this stays.
+- The lane's setup slack at 1.2 GHz is +7.7 ps (+7.2 ps in release 2.0),
+  set by the SRAM inputs' budget of 700 ps, whose real path the top times.
 - Releases 1.0 and 1.1 use RVT synchronizers, whose measured resolution
   time constant gives a Gray synchronizer of a parked strobe an MTBF of days
   at 1.1 GHz. They are frozen, so this is listed, not mended.
@@ -144,18 +208,17 @@ These are known and not fixed.
   accesses a second would bring the APB request's MTBF to years.
 - Rising data on LVT flops has no measured time constant (*Design review*,
   section Speed grade 9600).
-- Strobes that still run at the MR rate when the first centring window
-  after a core reset ends (about 22 ns or more after the release at
-  0.909 ns) can leave FIFOs centred on the MR rate, one entry off with near
-  set once the strobes return. The interface says that ready follows once
-  the strobes run at the 1N rate. This was seen in a probe copy of the bench
-  and no run covers it (run record *Strobe reset test*).
-- The step 7 check exempts E + 29 ps around the falling point for a FIFO
-  with its changed flag clear, where the falling sampler's boundary can lie
-  E + 42 ps away (review item TB-2). The fix widens a tolerance and waits
-  for the next change of the procedure.
-- The check-flat stress run at FF with the SRAM macro at 0.7 of its delay
-  (review item G-7) is not written.
+- The fifteen flops that release 2.2's ECO adds to each lane sit on no scan
+  chain, because the stage does not restitch the routed lane's chains. Scan
+  shift is release 2.0's, and scan patterns do not reach the new centring
+  state.
+- Step 1 of the live switch acts on a FIFO's changed flag alone after a
+  reset. A FIFO that centred one entry off, which release 2.2 allows only for
+  a strobe that stops in the last edges of a window and then also sets slip,
+  would go into 1N training (review item R22-5).
+- The top's mutant survivor 6 of release 2.2, the clear of the switch
+  control's requested flag in its centring state, is argued equivalent in
+  run record *Strobe returns after a core reset*, without a proof.
 - The twelve sign-off runs of the bench took 25 to 38 s in run
   ``release-2.1``. With the longer ``clock_switch`` of commit 287ebdc the
   grade's top took 43 s on a loaded machine, over the 40 s that sign-off
