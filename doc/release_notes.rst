@@ -53,16 +53,19 @@ on the PHYs is added.
 - ``check-sram-stress`` times the top at FF with the SRAM macro at 0.7 of
   its delay (review item G-7, run record *SRAM lead stress run at FF*).
 
-The ECO's price, from the sign-off runs against release 2.0:
+Run ``release-2.2`` (commit dcbcbb3, run record *Release 2.2*) gave SIGNOFF
+PASS for release 2.2's lane and top at 1.2 and 1.1 GHz, and for release
+2.1's four configurations beside them. The ECO's price, from that run:
 
 ==================================  ===================  ===================
-figure                              release 2.0          release 2.2
+figure                              release 2.1          release 2.2
 ==================================  ===================  ===================
 lane setup slack, 1.2 / 1.1 GHz     +7.2 / +31.8 ps      +7.7 / +24.6 ps
 top setup slack, 1.2 / 1.1 GHz      +37.1 / +109.6 ps    +37.3 / +109.5 ps
 hold slack, lane and top            +8.3, +13.9 ps       +8.3, +13.9 ps
-lane power, MR workload, TT         7.82 mW at 1.2 GHz   7.85 mW
-top power with its lanes            97.4 mW at 1.2 GHz   97.6 mW
+lane cells placed, cell area        17,418, 3,376.5 um2  17,541, 3,391.2 um2
+lane power, MR workload, TT         7.80 mW at 1.2 GHz   7.85 mW
+top power with its lanes            97.2 mW at 1.2 GHz   97.6 mW
 ==================================  ===================  ===================
 
 At 1.1 GHz the lane's worst path is ``core_rst_n`` into a PRBS checker's
@@ -219,10 +222,9 @@ These are known and not fixed.
 - The top's mutant survivor 6 of release 2.2, the clear of the switch
   control's requested flag in its centring state, is argued equivalent in
   run record *Strobe returns after a core reset*, without a proof.
-- The twelve sign-off runs of the bench took 25 to 38 s in run
-  ``release-2.1``. With the longer ``clock_switch`` of commit 287ebdc the
-  grade's top took 43 s on a loaded machine, over the 40 s that sign-off
-  aims at, which slows its gate-level and mutant checks.
+- The twelve sign-off runs of the bench took 41 to 47 s in all in run
+  ``release-2.2`` on a loaded machine, over the 40 s that sign-off aims at,
+  which slows its gate-level and mutant checks.
 - No run shows an APB access that completes in the first cycle after a
   core reset, since the interface lets such an access end with an error
   (review item TB-4).
