@@ -72,6 +72,7 @@ include flow/lane.mk
 -include flow/handoff.mk
 -include flow/eco.mk
 -include flow/eco22.mk
+-include flow/eco23.mk
 
 # Top synthesis
 # The lane is a hardened partition and stays a box, declared by its RTL. The
