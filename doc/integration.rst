@@ -159,15 +159,14 @@ it is the one the core is verified with (testbench runs ``retrain_miss`` and
    sends that lane back to 1N mode for training. Only then does MR traffic
    start.
 
-A switch takes about 125 ns plus the time that the PHYs take to change rate
-(estimate of MRDB core plan, Clock switch): up to about 100 ns to drain the
-last read at RL = 63, a few cycles of each clock at the mux, and about 20
-cycles at the new rate to centre. The whole sequence takes about 10 us of APB
-accesses and 2 us of waiting in each mode, besides training (estimate).
-LANE_STATUS shows which FIFOs have centred while software waits. The
-sequence relies on the PHY keeping each lane's strobe delay and the phase
-between the two PLL outputs the same in both modes, which nothing inside the
-core measures.
+A switch to MR mode takes about 160 ns with nothing in flight, plus up to
+about 100 ns to drain the last read at RL = 63 and the time that the PHYs take
+to change rate (estimate of *MRDB core plan*, section Clock switch). The whole
+sequence takes about 10 us of APB accesses and 2 us of waiting in each mode,
+besides training (estimate). LANE_STATUS shows which FIFOs have centred while
+software waits. The sequence relies on the PHY keeping each lane's strobe
+delay and the phase between the two PLL outputs the same in both modes, which
+nothing inside the core measures.
 
 Power
 -----

@@ -48,13 +48,16 @@ in 1N mode. W is the number of UIs per PC cycle: 4 in MR mode and 8 in 1N
 mode. In MR mode a PC lane uses bits 3:0 of its byte, bits 7:4 are driven 0 on
 output and ignored on input.
 
+Undefined data of a burst means its UIs, its enables and the cycles they take
+at its port. Every other burst is exact.
+
 Modes
 -----
 
 ================  ==============  ============  =====================================
 mode              core clock      strobes       use
 ================  ==============  ============  =====================================
-1N (after reset)  core_clk_1n     1.25 ns       one channel busy at a time, 8 UI/cycle
+1N (after reset)  core_clk_1n     1.25 ns       either channel, 8 UI/cycle
 MR                core_clk_mr     0.909 ns      both channels, 4 UI/cycle on each PC
 MR, 9600 grade    core_clk_mr     0.833 ns      as MR, at 1.2 GHz
 shift             scan_clk        scan_clk      scan shift at 100 MHz
@@ -170,7 +173,7 @@ for that mode.
   started on the host port at a, the later of s and a + 2. UI j is launched on
   ``host_rdata`` for lane i by edge s + floor((h + j) / 8), in bit
   (h + j) mod 8. ``host_rdata_en[i]`` is high in every cycle in which lane i
-  launches at least one UI.
+  launches at least one UI. Bits that carry no UI are 0.
 
 LR is 14 in both modes. A read that follows the previous read by two cycles or
 more is never held, so with the rising crossing edge on the rck FIFO its
@@ -187,20 +190,22 @@ Spacing
 -------
 
 A burst takes two cycles on a host port, so the host keeps any two writes at
-least 2 cycles apart, and likewise any two reads (a read one cycle after
-another is tolerated and held, as above). It keeps commands to one channel in
-one direction at least 16 / W cycles apart (4 in MR mode, 2 in 1N mode),
+least 2 cycles apart, and likewise any two reads, except that a read may follow
+another by one cycle where the read before those two came at least 3 cycles
+before the first (it is then held, as above). It keeps commands to one channel
+in one direction at least 16 / W cycles apart (4 in MR mode, 2 in 1N mode),
 because a burst takes 16 / W cycles on its PC port. Under these rules a read
-is held at most one cycle in MR mode and never in 1N mode. Two writes one cycle
-apart give undefined write data for both bursts, and nothing else.
+is held at most one cycle. Two writes one cycle apart give undefined write
+data for both bursts, and nothing else.
 
 Where two bursts of one channel and direction use ranks with different
-alignment, their UIs at the PC port must not overlap: if burst A and then
-burst B start at PC port UI positions pA and pB (position = cycle x W + bit,
-from the formulas above), pB >= pA + 16 must hold. The lane then merges the
-last UIs of A and the first of B in one cycle, each with its own shift. If the
-rule is broken the data of both bursts at that port is undefined, and nothing
-else is affected.
+alignment, their UIs at the PC port must not overlap. With PC port UI
+positions pA and pB (position = cycle x W + bit, from the formulas above), if
+burst A starts at the PC port before burst B, whatever the order of their
+commands, pB >= pA + 16 must hold. The lane then merges the last UIs of A and
+the first of B in one cycle, each with its own shift. If the rule is broken
+the data of both bursts at that port is undefined, and nothing else is
+affected.
 
 Lane tables
 -----------
@@ -222,7 +227,10 @@ nothing else. Software writes it with no host burst in flight, for example
 during a clock switch after the drain (see Clock switch).
 
 Cycle delays range from 0 to ALIGN_DEPTH - 4, where ALIGN_DEPTH is 96. A
-larger value gives undefined data for that rank, and nothing else.
+larger value gives undefined data for that rank. A write cycle delay above the
+range also gives undefined data for the other write bursts of that channel,
+because its burst can land on their entries of the alignment line. Nothing
+else is affected.
 
 All table entries reset to 0, which is "alignment at zero".
 
@@ -480,10 +488,21 @@ CLK_CTRL.recentre. A write with recentre set runs steps 2, 3 and 6 in the mode
 in use without moving the mux, and STATUS.recentred is set when it ends. A
 write that changes the mode and sets recentre makes one switch, and also sets
 STATUS.recentred. A write to CLK_CTRL while a switch or a re-centring is in
-progress takes effect when it has ended.
+progress takes effect when it has ended. Of several such writes the last mode
+written is taken, and a recentre bit in any of them gives one re-centring, as
+a single write of that mode with recentre set would.
 
 Ready is set only after every lane has reported its FIFOs not centred and then
 centred again, so a ready left over from before the request never ends it.
+STATUS.ready is set no later than the later of two edges. The first is 134
+core edges after edge c + 3 of the CLK_CTRL write (see APB), or after the edge
+that launches the last UI of the last accepted burst if that comes later. The
+second is 48 core edges after the first edge at the new rate of the last
+strobe to reach it, as after a reset (see Centring rule). For a request
+written during a switch or re-centring, the edge at which that one sets ready
+takes the place of edge c + 3. The 134 edges cover the drain's 100, the mux's
+10, one centring window of 16 and 8 edges of registers between them
+(*MRDB core plan*, section Clock switch).
 
 STATUS.ready stays 1 while the core drains and falls when the mux is operated
 (for a re-centring, when the drain has ended). STATUS.mode changes when the
@@ -608,10 +627,11 @@ strobes run at the 1N rate, within the bound of the Centring rule. To use the fa
 writes EDGE_1N and the 1N tables for it and re-centres (see Live switch).
 
 ``apb_rst_n`` resets the APB side of the bridge only. Its minimum length is
-100 ns. The register contents are kept. An access in progress is abandoned: a
-write is either done once or not done, a read has no effect, and no other
-access is ever made in its place. The core side of the bridge is cleared
-through a synchronizer, so no request or acknowledge stays pending.
+100 ns. While it is low, the completer ignores the APB inputs and holds
+``apb_pready`` low. The register contents are kept. An access in progress is
+abandoned: a write is either done once or not done, a read has no effect, and
+no other access is ever made in its place. The core side of the bridge is
+cleared through a synchronizer, so no request or acknowledge stays pending.
 
 Each reset alone, or both together, brings the core to a state where the first
 APB access after the release completes normally (with ``apb_pslverr`` only if
@@ -630,6 +650,8 @@ re-centring                                 the MR branch at its next falling ed
 during a switch                             register and counter and the FIFOs carry
                                             on; only the access in progress is
                                             abandoned, as above
+APB access in progress when                 ends, normally or with ``apb_pslverr``
+``core_rst_n`` falls
 ==========================================  ==========================================
 
 APB
@@ -662,12 +684,15 @@ example, in 1N mode an access on an idle bridge whose setup phase is sampled
 PRBS_CTRL write takes effect on edge 87.
 
 A write to a top register takes effect at edge c + 3, and the register holds
-the new value from that edge on. A discarded command counts in DISCARDS two
-edges after the edge at which it was sampled. Because the clear wins where the
-two meet, a DISCARDS clear that takes effect at edge E leaves exactly the
-discarded commands sampled at edge E - 1 or later. For example, a clear with
-c = 81 takes effect at edge 84. If commands sampled at edges 70 to 99 are
-refused and the one at edge 100 is accepted, DISCARDS then reads 17.
+the new value from that edge on. A read of a top register returns it as it
+stood after edge c + 2. A discarded command counts in DISCARDS two edges after
+the edge at which it was sampled. Because the clear wins where the two meet, a
+DISCARDS clear that takes effect at edge E leaves exactly the discarded
+commands sampled at edge E - 1 or later. For example, a clear with c = 81
+takes effect at edge 84. If commands sampled at edges 70 to 99 are refused and
+the one at edge 100 is accepted, DISCARDS then reads 17.
+
+Bits that no table lists read 0, and writes to them are ignored.
 
 Top registers
 
@@ -698,8 +723,7 @@ burst of that mode is in flight (for the set in use, after a clock switch has
 drained the core, or with no command for 200 cycles). A write under
 traffic gives undefined data for the bursts in flight.
 
-Lane registers (offset within the lane's 0x100 window, 16 bits, upper APB data
-bits read 0)
+Lane registers (offset within the lane's 0x100 window, 16 bits)
 
 ==============  ============  ====  ==========================================
 offset          name          acc   fields
@@ -730,8 +754,11 @@ offset          name          acc   fields
                                     [5] rck0, [6] rck1 near (advisory);
                                     [8] hwck, [9] rck0, [10] rck1 changed: the
                                     half bit has changed; near and changed are
-                                    sticky, write 1 to clear, reset 0, and may
-                                    be set after a reset or a switch
+                                    sticky, write 1 to clear, reset 0; changed
+                                    may be set by a reset or a switch, near
+                                    only by a centred FIFO (see Capture
+                                    FIFOs), and one set before a switch is
+                                    kept
 0x40 + 4k       HOST_ERR_k    RO/W  host checker errors in UI k (k = 0..7),
                                     16 bits, saturating; any write clears it
 0x60 + 4k       DRAM_ERR_k    RO/W  DRAM checker errors in UI k, likewise
@@ -740,9 +767,9 @@ offset          name          acc   fields
 4w                                  w: 0 = write, 1 = read
 ==============  ============  ====  ==========================================
 
-EDGE_1N and EDGE_MR reset to 0 and use bits 2:0 only. Other offsets in a lane
-window, 0x1C to 0x3C among them, give ``apb_pslverr``. In MR mode a UI shift of
-4 to 7 in a write or read table entry is taken modulo 4.
+EDGE_1N and EDGE_MR reset to 0. Other offsets in a lane window, 0x1C to 0x3C
+among them, give ``apb_pslverr``. In MR mode a UI shift of 4 to 7 in a write
+or read table entry is taken modulo 4.
 
 STATUS.slip is set while any lane's slip flag is set, and a write of 1 clears
 it only once every lane's flags are clear, so software clears the lanes'
@@ -793,17 +820,18 @@ was received after switch-on. Switching a checker off keeps its counters, and
 switching it on again starts a new fill.
 
 Counted in core edges at the lane's ports (see Lane partition), a PRBS_CTRL
-write that takes effect on edge E switches a checker on or off from the word
-that it takes after E. The host checker takes the word that edge e launches
-on ``wr_slice`` after edge e, and the DRAM checker takes rckN cycle n after
-edge n + 3, counted in the labels of the FIFO's crossing edge. An error in the
-word taken after edge t reaches its counter on edge t + 2, and a clear that
-takes effect on that edge drops it. A read of HOST_ERR_k or DRAM_ERR_k whose
-``cfg_sel`` is sampled at edge c returns the counter as it stood after edge
-c + 1. For example, with the host stream held at 0, a checker switched on by
-a write sampled at edge 82 first counts on edge 89, in position 7. A clear of
-HOST_ERR_3 sampled at edge 123 and a read sampled at edge 127 then return 3.
-Section APB gives the edge at which the lane samples an APB access.
+write that takes effect on edge E switches a generator on or off from the
+word launched by edge E + 1, and its inject bit inverts UI 0 of that word if
+the generator is on after the write. The write switches a checker on or off
+from the word that it takes after E. The host checker takes the word that
+edge e launches on ``wr_slice`` after edge e, and the DRAM checker takes rckN
+cycle n after edge n + 3, counted in the labels of the FIFO's crossing edge.
+An error in the word taken after edge t reaches its counter on edge t + 2,
+and a clear that takes effect on that edge drops it. For example, with the
+host stream held at 0, a checker switched on by a write sampled at edge 82
+first counts on edge 89, in position 7. A clear of HOST_ERR_3 sampled at edge
+123 and a read sampled at edge 127 then return 3. Section APB gives the edge
+at which the lane samples an APB access.
 
 Release 1.0 counts e[n] alone. There a stream held at 0 counts nothing once
 the history is full, so the read of the example returns 0, and a UI flipped
@@ -870,8 +898,6 @@ the new clock has started.
 =========================================  =========================================
 case                                       outcome
 =========================================  =========================================
-generator switched on and its inject bit   UI 0 of the first cycle is inverted
-set in one write
 inject bit with the generator off          no effect
 generator on across a switch               the sequence continues without a break,
                                            at the W of each mode
@@ -927,8 +953,11 @@ CLK_CTRL.recentre during a switch or    carried out once it has ended, as a
 re-centring                             second centring
 CLK_CTRL mode change and recentre in    one switch, STATUS.recentred set at its
 one write                               end
-changed and near flags after reset or   may be set; software clears them
-a switch                                before it reads them
+changed and near flags after reset or   changed may be set by a reset or a
+a switch                                switch, near only by a centred FIFO (see
+                                        Capture FIFOs), and one set before a
+                                        switch is kept; software clears them
+                                        before it reads them
 crossing edge in netlist simulation     a testbench that does not know the
                                         decision point offset cannot predict
                                         the label of a strobe within 120 ps of
@@ -936,7 +965,7 @@ crossing edge in netlist simulation     a testbench that does not know the
                                         outside that range or reads the held
                                         edge and PHASE instead
 lane register access and traffic        independent
-APB access and core reset               pslverr, no effect (see Resets)
+APB access while ``core_rst_n`` is low  pslverr, no effect (see Resets)
 APB reset during an access              write done once or not at all, no access
                                         invented or repeated
 command in a switch or before ready     discarded and counted
@@ -991,6 +1020,9 @@ cfg_rdata[15:0]        out    read data, two cycles after cfg_sel
 cfg_err                out    unmapped offset, two cycles after cfg_sel
 =====================  =====  =================================================
 
+The timing below holds for words whose strobe cycles the FIFO read after it
+centred. Earlier words on ``wr_slice`` and ``pcN_rd_slice`` are undefined.
+
 Lane timing, in core edges at the lane's ports (constants in ``mrdb_pkg``):
 
 - Host write: ``wr_slice`` launched by edge e holds the host UIs of stream
@@ -1009,8 +1041,11 @@ Lane timing, in core edges at the lane's ports (constants in ``mrdb_pkg``):
 - Host read: a word sampled from ``rd_slice`` with ``rd_valid`` at edge e has
   its UI k launched on ``host_rdata`` by edge e + 2 + floor((h + k) / 8), in
   bit (h + k) mod 8 (LANE_HOST_RD = 2).
-- Registers: ``cfg_rdata`` and ``cfg_err`` are valid two edges after the edge
-  that samples ``cfg_sel``; a write takes effect on that same edge.
+- Registers: ``cfg_sel`` may be high on any edge, consecutive ones included.
+  ``cfg_rdata`` and ``cfg_err`` are valid two edges after the edge that
+  samples ``cfg_sel``, and a write takes effect on that same edge. A read
+  returns the register as it stood after the edge that follows the one that
+  samples ``cfg_sel``.
 - Tables: a burst whose start flag is sampled at edge s takes its rank's
   cycle delay and UI shift as they stood after edge s-1, so it uses a table
   write whose ``cfg_sel`` was sampled at edge s-3 or earlier, and no later

@@ -23,8 +23,8 @@ Data flow
 In MR mode both pseudo-channels run at 4400 MT/s, so each lane carries 8 host
 UIs and 4 UIs per pseudo-channel in each core cycle. With both channels busy
 the core moves one 64-bit host word per cycle in either direction. In 1N mode
-the host and one pseudo-channel run at 6400 MT/s with 8 UIs per cycle, and only
-one channel is busy at a time.
+the host and the pseudo-channels run at 6400 MT/s with 8 UIs per cycle, and
+the host's bursts go to either channel.
 
 Write path
 ~~~~~~~~~~
@@ -301,10 +301,29 @@ every lane and waits for ``fifo_ready`` as after a switch. Software uses it
 after the switch to MR mode, once it has chosen the crossing edges (see
 Crossing edge of a capture FIFO).
 
-For example, with RL = 63 the last read accepted in 1N mode leaves the host
-port about 80 cycles (100 ns) after it was accepted. Centring then needs about
-20 cycles at the new rate once the strobes have changed, so a switch takes
-about 125 ns plus the time the PHYs take (estimate).
+The switch control counts core edges, so a switch ends on a known edge. Take
+a CLK_CTRL write that takes effect at edge c + 3, with nothing in flight and
+every strobe at the new rate by the time the new clock starts. The control
+leaves RUN at edge c + 4 and loads its drain count of 100, which it loads
+again on every edge at which the top is busy. A re-centring starts one edge
+later, because its request waits an edge in the pending flop. The 100 edges
+cover a lane's largest write alignment (92 cycles at ``ALIGN_DEPTH`` 96) and
+its output stages. The first recentre pulse goes out at c + 101 and the mux
+moves at c + 105. The control then counts 8 edges, which take the old clock's
+last two edges, the pause and the new clock's first edges, and sends the
+second pulse at c + 114. The lanes register it, so each FIFO starts its
+window at c + 116, judges it at c + 132 and centres at c + 133. The lane's
+``fifo_ready``, the top's register of it and the ready flop add three edges,
+so STATUS.ready is set at edge c + 136 after a switch and c + 137 after a
+re-centring, which is the interface's bound of 134 edges from c + 3. The top
+is last seen busy at least two edges before the last UI of a burst leaves its
+port, so a burst in flight delays ready by less than the time it takes to
+leave. A strobe that reaches the new rate after the new clock's first few
+edges can spoil the first window, and ready then follows within 48 edges of
+its first edge at the new rate, as after a reset. From 1N to MR mode the 133
+edges take about 160 ns, 104 of them at 1.25 ns before the pause. A read
+accepted just before the write at RL = 63 leaves the host port about 80
+cycles later and adds about 100 ns (estimate).
 
 After centring, a FIFO whose pointer distance moves by two entries or more
 from its centred value sets the lane's slip flag. One entry of movement is
