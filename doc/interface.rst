@@ -227,10 +227,7 @@ nothing else. Software writes it with no host burst in flight, for example
 during a clock switch after the drain (see Clock switch).
 
 Cycle delays range from 0 to ALIGN_DEPTH - 4, where ALIGN_DEPTH is 96. A
-larger value gives undefined data for that rank. A write cycle delay above the
-range also gives undefined data for the other write bursts of that channel,
-because its burst can land on their entries of the alignment line. Nothing
-else is affected.
+larger value gives undefined data for that rank, and nothing else.
 
 All table entries reset to 0, which is "alignment at zero".
 
