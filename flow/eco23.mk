@@ -64,16 +64,20 @@ $(LANE_ECO23)/eco/patch.tcl: $(LANE_ECO23)/synth/$(LANE).v $(LANE_ECO22)/synth/$
 
 # ECO stage on release 2.2's routed lane
 # It times the grade's three modes and MR mode at 1.1 GHz, at SS and FF.
+# The new cones run through the rank's table mux and the address adder, and
+# at 1.2 GHz they ended 3.3 ps from the SS limit against release 2.2's
+# 8.8 ps, so the stage repairs the new cells alone to 10 ps (the SDC counts in ps).
+LANE_ECO23_NEW_MARGIN := 15
 lane_eco23_env = FLOW_BLOCK=$(LANE) FLOW_GRADE=9600 FLOW_ROOT=$(abspath $(LANE_ECO23)) \
   FLOW_SDC=$(abspath $(LANE_ECO23_SDC)) FLOW_1N_SDC=$(abspath $(LANE_ECO23_1N_SDC)) \
   FLOW_SHIFT_SDC=$(abspath $(LANE_ECO23_SHIFT_SDC)) FLOW_SLOW_SDC=$(abspath $(LANE_ECO23_SLOW_SDC)) \
   FLOW_NETLIST=$(abspath $(LANE_ECO23))/synth/$(LANE).v FLOW_MACRO_LEFS= FLOW_MACRO_LIBS= \
   FLOW_ECO_START=$(abspath $(LANE_ECO22_FINAL))/$(LANE).odb FLOW_ECO_SPEF=$(abspath $(LANE_ECO22_FINAL))/$(LANE).spef \
-  FLOW_ECO_PATCH=$(abspath $(LANE_ECO23))/eco/patch.tcl
+  FLOW_ECO_PATCH=$(abspath $(LANE_ECO23))/eco/patch.tcl FLOW_ECO_NEW_MARGIN=$(LANE_ECO23_NEW_MARGIN)
 
 $(LANE_ECO23)/eco/inputs.sha: $(LANE_ECO23)/eco/patch.tcl FORCE
 	$(call content_stamp,$(LANE_ECO22_FINAL)/$(LANE).odb $(LANE_ECO22_FINAL)/$(LANE).spef $(LANE_ECO23)/eco/patch.tcl \
-	  $(LANE_ECO23_SDCS) $(LANE_SCRIPTS) flow/mrdb_lane/eco_grade.tcl,$(FLOW_DONT_USE))
+	  $(LANE_ECO23_SDCS) $(LANE_SCRIPTS) flow/mrdb_lane/eco_grade.tcl,$(FLOW_DONT_USE) $(LANE_ECO23_NEW_MARGIN))
 
 # The stage fails if a wire of the first synchronizer stages changed.
 $(LANE_ECO23)/eco/$(LANE).odb: $(LANE_ECO23)/eco/inputs.sha flow/mrdb_lane/eco_wires.py

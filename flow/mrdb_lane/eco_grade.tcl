@@ -254,6 +254,34 @@ detailed_placement
 # stands just under 0.
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin -0.01
+
+# Margin on the new paths
+# With FLOW_ECO_NEW_MARGIN set, the new cells alone are repaired to that
+# setup margin, with every release cell and net held, so that a new cone
+# does not spend the release's slack where it ends on a narrow path.
+if {[info exists ::env(FLOW_ECO_NEW_MARGIN)] && $::env(FLOW_ECO_NEW_MARGIN) ne ""} {
+  set held {}
+  foreach inst [$layout getInsts] {
+    if {![dict exists $added_names [$inst getName]]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  set held_nets {}
+  foreach net [$layout getNets] {
+    if {![$net isSpecial] && ![dict exists $eco_nets [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+  repair_timing -setup -setup_margin $::env(FLOW_ECO_NEW_MARGIN)
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  foreach net $held_nets {
+    $net setDoNotTouch 0
+  }
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
