@@ -4,17 +4,18 @@
 # HANDOFF_FROM is the build folder whose sign-off results are handed off. It
 # is only read, so it can be another checkout's build folder; the rules of the
 # flow then run only where it is this checkout's own.
-# HANDOFF_RELEASE picks the databases: 2.2 (the default) is the centring ECO
-# lane in release 2.0's top, 2.1 and 2.0 share the layout of speed grade 9600
+# HANDOFF_RELEASE picks the databases: 2.3 (the default) is the write line
+# ECO on release 2.2's lane, in release 2.0's top, 2.2 the centring ECO lane
+# in release 2.0's top, 2.1 and 2.0 share the layout of speed grade 9600
 # and differ in their testbench alone, 1.1 is the ECO lane in the release 1.0
 # top, 1.0 the release before that ECO. Each release has its own folder.
 HANDOFF_FROM ?= $(BUILD)
-HANDOFF_RELEASE ?= 2.2
-HANDOFF_GRADE := $(filter 2.0 2.1 2.2,$(HANDOFF_RELEASE))
-HANDOFF_SUFFIX := $(if $(filter 2.2,$(HANDOFF_RELEASE)),_eco22,$(if $(HANDOFF_GRADE),_9600,$(if $(filter 1.0,$(HANDOFF_RELEASE)),,_eco)))
+HANDOFF_RELEASE ?= 2.3
+HANDOFF_GRADE := $(filter 2.0 2.1 2.2 2.3,$(HANDOFF_RELEASE))
+HANDOFF_SUFFIX := $(if $(filter 2.3,$(HANDOFF_RELEASE)),_eco23,$(if $(filter 2.2,$(HANDOFF_RELEASE)),_eco22,$(if $(HANDOFF_GRADE),_9600,$(if $(filter 1.0,$(HANDOFF_RELEASE)),,_eco))))
 HANDOFF_LANE_DIR := $(LANE)$(HANDOFF_SUFFIX)
 HANDOFF_TOP_DIR := $(TOP)$(HANDOFF_SUFFIX)
-HANDOFF := $(BUILD)/handoff$(if $(filter 2.2,$(HANDOFF_RELEASE)),,-$(HANDOFF_RELEASE))
+HANDOFF := $(BUILD)/handoff$(if $(filter 2.3,$(HANDOFF_RELEASE)),,-$(HANDOFF_RELEASE))
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_LANE_FINAL := $(HANDOFF_FROM)/$(HANDOFF_LANE_DIR)/final
 HANDOFF_TOP_STAGE := $(if $(wildcard $(HANDOFF_FROM)/$(HANDOFF_TOP_DIR)/final/$(TOP).odb),final,eco)
@@ -22,7 +23,7 @@ HANDOFF_TOP_DB := $(HANDOFF_FROM)/$(HANDOFF_TOP_DIR)/$(HANDOFF_TOP_STAGE)/$(TOP)
 HANDOFF_TOP_NETLIST := $(HANDOFF_FROM)/$(HANDOFF_TOP_DIR)/$(HANDOFF_TOP_STAGE)/$(TOP).v
 HANDOFF_SIGNOFF := $(HANDOFF_FROM)/signoff
 HANDOFF_SDCS := $(foreach level,$(TOP) $(LANE),$(foreach mode,mr 1n shift,constraints/$(level)_$(mode).sdc))
-# Releases 2.0, 2.1 and 2.2 serve both grades: MR mode at 1.2 and 1.1 GHz, and
+# Releases 2.0 to 2.3 serve both grades: MR mode at 1.2 and 1.1 GHz, and
 # 1N mode with the MR PLL at either rate. Their lane takes the SRAM data from
 # 100 ps at the earliest in every mode, so its files are the grade's own.
 ifneq ($(HANDOFF_GRADE),)
@@ -36,12 +37,15 @@ handoff_level_files = $(HANDOFF)/gds/$(1).gds $(HANDOFF)/lef/$(1).lef $(HANDOFF)
 HANDOFF_FILES := $(call handoff_level_files,$(LANE)) $(call handoff_level_files,$(TOP)) \
   $(addprefix $(HANDOFF)/sdc/,$(notdir $(HANDOFF_SDCS)))
 
-.PHONY: handoff handoff-2.1 handoff-2.0 handoff-1.1 handoff-1.0 handoff-release handoff-files handoff-cases
+.PHONY: handoff handoff-2.2 handoff-2.1 handoff-2.0 handoff-1.1 handoff-1.0 handoff-release handoff-files handoff-cases
 # The top was built and signed off on the lane's final views, which make
 # signoff passes on its command line. Without them the top's rules would
 # see the lane's early abstract and start the top again. The rules of
-# releases 2.0 to 2.2 are those of their grade.
+# releases 2.0 to 2.3 are those of their grade.
 handoff:
+	$(MAKE) --no-print-directory GRADE=9600 HANDOFF_RELEASE=2.3 handoff-release
+
+handoff-2.2:
 	$(MAKE) --no-print-directory GRADE=9600 HANDOFF_RELEASE=2.2 handoff-release
 
 handoff-2.1:

@@ -286,13 +286,13 @@ ci:
 	test $$failed -eq 0
 
 # Bench, mutant and coverage checks of releases 1.0 and 1.1 at both levels,
-# and the benches of releases 2.1 and 2.2 at the grade, side by side, each
+# and the benches of releases 2.1 to 2.3 at the grade, side by side, each
 # printed whole when it ends
 .PHONY: ci-benches ci-lane-bench ci-top-bench ci-lane-eco-bench ci-top-eco-bench ci-lane-9600-bench ci-top-9600-bench
-.PHONY: ci-lane-eco22-bench ci-top-eco22-bench
+.PHONY: ci-lane-eco22-bench ci-top-eco22-bench ci-lane-eco23-bench ci-top-eco23-bench
 ci-benches:
 	$(MAKE) --no-print-directory -j8 --output-sync=target ci-lane-bench ci-top-bench ci-lane-eco-bench ci-top-eco-bench \
-	  ci-lane-9600-bench ci-top-9600-bench ci-lane-eco22-bench ci-top-eco22-bench
+	  ci-lane-9600-bench ci-top-9600-bench ci-lane-eco22-bench ci-top-eco22-bench ci-lane-eco23-bench ci-top-eco23-bench
 
 ci-lane-bench:
 	signoff run signoff/$(LANE).toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/lane-bench
@@ -324,6 +324,13 @@ ci-lane-eco22-bench: eco22-sources
 
 ci-top-eco22-bench: $(SRAM_POWER_LIB) eco22-sources
 	signoff run signoff/$(TOP)_eco22.toml --only lock,design,bench --out $(CI_OUT)/top-eco22-bench
+
+# Release 2.3: release 2.2's with the patches of eco/release-2.3
+ci-lane-eco23-bench: eco23-sources
+	signoff run signoff/$(LANE)_eco23.toml --only lock,design,bench --out $(CI_OUT)/lane-eco23-bench
+
+ci-top-eco23-bench: $(SRAM_POWER_LIB) eco23-sources
+	signoff run signoff/$(TOP)_eco23.toml --only lock,design,bench --out $(CI_OUT)/top-eco23-bench
 
 # The placed top with no unconstrained endpoint, illegal cell or loose supply
 ci-top-place: $(TOP_BUILD)/place/$(TOP).odb

@@ -50,9 +50,9 @@ CHECK_TOP_DEF ?= $(BUILD)/mrdb_eco/final/mrdb.def
 CHECK_CLOCKS := propagated
 check_spef = $$(for file in $(BUILD)/signoff/$(1)_eco/parasitics/$(2).spef $(BUILD)/$(1)_eco/final/$(1).spef; do \
   test -f $$file && { echo $$file; break; }; done | grep . || echo $(BUILD)/signoff/$(1)_eco/parasitics/$(2).spef)
-else ifneq ($(filter release2 release22,$(CHECK_FROM)),)
-# Release 2.0, speed grade 9600, judged at 1.2 and 1.1 GHz, and release 2.2,
-# its top with the centring ECO lane, judged the same way. Sign-off's run
+else ifneq ($(filter release2 release22 release23,$(CHECK_FROM)),)
+# Release 2.0, speed grade 9600, judged at 1.2 and 1.1 GHz, and releases 2.2
+# and 2.3, its top with the ECO lanes, judged the same way. Sign-off's run
 # of a level counts only when it is not older than the flow's final DEF, so
 # that a level routed again after its run is never timed with the old
 # extraction. Without it the top has no final SPEF of its own, and takes the
@@ -62,8 +62,9 @@ else ifneq ($(filter release2 release22,$(CHECK_FROM)),)
 check_signoff_run = $(shell test -f $(BUILD)/signoff/$(1)/layout/final.v \
   && ! test $(BUILD)/$(1)/final/$(2).def -nt $(BUILD)/signoff/$(1)/layout/final.v && echo $(BUILD)/signoff/$(1))
 # Each level's build folder is named as its sign-off configuration.
-CHECK_LANE_LEVEL := $(if $(filter release22,$(CHECK_FROM)),mrdb_lane_eco22,mrdb_lane_9600)
-CHECK_TOP_LEVEL := $(if $(filter release22,$(CHECK_FROM)),mrdb_eco22,mrdb_9600)
+CHECK_ECO := $(patsubst release%,eco%,$(filter release22 release23,$(CHECK_FROM)))
+CHECK_LANE_LEVEL := $(if $(CHECK_ECO),mrdb_lane_$(CHECK_ECO),mrdb_lane_9600)
+CHECK_TOP_LEVEL := $(if $(CHECK_ECO),mrdb_$(CHECK_ECO),mrdb_9600)
 CHECK_LANE_RUN := $(call check_signoff_run,$(CHECK_LANE_LEVEL),mrdb_lane)
 CHECK_TOP_RUN := $(call check_signoff_run,$(CHECK_TOP_LEVEL),mrdb)
 CHECK_LANE_NETLIST ?= $(if $(CHECK_LANE_RUN),$(CHECK_LANE_RUN)/layout/final.v,$(BUILD)/$(CHECK_LANE_LEVEL)/final/mrdb_lane.v)
@@ -79,11 +80,11 @@ check_spef = $$(for file in $(if $(call check_run_of,$(1)),$(call check_run_of,$
   $(BUILD)/$(1)_9600/eco_last_parasitics/SS.spef; do \
   test -f $$file && { echo $$file; break; }; done | grep . || echo $(BUILD)/signoff/$(call check_level_of,$(1))/parasitics/$(2).spef)
 
-# The patched RTL of release 1.1 (2.2 for release 2.2), and the grade's
+# The patched RTL of release 1.1 (or of the ECO release), and the grade's
 # constraints beside the 1.1 GHz ones. The floorplan checks read release
-# 2.0's placed levels, which the ECO keeps.
-CHECK_RTL_DIR := $(if $(filter release22,$(CHECK_FROM)),$(BUILD)/eco22/src/rtl,$(BUILD)/eco/src/rtl)
-CHECK_SOURCES := $(if $(filter release22,$(CHECK_FROM)),eco22-sources,eco-sources)
+# 2.0's placed levels, which the ECOs keep.
+CHECK_RTL_DIR := $(if $(CHECK_ECO),$(BUILD)/$(CHECK_ECO)/src/rtl,$(BUILD)/eco/src/rtl)
+CHECK_SOURCES := $(if $(CHECK_ECO),$(CHECK_ECO)-sources,eco-sources)
 CHECK_LANE_SDC := constraints/mrdb_lane_mr_9600.sdc
 CHECK_FLAT_RUNS := mr9600:mr:constraints/mrdb_mr_9600.sdc mr8800:mr:constraints/mrdb_mr.sdc \
   1n9600:1n:constraints/mrdb_1n_9600.sdc 1n8800:1n:constraints/mrdb_1n.sdc shift:shift:constraints/mrdb_shift.sdc
@@ -182,7 +183,7 @@ define check_switch_grade
 	  --corners "$(CHECK_DUTY_CORNERS)" --limit $(3) --mr-period $(2) > $(CHECK_OUT)/switch_$(1).txt || true
 endef
 
-ifneq ($(filter release2 release22,$(CHECK_FROM)),)
+ifneq ($(filter release2 release22 release23,$(CHECK_FROM)),)
 check-switch: $(BUILD)/checks/cells.v check-spef $(CHECK_SOURCES)
 	mkdir -p $(CHECK_OUT)/switch
 	printf '%s\n' $< $(CHECK_SRAM_MODEL) $(CHECK_RTL) flow/checks/check_tb.sv > $(CHECK_OUT)/switch/rtl.f
@@ -532,3 +533,16 @@ checks-release22: check-scan check-reset check-switch check-switch-cases check-f
   check-pulse check-pulse-cases check-cells check-cases check-first-stage check-first-stage-cases \
   check-floorplan check-floorplan-cases check-sram-lead check-sram-lead-cases check-sram-stress \
   check-sram-stress-cases check-eco22-top check-eco22-top-cases check-eco22-wires-cases
+
+# Release 2.3 in the same way, with its ECO's wire check
+ifneq ($(filter checks-release23,$(MAKECMDGOALS)),)
+ifneq ($(CHECK_FROM),release23)
+$(error checks-release23 reads the release 2.3 layout and needs CHECK_FROM=release23)
+endif
+endif
+
+.PHONY: checks-release23
+checks-release23: check-scan check-reset check-switch check-switch-cases check-flat check-flat-cases check-clocks \
+  check-pulse check-pulse-cases check-cells check-cases check-first-stage check-first-stage-cases \
+  check-floorplan check-floorplan-cases check-sram-lead check-sram-lead-cases check-sram-stress \
+  check-sram-stress-cases check-eco23-top check-eco23-top-cases check-eco23-wires-cases
