@@ -20,20 +20,25 @@ LANE_FINAL_VIEWS = LANE_VIEW_LEF=$(LANE_BUILD)/final/$(LANE).lef \
   LANE_VIEW_LIB_FF=$(LANE_BUILD)/final/$(LANE)_ff.lib \
   LANE_VIEW_GDS=$(LANE_BUILD)/final/$(LANE).gds
 
-# Release 2.1 (release 2.0's layout at speed grade 9600, held to both the
-# 1.2 and the 1.1 GHz limits) and release 2.2, the centring ECO on its
-# databases. Releases 1.0 and 1.1 are built too, because release 2.0's
-# frozen tables start from release 1.1's layouts, and make signoff-release1
-# signs them off.
-SIGNOFF_STEPS := signoff-prepare signoff-build-lane signoff-build-top signoff-build-eco \
+# Release 2.3, the write line's ECO on release 2.2's lane, held to both the
+# 1.2 and the 1.1 GHz limits. Release 2.0 and release 2.2's ECO are built
+# first, since release 2.3 starts from their layouts. make signoff-release2
+# signs off release 2.1 (release 2.0's layout at speed grade 9600) and
+# release 2.2. Releases 1.0 and 1.1 are built for it too, because release
+# 2.0's frozen tables start from release 1.1's layouts, and make
+# signoff-release1 signs them off.
+SIGNOFF_STEPS := signoff-prepare signoff-build-lane-9600 signoff-build-top-9600 signoff-build-eco22 \
+  signoff-build-eco23 signoff-lane-eco23 signoff-top-eco23 signoff-lane-eco23-8800 signoff-top-eco23-8800 \
+  signoff-bench-release23
+SIGNOFF_RELEASE2_STEPS := signoff-prepare signoff-build-lane signoff-build-top signoff-build-eco \
   signoff-build-lane-9600 signoff-build-top-9600 signoff-lane-9600 signoff-top-9600 \
   signoff-lane-release2 signoff-top-release2 \
-  signoff-build-eco22 signoff-lane-eco22 signoff-top-eco22 signoff-lane-eco22-8800 signoff-top-eco22-8800 \
-  signoff-bench-reset-strobes
+  signoff-build-eco22 signoff-lane-eco22 signoff-top-eco22 signoff-lane-eco22-8800 signoff-top-eco22-8800
 SIGNOFF_RELEASE1_STEPS := signoff-prepare signoff-build-lane signoff-build-top signoff-build-eco \
   signoff-lane signoff-top signoff-lane-eco signoff-top-eco
 ifneq ($(wildcard flow/checks/checks.mk),)
-SIGNOFF_STEPS += signoff-checks-release2 signoff-checks-release22
+SIGNOFF_STEPS += signoff-checks-release23
+SIGNOFF_RELEASE2_STEPS += signoff-checks-release2 signoff-checks-release22
 SIGNOFF_RELEASE1_STEPS += signoff-checks signoff-checks-eco
 endif
 
@@ -62,7 +67,12 @@ $(call step,signoff-lane-eco22) $(call step,signoff-lane-eco22-8800): $(call ste
 $(call step,signoff-top-eco22): $(call step,signoff-build-eco22) $(call step,signoff-lane-eco22)
 $(call step,signoff-top-eco22-8800): $(call step,signoff-build-eco22) $(call step,signoff-lane-eco22-8800)
 $(call step,signoff-checks-release22): $(call step,signoff-lane-eco22) $(call step,signoff-top-eco22)
-$(call step,signoff-bench-reset-strobes): $(call step,signoff-prepare)
+$(call step,signoff-build-eco23): $(call step,signoff-build-eco22)
+$(call step,signoff-lane-eco23) $(call step,signoff-lane-eco23-8800): $(call step,signoff-build-eco23)
+$(call step,signoff-top-eco23): $(call step,signoff-build-eco23) $(call step,signoff-lane-eco23)
+$(call step,signoff-top-eco23-8800): $(call step,signoff-build-eco23) $(call step,signoff-lane-eco23-8800)
+$(call step,signoff-checks-release23): $(call step,signoff-lane-eco23) $(call step,signoff-top-eco23)
+$(call step,signoff-bench-release23): $(call step,signoff-prepare)
 
 # A step's status file holds its verdict, and its log is printed whole when
 # it ends.
@@ -70,10 +80,14 @@ $(SIGNOFF_STATUS)/%:
 	@if $(MAKE) --no-print-directory $* > $@.log 2>&1; then echo passed > $@; else echo FAILED > $@; fi
 	@echo "=== $*"; cat $@.log; echo "--- $* $$(cat $@)"
 
-.PHONY: signoff signoff-release1 signoff-prepare $(SIGNOFF_STEPS) $(SIGNOFF_RELEASE1_STEPS)
-# Releases 1.0 and 1.1, with steps of their own
+.PHONY: signoff signoff-release1 signoff-release2 signoff-prepare
+.PHONY: $(SIGNOFF_STEPS) $(SIGNOFF_RELEASE1_STEPS) $(SIGNOFF_RELEASE2_STEPS)
+# Earlier releases, with steps of their own
 signoff-release1:
 	@$(MAKE) --no-print-directory SIGNOFF_STATUS=$(SIGNOFF_STATUS)_release1 SIGNOFF_STEPS="$(SIGNOFF_RELEASE1_STEPS)" signoff
+
+signoff-release2:
+	@$(MAKE) --no-print-directory SIGNOFF_STATUS=$(SIGNOFF_STATUS)_release2 SIGNOFF_STEPS="$(SIGNOFF_RELEASE2_STEPS)" signoff
 
 signoff:
 	@rm -rf $(SIGNOFF_STATUS)
@@ -162,8 +176,28 @@ signoff-top-eco22-8800: $(SRAM_POWER_LIB) phy-views eco22-sources
 signoff-checks-release22:
 	$(MAKE) -k --no-print-directory CHECK_FROM=release22 checks-release22
 
-# Release 2.2's directed run on strobes that return to the 1N rate after a
-# core reset, at both MR periods, beside sign-off's twelve runs
-.PHONY: signoff-bench-reset-strobes
-signoff-bench-reset-strobes: eco22-sources
-	$(MAKE) --no-print-directory bench-reset-strobes
+# Release 2.3
+# The ECO reads release 2.2's databases by content and never rebuilds them.
+.PHONY: signoff-build-eco23 signoff-lane-eco23 signoff-top-eco23 signoff-lane-eco23-8800 signoff-top-eco23-8800
+.PHONY: signoff-checks-release23 signoff-bench-release23
+signoff-build-eco23: $(SRAM_POWER_LIB)
+	$(MAKE) --no-print-directory eco23-final
+
+signoff-lane-eco23: eco23-sources grade-sdc
+	flock $(SIGNOFF_LANE_LOCK) signoff run signoff/$(LANE)_eco23.toml $(SIGNOFF_FLAGS)
+
+signoff-top-eco23: $(SRAM_POWER_LIB) phy-views eco23-sources grade-sdc
+	flock $(SIGNOFF_LOCK) signoff run signoff/$(TOP)_eco23.toml $(SIGNOFF_FLAGS)
+
+signoff-lane-eco23-8800: eco23-sources
+	flock $(SIGNOFF_LANE_LOCK) signoff run signoff/$(LANE)_eco23_8800.toml $(SIGNOFF_FLAGS)
+
+signoff-top-eco23-8800: $(SRAM_POWER_LIB) phy-views eco23-sources
+	flock $(SIGNOFF_LOCK) signoff run signoff/$(TOP)_eco23_8800.toml $(SIGNOFF_FLAGS)
+
+signoff-checks-release23:
+	$(MAKE) -k --no-print-directory CHECK_FROM=release23 checks-release23
+
+# Release 2.3's directed runs at both MR periods, beside sign-off's twelve
+signoff-bench-release23: eco23-sources
+	$(MAKE) --no-print-directory bench-eco23-directed
