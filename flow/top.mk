@@ -267,7 +267,7 @@ check-lane: $(LANE_BUILD)/place/$(LANE).odb $(TOP_NETLIST)
 # CI
 # Each step runs whatever the others gave, and the last line counts them.
 CI_OUT := $(BUILD)/ci
-CI_STEPS := bench-model ci-benches ci-bench-directed bench-reset-strobes \
+CI_STEPS := bench-model ci-benches ci-bench-directed \
   ci-lane-place eq-lane ci-lane-early ci-top-place ci-top-early check-lane check-top check-top-cases \
   ci-lane-place-9600 eq-lane-9600 ci-lane-early-9600 ci-top-place-9600 ci-top-early-9600
 
@@ -297,9 +297,10 @@ ci-benches:
 ci-lane-bench:
 	signoff run signoff/$(LANE).toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/lane-bench
 
-# The live-switch runs outside sign-off's list, in the simulator
+# The directed runs outside sign-off's list, on release 2.3's bench and RTL
+# at both MR periods, in the simulator
 ci-bench-directed:
-	$(MAKE) --no-print-directory bench BENCH_RUNS="$(BENCH_DIRECTED)"
+	$(MAKE) --no-print-directory bench-eco23-directed
 
 ci-top-bench: $(SRAM_POWER_LIB)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/top-bench

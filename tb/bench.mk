@@ -107,44 +107,50 @@ bench-sweep: $(BENCH_DIR)/verilator/mrdb_tb $(BENCH_DIR)/verilator-eco/mrdb_tb
 	  --runs "$(BENCH_RUNS) $(BENCH_DIRECTED)" --periods "$(SWEEP_PERIODS)" --phases "$(SWEEP_PHASES)" \
 	  --jobs $(SWEEP_JOBS) --out $(SWEEP_DIR)
 
-# Release 2.2's bench, in the copy with the patches of eco/release-2.2, and
-# its directed run on strobes that return to the 1N rate after a core reset.
-# That run takes about 8 s in the simulator and over two minutes in
-# Verilator, so each has its own target.
-BENCH_ECO22_SRC := $(BUILD)/eco22/src
-BENCH_ECO22_SOURCES := $(patsubst %,$(BENCH_ECO22_SRC)/%,$(filter rtl/% tb/%,$(BENCH_SOURCES))) views/fakeregfile_64x64.sv
-BENCH_ECO22_DIR := $(BENCH_DIR)/eco22
-BENCH_ECO22_DIRECTED := reset_strobes
-BENCH_ECO22_PERIODS := 0.833 0.909
+# Release 2.3's bench, in the copy with the patches of eco/release-2.3, and
+# its directed runs outside sign-off's twelve: the live-switch runs, the
+# strobe returns after a core reset and the write delays out of range, at
+# both MR periods. All eight take under a minute in the simulator, where CI
+# runs them, and about five minutes in Verilator, where reset_strobes
+# alone takes over 90 s a period.
+BENCH_ECO23_SRC := $(BUILD)/eco23/src
+BENCH_ECO23_SOURCES := $(patsubst %,$(BENCH_ECO23_SRC)/%,$(filter rtl/% tb/%,$(BENCH_SOURCES))) views/fakeregfile_64x64.sv
+BENCH_ECO23_DIR := $(BENCH_DIR)/eco23
+BENCH_ECO23_DIRECTED := $(BENCH_DIRECTED) reset_strobes write_delay_range
+BENCH_ECO23_PERIODS := 0.833 0.909
 
-$(BENCH_ECO22_DIR)/files.f: $(BENCH_ECO22_SRC)/applied
+$(BENCH_ECO23_DIR)/files.f: $(BENCH_ECO23_SRC)/applied
 	mkdir -p $(@D)
-	printf '%s\n' $(BENCH_ECO22_SOURCES) > $@
+	printf '%s\n' $(BENCH_ECO23_SOURCES) > $@
 
-$(BENCH_ECO22_DIR)/verilator/mrdb_tb: $(BENCH_ECO22_SRC)/applied
+$(BENCH_ECO23_DIR)/verilator/mrdb_tb: $(BENCH_ECO23_SRC)/applied
 	mkdir -p $(@D)
 	$(VERILATOR) $(VERILATOR_FLAGS) -j $(BENCH_THREADS) -Mdir $(@D) \
-	  -o mrdb_tb $(BENCH_ECO22_SOURCES) > $(@D)/build.log 2>&1
+	  -o mrdb_tb $(BENCH_ECO23_SOURCES) > $(@D)/build.log 2>&1
 
-.PHONY: bench-reset-strobes bench-reset-strobes-verilator
-bench-reset-strobes: $(BENCH_ECO22_DIR)/files.f
+.PHONY: bench-eco23-directed bench-eco23-directed-verilator
+bench-eco23-directed: $(BENCH_ECO23_DIR)/files.f
 	status=0; \
-	for period in $(BENCH_ECO22_PERIODS); do \
-	  for run in $(BENCH_ECO22_DIRECTED); do \
-	    log=$(BENCH_ECO22_DIR)/sim_$${run}_$$period.log; \
-	    $(SIM_RUN) -f $(BENCH_ECO22_DIR)/files.f $(SIM_TOP) mrdb_tb $(SIM_SEED) $(BENCH_SEED) \
+	for period in $(BENCH_ECO23_PERIODS); do \
+	  for run in $(BENCH_ECO23_DIRECTED); do \
+	    log=$(BENCH_ECO23_DIR)/sim_$${run}_$$period.log; \
+	    start=$$(date +%s); \
+	    $(SIM_RUN) -f $(BENCH_ECO23_DIR)/files.f $(SIM_TOP) mrdb_tb $(SIM_SEED) $(BENCH_SEED) \
 	      +test=$$run +period_ns=$$period > $$log 2>&1; \
+	    echo "$$run at $$period ns: $$(($$(date +%s) - start)) s"; \
 	    $(call bench_verdict,$$log,$$run at $$period ns); \
 	  done; \
 	done; \
 	exit $$status
 
-bench-reset-strobes-verilator: $(BENCH_ECO22_DIR)/verilator/mrdb_tb
+bench-eco23-directed-verilator: $(BENCH_ECO23_DIR)/verilator/mrdb_tb
 	status=0; \
-	for period in $(BENCH_ECO22_PERIODS); do \
-	  for run in $(BENCH_ECO22_DIRECTED); do \
-	    log=$(BENCH_ECO22_DIR)/vl_$${run}_$$period.log; \
-	    $(BENCH_ECO22_DIR)/verilator/mrdb_tb +test=$$run +period_ns=$$period > $$log 2>&1; \
+	for period in $(BENCH_ECO23_PERIODS); do \
+	  for run in $(BENCH_ECO23_DIRECTED); do \
+	    log=$(BENCH_ECO23_DIR)/vl_$${run}_$$period.log; \
+	    start=$$(date +%s); \
+	    $(BENCH_ECO23_DIR)/verilator/mrdb_tb +test=$$run +period_ns=$$period > $$log 2>&1; \
+	    echo "$$run at $$period ns: $$(($$(date +%s) - start)) s"; \
 	    $(call bench_verdict,$$log,$$run at $$period ns verilator); \
 	  done; \
 	done; \
