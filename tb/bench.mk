@@ -84,11 +84,13 @@ bench-model:
 	cd model && python3 -m pytest -q
 
 # Sweep over the MR period and apb_clk's phase, outside CI
-# Both benches run: release 1.0's on its RTL, and the patched one of
-# releases 1.1 to 2.1. The MR periods are those of the record *Locked
-# testbench at 833 ps*. Every run clocks core_clk_1n at 1N's 1.25 ns, and
-# latency_1n and reset_handshake stay in 1N mode throughout. MR mode at
-# 1.25 ns is not defined, since the switch then changes no strobe rate.
+# SWEEP_BENCHES picks the benches: release 1.0's on its RTL, the patched one
+# of releases 1.1 to 2.1, and release 2.3's on its RTL, which also takes
+# write_delay_range. The MR periods are those of the record *Locked testbench
+# at 833 ps*. Every run clocks core_clk_1n at 1N's 1.25 ns, and latency_1n
+# and reset_handshake stay in 1N mode throughout. MR mode at 1.25 ns is not
+# defined, since the switch then changes no strobe rate.
+SWEEP_BENCHES ?= 1.0 1.1 2.3
 SWEEP_PERIODS ?= 0.833 0.835 0.840 0.845 0.850 0.860 0.870 0.880 0.890 0.900 0.909
 SWEEP_PHASES ?= 1 1250 2500 3750 5000 6250 7500 8750 1317 9999
 SWEEP_JOBS ?= 8
@@ -100,12 +102,6 @@ $(BENCH_DIR)/verilator-eco/mrdb_tb: $(BENCH_ECO_SRC)/applied
 	mkdir -p $(@D)
 	$(VERILATOR) $(VERILATOR_FLAGS) -j $(BENCH_THREADS) -Mdir $(@D) \
 	  -o mrdb_tb $(BENCH_ECO_SOURCES) > $(@D)/build.log 2>&1
-
-.PHONY: bench-sweep
-bench-sweep: $(BENCH_DIR)/verilator/mrdb_tb $(BENCH_DIR)/verilator-eco/mrdb_tb
-	python3 tb/sweep.py --bench 1.0=$(BENCH_DIR)/verilator/mrdb_tb --bench 1.1=$(BENCH_DIR)/verilator-eco/mrdb_tb \
-	  --runs "$(BENCH_RUNS) $(BENCH_DIRECTED)" --periods "$(SWEEP_PERIODS)" --phases "$(SWEEP_PHASES)" \
-	  --jobs $(SWEEP_JOBS) --out $(SWEEP_DIR)
 
 # Release 2.3's bench, in the copy with the patches of eco/release-2.3, and
 # its directed runs outside sign-off's twelve: the live-switch runs, the
@@ -155,3 +151,17 @@ bench-eco23-directed-verilator: $(BENCH_ECO23_DIR)/verilator/mrdb_tb
 	  done; \
 	done; \
 	exit $$status
+
+# Each bench of the sweep: its binary and the runs it takes beyond the
+# shared ones
+SWEEP_BINARY_1.0 := $(BENCH_DIR)/verilator/mrdb_tb
+SWEEP_BINARY_1.1 := $(BENCH_DIR)/verilator-eco/mrdb_tb
+SWEEP_BINARY_2.3 := $(BENCH_ECO23_DIR)/verilator/mrdb_tb
+SWEEP_MORE_RUNS_2.3 := write_delay_range
+
+.PHONY: bench-sweep
+bench-sweep: $(foreach bench,$(SWEEP_BENCHES),$(SWEEP_BINARY_$(bench)))
+	python3 tb/sweep.py $(foreach bench,$(SWEEP_BENCHES),--bench $(bench)=$(SWEEP_BINARY_$(bench)) \
+	  $(if $(SWEEP_MORE_RUNS_$(bench)),--more-runs "$(bench)=$(SWEEP_MORE_RUNS_$(bench))")) \
+	  --runs "$(BENCH_RUNS) $(BENCH_DIRECTED)" --periods "$(SWEEP_PERIODS)" --phases "$(SWEEP_PHASES)" \
+	  --jobs $(SWEEP_JOBS) --out $(SWEEP_DIR)

@@ -42,6 +42,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--bench", action="append", required=True, help="variant=binary")
     parser.add_argument("--runs", required=True)
+    parser.add_argument("--more-runs", action="append", default=[], help="variant=runs that only this bench takes")
     parser.add_argument("--periods", required=True)
     parser.add_argument("--phases", required=True)
     parser.add_argument("--jobs", type=int, default=4)
@@ -54,10 +55,17 @@ def main():
         old_log.unlink()
     benches = [entry.split("=", 1) for entry in args.bench]
     runs = args.runs.split()
+    bench_runs = {variant: list(runs) for variant, _ in benches}
+    for entry in args.more_runs:
+        variant, more = entry.split("=", 1)
+        if variant not in bench_runs:
+            sys.exit(f"--more-runs names bench {variant}, which is not swept")
+        bench_runs[variant] += more.split()
+    runs = list(dict.fromkeys(run for variant, _ in benches for run in bench_runs[variant]))
     periods = args.periods.split()
     phases = [int(phase) for phase in args.phases.split()]
     jobs = [(pathlib.Path(binary), variant, run, period, phase, out)
-            for variant, binary in benches for period in periods for run in runs for phase in phases]
+            for variant, binary in benches for period in periods for run in bench_runs[variant] for phase in phases]
     for variant, binary in benches:
         if not pathlib.Path(binary).is_file():
             sys.exit(f"bench {variant}: no binary {binary}")
@@ -78,6 +86,9 @@ def main():
         for period in periods:
             cells = []
             for run in runs:
+                if run not in bench_runs[variant]:
+                    cells.append("--")
+                    continue
                 outcomes = [r for r in results if r[0] == variant and r[1] == run and r[2] == period]
                 passed = sum(1 for r in outcomes if r[4])
                 cells.append(f"{passed}/{len(outcomes)}" if passed < len(outcomes) else "all")
