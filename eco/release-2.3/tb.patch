@@ -113,7 +113,7 @@
              fail($sformatf("edge %0d pc%0d_wdata lane %0d = %h, expected %h (UIs in %h)",
                             e, channel, lane, data_port[8 * lane +: 8], data, mask));
            else if (mask != 0) pc_uis_seen[channel] += $countones(mask);
-@@ -4167,6 +4191,95 @@
+@@ -4167,6 +4191,97 @@
      reg_expect(DISCARDS, 32'(expected_discards), 32'hFFFF);
    endtask
  
@@ -121,12 +121,14 @@
 +  //
 +  // A rank with a write cycle delay above ALIGN_DEPTH - 4 is written beside
 +  // bursts of another rank on the same lane and channel, inside the Spacing
-+  // rule, and those must come out exact. The other rank's delays put its
-+  // bursts where the out-of-range burst would start if its delay were taken
-+  // modulo ALIGN_DEPTH. The out-of-range burst carries all ones and the
-+  // others zeros in every group of four UIs, so a UI of the first that lands
-+  // in the others' cycles shows, whichever of them is written last. Lanes
-+  // with both delays at 0 keep them and are checked whole.
++  // rule, and those must come out exact. The other rank's delays place its
++  // bursts at the cycle where the out-of-range burst would start if its
++  // delay were taken modulo ALIGN_DEPTH, or one or two cycles past it where
++  // the other rank is written last, so that it never covers that burst
++  // exactly. The out-of-range burst carries all ones and the others zeros in
++  // every group of four UIs, so any UI of the first that lands in the
++  // others' cycles shows. Lanes with both delays at 0 keep them and are
++  // checked whole.
 +  localparam logic [15:0] OUTSIDE_DATA = 16'hFFFF;
 +  localparam logic [15:0] BESIDE_DATA = 16'h5BA4;
 +
@@ -193,7 +195,7 @@
 +    // 0 four edges later
 +    switch_mode(1'b1);
 +    delay_range_case("MR delays 99 to 127", 0, 3, '{99, 0, 0, 0, 0, 0, 110, 127}, 2,
-+                     0, '{0, 0, 0, 0, 0, 0, 10, 27}, 0, '{4});
++                     0, '{0, 0, 0, 0, 0, 0, 11, 28}, 0, '{4});
 +
 +    // MR: rank 1 first on PC1, then rank 2 out of range on lanes 2 and 4
 +    delay_range_case("MR delays 96 and 105 after rank 1", 1, 2, '{0, 0, 96, 0, 105, 0, 0, 0}, 1,
@@ -209,7 +211,7 @@
    // Run selection
  
    initial begin
-@@ -4217,6 +4330,7 @@
+@@ -4217,6 +4332,7 @@
        "holds": run_holds();
        "retrain_miss": run_retrain_miss();
        "recentre": run_recentre();
