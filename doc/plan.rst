@@ -1427,6 +1427,11 @@ strobe returns (release 2.2)       ``reset_strobes``, outside sign-off's twelve 
                                    windows and after 200 ns, at 0.833 and 0.909 ns; ready
                                    never under an MR strobe and within 48 edges of the last
                                    return, then traffic with no slip or near
+write delays out of range          ``write_delay_range``, outside sign-off's twelve runs: a
+(release 2.3)                      rank with a write cycle delay of 93 to 127 beside writes of
+                                   another rank on the same lane and channel, in both modes,
+                                   on both channels and all eight lanes; the other rank's UIs
+                                   and enables exact, and a delay of 92 exact as well
 =================================  ==========================================================
 
 Release 1.1 is an ECO, so its testbench changes are a patch on the release
@@ -1439,11 +1444,13 @@ of ``apb_clk`` from the seed, and times the PRBS checkers and a DISCARDS
 clear to the edge from the APB section's rule (run records *Testbench
 scheduling by core edge* and *PRBS checker timing at known core edges*). Release 2.0 had run the
 bench unchanged at 0.833 ns, where ``latency_mr`` and ``lane_skew`` failed
-on the bench's own APB timing. ``make bench-sweep`` runs both variants over
-the MR periods from 0.833 to 0.909 ns and over ``apb_clk`` phases. Release
-2.2's bench is a second patch, ``eco/release-2.2/tb.patch``, on release 2.1's
+on the bench's own APB timing. ``make bench-sweep`` runs both variants and
+release 2.3's bench over the MR periods from 0.833 to 0.909 ns and over
+``apb_clk`` phases, and ``SWEEP_BENCHES`` picks among them. Release 2.2's
+bench is a second patch, ``eco/release-2.2/tb.patch``, on release 2.1's
 bench, applied with the RTL patch of release 2.2 (run record *Strobe returns
-after a core reset*).
+after a core reset*). Release 2.3's bench is a third, applied after release
+2.3's RTL patch (run record *Write cycle delays out of range*).
 
 Short scripts of the project cover what the sign-off command does not measure:
 
