@@ -82,6 +82,7 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 `release-2.2`_ lane 2.2        lane sign-off      +7.7       0       +8.3       0           0      3,391
 `release-2.2`_ top 2.2         top sign-off       +37.3      0       +13.9      0           0      1,649
 `write-delay-range`_           testbench          --         --      --         --          --     --
+`bench-sweep-2.3`_             testbench          --         --      --         --          --     --
 =============================  =================  =========  ======  =========  ==========  =====  ===========
 
 .. _lane-first-synthesis: lane-first-synthesis.rst
@@ -132,3 +133,4 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 .. _eco-2.2-lane-patch: eco-2.2-lane-patch.rst
 .. _release-2.2: release-2.2.rst
 .. _write-delay-range: write-delay-range.rst
+.. _bench-sweep-2.3: bench-sweep-2.3.rst
