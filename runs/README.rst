@@ -83,6 +83,8 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 `release-2.2`_ top 2.2         top sign-off       +37.3      0       +13.9      0           0      1,649
 `write-delay-range`_           testbench          --         --      --         --          --     --
 `bench-sweep-2.3`_             testbench          --         --      --         --          --     --
+`eco-2.3-lane-patch`_          lane ECO stage     +8.9       0       +9.0       --          0      --
+`eco-2.3-lane-patch`_ record   lane sign-off      +6.8       0       +8.3       0           0      3,399
 =============================  =================  =========  ======  =========  ==========  =====  ===========
 
 .. _lane-first-synthesis: lane-first-synthesis.rst
@@ -134,3 +136,4 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 .. _release-2.2: release-2.2.rst
 .. _write-delay-range: write-delay-range.rst
 .. _bench-sweep-2.3: bench-sweep-2.3.rst
+.. _eco-2.3-lane-patch: eco-2.3-lane-patch.rst

@@ -179,6 +179,40 @@ mrdb_lane_eco22_8800,setup_slack_ns,0.02464
 mrdb_lane_eco22_8800,synth_cells,15167
 mrdb_lane_eco22_8800,timed_endpoints,35847
 mrdb_lane_eco22_8800,wire_length_um,104221
+mrdb_lane_eco23,bench_read_latency_cycles,14
+mrdb_lane_eco23,bench_read_words_per_kcycle,1000
+mrdb_lane_eco23,bench_write_latency_cycles,12
+mrdb_lane_eco23,bench_write_words_per_kcycle,1000
+mrdb_lane_eco23,cell_area_um2,3399.31
+mrdb_lane_eco23,core_area_um2,4130.86
+mrdb_lane_eco23,die_area_um2,4284.07
+mrdb_lane_eco23,excepted_endpoints,352
+mrdb_lane_eco23,exceptions,22
+mrdb_lane_eco23,hold_slack_ns,0.008276
+mrdb_lane_eco23,max_delays_ns,12.083
+mrdb_lane_eco23,period_ns,0.833
+mrdb_lane_eco23,power_mw,7.85404
+mrdb_lane_eco23,setup_slack_ns,0.006784
+mrdb_lane_eco23,synth_cells,15604
+mrdb_lane_eco23,timed_endpoints,35847
+mrdb_lane_eco23,wire_length_um,106033
+mrdb_lane_eco23_8800,bench_read_latency_cycles,14
+mrdb_lane_eco23_8800,bench_read_words_per_kcycle,1000
+mrdb_lane_eco23_8800,bench_write_latency_cycles,12
+mrdb_lane_eco23_8800,bench_write_words_per_kcycle,1000
+mrdb_lane_eco23_8800,cell_area_um2,3399.31
+mrdb_lane_eco23_8800,core_area_um2,4130.86
+mrdb_lane_eco23_8800,die_area_um2,4284.07
+mrdb_lane_eco23_8800,excepted_endpoints,352
+mrdb_lane_eco23_8800,exceptions,22
+mrdb_lane_eco23_8800,hold_slack_ns,0.008276
+mrdb_lane_eco23_8800,max_delays_ns,12.159
+mrdb_lane_eco23_8800,period_ns,0.909
+mrdb_lane_eco23_8800,power_mw,7.36861
+mrdb_lane_eco23_8800,setup_slack_ns,0.023694
+mrdb_lane_eco23_8800,synth_cells,15604
+mrdb_lane_eco23_8800,timed_endpoints,35847
+mrdb_lane_eco23_8800,wire_length_um,106033
 mrdb_lane_release2,bench_read_latency_cycles,14
 mrdb_lane_release2,bench_read_words_per_kcycle,1000
 mrdb_lane_release2,bench_write_latency_cycles,12
