@@ -94,6 +94,44 @@ mrdb_eco22_8800,synth_cells,4505
 mrdb_eco22_8800,timed_endpoints,14583
 mrdb_eco22_8800,wire_length_um,259528
 mrdb_eco22_8800,write_latency_mode_spread,0
+mrdb_eco23,bench_read_latency_cycles,14
+mrdb_eco23,bench_read_words_per_kcycle,1000
+mrdb_eco23,bench_write_latency_cycles,12
+mrdb_eco23,bench_write_words_per_kcycle,1000
+mrdb_eco23,cell_area_um2,1649.06
+mrdb_eco23,core_area_um2,50808.4
+mrdb_eco23,die_area_um2,50808.4
+mrdb_eco23,excepted_endpoints,1688
+mrdb_eco23,exceptions,43
+mrdb_eco23,hold_slack_ns,0.013859
+mrdb_eco23,max_delays_ns,12.083
+mrdb_eco23,period_ns,0.833
+mrdb_eco23,power_mw,97.6469
+mrdb_eco23,read_latency_mode_spread,0
+mrdb_eco23,setup_slack_ns,0.037693
+mrdb_eco23,synth_cells,4505
+mrdb_eco23,timed_endpoints,14583
+mrdb_eco23,wire_length_um,259528
+mrdb_eco23,write_latency_mode_spread,0
+mrdb_eco23_8800,bench_read_latency_cycles,14
+mrdb_eco23_8800,bench_read_words_per_kcycle,1000
+mrdb_eco23_8800,bench_write_latency_cycles,12
+mrdb_eco23_8800,bench_write_words_per_kcycle,1000
+mrdb_eco23_8800,cell_area_um2,1649.06
+mrdb_eco23_8800,core_area_um2,50808.4
+mrdb_eco23_8800,die_area_um2,50808.4
+mrdb_eco23_8800,excepted_endpoints,1688
+mrdb_eco23_8800,exceptions,43
+mrdb_eco23_8800,hold_slack_ns,0.013859
+mrdb_eco23_8800,max_delays_ns,12.159
+mrdb_eco23_8800,period_ns,0.909
+mrdb_eco23_8800,power_mw,90.9191
+mrdb_eco23_8800,read_latency_mode_spread,0
+mrdb_eco23_8800,setup_slack_ns,0.109293
+mrdb_eco23_8800,synth_cells,4505
+mrdb_eco23_8800,timed_endpoints,14583
+mrdb_eco23_8800,wire_length_um,259528
+mrdb_eco23_8800,write_latency_mode_spread,0
 mrdb_lane,bench_read_latency_cycles,14
 mrdb_lane,bench_read_words_per_kcycle,1000
 mrdb_lane,bench_write_latency_cycles,12
