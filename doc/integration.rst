@@ -135,7 +135,7 @@ Live switch from 1N to MR mode
 The host trains in 1N mode and steps up to MR without a reset. The software
 sequence is the eight steps of *MRDB core interface*, section Live switch, and
 it is the one the core is verified with (testbench runs ``retrain_miss`` and
-``recentre``). In short:
+``recentre``, on release 2.3's RTL at 0.833 and 0.909 ns). In short:
 
 1. After reset, software finds the FIFOs whose strobe sits at a 1N crossing
    edge (PHASE changed flags), moves them to the falling edge in EDGE_1N and
@@ -375,17 +375,34 @@ traffic ready waits until every strobe has run at the 1N rate for a whole
 centring window, at most 48 core edges after the last one returns. Software
 that waits for ready, as the live switch does, needs no change.
 
+Release 2.3
+-----------
+
+Release 2.3 is an ECO of release 2.2's lane that mends the write alignment
+line: a rank whose write cycle delay is above ALIGN_DEPTH - 4 no longer
+overwrites other ranks' bursts (*MRDB core interface*, section Lane tables).
+``make handoff`` builds its views in ``build/handoff``, and ``make
+handoff-2.2`` builds release 2.2's in ``build/handoff-2.2``.
+
+For integration nothing of the floorplan moves. The lane's abstract is byte
+for byte release 2.0's, the top's DEF and netlist are release 2.0's, and the
+top's GDS differs only inside the eight lane instances. The lane's netlist,
+GDS, SPEF and timing models are new, and the constraints are those of
+release 2.0 for both grades. For software nothing changes: a table value in
+the stated range behaves as before.
+
 Open misses
 -----------
 
-Both levels pass sign-off in run release-1.0-2, and ``signoff/pending``
-lists nothing. Two margins are thin enough that an integrator should know
-them.
+Release 2.3 passes sign-off at both grades in run release-2.3, and
+``tb/pending`` holds no sign-off row. Three margins are thin enough that an
+integrator should know them.
 
-- hwck's first-stage skew reads 14.4 ps at SS against the 15 ps that the
-  live switch's error bound counts. A rebuilt lane can land on either side
-  of the limit, so ``make checks`` must be run on any new lane layout.
-- Flat MR setup keeps 18.0 ps at SS, on the PC write data from the lanes to
-  the south pins. Flat timing reads those lane outputs up to 25 ps slower
-  than the lane's Liberty view does, so a chip-level timing run on the views
+- The lane's own setup slack at 1.2 GHz is +6.8 ps, on the SRAM read data
+  into the lane, against its input budget.
+- The SRAM clock pins' low phase at SS is 404.6 ps at 1.2 GHz, 4.8 ps above
+  the 48% of the period that the project holds them to.
+- Flat MR setup keeps 25.2 ps at SS at 1.2 GHz (check-flat). In release
+  1.0 flat timing read the lanes' PC write data outputs up to 25 ps slower
+  than the lane's Liberty view did, so a chip-level timing run on the views
   alone should keep that much margin on ``pc0_wdata`` and ``pc1_wdata``.

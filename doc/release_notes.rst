@@ -6,6 +6,73 @@ Each release of the MRDB core is one layout and one testbench, built by
 ``signoff`` command. The figures here come from the release runs named in
 each section, whose records stand in ``runs/``.
 
+Release 2.3
+-----------
+
+Release 2.3 is a functional ECO of release 2.2's routed lane that mends the
+write alignment line. The line folded a rank's first entry modulo its depth,
+so a rank whose write cycle delay is above ALIGN_DEPTH - 4 (92) had its
+burst written into entries of other ranks' bursts. A write of another rank
+on the same lane and channel, inside the Spacing rule, then came out of the
+PC port with UIs of the out-of-range burst merged into it, although the
+interface promises that such a delay gives undefined data for its own rank
+and nothing else. For example, with rank 3's 1N table entry of lane 3 for
+PC1 writes at 0x460 (a cycle delay of 96), rank 3's burst all ones and rank
+0's write two cycles after rank 3's, lane 3's ``pc1_wdata`` read 0xaf where
+rank 0's UIs give 0xa4. Such a rank now takes a parked address past the line's last entry,
+which no entry matches, so its burst writes nothing and every other burst is
+exact. The read line only reads its entries, so an out-of-range read delay
+never harmed another burst.
+
+- The ECO stage copies the new cones of the 56 rank address registers into
+  release 2.2's routed lane and repairs the new cells alone to a setup
+  margin of 15 ps: 290 cells added, 209 removed, no release cell resized or
+  moved (run record *Release 2.3 ECO stage on the routed lane*). No flop is
+  added. The lane's outline, pins and abstract and the top's layout are
+  release 2.0's byte for byte.
+- The new run ``write_delay_range`` places ranks with write cycle delays of
+  93 and from 96 to 127 beside other ranks' writes in 1N and MR mode, on
+  several lanes and both channels, with the other ranks' bursts where the
+  folded ones would land, and checks their UIs and enables exactly. A delay
+  of 92 is checked exactly too. The run fails on release 2.2's RTL (18
+  errors at each MR period) and passes on release 2.3's (run record *Write
+  cycle delays out of range*). The bench's own Spacing check now takes two
+  bursts in the order in which they start at the port.
+- The directed runs ``retrain_miss``, ``recentre``, ``reset_strobes`` and
+  ``write_delay_range`` run on release 2.3's RTL and bench at 0.833 and
+  0.909 ns, in CI and in ``make signoff``. ``make bench-sweep`` takes release
+  2.3's bench, and its sweep on release 2.3's RTL passed all 1,650 runs (11
+  MR periods, 10 ``apb_clk`` phases, 15 runs; ``reset_strobes`` stays out of
+  the sweep, run record *Testbench sweep of release 2.3*).
+- The interface states fourteen outcomes that a testbench had to guess
+  (reserved bits, the sampling edge of a register read, the generators'
+  start, stop and inject, ready after a switch or a re-centring, and more).
+  Each matches the RTL. With both channels in 1N mode, a read may follow
+  another by one cycle only where the read before those two came at least 3
+  cycles before the first, so that a read is held at most one cycle.
+- ``make signoff`` signs off release 2.3, and ``make signoff-release2``
+  releases 2.1 and 2.2.
+
+Run ``release-2.3`` (commit d5ef343, run record *Release 2.3*) gave SIGNOFF
+PASS for release 2.3's lane and top at 1.2 and 1.1 GHz. The ECO's price,
+from that run:
+
+==================================  ===================  ===================
+figure                              release 2.2          release 2.3
+==================================  ===================  ===================
+lane setup slack, 1.2 / 1.1 GHz     +7.7 / +24.6 ps      +6.8 / +23.7 ps
+top setup slack, 1.2 / 1.1 GHz      +37.3 / +109.5 ps    +37.7 / +109.3 ps
+hold slack, lane and top            +8.3, +13.9 ps       +8.3, +13.9 ps
+lane cells placed, cell area        17,541, 3,391.2 um2  17,622, 3,399.3 um2
+lane power, MR workload, TT         7.85 mW at 1.2 GHz   7.85 mW
+top power with its lanes            97.6 mW at 1.2 GHz   97.6 mW
+==================================  ===================  ===================
+
+The lane's worst path at 1.2 GHz is a release path with unchanged cells, the
+SRAM read data from ``rd_slice`` into ``rd_slice_q``, and it reads 0.9 ps
+less than in release 2.2. The new cones stand 17 ps from the limit in the
+stage's timing, after the repair of the new cells alone.
+
 Release 2.2
 -----------
 
@@ -48,8 +115,9 @@ on the PHYs is added.
 - The bench's PHY model numbers each strobe pulse at its nominal rise, and
   the half-bit exemption of the check after a switch is E + 42 ps at the
   falling point (review item TB-2), in the interface, the model and the
-  bench. ``make bench-sweep`` passes all 1,848 runs (run record *Testbench
-  sweep with the PHY model numbering fix*).
+  bench. ``make bench-sweep`` passed all 1,848 runs on release 1.0's and
+  release 1.1's RTL and benches (run record *Testbench sweep with the PHY
+  model numbering fix*). It was not run on release 2.2's.
 - ``check-sram-stress`` times the top at FF with the SRAM macro at 0.7 of
   its delay (review item G-7, run record *SRAM lead stress run at FF*).
 
