@@ -1420,6 +1420,13 @@ lane phases and offsets            a different strobe phase and burst start UI o
 one-channel streams                PC0-only and PC1-only reads in both modes
 rank switching                     a new rank on every burst with different tables per rank,
                                    on both channels at once
+held reads                         ``holds``: reads one edge apart in MR mode in both channel
+                                   orders; in 1N mode a held read followed two edges later by
+                                   a read of its own channel, whose words are written to the
+                                   read SRAMs before the held burst's are read, in both channel
+                                   orders, with and without a write of the other channel
+                                   between; a CLK_CTRL write of the mode in use, and a switch
+                                   requested during a switch
 live switch                        tables loaded under 1N traffic, switch under traffic, strobe
                                    rate changes 0, 20 and 100 ns after the mux, one lane with
                                    jittered strobe edges
@@ -1489,6 +1496,10 @@ floorplan check                    utilization, keep-outs, pin sides, macro orie
 scan check and shift simulation    chain lengths and a shift through every chain
 four-state reset                   no control output unknown after reset
 flat timing                        the top and the eight placed lanes in one timing run
+one-line faults                    ``make bench-faults``: each fault of ``tb/faults.tsv`` put
+                                   into a copy of release 2.3's sources must fail its bench
+                                   run at both MR periods, with the same run passing on the
+                                   unchanged sources
 =================================  ==========================================================
 
 Known limits

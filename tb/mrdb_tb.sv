@@ -2740,6 +2740,23 @@ module mrdb_tb;
     spacing_reset();
     mixed_traffic(24, 3);
     wait_drained();
+
+    // In 1N mode a read one edge after another is held one cycle, and a read
+    // of the held read's channel two edges after it writes that channel's
+    // read SRAMs before the held burst has been read from them. The held
+    // read's channel swaps every group, and every other pair of groups puts a
+    // write of the other channel between the two reads of one channel.
+    switch_mode(1'b0);
+    for (int g = 0; g < 16; g++) begin
+      int held;
+      held = g % 2;
+      issue(cycle + 4, 1'b0, 1 - held, 0);
+      issue(cycle + 5, 1'b0, held, 0);
+      if (g % 4 >= 2) issue(cycle + 6, 1'b1, 1 - held, 0);
+      issue(cycle + 7, 1'b0, held, 0);
+      wait_cycles(6);
+    end
+    wait_drained();
   endtask
 
   // Re-centring across a core edge after the switch to MR mode
