@@ -198,6 +198,8 @@ signoff-top-eco23-8800: $(SRAM_POWER_LIB) phy-views eco23-sources
 signoff-checks-release23:
 	$(MAKE) -k --no-print-directory CHECK_FROM=release23 checks-release23
 
-# Release 2.3's directed runs at both MR periods, beside sign-off's twelve
+# Release 2.3's directed runs at both MR periods, beside sign-off's twelve,
+# and the one-line faults of tb/faults.tsv
 signoff-bench-release23: eco23-sources
 	$(MAKE) --no-print-directory bench-eco23-directed
+	$(MAKE) --no-print-directory bench-faults

@@ -267,7 +267,7 @@ check-lane: $(LANE_BUILD)/place/$(LANE).odb $(TOP_NETLIST)
 # CI
 # Each step runs whatever the others gave, and the last line counts them.
 CI_OUT := $(BUILD)/ci
-CI_STEPS := bench-model ci-benches ci-bench-directed \
+CI_STEPS := bench-model ci-benches ci-bench-directed ci-bench-faults \
   ci-lane-place eq-lane ci-lane-early ci-top-place ci-top-early check-lane check-top check-top-cases \
   ci-lane-place-9600 eq-lane-9600 ci-lane-early-9600 ci-top-place-9600 ci-top-early-9600
 
@@ -301,6 +301,11 @@ ci-lane-bench:
 # at both MR periods, in the simulator
 ci-bench-directed:
 	$(MAKE) --no-print-directory bench-eco23-directed
+
+# The one-line faults of tb/faults.tsv, each shown by its bench run on
+# release 2.3's sources at both MR periods
+ci-bench-faults:
+	$(MAKE) --no-print-directory bench-faults
 
 ci-top-bench: $(SRAM_POWER_LIB)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/top-bench

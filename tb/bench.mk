@@ -152,6 +152,17 @@ bench-eco23-directed-verilator: $(BENCH_ECO23_DIR)/verilator/mrdb_tb
 	done; \
 	exit $$status
 
+# One-line faults of the RTL in tb/faults.tsv, each put into a copy of
+# release 2.3's sources and run on the bench run that must show it, at both
+# MR periods, beside the same run on the unchanged sources
+BENCH_FAULT_DIR := $(BENCH_DIR)/faults
+
+.PHONY: bench-faults
+bench-faults: $(BENCH_ECO23_SRC)/applied
+	python3 tb/fault_check.py --faults tb/faults.tsv --source $(BENCH_ECO23_SRC) \
+	  --files "$(BENCH_ECO23_SOURCES)" --periods "$(BENCH_ECO23_PERIODS)" --out $(BENCH_FAULT_DIR) \
+	  --simulate "$(SIM_RUN) -f {files} $(SIM_TOP) mrdb_tb $(SIM_SEED) $(BENCH_SEED) +test={run} +period_ns={period}"
+
 # Each bench of the sweep: its binary and the runs it takes beyond the
 # shared ones
 SWEEP_BINARY_1.0 := $(BENCH_DIR)/verilator/mrdb_tb
