@@ -113,8 +113,8 @@ neither verdict fails the check. CI runs it as ``ci-bench-faults``, and
 
 .. code-block:: text
 
-   SHOWN fault 32 (rtl/top_sequencer.sv:163, run holds) at 0.833 ns: 158 errors, first: ERROR 2354.067 ns: edge 2383 host_rdata lane 0 = c6, expected 1d in bits ff
-   SHOWN fault 32 (rtl/top_sequencer.sv:163, run holds) at 0.909 ns: 208 errors, first: ERROR 2384.067 ns: edge 2291 host_rdata lane 0 = b5, expected 2f in bits ff
+   SHOWN fault read-tag (rtl/top_sequencer.sv:163, run holds) at 0.833 ns: 158 errors, first: ERROR 2354.067 ns: edge 2383 host_rdata lane 0 = c6, expected 1d in bits ff
+   SHOWN fault read-tag (rtl/top_sequencer.sv:163, run holds) at 0.909 ns: 208 errors, first: ERROR 2384.067 ns: edge 2291 host_rdata lane 0 = b5, expected 2f in bits ff
    2 of 2 fault runs showed their fault
 
 The check was seen to fail on three bad inputs:
