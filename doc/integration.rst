@@ -394,7 +394,7 @@ the stated range behaves as before.
 Open misses
 -----------
 
-Release 2.3 passes sign-off at both grades in run release-2.3, and
+Release 2.3 passes sign-off at both grades in run release-2.3-bench, and
 ``tb/pending`` holds no sign-off row. Three margins are thin enough that an
 integrator should know them.
 

@@ -6,6 +6,33 @@ Each release of the MRDB core is one layout and one testbench, built by
 ``signoff`` command. The figures here come from the release runs named in
 each section, whose records stand in ``runs/``.
 
+Release 2.3's testbench
+-----------------------
+
+The RTL and layout of every release are as released. The testbench of every
+release now runs held reads in 1N mode:
+
+- ``holds`` ends with sixteen groups in 1N mode, each with a read held one
+  cycle and a read of the held read's channel two edges later, half of them
+  with a write of the other channel between the two reads of one channel.
+  This is the traffic in which a fault that lets two reads of one channel
+  share a pair of read SRAM words shows at the ports, such as ``if
+  (!(read_leaving))`` for ``if (read_leaving)`` at ``rtl/top_sequencer.sv``
+  line 163 (run record *Held reads in 1N mode*). With that fault ``holds``
+  fails at both MR periods (158 and 208 errors at seed 1, and at every seed
+  from 2 to 10). Without it, it passes on the RTL of releases 1.0, 1.1, 2.2
+  and 2.3 at both periods, and the sweep of ``holds`` on release 2.3's bench
+  passed all 110 runs.
+- ``make bench-faults`` puts each fault of ``tb/faults.tsv`` into a copy of
+  release 2.3's sources and requires its run to fail at both MR periods,
+  with the same run passing on the unchanged sources. CI and ``make
+  signoff`` run it.
+- Run ``release-2.3-bench`` (commit 8943c28, run record *Release 2.3 with
+  the held-read bench*) signed off release 2.3 with this bench: SIGNOFF
+  PASS for its lane and top at 1.2 and 1.1 GHz, with the figures and
+  pictures of run ``release-2.3``, and the bench's twelve runs in 21 to
+  24 s.
+
 Release 2.3
 -----------
 

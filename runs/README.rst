@@ -88,6 +88,8 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 `release-2.3`_ lane 2.3        lane sign-off      +6.8       0       +8.3       0           0      3,399
 `release-2.3`_ top 2.3         top sign-off       +37.7      0       +13.9      0           0      1,649
 `held-reads-1n`_               testbench          --         --      --         --          --     --
+`release-2.3-bench`_ lane      lane sign-off      +6.8       0       +8.3       0           0      3,399
+`release-2.3-bench`_ top       top sign-off       +37.7      0       +13.9      0           0      1,649
 =============================  =================  =========  ======  =========  ==========  =====  ===========
 
 .. _lane-first-synthesis: lane-first-synthesis.rst
@@ -142,3 +144,4 @@ run                            stage reached      WNS (ps)   TNS     hold (ps)  
 .. _eco-2.3-lane-patch: eco-2.3-lane-patch.rst
 .. _release-2.3: release-2.3.rst
 .. _held-reads-1n: held-reads-1n.rst
+.. _release-2.3-bench: release-2.3-bench.rst
