@@ -29,23 +29,25 @@ Where it can show
 -----------------
 
 Two bursts that share a pair of words harm each other only where the later
-one writes a word before the earlier one's word is read. Take the edge w at
-which the read SRAM takes word 0 of a burst. The return queue reads that
-word at edge w + 2 + q, where q is the hold of the burst (0 or 1), and a
-read of the same channel d edges later writes its word 0 at edge w + d.
-Word 1 keeps the same order one edge later in 1N mode, and in MR mode it is
-written one edge after word 0 and read one edge after it.
+one writes a word before the earlier one reads it. Take the edge w at which
+the read SRAM takes word 0 of a burst. The return queue reads word 0 at
+edge w + 2 + q and word 1 at w + 3 + q, where q is the hold of the burst (0
+or 1). Word 1 is written at w + 1 in 1N mode and at w + 2 in MR mode. A
+read of the same channel d edges later writes its words d edges after
+these.
 
+- Word 0 of the later burst is written before the earlier one's is read
+  where d < 2 + q. Where d = 2 + q both fall on one edge, and the macro,
+  which has no write-through, returns the old word, the right one. Word 1
+  gives the same bound in 1N mode and d < 1 + q in MR mode.
 - MR mode: the Spacing rule keeps reads of one channel at least 4 edges
-  apart, and a read is held at most one cycle, so w + d > w + 3 and every
-  word is read before another burst writes it. The fault cannot show at the
-  ports while the rule holds.
-- 1N mode, d = 2 and q = 0: the later burst writes the word on the edge that
-  reads it. The macro has no write-through, so the read returns the old
-  word, which is the right one.
-- 1N mode, d = 2 and q = 1: the later burst writes each word one edge before
-  the held burst reads it, and the held burst leaves the host port with the
-  later burst's data.
+  apart, and a read is held at most one cycle, so d > 2 + q always. The
+  fault cannot show at the ports while the rule holds. This is argued from
+  the stage timing above, not proved.
+- 1N mode: reads of one channel stand at least 2 edges apart, so only d = 2
+  with q = 1 shows it. The later burst then writes each word one edge
+  before the held burst reads it, and the held burst leaves the host port
+  with the later burst's data.
 
 So the fault shows only where a held read in 1N mode is followed two edges
 later by a read of its own channel. No bench run did that. A scratch copy of
